@@ -1,0 +1,565 @@
+Vireo-TR specification
+======================
+
+Vireo-TR recovers the symbol timing of one 2.2 GBd digital subcarrier. In every
+cycle of dsp_clk (1.1 GHz) it takes one word of 8 complex samples (4 per
+polarization, 2 samples per symbol), holds the words in SRAM for a programmed
+depth, and returns 8 samples interpolated by a Farrow filter. The fractional
+delay of the interpolator is set by a slow feedback loop and by a feedforward
+term that cancels two sinusoidal jitter tones. The block is one flat level,
+``vireo_tr``, in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C).
+
+The ports, the register map and the outcome of colliding requests are given in
+the interface specification. This document gives the arithmetic and the timing
+that a model or a testbench needs, and derives the sizes and margins of the
+implementation.
+
+Conventions
+-----------
+
+- Cycle numbers count rising edges of dsp_clk. A word "enters" in cycle n when
+  the input port register samples it at edge n.
+- Latency between a pin and a pin is the number of edges from the edge at which
+  the input port register samples a word to the edge at which a receiver at the
+  output pins samples the result.
+- All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+  (rounding toward minus infinity), ``sat(x, w)`` clamps ``x`` to the range of a
+  signed w-bit number, and ``wrap(x, w)`` keeps the low w bits.
+- Samples: lane l (0 is the earliest), polarization p (0 is X), part q (0 is I).
+  A channel is one (p, q) pair, so a word holds 4 lanes of 4 channels.
+
+Units and data flow
+-------------------
+
+.. code-block:: text
+
+   in_* -> input stage -> delay line (8 x 128x64) -> window -> Farrow -> out_*
+               |                                        ^        |
+               v                                        |        v
+          look-ahead detector -> jitter estimator ---> loop filter and
+          (u_ted_ahead)          (2 x 256x64)          accumulator <- loop detector
+                                                         |          (u_ted_loop)
+                                                         v
+                                          steering sync -> steer_*
+
+Every stage after the input port register is enabled by the valid bit that
+travels with its own data. Valid bits move every cycle, so latencies are fixed.
+Data registers hold their contents in a cycle whose incoming valid bit is low.
+
+Input stage
+-----------
+
+The port register loads ``in_data`` only in cycles in which ``in_valid`` is
+high and the dsp domain is out of reset. Its valid bit is ``in_valid`` and
+not in reset. A gap therefore stores the previous word again.
+
+A 10-bit write counter ``wp`` holds 0 after a dsp reset until the first valid
+word is accepted, which gets index 0, and from then on counts every cycle.
+Every dsp-side timer (estimator windows, steering interval) is derived from
+it, so the first word after a reset always starts a window. The word that
+enters in cycle n carries the index ``wp(n)``, the counter's value in the cycle
+in which the word is sampled. Bits [8:0] of the
+index are the delay-line address, bits [9:8] are the estimator window number
+modulo 4 and bits [7:0] are the position in the window. The write register
+stage holds the word, its valid bit and its index one cycle after the port
+register.
+
+Delay line
+----------
+
+The delay line holds 512 words of 128 bits in 8 macros (fakeregfile_128x64),
+4 ranks by 2 columns. Rank r holds the addresses whose bits [8:7] equal r, and
+column c holds lanes 2c and 2c+1 (in_data bits [64c+63:64c]). Each macro's
+own row address is address bits [6:0]. A 512-bit valid store in flops is
+written and read on the same addresses.
+
+- Write: at edge n+2 the word that entered at edge n is written at address
+  ``wp(n)[8:0]``, whatever its valid bit, and its valid bit is written into the
+  valid store.
+- Read: the read address register loads ``wp - D`` at every edge, so the macro
+  and the valid store are read at edge n+2+D for the word that entered at
+  edge n. D is the effective depth, ``max(DEPTH, 1)``, with DEPTH from the
+  register of that name. D = 1 reads a word one edge after it was written.
+- Read capture: each macro's output is registered at the next edge, in
+  registers that sit in the macro's channel.
+- Rank mux: the capture of the rank that was read is selected and registered
+  at the next edge, with its valid bit and its index.
+
+The word index travels with the read data, so later stages know the window and
+position of every delayed word. Changing DEPTH while words flow makes the read
+pointer jump: words are skipped or repeated once, and nothing else is
+disturbed.
+
+Window and shift
+----------------
+
+The window holds the three newest valid words from the rank mux, W0 (oldest),
+W1 and W2 (newest). For each channel this gives 12 samples, s[0] to s[3] from
+W0, s[4] to s[7] from W1 and s[8] to s[11] from W2. The window shifts when a
+valid word arrives, so a gap does not enter it.
+
+In the same edge at which a valid word is shifted in, the window-and-shift
+register loads, for each channel and lane j, the four taps
+``x0..x3 = s[k+j] .. s[k+j+3]`` of the new window, where k (0 to 5) is the
+integer part of the delay held in the distribution register. The fraction M
+(8 bits) of the same distribution register is loaded beside the taps, with the
+index of the new W1. The register's valid bit is set in exactly the cycles in
+which a valid word is shifted in.
+
+The output sample of lane j interpolates between x1 and x2, so its base sample
+is s[k+j+1]. The index of W1 travels with the output word and marks
+``out_start``.
+
+Interpolator
+------------
+
+``vtr_farrow`` evaluates, for each of the 16 (lane, channel) outputs, a
+Farrow polynomial of order P = ``FARROW_ORDER`` (2, 3 or 4) over 4 taps in
+Horner form. All coefficients are 4 times the real ones, so they are integers
+(C units, one C unit is a quarter of an input LSB):
+
+.. list-table:: Coefficients, in C units
+   :header-rows: 1
+
+   * - P
+     - C0
+     - C1
+     - C2
+     - C3
+     - C4
+   * - 2 (piecewise parabolic, alpha 0.5)
+     - 4 x1
+     - 2 (-x0 - x1 + 3 x2 - x3)
+     - 2 (x0 - x1 - x2 + x3)
+     -
+     -
+   * - 3 (cubic convolution, a = -0.5)
+     - 4 x1
+     - 2 (x2 - x0)
+     - 4 x0 - 10 x1 + 8 x2 - 2 x3
+     - -2 x0 + 6 x1 - 6 x2 + 2 x3
+     -
+   * - 4 (cubic with a quartic term)
+     - 4 x1
+     - 2 (x2 - x0)
+     - 5 x0 - 11 x1 + 7 x2 - x3
+     - -4 x0 + 8 x1 - 4 x2
+     - x0 - x1 - x2 + x3
+
+The order-4 set adds ``d (mu^4 - 2 mu^3 + mu^2) / 4`` with
+``d = x0 - x1 - x2 + x3`` to the cubic. The added term vanishes at both taps,
+so every set returns x1 at mu = 0 and x2 at mu = 1.
+
+With M the 8-bit fraction (mu = M / 256) the stages are:
+
+.. list-table:: Interpolator stages
+   :header-rows: 1
+
+   * - stage
+     - register contents
+   * - 1
+     - C0 .. CP from the taps
+   * - 2
+     - ``A = (CP * M) >>> 6``
+   * - 3 .. P+1
+     - for i from P-1 down to 1: ``A = ((A + 4 Ci) * M) >>> 8``
+   * - P+2
+     - ``Y = sat(((A + 4 C0) + 2) >>> 2, 10)``
+   * - P+3 .. 6
+     - Y delayed, so that there are exactly 6 stages at every order
+
+M is carried along the stages with the data. Every intermediate value is exact
+for any 8-bit input (18 signed bits suffice), so only the listed shifts round.
+The output port register loads Y when its valid bit is set, and ``out_data``
+holds the last valid word otherwise. Y of lane l, polarization p and part q is
+``out_data[40l + 20p + 10q +: 10]``.
+
+Sample latency
+--------------
+
+From pins to pins the newest window word W2 has a latency of 13 + D: input
+register, write register, macro read, read capture, rank mux, window and shift,
+6 interpolator stages and the output register. An output whose base sample
+lies in W1 has 14 + D and one in W0 has 15 + D, so the worst latency over all
+integer offsets k is 15 + D, within the required 16 + D (without gaps; a gap
+between the words of a window adds its length). ``out_valid`` is high 13 + D
+edges after every ``in_valid``, so a gap leaves the block as a gap of the same
+length. ``out_start`` is high with the output word whose W1 index has bits
+[7:0] equal to 0, which marks the first word of every estimator window.
+
+Read pipeline timing
+--------------------
+
+The loop and the feedforward act on the window one word ahead of the
+interpolator, so the read side exports two early signals. Edges are counted
+from edge s, at which a word is shifted into the window:
+
+.. list-table:: Read side, relative to the window edge s
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - s-4
+     - read address (``read_index``, 10 bits, the word's index)
+   * - s-3
+     - macro read, valid store read into ``read_valid``
+   * - s-2
+     - read capture
+   * - s-1
+     - rank mux; distribution register loads k and M for this word's window
+   * - s
+     - window and shift register
+
+The word that enters the window at edge s is the newest word W2 of the new
+window. Its delay, k and M, comes from the accumulator update at edge s-2,
+which is enabled by ``read_valid``. Its feedforward term is evaluated at the
+index of W2 minus 1, which is the index of W1 wherever no gap precedes W2.
+
+Timing-error detectors
+----------------------
+
+Both detectors are ``vtr_timing_detector`` instances with a sample width of
+8 bits (``u_ted_ahead``, on the port register) or 10 bits (``u_ted_loop``, on
+the last interpolator stage). Each is a Godard detector evaluated on the two
+band-edge bins only, at plus and minus a quarter of the sample rate, where the
+DFT twiddles are powers of j and no multiplier is needed.
+
+For each polarization, with samples s0 to s3 of the word (lane order) and
+complex samples s = sI + j sQ, a word contributes
+
+- to the upper bin: ``U = s0 - j s1 - s2 + j s3``
+- to the lower bin: ``V = s0 + j s1 - s2 - j s3``
+
+The bins are sliding sums over the last NW = 8 valid words (N = 32 samples per
+polarization): ``X = sum of U``, ``Z = sum of V``. The detector output of a
+polarization is the complex product ``X * conj(Z)``. The timing error is its
+imaginary part summed over both polarizations.
+
+.. list-table:: Detector stages
+   :header-rows: 1
+
+   * - stage
+     - register contents
+   * - T1
+     - U and V of both polarizations
+   * - T2
+     - X and Z (sliding sums; the oldest contribution is subtracted)
+   * - T3
+     - the four real products of each polarization, from X and Z shifted right
+       by ``TRIM`` bits (0 for 8-bit samples, 2 for 10-bit samples)
+   * - T4
+     - real and imaginary parts of ``X * conj(Z)`` per polarization
+   * - T5
+     - outputs, each shifted right by ``SCALE`` bits and saturated to 16 bits
+
+The sliding sums start from zero at reset and update only on valid words.
+Call the products of the two polarizations Gx and Gy. ``u_ted_ahead``
+delivers the record {Im Gy, Re Gy, Im Gx, Re Gx} (16 bits each, Re Gx in bits
+[15:0]) to the jitter estimator, with the word's valid bit and index.
+``u_ted_loop`` delivers the error
+``e = sat((Im Gx + Im Gy) >>> SCALE, 16)``, from the unshifted sum. The
+detector characteristic and the SCALE values follow from the model, under
+Detector characteristic below.
+
+Loop filter and accumulator
+---------------------------
+
+The delay is an unsigned 24-bit number ``a`` in units of 2^-21 samples:
+bits [23:21] are k, bits [20:13] are M and the lower 13 bits are kept for
+precision. Its range is 0 to 6 samples, and 3.0 is the middle of the window.
+
+.. list-table:: Loop stages (registers)
+   :header-rows: 1
+
+   * - stage
+     - function
+   * - L1
+     - ``p = (e <<< 8) >>> KP``, ``i = (e <<< 8) >>> KI``, with e sign-extended
+       to 24 bits
+   * - L2
+     - integrator ``I = sat(I + i, 24)``
+   * - L3
+     - ``f = sat(p + I, 24)``
+   * - pre-add
+     - ``fq = f`` and ``g = f + c``, where c is the feedforward term
+   * - accumulator
+     - ``a = clamp(a + fq)`` and ``d = clamp(a + g)``, both computed from the
+       same a
+   * - distribution
+     - k = d[23:21], M = d[20:13]
+
+clamp() limits a value to 0 .. 6 * 2^21 - 1. When it acts, the sticky status
+bit DELAY_LIMIT is set. Only the accumulator register is inside the
+recursion. The frequency word and the feedforward term are added one cycle
+earlier, so the cycle from a to a holds one 24-bit adder and the clamp, and d
+is computed beside it by a second adder that is outside the recursion.
+
+- L1 to L3 update on the valid bit of ``e``.
+- The accumulator and the distribution register update on ``read_valid``.
+- While LOOP_ENABLE is 0, ``I`` is cleared, ``f`` is 0 and ``a`` is held at
+  DELAY_INIT. The feedforward term still acts on d.
+- c is 0 while FF_ENABLE is 0.
+
+Loop latency, from the window-and-shift register to the first edge at which
+the distribution register holds a delay that depends on it, is 6 interpolator
+stages, 5 detector stages, 3 filter stages, the pre-add, the accumulator and the
+distribution register: 17 cycles, within the allowed 22. At the pins it is
+the distance between the first output word that contains a change of input
+timing and the first output word whose delay reacts to it.
+
+Steering
+--------
+
+The synthesizer takes the whole frequency offset, so the delay stays near the
+middle of the window. In every cycle in which the write counter's bits [7:0]
+are 0 (once per window, after the first word) the steering filter reads the
+distance from the middle, ``x = a - 3 * 2^21``, and computes
+
+- ``SI = sat(SI + (x >>> SKI), 32)``
+- ``w = sat((-((x >>> SKP) + SI)) >>> 8, 20)``
+
+w goes to the steering crossing, which sends the newest word whenever no
+transfer is pending. A positive word asks for a higher sampling frequency. SI is
+cleared while STEER_ENABLE is 0, and w is then 0. With the default shifts the
+steering loop is far slower than the delay loop, so the two do not interact.
+
+Jitter estimator
+----------------
+
+The estimator fits a constant and two tones to the timing phase that
+``u_ted_ahead`` measures on the undelayed words, and synthesizes the tones
+again for each delayed word. Angles are in turns: a 16-bit phase word covers
+one turn (one unit interval of timing), and tone phases are 24-bit words.
+
+Phase measurement
+~~~~~~~~~~~~~~~~~
+
+For each record the two polarizations are added, ``x = Re Gx + Re Gy`` and
+``y = Im Gx + Im Gy`` (17 bits), and the angle theta of (x, y) is found by a
+CORDIC in vectoring mode:
+
+1. If x < 0, x and y are negated and the angle starts at 0x8000, else at 0.
+   x and y are then extended to 20 bits and shifted left by 2.
+2. For i = 0 to 13: if y >= 0 then ``x, y = x + (y >>> i), y - (x >>> i)``
+   and the angle adds ``ATAN[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)``
+   and the angle subtracts ``ATAN[i]``, with
+   ``ATAN[i] = round(atan(2^-i) / (2 pi) * 65536)``.
+3. theta is the angle, modulo 2^16.
+
+The timing offset of the input is ``-theta`` unit intervals, because a delay of
+the signal turns the band-edge product backwards. A record with x = y = 0, and
+every record of an invalid word (which is written as zero), is skipped.
+
+Tone tables
+~~~~~~~~~~~
+
+``COS[n] = round(2047 cos(2 pi n / 256))`` and ``SIN[n] = COS[(n - 64) mod 256]``,
+indexed by bits [23:16] of a tone phase. Tone t (1 or 2) has the frequency
+word ``OMEGA_t`` (24 bits, turns per cycle times 2^24). Its phase at index
+position pos of window w is ``P_t[w] + OMEGA_t[w] * pos`` modulo 2^24. At the
+start of every window the write side stores ``P_t[w] = P_t[w-1] + 256 *
+OMEGA_t[w-1]`` and ``OMEGA_t[w]`` (the current frequency word) in a four-entry
+table indexed by the window number modulo 4. P starts at 0 after reset.
+
+Write pass
+~~~~~~~~~~
+
+Records of window w are written to bank w mod 2 at address pos, one per cycle.
+For every record that is not skipped, with the current estimates C0, A1, B1,
+A2 and B2 (16 bits each):
+
+- prediction ``theta_hat = C0 + ((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 11)``
+- residual ``r = wrap(theta - theta_hat, 16)``, signed
+- sums over the window: ``S0 += r``, ``S1c += r COS1``, ``S1s += r SIN1``,
+  ``S2c += r COS2``, ``S2s += r SIN2``
+
+After the last record of the window:
+
+- ``C0 += S0 >>> 8``
+- ``At += Stc >>> (18 + GA)`` and ``Bt += Sts >>> (18 + GA)``, saturated to 16 bits
+
+GA is the EST_GAIN amplitude shift. Because each window corrects the fit by
+its own residual, the estimates of close tones and of the constant separate
+over successive windows, where a single window's correlation cannot separate
+them. The new amplitudes {A1, B1, A2, B2} are written into a four-entry table
+by window number and marked complete. They are complete exactly L_EST cycles
+after the window's last word was sampled at the pins.
+
+Read pass
+~~~~~~~~~
+
+While window w+1 is written, the bank of window w is read in address order.
+Each record's theta is found again by a second CORDIC, and, once window w's
+update is complete, compared with the prediction from window w's new estimates
+and window w's tone phases, which gives r. With the template
+``Tt = (Bt COSt - At SINt) >>> 11`` and h = -1 for pos < 128 and +1 otherwise,
+the read pass sums ``Ft += h r Tt``. After the last record, if FREQ_TRACK is
+set, ``OMEGA_t += sign(Ft) * 2^FS`` (nothing when Ft = 0), where FS is the
+EST_GAIN frequency step. The new word is stored at the start of window w+2,
+so a frequency result reaches the fit two windows after the window it was
+measured in.
+
+Feedforward synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+For the word with index i that enters the window, the term is evaluated at
+index j = i - 1: window wj = j[9:8] and position pj = j[7:0], with the tone
+phases of table entry wj. The amplitude set is chosen at the first word of
+each delayed window: the entry of window wj if it is complete then, else the
+entry of window wj - 1. The term, in delay units, is
+
+``c = sat(-(((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 11) <<< 6), 24)``
+
+and is 0 while FF_ENABLE is 0. It reaches the pre-add in time for the word's
+own accumulator update.
+
+The term is aligned, that is computed from its own window's estimate, when
+window w's estimate is complete before the amplitude set for window w is
+chosen. Let e0 be the edge at which the window's first word (index 256 w) is
+sampled at the pins. The estimate is complete, its flag set, at edge
+e0 + 255 + L_EST, with L_EST = 24. The set is chosen at the edge at which
+``read_index`` loads word 256 w + 1, the first word evaluated at position 0,
+which is edge e0 + D + 2. The feedforward is therefore aligned for D from
+D_MIN = 278 to 511. Below that range each window uses the previous window's
+estimate, which lags by one window.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - contents
+   * - dsp_clk
+     - 0.909 ns
+     - 10 ns
+     - datapath, loop, estimator, all ten macros, dsp side of every crossing
+   * - apb_clk
+     - 10 ns, asynchronous
+     - 10 ns
+     - APB slave and configuration registers
+   * - ref_clk
+     - 6.4 ns, asynchronous
+     - 10 ns
+     - steering handshake
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset pin. ``vtr_reset_sync`` is two plain
+flops in series, with no asynchronous clear, so both the assertion and the
+release of the internal reset are synchronous: the domain enters reset at the
+second edge after the pin falls and leaves it at the second edge after the
+pin rises. Every register of the design has a synchronous reset or none, and
+the reset synchronizers are the only flops left out of scan.
+
+- apb_clk domain: the reset ends at the synchronizer's release. ``apb_pready``
+  is low throughout.
+- ref_clk domain: the reset ends at the synchronizer's release. ``steer_req``
+  is low throughout.
+- dsp_clk domain: the datapath is held in reset until the first reload of the
+  shadow registers after the release, and that moment is the end of the dsp
+  reset. ``in_valid`` is ignored and ``out_valid`` is low until then. The
+  reload takes 3 to 5 apb_clk cycles (about 30 to 60 dsp cycles).
+
+A reset of one domain alone clears that domain and nothing else. The
+configuration registers survive a dsp or ref reset, the shadow registers and
+every loop and estimator state survive an APB reset until the next reload, and
+the steering word held by the synthesizer is not touched by a dsp reset.
+
+.. list-table:: Minimum reset lengths (pin low)
+   :header-rows: 1
+
+   * - pin
+     - minimum
+     - reason
+   * - dsp_rst_n
+     - 4 dsp_clk cycles
+     - two synchronizer edges to enter reset, then one edge to clear every
+       synchronous-reset register, with one cycle of margin
+   * - apb_rst_n
+     - 4 apb_clk cycles
+     - the same, in the APB domain
+   * - ref_rst_n
+     - 4 ref_clk cycles
+     - the same; the handshake itself waits for ``steer_ack`` low after reset,
+       so the length need not cover the synthesizer's response
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a held word with a request and an acknowledge that are
+compared as levels: a transfer is pending while the synchronized request
+differs from the receiver's acknowledge. Each request and acknowledge is a
+single flop that passes through a ``vtr_sync_cell`` (two flops) in the other
+domain. The word is stable while a transfer is pending, so the receiver loads
+it in the cycle in which it sees the transfer.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - word
+     - started by
+   * - configuration
+     - apb_clk
+     - dsp_clk
+     - every configuration register
+     - an APB write to a configuration register, the end of an APB reset, or
+       a reload request
+   * - reload request
+     - dsp_clk
+     - apb_clk
+     - none (a level)
+     - the dsp domain is in reset or has not loaded its shadows since
+   * - status
+     - apb_clk
+     - dsp_clk, and back
+     - every status field (snapshot)
+     - an APB read of a status register
+   * - steering
+     - dsp_clk
+     - ref_clk
+     - steering word, 20 bits
+     - a new steering word while no transfer is pending
+
+- A receiver in its own reset follows its synchronizer, so it sees no pending
+  transfer and loads nothing. A sender's request flop is never reset. No
+  reset of one domain clears a flop of another.
+- A dsp reset is followed by a reload because the dsp side raises the reload
+  request level while in reset and until its first load. The APB side
+  answers a raised request with a configuration transfer whenever none is
+  pending. It may answer twice, which reloads equal values.
+- A ref reset during a steering transfer drops ``steer_req``. After the reset
+  no request is made until ``steer_ack`` is low, and the word that was being
+  sent, or a newer one, is sent again by the next steering update.
+- Each crossing has a maximum delay of one dsp_clk period
+  (``set_max_delay -ignore_clock_latency``) and no hold check, and so do the
+  reset pins into their synchronizers.
+
+Steering handshake
+~~~~~~~~~~~~~~~~~~
+
+The ref side loads ``steer_word`` when it sees a pending transfer and
+``steer_ack`` is low, then raises ``steer_req``. It lowers ``steer_req`` when
+``steer_ack`` is high, and when ``steer_ack`` is low again it returns the
+acknowledge to the dsp side. ``steer_word`` is stable while ``steer_req`` is
+high and until ``steer_ack`` falls. ``steer_ack`` is sampled by a port
+register, so each phase takes at least one ref_clk cycle more than the
+synthesizer's response.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``vtr_clock_gate`` instances (ICGx1_ASAP7_75t_L) with the
+enable on ENA and ``scan_en`` on SE. Every enable is ORed with its domain's
+reset, so registers behind a gate reset like the others. The gated groups are
+the window and interpolator pipeline (by valid), the look-ahead detector (by
+valid), the estimator's write and read passes, the loop integrator (by its
+update strobe) and the APB configuration bank (by its write strobe). Port
+registers and the valid store are never gated.

@@ -1,0 +1,59 @@
+set flow_dir $::env(VIREO_ROOT)/flow
+set build_dir $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc_file $::env(VIREO_ROOT)/constraints/vireo_tr.sdc
+source $flow_dir/settings.tcl
+
+# LIBERTY
+# The macros have typical views only. Both corners read them and the SDC
+# derates them.
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
+proc read_physical_libraries {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeregfile_128x64.lef
+  read_lef $platform_dir/lef/fakeram_256x64.lef
+}
+
+# Any warning while the SDC is read means a name that matches nothing or a
+# command that did not apply, so it stops the stage.
+proc read_constraints {} {
+  global sdc_file
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc_file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "SDC failed: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $log line]} {
+    utl::error FLW 2 "SDC read with a warning: $line"
+  }
+}
+
+proc load_stage {database} {
+  read_db $database
+  read_constraints
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {database} {
+  write_db $database
+}
+
+# CELL SELECTION
+# DFFHQx4 has no scan twin, and the lockup latch is placed by hand only.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDFL* ICG* DLL* DHL*}]

@@ -1,0 +1,46 @@
+source $::env(VIREO_ROOT)/flow/common.tcl
+
+# NETLIST
+read_physical_libraries
+read_verilog $build_dir/1_synth.v
+link_design vireo_tr
+read_constraints
+
+# CORE SIZE
+# The core holds the synthesized cells and the macros at the starting
+# utilization, as a 2:1 rectangle on the row and site grid.
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The check of the starting utilization reads these back from the database.
+odb::dbDoubleProperty_create $block synth_cell_area $cell_area
+odb::dbDoubleProperty_create $block synth_macro_area $macro_area
+
+save_stage 2_1_floorplan.odb

@@ -1,0 +1,26 @@
+# FLOORPLAN
+set core_utilization 0.53      ;# synthesized cells and macros over the core
+set core_aspect 2.0            ;# core width over core height
+set core_margin 2.16           ;# die edge to core edge, 8 rows
+set macro_channel 7.02         ;# pin edge to pin edge between facing macros
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set channel_mouth 4.05         ;# soft blockage depth at the south end of a channel
+set row_min_width 2.16
+
+# PINS
+set pin_layer_vertical M5      ;# north and south edges
+set pin_layer_horizontal M4    ;# east and west edges
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_only_layers {M8 M9}
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 25
+
+# SCAN
+set scan_chains 8
+set dsp_chains 6               ;# chains 0 to 5, then apb_clk and ref_clk
