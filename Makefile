@@ -1,0 +1,38 @@
+PYTHON    ?= /usr/bin/python3
+NUM_CORES ?= 8
+SIGNOFF   := signoff run signoff/vireo_tr.toml
+
+export PYTHON NUM_CORES
+
+.PHONY: all model cases bench mutants lint unit xprop ci-bench ci-flow ci-floorplan signoff clean
+
+all: bench
+
+include flow/flow.mk
+
+# MODEL AND CASES
+# Regenerates tests/cases from the reference model; the result is committed.
+model cases:
+	$(PYTHON) model/gen_cases.py
+
+# BENCH
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# CI
+ci-bench:
+	$(SIGNOFF) --only lock,design,bench --out build/ci/bench
+
+ci-flow: flow-ci
+
+ci-floorplan: flow-ci
+
+# SIGN-OFF
+signoff:
+	$(SIGNOFF) --out build/signoff/full
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed by readers who had only the requirements and the plan,
+each working concrete cases through it. Every fault that held is a row here,
+with its fix and the test or run that covers it. The coverage column names
+the bench run (``+test=NAME`` of the top-level testbench), a sign-off check, or
+a run record under runs/. A row whose test has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A single-port read pass over a finished window ends 256 cycles after
+       the window, so every correction reached mu after its samples had left,
+       even at the deepest D.
+     - serious
+     - The write pass fits each window while it is written, so the estimate
+       is complete L_EST = 24 cycles after the window ends. The correction is
+       synthesized for each word's own cycle and is aligned for D from 278 to
+       511 (specification, Feedforward synthesis).
+     - bench run ``ff_align`` at D = 278 and D = 511 (residual jitter) and
+       below the range (one-window lag)
+   * - R2
+     - A Godard detector over one word has a leakage term 3.4 times its peak,
+       so the loop never crosses zero and cannot lock.
+     - serious
+     - Sliding band-edge DFT over 32 samples per polarization. The model gives
+       the characteristic (specification, Detector characteristic).
+     - model/study_detector.py; bench run ``lock`` from offsets across the
+       unit interval
+   * - R3
+     - A +60 ps offset on the accumulator gives the recursion nothing and
+       costs the distribution path and hold at FF.
+     - serious
+     - The accumulator is scheduled at 0. Frequency word and feedforward are
+       added one cycle earlier, and the cycle holds one adder and the clamp.
+     - placed timing of the recursion (runs/), the skew report at routing
+       (not run yet)
+   * - R4
+     - Registers behind a closed clock gate never see their synchronous
+       reset.
+     - serious
+     - Every gate's enable is ORed with its domain's reset.
+     - bench run ``gates_reset``
+   * - R5
+     - Receivers that reset their toggle reload the shadows after an odd
+       number of writes only, and a cleared steering word can be sent.
+     - serious
+     - Level-compared request and acknowledge, receivers follow their
+       synchronizer in reset, senders' request flops are never reset, and the
+       dsp side raises a reload request until its first load.
+     - bench runs ``reset_min`` and ``reset_dsp`` (odd and even write counts)
+   * - R6
+     - Words and APB transfers in the two edges of a synchronized release are
+       lost without notice.
+     - moderate
+     - A reset ends at the release (at the first reload for the dsp domain),
+       and no port accepts a transfer before.
+     - bench runs ``reset_dsp``, ``reset_apb``, ``reset_ref``
+   * - R7
+     - A short ref reset during a four-phase transfer lets the next request
+       complete on a stale acknowledge.
+     - moderate
+     - No request is made after a ref reset until ``steer_ack`` is low.
+     - bench run ``reset_ref``, a reset in each phase of the handshake
+   * - R8
+     - A gap in ``in_valid`` has nowhere to travel through the macros, so
+       ``out_valid`` cannot repeat it.
+     - moderate
+     - A 512-bit valid store on the delay-line pointers, and every later stage
+       enabled by its own valid bit.
+     - bench run ``gaps``
+   * - R9
+     - Outputs whose taps reach two words back have a latency of 15 + D, not
+       13 + D.
+     - moderate
+     - The worst case is stated as 15 + D and the interpolator has 6 stages at
+       every order.
+     - FIGURE fixed_latency_cycles of the workload, held to 16 by a goal
+   * - R10
+     - A bank is busy every cycle, so a read-pass frequency result reaches only
+       window w + 2.
+     - moderate
+     - The specification states the two-window frequency latency.
+     - bench run ``tone_step``
+   * - R11
+     - A macro clock offset taken from tree cells scales with the corner, so a
+       single scheduled value is 31 ps off at FF.
+     - moderate
+     - The schedule gives the offset at SS and at FF, and arrivals are judged
+       at each corner.
+     - skew report at routing (not run yet)
+   * - R12
+     - The grid pitch from the average power density gives 2.4% drop over the
+       macro rows, which draw 2.9 W/mm2.
+     - moderate
+     - The M8 and M9 pitch is derived from the macro rows.
+     - signoff ir with the bump feed points (not run yet)
+   * - R13
+     - The shift catch-all held every port to 40%, scan_out had no budget in
+       func, and gated port registers skewed against ungated ones.
+     - moderate
+     - Every port has 40% in shift, scan ports 40% in func, resets are bounded
+       by set_max_delay, and port registers are never gated.
+     - signoff sdc and constrained checks in both modes (early run in CI)
+   * - R14
+     - With 20 ppm between the transmitter and the sampling clock, one
+       frequency word steering both the synthesizer and the accumulator lets
+       the delay ramp out of the 6-sample window within about 125,000 cycles.
+     - serious
+     - A separate steering filter acts on the delay's distance from the
+       middle of the window. Its word goes only to the synthesizer. The delay
+       clamps at the window's ends and sets DELAY_LIMIT.
+     - model study of the steering loop; bench run ``lock`` checks the sign of
+       the steering word and the clamp
+   * - R15
+     - Adding the feedforward term ahead of the recursion makes the
+       accumulator integrate every correction, so 0.2 sample of 5 MHz jitter
+       becomes 7 samples of delay swing.
+     - serious
+     - The accumulator writes back a + f and sends a + f + c to the
+       interpolator. c is specified as a delay.
+     - bench runs ``workload`` and ``ff_align`` (residual jitter)
+   * - R16
+     - A correlation over one 233 ns window reads two tones 1 MHz apart as
+       twice their amplitude, and an arbitrary static phase adds jitter of
+       its own.
+     - serious
+     - The write pass fits the constant and both tones to the residual of the
+       current estimate in every window, so close tones and the constant
+       separate over windows, and the phase is unwrapped against the
+       prediction.
+     - bench run ``workload`` (tones at 5 and 6 MHz with a static offset)
+   * - R17
+     - A request toggled during a ref reset is hidden from an edge detector,
+       so the dsp side waits for an acknowledge forever.
+     - serious
+     - Crossings compare levels. A receiver in reset follows its synchronizer,
+       so nothing hangs, and the next steering update sends the newest word.
+     - bench run ``reset_ref``
+   * - R18
+     - Words accepted right after a dsp reset travel with the reset depth,
+       before the programmed depth is reloaded about 30 cycles later.
+     - moderate
+     - The datapath stays in reset until the first reload, and that moment is
+       the end of the dsp reset.
+     - bench run ``reset_dsp``
+   * - R19
+     - An asynchronously cleared reset synchronizer changes its output at any
+       time, which violates setup and hold of every synchronous-reset
+       register and clock-gate enable.
+     - serious
+     - ``vtr_reset_sync`` is two plain flops, so assertion and release are
+       both synchronous. Its two edges are part of each minimum reset length.
+     - signoff crossings (reset scheme); bench run ``reset_min``
