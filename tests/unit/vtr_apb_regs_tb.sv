@@ -1,0 +1,1117 @@
+`timescale 1ps/1ps
+// Crossing testbench of the APB registers and the steering synchronizer.
+module vtr_apb_regs_tb;
+
+  localparam int DSP_PERIOD = 909;
+  localparam int APB_PERIOD = 10000;
+  localparam int REF_PERIOD = 6400;
+  localparam int RESET_CYCLES = 4;
+
+  localparam logic [11:0] ID          = 12'h000;
+  localparam logic [11:0] CTRL        = 12'h004;
+  localparam logic [11:0] DEPTH       = 12'h008;
+  localparam logic [11:0] LOOP_GAIN   = 12'h00C;
+  localparam logic [11:0] STEER_GAIN  = 12'h010;
+  localparam logic [11:0] DELAY_INIT  = 12'h014;
+  localparam logic [11:0] TONE1_FREQ  = 12'h018;
+  localparam logic [11:0] TONE2_FREQ  = 12'h01C;
+  localparam logic [11:0] EST_GAIN    = 12'h020;
+  localparam logic [11:0] DELAY       = 12'h040;
+  localparam logic [11:0] FREQ        = 12'h044;
+  localparam logic [11:0] STEER       = 12'h048;
+  localparam logic [11:0] FLAGS       = 12'h04C;
+  localparam logic [11:0] TONE1_AMP   = 12'h050;
+  localparam logic [11:0] TONE2_AMP   = 12'h054;
+  localparam logic [11:0] TONE1_OMEGA = 12'h058;
+  localparam logic [11:0] TONE2_OMEGA = 12'h05C;
+  localparam logic [11:0] PHASE       = 12'h060;
+
+  // CLOCKS
+  logic dsp_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic ref_clk = 1'b0;
+  int   dsp_phase;
+  int   apb_phase;
+  int   ref_phase;
+
+  initial begin
+    dsp_phase = $urandom_range(DSP_PERIOD - 1);
+    apb_phase = $urandom_range(APB_PERIOD - 1);
+    ref_phase = $urandom_range(REF_PERIOD - 1);
+  end
+
+  initial begin
+    #(1 + dsp_phase);
+    forever begin
+      #(DSP_PERIOD / 2) dsp_clk = 1'b1;
+      #(DSP_PERIOD - DSP_PERIOD / 2) dsp_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(1 + apb_phase);
+    forever begin
+      #(APB_PERIOD / 2) apb_clk = 1'b1;
+      #(APB_PERIOD / 2) apb_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(1 + ref_phase);
+    forever begin
+      #(REF_PERIOD / 2) ref_clk = 1'b1;
+      #(REF_PERIOD / 2) ref_clk = 1'b0;
+    end
+  end
+
+  // RESETS
+  logic dsp_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic ref_rst_n = 1'b0;
+  logic dsp_reset;
+  logic apb_reset;
+  logic ref_reset;
+
+  vtr_reset_sync u_dsp_reset_sync (
+    .clk(dsp_clk),
+    .rst_n(dsp_rst_n),
+    .test_mode(1'b0),
+    .rst(dsp_reset)
+  );
+
+  vtr_reset_sync u_apb_reset_sync (
+    .clk(apb_clk),
+    .rst_n(apb_rst_n),
+    .test_mode(1'b0),
+    .rst(apb_reset)
+  );
+
+  vtr_reset_sync u_ref_reset_sync (
+    .clk(ref_clk),
+    .rst_n(ref_rst_n),
+    .test_mode(1'b0),
+    .rst(ref_reset)
+  );
+
+  // DEVICE UNDER TEST
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
+  logic [31:0] apb_pwdata = 32'd0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        datapath_reset;
+  logic        loop_enable;
+  logic        ff_enable;
+  logic        freq_track;
+  logic        steer_enable;
+  logic [8:0]  depth;
+  logic [3:0]  kp;
+  logic [4:0]  ki;
+  logic [4:0]  skp;
+  logic [4:0]  ski;
+  logic [23:0] delay_init;
+  logic [23:0] tone1_freq;
+  logic [23:0] tone2_freq;
+  logic [2:0]  ga;
+  logic [3:0]  fs;
+  logic [1:0]  tone_freq_load;
+  int unsigned dsp_cycle = 0;
+
+  always @(posedge dsp_clk) begin
+    dsp_cycle <= dsp_cycle + 1;
+  end
+
+  vtr_apb_regs u_apb_regs (
+    .apb_clk(apb_clk),
+    .apb_reset(apb_reset),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .dsp_clk(dsp_clk),
+    .dsp_reset(dsp_reset),
+    .datapath_reset(datapath_reset),
+    .loop_enable(loop_enable),
+    .ff_enable(ff_enable),
+    .freq_track(freq_track),
+    .steer_enable(steer_enable),
+    .depth(depth),
+    .kp(kp),
+    .ki(ki),
+    .skp(skp),
+    .ski(ski),
+    .delay_init(delay_init),
+    .tone1_freq(tone1_freq),
+    .tone2_freq(tone2_freq),
+    .ga(ga),
+    .fs(fs),
+    .tone_freq_load(tone_freq_load),
+    .status_delay(dsp_cycle[23:0]),
+    .status_freq(dsp_cycle[23:0] ^ 24'h5A5A5A),
+    .status_steer(dsp_cycle[19:0] + 20'd3),
+    .status_delay_limit(dsp_cycle[3]),
+    .status_amp1({~dsp_cycle[15:0], dsp_cycle[15:0]}),
+    .status_amp2({dsp_cycle[15:0], ~dsp_cycle[15:0]}),
+    .status_omega1(dsp_cycle[23:0] + 24'd100),
+    .status_omega2(dsp_cycle[23:0] - 24'd100),
+    .status_phase(dsp_cycle[15:0] ^ 16'hC3C3)
+  );
+
+  logic [19:0] source_word = 20'd0;
+  logic        source_valid = 1'b0;
+  logic [19:0] steer_word;
+  logic        steer_req;
+  logic        steer_ack = 1'b0;
+
+  vtr_steer_sync u_steer_sync (
+    .dsp_clk(dsp_clk),
+    .dsp_reset(datapath_reset),
+    .word(source_word),
+    .word_valid(source_valid),
+    .ref_clk(ref_clk),
+    .ref_reset(ref_reset),
+    .steer_ack(steer_ack),
+    .steer_word(steer_word),
+    .steer_req(steer_req)
+  );
+
+  // BOOKKEEPING
+  int failures = 0;
+  int checks = 0;
+  int tests_passed = 0;
+  int tests_failed = 0;
+  int test_failures_start;
+  string test_name;
+
+  bit judging = 1'b0;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("ERROR %0t ps [%s] %s", $time, test_name, message);
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  task automatic begin_test(input string name);
+    test_name = name;
+    test_failures_start = failures;
+  endtask
+
+  task automatic end_test();
+    if (failures == test_failures_start) begin
+      tests_passed++;
+      $display("PASS %s", test_name);
+    end else begin
+      tests_failed++;
+      $display("FAIL %s (%0d errors)", test_name, failures - test_failures_start);
+    end
+  endtask
+
+  // REGISTER MODEL
+  logic [31:0] expected_config [1:8];
+
+  function automatic logic [31:0] config_mask(input logic [11:0] address);
+    case (address)
+      CTRL:       return 32'h0000_000F;
+      DEPTH:      return 32'h0000_01FF;
+      LOOP_GAIN:  return 32'h0000_1F0F;
+      STEER_GAIN: return 32'h0000_1F1F;
+      DELAY_INIT: return 32'h00FF_FFFF;
+      TONE1_FREQ: return 32'h00FF_FFFF;
+      TONE2_FREQ: return 32'h00FF_FFFF;
+      EST_GAIN:   return 32'h0000_0F07;
+      default:    return 32'h0000_0000;
+    endcase
+  endfunction
+
+  task automatic reset_config_model();
+    expected_config[1] = 32'h0;
+    expected_config[2] = 32'd300;
+    expected_config[3] = {19'd0, 5'd16, 4'd0, 4'd6};
+    expected_config[4] = {19'd0, 5'd12, 3'd0, 5'd8};
+    expected_config[5] = 32'h0060_0000;
+    expected_config[6] = 32'h0;
+    expected_config[7] = 32'h0;
+    expected_config[8] = {20'd0, 4'd4, 5'd0, 3'd1};
+  endtask
+
+  function automatic bit shadows_match();
+    return {steer_enable, freq_track, ff_enable, loop_enable} == expected_config[1][3:0]
+      && depth == expected_config[2][8:0]
+      && kp == expected_config[3][3:0]
+      && ki == expected_config[3][12:8]
+      && skp == expected_config[4][4:0]
+      && ski == expected_config[4][12:8]
+      && delay_init == expected_config[5][23:0]
+      && tone1_freq == expected_config[6][23:0]
+      && tone2_freq == expected_config[7][23:0]
+      && ga == expected_config[8][2:0]
+      && fs == expected_config[8][11:8];
+  endfunction
+
+  function automatic logic [31:0] status_value(input logic [11:0] address, input int unsigned cycle);
+    case (address)
+      DELAY:       return {8'd0, cycle[23:0]};
+      FREQ:        return {8'd0, cycle[23:0] ^ 24'h5A5A5A};
+      STEER:       return {12'd0, cycle[19:0] + 20'd3};
+      FLAGS:       return {31'd0, cycle[3]};
+      TONE1_AMP:   return {~cycle[15:0], cycle[15:0]};
+      TONE2_AMP:   return {cycle[15:0], ~cycle[15:0]};
+      TONE1_OMEGA: return {8'd0, cycle[23:0] + 24'd100};
+      TONE2_OMEGA: return {8'd0, cycle[23:0] - 24'd100};
+      PHASE:       return {16'd0, cycle[15:0] ^ 16'hC3C3};
+      default:     return 32'hDEAD_BEEF;
+    endcase
+  endfunction
+
+  // MONITORS
+  int config_loads = 0;
+  int tone_strobes [2];
+  logic apb_reset_seen = 1'b0;
+  logic ref_reset_seen = 1'b0;
+
+  initial begin
+    tone_strobes[0] = 0;
+    tone_strobes[1] = 0;
+  end
+
+  always @(posedge dsp_clk) begin
+    if (u_apb_regs.config_load) begin
+      config_loads++;
+    end
+    for (int tone = 0; tone < 2; tone++) begin
+      if (tone_freq_load[tone]) begin
+        tone_strobes[tone]++;
+      end
+    end
+  end
+
+  // A register output is judged in the cycles that follow a reset edge.
+  always @(posedge apb_clk) begin
+    if (judging && apb_reset_seen && apb_pready) begin
+      fail("apb_pready high during the APB reset");
+    end
+    apb_reset_seen <= apb_reset;
+  end
+
+  always @(posedge ref_clk) begin
+    if (judging && ref_reset_seen && steer_req) begin
+      fail("steer_req high during the ref reset");
+    end
+    ref_reset_seen <= ref_reset;
+  end
+
+  // SYNTHESIZER
+  // A four-phase responder that answers after a random delay and gives no
+  // acknowledge to a request that fell before it answered.
+  logic [19:0] received [$];
+  logic [19:0] produced [$];
+  logic [19:0] locked_word;
+  logic        word_locked = 1'b0;
+  logic        previous_req = 1'b0;
+  logic        previous_ack = 1'b0;
+  logic [19:0] previous_word = 20'd0;
+  int          response_wait = 0;
+  int          max_response = 6;
+  int          requests = 0;
+
+  always @(posedge ref_clk) begin
+    if (judging && steer_req && !previous_req) begin
+      requests++;
+      if (previous_ack) begin
+        fail("steer_req rose while steer_ack was high");
+      end
+      if (steer_word != previous_word) begin
+        fail("steer_word changed in the cycle in which steer_req rose");
+      end
+      locked_word = steer_word;
+      word_locked = 1'b1;
+    end
+    if (judging && word_locked && steer_word != locked_word) begin
+      fail($sformatf("steer_word changed during a transfer: %05h to %05h", locked_word, steer_word));
+    end
+    if (word_locked && !steer_req && !steer_ack) begin
+      word_locked = 1'b0;
+    end
+
+    if (steer_req != steer_ack) begin
+      if (response_wait == 0) begin
+        response_wait = $urandom_range(max_response, 1);
+      end else begin
+        response_wait--;
+        if (response_wait == 0) begin
+          if (steer_req) begin
+            received.push_back(steer_word);
+          end
+          steer_ack <= steer_req;
+        end
+      end
+    end else begin
+      response_wait = 0;
+    end
+
+    previous_req <= steer_req;
+    previous_ack <= steer_ack;
+    previous_word <= steer_word;
+  end
+
+  // STEERING SOURCE
+  logic [19:0] next_word = 20'h1_0000;
+  int          source_interval = 0;
+
+  task automatic send_update();
+    @(posedge dsp_clk);
+    while (datapath_reset) begin
+      @(posedge dsp_clk);
+    end
+    next_word = next_word + 20'h0_1235;
+    source_word <= next_word;
+    source_valid <= 1'b1;
+    produced.push_back(next_word);
+    @(posedge dsp_clk);
+    source_valid <= 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge dsp_clk);
+      if (source_interval > 0) begin
+        repeat (source_interval - 1) begin
+          @(posedge dsp_clk);
+        end
+        if (!datapath_reset && source_interval > 0) begin
+          send_update();
+        end
+      end
+    end
+  end
+
+  task automatic steering_quiet(input int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (waited < timeout_cycles) begin
+      @(posedge ref_clk);
+      if (!steer_req && !steer_ack && !u_steer_sync.transfer_pending && !u_steer_sync.word_waiting) begin
+        break;
+      end
+      waited++;
+    end
+    repeat (4) begin
+      @(posedge ref_clk);
+    end
+    check(waited < timeout_cycles, "steering handshake did not come to rest");
+  endtask
+
+  // The received words are an in-order subsequence of the produced words.
+  task automatic check_received(input bit expect_last);
+    int position;
+    bit found;
+    position = 0;
+    foreach (received[i]) begin
+      found = 1'b0;
+      while (position < produced.size()) begin
+        if (produced[position] == received[i]) begin
+          found = 1'b1;
+          position++;
+          break;
+        end
+        position++;
+      end
+      check(found, $sformatf("received word %05h is not in order among the produced words", received[i]));
+    end
+    if (expect_last) begin
+      check(received.size() > 0 && produced.size() > 0 && received[received.size() - 1] == produced[produced.size() - 1],
+            "the last produced steering word was not received");
+    end
+  endtask
+
+  // APB MASTER
+  int max_access_cycles = 40;
+
+  // Starts in the cycle after the current apb_clk edge and returns at the
+  // edge that ends the access; an APB reset pin drop abandons the access.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output int cycles,
+                            output bit abandoned);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    abandoned = 1'b0;
+    read_data = 32'd0;
+    error = 1'b0;
+    cycles = 0;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      cycles++;
+      if (!apb_rst_n) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (cycles >= max_access_cycles) begin
+        fail($sformatf("access to %03h did not end", address));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error,
+                           output int cycles);
+    logic [31:0] ignored;
+    bit abandoned;
+    apb_access(1'b1, address, data, ignored, error, cycles, abandoned);
+    if (!error && !abandoned && config_mask(address) != 0) begin
+      expected_config[address[5:2]] = data & config_mask(address);
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error,
+                          output int cycles);
+    bit abandoned;
+    apb_access(1'b0, address, 32'd0, data, error, cycles, abandoned);
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    int cycles;
+    @(posedge apb_clk);
+    apb_write(address, data, error, cycles);
+    check(!error, $sformatf("write of %03h ended with pslverr", address));
+  endtask
+
+  // RESET PULSES
+  // Each pulse holds its pin low for the minimum length, starting between edges.
+  task automatic pulse_dsp_reset(input int cycles);
+    #($urandom_range(DSP_PERIOD - 2, 1));
+    dsp_rst_n = 1'b0;
+    #(cycles * DSP_PERIOD);
+    dsp_rst_n = 1'b1;
+  endtask
+
+  time apb_released_at;
+
+  task automatic pulse_apb_reset(input int cycles);
+    #($urandom_range(APB_PERIOD - 2, 1));
+    apb_rst_n = 1'b0;
+    #(cycles * APB_PERIOD);
+    apb_rst_n = 1'b1;
+    apb_released_at = $time;
+  endtask
+
+  task automatic pulse_ref_reset(input int cycles);
+    #($urandom_range(REF_PERIOD - 2, 1));
+    ref_rst_n = 1'b0;
+    #(cycles * REF_PERIOD);
+    ref_rst_n = 1'b1;
+  endtask
+
+  // The dsp reset ends at the first reload after the release, and the
+  // reload must come within five apb_clk cycles of the release.
+  time released_at;
+  time ready_at;
+  time longest_reload = 0;
+
+  task automatic wait_datapath_ready(input bit timed = 1'b1);
+    int waited;
+    waited = 0;
+    while (!dsp_rst_n || !datapath_reset) begin
+      @(posedge dsp_clk);
+      waited++;
+      if (waited > 2000) begin
+        break;
+      end
+    end
+    released_at = $time;
+    while (datapath_reset && waited < 4000) begin
+      @(posedge dsp_clk);
+      waited++;
+    end
+    ready_at = $time;
+    check(!datapath_reset, "the datapath reset did not end");
+    if (timed && ready_at - released_at > longest_reload) begin
+      longest_reload = ready_at - released_at;
+    end
+    check(!timed || ready_at - released_at <= 5 * APB_PERIOD + 3 * DSP_PERIOD,
+          $sformatf("the reload took %0d ps after the dsp reset release", ready_at - released_at));
+  endtask
+
+  // The APB side sees the reload request fall a few apb_clk cycles after the load.
+  task automatic wait_reload_seen();
+    int waited;
+    waited = 0;
+    while (u_apb_regs.reload_apb && waited < 10) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    check(!u_apb_regs.reload_apb, "the APB side still sees the reload request");
+  endtask
+
+  task automatic wait_shadows(input string what);
+    int waited;
+    waited = 0;
+    while (!shadows_match() && waited < 200) begin
+      @(posedge dsp_clk);
+      waited++;
+    end
+    check(shadows_match(), $sformatf("shadows differ from the APB registers %s", what));
+  endtask
+
+  task automatic read_all_config(input string what);
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    for (int register = 1; register <= 8; register++) begin
+      @(posedge apb_clk);
+      apb_read(12'(register * 4), data, error, cycles);
+      check(!error && data == expected_config[register],
+            $sformatf("%s: register %03h reads %08h, expected %08h", what, register * 4, data,
+                      expected_config[register]));
+      check(cycles == 1, $sformatf("configuration read ended in access cycle %0d", cycles));
+    end
+  endtask
+
+  task automatic status_read_check(input logic [11:0] address, output int cycles);
+    logic [31:0] data;
+    bit error;
+    int unsigned first;
+    int unsigned last;
+    bit found;
+    @(posedge apb_clk);
+    first = dsp_cycle;
+    apb_read(address, data, error, cycles);
+    last = dsp_cycle;
+    found = 1'b0;
+    for (int unsigned cycle = first; cycle <= last; cycle++) begin
+      if (status_value(address, cycle) == data) begin
+        found = 1'b1;
+      end
+    end
+    check(!error, $sformatf("status read of %03h ended with pslverr", address));
+    check(found, $sformatf("status read of %03h returned %08h, taken outside the access", address, data));
+  endtask
+
+  // TESTS
+  logic [31:0] data;
+  bit          error;
+  int          cycles;
+  bit          abandoned;
+  int          loads_before;
+  int          strobes_before [2];
+  int          shortest;
+  int          longest;
+  logic [11:0] bad_address [8];
+
+  initial begin
+    reset_config_model();
+    if ($test$plusargs("quick")) begin
+      max_response = 3;
+    end
+
+    // POWER UP
+    begin_test("power_up");
+    repeat (8) begin
+      @(posedge apb_clk);
+    end
+    // judge nothing from before the resets acted
+    @(posedge dsp_clk);
+    tone_strobes[0] = 0;
+    tone_strobes[1] = 0;
+    config_loads = 0;
+    judging = 1'b1;
+    fork
+      begin
+        #($urandom_range(APB_PERIOD));
+        apb_rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(APB_PERIOD));
+        dsp_rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(APB_PERIOD));
+        ref_rst_n = 1'b1;
+      end
+    join
+    wait_datapath_ready();
+    check(shadows_match(), "shadows do not hold the reset values after the first reload");
+    check(tone_strobes[0] == 0 && tone_strobes[1] == 0, "a tone frequency strobe came with the reset values");
+    @(posedge apb_clk);
+    apb_read(ID, data, error, cycles);
+    check(!error && data == 32'h5654_5201, $sformatf("ID reads %08h", data));
+    check(cycles == 1, $sformatf("ID read ended in access cycle %0d", cycles));
+    read_all_config("reset values");
+    end_test();
+
+    // ACCESS TIMING
+    begin_test("access_timing");
+    shortest = 99;
+    longest = 0;
+    for (int repetition = 0; repetition < 8; repetition++) begin
+      @(posedge apb_clk);
+      loads_before = config_loads;
+      apb_write(DEPTH, 32'(100 + repetition), error, cycles);
+      check(!error, "DEPTH write ended with pslverr");
+      check(depth == 9'(100 + repetition), "the shadow does not hold the written value when the write ends");
+      check(config_loads == loads_before + 1, "a write made other than one load");
+      shortest = cycles < shortest ? cycles : shortest;
+      longest = cycles > longest ? cycles : longest;
+    end
+    $display("  configuration write: %0d to %0d access cycles", shortest, longest);
+    check(shortest >= 3 && longest <= 5, "configuration write outside 3 to 5 access cycles");
+    shortest = 99;
+    longest = 0;
+    for (logic [11:0] address = DELAY; address <= PHASE; address += 4) begin
+      status_read_check(address, cycles);
+      shortest = cycles < shortest ? cycles : shortest;
+      longest = cycles > longest ? cycles : longest;
+    end
+    $display("  status read: %0d to %0d access cycles", shortest, longest);
+    check(shortest >= 3 && longest <= 5, "status read outside 3 to 5 access cycles");
+    // back to back, with no idle cycle between the accesses
+    @(posedge apb_clk);
+    apb_read(CTRL, data, error, cycles);
+    apb_read(DEPTH, data, error, cycles);
+    check(!error && data == expected_config[2], "back-to-back read returned the wrong value");
+    apb_write(CTRL, 32'h5, error, cycles);
+    apb_write(CTRL, 32'hA, error, cycles);
+    check(!error && {steer_enable, freq_track, ff_enable, loop_enable} == 4'hA, "back-to-back write lost");
+    end_test();
+
+    // ERRORS
+    begin_test("slave_errors");
+    bad_address[0] = 12'h024;
+    bad_address[1] = 12'h03C;
+    bad_address[2] = 12'h064;
+    bad_address[3] = 12'h100;
+    bad_address[4] = 12'h800;
+    bad_address[5] = 12'hFFC;
+    bad_address[6] = 12'h030;
+    bad_address[7] = 12'h0FC;
+    foreach (bad_address[i]) begin
+      loads_before = config_loads;
+      @(posedge apb_clk);
+      apb_read(bad_address[i], data, error, cycles);
+      check(error && data == 0 && cycles == 1, $sformatf("read of unlisted %03h: pslverr %0b data %08h cycles %0d", bad_address[i], error, data, cycles));
+      @(posedge apb_clk);
+      apb_write(bad_address[i], 32'hFFFF_FFFF, error, cycles);
+      check(error && cycles == 1, $sformatf("write of unlisted %03h: pslverr %0b cycles %0d", bad_address[i], error, cycles));
+      check(config_loads == loads_before, "an unlisted access started a transfer");
+    end
+    for (logic [11:0] address = DELAY; address <= PHASE; address += 4) begin
+      loads_before = config_loads;
+      @(posedge apb_clk);
+      apb_write(address, 32'h1234_5678, error, cycles);
+      check(error && cycles == 1, $sformatf("write of status %03h: pslverr %0b cycles %0d", address, error, cycles));
+      check(config_loads == loads_before, "a write of a status register started a transfer");
+    end
+    @(posedge apb_clk);
+    apb_write(ID, 32'h0, error, cycles);
+    check(error && cycles == 1, "write of ID did not end with pslverr");
+    @(posedge apb_clk);
+    apb_read(ID | 12'h003, data, error, cycles);
+    check(!error && data == 32'h5654_5201, "address bits [1:0] are not ignored");
+    read_all_config("after refused writes");
+    check(shadows_match(), "a refused write changed a shadow");
+    end_test();
+
+    // RESERVED BITS
+    begin_test("reserved_bits");
+    for (int register = 1; register <= 8; register++) begin
+      write_ok(12'(register * 4), 32'hFFFF_FFFF);
+    end
+    read_all_config("all ones written");
+    check(shadows_match(), "shadows differ after writes of all ones");
+    for (int register = 1; register <= 8; register++) begin
+      write_ok(12'(register * 4), 32'h0);
+    end
+    read_all_config("zeros written");
+    check(shadows_match(), "shadows differ after writes of zero");
+    end_test();
+
+    // TONE FREQUENCY LOADS
+    begin_test("tone_loads");
+    for (int repetition = 0; repetition < 2; repetition++) begin
+      strobes_before[0] = tone_strobes[0];
+      strobes_before[1] = tone_strobes[1];
+      write_ok(TONE1_FREQ, 32'h0012_3456);
+      @(posedge dsp_clk);
+      check(tone_strobes[0] == strobes_before[0] + 1 && tone_strobes[1] == strobes_before[1],
+            "a TONE1_FREQ write gave other than one tone 1 strobe");
+      write_ok(TONE2_FREQ, 32'h0065_4321);
+      @(posedge dsp_clk);
+      check(tone_strobes[1] == strobes_before[1] + 1 && tone_strobes[0] == strobes_before[0] + 1,
+            "a TONE2_FREQ write gave other than one tone 2 strobe");
+      write_ok(DEPTH, 32'd310);
+      write_ok(EST_GAIN, 32'h0000_0302);
+      @(posedge dsp_clk);
+      check(tone_strobes[0] == strobes_before[0] + 1 && tone_strobes[1] == strobes_before[1] + 1,
+            "a write of another register gave a tone strobe");
+    end
+    // the strobe comes with the loaded word
+    fork
+      write_ok(TONE1_FREQ, 32'h00AB_CDEF);
+      begin
+        @(posedge dsp_clk iff tone_freq_load[0]);
+        check(tone1_freq == 24'hAB_CDEF, "tone 1 strobe came before its shadow loaded");
+      end
+    join
+    end_test();
+
+    // RELOAD AFTER A DSP RESET
+    begin_test("reload_counts");
+    for (int writes = 1; writes <= 4; writes++) begin
+      for (int write = 0; write < writes; write++) begin
+        write_ok(DEPTH, 32'(400 + 10 * writes + write));
+        write_ok(DELAY_INIT, 32'(24'h400000 + 24'(write)));
+      end
+      // the address bus is left on a tone register, which a reload must ignore
+      @(posedge apb_clk);
+      apb_read(TONE2_FREQ, data, error, cycles);
+      strobes_before[0] = tone_strobes[0];
+      strobes_before[1] = tone_strobes[1];
+      pulse_dsp_reset(RESET_CYCLES);
+      wait_datapath_ready();
+      check(shadows_match(), $sformatf("shadows not reloaded after %0d write pairs", writes));
+      check(tone_strobes[0] == strobes_before[0] && tone_strobes[1] == strobes_before[1],
+            "the reload gave a tone strobe");
+      wait_reload_seen();
+      status_read_check(DELAY, cycles);
+    end
+    // a status read fails at once while the dsp domain is in reset
+    fork
+      pulse_dsp_reset(100);
+      begin
+        #(4 * APB_PERIOD);
+        @(posedge apb_clk);
+        apb_read(DELAY, data, error, cycles);
+        check(error && data == 0 && cycles == 1,
+              $sformatf("status read in a dsp reset: pslverr %0b data %08h cycles %0d", error, data, cycles));
+      end
+    join
+    // and fails or returns a snapshot between the release and the reload
+    @(posedge apb_clk);
+    apb_read(DELAY, data, error, cycles);
+    check((error && data == 0) || (!error && cycles <= 5),
+          $sformatf("status read before the reload: pslverr %0b data %08h cycles %0d", error, data, cycles));
+    wait_datapath_ready(1'b0);
+    // a write during the dsp reset reaches the shadows by the reload
+    fork
+      pulse_dsp_reset(40);
+      begin
+        #(5 * DSP_PERIOD);
+        write_ok(DEPTH, 32'd123);
+      end
+    join
+    wait_datapath_ready();
+    check(shadows_match(), "a write during the dsp reset did not reach the shadows");
+    $display("  longest reload after a release: %0d ps", longest_reload);
+    end_test();
+
+    // DSP RESET DURING A CONFIGURATION WRITE
+    begin_test("dsp_reset_in_write");
+    for (int offset = 0; offset < 48; offset++) begin
+      @(posedge apb_clk);
+      fork
+        apb_write(DEPTH, 32'(200 + offset), error, cycles);
+        begin
+          #(offset * DSP_PERIOD);
+          pulse_dsp_reset(RESET_CYCLES);
+        end
+      join
+      check(!error, "write ended with pslverr across a dsp reset");
+      wait_datapath_ready();
+      check(shadows_match(), $sformatf("shadows wrong after a dsp reset at %0d dsp cycles into a write", offset));
+    end
+    end_test();
+
+    // APB RESET DURING A CONFIGURATION WRITE
+    begin_test("apb_reset_in_write");
+    for (int offset = 0; offset < 28; offset++) begin
+      write_ok(TONE1_FREQ, 32'h0000_7777);
+      repeat (2) begin
+        @(posedge dsp_clk);
+      end
+      strobes_before[0] = tone_strobes[0];
+      @(posedge apb_clk);
+      fork
+        apb_access(1'b1, DEPTH, 32'(450 + offset), data, error, cycles, abandoned);
+        begin
+          #(offset * APB_PERIOD / 4);
+          pulse_apb_reset(RESET_CYCLES);
+        end
+      join
+      reset_config_model();
+      @(posedge apb_clk iff !apb_reset);
+      check(!datapath_reset, "an APB reset put the dsp domain in reset");
+      wait_shadows($sformatf("after an APB reset %0d quarter cycles into a write", offset));
+      read_all_config("after an APB reset");
+      check(tone_strobes[0] == strobes_before[0], "an APB reset repeated the tone 1 load");
+    end
+    end_test();
+
+    // DSP RESET DURING A STATUS READ
+    begin_test("dsp_reset_in_read");
+    for (int offset = 0; offset < 48; offset++) begin
+      int unsigned first;
+      time reset_at;
+      @(posedge apb_clk);
+      first = dsp_cycle;
+      fork
+        apb_read(FREQ, data, error, cycles);
+        begin
+          #(offset * DSP_PERIOD);
+          reset_at = $time;
+          pulse_dsp_reset(RESET_CYCLES);
+        end
+      join
+      if (error) begin
+        check(data == 0, "a failed status read returned data");
+      end else begin
+        check(((data[23:0] ^ 24'h5A5A5A) - first[23:0]) <= 24'(offset + 3),
+              $sformatf("status read across a dsp reset returned %08h, not taken before the reset", data));
+      end
+      check(cycles <= 5, $sformatf("status read across a dsp reset ended in access cycle %0d", cycles));
+      wait_datapath_ready();
+    end
+    wait_reload_seen();
+    status_read_check(FREQ, cycles);
+    end_test();
+
+    // APB RESET DURING A STATUS READ
+    begin_test("apb_reset_in_read");
+    for (int offset = 0; offset < 24; offset++) begin
+      @(posedge apb_clk);
+      fork
+        apb_access(1'b0, PHASE, 32'd0, data, error, cycles, abandoned);
+        begin
+          #(offset * APB_PERIOD / 4);
+          pulse_apb_reset(RESET_CYCLES);
+        end
+      join
+      reset_config_model();
+      @(posedge apb_clk iff !apb_reset);
+      status_read_check(PHASE, cycles);
+      check(cycles <= 9, "the first status read after an APB reset took too long");
+    end
+    wait_shadows("after APB resets during reads");
+    end_test();
+
+    // FIRST CYCLE AFTER AN APB RESET
+    begin_test("apb_first_cycle");
+    for (bit early = 1'b0; ; early = 1'b1) begin
+      write_ok(CTRL, 32'h3);
+      pulse_apb_reset(RESET_CYCLES);
+      reset_config_model();
+      @(posedge apb_clk);
+      if (!early) begin
+        @(posedge apb_clk);
+      end
+      apb_read(CTRL, data, error, cycles);
+      check(!error && data == 32'h0, $sformatf("read at the reset release returned %08h", data));
+      check(cycles == 1 + int'(early), $sformatf("read at the reset release ended in access cycle %0d", cycles));
+      pulse_apb_reset(RESET_CYCLES);
+      @(posedge apb_clk);
+      if (!early) begin
+        @(posedge apb_clk);
+      end
+      apb_write(LOOP_GAIN, 32'h0000_0803, error, cycles);
+      check(!error, "write at the reset release failed");
+      wait_shadows("after a write at the APB reset release");
+      read_all_config("after a write at the APB reset release");
+      if (early) begin
+        break;
+      end
+    end
+    end_test();
+
+    // WRITE MEETING A RELOAD
+    begin_test("write_meets_reload");
+    for (int offset = 0; offset < 40; offset++) begin
+      fork
+        pulse_dsp_reset(RESET_CYCLES);
+        begin
+          #(offset * APB_PERIOD / 8);
+          write_ok(DEPTH, 32'(20 + offset));
+        end
+      join
+      wait_datapath_ready();
+      wait_shadows($sformatf("after a write %0d eighth cycles from a dsp reset", offset));
+    end
+    end_test();
+
+    // STEERING
+    begin_test("steering");
+    received.delete();
+    produced.delete();
+    for (int update = 0; update < 6; update++) begin
+      send_update();
+      steering_quiet(400);
+    end
+    check(received.size() == 6, $sformatf("%0d of 6 spaced steering words received", received.size()));
+    check_received(1'b1);
+    // updates faster than the handshake drop the older waiting words
+    source_interval = 7;
+    repeat (1500) begin
+      @(posedge dsp_clk);
+    end
+    source_interval = 0;
+    steering_quiet(400);
+    check_received(1'b1);
+    check(received.size() < produced.size(), "no word was dropped under fast updates");
+    $display("  %0d words produced, %0d received", produced.size(), received.size());
+    end_test();
+
+    // REF RESET IN EACH PHASE OF THE HANDSHAKE
+    // A slow synthesizer still holds steer_ack when the reset ends, and the
+    // next update is pending at once.
+    begin_test("ref_reset_phases");
+    max_response = 12;
+    for (int offset = 0; offset < 64; offset++) begin
+      received.delete();
+      produced.delete();
+      fork
+        send_update();
+        begin
+          #(offset * REF_PERIOD / 2);
+          pulse_ref_reset(RESET_CYCLES);
+        end
+      join
+      send_update();
+      steering_quiet(600);
+      check(!datapath_reset, "a ref reset put the dsp domain in reset");
+      check(shadows_match(), "a ref reset changed the shadows");
+      send_update();
+      steering_quiet(600);
+      check_received(1'b1);
+    end
+    max_response = 6;
+    end_test();
+
+    // DSP RESET DURING A STEERING TRANSFER
+    begin_test("dsp_reset_in_steering");
+    for (int offset = 0; offset < 32; offset++) begin
+      received.delete();
+      produced.delete();
+      fork
+        send_update();
+        begin
+          #(offset * REF_PERIOD / 2);
+          pulse_dsp_reset(RESET_CYCLES);
+        end
+      join
+      steering_quiet(400);
+      check(received.size() == 1 && received[0] == produced[0],
+            "a transfer in flight at a dsp reset did not end with its word");
+      wait_datapath_ready();
+      send_update();
+      steering_quiet(400);
+      check_received(1'b1);
+    end
+    end_test();
+
+    // ALL RESETS TOGETHER
+    begin_test("resets_together");
+    for (int offset = 0; offset < 12; offset++) begin
+      received.delete();
+      produced.delete();
+      write_ok(DEPTH, 32'd77);
+      fork
+        send_update();
+        begin
+          @(posedge apb_clk);
+          apb_access(1'b1, CTRL, 32'hF, data, error, cycles, abandoned);
+        end
+        begin
+          #(offset * 2 * DSP_PERIOD + 1000);
+          fork
+            pulse_dsp_reset(RESET_CYCLES);
+            pulse_apb_reset(RESET_CYCLES);
+            pulse_ref_reset(RESET_CYCLES);
+          join
+        end
+      join
+      reset_config_model();
+      @(posedge apb_clk iff !apb_reset);
+      while (datapath_reset && $time - apb_released_at <= 5 * APB_PERIOD + 3 * DSP_PERIOD) begin
+        @(posedge dsp_clk);
+      end
+      check(!datapath_reset, "the reload after all resets was late");
+      wait_shadows("after all resets");
+      read_all_config("after all resets");
+      steering_quiet(400);
+      send_update();
+      steering_quiet(400);
+      check_received(1'b1);
+    end
+    end_test();
+
+    // RESET WITH THE BANK GATE CLOSED
+    // Eight writes and the reset transfer flip the request level, so one of
+    // the two resets meets each level. The last write leaves a tone flag in
+    // the held word, which the reset must not send again.
+    begin_test("gate_reset");
+    repeat (2) begin
+      write_ok(CTRL, 32'hF);
+      write_ok(DEPTH, 32'd511);
+      write_ok(LOOP_GAIN, 32'h0000_0101);
+      write_ok(STEER_GAIN, 32'h0000_0202);
+      write_ok(DELAY_INIT, 32'h0012_3456);
+      write_ok(TONE2_FREQ, 32'h0000_2222);
+      write_ok(EST_GAIN, 32'h0000_0F07);
+      write_ok(TONE1_FREQ, 32'h0000_1111);
+      repeat (4) begin
+        @(posedge apb_clk);
+      end
+      check(!u_apb_regs.bank_enable, "the bank gate is open while idle");
+      strobes_before[0] = tone_strobes[0];
+      strobes_before[1] = tone_strobes[1];
+      pulse_apb_reset(RESET_CYCLES);
+      reset_config_model();
+      @(posedge apb_clk iff !apb_reset);
+      read_all_config("after an APB reset with the gate closed");
+      wait_shadows("after an APB reset with the gate closed");
+      check(tone_strobes[0] == strobes_before[0] && tone_strobes[1] == strobes_before[1],
+            "the reset values gave a tone strobe");
+    end
+    end_test();
+
+    $display("infra: %0d checks, %0d errors", checks, failures);
+    $display("%0d passed, %0d failed", tests_passed, tests_failed);
+    if (tests_failed != 0) begin
+      $fatal(1, "crossing testbench failed");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    repeat (200) begin
+      #(100_000_000);
+    end
+    $fatal(1, "watchdog: the testbench did not finish");
+  end
+
+endmodule
