@@ -1,0 +1,24 @@
+// One 128 x 64 register-file macro with its read and write ports on one clock.
+module vtr_ram_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rdata_out (read_data),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule
