@@ -1,6 +1,6 @@
 // Vireo-TR timing recovery for one digital subcarrier.
 module vireo_tr #(
-  parameter int FARROW_ORDER = 3
+  parameter int FARROW_ORDER = 2
 ) (
   input  logic         dsp_clk,
   input  logic         dsp_rst_n,
