@@ -9,6 +9,7 @@ export PYTHON NUM_CORES
 all: bench
 
 include flow/flow.mk
+include tests/xprop/xprop.mk
 
 # MODEL AND CASES
 # Regenerates tests/cases from the reference model; the result is committed.

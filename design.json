@@ -68,7 +68,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lock",
+      "+test=feedforward",
+      "+test=tone_step",
+      "+test=gaps",
+      "+test=reset_dsp",
+      "+test=reset_apb",
+      "+test=reset_ref",
+      "+test=reset_min",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",
