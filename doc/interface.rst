@@ -294,16 +294,22 @@ Access timing
   pending, then updates the register and starts a transfer of every
   configuration register. It ends (``apb_pready`` high) once the dsp domain
   has acknowledged the transfer, so the shadow registers hold the new value
-  when the write ends. This takes 3 to 5 apb_clk cycles.
+  when the write ends. With nothing pending it ends in its fourth access
+  cycle, or its fifth when a synchronizer resolves late (3 or 4 wait states).
 - A read of a status register requests a snapshot of every status field from
   the dsp domain and ends once the snapshot has arrived, with the field from
-  that snapshot. This takes 3 to 5 apb_clk cycles.
+  that snapshot. It takes 3 or 4 wait states, as a write does.
+- Every write transfers all configuration registers, so a change of several
+  registers is not atomic. DELAY_INIT acts only while LOOP_ENABLE is 0, so
+  CTRL is best written last.
 - While the dsp domain is in reset, or has not yet reloaded its shadows after
   a reset (the reload request is raised), a status read ends in its first
   access cycle with ``apb_pslverr`` and read data 0. Configuration writes are
   accepted then and reach the dsp domain by its reload.
 - During an APB reset ``apb_pready`` is low. At the end of an APB reset one
   configuration transfer copies the reset values into the shadow registers.
+  An access whose access phase is already running when the APB reset ends is
+  served one cycle later.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -332,8 +338,9 @@ Requests that meet
        ``steer_ack`` is low, and the next steering update sends the newest
        word
    * - a steering transfer and a dsp reset
-     - the transfer ends normally with the held word; the dsp side then clears
-       its word to 0 and sends it at the next update
+     - the transfer ends normally with the held word, and a newer word still
+       waiting is dropped. The next steering update after the reset sends the
+       restarted filter's word
    * - a write of DEPTH while words flow
      - the read pointer jumps in the cycle in which the shadow loads: words are
        skipped or repeated once
@@ -346,5 +353,5 @@ The handshake is four-phase on ref_clk. When a steering word is pending and
 cycle later. The synthesizer takes the word and raises ``steer_ack``. Then
 ``steer_req`` falls, and the transfer ends when ``steer_ack`` is low again.
 ``steer_word`` does not change from the rise of ``steer_req`` until the fall of
-``steer_ack``. The word is two's complement, and a positive word asks for a
+``steer_ack``, and it has no reset, so it keeps its value through a ref reset. The word is two's complement, and a positive word asks for a
 higher sampling frequency.

@@ -168,10 +168,18 @@ With M the 8-bit fraction (mu = M / 256) the stages are:
    * - P+3 .. 6
      - Y delayed, so that there are exactly 6 stages at every order
 
-M is carried along the stages with the data. Every intermediate value is exact
-for any 8-bit input (18 signed bits suffice), so only the listed shifts round.
+M is carried along the stages with the data, in a copy for each output so that
+it stays beside its multiplier. Each stage register holds the sum with the
+next coefficient already added, ``A + 4 Ci`` (and the rounding constant at the
+last step), which is exact because ``floor((X M + 256 k) / 256) = floor(X M /
+256) + k``; the add then sits ahead of the register instead of ahead of the
+multiplier. Coefficients need 13 signed bits and every Horner value 16, which
+a search over all tap corners and every M confirms (largest magnitude
+12,240), so only the listed shifts round.
 The output port register loads Y when its valid bit is set, and ``out_data``
-holds the last valid word otherwise. Y of lane l, polarization p and part q is
+holds the last valid word otherwise. The window's stored words, the output
+port register and ``out_start`` reset to 0, so the first outputs after a dsp
+reset interpolate zeros in the words not yet received. Y of lane l, polarization p and part q is
 ``out_data[40l + 20p + 10q +: 10]``.
 
 Sample latency
@@ -311,8 +319,9 @@ Steering
 --------
 
 The synthesizer takes the whole frequency offset, so the delay stays near the
-middle of the window. In every cycle in which the write counter's bits [7:0]
-are 0 (once per window, after the first word) the steering filter reads the
+middle of the window. Once per window, when the port register loads a word
+whose index has bits [7:0] equal to 0, other than the first word after a reset
+(so first at index 256), the steering filter reads the
 distance from the middle, ``x = a - 3 * 2^21``, and computes
 
 - ``SI = sat(SI + (x >>> SKI), 32)``
@@ -463,7 +472,8 @@ the reset synchronizers are the only flops left out of scan.
 - dsp_clk domain: the datapath is held in reset until the first reload of the
   shadow registers after the release, and that moment is the end of the dsp
   reset. ``in_valid`` is ignored and ``out_valid`` is low until then. The
-  reload takes 3 to 5 apb_clk cycles (about 30 to 60 dsp cycles).
+  reload ends within 4 apb_clk cycles of the release (24 to 33 dsp cycles in
+  the bench), and the datapath leaves reset one edge after the shadows load.
 
 A reset of one domain alone clears that domain and nothing else. The
 configuration registers survive a dsp or ref reset, the shadow registers and
