@@ -231,36 +231,47 @@ module vtr_apb_regs (
     end
   end
 
-  // Request toggles are never reset, so no reset creates or hides a transfer.
+  // REQUEST LEVELS
+  // A reset that lowers a high request starts one more transfer of the held
+  // word. The dsp side answers every change within three dsp_clk edges, well
+  // inside one apb_clk cycle, so that transfer repeats values it already holds.
   always_ff @(posedge apb_clk) begin
-    if (config_start) begin
+    if (apb_reset) begin
+      config_request <= 1'b0;
+    end else if (config_start) begin
       config_request <= !config_request;
     end
   end
 
   always_ff @(posedge apb_clk) begin
-    if (status_start) begin
+    if (apb_reset) begin
+      status_request <= 1'b0;
+    end else if (status_start) begin
       status_request <= !status_request;
     end
   end
 
+  // The tone flags clear at the edge that lowers the request, so the
+  // transfer made by a reset never repeats a tone load.
   always_ff @(posedge apb_clk) begin
-    if (config_start) begin
+    if (apb_reset) begin
+      tone_load_value <= 2'b00;
+    end else if (config_start) begin
       tone_load_value[0] <= bank_write && word_address == ADDRESS_TONE1_FREQ;
       tone_load_value[1] <= bank_write && word_address == ADDRESS_TONE2_FREQ;
     end
   end
 
   // BANK REGISTERS
-  // The bank keeps its contents through a reset while a transfer is pending,
-  // because the dsp side may be loading it. The reset values then follow
-  // with the first transfer after the reset.
+  // The bank keeps its contents through a reset while the request is high
+  // or a transfer is pending, because the dsp side may be loading it. The
+  // reset values then follow with the first transfer after the reset.
   logic bank_clk;
   logic bank_enable;
   logic load_defaults;
 
   assign bank_enable = bank_write || boot || apb_reset;
-  assign load_defaults = (apb_reset || boot) && !config_pending;
+  assign load_defaults = (apb_reset || boot) && !config_pending && !config_request;
 
   vtr_clock_gate u_bank_gate (
     .clk(apb_clk),

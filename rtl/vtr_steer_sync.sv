@@ -41,11 +41,20 @@ module vtr_steer_sync (
   assign transfer_pending = send_request != acknowledge_dsp;
   assign send = !dsp_reset && !transfer_pending && (word_valid || word_waiting);
 
-  // The held word and the request toggle are never reset, so a transfer in
-  // flight at a dsp reset ends normally with its word.
+  // The held word has no reset and changes only with a new request, so a
+  // transfer made or cancelled by a dsp reset carries the last word sent.
   always_ff @(posedge dsp_clk) begin
     if (send) begin
       held_word <= word;
+    end
+  end
+
+  // A dsp reset lowers the request. That cancels a transfer raised from
+  // level 0 and repeats the last one after a rest at level 1.
+  always_ff @(posedge dsp_clk) begin
+    if (dsp_reset) begin
+      send_request <= 1'b0;
+    end else if (send) begin
       send_request <= !send_request;
     end
   end

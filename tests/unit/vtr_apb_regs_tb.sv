@@ -6,6 +6,7 @@ module vtr_apb_regs_tb;
   localparam int APB_PERIOD = 10000;
   localparam int REF_PERIOD = 6400;
   localparam int RESET_CYCLES = 4;
+  localparam int STEER_FIRST_GAP = 256;           // dsp cycles from a reset end to the first steering word
 
   localparam logic [11:0] ID          = 12'h000;
   localparam logic [11:0] CTRL        = 12'h004;
@@ -314,6 +315,99 @@ module vtr_apb_regs_tb;
     ref_reset_seen <= ref_reset;
   end
 
+  // HELD WORDS
+  // A receiver may only load a word that has not changed since the last
+  // change of the request level it answers. Changes are stamped 1 ps after
+  // the sender's edge, once its registers have settled.
+  logic [112:0] config_word;
+  logic [197:0] snapshot_word;
+  logic [112:0] config_word_seen;
+  logic [197:0] snapshot_word_seen;
+  logic [19:0]  steering_word_seen;
+  logic         config_request_seen;
+  logic         status_acknowledge_seen;
+  logic         steering_request_seen;
+  time          config_word_at = 0;
+  time          config_request_at = 0;
+  time          snapshot_word_at = 0;
+  time          status_acknowledge_at = 0;
+  time          steering_word_at = 0;
+  time          steering_request_at = 0;
+
+  assign config_word = {u_apb_regs.ctrl_value, u_apb_regs.depth_value, u_apb_regs.kp_value,
+                        u_apb_regs.ki_value, u_apb_regs.skp_value, u_apb_regs.ski_value,
+                        u_apb_regs.delay_init_value, u_apb_regs.tone1_freq_value,
+                        u_apb_regs.tone2_freq_value, u_apb_regs.ga_value, u_apb_regs.fs_value,
+                        u_apb_regs.tone_load_value};
+  assign snapshot_word = {u_apb_regs.snapshot_valid, u_apb_regs.snapshot_delay, u_apb_regs.snapshot_freq,
+                          u_apb_regs.snapshot_steer, u_apb_regs.snapshot_delay_limit,
+                          u_apb_regs.snapshot_amp1, u_apb_regs.snapshot_amp2,
+                          u_apb_regs.snapshot_omega1, u_apb_regs.snapshot_omega2,
+                          u_apb_regs.snapshot_phase};
+
+  always @(posedge apb_clk) begin
+    #1;
+    if (config_word != config_word_seen) begin
+      config_word_at = $time;
+    end
+    if (u_apb_regs.config_request != config_request_seen) begin
+      config_request_at = $time;
+    end
+    config_word_seen = config_word;
+    config_request_seen = u_apb_regs.config_request;
+  end
+
+  always @(posedge dsp_clk) begin
+    #1;
+    if (snapshot_word != snapshot_word_seen) begin
+      snapshot_word_at = $time;
+    end
+    if (u_apb_regs.status_acknowledge != status_acknowledge_seen) begin
+      status_acknowledge_at = $time;
+    end
+    if (u_steer_sync.held_word != steering_word_seen) begin
+      steering_word_at = $time;
+    end
+    if (u_steer_sync.send_request != steering_request_seen) begin
+      steering_request_at = $time;
+    end
+    snapshot_word_seen = snapshot_word;
+    status_acknowledge_seen = u_apb_regs.status_acknowledge;
+    steering_word_seen = u_steer_sync.held_word;
+    steering_request_seen = u_steer_sync.send_request;
+  end
+
+  always @(posedge dsp_clk) begin
+    if (judging && u_apb_regs.config_load && config_word_at > config_request_at) begin
+      fail($sformatf("shadows loaded a configuration word that changed %0d ps after its request",
+                     config_word_at - config_request_at));
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (judging && u_apb_regs.status_done && snapshot_word_at > status_acknowledge_at) begin
+      fail($sformatf("status read returned a snapshot that changed %0d ps after its acknowledge",
+                     snapshot_word_at - status_acknowledge_at));
+    end
+  end
+
+  always @(posedge ref_clk) begin
+    if (judging && u_steer_sync.load_word && steering_word_at > steering_request_at) begin
+      fail($sformatf("steer_word loaded a held word that changed %0d ps after its request",
+                     steering_word_at - steering_request_at));
+    end
+  end
+
+  // SHADOWS DURING AN APB RESET
+  bit watching_shadows = 1'b0;
+  bit shadows_changed = 1'b0;
+
+  always @(posedge dsp_clk) begin
+    if (watching_shadows && !shadows_match()) begin
+      shadows_changed = 1'b1;
+    end
+  end
+
   // SYNTHESIZER
   // A four-phase responder that answers after a random delay and gives no
   // acknowledge to a request that fell before it answered.
@@ -415,14 +509,24 @@ module vtr_apb_regs_tb;
     check(waited < timeout_cycles, "steering handshake did not come to rest");
   endtask
 
+  // Brings the steering request to a level with one spaced transfer if needed.
+  task automatic steering_level(input bit level);
+    if (u_steer_sync.send_request != level) begin
+      send_update();
+      steering_quiet(400);
+    end
+    check(u_steer_sync.send_request == level, "the steering request did not reach the wanted level");
+  endtask
+
   // The received words are an in-order subsequence of the produced words.
-  task automatic check_received(input bit expect_last);
+  // Across a dsp reset the last word sent may arrive once more.
+  task automatic check_received(input bit expect_last, input bit allow_repeat = 1'b0);
     int position;
     bit found;
     position = 0;
     foreach (received[i]) begin
-      found = 1'b0;
-      while (position < produced.size()) begin
+      found = allow_repeat && i > 0 && received[i] == received[i - 1];
+      while (!found && position < produced.size()) begin
         if (produced[position] == received[i]) begin
           found = 1'b1;
           position++;
@@ -784,9 +888,13 @@ module vtr_apb_regs_tb;
     begin_test("reload_counts");
     for (int writes = 1; writes <= 4; writes++) begin
       for (int write = 0; write < writes; write++) begin
-        write_ok(DEPTH, 32'(400 + 10 * writes + write));
-        write_ok(DELAY_INIT, 32'(24'h400000 + 24'(write)));
+        if (write % 2 == 0) begin
+          write_ok(DEPTH, 32'(400 + 10 * writes + write));
+        end else begin
+          write_ok(DELAY_INIT, 32'(24'h400000 + 24'(write)));
+        end
       end
+      $display("  %0d writes, request level %0b", writes, u_apb_regs.config_request);
       // the address bus is left on a tone register, which a reload must ignore
       @(posedge apb_clk);
       apb_read(TONE2_FREQ, data, error, cycles);
@@ -848,27 +956,36 @@ module vtr_apb_regs_tb;
     end_test();
 
     // APB RESET DURING A CONFIGURATION WRITE
+    // The interrupted write starts from either request level and carries a
+    // tone flag, which must reach the dsp side at most once.
     begin_test("apb_reset_in_write");
-    for (int offset = 0; offset < 28; offset++) begin
-      write_ok(TONE1_FREQ, 32'h0000_7777);
-      repeat (2) begin
-        @(posedge dsp_clk);
-      end
-      strobes_before[0] = tone_strobes[0];
-      @(posedge apb_clk);
-      fork
-        apb_access(1'b1, DEPTH, 32'(450 + offset), data, error, cycles, abandoned);
-        begin
-          #(offset * APB_PERIOD / 4);
-          pulse_apb_reset(RESET_CYCLES);
+    for (int level = 0; level < 2; level++) begin
+      for (int offset = 0; offset < 28; offset++) begin
+        write_ok(TONE1_FREQ, 32'h0000_7777);
+        if (u_apb_regs.config_request != level[0]) begin
+          write_ok(DEPTH, 32'd444);
         end
-      join
-      reset_config_model();
-      @(posedge apb_clk iff !apb_reset);
-      check(!datapath_reset, "an APB reset put the dsp domain in reset");
-      wait_shadows($sformatf("after an APB reset %0d quarter cycles into a write", offset));
-      read_all_config("after an APB reset");
-      check(tone_strobes[0] == strobes_before[0], "an APB reset repeated the tone 1 load");
+        repeat (2) begin
+          @(posedge dsp_clk);
+        end
+        strobes_before[0] = tone_strobes[0];
+        strobes_before[1] = tone_strobes[1];
+        @(posedge apb_clk);
+        fork
+          apb_access(1'b1, TONE2_FREQ, 32'(24'h45_0000 + offset), data, error, cycles, abandoned);
+          begin
+            #(offset * APB_PERIOD / 4);
+            pulse_apb_reset(RESET_CYCLES);
+          end
+        join
+        reset_config_model();
+        @(posedge apb_clk iff !apb_reset);
+        check(!datapath_reset, "an APB reset put the dsp domain in reset");
+        wait_shadows($sformatf("after an APB reset %0d quarter cycles into a write from level %0d", offset, level));
+        read_all_config("after an APB reset");
+        check(tone_strobes[0] == strobes_before[0], "an APB reset repeated the tone 1 load");
+        check(tone_strobes[1] - strobes_before[1] <= 1, "an APB reset repeated the tone 2 load");
+      end
     end
     end_test();
 
@@ -901,13 +1018,17 @@ module vtr_apb_regs_tb;
     end_test();
 
     // APB RESET DURING A STATUS READ
+    // Each offset is taken once from each request level.
     begin_test("apb_reset_in_read");
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int step = 0; step < 48; step++) begin
+      if (u_apb_regs.status_request != step[0]) begin
+        status_read_check(PHASE, cycles);
+      end
       @(posedge apb_clk);
       fork
         apb_access(1'b0, PHASE, 32'd0, data, error, cycles, abandoned);
         begin
-          #(offset * APB_PERIOD / 4);
+          #((step / 2) * APB_PERIOD / 4);
           pulse_apb_reset(RESET_CYCLES);
         end
       join
@@ -1010,25 +1131,102 @@ module vtr_apb_regs_tb;
     max_response = 6;
     end_test();
 
-    // DSP RESET DURING A STEERING TRANSFER
+    // DSP RESET IN EVERY CYCLE OF A STEERING TRANSFER
+    // From level 1 the reset leaves the request low, so the transfer ends
+    // normally. From level 0 it lowers the request again: the ref side sends
+    // the held word once, not at all, or twice when it answered before it saw
+    // the reset. The loop filter sends its first word after a reset at the
+    // end of the first window, which the spaced pass copies. The immediate
+    // pass sends at the end of the reset, where a word that meets a cancelled
+    // handshake may be lost, but must not be sent while it changes.
     begin_test("dsp_reset_in_steering");
-    for (int offset = 0; offset < 32; offset++) begin
-      received.delete();
-      produced.delete();
-      fork
-        send_update();
-        begin
-          #(offset * REF_PERIOD / 2);
-          pulse_dsp_reset(RESET_CYCLES);
+    for (int pass = 0; pass < 4; pass++) begin
+      bit level;
+      bit immediate;
+      int outcomes [3];
+      int lost;
+      level = pass[0];
+      immediate = pass[1];
+      outcomes = '{0, 0, 0};
+      lost = 0;
+      for (int offset = 0; offset < 150; offset++) begin
+        int held_count;
+        steering_level(level);
+        received.delete();
+        produced.delete();
+        fork
+          send_update();
+          begin
+            repeat (offset) begin
+              @(posedge dsp_clk);
+            end
+            pulse_dsp_reset(RESET_CYCLES);
+          end
+        join
+        wait_datapath_ready();
+        if (immediate) begin
+          send_update();
         end
-      join
-      steering_quiet(400);
-      check(received.size() == 1 && received[0] == produced[0],
-            "a transfer in flight at a dsp reset did not end with its word");
+        repeat (STEER_FIRST_GAP) begin
+          @(posedge dsp_clk);
+        end
+        steering_quiet(400);
+        held_count = 0;
+        foreach (received[i]) begin
+          if (received[i] == produced[0]) begin
+            held_count++;
+          end
+        end
+        check_received(1'b0, 1'b1);
+        if (level) begin
+          check(held_count == 1, $sformatf("a transfer from level 1 cut by a dsp reset %0d cycles in gave %0d words",
+                                           offset, held_count));
+        end else begin
+          check(held_count <= 2, $sformatf("a transfer from level 0 cut by a dsp reset %0d cycles in gave %0d words",
+                                           offset, held_count));
+        end
+        if (held_count <= 2) begin
+          outcomes[held_count]++;
+        end
+        if (immediate && (received.size() == 0 || received[received.size() - 1] != produced[1])) begin
+          lost++;
+        end
+        if (!immediate) begin
+          check(received.size() == held_count, "a word other than the held one was sent across a dsp reset");
+        end
+        send_update();
+        steering_quiet(400);
+        check_received(1'b1, 1'b1);
+      end
+      $display("  %s from level %0d: %0d cancelled, %0d sent once, %0d sent twice, %0d next words lost",
+               immediate ? "immediate" : "spaced", level, outcomes[0], outcomes[1], outcomes[2], lost);
+      check(immediate || lost == 0, "a spaced word was lost");
+    end
+    end_test();
+
+    // DSP RESET AFTER ODD AND EVEN STEERING COUNTS
+    // At level 1 the reset lowers the request, so the last word is sent again.
+    begin_test("dsp_reset_steering_counts");
+    for (int transfers = 1; transfers <= 4; transfers++) begin
+      int received_before;
+      logic [19:0] last_word;
+      steering_level(1'b0);
+      for (int transfer = 0; transfer < transfers; transfer++) begin
+        send_update();
+        steering_quiet(400);
+      end
+      received_before = received.size();
+      last_word = received[received.size() - 1];
+      pulse_dsp_reset(RESET_CYCLES);
       wait_datapath_ready();
-      send_update();
+      repeat (STEER_FIRST_GAP) begin
+        @(posedge dsp_clk);
+      end
       steering_quiet(400);
-      check_received(1'b1);
+      check(received.size() == received_before + transfers % 2,
+            $sformatf("a dsp reset after %0d steering transfers sent %0d words", transfers, received.size() - received_before));
+      check(received[received.size() - 1] == last_word, "a dsp reset sent other than the last word");
+      check(u_steer_sync.send_request == 1'b0 && !u_steer_sync.transfer_pending, "the steering request is not at rest at level 0");
     end
     end_test();
 
@@ -1069,11 +1267,14 @@ module vtr_apb_regs_tb;
     end_test();
 
     // RESET WITH THE BANK GATE CLOSED
-    // Eight writes and the reset transfer flip the request level, so one of
-    // the two resets meets each level. The last write leaves a tone flag in
-    // the held word, which the reset must not send again.
+    // One reset meets each request level. The last write leaves a tone flag
+    // in the held word, which the reset must not send again, and the shadows
+    // keep the written values until the reset ends.
     begin_test("gate_reset");
-    repeat (2) begin
+    for (int level = 0; level < 2; level++) begin
+      if (u_apb_regs.config_request != level[0]) begin
+        write_ok(CTRL, 32'h7);
+      end
       write_ok(CTRL, 32'hF);
       write_ok(DEPTH, 32'd511);
       write_ok(LOOP_GAIN, 32'h0000_0101);
@@ -1086,11 +1287,16 @@ module vtr_apb_regs_tb;
         @(posedge apb_clk);
       end
       check(!u_apb_regs.bank_enable, "the bank gate is open while idle");
+      check(u_apb_regs.config_request == level[0], "the reset does not meet the wanted request level");
       strobes_before[0] = tone_strobes[0];
       strobes_before[1] = tone_strobes[1];
+      shadows_changed = 1'b0;
+      watching_shadows = 1'b1;
       pulse_apb_reset(RESET_CYCLES);
-      reset_config_model();
       @(posedge apb_clk iff !apb_reset);
+      watching_shadows = 1'b0;
+      check(!shadows_changed, $sformatf("the shadows changed during an APB reset at level %0d", level));
+      reset_config_model();
       read_all_config("after an APB reset with the gate closed");
       wait_shadows("after an APB reset with the gate closed");
       check(tone_strobes[0] == strobes_before[0] && tone_strobes[1] == strobes_before[1],
