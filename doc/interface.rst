@@ -338,9 +338,23 @@ Requests that meet
        ``steer_ack`` is low, and the next steering update sends the newest
        word
    * - a steering transfer and a dsp reset
-     - the transfer ends normally with the held word, and a newer word still
-       waiting is dropped. The next steering update after the reset sends the
-       restarted filter's word
+     - the reset lowers the request. A transfer that the ref side has seen ends
+       with the held word, one it has not seen is dropped, and an acknowledged
+       one may send the held word once more. The next steering update after
+       the reset sends the restarted filter's word
+   * - a steering update while the ref side completes a transfer cancelled by
+       a dsp reset
+     - the word is acknowledged without being sent, and the next update sends
+       a newer word. The first update comes 256 words after the reset, so
+       this needs a synthesizer slower than about 30 ref_clk cycles for one
+       handshake
+   * - a configuration write and an APB reset
+     - the write does not end. The shadows keep their values, or take the
+       written value if its transfer had started, and the reset values follow
+       at the end of the reset. A TONEn_FREQ write loads its tone at most once
+   * - a status read and an APB reset
+     - the read does not end, and the first read after the reset makes its own
+       snapshot
    * - a write of DEPTH while words flow
      - the read pointer jumps in the cycle in which the shadow loads: words are
        skipped or repeated once
@@ -353,5 +367,7 @@ The handshake is four-phase on ref_clk. When a steering word is pending and
 cycle later. The synthesizer takes the word and raises ``steer_ack``. Then
 ``steer_req`` falls, and the transfer ends when ``steer_ack`` is low again.
 ``steer_word`` does not change from the rise of ``steer_req`` until the fall of
-``steer_ack``, and it has no reset, so it keeps its value through a ref reset. The word is two's complement, and a positive word asks for a
+``steer_ack``, and it has no reset, so it keeps its value through a ref reset.
+A dsp reset can make the ref side send the held word once more, so the
+synthesizer may receive the same word twice in a row. The word is two's complement, and a positive word asks for a
 higher sampling frequency.

@@ -477,8 +477,9 @@ the reset synchronizers are the only flops left out of scan.
 
 A reset of one domain alone clears that domain and nothing else. The
 configuration registers survive a dsp or ref reset, the shadow registers and
-every loop and estimator state survive an APB reset until the next reload, and
-the steering word held by the synthesizer is not touched by a dsp reset.
+every loop and estimator state survive an APB reset until the transfer at its
+end, and a dsp reset leaves the steering word held by the synthesizer as it
+is, although it may send that word once more.
 
 .. list-table:: Minimum reset lengths (pin low)
    :header-rows: 1
@@ -492,7 +493,9 @@ the steering word held by the synthesizer is not touched by a dsp reset.
        synchronous-reset register, with one cycle of margin
    * - apb_rst_n
      - 4 apb_clk cycles
-     - the same, in the APB domain
+     - the domain is in reset for four edges: the first lowers the request
+       levels, and the acknowledges of the dsp side reach the APB side by the
+       fourth, even when a synchronizer resolves one edge late
    * - ref_rst_n
      - 4 ref_clk cycles
      - the same; the handshake itself waits for ``steer_ack`` low after reset,
@@ -538,9 +541,21 @@ it in the cycle in which it sees the transfer.
      - steering word, 20 bits
      - a new steering word while no transfer is pending
 
-- A receiver in its own reset follows its synchronizer, so it sees no pending
-  transfer and loads nothing. A sender's request flop is never reset. No
+- Each request flop has a synchronous reset to 0 by its own domain's reset
+  (``config_request`` and ``status_request`` by the APB reset,
+  ``send_request`` by the dsp reset). The held words have no reset, and no
   reset of one domain clears a flop of another.
+- A receiver in its own reset follows its synchronizer, so it sees no pending
+  transfer and loads nothing. A receiver never loads a word other than the
+  held one: a sender reset that lowers a request either starts one more
+  transfer of the unchanged held word or cancels a pending one.
+- During an APB reset the bank keeps its contents while a transfer is
+  pending, and the dsp side answers every change of the request within three
+  dsp_clk edges, well inside one apb_clk cycle. The reset values reach the
+  shadows with the transfer at the end of the APB reset.
+- The held steering word changes only with the first steering update after a
+  dsp reset, 256 words after the reset ends, so the ref side never loads a
+  changing word. It may send the held word once more after a dsp reset.
 - A dsp reset is followed by a reload because the dsp side raises the reload
   request level while in reset and until its first load. The APB side
   answers a raised request with a configuration transfer whenever none is
