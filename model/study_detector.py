@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from vtr import control, signal  # noqa: E402
+
+WARMUP = 16
+
+
+class AlternatingDetector(control.TimingDetector):
+    """A proposed variant, not the RTL: every second valid word the window is
+    taken one sample earlier (lane 3 of the word before the window in, lane 3
+    of the newest word out). The stationary leakage term changes sign with the
+    parity of the window start, so it cancels on average."""
+
+    def reset(self):
+        super().reset()
+        self.lane3 = [[0j, 0j] for _ in range(self.words + 1)]
+        self.lane3_next = [0j, 0j]
+        self.parity = 0
+
+    def product_bins(self):
+        if not self.parity:
+            return self.bins
+        out = []
+        for pol, (x, z) in enumerate(self.bins):
+            d = self.lane3[self.words][pol] - self.lane3[0][pol]
+            dr, di = int(d.real), int(d.imag)
+            out.append(((x[0] - di, x[1] + dr), (z[0] + di, z[1] - dr)))
+        return out
+
+    def step(self, rst, data, valid, index):
+        shifting = self.valid[0] and not rst
+        out = super().step(rst, data, valid, index)
+        if rst:
+            return out
+        if shifting:
+            self.lane3 = [list(self.lane3_next)] + self.lane3[:-1]
+            self.parity ^= 1
+        if valid:
+            self.lane3_next = [complex(control.sample(data, self.width, 3, pol, 0),
+                                       control.sample(data, self.width, 3, pol, 1))
+                               for pol in range(control.POLARIZATIONS)]
+        return out
+
+
+class TrimmedDetector(control.TimingDetector):
+    """A proposed variant, not the RTL: products from X and Z shifted right by
+    two more bits, with the output shift four bits smaller."""
+
+    def __init__(self, width, words=control.DETECTOR_WORDS):
+        super().__init__(width, trim=control.default_trim(width) + 2,
+                         scale=control.DETECTOR_SCALE - 4, words=words)
+
+
+def run_detector(words, width, window, variant=control.TimingDetector):
+    detector = variant(width, words=window)
+    errors = []
+    fields = []
+    for index, word in enumerate(words):
+        out = detector.step(0, word, 1, index & 1023)
+        if index >= WARMUP:
+            errors.append(control.signed(out["error"], 16))
+            fields.append([control.signed(out["record"] >> (16 * n), 16) for n in range(4)])
+    return np.array(errors), np.array(fields)
+
+
+def characteristic(offsets, count, window, width, snr_db, seed, variant=control.TimingDetector):
+    mean = []
+    noise = []
+    peak = 0
+    saturated = 0
+    clipped = 0
+    for n, offset in enumerate(offsets):
+        stimulus = signal.Stimulus(count * 2 + 64, seed=seed + n, offset_ui=offset, snr_db=snr_db)
+        values = stimulus.sample(np.arange(count * signal.LANES))
+        gain = 1 << (width - 8)
+        words = signal.pack(stimulus.quantize(values, bits=width, gain=gain), width)
+        clipped += stimulus.clipped
+        errors, fields = run_detector(words, width, window, variant)
+        mean.append(errors.mean())
+        noise.append(errors.std())
+        peak = max(peak, int(np.abs(fields).max()))
+        saturated += int(np.count_nonzero((fields == 32767) | (fields == -32768)))
+        saturated += int(np.count_nonzero((errors == 32767) | (errors == -32768)))
+    return np.array(mean), np.array(noise), peak, saturated, clipped
+
+
+def crossings(offsets, mean, noise):
+    """Zero crossings of the mean error, with slope (LSB per UI) and noise there."""
+    step = offsets[1] - offsets[0]
+    found = []
+    for n in range(len(offsets)):
+        a, b = mean[n], mean[(n + 1) % len(offsets)]
+        if a == 0 or (a < 0) != (b < 0):
+            fraction = a / (a - b) if a != b else 0.0
+            where = (offsets[n] + fraction * step) % 1.0
+            slope = (b - a) / step
+            sigma = noise[n] + fraction * (noise[(n + 1) % len(offsets)] - noise[n])
+            found.append((where, slope, sigma))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Detector characteristic against static timing offset")
+    parser.add_argument("--offsets", type=int, default=64)
+    parser.add_argument("--words", type=int, default=3000)
+    parser.add_argument("--snr", type=float, default=None, help="SNR in dB, none for a clean signal")
+    parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--table", help="write the mean error against offset to this file")
+    args = parser.parse_args()
+
+    offsets = np.arange(args.offsets) / args.offsets
+    print(f"detector characteristic, {args.words} words per offset, {args.offsets} offsets, "
+          f"SNR {'none' if args.snr is None else args.snr} dB, SCALE {control.DETECTOR_SCALE}")
+    print(f"{'N':>3} {'width':>5} {'crossing UI':>11} {'slope LSB/UI':>12} {'noise LSB':>9} "
+          f"{'noise UI':>8} {'peak |field|':>12} {'saturated':>9}")
+    columns = [offsets]
+    for window in (4, 8):
+        for width in (8, 10):
+            mean, noise, peak, saturated, clipped = characteristic(
+                offsets, args.words, window, width, args.snr, args.seed)
+            columns.append(mean)
+            for where, slope, sigma in crossings(offsets, mean, noise):
+                # a stable lock needs the error to rise with the offset, because the
+                # loop adds the error to the delay
+                kind = "stable" if slope > 0 else "unstable"
+                print(f"{4 * window:3d} {width:5d} {where if where < 0.5 else where - 1:+11.4f} "
+                      f"{slope:12.0f} {sigma:9.0f} {sigma / abs(slope):8.4f} {peak:12d} "
+                      f"{saturated:9d}  {kind}")
+            if clipped:
+                print(f"    {clipped} input samples clipped")
+    variants = [("window start alternating between lane 0 and lane 3", AlternatingDetector),
+                ("X and Z shifted right by two more bits, SCALE 1", TrimmedDetector)]
+    for name, variant in variants:
+        print(f"proposed variant, {name}:")
+        for width in (8, 10):
+            mean, noise, peak, saturated, clipped = characteristic(
+                offsets, args.words, 8, width, args.snr, args.seed, variant)
+            for where, slope, sigma in crossings(offsets, mean, noise):
+                kind = "stable" if slope > 0 else "unstable"
+                print(f"{32:3d} {width:5d} {where if where < 0.5 else where - 1:+11.4f} "
+                      f"{slope:12.0f} {sigma:9.0f} {sigma / abs(slope):8.4f} {peak:12d} "
+                      f"{saturated:9d}  {kind}")
+    if args.table:
+        np.savetxt(args.table, np.array(columns).T, fmt="%.4f",
+                   header="offset_ui N16_w8 N16_w10 N32_w8 N32_w10")
+
+
+if __name__ == "__main__":
+    main()

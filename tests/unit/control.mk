@@ -1,0 +1,63 @@
+CONTROL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CONTROL_ROOT := $(abspath $(CONTROL_DIR)/../..)
+CONTROL_BUILD ?= $(CONTROL_ROOT)/build/rtl_b
+CONTROL_THREADS ?= 2
+PYTHON ?= /usr/bin/python3
+VERILATOR ?= verilator
+
+CONTROL_VECTORS := $(PYTHON) $(CONTROL_DIR)/control_vectors.py
+CONTROL_GATE := $(CONTROL_ROOT)/rtl/vtr_clock_gate.sv $(CONTROL_ROOT)/models/ICGx1_ASAP7_75t_L.sv
+CONTROL_VERILATE := $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique -j $(CONTROL_THREADS)
+CONTROL_RUN := +verilator+rand+reset+2 +verilator+seed+7
+
+.PHONY: control vtr_timing_detector vtr_loop_filter vtr_jitter_estimator
+
+control: vtr_timing_detector vtr_loop_filter vtr_jitter_estimator
+
+# DETECTOR
+vtr_timing_detector:
+	for width in 8 10; do \
+	  $(CONTROL_VECTORS) vtr_timing_detector $(CONTROL_BUILD)/detector_$$width.hex --width $$width || exit 1; \
+	  $(CONTROL_VERILATE) --top-module vtr_timing_detector_tb -GWIDTH=$$width \
+	    -Mdir $(CONTROL_BUILD)/detector_$$width $(CONTROL_GATE) \
+	    $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
+	  $(CONTROL_BUILD)/detector_$$width/Vvtr_timing_detector_tb $(CONTROL_RUN) \
+	    +vectors=$(CONTROL_BUILD)/detector_$$width.hex || exit 1; \
+	done
+
+# LOOP FILTER
+vtr_loop_filter:
+	$(CONTROL_VECTORS) vtr_loop_filter $(CONTROL_BUILD)/loop_filter.hex --cycles 100000
+	$(CONTROL_VERILATE) --top-module vtr_loop_filter_tb -Mdir $(CONTROL_BUILD)/loop_filter \
+	  $(CONTROL_GATE) $(CONTROL_ROOT)/rtl/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
+	$(CONTROL_BUILD)/loop_filter/Vvtr_loop_filter_tb $(CONTROL_RUN) +vectors=$(CONTROL_BUILD)/loop_filter.hex
+
+# JITTER ESTIMATOR
+CONTROL_ESTIMATOR_RTL := $(CONTROL_GATE) $(CONTROL_ROOT)/models/fakeram_256x64.v \
+	$(CONTROL_ROOT)/rtl/vtr_ram_sp_256x64.sv $(CONTROL_ROOT)/rtl/vtr_tone_table.sv \
+	$(CONTROL_ROOT)/rtl/vtr_cordic.sv $(CONTROL_ROOT)/rtl/vtr_jitter_estimator.sv
+
+vtr_jitter_estimator:
+	$(CONTROL_VECTORS) vtr_jitter_estimator $(CONTROL_BUILD)/estimator.hex --cycles 60000
+	$(CONTROL_VERILATE) --top-module vtr_jitter_estimator_tb -Mdir $(CONTROL_BUILD)/estimator \
+	  $(CONTROL_ESTIMATOR_RTL) $(CONTROL_DIR)/vtr_jitter_estimator_tb.sv
+	$(CONTROL_BUILD)/estimator/Vvtr_jitter_estimator_tb $(CONTROL_RUN) +vectors=$(CONTROL_BUILD)/estimator.hex
+
+# FOUR-STATE RUNS
+# Icarus keeps X, so these runs also show that no output is unknown after reset.
+IVERILOG ?= iverilog
+VVP ?= vvp
+
+.PHONY: control_four_state
+
+control_four_state: control
+	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/detector_8.vvp $(CONTROL_GATE) \
+	  $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv
+	$(VVP) -n $(CONTROL_BUILD)/detector_8.vvp +vectors=$(CONTROL_BUILD)/detector_8.hex
+	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/loop_filter.vvp $(CONTROL_GATE) \
+	  $(CONTROL_ROOT)/rtl/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
+	$(VVP) -n $(CONTROL_BUILD)/loop_filter.vvp +vectors=$(CONTROL_BUILD)/loop_filter.hex
+	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/estimator.vvp $(CONTROL_ESTIMATOR_RTL) \
+	  $(CONTROL_DIR)/vtr_jitter_estimator_tb.sv
+	$(VVP) -n $(CONTROL_BUILD)/estimator.vvp +vectors=$(CONTROL_BUILD)/estimator.hex
