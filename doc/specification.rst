@@ -269,6 +269,41 @@ delivers the record {Im Gy, Re Gy, Im Gx, Re Gx} (16 bits each, Re Gx in bits
 detector characteristic and the SCALE values follow from the model, under
 Detector characteristic below.
 
+Detector characteristic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+model/study_detector.py runs the detector model on the stimulus generator's
+dual-polarization QPSK at 2 samples per symbol (root-raised cosine, roll-off
+0.1, 12 dB backoff, no noise), 64 static offsets over one unit interval and
+3,000 words at each. Offsets are measured from the generator's symbol-aligned
+phase.
+
+.. list-table:: Detector characteristic (study_detector, 64 offsets x 3,000 words)
+   :header-rows: 1
+
+   * - N per polarization
+     - stable zero crossing
+     - static offset from the half-UI point
+     - slope at lock
+     - noise
+   * - 16 (NW 4)
+     - 0.5514 UI
+     - 0.051 UI
+     - 5,822 LSB/UI
+     - 848 LSB (0.146 UI)
+   * - 32 (NW 8)
+     - 0.5166 UI
+     - 0.017 UI
+     - 16,879 LSB/UI
+     - 1,372 LSB (0.081 UI)
+
+We use NW = 8. The static offset comes from a constant leakage term of the
+32-sample window, about a tenth of the peak. The loop locks at the crossing
+where Re(Gx + Gy) is negative, half a unit interval from the symbol-aligned
+phase, which at 2 samples per symbol is an equally good sampling phase for
+the equalizer. SCALE is 5 in both instances with TRIM 0 at 8 bits and 2 at
+10 bits, so the largest record field is about 20,000 of 32,767.
+
 Loop filter and accumulator
 ---------------------------
 
@@ -348,7 +383,7 @@ For each record the two polarizations are added, ``x = Re Gx + Re Gy`` and
 CORDIC in vectoring mode:
 
 1. If x < 0, x and y are negated and the angle starts at 0x8000, else at 0.
-   x and y are then extended to 20 bits and shifted left by 2.
+   x and y are then extended (x to 21 bits, y to 20) and shifted left by 2.
 2. For i = 0 to 13: if y >= 0 then ``x, y = x + (y >>> i), y - (x >>> i)``
    and the angle adds ``ATAN[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)``
    and the angle subtracts ``ATAN[i]``, with
@@ -374,6 +409,9 @@ Write pass
 ~~~~~~~~~~
 
 Records of window w are written to bank w mod 2 at address pos, one per cycle.
+The bank holds each record's angle theta and a live bit (the record was not
+skipped) rather than the raw products, so the read pass reuses the write
+pass's angles and needs no CORDIC of its own.
 For every record that is not skipped, with the current estimates C0, A1, B1,
 A2 and B2 (16 bits each):
 
@@ -398,15 +436,16 @@ Read pass
 ~~~~~~~~~
 
 While window w+1 is written, the bank of window w is read in address order.
-Each record's theta is found again by a second CORDIC, and, once window w's
-update is complete, compared with the prediction from window w's new estimates
-and window w's tone phases, which gives r. With the template
+Each record's stored theta is delayed until window w's update is complete and
+then compared with the prediction from window w's new estimates and window w's
+tone phases, which gives r. With the template
 ``Tt = (Bt COSt - At SINt) >>> 11`` and h = -1 for pos < 128 and +1 otherwise,
 the read pass sums ``Ft += h r Tt``. After the last record, if FREQ_TRACK is
 set, ``OMEGA_t += sign(Ft) * 2^FS`` (nothing when Ft = 0), where FS is the
-EST_GAIN frequency step. The new word is stored at the start of window w+2,
-so a frequency result reaches the fit two windows after the window it was
-measured in.
+EST_GAIN frequency step. The sum is added to OMEGA about 29 edges into window
+w+2 and first stored in the table entry of window w+3, so a frequency result
+reaches the fit three windows after the window it was measured in. OMEGA is
+updated only after a read pass over a whole window.
 
 Feedforward synthesis
 ~~~~~~~~~~~~~~~~~~~~~
