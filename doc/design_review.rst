@@ -88,8 +88,11 @@ a run record under runs/. A row whose test has not run yet says so.
      - A bank is busy every cycle, so a read-pass frequency result reaches only
        window w + 2.
      - moderate
-     - The specification states the two-window frequency latency.
-     - bench run ``tone_step``
+     - The specification states the latency as built: a read-pass result
+       reaches the frequency word during window w + 2 and the fit from
+       window w + 3.
+     - bench run ``tone_step`` (the word read back first moves in window
+       w + 2)
    * - R11
      - A macro clock offset taken from tree cells scales with the corner, so a
        single scheduled value is 31 ps off at FF.
