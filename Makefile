@@ -25,7 +25,7 @@ mutants:
 
 # CI
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench --out build/ci/bench
+	$(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/ci/bench
 
 ci-flow: flow-ci
 

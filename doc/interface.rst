@@ -194,7 +194,7 @@ shadow registers of the dsp domain):
    * - 0x00C
      - LOOP_GAIN
      - [3:0] KP, [12:8] KI
-     - KP 6, KI 16
+     - KP 8, KI 16
      - proportional and integral shifts of the loop filter
    * - 0x010
      - STEER_GAIN

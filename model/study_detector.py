@@ -50,13 +50,13 @@ class AlternatingDetector(control.TimingDetector):
         return out
 
 
-class TrimmedDetector(control.TimingDetector):
-    """A proposed variant, not the RTL: products from X and Z shifted right by
-    two more bits, with the output shift four bits smaller."""
+class WideDetector(control.TimingDetector):
+    """The earlier build, for comparison: products from X and Z trimmed by two
+    bits less, with the output shift four bits larger."""
 
     def __init__(self, width, words=control.DETECTOR_WORDS):
-        super().__init__(width, trim=control.default_trim(width) + 2,
-                         scale=control.DETECTOR_SCALE - 4, words=words)
+        super().__init__(width, trim=control.default_trim(width) - 2,
+                         scale=control.DETECTOR_SCALE + 4, words=words)
 
 
 def run_detector(words, width, window, variant=control.TimingDetector):
@@ -136,10 +136,11 @@ def main():
                       f"{saturated:9d}  {kind}")
             if clipped:
                 print(f"    {clipped} input samples clipped")
-    variants = [("window start alternating between lane 0 and lane 3", AlternatingDetector),
-                ("X and Z shifted right by two more bits, SCALE 1", TrimmedDetector)]
+    variants = [("proposed variant, window start alternating between lane 0 and lane 3",
+                 AlternatingDetector),
+                ("earlier build, X and Z trimmed by two bits less, SCALE 5", WideDetector)]
     for name, variant in variants:
-        print(f"proposed variant, {name}:")
+        print(f"{name}:")
         for width in (8, 10):
             mean, noise, peak, saturated, clipped = characteristic(
                 offsets, args.words, 8, width, args.snr, args.seed, variant)

@@ -23,21 +23,19 @@ class ClosedLoop:
     s = e + 4, and the interpolator output of the window (base word i - 1) is
     the signal evaluated exactly at the delayed sample positions, 6 edges later.
     FF_ENABLE is set from edge ff_from on, as software would once the estimates
-    have settled, and c0_start (a proposal, not the RTL) sets C0 to the first
-    record's angle.
+    have settled.
     """
 
     def __init__(self, stimulus, depth=300, loop_enable=1, ff_enable=1, freq_track=1,
-                 kp=6, ki=16, ga=1, fs=4, tone_freq=(0, 0), detector=control.TimingDetector,
-                 ff_from=0, c0_start=False):
+                 kp=8, ki=16, ga=1, fs=4, tone_freq=(0, 0), detector=control.TimingDetector,
+                 ff_from=0):
         self.stimulus = stimulus
         self.depth = depth
         self.config = dict(loop_enable=loop_enable, ff_enable=ff_enable, freq_track=freq_track,
                            kp=kp, ki=ki, ga=ga, fs=fs, tone_freq=tone_freq)
         self.ff_from = ff_from
-        self.c0_start = c0_start
-        self.ahead = detector(8)
-        self.loop = detector(10)
+        self.ahead = detector(8, error_output=False)
+        self.loop = detector(10, record_output=False)
         self.filter = control.LoopFilter()
         self.estimator = control.JitterEstimator()
 
@@ -83,10 +81,6 @@ class ClosedLoop:
                 rst, ahead["record"], ahead["out_valid"], ahead["out_index"], port["index"],
                 self.depth, int(c["ff_enable"] and edge >= self.ff_from), c["freq_track"], c["ga"], c["fs"],
                 c["tone_freq"][0], c["tone_freq"][1], 0)
-            if self.c0_start and self.estimator.write_live[2]:
-                # proposed, not the RTL: the fit starts from the first record's angle
-                self.estimator.c0 = control.signed(self.estimator.write_angle[2], 16)
-                self.c0_start = False
             new_filtered = self.filter.step(
                 rst, loop["error"], loop["out_valid"], read_valid, estimate["ff_delay"],
                 (port["index"] - 1) & 1023, c["loop_enable"], 0, c["kp"], c["ki"], 8, 12, 0x600000)
@@ -164,10 +158,9 @@ def table(args, cases, tones):
 def jitter_study(args):
     words_of = [control.frequency_word(f) for f, _, _ in TONES]
     print(f"two tones {TONES[0][0]:.0f} and {TONES[1][0]:.0f} MHz, 0.1 UI each, {args.cycles} cycles, "
-          f"residual timing phase of the output over the last half, static offsets {OFFSETS} UI, "
-          f"FF_ENABLE set after {args.cycles // 4} cycles")
-    base = dict(tone_freq=words_of, ff_from=args.cycles // 4)
-    start = dict(base, c0_start=True)
+          f"KP {args.kp}, KI {args.ki}, residual timing phase of the output over the last half, "
+          f"static offsets {OFFSETS} UI, FF_ENABLE set after {args.cycles // 4} cycles")
+    base = dict(tone_freq=words_of, ff_from=args.cycles // 4, kp=args.kp, ki=args.ki)
     cases = [
         ("no loop, no feedforward (input jitter)", 300, dict(base, loop_enable=0, ff_enable=0)),
         ("loop only", 300, dict(base, ff_enable=0)),
@@ -175,50 +168,18 @@ def jitter_study(args):
         ("loop and feedforward, D 300", 300, dict(base)),
         ("loop and feedforward, D 511", 511, dict(base)),
         ("loop and feedforward, D 200 (one window late)", 200, dict(base)),
-        ("proposed C0 start, D 278", 278, dict(start)),
-        ("proposed C0 start, D 300", 300, dict(start)),
-        ("proposed C0 start, D 511", 511, dict(start)),
-        ("proposed C0 start, D 200 (one window late)", 200, dict(start)),
-        ("proposed C0 start, D 300, FREQ_TRACK 0", 300, dict(start, freq_track=0)),
-        ("proposed C0 start, D 300, GA 2", 300, dict(start, ga=2)),
-        ("C0 start and feedforward at j = i + 2", 300, dict(start, ff_index_shift=3)),
-        ("C0 start and alternating detector window", 300, dict(start, detector=AlternatingDetector)),
-        ("C0 start, j = i + 2 and alternating window", 300,
-         dict(start, ff_index_shift=3, detector=AlternatingDetector)),
+        ("loop and feedforward, D 300, FREQ_TRACK 0", 300, dict(base, freq_track=0)),
+        ("loop and feedforward, D 300, GA 2", 300, dict(base, ga=2)),
     ]
+    if args.proposals:
+        cases += [
+            ("proposed feedforward at j = i + 2, D 300", 300, dict(base, ff_index_shift=3)),
+            ("proposed alternating detector window, D 300", 300,
+             dict(base, detector=AlternatingDetector)),
+            ("proposed j = i + 2 and alternating window, D 300", 300,
+             dict(base, ff_index_shift=3, detector=AlternatingDetector)),
+        ]
     table(args, cases, TONES)
-
-
-class NarrowTables:
-    """Estimator tables at 8 bits (full scale 127) in place of 12, a proposal."""
-
-    def __enter__(self):
-        self.saved = (control.COSINE, control.TABLE_SHIFT, control.FIT_SHIFT)
-        control.COSINE = [int(np.floor(127 * np.cos(2 * np.pi * n / 256) + 0.5)) for n in range(256)]
-        control.TABLE_SHIFT = 7
-        control.FIT_SHIFT = 14
-
-    def __exit__(self, *exception):
-        control.COSINE, control.TABLE_SHIFT, control.FIT_SHIFT = self.saved
-
-
-def trimmed_detector(width):
-    """Detector products from X and Z shifted right by two more bits, a proposal."""
-    return control.TimingDetector(width, trim=control.default_trim(width) + 2,
-                                  scale=control.DETECTOR_SCALE - 4)
-
-
-def area_study(args):
-    words_of = [control.frequency_word(f) for f, _, _ in TONES]
-    print(f"narrower products, two tones as in the jitter study, {args.cycles} cycles, C0 start, D 300")
-    start = dict(tone_freq=words_of, ff_from=args.cycles // 4, c0_start=True)
-    table(args, [("12-bit tables, detector TRIM 0 and 2", 300, dict(start)),
-                 ("12-bit tables, detector TRIM 2 and 4", 300, dict(start, detector=trimmed_detector))],
-          TONES)
-    with NarrowTables():
-        table(args, [("8-bit tables, detector TRIM 0 and 2", 300, dict(start)),
-                     ("8-bit tables, detector TRIM 2 and 4", 300, dict(start, detector=trimmed_detector))],
-              TONES)
 
 
 def gain_study(args):
@@ -226,29 +187,29 @@ def gain_study(args):
     print(f"loop alone against the proportional shift, {args.cycles} cycles, static offsets {OFFSETS} UI")
     cases = []
     for kp in (6, 7, 8):
-        cases.append((f"KP {kp}, KI 16, two tones, no feedforward", 300,
-                      dict(tone_freq=words_of, ff_enable=0, kp=kp)))
+        cases.append((f"KP {kp}, KI {args.ki}, two tones, no feedforward", 300,
+                      dict(tone_freq=words_of, ff_enable=0, kp=kp, ki=args.ki)))
     for kp in (6, 7, 8):
-        cases.append((f"KP {kp}, KI 16, no jitter", 300, dict(ff_enable=0, freq_track=0, kp=kp)))
+        cases.append((f"KP {kp}, KI {args.ki}, no jitter", 300,
+                      dict(ff_enable=0, freq_track=0, kp=kp, ki=args.ki)))
     table(args, cases[:3], TONES)
     table(args, cases[3:], [])
 
 
 def main():
     parser = argparse.ArgumentParser(description="Closed-loop lock and jitter studies of the timing loop")
-    parser.add_argument("study", choices=["lock", "jitter", "gain", "area"])
+    parser.add_argument("study", choices=["lock", "jitter", "gain"])
     parser.add_argument("--cycles", type=int, default=8000)
     parser.add_argument("--offsets", type=int, default=16)
     parser.add_argument("--depth", type=int, default=300)
-    parser.add_argument("--kp", type=int, default=6)
+    parser.add_argument("--kp", type=int, default=8)
     parser.add_argument("--ki", type=int, default=16)
+    parser.add_argument("--proposals", action="store_true", help="add the proposed variants to the jitter study")
     args = parser.parse_args()
     if args.study == "lock":
         lock_study(args)
     elif args.study == "jitter":
         jitter_study(args)
-    elif args.study == "area":
-        area_study(args)
     else:
         gain_study(args)
 

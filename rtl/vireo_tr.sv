@@ -159,7 +159,8 @@ module vireo_tr #(
   logic [9:0]  loop_index;
 
   vtr_timing_detector #(
-    .WIDTH(8)
+    .WIDTH(8),
+    .ERROR_OUTPUT(1'b0)
   ) u_ted_ahead (
     .clk(dsp_clk),
     .rst(datapath_reset),
@@ -175,7 +176,8 @@ module vireo_tr #(
 
   // The loop detector needs no word index, because only its error is used.
   vtr_timing_detector #(
-    .WIDTH(10)
+    .WIDTH(10),
+    .RECORD_OUTPUT(1'b0)
   ) u_ted_loop (
     .clk(dsp_clk),
     .rst(datapath_reset),

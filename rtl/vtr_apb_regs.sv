@@ -284,7 +284,7 @@ module vtr_apb_regs (
     if (load_defaults) begin
       ctrl_value <= 4'h0;
       depth_value <= 9'd300;
-      kp_value <= 4'd6;
+      kp_value <= 4'd8;
       ki_value <= 5'd16;
       skp_value <= 5'd8;
       ski_value <= 5'd12;

@@ -203,13 +203,13 @@ module vtr_jitter_estimator (
   logic               write_entry_first;
   logic [23:0]        write_phase [2];
   logic [7:0]         write_lookup [2];
-  logic signed [11:0] write_cos_next [2];
-  logic signed [11:0] write_sin_next [2];
-  logic signed [11:0] write_cos [11:14][2];
-  logic signed [11:0] write_sin [11:14][2];
-  logic signed [27:0] predict_product [4];
+  logic signed [7:0]  write_cos_next [2];
+  logic signed [7:0]  write_sin_next [2];
+  logic signed [7:0]  write_cos [11:14][2];
+  logic signed [7:0]  write_sin [11:14][2];
+  logic signed [23:0] predict_product [4];
   logic signed [15:0] predict_c0;
-  logic [12:0]        predict_low;
+  logic [8:0]         predict_low;
 
   always_ff @(posedge clk) begin
     write_entry_first <= write_index[8][7:0] == 8'd0;
@@ -234,9 +234,9 @@ module vtr_jitter_estimator (
     );
   end
 
-  // The floor of the product sum over 2^11 is taken as the sum of the upper
-  // parts plus the carry of the lower 11 bits, so no stage holds a 30-bit adder.
-  assign predict_low = 13'(predict_product[0][10:0]) + 13'(predict_product[1][10:0]) + 13'(predict_product[2][10:0]) + 13'(predict_product[3][10:0]);
+  // The floor of the product sum over 2^7 is taken as the sum of the upper
+  // parts plus the carry of the lower 7 bits, so no stage holds a 26-bit adder.
+  assign predict_low = 9'(predict_product[0][6:0]) + 9'(predict_product[1][6:0]) + 9'(predict_product[2][6:0]) + 9'(predict_product[3][6:0]);
 
   always_ff @(posedge write_clk) begin
     for (int t = 0; t < 2; t++) begin
@@ -254,15 +254,15 @@ module vtr_jitter_estimator (
     predict_c0 <= c0;
     predict_offset <= predict_c0;
     for (int k = 0; k < 4; k++) begin
-      predict_terms[16*k +: 16] <= predict_product[k][26:11];
+      predict_terms[16*k +: 16] <= predict_product[k][22:7];
     end
-    predict_carry <= predict_low[12:11];
+    predict_carry <= predict_low[8:7];
   end
 
   // E14 prediction for the bank, E15 residual products and the record's angle
   logic [15:0]        theta_hat;
   logic signed [15:0] residual;
-  logic signed [27:0] residual_product [4];
+  logic signed [23:0] residual_product [4];
   logic signed [15:0] residual_copy;
   logic [15:0]        write_theta;
 
@@ -276,6 +276,27 @@ module vtr_jitter_estimator (
     residual_product[3] <= residual * write_sin[14][1];
     residual_copy <= residual;
     write_theta <= residual + theta_hat;
+  end
+
+  // C0 START
+  // C0 starts at the angle of the first record after reset that is not
+  // skipped, which is that record's residual, because every estimate is zero
+  // until then. That record and the four behind it were predicted before C0
+  // started, so they are left out of the window sums.
+  logic         c0_started;
+  logic         c0_start;
+  logic [12:15] predict_started;
+
+  assign c0_start = write_live[WRITE_LENGTH] && !c0_started;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c0_started <= 1'b0;
+      predict_started <= '0;
+    end else begin
+      c0_started <= c0_started || c0_start;
+      predict_started <= {c0_started, predict_started[12:14]};
+    end
   end
 
   // MEMORY
@@ -308,23 +329,24 @@ module vtr_jitter_estimator (
   end
 
   // E16 WINDOW SUMS
-  // Each 36-bit sum is kept as a 24-bit lower part and a 12-bit upper part. The
+  // Each 32-bit sum is kept as a 24-bit lower part and an 8-bit upper part. The
   // carry out of the lower part enters the upper part one cycle later, and the
-  // update adds the last one.
+  // update adds the last one. A record is summed only if its prediction used a
+  // started C0 (see C0 START).
   logic               sum_first;
   logic               sum_live;
   logic signed [23:0] sum0;
   logic [23:0]        sum_low [4];               // S1c, S1s, S2c, S2s
-  logic signed [11:0] sum_high [4];
+  logic signed [7:0]  sum_high [4];
   logic [3:0]         sum_carry;
   logic [24:0]        sum_low_next [4];
-  logic signed [11:0] term_high [4];
+  logic signed [7:0]  term_high [4];
 
   assign sum_first = write_index[WRITE_LENGTH][7:0] == 8'd0;
-  assign sum_live = write_live[WRITE_LENGTH];
+  assign sum_live = write_live[WRITE_LENGTH] && predict_started[WRITE_LENGTH];
 
   for (genvar k = 0; k < 4; k++) begin : g_sum
-    assign term_high[k] = 12'(signed'(residual_product[k][27:24]));
+    assign term_high[k] = {8{residual_product[k][23]}};
     assign sum_low_next[k] = (sum_first ? 25'd0 : 25'(sum_low[k])) + 25'(residual_product[k][23:0]);
   end
 
@@ -345,7 +367,7 @@ module vtr_jitter_estimator (
         sum_carry[k] <= sum_low_next[k][24];
       end else if (sum_live) begin
         sum_low[k] <= sum_low_next[k][23:0];
-        sum_high[k] <= sum_high[k] + term_high[k] + 12'(sum_carry[k]);
+        sum_high[k] <= sum_high[k] + term_high[k] + 8'(sum_carry[k]);
         sum_carry[k] <= sum_low_next[k][24];
       end
     end
@@ -356,16 +378,16 @@ module vtr_jitter_estimator (
   logic [1:0]         update_window;
   logic signed [15:0] c0_next;
   logic signed [15:0] amplitude_next [4];
-  logic signed [35:0] sum_tone [4];
-  logic signed [35:0] amplitude_step [4];
+  logic signed [31:0] sum_tone [4];
+  logic signed [31:0] amplitude_step [4];
   logic signed [18:0] amplitude_sum [4];
   logic [4:0]         amplitude_shift;
 
-  assign amplitude_shift = 5'd18 + 5'(ga);
+  assign amplitude_shift = 5'd14 + 5'(ga);
   assign c0_next = c0 + 16'(sum0 >>> 8);
 
   for (genvar k = 0; k < 4; k++) begin : g_amplitude
-    assign sum_tone[k] = {sum_high[k] + 12'(sum_carry[k]), sum_low[k]};
+    assign sum_tone[k] = {sum_high[k] + 8'(sum_carry[k]), sum_low[k]};
     assign amplitude_step[k] = sum_tone[k] >>> amplitude_shift;
     assign amplitude_sum[k] = 19'(amplitude[k]) + 19'(amplitude_step[k]);
     assign amplitude_next[k] = (amplitude_sum[k] > 19'sd32767) ? 16'sh7fff
@@ -386,6 +408,15 @@ module vtr_jitter_estimator (
   always_ff @(posedge clk) begin
     if (rst) begin
       c0 <= '0;
+    end else if (c0_start) begin
+      c0 <= residual_copy;
+    end else if (update) begin
+      c0 <= c0_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       complete <= '0;
       for (int k = 0; k < 4; k++) begin
         amplitude[k] <= '0;
@@ -397,7 +428,6 @@ module vtr_jitter_estimator (
         end
       end
     end else if (update) begin
-      c0 <= c0_next;
       table_c0[update_window] <= c0_next;
       for (int k = 0; k < 4; k++) begin
         amplitude[k] <= amplitude_next[k];
@@ -475,13 +505,13 @@ module vtr_jitter_estimator (
   logic [15:0]        read_theta [17:20];
   logic [1:0]         read_set;
   logic [7:0]         read_lookup [2];
-  logic signed [11:0] read_cos_next [2];
-  logic signed [11:0] read_sin_next [2];
-  logic signed [11:0] read_cos [2];
-  logic signed [11:0] read_sin [2];
+  logic signed [7:0]  read_cos_next [2];
+  logic signed [7:0]  read_sin_next [2];
+  logic signed [7:0]  read_cos [2];
+  logic signed [7:0]  read_sin [2];
   logic signed [15:0] read_amplitude [4];
   logic signed [15:0] read_c0 [18:20];
-  logic signed [27:0] read_product [8];
+  logic signed [23:0] read_product [8];
 
   assign read_word = bank_data[!read_position[READ_FIRST][8]];
   assign read_stored = read_word[16];
@@ -523,24 +553,24 @@ module vtr_jitter_estimator (
   end
 
   // E20 upper parts and lower carries, as in the write pass
-  logic [12:0]        read_low;
+  logic [8:0]         read_low;
   logic [15:0]        read_terms [4];
   logic [1:0]         read_carry;
   logic signed [17:0] template_plus [2];
   logic signed [17:0] template_minus [2];
   logic [1:0]         template_borrow;
 
-  assign read_low = 13'(read_product[0][10:0]) + 13'(read_product[1][10:0]) + 13'(read_product[2][10:0]) + 13'(read_product[3][10:0]);
+  assign read_low = 9'(read_product[0][6:0]) + 9'(read_product[1][6:0]) + 9'(read_product[2][6:0]) + 9'(read_product[3][6:0]);
 
   always_ff @(posedge read_clk) begin
     for (int k = 0; k < 4; k++) begin
-      read_terms[k] <= read_product[k][26:11];
+      read_terms[k] <= read_product[k][22:7];
     end
-    read_carry <= read_low[12:11];
+    read_carry <= read_low[8:7];
     for (int t = 0; t < 2; t++) begin
-      template_plus[t] <= 18'(signed'(read_product[4 + 2*t][27:11]));
-      template_minus[t] <= 18'(signed'(read_product[5 + 2*t][27:11]));
-      template_borrow[t] <= read_product[4 + 2*t][10:0] < read_product[5 + 2*t][10:0];
+      template_plus[t] <= 18'(signed'(read_product[4 + 2*t][23:7]));
+      template_minus[t] <= 18'(signed'(read_product[5 + 2*t][23:7]));
+      template_borrow[t] <= read_product[4 + 2*t][6:0] < read_product[5 + 2*t][6:0];
     end
   end
 
@@ -664,26 +694,32 @@ module vtr_jitter_estimator (
   logic [23:0]        ff_entry_phase [2];
   logic [23:0]        ff_entry_omega [2];
   logic [7:0]         ff_lookup [2];
-  logic signed [11:0] ff_cos_next [2];
-  logic signed [11:0] ff_sin_next [2];
-  logic signed [11:0] ff_cos [2];
-  logic signed [11:0] ff_sin [2];
+  logic signed [7:0]  ff_cos_next [2];
+  logic signed [7:0]  ff_sin_next [2];
+  logic signed [7:0]  ff_cos [2];
+  logic signed [7:0]  ff_sin [2];
   logic               use_previous;
   logic               use_previous_next;
   logic [3:0]         complete_next;
   logic [1:0]         ff_entry;
   logic               ff_bypass;
   logic signed [15:0] ff_amplitude [4];
-  logic signed [27:0] ff_product [4];
-  logic signed [13:0] ff_low;
+  logic signed [23:0] ff_product [4];
+  logic signed [9:0]  ff_low;
   logic signed [16:0] ff_terms [4];
   logic signed [2:0]  ff_carry;
   logic signed [19:0] ff_scaled;
 
   assign ff_depth = (depth == 9'd0) ? 9'd1 : depth;
 
+  // The depth is unknown until the first shadow load, so the index registers
+  // are reset to keep the amplitude choice known from the end of reset.
   always_ff @(posedge clk) begin
-    ff_index <= port_index + FF_INDEX_OFFSET - 10'(ff_depth);
+    if (rst) begin
+      ff_index <= '0;
+    end else begin
+      ff_index <= port_index + FF_INDEX_OFFSET - 10'(ff_depth);
+    end
   end
 
   // F1 table entry, F2 tone phases, advanced by OMEGA from the window's first word
@@ -691,11 +727,22 @@ module vtr_jitter_estimator (
   logic [23:0] ff_phase [2];
 
   always_ff @(posedge clk) begin
-    ff_window[1] <= ff_index[9:8];
-    ff_position[1] <= ff_index[7:0];
-    ff_first <= ff_index[7:0] == 8'd0;
-    ff_window[2] <= ff_window[1];
-    ff_position[2] <= ff_position[1];
+    if (rst) begin
+      ff_window[1] <= '0;
+      ff_position[1] <= '0;
+      ff_first <= 1'b0;
+      ff_window[2] <= '0;
+      ff_position[2] <= '0;
+    end else begin
+      ff_window[1] <= ff_index[9:8];
+      ff_position[1] <= ff_index[7:0];
+      ff_first <= ff_index[7:0] == 8'd0;
+      ff_window[2] <= ff_window[1];
+      ff_position[2] <= ff_position[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int t = 0; t < 2; t++) begin
       ff_entry_phase[t] <= table_phase[ff_index[9:8]][t];
       ff_entry_omega[t] <= table_omega[ff_index[9:8]][t];
@@ -762,15 +809,15 @@ module vtr_jitter_estimator (
     ff_product[3] <= ff_amplitude[3] * ff_sin[1];
   end
 
-  // F5 upper parts and the lower carry: -(s >>> 11) is (2047 - s) >>> 11, which
-  // is the carry of 2047 less the lower parts, less the upper parts.
-  assign ff_low = 14'sd2047 - 14'(ff_product[0][10:0]) - 14'(ff_product[1][10:0]) - 14'(ff_product[2][10:0]) - 14'(ff_product[3][10:0]);
+  // F5 upper parts and the lower carry: -(s >>> 7) is (127 - s) >>> 7, which
+  // is the carry of 127 less the lower parts, less the upper parts.
+  assign ff_low = 10'sd127 - 10'(ff_product[0][6:0]) - 10'(ff_product[1][6:0]) - 10'(ff_product[2][6:0]) - 10'(ff_product[3][6:0]);
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      ff_terms[k] <= ff_product[k][27:11];
+      ff_terms[k] <= ff_product[k][23:7];
     end
-    ff_carry <= 3'(ff_low >>> 11);
+    ff_carry <= 3'(ff_low >>> 7);
   end
 
   // F6 delay units and saturation

@@ -50,12 +50,18 @@ module vtr_loop_filter (
   endfunction
 
   // L1 GAIN SHIFTS
+  // The integral step is rounded: the error is shifted by one bit less, and the
+  // last bit shifted out is added back before the final halving.
   logic signed [23:0] error_scaled;
+  logic signed [24:0] integral_half;
+  logic signed [24:0] integral_rounded;
   logic signed [23:0] proportional;
   logic signed [23:0] integral_step;
   logic [1:0]         stage_valid;
 
   assign error_scaled = {error, 8'd0};
+  assign integral_half = $signed({error_scaled, 1'b0}) >>> ki;
+  assign integral_rounded = (integral_half + 25'sd1) >>> 1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,7 +69,7 @@ module vtr_loop_filter (
       integral_step <= '0;
     end else if (error_valid) begin
       proportional <= error_scaled >>> kp;
-      integral_step <= error_scaled >>> ki;
+      integral_step <= integral_rounded[23:0];
     end
   end
 
@@ -76,9 +82,16 @@ module vtr_loop_filter (
   end
 
   // L2 INTEGRATOR
+  // Anti-windup: while the last accumulator update was clamped at one end, a
+  // step toward that end is dropped, and a step away from it is taken.
   logic               integrator_clk;
+  logic               integrator_hold;
+  logic               clamp_high;
+  logic               clamp_low;
   logic signed [23:0] integrator;
   logic signed [23:0] proportional_delayed;
+
+  assign integrator_hold = (clamp_high && integral_step > 0) || (clamp_low && integral_step < 0);
 
   vtr_clock_gate u_integrator_gate (
     .clk(clk),
@@ -90,7 +103,7 @@ module vtr_loop_filter (
   always_ff @(posedge integrator_clk) begin
     if (rst || !loop_enable) begin
       integrator <= '0;
-    end else begin
+    end else if (!integrator_hold) begin
       integrator <= saturate_word(25'(integrator) + 25'(integral_step));
     end
   end
@@ -160,6 +173,16 @@ module vtr_loop_filter (
       distribution <= '0;
     end else if (read_valid) begin
       distribution <= distribution_next[23:13];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !loop_enable) begin
+      clamp_high <= 1'b0;
+      clamp_low <= 1'b0;
+    end else if (read_valid) begin
+      clamp_high <= delay_sum > DELAY_MAX;
+      clamp_low <= delay_sum < 0;
     end
   end
 

@@ -1,8 +1,10 @@
 // Band-edge Godard timing-error detector over a sliding window of words.
 module vtr_timing_detector #(
   parameter int WIDTH = 8,
-  parameter int TRIM = (WIDTH > 8) ? 2 : 0,
-  parameter int SCALE = 5
+  parameter int TRIM = (WIDTH > 8) ? 4 : 2,
+  parameter int SCALE = 1,
+  parameter bit RECORD_OUTPUT = 1'b1,            // record, with its index
+  parameter bit ERROR_OUTPUT = 1'b1
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -31,7 +33,6 @@ module vtr_timing_detector #(
 
   // VALID AND INDEX PIPELINE
   logic [4:0] stage_valid;
-  logic [9:0] stage_index [5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -41,21 +42,29 @@ module vtr_timing_detector #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < 5; s++) begin
-        stage_index[s] <= '0;
-      end
-    end else begin
-      stage_index[0] <= index;
-      for (int s = 1; s < 5; s++) begin
-        stage_index[s] <= stage_index[s-1];
+  assign out_valid = stage_valid[4];
+
+  // The index only travels beside the record.
+  if (RECORD_OUTPUT) begin : g_index
+    logic [9:0] stage_index [5];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int s = 0; s < 5; s++) begin
+          stage_index[s] <= '0;
+        end
+      end else begin
+        stage_index[0] <= index;
+        for (int s = 1; s < 5; s++) begin
+          stage_index[s] <= stage_index[s-1];
+        end
       end
     end
-  end
 
-  assign out_valid = stage_valid[4];
-  assign out_index = stage_index[4];
+    assign out_index = stage_index[4];
+  end else begin : g_no_index
+    assign out_index = '0;
+  end
 
   // CLOCK GATES
   logic [4:0] stage_enable;
@@ -125,9 +134,10 @@ module vtr_timing_detector #(
   end
 
   // T3 REAL PRODUCTS
-  // Per polarization: 0 Re X Re Z, 1 Im X Im Z, 2 Im X Re Z, 3 Re X Im Z.
+  // Per polarization: Im X Re Z and Re X Im Z here, Re X Re Z and Im X Im Z
+  // beside the record, which alone needs them.
   logic signed [TRIMMED_WIDTH-1:0] trimmed [PARTS];
-  logic signed [PRODUCT_WIDTH-1:0] product [8];
+  logic signed [PRODUCT_WIDTH-1:0] product [4];
 
   for (genvar k = 0; k < PARTS; k++) begin : g_trim
     assign trimmed[k] = TRIMMED_WIDTH'(bin[k] >>> TRIM);
@@ -135,21 +145,17 @@ module vtr_timing_detector #(
 
   always_ff @(posedge stage_clk[2]) begin
     for (int p = 0; p < 2; p++) begin
-      product[4*p]     <= trimmed[4*p] * trimmed[4*p + 2];
-      product[4*p + 1] <= trimmed[4*p + 1] * trimmed[4*p + 3];
-      product[4*p + 2] <= trimmed[4*p + 1] * trimmed[4*p + 2];
-      product[4*p + 3] <= trimmed[4*p] * trimmed[4*p + 3];
+      product[2*p]     <= trimmed[4*p + 1] * trimmed[4*p + 2];
+      product[2*p + 1] <= trimmed[4*p] * trimmed[4*p + 3];
     end
   end
 
-  // T4 X CONJ(Z)
-  logic signed [CROSS_WIDTH-1:0] cross_real [2];
+  // T4 IMAGINARY PARTS OF X CONJ(Z)
   logic signed [CROSS_WIDTH-1:0] cross_imag [2];
 
   always_ff @(posedge stage_clk[3]) begin
     for (int p = 0; p < 2; p++) begin
-      cross_real[p] <= CROSS_WIDTH'(product[4*p]) + CROSS_WIDTH'(product[4*p + 1]);
-      cross_imag[p] <= CROSS_WIDTH'(product[4*p + 2]) - CROSS_WIDTH'(product[4*p + 3]);
+      cross_imag[p] <= CROSS_WIDTH'(product[2*p]) - CROSS_WIDTH'(product[2*p + 1]);
     end
   end
 
@@ -164,25 +170,58 @@ module vtr_timing_detector #(
     end
   endfunction
 
-  logic signed [TOTAL_WIDTH-1:0] field [4];
-  logic signed [TOTAL_WIDTH-1:0] imag_total;
+  // RECORD
+  if (RECORD_OUTPUT) begin : g_record
+    logic signed [PRODUCT_WIDTH-1:0] real_product [4];
+    logic signed [CROSS_WIDTH-1:0]   cross_real [2];
+    logic signed [TOTAL_WIDTH-1:0]   field [4];
 
-  assign field[0] = TOTAL_WIDTH'(cross_real[0]) >>> SCALE;
-  assign field[1] = TOTAL_WIDTH'(cross_imag[0]) >>> SCALE;
-  assign field[2] = TOTAL_WIDTH'(cross_real[1]) >>> SCALE;
-  assign field[3] = TOTAL_WIDTH'(cross_imag[1]) >>> SCALE;
-  assign imag_total = (TOTAL_WIDTH'(cross_imag[0]) + TOTAL_WIDTH'(cross_imag[1])) >>> SCALE;
-
-  always_ff @(posedge stage_clk[4]) begin
-    if (rst) begin
-      record <= '0;
-      error <= '0;
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        record[16*n +: 16] <= saturate(field[n]);
+    always_ff @(posedge stage_clk[2]) begin
+      for (int p = 0; p < 2; p++) begin
+        real_product[2*p]     <= trimmed[4*p] * trimmed[4*p + 2];
+        real_product[2*p + 1] <= trimmed[4*p + 1] * trimmed[4*p + 3];
       end
-      error <= saturate(imag_total);
     end
+
+    always_ff @(posedge stage_clk[3]) begin
+      for (int p = 0; p < 2; p++) begin
+        cross_real[p] <= CROSS_WIDTH'(real_product[2*p]) + CROSS_WIDTH'(real_product[2*p + 1]);
+      end
+    end
+
+    assign field[0] = TOTAL_WIDTH'(cross_real[0]) >>> SCALE;
+    assign field[1] = TOTAL_WIDTH'(cross_imag[0]) >>> SCALE;
+    assign field[2] = TOTAL_WIDTH'(cross_real[1]) >>> SCALE;
+    assign field[3] = TOTAL_WIDTH'(cross_imag[1]) >>> SCALE;
+
+    always_ff @(posedge stage_clk[4]) begin
+      if (rst) begin
+        record <= '0;
+      end else begin
+        for (int n = 0; n < 4; n++) begin
+          record[16*n +: 16] <= saturate(field[n]);
+        end
+      end
+    end
+  end else begin : g_no_record
+    assign record = '0;
+  end
+
+  // ERROR
+  if (ERROR_OUTPUT) begin : g_error
+    logic signed [TOTAL_WIDTH-1:0] imag_total;
+
+    assign imag_total = (TOTAL_WIDTH'(cross_imag[0]) + TOTAL_WIDTH'(cross_imag[1])) >>> SCALE;
+
+    always_ff @(posedge stage_clk[4]) begin
+      if (rst) begin
+        error <= '0;
+      end else begin
+        error <= saturate(imag_total);
+      end
+    end
+  end else begin : g_no_error
+    assign error = '0;
   end
 
 endmodule

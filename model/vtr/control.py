@@ -28,12 +28,15 @@ def sample(word, width, lane, pol, part):
 
 # TIMING-ERROR DETECTOR
 
-# Output shift of both detectors, chosen by model/study_detector.py.
-DETECTOR_SCALE = 5
+# Output shift of both detectors, chosen by model/study_detector.py. The bins
+# are trimmed by four bits more than the product needs at 8 bits and the shift
+# is four bits less, so the scale of the record is that of an untrimmed product
+# shifted by 5.
+DETECTOR_SCALE = 1
 
 
 def default_trim(width):
-    return 2 if width > 8 else 0
+    return 4 if width > 8 else 2
 
 
 def band_edge(word, width):
@@ -50,13 +53,18 @@ def band_edge(word, width):
 
 
 class TimingDetector:
-    """vtr_timing_detector: band-edge Godard detector, stages T1 to T5."""
+    """vtr_timing_detector: band-edge Godard detector, stages T1 to T5. An
+    output left out of the build (RECORD_OUTPUT or ERROR_OUTPUT 0) reads 0, and
+    so does out_index without the record."""
 
-    def __init__(self, width, trim=None, scale=None, words=DETECTOR_WORDS):
+    def __init__(self, width, trim=None, scale=None, words=DETECTOR_WORDS,
+                 record_output=True, error_output=True):
         self.width = width
         self.trim = default_trim(width) if trim is None else trim
         self.scale = DETECTOR_SCALE if scale is None else scale
         self.words = words
+        self.record_output = record_output
+        self.error_output = error_output
         self.reset()
 
     def reset(self):
@@ -74,8 +82,10 @@ class TimingDetector:
         return self.bins
 
     def outputs(self):
-        return {"record": self.record, "error": self.error,
-                "out_valid": self.valid[4], "out_index": self.index[4]}
+        return {"record": self.record if self.record_output else 0,
+                "error": self.error if self.error_output else 0,
+                "out_valid": self.valid[4],
+                "out_index": self.index[4] if self.record_output else 0}
 
     def step(self, rst, data, valid, index):
         if rst:
@@ -158,6 +168,8 @@ class LoopFilter:
         self.dist_k = 0
         self.dist_mu = 0
         self.delay_limit = 0
+        self.clamp_high = 0
+        self.clamp_low = 0
         self.last_position = 0
         self.steer_valid_stage = [0, 0, 0]
         self.distance = 0
@@ -207,17 +219,22 @@ class LoopFilter:
             self.dist_mu = (self.distribution >> 13) & 0xFF
         self.dist_valid = read_valid
 
-        # accumulator
+        # accumulator, with the clamp flags of the anti-windup
+        clamp_high, clamp_low = self.clamp_high, self.clamp_low
         if read_valid:
-            delay, delay_clamped = clamp_delay(self.delay + self.frequency_copy)
+            delay_sum = self.delay + self.frequency_copy
+            delay, delay_clamped = clamp_delay(delay_sum)
             distribution, distribution_clamped = clamp_delay(self.delay + self.frequency_ff)
             self.distribution = distribution
             if distribution_clamped or (loop_enable and delay_clamped):
                 self.delay_limit = 1
             if loop_enable:
                 self.delay = delay
+            self.clamp_high = int(delay_sum > DELAY_MAX)
+            self.clamp_low = int(delay_sum < 0)
         if not loop_enable:
             self.delay = delay_init
+            self.clamp_high = self.clamp_low = 0
 
         # pre-add
         self.frequency_copy = self.frequency
@@ -228,16 +245,18 @@ class LoopFilter:
             self.frequency = 0
         elif self.stage_valid[1]:
             self.frequency = sat(self.proportional[1] + self.integrator, DELAY_BITS)
+        hold = (clamp_high and self.integral_step > 0) or (clamp_low and self.integral_step < 0)
         if not loop_enable:
             self.integrator = 0
-        elif self.stage_valid[0]:
+        elif self.stage_valid[0] and not hold:
             self.integrator = sat(self.integrator + self.integral_step, DELAY_BITS)
         if self.stage_valid[0]:
             self.proportional[1] = self.proportional[0]
 
         if error_valid:
             self.proportional[0] = e >> kp
-            self.integral_step = e >> ki
+            # rounded, floor((e + 2^(KI-1)) / 2^KI), and e itself at KI 0
+            self.integral_step = ((e << 1 >> ki) + 1) >> 1
         self.stage_valid = [error_valid, self.stage_valid[0]]
         return self.outputs()
 
@@ -247,9 +266,9 @@ class LoopFilter:
 WINDOW = 256
 CORDIC_ITERATIONS = 14
 CORDIC_STAGES = 13
-TABLE_SCALE = 2047
-TABLE_SHIFT = 11             # the table's full scale is 2^11 - 1
-FIT_SHIFT = 18               # S >>> (18 + GA) is half the error at GA 1
+TABLE_SCALE = 127
+TABLE_SHIFT = 7              # the table's full scale is 2^7 - 1
+FIT_SHIFT = 14               # S >>> (14 + GA) is half the error at GA 1
 ATAN = [int(math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * 65536 + 0.5))
         for i in range(CORDIC_ITERATIONS)]
 COSINE = [int(math.floor(TABLE_SCALE * math.cos(2 * math.pi * n / WINDOW) + 0.5))
@@ -334,11 +353,7 @@ class JitterEstimator:
         self.read_residual = 0
         self.frequency_product = [0, 0]
         self.frequency_sum = [0, 0]
-        self.ff_index = 0
-        self.ff_window = {1: 0, 2: 0}
-        self.ff_position = {1: 0, 2: 0}
         self.ff_entry = [(0, 0), (0, 0)]
-        self.ff_first = 0
         self.ff_amplitude = [0] * 4
         self.ff_cos = [0, 0]
         self.ff_sin = [0, 0]
@@ -372,7 +387,13 @@ class JitterEstimator:
         self.sums_final = 0
         self.read_update = 0
         self.frequency_sign = [0, 0]
+        self.c0_started = 0
+        self.predict_started = [0] * (WRITE_LENGTH + 1)  # index s is stage Es, from E12
         self.use_previous = 0
+        self.ff_index = 0
+        self.ff_window = {1: 0, 2: 0}
+        self.ff_position = {1: 0, 2: 0}
+        self.ff_first = 0
         self.ff_phase = [0, 0]
         self.ff_delay = 0
 
@@ -474,9 +495,16 @@ class JitterEstimator:
             else unsigned(self.write_phase[t] + self.table_omega[stage >> 8][t], PHASE_BITS)
             for t in range(2)]
 
+        # C0 START
+        # C0 starts at the residual of the first record that is not skipped; it
+        # and the records predicted before C0 started are left out of the sums
+        c0_start = self.write_live[WRITE_LENGTH] and not self.c0_started
+        n["c0_started"] = int(self.c0_started or c0_start)
+        n["predict_started"] = [0] * 12 + [self.c0_started] + self.predict_started[12:WRITE_LENGTH]
+
         # E16 WINDOW SUMS
         sum_first = self.write_index[WRITE_LENGTH] & 0xFF == 0
-        sum_live = self.write_live[WRITE_LENGTH]
+        sum_live = self.write_live[WRITE_LENGTH] and self.predict_started[WRITE_LENGTH]
         if sum_first:
             n["sum0"] = self.residual_copy if sum_live else 0
             n["sum_tone"] = list(self.residual_product) if sum_live else [0] * 4
@@ -501,6 +529,8 @@ class JitterEstimator:
             complete[(self.update_window + 2) & 3] = 0
             n.update(c0=c0, amplitude=amplitude, table_amplitude=table_amplitude,
                      table_c0=table_c0, complete=complete)
+        if c0_start:
+            n["c0"] = self.residual_copy
 
         # READ PASS CONTROL
         on = list(self.read_on)

@@ -7,7 +7,7 @@ CONFIG_REGISTERS = {
     "CTRL": (0x004, 0x0, [("loop_enable", 0, 1), ("ff_enable", 1, 1),
                           ("freq_track", 2, 1), ("steer_enable", 3, 1)]),
     "DEPTH": (0x008, 300, [("depth", 0, 9)]),
-    "LOOP_GAIN": (0x00C, (16 << 8) | 6, [("kp", 0, 4), ("ki", 8, 5)]),
+    "LOOP_GAIN": (0x00C, (16 << 8) | 8, [("kp", 0, 4), ("ki", 8, 5)]),
     "STEER_GAIN": (0x010, (12 << 8) | 8, [("skp", 0, 5), ("ski", 8, 5)]),
     "DELAY_INIT": (0x014, 0x600000, [("delay_init", 0, 24)]),
     "TONE1_FREQ": (0x018, 0x0, [("tone1_freq", 0, 24)]),

@@ -1,6 +1,6 @@
 CONTROL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONTROL_ROOT := $(abspath $(CONTROL_DIR)/../..)
-CONTROL_BUILD ?= $(CONTROL_ROOT)/build/rtl_b
+CONTROL_BUILD ?= $(CONTROL_ROOT)/build/rtl_b2
 CONTROL_THREADS ?= 2
 PYTHON ?= /usr/bin/python3
 VERILATOR ?= verilator
@@ -16,14 +16,20 @@ CONTROL_RUN := +verilator+rand+reset+2 +verilator+seed+7
 control: vtr_timing_detector vtr_loop_filter vtr_jitter_estimator
 
 # DETECTOR
+# Each build is WIDTH:RECORD_OUTPUT:ERROR_OUTPUT, the two of the top and a full one.
+CONTROL_DETECTORS := 8:1:0 10:0:1 10:1:1
+
 vtr_timing_detector:
-	for width in 8 10; do \
-	  $(CONTROL_VECTORS) vtr_timing_detector $(CONTROL_BUILD)/detector_$$width.hex --width $$width || exit 1; \
-	  $(CONTROL_VERILATE) --top-module vtr_timing_detector_tb -GWIDTH=$$width \
-	    -Mdir $(CONTROL_BUILD)/detector_$$width $(CONTROL_GATE) \
+	for build in $(CONTROL_DETECTORS); do \
+	  set -- $$(echo $$build | tr : ' '); \
+	  name=detector_$$1_$$2$$3; \
+	  $(CONTROL_VECTORS) vtr_timing_detector $(CONTROL_BUILD)/$$name.hex --width $$1 \
+	    --record-output $$2 --error-output $$3 || exit 1; \
+	  $(CONTROL_VERILATE) --top-module vtr_timing_detector_tb -GWIDTH=$$1 \
+	    -GRECORD_OUTPUT=$$2 -GERROR_OUTPUT=$$3 -Mdir $(CONTROL_BUILD)/$$name $(CONTROL_GATE) \
 	    $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
-	  $(CONTROL_BUILD)/detector_$$width/Vvtr_timing_detector_tb $(CONTROL_RUN) \
-	    +vectors=$(CONTROL_BUILD)/detector_$$width.hex || exit 1; \
+	  $(CONTROL_BUILD)/$$name/Vvtr_timing_detector_tb $(CONTROL_RUN) \
+	    +vectors=$(CONTROL_BUILD)/$$name.hex || exit 1; \
 	done
 
 # LOOP FILTER
@@ -52,9 +58,14 @@ VVP ?= vvp
 .PHONY: control_four_state
 
 control_four_state: control
-	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/detector_8.vvp $(CONTROL_GATE) \
-	  $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv
-	$(VVP) -n $(CONTROL_BUILD)/detector_8.vvp +vectors=$(CONTROL_BUILD)/detector_8.hex
+	for build in $(CONTROL_DETECTORS); do \
+	  set -- $$(echo $$build | tr : ' '); \
+	  name=detector_$$1_$$2$$3; \
+	  $(IVERILOG) -g2012 -P vtr_timing_detector_tb.WIDTH=$$1 -P vtr_timing_detector_tb.RECORD_OUTPUT=$$2 \
+	    -P vtr_timing_detector_tb.ERROR_OUTPUT=$$3 -o $(CONTROL_BUILD)/$$name.vvp $(CONTROL_GATE) \
+	    $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
+	  $(VVP) -n $(CONTROL_BUILD)/$$name.vvp +vectors=$(CONTROL_BUILD)/$$name.hex || exit 1; \
+	done
 	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/loop_filter.vvp $(CONTROL_GATE) \
 	  $(CONTROL_ROOT)/rtl/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
 	$(VVP) -n $(CONTROL_BUILD)/loop_filter.vvp +vectors=$(CONTROL_BUILD)/loop_filter.hex

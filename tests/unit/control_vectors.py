@@ -74,8 +74,8 @@ def detector_words(rng, width, count):
     return words[:count]
 
 
-def detector_vectors(rng, width, cycles):
-    unit = control.TimingDetector(width)
+def detector_vectors(rng, width, cycles, record_output, error_output):
+    unit = control.TimingDetector(width, record_output=record_output, error_output=error_output)
     words = detector_words(rng, width, cycles)
     gaps = Gaps(rng, 0.85)
     reset = reset_schedule(rng, cycles)
@@ -281,6 +281,8 @@ def main():
                                          "vtr_jitter_estimator"])
     parser.add_argument("output")
     parser.add_argument("--width", type=int, default=8)
+    parser.add_argument("--record-output", type=int, default=1)
+    parser.add_argument("--error-output", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=6000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -288,7 +290,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     rng = random.Random(args.seed)
     if args.unit == "vtr_timing_detector":
-        lines = detector_vectors(rng, args.width, args.cycles)
+        lines = detector_vectors(rng, args.width, args.cycles, bool(args.record_output),
+                                 bool(args.error_output))
     elif args.unit == "vtr_loop_filter":
         lines = loop_filter_vectors(rng, args.cycles)
     elif args.unit == "vtr_jitter_estimator":

@@ -2,6 +2,8 @@
 module vtr_timing_detector_tb;
 
   parameter int WIDTH = 8;
+  parameter bit RECORD_OUTPUT = 1'b1;
+  parameter bit ERROR_OUTPUT = 1'b1;
 
   logic                  clk;
   logic                  rst;
@@ -15,7 +17,9 @@ module vtr_timing_detector_tb;
   logic [9:0]            out_index;
 
   vtr_timing_detector #(
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .RECORD_OUTPUT(RECORD_OUTPUT),
+    .ERROR_OUTPUT(ERROR_OUTPUT)
   ) dut (
     .clk(clk),
     .rst(rst),
@@ -85,9 +89,11 @@ module vtr_timing_detector_tb;
       $fatal(1, "FAIL: %s holds no vectors", path);
     end
     if (errors != 0) begin
-      $fatal(1, "FAIL: vtr_timing_detector width %0d, %0d mismatches in %0d cycles", WIDTH, errors, cycle);
+      $fatal(1, "FAIL: vtr_timing_detector width %0d, record %0d, error %0d, %0d mismatches in %0d cycles",
+             WIDTH, RECORD_OUTPUT, ERROR_OUTPUT, errors, cycle);
     end
-    $display("PASS: vtr_timing_detector width %0d, %0d cycles", WIDTH, cycle);
+    $display("PASS: vtr_timing_detector width %0d, record %0d, error %0d, %0d cycles",
+             WIDTH, RECORD_OUTPUT, ERROR_OUTPUT, cycle);
     $finish;
   end
 
