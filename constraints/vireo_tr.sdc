@@ -123,25 +123,32 @@ set_input_delay {*}$ref_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ref_outside -max [expr {0.4 * $ref_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[7]}]
 
-# scan_en and test_mode reach registers of every domain.
+# scan_en and test_mode reach every domain. They are timed against dsp_clk,
+# and their paths into the other domains fall under the crossing bounds.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$dsp_outside -max [expr {0.4 * $dsp_period}] $test_controls
 set_input_delay {*}$dsp_outside -min 0 $test_controls
-set_input_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] -add_delay $test_controls
-set_input_delay {*}$apb_outside -min 0 -add_delay $test_controls
-set_input_delay {*}$ref_outside -max [expr {0.4 * $ref_period}] -add_delay $test_controls
-set_input_delay {*}$ref_outside -min 0 -add_delay $test_controls
+if {$vireo_mode eq "flow"} {
+  # The flow leaves scan_en and test_mode free for hold repair only. Their
+  # setup is a 10 ns path in shift mode and they are constants in func, so
+  # the flow does not buffer them for a dsp_clk period.
+  set_false_path -setup -from $test_controls
+}
 
 # RESETS
+# A reset pin starts its paths at the mean clock arrival of its own domain.
 set reset_ports [get_ports {dsp_rst_n apb_rst_n ref_rst_n}]
 if {$vireo_mode eq "shift"} {
-  set_input_delay {*}$dsp_outside -max $shift_budget [get_ports dsp_rst_n]
-  set_input_delay {*}$dsp_outside -min 0 [get_ports dsp_rst_n]
-  set_input_delay {*}$apb_outside -max $shift_budget [get_ports apb_rst_n]
-  set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
-  set_input_delay {*}$ref_outside -max $shift_budget [get_ports ref_rst_n]
-  set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
+  set reset_budget $shift_budget
+} else {
+  set reset_budget 0
 }
+set_input_delay {*}$dsp_outside -max $reset_budget [get_ports dsp_rst_n]
+set_input_delay {*}$dsp_outside -min 0 [get_ports dsp_rst_n]
+set_input_delay {*}$apb_outside -max $reset_budget [get_ports apb_rst_n]
+set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
+set_input_delay {*}$ref_outside -max $reset_budget [get_ports ref_rst_n]
+set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 # The reset pins are asynchronous and enter only through their reset
 # synchronizers, so the wire to the synchronizer is bounded instead of timed.
 set_max_delay 909 -ignore_clock_latency -from $reset_ports

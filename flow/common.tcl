@@ -1,17 +1,18 @@
 set flow_dir $::env(VIREO_ROOT)/flow
 set build_dir $::env(FLOW_BUILD)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set sdc_file $::env(VIREO_ROOT)/constraints/vireo_tr.sdc
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$::env(VIREO_ROOT)/constraints/vireo_tr.sdc"}]
 source $flow_dir/settings.tcl
 
 # LIBERTY
 # The macros have typical views only. Both corners read them and the SDC
 # derates them.
+source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
     }
   }
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
@@ -45,6 +46,7 @@ proc read_constraints {} {
 
 proc load_stage {database} {
   read_db $database
+  select_cells
   read_constraints
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -55,5 +57,7 @@ proc save_stage {database} {
 }
 
 # CELL SELECTION
-# DFFHQx4 has no scan twin, and the lockup latch is placed by hand only.
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDFL* ICG* DLL* DHL*}]
+# DFFHQx4 has no scan twin, and lockup latches are placed by hand only.
+proc select_cells {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDFL* ICG* DLL* DHL*}]
+}

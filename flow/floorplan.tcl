@@ -4,6 +4,7 @@ source $::env(VIREO_ROOT)/flow/common.tcl
 read_physical_libraries
 read_verilog $build_dir/1_synth.v
 link_design vireo_tr
+select_cells
 read_constraints
 
 # CORE SIZE

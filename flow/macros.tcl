@@ -7,13 +7,29 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
+# place_macro snaps a macro so that its pins sit on the routing tracks, which
+# can lift it above the core edge. It then moves one M4 pitch lower, which
+# keeps the pins on track and the top edge within that pitch of the core edge.
+set track_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+proc place_north {inst x top orientation} {
+  set height [[$inst getMaster] getHeight]
+  set y [expr {$top - [ord::dbu_to_microns $height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set core_top [[[ord::get_db_block] getCoreArea] yMax]
+  if {[[$inst getBBox] yMax] > $core_top} {
+    lassign [$inst getLocation] x_placed y_placed
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x_placed [expr {$y_placed - $::track_pitch}]
+  }
+}
+
 # MACROS BY MASTER
 # Delay-line macros are ordered by column and rank, estimator banks by bank.
 set delay_line {}
 set banks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set name [$inst getName]
+  set name [string map {\\ ""} [$inst getName]]
   if {$master eq "fakeregfile_128x64"} {
     if {![regexp {g_rank\[(\d+)\].*g_col\[(\d+)\]} $name -> rank column]} {
       utl::error FLW 10 "$name has no rank and column in its name"
@@ -54,7 +70,7 @@ foreach column {0 1} {
   foreach rank {0 1 2 3} orientation {MY R0 MY R0} {
     set inst [dict get $delay_line $column $rank]
     set x [expr {$left + [lindex $offsets $rank]}]
-    place_macro -macro_name [$inst getName] -location [list $x $regfile_bottom] -orientation $orientation
+    place_north $inst $x $core_top $orientation
   }
   lappend channels [list [expr {$left + $regfile_width}] $regfile_bottom \
                          [expr {$left + $regfile_width + $macro_channel}] $core_top]
@@ -71,10 +87,8 @@ set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set bank_bottom [expr {$core_top - $bank_height}]
 set middle [expr {($core_left + $core_right) / 2}]
 set bank_gap [expr {2 * $macro_channel}]
-place_macro -macro_name [[dict get $banks 0] getName] -orientation MY \
-  -location [list [expr {$middle - $bank_gap / 2 - $bank_width}] $bank_bottom]
-place_macro -macro_name [[dict get $banks 1] getName] -orientation R0 \
-  -location [list [expr {$middle + $bank_gap / 2}] $bank_bottom]
+place_north [dict get $banks 0] [expr {$middle - $bank_gap / 2 - $bank_width}] $core_top MY
+place_north [dict get $banks 1] [expr {$middle + $bank_gap / 2}] $core_top R0
 lappend channels [list [expr {$middle - $bank_gap / 2}] $bank_bottom [expr {$middle + $bank_gap / 2}] $core_top]
 
 foreach inst [concat [dict values [dict get $delay_line 0]] [dict values [dict get $delay_line 1]] [dict values $banks]] {

@@ -1,4 +1,5 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
+source $flow_dir/design_query.tcl
 load_stage 2_2_macros.odb
 
 set block [ord::get_db_block]
@@ -8,37 +9,20 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
 # PIN TABLE
-# Each row names one port or a bus slice whose bits run from the first index
-# to the second, west to east. Rows with the same edge and span share that
-# span in table order.
-set table [open $flow_dir/pins.csv]
-gets $table
+# Pins with the same edge and span share that span in table order.
 set bands {}
 set listed {}
-while {[gets $table line] >= 0} {
-  if {[string trim $line] eq ""} continue
-  lassign [split $line ,] edge from to pins
-  if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pins -> bus first last]} {
-    set step [expr {$last >= $first ? 1 : -1}]
-    for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-      lappend names "$bus\[$bit\]"
-    }
-  } else {
-    set names [list $pins]
+foreach pin [pin_table] {
+  lassign $pin edge from to name
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 20 "pin table names $name, which is no port"
   }
-  foreach name $names {
-    if {[$block findBTerm $name] eq "NULL"} {
-      utl::error FLW 20 "pin table names $name, which is no port"
-    }
-    if {[dict exists $listed $name]} {
-      utl::error FLW 21 "pin table names $name twice"
-    }
-    dict set listed $name $edge
-    dict lappend bands [list $edge $from $to] $name
+  if {[dict exists $listed $name]} {
+    utl::error FLW 21 "pin table names $name twice"
   }
-  unset names
+  dict set listed $name $edge
+  dict lappend bands [list $edge $from $to] $name
 }
-close $table
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {![dict exists $listed [$bterm getName]]} {
@@ -72,7 +56,7 @@ dict for {band names} $bands {
     set x [expr {$start + ($index + 0.5) * $pitch}]
     set x [expr {$track_origin + $track_pitch * round(($x - $track_origin) / $track_pitch)}]
     place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $y] \
-      -pin_size [list $pin_width $pin_length] -force_to_die_boundary -placed_status
+      -pin_size [list $pin_width $pin_length] -force_to_die_boundary
     incr index
   }
 }

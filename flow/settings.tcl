@@ -19,6 +19,7 @@ set supply_only_layers {M8 M9}
 
 # PLACEMENT
 set place_density 0.62
+set place_timing_driven 0      ;# the placer's rebuffering stalls on this design, see global_place.tcl
 set tap_distance 25
 
 # SCAN
