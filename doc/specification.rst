@@ -253,8 +253,8 @@ imaginary part summed over both polarizations.
    * - T2
      - X and Z (sliding sums; the oldest contribution is subtracted)
    * - T3
-     - the four real products of each polarization, from X and Z shifted right
-       by ``TRIM`` bits (0 for 8-bit samples, 2 for 10-bit samples)
+     - the real products of each polarization, from X and Z shifted right
+       by ``TRIM`` bits (2 for 8-bit samples, 4 for 10-bit samples)
    * - T4
      - real and imaginary parts of ``X * conj(Z)`` per polarization
    * - T5
@@ -267,7 +267,9 @@ delivers the record {Im Gy, Re Gy, Im Gx, Re Gx} (16 bits each, Re Gx in bits
 ``u_ted_loop`` delivers the error
 ``e = sat((Im Gx + Im Gy) >>> SCALE, 16)``, from the unshifted sum. The
 detector characteristic and the SCALE values follow from the model, under
-Detector characteristic below.
+Detector characteristic below. Each instance builds only what its output
+needs: ``u_ted_ahead`` the four products of each polarization for the record,
+``u_ted_loop`` the two imaginary ones for the error.
 
 Detector characteristic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,8 +303,11 @@ We use NW = 8. The static offset comes from a constant leakage term of the
 32-sample window, about a tenth of the peak. The loop locks at the crossing
 where Re(Gx + Gy) is negative, half a unit interval from the symbol-aligned
 phase, which at 2 samples per symbol is an equally good sampling phase for
-the equalizer. SCALE is 5 in both instances with TRIM 0 at 8 bits and 2 at
-10 bits, so the largest record field is about 20,000 of 32,767.
+the equalizer. The study ran with TRIM 0 and 2 and SCALE 5. The built
+detectors use TRIM 2 and 4 with SCALE 1, which keeps the scale of every output
+and narrows the products; the lock and jitter studies gave the same results
+with both, and the characteristic itself was not rerun. The largest record
+field is about 20,000 of 32,767.
 
 Loop filter and accumulator
 ---------------------------
@@ -317,10 +322,11 @@ precision. Its range is 0 to 6 samples, and 3.0 is the middle of the window.
    * - stage
      - function
    * - L1
-     - ``p = (e <<< 8) >>> KP``, ``i = (e <<< 8) >>> KI``, with e sign-extended
-       to 24 bits
+     - ``p = (e <<< 8) >>> KP``, ``i = ((2 (e <<< 8)) >>> KI + 1) >>> 1``
+       (rounded), with e sign-extended
    * - L2
-     - integrator ``I = sat(I + i, 24)``
+     - integrator ``I = sat(I + i, 24)``, held while the clamp acts in the
+       direction of i
    * - L3
      - ``f = sat(p + I, 24)``
    * - pre-add
@@ -332,7 +338,10 @@ precision. Its range is 0 to 6 samples, and 3.0 is the middle of the window.
      - k = d[23:21], M = d[20:13]
 
 clamp() limits a value to 0 .. 6 * 2^21 - 1. When it acts, the sticky status
-bit DELAY_LIMIT is set. Only the accumulator register is inside the
+bit DELAY_LIMIT is set. Two flags record at each accumulator update whether
+``a + fq`` was above the range or below it. The integrator then takes no step
+that points further out (``i > 0`` above, ``i < 0`` below), so it cannot wind
+up while the delay rests at an end of the window, and it can still unwind. Only the accumulator register is inside the
 recursion. The frequency word and the feedforward term are added one cycle
 earlier, so the cycle from a to a holds one 24-bit adder and the clamp, and d
 is computed beside it by a second adder that is outside the recursion.
@@ -397,7 +406,7 @@ every record of an invalid word (which is written as zero), is skipped.
 Tone tables
 ~~~~~~~~~~~
 
-``COS[n] = round(2047 cos(2 pi n / 256))`` and ``SIN[n] = COS[(n - 64) mod 256]``,
+``COS[n] = round(127 cos(2 pi n / 256))`` and ``SIN[n] = COS[(n - 64) mod 256]``,
 indexed by bits [23:16] of a tone phase. Tone t (1 or 2) has the frequency
 word ``OMEGA_t`` (24 bits, turns per cycle times 2^24). Its phase at index
 position pos of window w is ``P_t[w] + OMEGA_t[w] * pos`` modulo 2^24. At the
@@ -415,7 +424,7 @@ pass's angles and needs no CORDIC of its own.
 For every record that is not skipped, with the current estimates C0, A1, B1,
 A2 and B2 (16 bits each):
 
-- prediction ``theta_hat = C0 + ((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 11)``
+- prediction ``theta_hat = C0 + ((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 7)``
 - residual ``r = wrap(theta - theta_hat, 16)``, signed
 - sums over the window: ``S0 += r``, ``S1c += r COS1``, ``S1s += r SIN1``,
   ``S2c += r COS2``, ``S2s += r SIN2``
@@ -423,9 +432,13 @@ A2 and B2 (16 bits each):
 After the last record of the window:
 
 - ``C0 += S0 >>> 8``
-- ``At += Stc >>> (18 + GA)`` and ``Bt += Sts >>> (18 + GA)``, saturated to 16 bits
+- ``At += Stc >>> (14 + GA)`` and ``Bt += Sts >>> (14 + GA)``, saturated to 16 bits
 
-GA is the EST_GAIN amplitude shift. Because each window corrects the fit by
+GA is the EST_GAIN amplitude shift. C0 starts at the angle of the first record
+after reset that is not skipped, so a static phase anywhere in the turn is
+acquired at once; with C0 starting at 0, a phase near half a turn made the
+amplitudes run away. That record and the four behind it, whose prediction did
+not yet use the started C0, are left out of the sums. Because each window corrects the fit by
 its own residual, the estimates of close tones and of the constant separate
 over successive windows, where a single window's correlation cannot separate
 them. The new amplitudes {A1, B1, A2, B2} are written into a four-entry table
@@ -439,7 +452,7 @@ While window w+1 is written, the bank of window w is read in address order.
 Each record's stored theta is delayed until window w's update is complete and
 then compared with the prediction from window w's new estimates and window w's
 tone phases, which gives r. With the template
-``Tt = (Bt COSt - At SINt) >>> 11`` and h = -1 for pos < 128 and +1 otherwise,
+``Tt = (Bt COSt - At SINt) >>> 7`` and h = -1 for pos < 128 and +1 otherwise,
 the read pass sums ``Ft += h r Tt``. After the last record, if FREQ_TRACK is
 set, ``OMEGA_t += sign(Ft) * 2^FS`` (nothing when Ft = 0), where FS is the
 EST_GAIN frequency step. The sum is added to OMEGA about 29 edges into window
@@ -456,7 +469,7 @@ phases of table entry wj. The amplitude set is chosen at the first word of
 each delayed window: the entry of window wj if it is complete then, else the
 entry of window wj - 1. The term, in delay units, is
 
-``c = sat(-(((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 11) <<< 6), 24)``
+``c = sat(-(((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 7) <<< 6), 24)``
 
 and is 0 while FF_ENABLE is 0. It reaches the pre-add in time for the word's
 own accumulator update.
