@@ -429,6 +429,10 @@ A2 and B2 (16 bits each):
 - sums over the window: ``S0 += r``, ``S1c += r COS1``, ``S1s += r SIN1``,
   ``S2c += r COS2``, ``S2s += r SIN2``
 
+The records at positions 0 to 4 of a window are predicted with the estimates
+from before the previous window's update, because that update completes
+while they are in the pipeline.
+
 After the last record of the window:
 
 - ``C0 += S0 >>> 8``
@@ -465,7 +469,11 @@ Feedforward synthesis
 
 For the word with index i that enters the window, the term is evaluated at
 index j = i - 1: window wj = j[9:8] and position pj = j[7:0], with the tone
-phases of table entry wj. The amplitude set is chosen at the first word of
+phases of table entry wj. The synthesis phase is loaded from the entry at the
+window's first word and then advanced by OMEGA every word, so after a DEPTH
+change it is off by OMEGA times the jump until the next window starts. Below
+D = 10 the first words of each window still find the previous tone-phase
+entry in their table slot. The amplitude set is chosen at the first word of
 each delayed window: the entry of window wj if it is complete then, else the
 entry of window wj - 1. The term, in delay units, is
 
