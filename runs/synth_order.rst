@@ -57,3 +57,36 @@ estimate assumed (about 26 products of 16 by 12 bits in the estimator and 8
 products of 13 to 15 bits in each detector). These are the first targets for
 area: narrower products in the estimator and the detectors, one CORDIC in
 place of two, and incremental tone phases in place of phase products.
+
+After the control revision
+--------------------------
+
+The revision of commit db98ccb built each detector for its one output, cut
+the tone tables to 8 bits and narrowed the detector products. ORFS synthesis
+of that RTL at order 2 with the same settings (the run that feeds the placed
+figures) gives 113,241 cells and 14,226 um2 without macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, order 2
+   * - interpolator
+     - 31,616 plus the tap fan-out
+   * - jitter estimator with CORDIC and tables
+     - 44,682
+   * - look-ahead detector / loop detector
+     - 11,547 / 8,888
+   * - delay line
+     - 8,165
+   * - loop filter
+     - 3,953
+   * - APB registers
+     - 2,324
+   * - total
+     - 113,241
+
+This is still more than twice the planned 50,000 cells. The estimator keeps
+about 20 multipliers and the interpolator 32, and further cuts (sharing the
+estimator's write and read pass multipliers at half rate, a narrower
+estimator datapath) are open.
