@@ -4,7 +4,7 @@ SIGNOFF   := signoff run signoff/vireo_tr.toml
 
 export PYTHON NUM_CORES
 
-.PHONY: all model cases bench mutants lint unit xprop ci-bench ci-flow ci-floorplan signoff clean
+.PHONY: all model cases bench mutants lint unit xprop ci-bench ci-flow signoff clean
 
 all: bench
 
@@ -23,13 +23,17 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
+# UNIT BENCHES
+unit:
+	$(MAKE) -f tests/unit/datapath.mk datapath
+	$(MAKE) -f tests/unit/control.mk control
+	$(MAKE) -f tests/unit/infra.mk infra
+
 # CI
 ci-bench:
 	$(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/ci/bench
 
 ci-flow: flow-ci
-
-ci-floorplan: flow-ci
 
 # SIGN-OFF
 signoff:

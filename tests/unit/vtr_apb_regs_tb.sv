@@ -241,7 +241,7 @@ module vtr_apb_regs_tb;
   task automatic reset_config_model();
     expected_config[1] = 32'h0;
     expected_config[2] = 32'd300;
-    expected_config[3] = {19'd0, 5'd16, 4'd0, 4'd6};
+    expected_config[3] = {19'd0, 5'd16, 4'd0, 4'd8};
     expected_config[4] = {19'd0, 5'd12, 3'd0, 5'd8};
     expected_config[5] = 32'h0060_0000;
     expected_config[6] = 32'h0;
