@@ -648,3 +648,95 @@ the window and interpolator pipeline (by valid), the look-ahead detector (by
 valid), the estimator's write and read passes, the loop integrator (by its
 update strobe) and the APB configuration bank (by its write strobe). Port
 registers and the valid store are never gated.
+
+Implementation plan
+-------------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The ten macros take 3,651.6 um2: eight fakeregfile_128x64 of 8.36 x 33.6 um
+(280.9 um2 each) and two fakeram_256x64 of 16.72 x 42.0 um (702.2 um2 each).
+The first synthesis at ``FARROW_ORDER`` 2 (runs/synth_order.rst) gives
+14,226 um2 of cells, so the core at 53% starting utilization holds
+(14,226 + 3,652) / 0.53 = 33,730 um2. As a 2:1 rectangle on the row and site
+grid that is 260.280 x 130.140 um, with 2.16 um (eight rows) from the die
+edge to the core, so the die is 264.60 x 134.46 um (35,578 um2). The plan
+assumed 7,000 um2 of cells and a core near 200 x 100 um; the block is larger
+because the estimator and the interpolator carry more and wider products than
+that estimate allowed.
+
+Floorplan
+~~~~~~~~~
+
+- Each delay-line column is one row of four macros flush with the north core
+  edge, orientations MY, R0, MY, R0, so that two pin edges face each 7.02 um
+  channel, which holds their write and read-capture registers. Column 0
+  (lanes 0 and 1) sits at the west end and column 1 (lanes 2 and 3) at the
+  east end, each 4 x 8.36 + 2 x 7.02 = 47.5 um wide.
+- The estimator banks straddle the middle of the north edge, MY and R0, with
+  their pins facing across a 14 um channel of their own.
+- Soft blockages 4.05 um deep keep other logic out of the channel mouths, and
+  each macro has a halo of 1.08 um sideways and 0.54 um north and south.
+- The sample pins fill the south edge in the order of the interface
+  specification, about 0.86 um apart (302 pins over 260 um). APB, test and
+  steering pins sit on the north edge between the macro rows.
+- Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+  power.
+
+Cycle budget at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 909 ps less 27 ps of setup uncertainty, 5% of
+its own delay for OCV, about 60 ps of clock-to-output and 25 ps of setup at
+SS, which leaves about 750 ps of logic and wire. That holds one add of up to
+about 18 bits and one 16 x 8 multiply, so the Horner stages, the detector
+products and the estimator products are each one stage, and every sum wider
+than 24 bits is split over two stages.
+
+- Inputs arrive 320 ps after the mean clock at the port registers, which
+  leaves about 500 ps for the input buffer and the wire to a register at the
+  pins. Outputs leave 360 ps before the next edge, which leaves about 460 ps
+  from the output register.
+- The macro read takes 218 ps (240 ps with the 10% derate of a typical-only
+  view) to registers in the macro's own channel. The rank mux is the next
+  stage and gathers the four ranks of a column over about 48 um.
+- The accumulator recursion holds one 24-bit add and the clamp; the
+  distribution register then reaches the four lanes over about 130 um.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+The schedule is one table, flow/skew_schedule.csv, read by the clock-tree
+stage and by the arrival report. The macro clock pins are taken 80 ps early at
+SS (about 50 ps at FF), which closes the macros' 50 ps input hold at FF
+without buffers and gives the read path the same time. The accumulator loop
+and every other register are scheduled at 0, with insertion at most 350 ps,
+skew at most 80 ps at the port registers and in apb_clk and ref_clk, and
+routed arrivals within 25 ps of the schedule at each corner. The clock trees
+have not been built yet.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block draws about 40 mW, 13.2 mW of it in the macros (1.5 mW per
+register file, 0.6 mW per single-port RAM). A delay-line row with its
+channels draws about 2.9 W/mm2 and sets the grid. VDD and VSS bumps are each
+on a 50 um pitch, and the grid is rails on M1 and M2, straps on M5 and M6 at
+10.8 um, and a mesh of M7 (0.544 um), M8 and M9 (1.6 um) straps with the two
+rails alternating every 5 um. Under a bump the 50 x 50 um area that it feeds
+draws up to 7.3 mW, about 10 mA at 0.7 V. Five M9 straps of the rail share
+it, and each, at 0.25 ohm/um, drops about 2 mA x 0.25 ohm/um x 25 um / 2 =
+6 mV over the 25 um to the next bump. The M8 mesh and the vias add about as
+much again, so we expect about 1.5% of the supply against the limit of 2%.
+This is an estimate. The drop is judged by sign-off's ir check with the bump
+feed points (flow/pdn.tcl writes them), which has not run yet.
+
+Scan
+~~~~
+
+Every flop except the two of each reset synchronizer becomes an SDFH scan
+flop in our own odb step. Eight chains are stitched by placement after global
+placement: chains 0 to 5 on dsp_clk with equal lengths (1,815 or 1,816 flops
+in run ci-1), chain 6 on apb_clk and chain 7 on ref_clk. No chain ends on a
+synchronizer's first stage.

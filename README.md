@@ -5,33 +5,108 @@ DSP. Each 1.1 GHz cycle it takes 8 complex samples, holds them in SRAM for a
 programmed depth, and returns 8 samples interpolated by a Farrow filter at a
 delay that a slow feedback loop and a two-tone jitter feedforward set
 together. It is one flat block, `vireo_tr`, in ASAP7 at SS, 0.63 V, 100 C,
-with ten SRAM macros, three clocks and two modes (func and shift).
+with ten SRAM macros, three clocks (dsp_clk, apb_clk, ref_clk) and two modes
+(func and shift).
 
-Status: work in progress, not signed off. See Closed and open below.
+![Placed vireo_tr, run ci-1](runs/ci_1_placed.png)
 
-## Documents
+Placed block of run ci-1: estimator pink, interpolator violet, look-ahead
+detector dark blue, loop detector olive, delay line green, loop filter cyan,
+macros grey.
 
-- doc/specification.rst: the plan, with arithmetic, timing, floorplan and clocking
-- doc/interface.rst: ports, registers, pin order and colliding requests
-- doc/design_review.rst: the review table R1 to R19 and what covers each row
-- doc/verification.rst: the testbench runs
-- runs/: the run table and the records of runs that decided something
+**Status: not signed off.** The RTL, its testbench and the flow through
+detailed placement are in; clock trees, routing, GDS and the whole sign-off
+run are not. The block is more than twice the planned size.
 
-## Tools
+## Targets and results
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD
-with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator 5,
-Icarus Verilog 13 and Python 3 with NumPy. Only SIGNOFF PASS from `signoff`
-counts as signed off.
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput | 8 samples per cycle | 8 | bench `test=workload`, run bench2, db98ccb |
+| sample latency beyond the depth | 16 cycles | 15 | bench `test=workload`, bench2, db98ccb |
+| loop latency | 22 cycles | 18 (at the pins) | bench `test=workload`, bench2, db98ccb |
+| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `test=lock`, bench2, db98ccb |
+| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 of the uncorrected jitter at D 278 and 511 | bench `test=feedforward`, bench2, db98ccb |
+| RTL coverage | 90% lines and branches | 97.6% and 96.4% | bench2, db98ccb |
+| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | bench2, db98ccb |
+| size | about 50,000 cells | 113,222 at synthesis, 114,988 placed plus 4,626 taps | ci-1, dd8172b |
+| setup at SS, placed (trial goal about -45 ps) | 0 at sign-off | -35.4 ps, TNS -2.32 ns, ideal clocks | ci-1, dd8172b |
+| setup at SS, global-route parasitics | 0 at sign-off | -72.5 ps, TNS -18.6 ns | ci-1, dd8172b |
+| hold at FF | 0 at sign-off | +1.8 ps, ideal clocks, no hold repair | ci-1, dd8172b |
+| global-route overflow | none | none, 18.6% of tracks | ci-1, dd8172b |
+| SLVT share | 25% of cells | 29% | ci-1, dd8172b |
+| starting utilization | 53% | 53% of a 260.28 x 130.14 um core | ci-1, dd8172b |
+| clock insertion, skew, schedule, hold buffers, IR drop, DRC, LVS | see the specification | not run | |
+
+The run records in runs/ give the settings and the reports behind each
+figure: runs/synth_order.rst (the first synthesis and the Farrow order),
+runs/flow_placement.rst (run ci-1), runs/flow_gpl_timing.rst and
+runs/flow_scan_enable.rst. runs/runs.csv is the run table.
+
+## Closed and open
+
+Closed:
+- Specification, interface and review table (doc/), with the review's
+  findings R1 to R19 and the test or run that covers each.
+- RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
+  (model/vtr/), unit benches for each unit, and the independent top-level
+  testbench with ten runs (tb/), cases from the model (tests/cases/).
+- A four-state Icarus run in which no control output is unknown after reset
+  (tests/xprop/).
+- Constraints for func and shift (constraints/), synthesis and our own stages
+  through detailed placement (flow/), with the CI checks of the placed design.
+
+Open:
+- Size: 113k cells against about 50k planned. The jitter estimator (45k) and
+  the interpolator (32k) carry most of it; runs/synth_order.rst lists the cuts
+  still open.
+- Setup at SS misses by 35 ps placed and 73 ps on global-route parasitics,
+  mostly in the estimator's products. SLVT is at 29%, over its 25% limit.
+- Clock trees with the skew schedule, hold repair, routing, GDS, IR drop and
+  the whole sign-off run in both modes have not run.
+- The placer puts the estimator across the north half and the interpolator
+  across the south-east, not each lane's interpolator above its own pins; the
+  floorplan has no placement guides yet.
+- Three mutants survive in the estimator (table reset, one template product
+  bit, the read-request reset) and want sharper tests.
+- The frequency tracking of the estimator is weak: its sign detector
+  random-walks at a 0.4% frequency error instead of converging.
+- A steering word sent while the ref side finishes a transfer cancelled by a
+  dsp reset is acknowledged without being sent; this needs a synthesizer
+  slower than about 30 ref_clk cycles a handshake (interface, Requests that
+  meet).
+- The macros have typical views only, so every figure that rests on them is
+  an estimate.
 
 ## Commands
 
+The test command is `bash .ci/run`. It installs NumPy if it is missing, then
+runs, each as one step: `make ci-bench` (sign-off's lock, design, bench,
+mutants and coverage), `make xprop`, `make unit`, and `make ci-flow`
+(synthesis and our stages through detailed placement, the placed checks, the
+floorplan and scan check, and `signoff run --early` on the placed database).
+
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: lock, design and bench, the flow through placement with its checks, and the early sign-off run |
 | `make bench` | `signoff run signoff/vireo_tr.toml --only lock,design,bench` |
 | `make model` | regenerates tests/cases from the reference model |
+| `make unit` | the unit benches of every unit against its model |
+| `make xprop` | the four-state Icarus run |
 | `make place` | synthesis and our own stages through detailed placement, in build/flow |
 | `make signoff` | the whole sign-off run |
 
-build/ is a scratch folder; it may be a link to a cache folder.
+build/ is scratch and may be a link to a cache folder.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS counts as signed off. It also needs OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator 5,
+Icarus Verilog 13 and Python 3 with NumPy.
+
+## Documents
+
+- doc/specification.rst: the plan, with arithmetic, timing and clocking
+- doc/interface.rst: ports, registers, pin order and colliding requests
+- doc/design_review.rst: the review table and what covers each row
+- doc/verification.rst: the testbench runs
