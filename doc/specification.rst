@@ -679,7 +679,7 @@ Floorplan
 - Soft blockages 4.05 um deep keep other logic out of the channel mouths, and
   each macro has a halo of 1.08 um sideways and 0.54 um north and south.
 - The sample pins fill the south edge in the order of the interface
-  specification, about 0.86 um apart (302 pins over 260 um). APB, test and
+  specification, about 0.89 um apart (293 pins over 260 um). APB, test and
   steering pins sit on the north edge between the macro rows.
 - Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
   power.

@@ -16,8 +16,10 @@ FLOW_STAGE    := cd $(FLOW_BUILD) && mkdir -p logs reports && openroad -exit -no
 FLOW_COMMON   := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/design_query.tcl $(VIREO_ROOT)/constraints/vireo_tr.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
-# DFFHQx4 has no scan twin, which keeps every mapped flop a DFFHQN.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan twin, which keeps every mapped flop a DFFHQN. SLVT is
+# left to the repair after placement, because synthesis with it mapped 27% of
+# the cells to SLVT against a limit of 25% (runs/flow_placement.rst).
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 .PHONY: synth floorplan place place-report flow-ci floorplan-check flow-clean
 
@@ -78,13 +80,16 @@ place-report: $(FLOW_BUILD)/placed.odb
 # CI
 # Placement, the placed checks, the floorplan and scan targets, and sign-off's
 # early run on the placed database.
+CHECK_PLACED    = $(FLOW_STAGE) -log logs/check_placed.log $(FLOW_DIR)/check_placed.tcl
+CHECK_FLOORPLAN = $(FLOW_STAGE) -log logs/check_floorplan.log $(VIREO_ROOT)/scripts/check_floorplan.tcl
+
 flow-ci: $(FLOW_BUILD)/placed.odb
-	$(FLOW_STAGE) -log logs/check_placed.log $(FLOW_DIR)/check_placed.tcl
-	$(MAKE) -f $(FLOW_DIR)/flow.mk floorplan-check
+	$(CHECK_PLACED)
+	$(CHECK_FLOORPLAN)
 	cd $(VIREO_ROOT) && signoff run signoff/vireo_tr.toml --early $(FLOW_BUILD)/placed.odb --out $(FLOW_BUILD)/signoff_early
 
 floorplan-check: $(FLOW_BUILD)/placed.odb
-	$(FLOW_STAGE) -log logs/check_floorplan.log $(VIREO_ROOT)/scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
