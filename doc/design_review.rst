@@ -121,8 +121,10 @@ a run record under runs/. A row whose test has not run yet says so.
      - A separate steering filter acts on the delay's distance from the
        middle of the window. Its word goes only to the synthesizer. The delay
        clamps at the window's ends and sets DELAY_LIMIT.
-     - model study of the steering loop; bench run ``lock`` checks the sign of
-       the steering word and the clamp
+     - bench cases with 20 ppm and 400 ppm offsets compare every steering
+       word and the final delay and flags with the model. The loop through a
+       synthesizer model, which would show the delay staying bounded, has not
+       been simulated
    * - R15
      - Adding the feedforward term ahead of the recursion makes the
        accumulator integrate every correction, so 0.2 sample of 5 MHz jitter
