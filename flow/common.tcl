@@ -52,10 +52,6 @@ proc load_stage {database} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-proc save_stage {database} {
-  write_db $database
-}
-
 # CELL SELECTION
 # DFFHQx4 has no scan twin, and lockup latches are placed by hand only.
 proc select_cells {} {

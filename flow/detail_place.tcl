@@ -13,7 +13,7 @@ optimize_mirroring
 check_placement -verbose
 
 global_connect
-save_stage placed.odb
+write_db placed.odb
 
 # REPORTS
 estimate_parasitics -placement

@@ -44,4 +44,4 @@ source $platform_dir/openRoad/make_tracks.tcl
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 odb::dbDoubleProperty_create $block synth_macro_area $macro_area
 
-save_stage 2_1_floorplan.odb
+write_db 2_1_floorplan.odb

@@ -16,10 +16,10 @@ FLOW_STAGE    := cd $(FLOW_BUILD) && mkdir -p logs reports && openroad -exit -no
 FLOW_COMMON   := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/design_query.tcl $(VIREO_ROOT)/constraints/vireo_tr.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
-# DFFHQx4 has no scan twin, which keeps every mapped flop a DFFHQN. SLVT is
-# left to the repair after placement, because synthesis with it mapped 27% of
-# the cells to SLVT against a limit of 25% (runs/flow_placement.rst).
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+# DFFHQx4 has no scan twin, which keeps every mapped flop a DFFHQN. SLVT stays
+# available to synthesis: without it placed setup fell from -35 to -146 ps
+# (runs ci-1 and ci-2 in runs/flow_slvt.rst).
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: synth floorplan place place-report flow-ci floorplan-check flow-clean
 

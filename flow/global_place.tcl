@@ -15,4 +15,4 @@ if {$place_timing_driven} {
 global_placement {*}$mode_options -density $place_density
 
 global_connect
-save_stage 3_2_global.odb
+write_db 3_2_global.odb

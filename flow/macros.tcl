@@ -107,4 +107,4 @@ foreach channel $channels {
   create_blockage -soft -region [list $x0 [expr {$y0 - $channel_mouth / 2}] $x1 [expr {$y0 + $channel_mouth / 2}]]
 }
 
-save_stage 2_2_macros.odb
+write_db 2_2_macros.odb

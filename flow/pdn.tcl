@@ -100,4 +100,4 @@ foreach net {VDD VSS} first_column [list $vdd_column [expr {$vdd_column + $bump_
 }
 close $sources
 
-save_stage 2_4_pdn.odb
+write_db 2_4_pdn.odb

@@ -61,4 +61,4 @@ dict for {band names} $bands {
   }
 }
 
-save_stage 2_3_pins.odb
+write_db 2_3_pins.odb

@@ -133,4 +133,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-save_stage 3_3_stitch.odb
+write_db 3_3_stitch.odb

@@ -45,4 +45,4 @@ if {$kept != 2 * [llength $reset_syncs]} {
   utl::error FLW 31 "found $kept reset synchronizer flops in [llength $reset_syncs] synchronizers"
 }
 
-save_stage 3_1_scan.odb
+write_db 3_1_scan.odb

@@ -12,4 +12,4 @@ tapcell -distance $tap_distance \
   -row_min_width $row_min_width
 global_connect
 
-save_stage 2_5_taps.odb
+write_db 2_5_taps.odb
