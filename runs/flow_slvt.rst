@@ -1,7 +1,8 @@
 SLVT kept out of synthesis
 ==========================
 
-Run ci-2: ``make flow-ci`` from an empty build/flow on commit df48541, 8
+Run ci-2: ``make flow-ci`` from an empty build/flow on the RTL of dd8172b with the
+flow files of df48541, 8
 threads, the same flow as ci-1 except that synthesis had every ``*_SL`` cell
 in its don't-use list, so that only repair after placement could pick SLVT.
 The reason was ci-1's SLVT share of 29%, over the limit of 25%, of which
