@@ -77,6 +77,12 @@ Open:
   meet).
 - The macros have typical views only, so every figure that rests on them is
   an estimate.
+- Congestion is recorded as overflow and per-layer track use only; no
+  congestion map picture was made (OpenROAD's offscreen GUI failed to write
+  the heat map image).
+- The figures of run ci-1 came from the flow as it then stood; the committed
+  flow is that flow with the stages writing their databases directly, which
+  the next CI run repeats from scratch.
 
 ## Commands
 
