@@ -21,6 +21,7 @@ set supply_only_layers {M8 M9}
 set place_density 0.62
 set place_timing_driven 0      ;# the placer's rebuffering stalls on this design, see global_place.tcl
 set tap_distance 25
+set slvt_share 0.22            ;# SLVT cells after Vt recovery, the limit is 25%
 
 # SCAN
 set scan_chains 8

@@ -72,8 +72,8 @@ SLVT
 ----
 
 Synthesis alone mapped 31,121 of 113,212 cells to SLVT (27%), over the
-limit of 25% before any repair. The next run keeps SLVT out of synthesis,
-so only repair uses it.
+limit of 25% before any repair. flow_slvt.rst and flow_vt_recovery.rst
+follow this up.
 
 Not checked
 -----------

@@ -8,9 +8,9 @@ together. It is one flat block, `vireo_tr`, in ASAP7 at SS, 0.63 V, 100 C,
 with ten SRAM macros, three clocks (dsp_clk, apb_clk, ref_clk) and two modes
 (func and shift).
 
-![Placed vireo_tr, run ci-1](runs/ci_1_placed.png)
+![Placed vireo_tr, run ci-3](runs/ci_3_placed.png)
 
-Placed block of run ci-1: estimator pink, interpolator violet, look-ahead
+Placed block of run ci-3: estimator pink, interpolator violet, look-ahead
 detector dark blue, loop detector olive, delay line green, loop filter cyan,
 macros grey.
 
@@ -29,19 +29,20 @@ run are not. The block is more than twice the planned size.
 | feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 of the uncorrected jitter at D 278 and 511 | bench `test=feedforward`, bench2, db98ccb |
 | RTL coverage | 90% lines and branches | 97.6% and 96.4% | bench2, db98ccb |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | bench2, db98ccb |
-| size | about 50,000 cells | 113,222 at synthesis, 114,988 placed plus 4,626 taps | ci-1, dd8172b |
-| setup at SS, placed (trial goal about -45 ps) | 0 at sign-off | -35.4 ps, TNS -2.32 ns, ideal clocks | ci-1, dd8172b |
-| setup at SS, global-route parasitics | 0 at sign-off | -72.5 ps, TNS -18.6 ns | ci-1, dd8172b |
-| hold at FF | 0 at sign-off | +1.8 ps, ideal clocks, no hold repair | ci-1, dd8172b |
-| global-route overflow | none | none, 18.6% of tracks | ci-1, dd8172b |
-| SLVT share | 25% of cells | 29% | ci-1, dd8172b |
-| starting utilization | 53% | 53% of a 260.28 x 130.14 um core | ci-1, dd8172b |
+| size | about 50,000 cells | 113,222 at synthesis, 115,041 placed plus 4,626 taps | ci-3, dd8172b |
+| setup at SS, placed (trial goal about -45 ps) | 0 at sign-off | -5.7 ps, TNS -0.157 ns, ideal clocks | ci-3, dd8172b |
+| setup at SS, global-route parasitics | 0 at sign-off | -53.0 ps, TNS -14.6 ns | ci-3, dd8172b |
+| hold at FF | 0 at sign-off | +1.8 ps, ideal clocks, no hold repair | ci-3, dd8172b |
+| global-route overflow | none | none, 18.6% of tracks | ci-3, dd8172b |
+| SLVT share | 25% of cells | 22.4% after Vt recovery (29% in ci-1 without it) | ci-3, dd8172b |
+| starting utilization | 53% | 53% of a 260.28 x 130.14 um core | ci-3, dd8172b |
 | clock insertion, skew, schedule, hold buffers, IR drop, DRC, LVS | see the specification | not run | |
 
 The run records in runs/ give the settings and the reports behind each
 figure: runs/synth_order.rst (the first synthesis and the Farrow order),
-runs/flow_placement.rst (run ci-1), runs/flow_gpl_timing.rst and
-runs/flow_scan_enable.rst. runs/runs.csv is the run table.
+runs/flow_placement.rst (run ci-1), runs/flow_vt_recovery.rst (run ci-3),
+runs/flow_slvt.rst, runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
+runs/flow_checks_placed.rst. runs/runs.csv is the run table.
 
 ## Closed and open
 
@@ -60,8 +61,8 @@ Open:
 - Size: 113k cells against about 50k planned. The jitter estimator (45k) and
   the interpolator (32k) carry most of it; runs/synth_order.rst lists the cuts
   still open.
-- Setup at SS misses by 35 ps placed and 73 ps on global-route parasitics,
-  mostly in the estimator's products. SLVT is at 29%, over its 25% limit.
+- Setup at SS misses by 6 ps placed and 53 ps on global-route parasitics,
+  mostly in the estimator's products and frequency sums.
 - Clock trees with the skew schedule, hold repair, routing, GDS, IR drop and
   the whole sign-off run in both modes have not run.
 - The placer puts the estimator across the north half and the interpolator
@@ -80,9 +81,8 @@ Open:
 - Congestion is recorded as overflow and per-layer track use only; no
   congestion map picture was made (OpenROAD's offscreen GUI failed to write
   the heat map image).
-- The figures of run ci-1 came from the flow as it then stood; the committed
-  flow is that flow with the stages writing their databases directly, which
-  the next CI run repeats from scratch.
+- The placed figures are those of run ci-3, made by `make flow-ci` from an
+  empty build folder on the committed flow (39 min on 8 threads).
 
 ## Commands
 
