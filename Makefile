@@ -10,6 +10,8 @@ all: bench
 
 include flow/flow.mk
 include tests/xprop/xprop.mk
+include tests/scan/scan.mk
+include tests/ir/ir_map.mk
 
 # MODEL AND CASES
 # Regenerates tests/cases from the reference model; the result is committed.

@@ -129,10 +129,13 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$dsp_outside -max [expr {0.4 * $dsp_period}] $test_controls
 set_input_delay {*}$dsp_outside -min 0 $test_controls
 if {$vireo_mode eq "flow"} {
-  # The flow leaves scan_en and test_mode free for hold repair only. Their
-  # setup is a 10 ns path in shift mode and they are constants in func, so
-  # the flow does not buffer them for a dsp_clk period.
-  set_false_path -setup -from $test_controls
+  # The flow leaves scan_en free for hold repair only. Its setup is a 10 ns
+  # path in shift mode and it is a constant in func, so the flow does not
+  # buffer it for a dsp_clk period.
+  set_false_path -setup -from [get_ports scan_en]
+  # The reset bypass is off in func and the resets are held in shift, so the
+  # flow does not time the reset pins through it.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # RESETS

@@ -68,6 +68,61 @@ flow/picture.py). Cells take their unit's colour: jitter estimator pink,
 interpolator violet, look-ahead detector dark blue, loop detector olive,
 delay line green, APB registers blue, loop filter cyan. Macros are grey.
 
+Congestion map
+--------------
+
+The map comes from a global route of the placed database of run ``ci-3``,
+with the same 0.25 layer adjustment as the placed report (flow/congestion.tcl,
+then flow/congestion_map.py, 4 threads). Its congestion report matches that
+of the placed report of ci-3 line for line (M2 40.17%, M3 33.55%, M4 14.59%,
+no overflow).
+
+The router keeps a capacity and a usage for every gcell and layer, and its
+usage also counts the tracks lost to blockages and to the adjustment. We
+therefore route the same placement a second time with the signal nets taken
+apart, which measures that loss alone. Demand is the difference of the two,
+taken as a share of the tracks left. Summed over the die it equals the
+router's own demand on M2, M3, M6 and M7, and falls short by 11 tracks on M4
+and 231 on M5. The 175 gcells that came out below zero (one M5 column at
+x = 133.4 um and one M4 gcell) count as empty.
+
+A gcell is 0.57 um square, and the median gcell has 6 to 12 free tracks per
+layer, so a single wire moves it by 8% or more. The picture therefore shows
+tiles of 4 x 4 gcells, each coloured by its worst layer in steps of 10%: dark
+blue below 10%, pale green 40 to 50%, yellow 50 to 60% and dark red 90 to
+100%. Magenta would mark an overflow and grey a tile without a free track,
+and neither occurs. Macros are outlined in black.
+
+.. image:: ci_3_congestion.png
+
+The summary that flow/congestion_map.py prints is below. Mean, max and the
+99th percentile are taken over the gcells with free tracks on a layer, the
+next two columns count gcells above 90% and above 100%, and clipped counts
+the gcells that came out below zero. The last two rows take the worst layer
+of each gcell and of each tile.
+
+::
+
+   layer      mean      max      p99     >90%    >100%  clipped
+   M2        40.0%   100.0%   100.0%     5219        0        0
+   M3        33.3%   100.0%    91.7%     1614        0        0
+   M4        14.5%   100.0%    77.8%      203        0        1
+   M5         3.6%   100.0%    55.6%       94        0      174
+   M6         6.9%   100.0%    66.7%      118        0        0
+   M7         0.1%   100.0%     0.0%       30        0        0
+   gcell         -   100.0%   100.0%     7010        0        -
+   tile          -   100.0%    81.4%        9        0        -
+   464 x 235 gcells of 0.57 um, tiles of 4 x 4 gcells, layers M2 M3 M4 M5 M6 M7
+
+No gcell overflows, as the router reported. M2 carries the load, and one
+gcell in a hundred has every M2 track in use. Set beside the ci-3 placement
+picture (Vt recovery after placement), the warmest tiles lie in the APB
+registers, the delay-line logic and the jitter estimator, and the
+interpolator is the coolest of the large units. Of the 9 tiles above 90%, 5
+sit on a macro edge or in a macro channel, where as few as 8 M3 tracks are
+left in the tile (beside the east delay-line column at x = 221 um, and beside
+the west estimator macro at x = 123 um).
+
 SLVT
 ----
 

@@ -2,9 +2,12 @@ include = "signoff/vireo_tr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -29,7 +32,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request", "u_apb_regs.config_acknowledge", "u_apb_regs.reload_request"]
+reason = "request and acknowledge levels of the configuration transfer, and the reload request level, each a single flop into a vtr_sync_cell of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.status_request", "u_apb_regs.status_acknowledge"]
+reason = "request and acknowledge levels of the status snapshot, each a single flop into a vtr_sync_cell of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_steer_sync.send_request", "u_steer_sync.ref_acknowledge"]
+reason = "request and acknowledge levels of the steering transfer, each a single flop into a vtr_sync_cell of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ctrl_value", "u_apb_regs.depth_value", "u_apb_regs.kp_value", "u_apb_regs.ki_value", "u_apb_regs.skp_value", "u_apb_regs.ski_value", "u_apb_regs.delay_init_value", "u_apb_regs.tone1_freq_value", "u_apb_regs.tone2_freq_value", "u_apb_regs.ga_value", "u_apb_regs.fs_value", "u_apb_regs.tone_load_value"]
+reason = "the configuration bank is held while a transfer is pending, and the dsp shadows load it only when the synchronized config_request differs from config_acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot_valid", "u_apb_regs.snapshot_delay", "u_apb_regs.snapshot_freq", "u_apb_regs.snapshot_steer", "u_apb_regs.snapshot_delay_limit", "u_apb_regs.snapshot_amp1", "u_apb_regs.snapshot_amp2", "u_apb_regs.snapshot_omega1", "u_apb_regs.snapshot_omega2", "u_apb_regs.snapshot_phase"]
+reason = "the status snapshot is taken once per request and held, and the APB response selects it only after the synchronized status_acknowledge matches status_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_steer_sync.held_word"]
+reason = "the steering word is held while its request is pending, and steer_word loads it only when the synchronized send_request differs from ref_acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "apb_rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each entering its domain only through the two flops of its vtr_reset_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are word addresses, so paddr[1:0] are ignored, and no register has a field above bit 23, so pwdata[31:24] are reserved bits that ignore writes"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Bump feed points, as written by flow/pdn.tcl into build/flow/power_sources.toml.
+sources.VDD = [["M9", 18.160, 37.230], ["M9", 18.160, 42.230], ["M9", 18.160, 47.230], ["M9", 18.160, 87.230], ["M9", 18.160, 92.230], ["M9", 18.160, 97.230], ["M9", 68.160, 37.230], ["M9", 68.160, 42.230], ["M9", 68.160, 47.230], ["M9", 68.160, 87.230], ["M9", 68.160, 92.230], ["M9", 68.160, 97.230], ["M9", 118.160, 37.230], ["M9", 118.160, 42.230], ["M9", 118.160, 47.230], ["M9", 118.160, 87.230], ["M9", 118.160, 92.230], ["M9", 118.160, 97.230], ["M9", 168.160, 37.230], ["M9", 168.160, 42.230], ["M9", 168.160, 47.230], ["M9", 168.160, 87.230], ["M9", 168.160, 92.230], ["M9", 168.160, 97.230], ["M9", 218.160, 37.230], ["M9", 218.160, 42.230], ["M9", 218.160, 47.230], ["M9", 218.160, 87.230], ["M9", 218.160, 92.230], ["M9", 218.160, 97.230]]
+sources.VSS = [["M9", 43.160, 37.230], ["M9", 43.160, 42.230], ["M9", 43.160, 47.230], ["M9", 43.160, 87.230], ["M9", 43.160, 92.230], ["M9", 43.160, 97.230], ["M9", 93.160, 37.230], ["M9", 93.160, 42.230], ["M9", 93.160, 47.230], ["M9", 93.160, 87.230], ["M9", 93.160, 92.230], ["M9", 93.160, 97.230], ["M9", 143.160, 37.230], ["M9", 143.160, 42.230], ["M9", 143.160, 47.230], ["M9", 143.160, 87.230], ["M9", 143.160, 92.230], ["M9", 143.160, 97.230], ["M9", 193.160, 37.230], ["M9", 193.160, 42.230], ["M9", 193.160, 47.230], ["M9", 193.160, 87.230], ["M9", 193.160, 92.230], ["M9", 193.160, 97.230], ["M9", 243.160, 37.230], ["M9", 243.160, 42.230], ["M9", 243.160, 47.230], ["M9", 243.160, 87.230], ["M9", 243.160, 92.230], ["M9", 243.160, 97.230]]
