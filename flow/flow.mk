@@ -21,14 +21,14 @@ FLOW_COMMON   := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/des
 # (runs ci-1 and ci-2 in runs/flow_slvt.rst).
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place place-report flow-ci floorplan-check flow-clean
+.PHONY: synth floorplan place cts route final gds place-report flow-ci floorplan-check flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.v
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(VIREO_DESIGN_JSON) $(VIREO_ROOT) 2>/dev/null)
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_DIR)/config.mk $(VIREO_DESIGN_JSON) $(RTL_FILES)
+$(FLOW_BUILD)/1_synth.v: $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_registers.tcl $(VIREO_DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(FLOW_BUILD)
 	rm -rf $(ORFS_WORK)
 	cd $(FLOW_BUILD) && TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -70,10 +70,61 @@ $(FLOW_BUILD)/3_3_stitch.odb: $(FLOW_BUILD)/3_2_global.odb $(FLOW_DIR)/scan_stit
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/3_3_stitch.odb $(FLOW_DIR)/detail_place.tcl
 	$(FLOW_STAGE) -log logs/3_4_detail.log $(FLOW_DIR)/detail_place.tcl
 
+# CLOCK TREE
+# The tree is built with the macro clock pins off it, the macros join their
+# taps by the skew schedule, and repair runs with the tree in place.
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/skew_schedule.csv
+	$(FLOW_STAGE) -log logs/4_1_tree.log $(FLOW_DIR)/cts.tcl
+
+$(FLOW_BUILD)/4_2_macro_taps.odb: $(FLOW_BUILD)/4_1_tree.odb $(FLOW_DIR)/clock_taps.tcl $(FLOW_DIR)/clock_query.tcl
+	$(FLOW_STAGE) -log logs/4_2_macro_taps.log $(FLOW_DIR)/clock_taps.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_2_macro_taps.odb $(FLOW_DIR)/cts_repair.tcl
+	$(FLOW_STAGE) -log logs/4_3_repair.log $(FLOW_DIR)/cts_repair.tcl
+
+# ROUTING
+route: $(FLOW_BUILD)/5_2_route.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/global_route.tcl
+	$(FLOW_STAGE) -log logs/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
+	$(FLOW_STAGE) -log logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+# FINISHING
+final: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/finish.tcl
+	$(FLOW_STAGE) -log logs/6_final.log $(FLOW_DIR)/finish.tcl
+
+# GDS
+# The layer file lists the LEFs relative to the DEF's folder, or the stream
+# loses its vias. The fake macros have no layout, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vireo_tr -rd in_def=final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 \
+	  || { tail -20 logs/6_gds.log; exit 1; }
+	grep -q "ERROR" $(FLOW_BUILD)/logs/6_gds.log && { grep ERROR $(FLOW_BUILD)/logs/6_gds.log; exit 1; } || true
+
 # REPORTS
 # Global route estimate and timing on its parasitics, then the layout picture.
-place-report: $(FLOW_BUILD)/placed.odb
+place-report: $(FLOW_BUILD)/placed.odb $(FLOW_DIR)/congestion.tcl
 	$(FLOW_STAGE) -log logs/4_report.log $(FLOW_DIR)/report.tcl
+	$(FLOW_STAGE) -log logs/4_congestion.log $(FLOW_DIR)/congestion.tcl
+	cd $(FLOW_BUILD) && $(PYTHON) $(FLOW_DIR)/congestion_map.py
 	$(FLOW_STAGE) -log logs/4_picture.log $(FLOW_DIR)/picture.tcl
 	cd $(FLOW_BUILD) && klayout -zz -r $(FLOW_DIR)/picture.py
 

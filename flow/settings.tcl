@@ -26,3 +26,23 @@ set slvt_share 0.22            ;# SLVT cells after Vt recovery, the limit is 25%
 # SCAN
 set scan_chains 8
 set dsp_chains 6               ;# chains 0 to 5, then apb_clk and ref_clk
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_cluster_size 2
+set macro_cluster_diameter 40
+set hold_margin 5              ;# ps at FF
+set hold_buffer_percent 8
+
+# ROUTING
+set global_route_adjustment 0.25
+set detail_route_iterations 64
+
+# FILL
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_cells {TAPCELL* DECAP* FILLER*}
