@@ -24,10 +24,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
-# Register arrays become flip-flops while the design is read, so each word
-# keeps the name and width it has in the RTL.
-export SYNTH_CANONICALIZE_TCL = $(VIREO_ROOT)/flow/synth_registers.tcl
-
 # Keep every module, so each cell carries its unit's name into placement.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
