@@ -12,6 +12,7 @@ include flow/flow.mk
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include tests/ir/ir_map.mk
+include scripts/clock_report.mk
 
 # MODEL AND CASES
 # Regenerates tests/cases from the reference model; the result is committed.
@@ -38,8 +39,19 @@ ci-bench:
 ci-flow: flow-ci
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) --out build/signoff/full
+# Every result from the RTL to the GDS, then the sign-off command and the
+# checks of our own for what it does not measure. All of them run, and the
+# target fails if any of them did.
+SIGNOFF_OUT := build/signoff/full
+
+signoff: gds
+	status=0; \
+	$(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(PYTHON) scripts/ir_map.py --supply 0.7 --png $(SIGNOFF_OUT)/ir/drop_map.png $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) cell-mix || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

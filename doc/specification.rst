@@ -713,8 +713,15 @@ SS (about 50 ps at FF), which closes the macros' 50 ps input hold at FF
 without buffers and gives the read path the same time. The accumulator loop
 and every other register are scheduled at 0, with insertion at most 350 ps,
 skew at most 80 ps at the port registers and in apb_clk and ref_clk, and
-routed arrivals within 25 ps of the schedule at each corner. The clock trees
-have not been built yet.
+routed arrivals within 25 ps of the schedule at each corner.
+
+The tree builder sees no macro clock pin. We take the 18 pins off their nets
+before the tree is built, then give each macro a BUFx12 leaf beside its pins
+(each pin loads 25 fF) and build a second tree from the net after the first
+buffer of the register branch to the ten leaves. The offset therefore scales
+with the corner as the register tree does. Taps on nearer tree nets were
+tried first and failed: every tree net early enough lies 50 to 150 um from
+the north macro row, and that wire alone added 60 to 100 ps.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -15,8 +15,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/grt_congestion_design.rpt
 
+# Setup repair on global-route parasitics ran for 40 minutes on 971
+# endpoints without finishing a pass, so only hold is repaired here and setup
+# is left to the routed database.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization 75
 global_route -start_incremental
 detailed_placement
