@@ -118,6 +118,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 \
 	  || { tail -20 logs/6_gds.log; exit 1; }
 	grep -q "ERROR" $(FLOW_BUILD)/logs/6_gds.log && { grep ERROR $(FLOW_BUILD)/logs/6_gds.log; exit 1; } || true
+	export PICTURE_STAGE=final; $(FLOW_STAGE) -log logs/6_picture.log $(FLOW_DIR)/picture.tcl
+	cd $(FLOW_BUILD) && PICTURE_STAGE=final klayout -zz -r $(FLOW_DIR)/picture.py
 
 # REPORTS
 # Global route estimate and timing on its parasitics, then the layout picture.

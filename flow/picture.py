@@ -4,13 +4,14 @@ import os
 import pya
 
 build = os.environ["FLOW_BUILD"]
+stage = os.environ.get("PICTURE_STAGE", "placed")
 width = 1000
 
 # COLOURS
 # Cells take the colour of their unit, macros are dark grey, ports black.
 palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
            0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f, 0x393b79, 0x637939]
-rows = list(csv.DictReader(open(os.path.join(build, "reports", "placed_boxes.csv"))))
+rows = list(csv.DictReader(open(os.path.join(build, "reports", f"{stage}_boxes.csv"))))
 die = next(row for row in rows if row["kind"] == "die")
 scale = width / float(die["x1"])
 height = int(float(die["y1"]) * scale) + 1
@@ -41,5 +42,5 @@ for row in rows:
         draw(row, 0x505050)
     elif row["kind"] == "pin":
         draw(row, 0x000000)
-image.write_png(os.path.join(build, "reports", "placed.png"))
+image.write_png(os.path.join(build, "reports", f"{stage}.png"))
 print("units:", ", ".join("%s #%06x" % (unit, colours[unit]) for unit in units))
