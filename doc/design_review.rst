@@ -41,8 +41,9 @@ a run record under runs/. A row whose test has not run yet says so.
      - serious
      - The accumulator is scheduled at 0. Frequency word and feedforward are
        added one cycle earlier, and the cycle holds one adder and the clamp.
-     - placed timing of the recursion (runs/), the skew report at routing
-       (not run yet)
+     - placed timing of the recursion (runs/); the clock report of run fp-1
+       puts the accumulator 17.5 to 24.3 ps after the mean at SS and 10.5 to
+       13.1 ps at FF, within 25 ps
    * - R4
      - Registers behind a closed clock gate never see their synchronous
        reset.
@@ -99,13 +100,15 @@ a run record under runs/. A row whose test has not run yet says so.
      - moderate
      - The schedule gives the offset at SS and at FF, and arrivals are judged
        at each corner.
-     - skew report at routing (not run yet)
+     - clock report of run fp-1 at SS and FF: every macro within 25 ps of
+       the schedule at both corners
    * - R12
      - The grid pitch from the average power density gives 2.4% drop over the
        macro rows, which draw 2.9 W/mm2.
      - moderate
      - The M8 and M9 pitch is derived from the macro rows.
-     - signoff ir with the bump feed points (not run yet)
+     - signoff ir with the bump feed points, run fp-1: 6.9% and 7.0%, open
+       (runs/flow_first_pass.rst)
    * - R13
      - The shift catch-all held every port to 40%, scan_out had no budget in
        func, and gated port registers skewed against ungated ones.

@@ -93,10 +93,18 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_DIR)/global_route.tcl
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl
 	$(FLOW_STAGE) -log logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
+# ECO
+# Slew and hold are repaired on sign-off's extraction of the routed
+# database, and the touched nets are routed again.
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl
+	cd $(VIREO_ROOT) && signoff run signoff/vireo_tr.toml --only parasitics -D stage=5_2_route \
+	  --out $(FLOW_BUILD)/signoff_route
+	export ECO_SPEF_DIR=$(FLOW_BUILD)/signoff_route/parasitics; $(FLOW_STAGE) -log logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
+
 # FINISHING
 final: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/finish.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_STAGE) -log logs/6_final.log $(FLOW_DIR)/finish.tcl
 
 # GDS

@@ -1,0 +1,49 @@
+source $::env(VIREO_ROOT)/flow/common.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's extraction of the routed database, one file a corner.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Slew, then hold at FF. Setup repair is left out, since on this design one
+# pass takes longer than the detailed route.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization 75
+detailed_placement
+check_placement -verbose
+
+# REROUTE
+# Every net on a cell that is new, moved or resized loses its wires, and the
+# incremental route gives it new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file reports/eco_congestion.rpt
+detailed_route -output_drc reports/eco_drc.rpt -or_seed 1 -droute_end_iter $detail_route_iterations -verbose 1
+global_connect
+write_db 5_3_eco.odb

@@ -5,44 +5,71 @@ DSP. Each 1.1 GHz cycle it takes 8 complex samples, holds them in SRAM for a
 programmed depth, and returns 8 samples interpolated by a Farrow filter at a
 delay that a slow feedback loop and a two-tone jitter feedforward set
 together. It is one flat block, `vireo_tr`, in ASAP7 at SS, 0.63 V, 100 C,
-with ten SRAM macros, three clocks (dsp_clk, apb_clk, ref_clk) and two modes
-(func and shift).
+with ten SRAM macros, three clocks (dsp_clk, apb_clk and ref_clk) and two
+modes (func and shift).
 
-![Placed vireo_tr, run ci-3](runs/ci_3_placed.png)
+![Routed vireo_tr, run fp-1](runs/fp_1_final.png)
 
-Placed block of run ci-3: estimator pink, interpolator violet, look-ahead
-detector dark blue, loop detector olive, delay line green, loop filter cyan,
-macros grey.
+Routed block of run fp-1: estimator pink, interpolator violet, look-ahead
+detector dark blue, loop detector olive, delay line green, APB registers blue,
+loop filter cyan, macros grey.
 
-**Status: not signed off.** The RTL, its testbench and the flow through
-detailed placement are in; clock trees, routing, GDS and the whole sign-off
-run are not. The block is more than twice the planned size.
+**Status: not signed off.** Run fp-1 took the block from the placement of run
+ci-3 to a GDS and through the whole sign-off run, which ends in
+SIGNOFF FAIL (22 checks pass; gatesim, rtl, ir, slack, clocks and electrical fail). The misses are listed in signoff/pending and under Open below.
+The RTL is not frozen yet, because the gate-level bench found a reset fault
+that needs an RTL change (below). The block is more than twice the planned
+size.
 
 ## Targets and results
 
+Figures of run fp-1 come from the RTL of commit dd8172b, the placement of
+run ci-3 (flow of b720548) and the later stages of commit 334dc48. Bench
+figures come from run bench2 (db98ccb, the same RTL) and were repeated by
+fp-1's sign-off run.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 8 samples per cycle | 8 | bench `test=workload`, run bench2, db98ccb |
-| sample latency beyond the depth | 16 cycles | 15 | bench `test=workload`, bench2, db98ccb |
-| loop latency | 22 cycles | 18 (at the pins) | bench `test=workload`, bench2, db98ccb |
-| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `test=lock`, bench2, db98ccb |
-| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 of the uncorrected jitter at D 278 and 511 | bench `test=feedforward`, bench2, db98ccb |
-| RTL coverage | 90% lines and branches | 97.6% and 96.4% | bench2, db98ccb |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | bench2, db98ccb |
-| size | about 50,000 cells | 113,222 at synthesis, 115,041 placed plus 4,626 taps | ci-3, dd8172b |
-| setup at SS, placed (trial goal about -45 ps) | 0 at sign-off | -5.7 ps, TNS -0.157 ns, ideal clocks | ci-3, dd8172b |
-| setup at SS, global-route parasitics | 0 at sign-off | -53.0 ps, TNS -14.6 ns | ci-3, dd8172b |
-| hold at FF | 0 at sign-off | +1.8 ps, ideal clocks, no hold repair | ci-3, dd8172b |
-| global-route overflow | none | none, 18.6% of tracks | ci-3, dd8172b |
-| SLVT share | 25% of cells | 22.4% after Vt recovery (29% in ci-1 without it) | ci-3, dd8172b |
-| starting utilization | 53% | 53% of a 260.28 x 130.14 um core | ci-3, dd8172b |
-| clock insertion, skew, schedule, hold buffers, IR drop, DRC, LVS | see the specification | not run | |
+| throughput | 8 samples per cycle | 8 | bench `test=workload`, fp-1 sign-off |
+| sample latency beyond the depth | 16 cycles | 15 | bench `test=workload`, fp-1 sign-off |
+| loop latency | 22 cycles | 18 (at the pins) | bench `test=workload`, fp-1 sign-off |
+| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `test=lock`, fp-1 sign-off |
+| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 at D 278 and 511, 0.119 at D 262 | bench `test=feedforward`, fp-1 sign-off |
+| RTL coverage | 90% lines and branches | 97.6% and 96.4% | fp-1 sign-off |
+| mutants | 85% of 30, 70% of 20 control | 93.3% and 95% | fp-1 sign-off |
+| gate-level bench | every run from random starts | 18 of 20 (reset_min fails on both netlists) | fp-1 sign-off |
+| size | about 50,000 cells | 105,860 logic cells at synthesis, 120,816 placed | fp-1 sign-off |
+| setup at SS, extracted | 0 | -42.6 ps, TNS -8.1 ns over 481 endpoints | fp-1 sign-off |
+| hold at FF, extracted | 0 | -2.4 ps on 4 shift endpoints | fp-1 sign-off |
+| slew at SS | Liberty and SDC limits | 45 pins over 320 ps in the delay line's rank mux | fp-1 sign-off |
+| dsp_clk insertion, offsets aside | 350 ps | 307.7 ps at SS, 184.1 ps at FF | fp-1 clock report |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -66 to -61 and -38 to -33 ps, estimator -87 to -84 and -52 to -50 ps | fp-1 clock report |
+| accumulator loop arrival | 0 within 25 ps | +17.5 to +24.3 ps at SS, +10.5 to +13.1 ps at FF | fp-1 clock report |
+| skew at port registers | 80 ps (own), 45 ps (sign-off) | dsp_clk 125.1 ps at SS; apb_clk 22.6, ref_clk 35.0 ps | fp-1 clock report and sign-off |
+| clock-pin slew at TT | 60 ps (sign-off) | 122 ps on the ref_clk registers | fp-1 sign-off |
+| hold-buffer area | under 8% of cell area | 1.90% (4,172 buffers) | fp-1 cell mix |
+| SLVT share | 25% of cells | 22.88% of 120,816 cells | fp-1 cell mix |
+| static IR drop per rail | 2% | VDD 6.86%, VSS 6.98% at 113.3 mW | fp-1 sign-off and IR map |
+| routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | fp-1 sign-off |
+| starting utilization | 53% | 53% of a 260.28 x 130.14 um core (58.5% after the tree and repair) | ci-3, fp-1 |
+| scan | 8 chains, flush through every chain | 8 of 8 chains flush on the final netlist | fp-1 scan flush |
+| RTL against the final netlist | sign-off rtl | fails: 2,267 registers renamed by synthesis | fp-1 sign-off |
 
 The run records in runs/ give the settings and the reports behind each
-figure: runs/synth_order.rst (the first synthesis and the Farrow order),
-runs/flow_placement.rst (run ci-1), runs/flow_vt_recovery.rst (run ci-3),
-runs/flow_slvt.rst, runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
+figure: runs/flow_first_pass.rst (run fp-1), runs/scan_flush.rst,
+runs/synth_order.rst (the first synthesis and the Farrow order),
+runs/flow_placement.rst (run ci-1 and the congestion map of ci-3),
+runs/flow_vt_recovery.rst (run ci-3), runs/flow_slvt.rst,
+runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
 runs/flow_checks_placed.rst. runs/runs.csv is the run table.
+
+## Die outline
+
+At 53% starting utilization the synthesized cells and macros give a core of
+260.28 x 130.14 um and, with 2.16 um margins, a die of 264.60 x 134.46 um,
+35,578 um2 (sign-off's die_area_um2 in run fp-1). This is the outline to
+join the limits. It is 2.3 times the plan's area, since the block has 2.3
+times the planned cells.
 
 ## Closed and open
 
@@ -54,43 +81,68 @@ Closed:
   testbench with ten runs (tb/), cases from the model (tests/cases/).
 - A four-state Icarus run in which no control output is unknown after reset
   (tests/xprop/).
-- Constraints for func and shift (constraints/), synthesis and our own stages
-  through detailed placement (flow/), with the CI checks of the placed design.
+- Constraints for func and shift (constraints/) and our own stages from the
+  floorplan to the GDS (flow/): placement, scan, the clock trees with the
+  skew schedule, repair, routing, fill and GDS.
+- Crossings, structure, equivalence of the layout with synthesis, and the
+  scan flush of every chain (tests/scan/).
+- Checks of our own for what sign-off does not measure: the clock report
+  against the schedule (scripts/clock_report.tcl), hold-buffer area and SLVT
+  share (scripts/cell_mix.tcl), the IR drop map (scripts/ir_map.py) and the
+  scan flush. Each was seen to fail on a bad input.
 
 Open:
-- Size: 113k cells against about 50k planned. The jitter estimator (45k) and
-  the interpolator (32k) carry most of it; runs/synth_order.rst lists the cuts
-  still open.
-- Setup at SS misses by 6 ps placed and 53 ps on global-route parasitics,
-  mostly in the estimator's products and frequency sums.
-- Clock trees with the skew schedule, hold repair, routing, GDS, IR drop and
-  the whole sign-off run in both modes have not run.
-- The placer puts the estimator across the north half and the interpolator
-  across the south-east, not each lane's interpolator above its own pins; the
-  floorplan has no placement guides yet.
+- Setup at SS: -42.6 ps, TNS -8.1 ns over 481 endpoints. The worst paths are the estimator's amplitude and
+  read products and the long nets from the input stage to the look-ahead
+  detector. Setup repair on global-route parasitics ran 40 minutes without
+  finishing a pass, so the routed database has had no setup repair yet.
+- IR drop: 6.9% and 7.0% against 2%. The power check counts 67.7 mW in the
+  macros (their Liberty power plus the limits' 1.5 and 0.6 mW each), five
+  times the requirement's macro budget, and the north macro row lies north of
+  the top bump row, so it is fed from one side.
+- The gate-level bench fails reset_min from random power-up states: the
+  tone frequency words read non-zero after the minimum resets. This needs an
+  RTL change, so the RTL is not frozen yet.
+- Sign-off's rtl check fails, since synthesis merges the words of register
+  arrays and renames them. Mapping the arrays when the RTL is read passed
+  rtl on a trial netlist but left the first placement 600 ps worse, so the
+  flow does not do it.
+- dsp_clk port registers lie up to 83 ps from the mean at SS (sign-off's
+  limit 45 ps), and spread 125 ps by our own count (limit 80 ps): the
+  interpolator's out_data registers come late on the register tree.
+- The ref_clk registers see 122 ps of clock slew at TT against 60 ps.
+- Size: 106k logic cells against about 50k planned. The jitter estimator
+  and the interpolator carry most of it; runs/synth_order.rst lists the cuts.
+- `make signoff` has not been run from an empty build folder: fp-1 continued
+  the placement of run ci-3. The ECO stage needs the sign-off extraction of
+  the routed database, which its make rule runs first.
+- Hand-off views other than the GDS, netlist and DEF (abstract LEF, Liberty
+  per corner, SPEF, SDC) have no make target yet.
 - Three mutants survive in the estimator (table reset, one template product
   bit, the read-request reset) and want sharper tests.
-- The frequency tracking of the estimator is weak: its sign detector
-  random-walks at a 0.4% frequency error instead of converging.
+- The frequency tracking of the estimator random-walks at a 0.4% frequency
+  error instead of converging.
 - A steering word sent while the ref side finishes a transfer cancelled by a
-  dsp reset is acknowledged without being sent; this needs a synthesizer
-  slower than about 30 ref_clk cycles a handshake (interface, Requests that
-  meet).
+  dsp reset is acknowledged without being sent, with a synthesizer slower
+  than about 30 ref_clk cycles a handshake (interface, Requests that meet).
+  The loop through a synthesizer model is not simulated.
 - The macros have typical views only, so every figure that rests on them is
   an estimate.
-- Congestion is recorded as overflow and per-layer track use only; no
-  congestion map picture was made (OpenROAD's offscreen GUI failed to write
-  the heat map image).
-- The placed figures are those of run ci-3, made by `make flow-ci` from an
-  empty build folder on the committed flow (39 min on 8 threads).
+- The placer does not keep each lane's interpolator above its own pins; the
+  floorplan has no placement guides.
+
+Flat timing across a hierarchy does not apply: the block is one level with
+no hardened partition.
 
 ## Commands
 
 The test command is `bash .ci/run`. It installs NumPy if it is missing, then
 runs, each as one step: `make ci-bench` (sign-off's lock, design, bench,
-mutants and coverage), `make xprop`, `make unit`, and `make ci-flow`
-(synthesis and our stages through detailed placement, the placed checks, the
-floorplan and scan check, and `signoff run --early` on the placed database).
+mutants and coverage), `make xprop`, `make unit`, `make ci-flow` (synthesis
+and our stages through detailed placement, the placed checks, the floorplan
+and scan check, and `signoff run --early` on the placed database), the scan
+flush of the placed netlist and its failing case, and the IR map script's
+test cases.
 
 | command | what it does |
 |---|---|
@@ -99,7 +151,9 @@ floorplan and scan check, and `signoff run --early` on the placed database).
 | `make unit` | the unit benches of every unit against its model |
 | `make xprop` | the four-state Icarus run |
 | `make place` | synthesis and our own stages through detailed placement, in build/flow |
-| `make signoff` | the whole sign-off run |
+| `make gds` | the same through the clock trees, routing, fill and the GDS |
+| `make signoff` | everything through the GDS, the whole sign-off run, and our own checks |
+| `make scan-flush`, `make clock-report`, `make cell-mix` | the own checks on build/flow/final.odb |
 
 build/ is scratch and may be a link to a cache folder.
 
@@ -107,8 +161,8 @@ build/ is scratch and may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also needs OpenROAD with
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator 5,
-Icarus Verilog 13 and Python 3 with NumPy.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, KLayout,
+Verilator 5, Icarus Verilog 13 and Python 3 with NumPy.
 
 ## Documents
 
