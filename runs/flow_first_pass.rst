@@ -200,3 +200,56 @@ Own checks on fp-1
      - 8 of 8 chains (1,815 or 1,816 x 6, 162, 29): PASS
    * - IR map
      - 6.86% and 6.98%: FAIL
+
+ECO and run fp-2
+----------------
+
+flow/eco.tcl reads sign-off's SS and FF extraction of the routed database
+(``worst slack max -42.60``, ``worst slack min -2.39``, as sign-off had them),
+runs repair_design and hold repair at FF, legalizes, removes the wires of
+every net on a new, moved or resized cell, and routes those again::
+
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0038] Inserted 24 buffers in 16 nets.
+   [INFO RSZ-0046] Found 156 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 160 hold buffers.
+   ECO: 679 nets to route again
+
+The detailed route went from 699 violations after its first pass to none in
+24 min on 10 threads (peak 37.7 GB). Setup is not repaired there, because one
+pass of setup repair took longer than the whole route. The fill, GDS and
+whole sign-off run were then repeated on the result (run fp-2, 12 min),
+which ends in ``SIGNOFF OPEN vireo_tr (not signed off): 22 passed; open:
+gatesim, rtl, ir, slack, clocks, electrical``. Every failing item stands in
+signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fp-1
+     - fp-2
+   * - setup at SS (func)
+     - -42.6 ps, 481 endpoints, -8.12 ns
+     - -40.4 ps, 477 endpoints, -7.34 ns
+   * - hold at FF
+     - -2.4 ps, 4 endpoints
+     - +1.1 ps
+   * - slew at SS
+     - 45 pins, worst 433 ps
+     - 5 pins, worst 322 ps (limit 320)
+   * - router violations, DRC, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - hold buffers
+     - 4,172, 1.90% of the cell area
+     - 4,332, 1.97%
+   * - SLVT
+     - 22.88%
+     - 22.85%
+   * - IR drop VDD, VSS
+     - 6.86%, 6.98%
+     - 6.86%, 6.97%
+
+Not run: a rebuild from an empty build folder (``make signoff``), and
+setup repair on the routed database.

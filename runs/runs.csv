@@ -11,3 +11,4 @@ ci-3,dd8172b,detailed placement,-5.7,-0.157,1.8,0,-,19245,119677
 fp-1 cts,dd8172b (placement of ci-3),clock tree and repair (placement parasitics),-41.4,-2.32,-1.2,-,-,19794,125197
 fp-1 grt,dd8172b (placement of ci-3),global route and hold repair (global-route parasitics),-86.5,-20.22,5.0,0,-,19814,-
 fp-1,dd8172b (placement of ci-3),GDS and whole sign-off run (extracted parasitics),-42.6,-8.12,-2.4,0,0,16027 cells + 3652 macros,120816
+fp-2,dd8172b (placement of ci-3),ECO on fp-1's routed database (slew and hold) and whole sign-off run,-40.4,-7.34,1.1,0,0,16041 cells + 3652 macros,121000

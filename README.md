@@ -15,18 +15,20 @@ detector dark blue, loop detector olive, delay line green, APB registers blue,
 loop filter cyan, macros grey.
 
 **Status: not signed off.** Run fp-1 took the block from the placement of run
-ci-3 to a GDS and through the whole sign-off run, which ends in
-SIGNOFF FAIL (22 checks pass; gatesim, rtl, ir, slack, clocks and electrical fail). The misses are listed in signoff/pending and under Open below.
+ci-3 to a GDS and through the whole sign-off run, and run fp-2 repeated it
+after an ECO on the routed database. fp-2 ends in SIGNOFF OPEN: 22 checks
+pass, DRC and LVS among them, and gatesim, rtl, ir, slack, clocks and
+electrical fail with every item in signoff/pending. The misses are listed in signoff/pending and under Open below.
 The RTL is not frozen yet, because the gate-level bench found a reset fault
 that needs an RTL change (below). The block is more than twice the planned
 size.
 
 ## Targets and results
 
-Figures of run fp-1 come from the RTL of commit dd8172b, the placement of
-run ci-3 (flow of b720548) and the later stages of commit 334dc48. Bench
-figures come from run bench2 (db98ccb, the same RTL) and were repeated by
-fp-1's sign-off run.
+Figures of runs fp-1 and fp-2 come from the RTL of commit dd8172b, the
+placement of run ci-3 (flow of b720548), the stages from the clock tree to
+the route of commit 334dc48, and for fp-2 the ECO, fill and GDS of commit
+35006d5. Bench figures were repeated by both sign-off runs.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -39,24 +41,26 @@ fp-1's sign-off run.
 | mutants | 85% of 30, 70% of 20 control | 93.3% and 95% | fp-1 sign-off |
 | gate-level bench | every run from random starts | 18 of 20 (reset_min fails on both netlists) | fp-1 sign-off |
 | size | about 50,000 cells | 105,860 logic cells at synthesis, 120,816 placed | fp-1 sign-off |
-| setup at SS, extracted | 0 | -42.6 ps, TNS -8.1 ns over 481 endpoints | fp-1 sign-off |
-| hold at FF, extracted | 0 | -2.4 ps on 4 shift endpoints | fp-1 sign-off |
-| slew at SS | Liberty and SDC limits | 45 pins over 320 ps in the delay line's rank mux | fp-1 sign-off |
+| setup at SS, extracted | 0 | -40.4 ps, TNS -7.3 ns over 477 endpoints (fp-1: -42.6 ps) | fp-2 sign-off |
+| hold at FF, extracted | 0 | +1.1 ps (fp-1: -2.4 ps on 4 shift endpoints) | fp-2 sign-off |
+| slew at SS | 320 ps | 5 pins at 321 to 322 ps (fp-1: 45 pins up to 433 ps) | fp-2 sign-off |
 | dsp_clk insertion, offsets aside | 350 ps | 307.7 ps at SS, 184.1 ps at FF | fp-1 clock report |
 | macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -66 to -61 and -38 to -33 ps, estimator -87 to -84 and -52 to -50 ps | fp-1 clock report |
 | accumulator loop arrival | 0 within 25 ps | +17.5 to +24.3 ps at SS, +10.5 to +13.1 ps at FF | fp-1 clock report |
 | skew at port registers | 80 ps (own), 45 ps (sign-off) | dsp_clk 125.1 ps at SS; apb_clk 22.6, ref_clk 35.0 ps | fp-1 clock report and sign-off |
 | clock-pin slew at TT | 60 ps (sign-off) | 122 ps on the ref_clk registers | fp-1 sign-off |
-| hold-buffer area | under 8% of cell area | 1.90% (4,172 buffers) | fp-1 cell mix |
-| SLVT share | 25% of cells | 22.88% of 120,816 cells | fp-1 cell mix |
-| static IR drop per rail | 2% | VDD 6.86%, VSS 6.98% at 113.3 mW | fp-1 sign-off and IR map |
-| routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | fp-1 sign-off |
+| hold-buffer area | under 8% of cell area | 1.97% (4,332 buffers) | fp-2 cell mix |
+| SLVT share | 25% of cells | 22.85% of cells | fp-2 cell mix |
+| static IR drop per rail | 2% | VDD 6.86%, VSS 6.97% at 113.3 mW | fp-2 sign-off and IR map |
+| routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | fp-1 and fp-2 sign-off |
 | starting utilization | 53% | 53% of a 260.28 x 130.14 um core (58.5% after the tree and repair) | ci-3, fp-1 |
 | scan | 8 chains, flush through every chain | 8 of 8 chains flush on the final netlist | fp-1 scan flush |
 | RTL against the final netlist | sign-off rtl | fails: 2,267 registers renamed by synthesis | fp-1 sign-off |
 
 The run records in runs/ give the settings and the reports behind each
-figure: runs/flow_first_pass.rst (run fp-1), runs/scan_flush.rst,
+figure: runs/flow_first_pass.rst (runs fp-1 and fp-2, with report excerpts
+in runs/fp_2_reports.txt and runs/signoff.csv from sign-off's --record),
+runs/scan_flush.rst,
 runs/synth_order.rst (the first synthesis and the Farrow order),
 runs/flow_placement.rst (run ci-1 and the congestion map of ci-3),
 runs/flow_vt_recovery.rst (run ci-3), runs/flow_slvt.rst,
@@ -92,10 +96,11 @@ Closed:
   scan flush. Each was seen to fail on a bad input.
 
 Open:
-- Setup at SS: -42.6 ps, TNS -8.1 ns over 481 endpoints. The worst paths are the estimator's amplitude and
+- Setup at SS: -40.4 ps, TNS -7.3 ns over 477 endpoints. The worst paths are the estimator's amplitude and
   read products and the long nets from the input stage to the look-ahead
   detector. Setup repair on global-route parasitics ran 40 minutes without
-  finishing a pass, so the routed database has had no setup repair yet.
+  finishing a pass, and the routed ECO repairs slew and hold only.
+- Five pins exceed the 320 ps slew limit by 1 to 2 ps after the ECO.
 - IR drop: 6.9% and 7.0% against 2%. The power check counts 67.7 mW in the
   macros (their Liberty power plus the limits' 1.5 and 0.6 mW each), five
   times the requirement's macro budget, and the north macro row lies north of
@@ -114,7 +119,7 @@ Open:
 - Size: 106k logic cells against about 50k planned. The jitter estimator
   and the interpolator carry most of it; runs/synth_order.rst lists the cuts.
 - `make signoff` has not been run from an empty build folder: fp-1 continued
-  the placement of run ci-3. The ECO stage needs the sign-off extraction of
+  the placement of run ci-3, and fp-2 ran the ECO by hand on fp-1's route. The ECO stage needs the sign-off extraction of
   the routed database, which its make rule runs first.
 - Hand-off views other than the GDS, netlist and DEF (abstract LEF, Liberty
   per corner, SPEF, SDC) have no make target yet.
