@@ -18,7 +18,7 @@ loop filter cyan, macros grey.
 ci-3 to a GDS and through the whole sign-off run, and run fp-2 repeated it
 after an ECO on the routed database. fp-2 ends in SIGNOFF OPEN: 22 checks
 pass, DRC and LVS among them, and gatesim, rtl, ir, slack, clocks and
-electrical fail with every item in signoff/pending. The misses are listed in signoff/pending and under Open below.
+electrical fail with every item in signoff/pending and under Open below.
 The RTL is not frozen yet, because the gate-level bench found a reset fault
 that needs an RTL change (below). The block is more than twice the planned
 size.
@@ -44,7 +44,7 @@ the route of commit 334dc48, and for fp-2 the ECO, fill and GDS of commit
 | setup at SS, extracted | 0 | -40.4 ps, TNS -7.3 ns over 477 endpoints (fp-1: -42.6 ps) | fp-2 sign-off |
 | hold at FF, extracted | 0 | +1.1 ps (fp-1: -2.4 ps on 4 shift endpoints) | fp-2 sign-off |
 | slew at SS | 320 ps | 5 pins at 321 to 322 ps (fp-1: 45 pins up to 433 ps) | fp-2 sign-off |
-| dsp_clk insertion, offsets aside | 350 ps | 307.7 ps at SS, 184.1 ps at FF | fp-1 clock report |
+| dsp_clk insertion, offsets aside | 350 ps | 307.7 ps at SS, 184.1 ps at FF | fp-1 clock report (fp-2 within 1 ps) |
 | macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -66 to -61 and -38 to -33 ps, estimator -87 to -84 and -52 to -50 ps | fp-1 clock report |
 | accumulator loop arrival | 0 within 25 ps | +17.5 to +24.3 ps at SS, +10.5 to +13.1 ps at FF | fp-1 clock report |
 | skew at port registers | 80 ps (own), 45 ps (sign-off) | dsp_clk 125.1 ps at SS; apb_clk 22.6, ref_clk 35.0 ps | fp-1 clock report and sign-off |
@@ -54,7 +54,7 @@ the route of commit 334dc48, and for fp-2 the ECO, fill and GDS of commit
 | static IR drop per rail | 2% | VDD 6.86%, VSS 6.97% at 113.3 mW | fp-2 sign-off and IR map |
 | routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | fp-1 and fp-2 sign-off |
 | starting utilization | 53% | 53% of a 260.28 x 130.14 um core (58.5% after the tree and repair) | ci-3, fp-1 |
-| scan | 8 chains, flush through every chain | 8 of 8 chains flush on the final netlist | fp-1 scan flush |
+| scan | 8 chains, flush through every chain | 8 of 8 chains flush on the final netlist | fp-1 and fp-2 scan flush |
 | RTL against the final netlist | sign-off rtl | fails: 2,267 registers renamed by synthesis | fp-1 sign-off |
 
 The run records in runs/ give the settings and the reports behind each
