@@ -223,8 +223,10 @@ shadow registers of the dsp domain):
      - amplitude update shift and frequency step of the estimator
 
 A write of TONE1_FREQ or TONE2_FREQ also loads the estimator's frequency word
-of that tone, at the start of the next window. Other fields take effect in the
-dsp domain in the cycle in which the shadow registers load.
+of that tone, at the start of the next window. From a dsp reset until the
+first word after it, the frequency words follow the shadows of TONE1_FREQ and
+TONE2_FREQ in every cycle. Other fields take effect in the dsp domain in the
+cycle in which the shadow registers load.
 
 Other registers:
 

@@ -413,6 +413,11 @@ position pos of window w is ``P_t[w] + OMEGA_t[w] * pos`` modulo 2^24. At the
 start of every window the write side stores ``P_t[w] = P_t[w-1] + 256 *
 OMEGA_t[w-1]`` and ``OMEGA_t[w]`` (the current frequency word) in a four-entry
 table indexed by the window number modulo 4. P starts at 0 after reset.
+OMEGA_t takes the shadow TONEt_FREQ in reset and in every cycle until the
+first word after the reset. At power-up a transfer that the APB domain
+starts before its own reset takes hold can end a dsp reset with random
+shadows, and the transfer at the end of the APB reset then still reaches
+OMEGA.
 
 Write pass
 ~~~~~~~~~~
@@ -533,7 +538,8 @@ the reset synchronizers are the only flops left out of scan.
   shadow registers after the release, and that moment is the end of the dsp
   reset. ``in_valid`` is ignored and ``out_valid`` is low until then. The
   reload ends within 4 apb_clk cycles of the release (24 to 33 dsp cycles in
-  the bench), and the datapath leaves reset one edge after the shadows load.
+  the bench) unless the APB domain is in reset, and the datapath leaves reset
+  one edge after the shadows load.
 
 A reset of one domain alone clears that domain and nothing else. The
 configuration registers survive a dsp or ref reset, the shadow registers and
@@ -620,6 +626,12 @@ it in the cycle in which it sees the transfer.
   request level while in reset and until its first load. The APB side
   answers a raised request with a configuration transfer whenever none is
   pending. It may answer twice, which reloads equal values.
+- The transfer made by an APB reset that lowers a high request loads the
+  shadows but is no reload, because after power-up it carries a bank that has
+  not yet taken its reset values. Its held word has a reload flag at 0, which
+  the APB reset clears at the edge that lowers the request, and every other
+  transfer has the flag at 1. A dsp reset that ends during an APB reset
+  therefore ends with the transfer at the end of the APB reset.
 - A ref reset during a steering transfer drops ``steer_req``. After the reset
   no request is made until ``steer_ack`` is low, and the word that was being
   sent, or a newer one, is sent again by the next steering update.

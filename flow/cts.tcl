@@ -30,6 +30,55 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins off the tree: [llength $scheduled]"
 
+# REF_CLK TRUNK
+# The ref_clk registers sit together about 130 um west of their port, and
+# the tree builder leaves that distance in long wires with 120 ps of slew
+# (run fp-2). A stray register joins the others, and a chain of buffers from
+# the port brings the clock to them. The tree builder follows the chain and
+# builds their tree from its last net.
+set ref_sinks {}
+foreach iterm [[$block findNet ref_clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ref_sinks $iterm
+  }
+}
+set ref_x [lsort -integer [lmap iterm $ref_sinks {lindex [[$iterm getInst] getLocation] 0}]]
+set ref_y [lsort -integer [lmap iterm $ref_sinks {lindex [[$iterm getInst] getLocation] 1}]]
+set centre_x [lindex $ref_x [expr {[llength $ref_x] / 2}]]
+set centre_y [lindex $ref_y [expr {[llength $ref_y] / 2}]]
+foreach iterm $ref_sinks {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {hypot($x - $centre_x, $y - $centre_y) > [ord::microns_to_dbu $ref_stray_distance]} {
+    puts "ref_clk register moved to the others: [$inst getName]"
+    $inst setLocation $centre_x $centre_y
+  }
+}
+
+set pin_box [[lindex [[$block findBTerm ref_clk] getBPins] 0] getBBox]
+set start_x [$pin_box xMin]
+set start_y [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]
+set length [expr {hypot($centre_x - $start_x, $centre_y - $start_y)}]
+set stages [expr {max(1, int(ceil($length / [ord::microns_to_dbu $ref_trunk_spacing])))}]
+set net [$block findNet ref_clk]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ref_clk_trunk_$stage]
+  set fraction [expr {double($stage) / $stages}]
+  $buffer setLocation [expr {int($start_x + $fraction * ($centre_x - $start_x))}] \
+    [expr {int($start_y + $fraction * ($centre_y - $start_y))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block ref_clk_trunk_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+}
+foreach iterm $ref_sinks {
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "ref_clk trunk: [expr {$stages + 1}] buffers over [format %.1f [ord::dbu_to_microns [expr {int($length)}]]] um"
+detailed_placement
+
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \

@@ -12,13 +12,15 @@ report_worst_slack -min
 
 # REPAIR
 # Slew, then hold at FF. Setup repair is left out, since on this design one
-# pass takes longer than the detailed route.
+# pass takes longer than the detailed route. The slew margin covers the few
+# ps by which the repair's estimate and sign-off differ (five pins 2 ps over
+# in run fp-2).
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization 75
 detailed_placement
 check_placement -verbose

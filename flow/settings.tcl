@@ -35,6 +35,8 @@ set clock_cluster_diameter 60
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_cluster_size 2
 set macro_cluster_diameter 40
+set ref_stray_distance 40.0    ;# um from the ref_clk registers' median
+set ref_trunk_spacing 45.0     ;# um between ref_clk trunk buffers
 set hold_margin 5              ;# ps at FF
 set hold_buffer_percent 8
 

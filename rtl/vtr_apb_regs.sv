@@ -84,6 +84,7 @@ module vtr_apb_regs (
   logic [2:0]  ga_value;
   logic [3:0]  fs_value;
   logic [1:0]  tone_load_value;                  // the transfer carries a TONEn_FREQ write
+  logic        reload_value;                     // the transfer can end a dsp reset
 
   // CROSSING LEVELS
   logic        config_request;
@@ -251,14 +252,18 @@ module vtr_apb_regs (
     end
   end
 
-  // The tone flags clear at the edge that lowers the request, so the
-  // transfer made by a reset never repeats a tone load.
+  // The tone and reload flags clear at the edge that lowers the request, so
+  // the transfer made by a reset never repeats a tone load and never ends a
+  // dsp reset. After power-up that transfer carries a bank that has not yet
+  // taken its reset values.
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
       tone_load_value <= 2'b00;
+      reload_value <= 1'b0;
     end else if (config_start) begin
       tone_load_value[0] <= bank_write && word_address == ADDRESS_TONE1_FREQ;
       tone_load_value[1] <= bank_write && word_address == ADDRESS_TONE2_FREQ;
+      reload_value <= 1'b1;
     end
   end
 
@@ -461,12 +466,12 @@ module vtr_apb_regs (
   end
 
   // RELOAD AND DATAPATH RESET
-  // The datapath stays in reset for one edge after the first load, so that
+  // The datapath stays in reset for one edge after the first reload, so that
   // units which take configuration values in reset see the loaded ones.
   always_ff @(posedge dsp_clk) begin
     if (dsp_reset) begin
       reload_request <= 1'b1;
-    end else if (config_load) begin
+    end else if (config_load && reload_value) begin
       reload_request <= 1'b0;
     end
   end

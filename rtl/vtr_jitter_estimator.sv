@@ -61,6 +61,9 @@ module vtr_jitter_estimator (
 
   assign tone_freq[0] = tone1_freq;
   assign tone_freq[1] = tone2_freq;
+  // Until the first record after a reset the frequency words follow the
+  // shadows, so that a dsp reset ended by a transfer of random values at
+  // power-up is mended by the transfer at the end of the APB reset.
   assign window_start = (position == 8'd0) && (running || record_valid);
   assign previous_ok = (position == 8'd0) ? running : have_previous;
 
@@ -98,7 +101,9 @@ module vtr_jitter_estimator (
           table_omega[window][t] <= omega_next[t];
         end else begin
           pending[t] <= pending[t] || tone_freq_load[t];
-          if (frequency_update) begin
+          if (!running) begin
+            omega[t] <= tone_freq[t];
+          end else if (frequency_update) begin
             omega[t] <= omega[t] + frequency_step[t];
           end
         end

@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -49,7 +50,7 @@ reason = "request and acknowledge levels of the steering transfer, each a single
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.ctrl_value", "u_apb_regs.depth_value", "u_apb_regs.kp_value", "u_apb_regs.ki_value", "u_apb_regs.skp_value", "u_apb_regs.ski_value", "u_apb_regs.delay_init_value", "u_apb_regs.tone1_freq_value", "u_apb_regs.tone2_freq_value", "u_apb_regs.ga_value", "u_apb_regs.fs_value", "u_apb_regs.tone_load_value"]
+from = ["u_apb_regs.ctrl_value", "u_apb_regs.depth_value", "u_apb_regs.kp_value", "u_apb_regs.ki_value", "u_apb_regs.skp_value", "u_apb_regs.ski_value", "u_apb_regs.delay_init_value", "u_apb_regs.tone1_freq_value", "u_apb_regs.tone2_freq_value", "u_apb_regs.ga_value", "u_apb_regs.fs_value", "u_apb_regs.tone_load_value", "u_apb_regs.reload_value"]
 reason = "the configuration bank is held while a transfer is pending, and the dsp shadows load it only when the synchronized config_request differs from config_acknowledge"
 
 [[crossing]]
@@ -79,5 +80,5 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Bump feed points, as written by flow/pdn.tcl into build/flow/power_sources.toml.
-sources.VDD = [["M9", 18.160, 37.230], ["M9", 18.160, 42.230], ["M9", 18.160, 47.230], ["M9", 18.160, 87.230], ["M9", 18.160, 92.230], ["M9", 18.160, 97.230], ["M9", 68.160, 37.230], ["M9", 68.160, 42.230], ["M9", 68.160, 47.230], ["M9", 68.160, 87.230], ["M9", 68.160, 92.230], ["M9", 68.160, 97.230], ["M9", 118.160, 37.230], ["M9", 118.160, 42.230], ["M9", 118.160, 47.230], ["M9", 118.160, 87.230], ["M9", 118.160, 92.230], ["M9", 118.160, 97.230], ["M9", 168.160, 37.230], ["M9", 168.160, 42.230], ["M9", 168.160, 47.230], ["M9", 168.160, 87.230], ["M9", 168.160, 92.230], ["M9", 168.160, 97.230], ["M9", 218.160, 37.230], ["M9", 218.160, 42.230], ["M9", 218.160, 47.230], ["M9", 218.160, 87.230], ["M9", 218.160, 92.230], ["M9", 218.160, 97.230]]
-sources.VSS = [["M9", 43.160, 37.230], ["M9", 43.160, 42.230], ["M9", 43.160, 47.230], ["M9", 43.160, 87.230], ["M9", 43.160, 92.230], ["M9", 43.160, 97.230], ["M9", 93.160, 37.230], ["M9", 93.160, 42.230], ["M9", 93.160, 47.230], ["M9", 93.160, 87.230], ["M9", 93.160, 92.230], ["M9", 93.160, 97.230], ["M9", 143.160, 37.230], ["M9", 143.160, 42.230], ["M9", 143.160, 47.230], ["M9", 143.160, 87.230], ["M9", 143.160, 92.230], ["M9", 143.160, 97.230], ["M9", 193.160, 37.230], ["M9", 193.160, 42.230], ["M9", 193.160, 47.230], ["M9", 193.160, 87.230], ["M9", 193.160, 92.230], ["M9", 193.160, 97.230], ["M9", 243.160, 37.230], ["M9", 243.160, 42.230], ["M9", 243.160, 47.230], ["M9", 243.160, 87.230], ["M9", 243.160, 92.230], ["M9", 243.160, 97.230]]
+sources.VDD = [["M9", 18.160, 12.230], ["M9", 18.160, 17.230], ["M9", 18.160, 22.230], ["M9", 18.160, 62.230], ["M9", 18.160, 67.230], ["M9", 18.160, 72.230], ["M9", 18.160, 112.230], ["M9", 18.160, 117.230], ["M9", 18.160, 122.230], ["M9", 68.160, 12.230], ["M9", 68.160, 17.230], ["M9", 68.160, 22.230], ["M9", 68.160, 62.230], ["M9", 68.160, 67.230], ["M9", 68.160, 72.230], ["M9", 68.160, 112.230], ["M9", 68.160, 117.230], ["M9", 68.160, 122.230], ["M9", 118.160, 12.230], ["M9", 118.160, 17.230], ["M9", 118.160, 22.230], ["M9", 118.160, 62.230], ["M9", 118.160, 67.230], ["M9", 118.160, 72.230], ["M9", 118.160, 112.230], ["M9", 118.160, 117.230], ["M9", 118.160, 122.230], ["M9", 168.160, 12.230], ["M9", 168.160, 17.230], ["M9", 168.160, 22.230], ["M9", 168.160, 62.230], ["M9", 168.160, 67.230], ["M9", 168.160, 72.230], ["M9", 168.160, 112.230], ["M9", 168.160, 117.230], ["M9", 168.160, 122.230], ["M9", 218.160, 12.230], ["M9", 218.160, 17.230], ["M9", 218.160, 22.230], ["M9", 218.160, 62.230], ["M9", 218.160, 67.230], ["M9", 218.160, 72.230], ["M9", 218.160, 112.230], ["M9", 218.160, 117.230], ["M9", 218.160, 122.230]]
+sources.VSS = [["M9", 43.160, 12.230], ["M9", 43.160, 17.230], ["M9", 43.160, 22.230], ["M9", 43.160, 62.230], ["M9", 43.160, 67.230], ["M9", 43.160, 72.230], ["M9", 43.160, 112.230], ["M9", 43.160, 117.230], ["M9", 43.160, 122.230], ["M9", 93.160, 12.230], ["M9", 93.160, 17.230], ["M9", 93.160, 22.230], ["M9", 93.160, 62.230], ["M9", 93.160, 67.230], ["M9", 93.160, 72.230], ["M9", 93.160, 112.230], ["M9", 93.160, 117.230], ["M9", 93.160, 122.230], ["M9", 143.160, 12.230], ["M9", 143.160, 17.230], ["M9", 143.160, 22.230], ["M9", 143.160, 62.230], ["M9", 143.160, 67.230], ["M9", 143.160, 72.230], ["M9", 143.160, 112.230], ["M9", 143.160, 117.230], ["M9", 143.160, 122.230], ["M9", 193.160, 12.230], ["M9", 193.160, 17.230], ["M9", 193.160, 22.230], ["M9", 193.160, 62.230], ["M9", 193.160, 67.230], ["M9", 193.160, 72.230], ["M9", 193.160, 112.230], ["M9", 193.160, 117.230], ["M9", 193.160, 122.230], ["M9", 243.160, 12.230], ["M9", 243.160, 17.230], ["M9", 243.160, 22.230], ["M9", 243.160, 62.230], ["M9", 243.160, 67.230], ["M9", 243.160, 72.230], ["M9", 243.160, 112.230], ["M9", 243.160, 117.230], ["M9", 243.160, 122.230]]

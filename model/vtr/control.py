@@ -437,7 +437,9 @@ class JitterEstimator:
                 table_omega[window][t] = omega_next[t]
             else:
                 pending[t] = int(self.pending[t] or strobe[t])
-                if frequency_update:
+                if not self.running:
+                    omega[t] = tone_freq[t]
+                elif frequency_update:
                     omega[t] = unsigned(self.omega[t] + (1 << fs) * self.frequency_sign[t], PHASE_BITS)
         n.update(pending=pending, omega=omega, start_phase=start_phase, start_omega=start_omega,
                  table_phase=table_phase, table_omega=table_omega)
