@@ -386,14 +386,14 @@ module vtr_jitter_estimator (
   logic signed [31:0] sum_tone [4];
   logic signed [31:0] amplitude_step [4];
   logic signed [18:0] amplitude_sum [4];
-  logic [4:0]         amplitude_shift;
 
-  assign amplitude_shift = 5'd14 + 5'(ga);
   assign c0_next = c0 + 16'(sum0 >>> 8);
 
   for (genvar k = 0; k < 4; k++) begin : g_amplitude
     assign sum_tone[k] = {sum_high[k] + 8'(sum_carry[k]), sum_low[k]};
-    assign amplitude_step[k] = sum_tone[k] >>> amplitude_shift;
+    // The fixed part of the shift is taken first, so that GA selects among
+    // eight shifts and no adder sits in the path from the shadow register.
+    assign amplitude_step[k] = (sum_tone[k] >>> 14) >>> ga;
     assign amplitude_sum[k] = 19'(amplitude[k]) + 19'(amplitude_step[k]);
     assign amplitude_next[k] = (amplitude_sum[k] > 19'sd32767) ? 16'sh7fff
                              : (amplitude_sum[k] < -19'sd32768) ? -16'sh8000

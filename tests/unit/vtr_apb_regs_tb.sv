@@ -238,29 +238,62 @@ module vtr_apb_regs_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] reset_value(input int register);
+    case (register)
+      1:       return 32'h0;
+      2:       return 32'd300;
+      3:       return {19'd0, 5'd16, 4'd0, 4'd8};
+      4:       return {19'd0, 5'd12, 3'd0, 5'd8};
+      5:       return 32'h0060_0000;
+      6:       return 32'h0;
+      7:       return 32'h0;
+      8:       return {20'd0, 4'd4, 5'd0, 3'd1};
+      default: return 32'h0;
+    endcase
+  endfunction
+
   task automatic reset_config_model();
-    expected_config[1] = 32'h0;
-    expected_config[2] = 32'd300;
-    expected_config[3] = {19'd0, 5'd16, 4'd0, 4'd8};
-    expected_config[4] = {19'd0, 5'd12, 3'd0, 5'd8};
-    expected_config[5] = 32'h0060_0000;
-    expected_config[6] = 32'h0;
-    expected_config[7] = 32'h0;
-    expected_config[8] = {20'd0, 4'd4, 5'd0, 3'd1};
+    for (int register = 1; register <= 8; register++) begin
+      expected_config[register] = reset_value(register);
+    end
   endtask
 
+  // Shadows and bank registers in the layout of the register map
+  function automatic logic [31:0] shadow_register(input int register);
+    case (register)
+      1:       return {28'd0, steer_enable, freq_track, ff_enable, loop_enable};
+      2:       return {23'd0, depth};
+      3:       return {19'd0, ki, 4'd0, kp};
+      4:       return {19'd0, ski, 3'd0, skp};
+      5:       return {8'd0, delay_init};
+      6:       return {8'd0, tone1_freq};
+      7:       return {8'd0, tone2_freq};
+      8:       return {20'd0, fs, 5'd0, ga};
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] bank_register(input int register);
+    case (register)
+      1:       return {28'd0, u_apb_regs.ctrl_value};
+      2:       return {23'd0, u_apb_regs.depth_value};
+      3:       return {19'd0, u_apb_regs.ki_value, 4'd0, u_apb_regs.kp_value};
+      4:       return {19'd0, u_apb_regs.ski_value, 3'd0, u_apb_regs.skp_value};
+      5:       return {8'd0, u_apb_regs.delay_init_value};
+      6:       return {8'd0, u_apb_regs.tone1_freq_value};
+      7:       return {8'd0, u_apb_regs.tone2_freq_value};
+      8:       return {20'd0, u_apb_regs.fs_value, 5'd0, u_apb_regs.ga_value};
+      default: return 32'h0;
+    endcase
+  endfunction
+
   function automatic bit shadows_match();
-    return {steer_enable, freq_track, ff_enable, loop_enable} == expected_config[1][3:0]
-      && depth == expected_config[2][8:0]
-      && kp == expected_config[3][3:0]
-      && ki == expected_config[3][12:8]
-      && skp == expected_config[4][4:0]
-      && ski == expected_config[4][12:8]
-      && delay_init == expected_config[5][23:0]
-      && tone1_freq == expected_config[6][23:0]
-      && tone2_freq == expected_config[7][23:0]
-      && ga == expected_config[8][2:0]
-      && fs == expected_config[8][11:8];
+    for (int register = 1; register <= 8; register++) begin
+      if (shadow_register(register) != expected_config[register]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic logic [31:0] status_value(input logic [11:0] address, input int unsigned cycle);
@@ -306,6 +339,15 @@ module vtr_apb_regs_tb;
       fail("apb_pready high during the APB reset");
     end
     apb_reset_seen <= apb_reset;
+  end
+
+  // first edge of the latest run of APB reset edges
+  time apb_hold_at = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_reset && !apb_reset_seen) begin
+      apb_hold_at = $time;
+    end
   end
 
   always @(posedge ref_clk) begin
@@ -377,6 +419,24 @@ module vtr_apb_regs_tb;
     steering_request_seen = u_steer_sync.send_request;
   end
 
+  // The start state changes the words and levels away from any edge, which
+  // the stamps above cannot see, so a power-up takes them afresh once the
+  // deposited values have settled.
+  task automatic restamp();
+    config_word_seen = config_word;
+    config_request_seen = u_apb_regs.config_request;
+    snapshot_word_seen = snapshot_word;
+    status_acknowledge_seen = u_apb_regs.status_acknowledge;
+    steering_word_seen = u_steer_sync.held_word;
+    steering_request_seen = u_steer_sync.send_request;
+    config_word_at = $time;
+    config_request_at = $time;
+    snapshot_word_at = $time;
+    status_acknowledge_at = $time;
+    steering_word_at = $time;
+    steering_request_at = $time;
+  endtask
+
   always @(posedge dsp_clk) begin
     if (judging && u_apb_regs.config_load && config_word_at > config_request_at) begin
       fail($sformatf("shadows loaded a configuration word that changed %0d ps after its request",
@@ -405,6 +465,51 @@ module vtr_apb_regs_tb;
   always @(posedge dsp_clk) begin
     if (watching_shadows && !shadows_match()) begin
       shadows_changed = 1'b1;
+    end
+  end
+
+  // LAST DATAPATH RESET EDGE
+  // Units take their configuration values at the last edge of the datapath
+  // reset, so the shadows must then hold the bank. Counting starts once the
+  // pin has been sampled low twice, because until then the start state of
+  // the synchronizer can end a datapath reset that no reset began.
+  int          dsp_pin_low_edges = 0;
+  int          reset_edges = 0;
+  int          dsp_pulses = 0;
+  bit          reset_edges_armed = 1'b0;
+  time         reset_edge_at = 0;
+  time         edge_request_at = 0;            // request change that the ending reload answered
+  logic [31:0] edge_shadows [1:8];
+  logic [31:0] edge_bank [1:8];
+  logic [1:0]  edge_tone_load;
+  int          edge_tone_strobes;
+
+  always @(posedge dsp_clk) begin
+    dsp_pin_low_edges <= dsp_rst_n ? 0 : dsp_pin_low_edges + 1;
+  end
+
+  always @(posedge dsp_clk) begin
+    if (dsp_pin_low_edges >= 2) begin
+      reset_edges_armed = 1'b1;
+    end
+    if (datapath_reset) begin
+      for (int register = 1; register <= 8; register++) begin
+        edge_shadows[register] = shadow_register(register);
+        edge_bank[register] = bank_register(register);
+      end
+      edge_tone_load = tone_freq_load;
+      #1;
+      if (!datapath_reset && reset_edges_armed) begin
+        reset_edges++;
+        reset_edge_at = $time - 1;
+        edge_request_at = config_request_at;
+        edge_tone_strobes = tone_strobes[0] + tone_strobes[1];
+        for (int register = 1; register <= 8; register++) begin
+          check(edge_shadows[register] == edge_bank[register],
+                $sformatf("at the last datapath reset edge the shadows of %03h hold %08h and the bank %08h",
+                          register * 4, edge_shadows[register], edge_bank[register]));
+        end
+      end
     end
   end
 
@@ -611,6 +716,7 @@ module vtr_apb_regs_tb;
   task automatic pulse_dsp_reset(input int cycles);
     #($urandom_range(DSP_PERIOD - 2, 1));
     dsp_rst_n = 1'b0;
+    dsp_pulses++;
     #(cycles * DSP_PERIOD);
     dsp_rst_n = 1'b1;
   endtask
@@ -717,6 +823,249 @@ module vtr_apb_regs_tb;
     check(found, $sformatf("status read of %03h returned %08h, taken outside the access", address, data));
   endtask
 
+  // START STATE
+  // Every flop of the crossings and the reset synchronizers takes a random
+  // value, or all ones, as at power-up. The bank clock-gate latch is left
+  // alone, because a deposit while apb_clk is high would clock the bank. So
+  // is the reload flag: the edge that next changes the request also sets it,
+  // so its start value never reaches the dsp side.
+  function automatic logic [31:0] start_value(input bit ones);
+    return ones ? 32'hFFFF_FFFF : $urandom;
+  endfunction
+
+  task automatic scramble(input bit ones);
+    u_dsp_reset_sync.first_stage = 1'(start_value(ones));
+    u_dsp_reset_sync.second_stage = 1'(start_value(ones));
+    u_apb_reset_sync.first_stage = 1'(start_value(ones));
+    u_apb_reset_sync.second_stage = 1'(start_value(ones));
+    u_ref_reset_sync.first_stage = 1'(start_value(ones));
+    u_ref_reset_sync.second_stage = 1'(start_value(ones));
+
+    // APB side
+    u_apb_regs.state = type(u_apb_regs.state)'(3'(start_value(ones)));
+    u_apb_regs.reset_ended = 1'(start_value(ones));
+    u_apb_regs.boot = 1'(start_value(ones));
+    u_apb_regs.config_request = 1'(start_value(ones));
+    u_apb_regs.status_request = 1'(start_value(ones));
+    u_apb_regs.tone_load_value = 2'(start_value(ones));
+    u_apb_regs.ctrl_value = 4'(start_value(ones));
+    u_apb_regs.depth_value = 9'(start_value(ones));
+    u_apb_regs.kp_value = 4'(start_value(ones));
+    u_apb_regs.ki_value = 5'(start_value(ones));
+    u_apb_regs.skp_value = 5'(start_value(ones));
+    u_apb_regs.ski_value = 5'(start_value(ones));
+    u_apb_regs.delay_init_value = 24'(start_value(ones));
+    u_apb_regs.tone1_freq_value = 24'(start_value(ones));
+    u_apb_regs.tone2_freq_value = 24'(start_value(ones));
+    u_apb_regs.ga_value = 3'(start_value(ones));
+    u_apb_regs.fs_value = 4'(start_value(ones));
+    u_apb_regs.apb_pready = 1'(start_value(ones));
+    u_apb_regs.apb_pslverr = 1'(start_value(ones));
+    u_apb_regs.apb_prdata = start_value(ones);
+    u_apb_regs.u_config_acknowledge_sync.first_stage = 1'(start_value(ones));
+    u_apb_regs.u_config_acknowledge_sync.q = 1'(start_value(ones));
+    u_apb_regs.u_reload_sync.first_stage = 1'(start_value(ones));
+    u_apb_regs.u_reload_sync.q = 1'(start_value(ones));
+    u_apb_regs.u_status_acknowledge_sync.first_stage = 1'(start_value(ones));
+    u_apb_regs.u_status_acknowledge_sync.q = 1'(start_value(ones));
+
+    // dsp side
+    u_apb_regs.u_config_request_sync.first_stage = 1'(start_value(ones));
+    u_apb_regs.u_config_request_sync.q = 1'(start_value(ones));
+    u_apb_regs.u_status_request_sync.first_stage = 1'(start_value(ones));
+    u_apb_regs.u_status_request_sync.q = 1'(start_value(ones));
+    u_apb_regs.config_acknowledge = 1'(start_value(ones));
+    u_apb_regs.loop_enable = 1'(start_value(ones));
+    u_apb_regs.ff_enable = 1'(start_value(ones));
+    u_apb_regs.freq_track = 1'(start_value(ones));
+    u_apb_regs.steer_enable = 1'(start_value(ones));
+    u_apb_regs.depth = 9'(start_value(ones));
+    u_apb_regs.kp = 4'(start_value(ones));
+    u_apb_regs.ki = 5'(start_value(ones));
+    u_apb_regs.skp = 5'(start_value(ones));
+    u_apb_regs.ski = 5'(start_value(ones));
+    u_apb_regs.delay_init = 24'(start_value(ones));
+    u_apb_regs.tone1_freq = 24'(start_value(ones));
+    u_apb_regs.tone2_freq = 24'(start_value(ones));
+    u_apb_regs.ga = 3'(start_value(ones));
+    u_apb_regs.fs = 4'(start_value(ones));
+    u_apb_regs.tone_freq_load = 2'(start_value(ones));
+    u_apb_regs.reload_request = 1'(start_value(ones));
+    u_apb_regs.reload_hold = 1'(start_value(ones));
+    u_apb_regs.status_acknowledge = 1'(start_value(ones));
+    u_apb_regs.snapshot_valid = 1'(start_value(ones));
+    u_apb_regs.snapshot_delay = 24'(start_value(ones));
+    u_apb_regs.snapshot_freq = 24'(start_value(ones));
+    u_apb_regs.snapshot_steer = 20'(start_value(ones));
+    u_apb_regs.snapshot_delay_limit = 1'(start_value(ones));
+    u_apb_regs.snapshot_amp1 = start_value(ones);
+    u_apb_regs.snapshot_amp2 = start_value(ones);
+    u_apb_regs.snapshot_omega1 = 24'(start_value(ones));
+    u_apb_regs.snapshot_omega2 = 24'(start_value(ones));
+    u_apb_regs.snapshot_phase = 16'(start_value(ones));
+
+    // steering
+    u_steer_sync.u_acknowledge_sync.first_stage = 1'(start_value(ones));
+    u_steer_sync.u_acknowledge_sync.q = 1'(start_value(ones));
+    u_steer_sync.held_word = 20'(start_value(ones));
+    u_steer_sync.send_request = 1'(start_value(ones));
+    u_steer_sync.word_waiting = 1'(start_value(ones));
+    u_steer_sync.u_request_sync.first_stage = 1'(start_value(ones));
+    u_steer_sync.u_request_sync.q = 1'(start_value(ones));
+    u_steer_sync.ack_sampled = 1'(start_value(ones));
+    u_steer_sync.state = type(u_steer_sync.state)'(2'(start_value(ones)));
+    u_steer_sync.steer_req = 1'(start_value(ones));
+    u_steer_sync.ref_acknowledge = 1'(start_value(ones));
+    u_steer_sync.steer_word = 20'(start_value(ones));
+  endtask
+
+  function automatic bit rising_edge_at(input time moment, input time period, input time phase);
+    return moment >= 1 + phase + period / 2 && (moment - 1 - phase - period / 2) % period == 0;
+  endfunction
+
+  function automatic bit any_edge_at(input time moment);
+    return rising_edge_at(moment, DSP_PERIOD, dsp_phase) || rising_edge_at(moment, APB_PERIOD, apb_phase)
+      || rising_edge_at(moment, REF_PERIOD, ref_phase);
+  endfunction
+
+  // POWER-UP SEQUENCE
+  // The three pins fall at most a stagger apart and each is released after
+  // its own length. A pin never moves at an edge of its own clock, so that a
+  // pulse of four periods is sampled low exactly four times.
+  int power_ups = 0;
+  int early_ends = 0;                            // dsp resets ended before the APB reset took hold
+
+  task automatic power_up(input string what, input int dsp_length, input int apb_length, input int ref_length,
+                          input int stagger);
+    int          edges_before;
+    bit          ended;
+    time         dsp_release;
+    time         apb_release;
+    time         last_release;
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    edges_before = reset_edges;
+    power_ups++;
+    fork
+      begin
+        #1;
+        restamp();
+      end
+      begin
+        #($urandom_range(stagger));
+        if (rising_edge_at($time, DSP_PERIOD, dsp_phase)) begin
+          #1;
+        end
+        dsp_rst_n = 1'b0;
+        dsp_pulses++;
+        #(dsp_length);
+        if (rising_edge_at($time, DSP_PERIOD, dsp_phase)) begin
+          #1;
+        end
+        dsp_rst_n = 1'b1;
+        dsp_release = $time;
+      end
+      begin
+        #($urandom_range(stagger));
+        if (rising_edge_at($time, APB_PERIOD, apb_phase)) begin
+          #1;
+        end
+        apb_rst_n = 1'b0;
+        #(apb_length);
+        if (rising_edge_at($time, APB_PERIOD, apb_phase)) begin
+          #1;
+        end
+        apb_rst_n = 1'b1;
+        apb_release = $time;
+        apb_released_at = $time;
+      end
+      begin
+        #($urandom_range(stagger));
+        if (rising_edge_at($time, REF_PERIOD, ref_phase)) begin
+          #1;
+        end
+        ref_rst_n = 1'b0;
+        #(ref_length);
+        if (rising_edge_at($time, REF_PERIOD, ref_phase)) begin
+          #1;
+        end
+        ref_rst_n = 1'b1;
+      end
+      // judge from the third edge of each clock after its pin fell, when no
+      // synchronizer stage holds a start value any more
+      begin
+        fork
+          begin
+            wait (!dsp_rst_n);
+            repeat (3) @(posedge dsp_clk);
+          end
+          begin
+            wait (!apb_rst_n);
+            repeat (3) @(posedge apb_clk);
+          end
+          begin
+            wait (!ref_rst_n);
+            repeat (3) @(posedge ref_clk);
+          end
+        join
+        #1;
+        judging = 1'b1;
+      end
+    join
+
+    // end of the datapath reset
+    // The datapath reset must end once, in time, with the reset values in
+    // every shadow. A transfer that the APB domain started before its own
+    // reset took hold carries the start state and may end it with that
+    // instead, and only the transfer at the end of the APB reset must then
+    // bring the reset values.
+    last_release = dsp_release > apb_release ? dsp_release : apb_release;
+    while (reset_edges == edges_before && $time - last_release <= 5 * APB_PERIOD + 3 * DSP_PERIOD) begin
+      @(posedge dsp_clk);
+    end
+    @(posedge apb_clk iff !apb_reset);
+    ended = reset_edges != edges_before;
+    if (!ended) begin
+      fail($sformatf("%s: the datapath reset did not end within %0d ps of the last release", what,
+                     5 * APB_PERIOD + 3 * DSP_PERIOD));
+    end else begin
+      check(reset_edges == edges_before + 1, $sformatf("%s: the datapath reset ended %0d times", what,
+                                                       reset_edges - edges_before));
+    end
+    if (ended && edge_request_at < apb_hold_at) begin
+      early_ends++;
+    end else if (ended) begin
+      for (int register = 1; register <= 8; register++) begin
+        check(edge_shadows[register] == reset_value(register),
+              $sformatf("%s: shadows of %03h hold %08h, not %08h, at the last reset edge (%0d ps, APB pin up at %0d ps)",
+                        what, register * 4, edge_shadows[register], reset_value(register), reset_edge_at,
+                        apb_release));
+      end
+      check(edge_tone_load == 2'b00, $sformatf("%s: tone_freq_load is %02b at the last datapath reset edge", what,
+                                               edge_tone_load));
+    end
+
+    // configuration and steering
+    reset_config_model();
+    wait_shadows(what);
+    @(posedge apb_clk);
+    apb_read(ID, data, error, cycles);
+    check(!error && data == 32'h5654_5201, $sformatf("%s: ID reads %08h", what, data));
+    check(cycles == 1, $sformatf("%s: ID read ended in access cycle %0d", what, cycles));
+    read_all_config(what);
+    if (ended) begin
+      check(tone_strobes[0] + tone_strobes[1] == edge_tone_strobes,
+            $sformatf("%s: a tone frequency strobe came after the datapath reset ended", what));
+      received.delete();
+      produced.delete();
+      steering_quiet(400);
+      send_update();
+      steering_quiet(400);
+      check_received(1'b1);
+    end
+  endtask
+
   // TESTS
   logic [31:0] data;
   bit          error;
@@ -735,38 +1084,10 @@ module vtr_apb_regs_tb;
     end
 
     // POWER UP
+    // Every pin is low from the start for exactly its minimum length, and the
+    // flops hold the start state of the seed.
     begin_test("power_up");
-    repeat (8) begin
-      @(posedge apb_clk);
-    end
-    // judge nothing from before the resets acted
-    @(posedge dsp_clk);
-    tone_strobes[0] = 0;
-    tone_strobes[1] = 0;
-    config_loads = 0;
-    judging = 1'b1;
-    fork
-      begin
-        #($urandom_range(APB_PERIOD));
-        apb_rst_n = 1'b1;
-      end
-      begin
-        #($urandom_range(APB_PERIOD));
-        dsp_rst_n = 1'b1;
-      end
-      begin
-        #($urandom_range(APB_PERIOD));
-        ref_rst_n = 1'b1;
-      end
-    join
-    wait_datapath_ready();
-    check(shadows_match(), "shadows do not hold the reset values after the first reload");
-    check(tone_strobes[0] == 0 && tone_strobes[1] == 0, "a tone frequency strobe came with the reset values");
-    @(posedge apb_clk);
-    apb_read(ID, data, error, cycles);
-    check(!error && data == 32'h5654_5201, $sformatf("ID reads %08h", data));
-    check(cycles == 1, $sformatf("ID read ended in access cycle %0d", cycles));
-    read_all_config("reset values");
+    power_up("at power-up", RESET_CYCLES * DSP_PERIOD, RESET_CYCLES * APB_PERIOD, RESET_CYCLES * REF_PERIOD, 0);
     end_test();
 
     // ACCESS TIMING
@@ -1302,6 +1623,38 @@ module vtr_apb_regs_tb;
       check(tone_strobes[0] == strobes_before[0] && tone_strobes[1] == strobes_before[1],
             "the reset values gave a tone strobe");
     end
+    end_test();
+
+    // POWER UP FROM OTHER START STATES
+    // The flops are set to random values, or all ones, at a random moment,
+    // and the pins fall at once or within one dsp_clk period. Every eighth
+    // pass holds the pins low for eight APB cycles and more instead.
+    begin_test("power_up_again");
+    for (int pass = 0; pass < 32; pass++) begin
+      #($urandom_range(APB_PERIOD, 1));
+      while (any_edge_at($time)) begin
+        #1;
+      end
+      judging = 1'b0;
+      reset_edges_armed = 1'b0;
+      scramble(pass % 8 == 0);
+      if (pass % 8 == 4) begin
+        power_up($sformatf("pass %0d, long pins", pass), 8 * APB_PERIOD + $urandom_range(APB_PERIOD),
+                 8 * APB_PERIOD + $urandom_range(APB_PERIOD), 8 * APB_PERIOD + $urandom_range(APB_PERIOD), 0);
+      end else begin
+        power_up($sformatf("pass %0d, %s", pass, pass % 8 == 0 ? "all ones" : "random"),
+                 RESET_CYCLES * DSP_PERIOD, RESET_CYCLES * APB_PERIOD, RESET_CYCLES * REF_PERIOD,
+                 pass % 2 == 1 ? DSP_PERIOD - 1 : 0);
+      end
+    end
+    $display("  %0d of %0d power-ups ended the dsp reset before the APB reset took hold", early_ends, power_ups);
+    end_test();
+
+    // DATAPATH RESET ENDS
+    // Every dsp reset pulse of the run must have ended once.
+    begin_test("reset_edges");
+    $display("  %0d datapath reset ends, %0d dsp reset pulses", reset_edges, dsp_pulses);
+    check(reset_edges > 0 && reset_edges == dsp_pulses, "the datapath reset ends do not match the dsp reset pulses");
     end_test();
 
     $display("infra: %0d checks, %0d errors", checks, failures);
