@@ -1,6 +1,6 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 4_2_macro_taps.odb
+load_stage 4_3_port_taps.odb
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

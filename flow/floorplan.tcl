@@ -8,8 +8,9 @@ select_cells
 read_constraints
 
 # CORE SIZE
-# The core holds the synthesized cells and the macros at the starting
-# utilization, as a 2:1 rectangle on the row and site grid.
+# The outline is fixed since RTL freeze. It was sized for the synthesized
+# cells and macros at the starting utilization, as a 2:1 rectangle on the row
+# and site grid, and the areas are still read here for the utilization check.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -22,18 +23,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite asap7sc7p5t]
-  if {$site ne "NULL"} break
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+lassign $die_outline die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -72,7 +72,8 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/3_3_stitch.odb $(FLOW_DIR)/detail_place.
 
 # CLOCK TREE
 # The tree is built with the macro clock pins off it, the macros join their
-# taps by the skew schedule, and repair runs with the tree in place.
+# taps by the skew schedule, late port-register leaves move up the tree, and
+# repair runs with the tree in place.
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/skew_schedule.csv
@@ -81,8 +82,11 @@ $(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/placed.odb $(FLOW_DIR)/cts.tcl $(FLOW_
 $(FLOW_BUILD)/4_2_macro_taps.odb: $(FLOW_BUILD)/4_1_tree.odb $(FLOW_DIR)/clock_taps.tcl $(FLOW_DIR)/clock_query.tcl
 	$(FLOW_STAGE) -log logs/4_2_macro_taps.log $(FLOW_DIR)/clock_taps.tcl
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_2_macro_taps.odb $(FLOW_DIR)/cts_repair.tcl
-	$(FLOW_STAGE) -log logs/4_3_repair.log $(FLOW_DIR)/cts_repair.tcl
+$(FLOW_BUILD)/4_3_port_taps.odb: $(FLOW_BUILD)/4_2_macro_taps.odb $(FLOW_DIR)/port_taps.tcl
+	$(FLOW_STAGE) -log logs/4_3_port_taps.log $(FLOW_DIR)/port_taps.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_3_port_taps.odb $(FLOW_DIR)/cts_repair.tcl
+	$(FLOW_STAGE) -log logs/4_4_repair.log $(FLOW_DIR)/cts_repair.tcl
 
 # ROUTING
 route: $(FLOW_BUILD)/5_2_route.odb

@@ -2,6 +2,7 @@
 set core_utilization 0.53      ;# synthesized cells and macros over the core
 set core_aspect 2.0            ;# core width over core height
 set core_margin 2.16           ;# die edge to core edge, 8 rows
+set die_outline {264.654 134.730} ;# um, fixed at RTL freeze: 53% of the cells and macros of commit 9ef1077
 set macro_channel 7.02         ;# pin edge to pin edge between facing macros
 set macro_halo_x 1.08
 set macro_halo_y 0.54
@@ -35,6 +36,7 @@ set clock_cluster_diameter 60
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_cluster_size 2
 set macro_cluster_diameter 40
+set port_parent_distance 30.0  ;# um from its loads' centre that moves a port leaf's parent
 set ref_stray_distance 40.0    ;# um from the ref_clk registers' median
 set ref_trunk_spacing 45.0     ;# um between ref_clk trunk buffers
 set hold_margin 5              ;# ps at FF

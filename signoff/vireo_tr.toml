@@ -80,5 +80,5 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Bump feed points, as written by flow/pdn.tcl into build/flow/power_sources.toml.
-sources.VDD = [["M9", 18.160, 12.230], ["M9", 18.160, 17.230], ["M9", 18.160, 22.230], ["M9", 18.160, 62.230], ["M9", 18.160, 67.230], ["M9", 18.160, 72.230], ["M9", 18.160, 112.230], ["M9", 18.160, 117.230], ["M9", 18.160, 122.230], ["M9", 68.160, 12.230], ["M9", 68.160, 17.230], ["M9", 68.160, 22.230], ["M9", 68.160, 62.230], ["M9", 68.160, 67.230], ["M9", 68.160, 72.230], ["M9", 68.160, 112.230], ["M9", 68.160, 117.230], ["M9", 68.160, 122.230], ["M9", 118.160, 12.230], ["M9", 118.160, 17.230], ["M9", 118.160, 22.230], ["M9", 118.160, 62.230], ["M9", 118.160, 67.230], ["M9", 118.160, 72.230], ["M9", 118.160, 112.230], ["M9", 118.160, 117.230], ["M9", 118.160, 122.230], ["M9", 168.160, 12.230], ["M9", 168.160, 17.230], ["M9", 168.160, 22.230], ["M9", 168.160, 62.230], ["M9", 168.160, 67.230], ["M9", 168.160, 72.230], ["M9", 168.160, 112.230], ["M9", 168.160, 117.230], ["M9", 168.160, 122.230], ["M9", 218.160, 12.230], ["M9", 218.160, 17.230], ["M9", 218.160, 22.230], ["M9", 218.160, 62.230], ["M9", 218.160, 67.230], ["M9", 218.160, 72.230], ["M9", 218.160, 112.230], ["M9", 218.160, 117.230], ["M9", 218.160, 122.230]]
-sources.VSS = [["M9", 43.160, 12.230], ["M9", 43.160, 17.230], ["M9", 43.160, 22.230], ["M9", 43.160, 62.230], ["M9", 43.160, 67.230], ["M9", 43.160, 72.230], ["M9", 43.160, 112.230], ["M9", 43.160, 117.230], ["M9", 43.160, 122.230], ["M9", 93.160, 12.230], ["M9", 93.160, 17.230], ["M9", 93.160, 22.230], ["M9", 93.160, 62.230], ["M9", 93.160, 67.230], ["M9", 93.160, 72.230], ["M9", 93.160, 112.230], ["M9", 93.160, 117.230], ["M9", 93.160, 122.230], ["M9", 143.160, 12.230], ["M9", 143.160, 17.230], ["M9", 143.160, 22.230], ["M9", 143.160, 62.230], ["M9", 143.160, 67.230], ["M9", 143.160, 72.230], ["M9", 143.160, 112.230], ["M9", 143.160, 117.230], ["M9", 143.160, 122.230], ["M9", 193.160, 12.230], ["M9", 193.160, 17.230], ["M9", 193.160, 22.230], ["M9", 193.160, 62.230], ["M9", 193.160, 67.230], ["M9", 193.160, 72.230], ["M9", 193.160, 112.230], ["M9", 193.160, 117.230], ["M9", 193.160, 122.230], ["M9", 243.160, 12.230], ["M9", 243.160, 17.230], ["M9", 243.160, 22.230], ["M9", 243.160, 62.230], ["M9", 243.160, 67.230], ["M9", 243.160, 72.230], ["M9", 243.160, 112.230], ["M9", 243.160, 117.230], ["M9", 243.160, 122.230]]
+sources.VDD = [["M9", 18.160, 12.365], ["M9", 18.160, 17.365], ["M9", 18.160, 22.365], ["M9", 18.160, 62.365], ["M9", 18.160, 67.365], ["M9", 18.160, 72.365], ["M9", 18.160, 112.365], ["M9", 18.160, 117.365], ["M9", 18.160, 122.365], ["M9", 68.160, 12.365], ["M9", 68.160, 17.365], ["M9", 68.160, 22.365], ["M9", 68.160, 62.365], ["M9", 68.160, 67.365], ["M9", 68.160, 72.365], ["M9", 68.160, 112.365], ["M9", 68.160, 117.365], ["M9", 68.160, 122.365], ["M9", 118.160, 12.365], ["M9", 118.160, 17.365], ["M9", 118.160, 22.365], ["M9", 118.160, 62.365], ["M9", 118.160, 67.365], ["M9", 118.160, 72.365], ["M9", 118.160, 112.365], ["M9", 118.160, 117.365], ["M9", 118.160, 122.365], ["M9", 168.160, 12.365], ["M9", 168.160, 17.365], ["M9", 168.160, 22.365], ["M9", 168.160, 62.365], ["M9", 168.160, 67.365], ["M9", 168.160, 72.365], ["M9", 168.160, 112.365], ["M9", 168.160, 117.365], ["M9", 168.160, 122.365], ["M9", 218.160, 12.365], ["M9", 218.160, 17.365], ["M9", 218.160, 22.365], ["M9", 218.160, 62.365], ["M9", 218.160, 67.365], ["M9", 218.160, 72.365], ["M9", 218.160, 112.365], ["M9", 218.160, 117.365], ["M9", 218.160, 122.365]]
+sources.VSS = [["M9", 43.160, 12.365], ["M9", 43.160, 17.365], ["M9", 43.160, 22.365], ["M9", 43.160, 62.365], ["M9", 43.160, 67.365], ["M9", 43.160, 72.365], ["M9", 43.160, 112.365], ["M9", 43.160, 117.365], ["M9", 43.160, 122.365], ["M9", 93.160, 12.365], ["M9", 93.160, 17.365], ["M9", 93.160, 22.365], ["M9", 93.160, 62.365], ["M9", 93.160, 67.365], ["M9", 93.160, 72.365], ["M9", 93.160, 112.365], ["M9", 93.160, 117.365], ["M9", 93.160, 122.365], ["M9", 143.160, 12.365], ["M9", 143.160, 17.365], ["M9", 143.160, 22.365], ["M9", 143.160, 62.365], ["M9", 143.160, 67.365], ["M9", 143.160, 72.365], ["M9", 143.160, 112.365], ["M9", 143.160, 117.365], ["M9", 143.160, 122.365], ["M9", 193.160, 12.365], ["M9", 193.160, 17.365], ["M9", 193.160, 22.365], ["M9", 193.160, 62.365], ["M9", 193.160, 67.365], ["M9", 193.160, 72.365], ["M9", 193.160, 112.365], ["M9", 193.160, 117.365], ["M9", 193.160, 122.365], ["M9", 243.160, 12.365], ["M9", 243.160, 17.365], ["M9", 243.160, 22.365], ["M9", 243.160, 62.365], ["M9", 243.160, 67.365], ["M9", 243.160, 72.365], ["M9", 243.160, 112.365], ["M9", 243.160, 117.365], ["M9", 243.160, 122.365]]

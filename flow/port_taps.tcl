@@ -1,0 +1,127 @@
+source $::env(VIREO_ROOT)/flow/common.tcl
+source $flow_dir/clock_query.tcl
+set ::clock_tree_built 1
+load_stage 4_2_macro_taps.odb
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# PORT REGISTERS
+# The dsp_clk registers behind the data ports sit in dense rows along the
+# south edge, and their leaves reached them up to 84 ps after the mean of all
+# registers in run fp-2, against 45 ps for the port budgets.
+proc single_stage {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+
+# An input reaches its register through at most a few gates (the enable
+# multiplexer among them).
+proc fanout_registers {net {depth 0}} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    } elseif {$depth < 4} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [concat $found [fanout_registers [$output getNet] [expr {$depth + 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driving_register {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[single_stage $inst]} {
+      return [driving_register [[$inst findITerm A] getNet]]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+set registers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match in_* $name]} {
+    set registers [concat $registers [fanout_registers [$bterm getNet]]]
+  } elseif {[string match out_* $name]} {
+    set register [driving_register [$bterm getNet]]
+    if {$register eq ""} {
+      utl::error FLW 70 "no register drives $name"
+    }
+    lappend registers $register
+  }
+}
+set registers [lsort -unique $registers]
+
+proc port_report {registers label} {
+  set lines {}
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival dsp_clk $corner]
+    set offsets [lmap inst $registers {expr {[clock_arrival "[$inst getName]/CLK" dsp_clk $corner] - $mean}}]
+    lappend lines [format "%s, %s: %d port registers at %+.1f to %+.1f ps from the mean of all registers (%.1f ps)" \
+      $label $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  }
+  return $lines
+}
+set report [port_report $registers "before"]
+
+# PARENTS
+# The tree builder left some parents of port leaves in the middle of the
+# die, up to 145 um from leaves on the south edge. Each moves to the centre
+# of its loads, so that the long wire carries one load instead of all.
+set parents {}
+foreach inst $registers {
+  set leaf [net_driver [[$inst findITerm CLK] getNet]]
+  if {$leaf ne ""} {
+    set parent [net_driver [[$leaf findITerm A] getNet]]
+    if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+      dict set parents [$parent getName] $parent
+    }
+  }
+}
+dict for {name parent} $parents {
+  set x_sum 0
+  set y_sum 0
+  set loads [lmap term [[[$parent findITerm Y] getNet] getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}]
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $loads]}]
+  set y [expr {$y_sum / [llength $loads]}]
+  lassign [$parent getLocation] old_x old_y
+  set distance [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+  if {$distance < $port_parent_distance} continue
+  $parent setLocation $x $y
+  puts [format "  %-36s moved %.1f um to the centre of its %d loads" $name $distance [llength $loads]]
+}
+detailed_placement
+write_db 4_3_port_taps.odb
+
+# REPORT
+estimate_parasitics -placement
+set report [concat $report [port_report $registers "after"]]
+set channel [open reports/port_taps.txt w]
+puts $channel [join $report \n]
+close $channel
+puts [join $report \n]
