@@ -372,12 +372,18 @@ On the RTL and model as committed with this document, bench built as below
      - 2
      - ``test=tone_step``
 
-The sign-off checks bench, coverage and mutants passed with the ten runs.
-Coverage reached 97.3% of the lines and 96.2% of the branches, and the runs
-caught 27 of 30 mutants over all modules and 19 of 20 in control logic. The
-survivors are all in the jitter estimator: a bit of the read-pass sine table
-of tone 2, the reset value of the amplitude table, one bit of a CORDIC stage
-and the reset of the read request.
+The sign-off checks bench, coverage and mutants passed with the ten runs at
+commit e7ec348. Coverage reached 97.6% of the lines and 96.4% of the
+branches, and the runs caught 27 of 30 mutants over all modules (90%) and
+19 of 20 in control logic (95%). The survivors:
+
+- the reload flag of the configuration transfer held at 1, which lets the
+  transfer made by an APB reset end a dsp reset. The bench starts from a
+  zero state, where that transfer does not arise. The power-up test of the
+  crossing testbench (tests/unit) failed on the RTL before the flag, which
+  behaves as this mutant does, on seeds 1 to 4 of both synchronizer builds.
+- in the jitter estimator, the reset value of the amplitude table, one bit
+  of the read-pass template product and the reset of the read request.
 
 In ``test=workload`` every configuration write and every status read took 4
 apb cycles. In ``test=reset_dsp`` the first word was accepted 24 to 33 dsp
