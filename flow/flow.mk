@@ -21,7 +21,7 @@ FLOW_COMMON   := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/des
 # (runs ci-1 and ci-2 in runs/flow_slvt.rst).
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place cts route final gds place-report flow-ci floorplan-check flow-clean
+.PHONY: synth floorplan place cts route final gds views place-report flow-ci floorplan-check flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_synth.v
@@ -132,6 +132,18 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	grep -q "ERROR" $(FLOW_BUILD)/logs/6_gds.log && { grep ERROR $(FLOW_BUILD)/logs/6_gds.log; exit 1; } || true
 	export PICTURE_STAGE=final; $(FLOW_STAGE) -log logs/6_picture.log $(FLOW_DIR)/picture.tcl
 	cd $(FLOW_BUILD) && PICTURE_STAGE=final klayout -zz -r $(FLOW_DIR)/picture.py
+
+# HAND-OFF VIEWS
+# Abstract, netlist, constraints and sign-off's extraction for the top, and a
+# timing model for each corner, each corner in a session of its own.
+VIEW_SPEF_DIR ?= $(VIREO_ROOT)/build/signoff/full/parasitics
+
+views: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl
+	test -f $(VIEW_SPEF_DIR)/SS.spef -a -f $(VIEW_SPEF_DIR)/FF.spef
+	for corner in SS FF; do \
+	  export VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(VIEW_SPEF_DIR); \
+	  $(FLOW_STAGE) -log logs/7_views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
+	done
 
 # REPORTS
 # Global route estimate and timing on its parasitics, then the layout picture.
