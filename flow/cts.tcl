@@ -62,13 +62,13 @@ set length [expr {hypot($centre_x - $start_x, $centre_y - $start_y)}]
 set stages [expr {max(1, int(ceil($length / [ord::microns_to_dbu $ref_trunk_spacing])))}]
 set net [$block findNet ref_clk]
 for {set stage 0} {$stage <= $stages} {incr stage} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ref_clk_trunk_$stage]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ref_clk_trunk_buffer_$stage]
   set fraction [expr {double($stage) / $stages}]
   $buffer setLocation [expr {int($start_x + $fraction * ($centre_x - $start_x))}] \
     [expr {int($start_y + $fraction * ($centre_y - $start_y))}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block ref_clk_trunk_$stage]
+  set net [odb::dbNet_create $block ref_clk_trunk_net_$stage]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
 }

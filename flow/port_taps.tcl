@@ -85,9 +85,18 @@ proc port_report {registers label} {
 set report [port_report $registers "before"]
 
 # PARENTS
-# The tree builder left some parents of port leaves in the middle of the
-# die, up to 145 um from leaves on the south edge. Each moves to the centre
-# of its loads, so that the long wire carries one load instead of all.
+# The tree builder can leave the parents of the south-edge port leaves in the
+# middle of the die, up to 145 um from their leaves. Each parent is tried at
+# the centre of its loads, so that the long wire carries one load instead of
+# all, and the move is kept only if the latest port register comes earlier:
+# on fp-2's placement that took it from +79 to +54 ps, and on fp-4's it made
+# it 11 ps later.
+proc worst_port_offset {registers} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival dsp_clk slow]
+  return [tcl::mathfunc::max {*}[lmap inst $registers {expr {[clock_arrival "[$inst getName]/CLK" dsp_clk slow] - $mean}}]]
+}
+
 set parents {}
 foreach inst $registers {
   set leaf [net_driver [[$inst findITerm CLK] getNet]]
@@ -98,6 +107,7 @@ foreach inst $registers {
     }
   }
 }
+set worst [worst_port_offset $registers]
 dict for {name parent} $parents {
   set x_sum 0
   set y_sum 0
@@ -113,9 +123,19 @@ dict for {name parent} $parents {
   set distance [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
   if {$distance < $port_parent_distance} continue
   $parent setLocation $x $y
-  puts [format "  %-36s moved %.1f um to the centre of its %d loads" $name $distance [llength $loads]]
+  detailed_placement
+  set trial [worst_port_offset $registers]
+  if {$trial < $worst} {
+    puts [format "  %-36s moved %.1f um to the centre of its %d loads: latest port register %+.1f ps, was %+.1f ps" \
+      $name $distance [llength $loads] $trial $worst]
+    set worst $trial
+  } else {
+    $parent setLocation $old_x $old_y
+    detailed_placement
+    puts [format "  %-36s left in place: at the centre of its loads the latest port register is %+.1f ps, against %+.1f ps" \
+      $name $trial $worst]
+  }
 }
-detailed_placement
 write_db 4_3_port_taps.odb
 
 # REPORT
