@@ -12,3 +12,5 @@ fp-1 cts,dd8172b (placement of ci-3),clock tree and repair (placement parasitics
 fp-1 grt,dd8172b (placement of ci-3),global route and hold repair (global-route parasitics),-86.5,-20.22,5.0,0,-,19814,-
 fp-1,dd8172b (placement of ci-3),GDS and whole sign-off run (extracted parasitics),-42.6,-8.12,-2.4,0,0,16027 cells + 3652 macros,120816
 fp-2,dd8172b (placement of ci-3),ECO on fp-1's routed database (slew and hold) and whole sign-off run,-40.4,-7.34,1.1,0,0,16041 cells + 3652 macros,121000
+fp-3 placed,9ef1077 (make signoff from a clean clone),detailed placement (placement parasitics),-63.1,-7.16,-,-,-,-,-
+fp-3,9ef1077 (make signoff from a clean clone),detailed route; stopped at the extraction before the ECO (trunk net names); sign-off timing on the renamed route,-109.8,-28.88,-2.7,0,0 router violations,-,-
