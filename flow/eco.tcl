@@ -46,6 +46,15 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file reports/eco_congestion.rpt
+
+# An incremental detailed route stopped with DRT-1231 in run fp-4, on a pin
+# of an untouched net that the old wires left without an access point. So
+# every signal wire goes, and the whole block is routed again on its guides,
+# which the incremental global route has brought up to date.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+}
 detailed_route -output_drc reports/eco_drc.rpt -or_seed 1 -droute_end_iter $detail_route_iterations -verbose 1
 global_connect
 write_db 5_3_eco.odb
