@@ -14,14 +14,13 @@ Routed block of run fp-1: estimator pink, interpolator violet, look-ahead
 detector dark blue, loop detector olive, delay line green, APB registers blue,
 loop filter cyan, macros grey.
 
-**Status: not signed off.** Run fp-1 took the block from the placement of run
-ci-3 to a GDS and through the whole sign-off run, and run fp-2 repeated it
-after an ECO on the routed database. fp-2 ends in SIGNOFF OPEN: 22 checks
-pass, DRC and LVS among them, and gatesim, rtl, ir, slack, clocks and
-electrical fail with every item in signoff/pending and under Open below.
-The RTL is not frozen yet, because the gate-level bench found a reset fault
-that needs an RTL change (below). The block is more than twice the planned
-size.
+**Status: not signed off.** The RTL is frozen at commit e7ec348, and the
+die outline is fixed (below). `make signoff` from a clean clone has been run
+twice. Run fp-3 (commit 9ef1077) routed the block and stopped at the
+extraction before the ECO, on a naming fault that is fixed. Run fp-4 is the
+pass of record and is described in runs/flow_clean_pass.rst. The figures in
+the table below are still those of run fp-2, on the older RTL, until fp-4's
+sign-off run is in. The block is more than twice the planned size.
 
 ## Targets and results
 
@@ -67,12 +66,21 @@ runs/flow_vt_recovery.rst (run ci-3), runs/flow_slvt.rst,
 runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
 runs/flow_checks_placed.rst. runs/runs.csv is the run table.
 
-## Die outline
+## RTL freeze and die outline
 
-At 53% starting utilization the synthesized cells and macros give a core of
-260.28 x 130.14 um and, with 2.16 um margins, a die of 264.60 x 134.46 um,
-35,578 um2 (sign-off's die_area_um2 in run fp-1). This is the outline to
-join the limits. It is 2.3 times the plan's area, since the block has 2.3
+The RTL is frozen at commit e7ec348. Its last changes came from the
+gate-level bench's power-up failure (the reload flag of the configuration
+transfer, and the estimator's frequency words following the shadows until
+the first word after a reset) and from the setup report of run fp-2 (the
+estimator's gain shift without an adder). Later RTL changes need a reason
+from a report, a review or a failing test.
+
+The outline is fixed in flow/settings.tcl: a die of 264.654 x 134.730 um,
+35,657 um2, with a core of 260.334 x 130.410 um inside 2.16 um margins. It
+is what 53% starting utilization gives for the cells and macros synthesized
+from commit 9ef1077 (14,340.6 um2 of cells and 3,651.6 um2 of macros), and
+the frozen RTL starts at 52.6% in it. This is the outline to join the limits
+as die_area_um2. It is 2.3 times the plan's area, since the block has 2.3
 times the planned cells.
 
 ## Closed and open
@@ -94,6 +102,15 @@ Closed:
   against the schedule (scripts/clock_report.tcl), hold-buffer area and SLVT
   share (scripts/cell_mix.tcl), the IR drop map (scripts/ir_map.py) and the
   scan flush. Each was seen to fail on a bad input.
+- The power-up fault of the gate-level bench: the synthesized netlist of the
+  frozen RTL passes every gate-level run, reset_min among them, and the
+  crossing testbench powers up from random and all-ones states 33 times a
+  seed (runs/flow_clean_pass.rst).
+- The ref_clk registers' clock: a buffer chain from the port replaces the
+  tree builder's long wires (runs/flow_clean_pass.rst, run fp-3).
+- Hand-off views: `make views` writes the abstract LEF, the netlist, the SDC,
+  sign-off's extraction and a timing model at SS and at FF, each corner in a
+  session of its own.
 
 Open:
 - Setup at SS: -40.4 ps, TNS -7.3 ns over 477 endpoints. The worst paths are the estimator's amplitude and
@@ -105,26 +122,32 @@ Open:
   macros (their Liberty power plus the limits' 1.5 and 0.6 mW each), five
   times the requirement's macro budget, and the north macro row lies north of
   the top bump row, so it is fed from one side.
-- The gate-level bench fails reset_min from random power-up states: the
-  tone frequency words read non-zero after the minimum resets. This needs an
-  RTL change, so the RTL is not frozen yet.
+- A sample word that arrives at power-up between the early end of a dsp
+  reset (when the APB domain starts a transfer before its own reset takes
+  hold) and the transfer at the end of the APB reset leaves the estimator's
+  frequency words random. The bench does not send words then, and the
+  specification does not yet forbid it.
 - Sign-off's rtl check fails, since synthesis merges the words of register
   arrays and renames them. Mapping the arrays when the RTL is read passed
   rtl on a trial netlist but left the first placement 600 ps worse, so the
   flow does not do it.
-- dsp_clk port registers lie up to 83 ps from the mean at SS (sign-off's
-  limit 45 ps), and spread 125 ps by our own count (limit 80 ps): the
-  interpolator's out_data registers come late on the register tree.
-- The ref_clk registers see 122 ps of clock slew at TT against 60 ps.
+- dsp_clk port registers lie up to 83 ps from the mean at SS in fp-2
+  (sign-off's limit 45 ps), and spread 125 ps by our own count (limit 80
+  ps): the interpolator's out_data registers come late on the register tree.
+  On fp-3's route, before its ECO, the worst was 47.3 ps, 12 of 299 over.
+- Clock-pin slew at TT: 60 ps allowed. fp-2 had 122 ps on the ref_clk
+  registers; on fp-3's route, before its ECO, two dsp_clk register pins read
+  69 ps and no ref_clk pin is over.
 - Size: 106k logic cells against about 50k planned. The jitter estimator
   and the interpolator carry most of it; runs/synth_order.rst lists the cuts.
-- `make signoff` has not been run from an empty build folder: fp-1 continued
-  the placement of run ci-3, and fp-2 ran the ECO by hand on fp-1's route. The ECO stage needs the sign-off extraction of
-  the routed database, which its make rule runs first.
-- Hand-off views other than the GDS, netlist and DEF (abstract LEF, Liberty
-  per corner, SPEF, SDC) have no make target yet.
-- Three mutants survive in the estimator (table reset, one template product
-  bit, the read-request reset) and want sharper tests.
+- `make signoff` from a clean clone: fp-3 stopped at the extraction before
+  the ECO (the ref_clk trunk nets shared their buffers' names), and fp-4
+  stopped in the ECO's incremental detailed route (DRT-1231) and was resumed
+  with the ECO of commit 1b038ff.
+- Four mutants survive the top-level bench: the reload flag held at 1 (the
+  crossing testbench's power-up test catches its equivalent, the bench does
+  not), and in the estimator the table reset, one template product bit and
+  the read-request reset.
 - The frequency tracking of the estimator random-walks at a 0.4% frequency
   error instead of converging.
 - A steering word sent while the ref side finishes a transfer cancelled by a
@@ -159,6 +182,7 @@ test cases.
 | `make gds` | the same through the clock trees, routing, fill and the GDS |
 | `make signoff` | everything through the GDS, the whole sign-off run, and our own checks |
 | `make scan-flush`, `make clock-report`, `make cell-mix` | the own checks on build/flow/final.odb |
+| `make views` | after `make signoff`: abstract LEF, netlist, SDC, extraction and a timing model at SS and FF, in build/flow/views |
 
 build/ is scratch and may be a link to a cache folder.
 
