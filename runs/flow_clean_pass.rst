@@ -115,3 +115,127 @@ repair in detailed placement started at -361 ps against -211 ps, and the
 placed database ended at -63 ps against -5.7 ps. The worst paths are the
 estimator's GA update and its multipliers, 0.85 to 0.9 ns of logic at SS.
 The names were fixed in commit e09623e.
+
+Run fp-4 (commits 08649d2, e09623e and 1b038ff)
+-----------------------------------------------
+
+fp-4 started as ``make signoff`` in a clean clone at commit 08649d2 and
+synthesized and placed the frozen RTL in the fixed outline. When fp-3
+stopped, fp-4 was in global routing with the same trunk names. The clone
+was brought to commit e09623e, and ``make signoff`` rebuilt from the clock
+tree on. Between the two commits only the clock stages, the views target and
+the documents changed, so synthesis and placement are what e09623e builds.
+The ECO's incremental detailed route then stopped::
+
+    [ERROR DRT-1231] Pin u_ted_loop/history\[3\]\[61\]$_SDFF_PP0_/SI does not have access point
+    Error: eco.tcl, 49 DRT-1231
+
+The ECO of commit 1b038ff destroys every signal wire after the incremental
+global route and routes the block again on its guides. The clone was brought
+to it and ``make signoff`` went on from the ECO. The detailed routes ran on
+12 and 13 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - setup TNS
+     - hold at FF
+     - notes
+   * - detailed placement (placement parasitics)
+     - -61.3 ps
+     - -18.5 ns
+     - -13.1 ps
+     - first repair from -370.6 ps, second from -284.0 ps; 57% utilization
+   * - trees and repair (placement parasitics)
+     - -69.9 ps
+     - -15.8 ns
+     - -8.1 ps
+     - 3,384 hold buffers; 58%
+   * - global route (its parasitics)
+     - -103.0 ps
+     - -44.6 ns
+     - +0.2 ps
+     - no overflow; 321 hold buffers
+   * - detailed route (sign-off's extraction)
+     - -85.9 ps
+     -
+     - -1.3 ps
+     - 0 violations; the ECO then added 12 slew and 155 hold buffers
+
+The port-tree stage left its one candidate in place: at the centre of its
+loads the latest port register read +62.7 ps against +52.0 ps
+(reports/port_taps.txt). The ref_clk trunk took three buffers over 77 um.
+
+fp-4 took 60 minutes from the ECO to the end of the own checks, and the
+clock stages before it about 70. Its sign-off run (excerpts in
+runs/fp_4_reports.txt)::
+
+    SIGNOFF FAIL vireo_tr (not signed off): 22 passed; failed: slack, clocks,
+    electrical, record; open: rtl, ir; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults
+
+The lock check was not applicable there, because the clone has no lock
+folder beside it. The failures were rows of signoff/pending that this run
+made stale or left out:
+
+- slew at SS and port skew passed, so their pending rows had to go;
+- hold in shift mode at FF missed by 4.1 ps on 11 in_data inputs, which had
+  no row. The flow repairs hold with the func minimum input delay of 25 ps,
+  and shift's is 0 ps;
+- the record check compared with fp-2's figures (setup slack, wire length,
+  excepted endpoints).
+
+signoff/pending now has fp-4's figures, runs/signoff.csv was written by a
+second sign-off run of fp-4's database with ``--record``, and the own checks'
+misses stand in signoff/pending under keys of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fp-2
+     - fp-4
+   * - setup, func, SS
+     - -40.4 ps, 477 endpoints, TNS -7.3 ns
+     - -81.1 ps, 605 endpoints, TNS -19.0 ns
+   * - hold, FF
+     - +1.1 ps
+     - +2.7 ps func, -4.1 ps shift
+   * - slew at SS
+     - 5 pins to 322 ps
+     - none over
+   * - port skew, dsp_clk (sign-off)
+     - 83.5 ps
+     - 43.8 ps (limit 45.5 ps)
+   * - clock-pin slew at TT
+     - 122 ps, ref_clk registers
+     - 64.3 ps, 3 delay-line registers
+   * - IR drop, VDD and VSS
+     - 6.86% and 6.97%
+     - 6.64% and 5.76%
+   * - gate-level bench
+     - 18 of 20
+     - 20 of 20
+   * - SLVT share, hold-buffer area
+     - 22.85%, 1.97%
+     - 25.14%, 1.76%
+   * - accumulator loop arrival at SS
+     - +17.8 to +24.6 ps
+     - +13.9 to +27.6 ps
+   * - wire length, vias
+     - 552,680 um
+     - 580,098 um, 1,181,452 vias
+
+The worst setup path runs from the GA shadow through the amplitude update
+into ff_amplitude. Its 19-bit sum is a chain of 14 MAJx2 cells, a ripple
+carry of about 0.4 ns at SS, although ORFS maps the carry chains of its
+adders as Kogge-Stone. Finding where the ripple comes from is the next step
+for setup; the shift without an adder (commit e7ec348) removed only a small
+part of the path. The scan flush passed on all 8 chains of the final
+netlist, and the clock report passed every row but the accumulator loop's
+arrival at SS.
+
+Not run: setup repair on the routed database, and a `make signoff` that
+goes from the clean clone to the end in one go with commit 1b038ff.

@@ -14,3 +14,7 @@ fp-1,dd8172b (placement of ci-3),GDS and whole sign-off run (extracted parasitic
 fp-2,dd8172b (placement of ci-3),ECO on fp-1's routed database (slew and hold) and whole sign-off run,-40.4,-7.34,1.1,0,0,16041 cells + 3652 macros,121000
 fp-3 placed,9ef1077 (make signoff from a clean clone),detailed placement (placement parasitics),-63.1,-7.16,-,-,-,-,-
 fp-3,9ef1077 (make signoff from a clean clone),detailed route; stopped at the extraction before the ECO (trunk net names); sign-off timing on the renamed route,-109.8,-28.88,-2.7,0,0 router violations,-,-
+fp-4 placed,08649d2 (make signoff from a clean clone),detailed placement (placement parasitics),-61.3,-18.46,-13.1,-,-,19231,-
+fp-4 cts,e09623e (resumed after placement),clock trees and repair (placement parasitics),-69.9,-15.84,-8.1,-,-,19761,-
+fp-4 grt,e09623e,global route and hold repair (global-route parasitics),-103.0,-44.58,0.2,0,-,19786,-
+fp-4,1b038ff (resumed at the ECO),ECO (every signal net routed again); GDS; whole sign-off run and own checks (extracted parasitics),-81.1,-19.0,-4.1,0,0,16011 cells + 3652 macros,120437

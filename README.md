@@ -8,63 +8,68 @@ together. It is one flat block, `vireo_tr`, in ASAP7 at SS, 0.63 V, 100 C,
 with ten SRAM macros, three clocks (dsp_clk, apb_clk and ref_clk) and two
 modes (func and shift).
 
-![Routed vireo_tr, run fp-1](runs/fp_1_final.png)
+![Routed vireo_tr, run fp-4](runs/fp_4_final.png)
 
-Routed block of run fp-1: estimator pink, interpolator violet, look-ahead
+Routed block of run fp-4: estimator pink, interpolator violet, look-ahead
 detector dark blue, loop detector olive, delay line green, APB registers blue,
 loop filter cyan, macros grey.
 
-**Status: not signed off.** The RTL is frozen at commit e7ec348, and the
-die outline is fixed (below). `make signoff` from a clean clone has been run
-twice. Run fp-3 (commit 9ef1077) routed the block and stopped at the
-extraction before the ECO, on a naming fault that is fixed. Run fp-4 is the
-pass of record and is described in runs/flow_clean_pass.rst. The figures in
-the table below are still those of run fp-2, on the older RTL, until fp-4's
-sign-off run is in. The block is more than twice the planned size.
+**Status: not signed off.** The RTL is frozen at commit e7ec348 and the
+die outline is fixed (below). Run fp-4 is `make signoff` in a clean clone:
+synthesis through GDS, the whole sign-off run and our own checks
+(runs/flow_clean_pass.rst). Its sign-off run ended in SIGNOFF FAIL: 22
+checks pass, DRC, LVS, gatesim and port skew among them. It failed slack,
+clocks, electrical and record only on rows of signoff/pending that this run
+made stale or left out (two passed items with a pending row, the new shift
+hold miss, and figures that moved from fp-2's record), which signoff/pending
+and runs/signoff.csv now reflect. The misses are setup at SS (-81.1 ps),
+hold in shift (-4.1 ps), clock-pin slew at TT (64.3 ps), IR drop, the rtl
+check, the accumulator loop's arrival and the SLVT share. The block is more
+than twice the planned size.
 
 ## Targets and results
 
-Figures of runs fp-1 and fp-2 come from the RTL of commit dd8172b, the
-placement of run ci-3 (flow of b720548), the stages from the clock tree to
-the route of commit 334dc48, and for fp-2 the ECO, fill and GDS of commit
-35006d5. Bench figures were repeated by both sign-off runs.
+Figures of run fp-4: RTL of commit e7ec348, synthesis and placement of commit
+08649d2, the clock trees to the route of commit e09623e and the ECO, fill,
+GDS and checks of commit 1b038ff (runs/flow_clean_pass.rst says why the run
+was resumed twice). Report excerpts are in runs/fp_4_reports.txt.
 
-| target | limit | measured | run, commit |
+| target | limit | measured in fp-4 | fp-2, for comparison |
 |---|---|---|---|
-| throughput | 8 samples per cycle | 8 | bench `test=workload`, fp-1 sign-off |
-| sample latency beyond the depth | 16 cycles | 15 | bench `test=workload`, fp-1 sign-off |
-| loop latency | 22 cycles | 18 (at the pins) | bench `test=workload`, fp-1 sign-off |
-| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `test=lock`, fp-1 sign-off |
-| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 at D 278 and 511, 0.119 at D 262 | bench `test=feedforward`, fp-1 sign-off |
-| RTL coverage | 90% lines and branches | 97.6% and 96.4% | fp-1 sign-off |
-| mutants | 85% of 30, 70% of 20 control | 93.3% and 95% | fp-1 sign-off |
-| gate-level bench | every run from random starts | 18 of 20 (reset_min fails on both netlists) | fp-1 sign-off |
-| size | about 50,000 cells | 105,860 logic cells at synthesis, 120,816 placed | fp-1 sign-off |
-| setup at SS, extracted | 0 | -40.4 ps, TNS -7.3 ns over 477 endpoints (fp-1: -42.6 ps) | fp-2 sign-off |
-| hold at FF, extracted | 0 | +1.1 ps (fp-1: -2.4 ps on 4 shift endpoints) | fp-2 sign-off |
-| slew at SS | 320 ps | 5 pins at 321 to 322 ps (fp-1: 45 pins up to 433 ps) | fp-2 sign-off |
-| dsp_clk insertion, offsets aside | 350 ps | 307.7 ps at SS, 184.1 ps at FF | fp-1 clock report (fp-2 within 1 ps) |
-| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -66 to -61 and -38 to -33 ps, estimator -87 to -84 and -52 to -50 ps | fp-1 clock report |
-| accumulator loop arrival | 0 within 25 ps | +17.5 to +24.3 ps at SS, +10.5 to +13.1 ps at FF | fp-1 clock report |
-| skew at port registers | 80 ps (own), 45 ps (sign-off) | dsp_clk 125.1 ps at SS; apb_clk 22.6, ref_clk 35.0 ps | fp-1 clock report and sign-off |
-| clock-pin slew at TT | 60 ps (sign-off) | 122 ps on the ref_clk registers | fp-1 sign-off |
-| hold-buffer area | under 8% of cell area | 1.97% (4,332 buffers) | fp-2 cell mix |
-| SLVT share | 25% of cells | 22.85% of cells | fp-2 cell mix |
-| static IR drop per rail | 2% | VDD 6.86%, VSS 6.97% at 113.3 mW | fp-2 sign-off and IR map |
-| routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | fp-1 and fp-2 sign-off |
-| starting utilization | 53% | 53% of a 260.28 x 130.14 um core (58.5% after the tree and repair) | ci-3, fp-1 |
-| scan | 8 chains, flush through every chain | 8 of 8 chains flush on the final netlist | fp-1 and fp-2 scan flush |
-| RTL against the final netlist | sign-off rtl | fails: 2,267 registers renamed by synthesis | fp-1 sign-off |
+| throughput | 8 samples per cycle | 8 | 8 |
+| sample latency beyond the depth | 16 cycles | 15 | 15 |
+| loop latency | 22 cycles | 18 (at the pins) | 18 |
+| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | same |
+| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 at D 278 and 511, 0.119 at D 262 | same |
+| RTL coverage | 90% lines and branches | 97.6% and 96.4% | 97.6% and 96.4% |
+| mutants | 85% of 30, 70% of 20 control | 90% and 95% | 93.3% and 95% |
+| gate-level bench | every run from random starts | 20 of 20 (synthesis and final netlists) | 18 of 20 |
+| size | about 50,000 cells | 105,247 logic cells, 120,437 placed | 105,860 and 120,816 |
+| setup at SS, extracted | 0 | -81.1 ps, TNS -19.0 ns over 605 endpoints | -40.4 ps over 477 |
+| hold at FF, extracted | 0 | +2.7 ps func; -4.1 ps shift on 11 in_data inputs | +1.1 ps |
+| slew at SS | 320 ps | no pin over | 5 pins at 321 to 322 ps |
+| port skew (sign-off) | 45.5 ps from the mean | 43.8 ps | 83.5 ps |
+| clock-pin slew at TT | 60 ps | 64.3 ps on 3 of 11,092 pins | 122 ps (ref_clk) |
+| dsp_clk insertion, offsets aside | 350 ps | 324.2 ps at SS, 190.9 ps at FF | 308.1 and 184.5 ps |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -77 to -69 ps at SS, estimator -97 to -95 ps at SS; both pass at FF | pass |
+| accumulator loop arrival | 0 within 25 ps | +13.9 to +27.6 ps at SS (fails by 2.6 ps), passes at FF | +17.8 to +24.6 ps |
+| skew, own count | 80 ps | dsp_clk port registers 61.3 ps, apb_clk 18.9 ps, ref_clk 2.8 ps at SS | 125.1, 22.5, 36.0 ps |
+| hold-buffer area | under 8% of cell area | 1.76% (3,860 buffers) | 1.97% |
+| SLVT share | 25% of cells | 25.14% (fails) | 22.85% |
+| static IR drop per rail | 2% | VDD 6.64%, VSS 5.76% at 113.9 mW, of which 67.7 mW in macros | 6.86% and 6.97% |
+| routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | same |
+| starting utilization | 53% | 52.6% of the fixed core (58.3% after the trees and repair) | 53% |
+| scan | 8 chains, flush through every chain | 8 of 8 flush on the final netlist | 8 of 8 |
+| RTL against the final netlist | sign-off rtl | fails: 2,268 registers renamed by synthesis | 2,267 |
 
 The run records in runs/ give the settings and the reports behind each
-figure: runs/flow_first_pass.rst (runs fp-1 and fp-2, with report excerpts
-in runs/fp_2_reports.txt and runs/signoff.csv from sign-off's --record),
-runs/scan_flush.rst,
-runs/synth_order.rst (the first synthesis and the Farrow order),
-runs/flow_placement.rst (run ci-1 and the congestion map of ci-3),
-runs/flow_vt_recovery.rst (run ci-3), runs/flow_slvt.rst,
-runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
-runs/flow_checks_placed.rst. runs/runs.csv is the run table.
+figure: runs/flow_clean_pass.rst (runs fp-3 and fp-4, the power-up fault,
+and the changes for the pass), runs/flow_first_pass.rst (runs fp-1 and
+fp-2, with excerpts in runs/fp_2_reports.txt), runs/scan_flush.rst,
+runs/synth_order.rst, runs/flow_placement.rst, runs/flow_vt_recovery.rst,
+runs/flow_slvt.rst, runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
+runs/flow_checks_placed.rst. runs/runs.csv is the run table, and
+runs/signoff.csv holds sign-off's recorded figures of fp-4.
 
 ## RTL freeze and die outline
 
@@ -113,15 +118,24 @@ Closed:
   session of its own.
 
 Open:
-- Setup at SS: -40.4 ps, TNS -7.3 ns over 477 endpoints. The worst paths are the estimator's amplitude and
-  read products and the long nets from the input stage to the look-ahead
-  detector. Setup repair on global-route parasitics ran 40 minutes without
-  finishing a pass, and the routed ECO repairs slew and hold only.
-- Five pins exceed the 320 ps slew limit by 1 to 2 ps after the ECO.
-- IR drop: 6.9% and 7.0% against 2%. The power check counts 67.7 mW in the
-  macros (their Liberty power plus the limits' 1.5 and 0.6 mW each), five
-  times the requirement's macro budget, and the north macro row lies north of
-  the top bump row, so it is fed from one side.
+- Setup at SS: -81.1 ps, TNS -19.0 ns over 605 endpoints in fp-4. The worst
+  paths run from the GA shadow into the estimator's amplitude update, and
+  its 19-bit sum is a ripple of 14 MAJ cells (about 0.4 ns at SS), so the
+  synthesis map of that adder is the next thing to look at. fp-4's placement
+  started 160 ps worse than the one of fp-1 and fp-2 (ci-3). Setup repair on
+  the routed database does not run: the ECO repairs slew and hold.
+- Hold in shift mode at FF: -4.1 ps on 11 in_data inputs. The flow repairs
+  hold with the func minimum input delay of 25 ps, and shift's is 0 ps.
+- Clock-pin slew at TT: 64.3 ps on 3 delay-line registers against 60 ps.
+- IR drop: 6.64% and 5.76% against 2%. The power check counts 67.7 mW in the
+  macros, their Liberty power plus the limits' 1.5 and 0.6 mW each, where the
+  requirements set 1.5 and 0.6 mW for IR. We take this as a limit that
+  misstates the requirements (signoff/pending). The worst drop is at the
+  delay-line macros in the north corners.
+- The accumulator loop's registers arrive up to +27.6 ps from the register
+  mean at SS, 2.6 ps outside the schedule's 25 ps.
+- SLVT: 25.14% of cells against 25%, after the repairs of the trees, the
+  route and the ECO.
 - A sample word that arrives at power-up between the early end of a dsp
   reset (when the APB domain starts a transfer before its own reset takes
   hold) and the transfer at the end of the APB reset leaves the estimator's
@@ -131,19 +145,14 @@ Open:
   arrays and renames them. Mapping the arrays when the RTL is read passed
   rtl on a trial netlist but left the first placement 600 ps worse, so the
   flow does not do it.
-- dsp_clk port registers lie up to 83 ps from the mean at SS in fp-2
-  (sign-off's limit 45 ps), and spread 125 ps by our own count (limit 80
-  ps): the interpolator's out_data registers come late on the register tree.
-  On fp-3's route, before its ECO, the worst was 47.3 ps, 12 of 299 over.
-- Clock-pin slew at TT: 60 ps allowed. fp-2 had 122 ps on the ref_clk
-  registers; on fp-3's route, before its ECO, two dsp_clk register pins read
-  69 ps and no ref_clk pin is over.
 - Size: 106k logic cells against about 50k planned. The jitter estimator
   and the interpolator carry most of it; runs/synth_order.rst lists the cuts.
-- `make signoff` from a clean clone: fp-3 stopped at the extraction before
-  the ECO (the ref_clk trunk nets shared their buffers' names), and fp-4
-  stopped in the ECO's incremental detailed route (DRT-1231) and was resumed
-  with the ECO of commit 1b038ff.
+- `make signoff` has not yet run from a clean clone to the end in one go:
+  fp-3 stopped at the extraction before the ECO (the ref_clk trunk nets
+  shared their buffers' names), and fp-4 was resumed after its placement and
+  again at its ECO, whose incremental detailed route stopped with DRT-1231.
+- The port-tree stage (flow/port_taps.tcl) left fp-4's tree as it was; port
+  skew passed there without it.
 - Four mutants survive the top-level bench: the reload flag held at 1 (the
   crossing testbench's power-up test catches its equivalent, the bench does
   not), and in the estimator the table reset, one template product bit and
