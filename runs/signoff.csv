@@ -10,16 +10,16 @@ vireo_tr,bench_samples_per_cycle,8
 vireo_tr,bench_tone_step_windows,2
 vireo_tr,bench_workload_end_ns,13303.6
 vireo_tr,bench_workload_start_ns,7912.4
-vireo_tr,cell_area_um2,16040.6
-vireo_tr,core_area_um2,33872.8
-vireo_tr,die_area_um2,35578.1
-vireo_tr,excepted_endpoints,704
+vireo_tr,cell_area_um2,16011.2
+vireo_tr,core_area_um2,33950.2
+vireo_tr,die_area_um2,35656.8
+vireo_tr,excepted_endpoints,708
 vireo_tr,exceptions,15
-vireo_tr,hold_slack_ns,0.001056
+vireo_tr,hold_slack_ns,-0.00412
 vireo_tr,max_delays_ns,0.909
 vireo_tr,period_ns,0.909
-vireo_tr,power_mw,113.323
-vireo_tr,setup_slack_ns,-0.040395
-vireo_tr,synth_cells,113212
-vireo_tr,timed_endpoints,46229
-vireo_tr,wire_length_um,552682
+vireo_tr,power_mw,113.869
+vireo_tr,setup_slack_ns,-0.081113
+vireo_tr,synth_cells,112720
+vireo_tr,timed_endpoints,46233
+vireo_tr,wire_length_um,580098
