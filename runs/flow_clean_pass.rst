@@ -189,7 +189,12 @@ made stale or left out:
 
 signoff/pending now has fp-4's figures, runs/signoff.csv was written by a
 second sign-off run of fp-4's database with ``--record``, and the own checks'
-misses stand in signoff/pending under keys of their own.
+misses stand in signoff/pending under keys of their own. A third sign-off
+run of the same database, from the repository with the lock folder beside
+it, then read::
+
+    SIGNOFF OPEN vireo_tr (not signed off): 25 passed; open: rtl, ir, slack,
+    clocks; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

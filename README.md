@@ -17,15 +17,14 @@ loop filter cyan, macros grey.
 **Status: not signed off.** The RTL is frozen at commit e7ec348 and the
 die outline is fixed (below). Run fp-4 is `make signoff` in a clean clone:
 synthesis through GDS, the whole sign-off run and our own checks
-(runs/flow_clean_pass.rst). Its sign-off run ended in SIGNOFF FAIL: 22
-checks pass, DRC, LVS, gatesim and port skew among them. It failed slack,
-clocks, electrical and record only on rows of signoff/pending that this run
-made stale or left out (two passed items with a pending row, the new shift
-hold miss, and figures that moved from fp-2's record), which signoff/pending
-and runs/signoff.csv now reflect. The misses are setup at SS (-81.1 ps),
-hold in shift (-4.1 ps), clock-pin slew at TT (64.3 ps), IR drop, the rtl
-check, the accumulator loop's arrival and the SLVT share. The block is more
-than twice the planned size.
+(runs/flow_clean_pass.rst). A second sign-off run of fp-4's final database,
+with signoff/pending and runs/signoff.csv brought up to fp-4, ended in
+SIGNOFF OPEN: 25 checks pass, DRC, LVS, gatesim, electrical and the lock
+among them, and rtl, ir, slack and clocks fail only on pending items. The
+misses are setup at SS (-81.1 ps), hold in shift (-4.1 ps), clock-pin slew
+at TT (64.3 ps), IR drop, the rtl check, and of our own checks the
+accumulator loop's arrival and the SLVT share. The block is more than twice
+the planned size.
 
 ## Targets and results
 
