@@ -88,9 +88,6 @@ output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-[power]
-macro_mw = { fakeregfile_128x64 = 1.5, fakeram_256x64 = 0.6 }
-
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
@@ -98,3 +95,7 @@ min = 8.0
 [[goal]]
 figure = "bench_fixed_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 35657.0
