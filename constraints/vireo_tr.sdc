@@ -76,8 +76,10 @@ if {$vireo_mode eq "shift"} {
   set_output_delay {*}$dsp_outside -max $shift_budget $sample_outputs
   set_output_delay {*}$dsp_outside -min 0 $sample_outputs
 } else {
+  # The flow repairs hold once for both modes, so it takes shift's minimum.
+  set sample_min_input [expr {$vireo_mode eq "flow" ? 0 : 25}]
   set_input_delay {*}$dsp_outside -max 320 $sample_inputs
-  set_input_delay {*}$dsp_outside -min 25 $sample_inputs
+  set_input_delay {*}$dsp_outside -min $sample_min_input $sample_inputs
   set_output_delay {*}$dsp_outside -max 360 $sample_outputs
   set_output_delay {*}$dsp_outside -min 0 $sample_outputs
 }
