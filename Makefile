@@ -13,6 +13,7 @@ include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include tests/ir/ir_map.mk
 include scripts/clock_report.mk
+include scripts/handoff.mk
 
 # MODEL AND CASES
 # Regenerates tests/cases from the reference model; the result is committed.

@@ -134,16 +134,17 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 	cd $(FLOW_BUILD) && PICTURE_STAGE=final klayout -zz -r $(FLOW_DIR)/picture.py
 
 # HAND-OFF VIEWS
-# Abstract, netlist, constraints and sign-off's extraction for the top, and a
-# timing model for each corner, each corner in a session of its own.
+# Abstract, netlist and sign-off's extraction for the top, the SDC of each
+# mode, and a timing model for each mode and corner, each in a session of its
+# own.
 VIEW_SPEF_DIR ?= $(VIREO_ROOT)/build/signoff/full/parasitics
 
 views: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl
 	test -f $(VIEW_SPEF_DIR)/SS.spef -a -f $(VIEW_SPEF_DIR)/FF.spef
-	for corner in SS FF; do \
-	  export VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(VIEW_SPEF_DIR); \
-	  $(FLOW_STAGE) -log logs/7_views_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
-	done
+	for mode in func shift; do for corner in SS FF; do \
+	  export VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(VIEW_SPEF_DIR); \
+	  $(FLOW_STAGE) -log logs/7_views_$${mode}_$$corner.log $(FLOW_DIR)/views.tcl || exit 1; \
+	done; done
 
 # REPORTS
 # Global route estimate and timing on its parasitics, then the layout picture.
