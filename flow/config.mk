@@ -28,6 +28,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# The stock full and half adder map gives slow ripple carries at this period.
-export ADDER_MAP_FILE =
+# Our own synthesis script keeps the RTL words of register arrays and maps
+# the Kogge-Stone adders without the MAJ ripples of the stock ABC script.
+export SYNTH_SCRIPT = $(VIREO_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc

@@ -28,7 +28,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(VIREO_DESIGN_JSON) $(VIREO_ROOT) 2>/dev/null)
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_DIR)/config.mk $(VIREO_DESIGN_JSON) $(RTL_FILES)
+$(FLOW_BUILD)/1_synth.v: $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(VIREO_DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(FLOW_BUILD)
 	rm -rf $(ORFS_WORK)
 	cd $(FLOW_BUILD) && TMPDIR=/tmp $(MAKE) -f $(FLOW_HOME)/Makefile \
