@@ -3,8 +3,8 @@ load_stage 2_3_pins.odb
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_top [ord::dbu_to_microns [$core yMax]]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -15,28 +15,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# MESH
-# Each rail has a bump every 50 um in both directions, the two rails 25 um
-# apart along x. M9 straps of one rail every 10 um put a strap of that rail
-# under every bump whatever the array's phase.
-set bump_pitch 50.0
-set mesh_pitch 10.0
-set mesh_width 1.6
+# MESH PHASE
+# pdngen lays VSS first at the offset and VDD half a mesh pitch after it.
+# The offset puts a VDD strap on the die's vertical centre line, where the
+# bump array has a VDD column. Half a bump pitch is four and a half mesh
+# pitches, so the VSS columns 25 um either side fall on VSS straps.
+set grid_step [ord::dbu_to_microns [[ord::get_db_tech] getManufacturingGrid]]
+set mesh [expr {round($mesh_pitch / $grid_step) * $grid_step}]
+set mesh_x_offset [expr {fmod($die_width / 2 - $core_left - $mesh / 2, $mesh)}]
+set mesh_y_offset [expr {fmod($die_height / 2 - $core_bottom - $mesh / 2, $mesh)}]
+set mesh_spacing [expr {$mesh / 2 - $mesh_width}]
 
 # CORE GRID
-# Rails on M1 and M2, sparse straps on M5 and M6, and a mesh on M7, M8 and
-# M9. The M8 and M9 pitch comes from the delay-line macro rows, the densest
-# load at about 2.9 W/mm2.
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M7, M8 and M9, with
+# M8 and M9 carrying only power. Sizes are derived in the specification.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] -pitch $mesh_pitch -offset 2.5
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
-  -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
-  -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh -offset $mesh_y_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh -offset $mesh_x_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -57,47 +57,61 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# FEED POINTS
-# The bump array has a row on the die's centre line, which puts three rows
-# over the core, and the bumps over the core feed it. Three points a bump,
-# on the strap of its rail under the bump, are written for sign-off's
-# power.sources.
-proc strap_centres {net layer} {
-  set centres {}
+# BUMP FEED POINTS
+# The chip's bumps are centred on the block: VDD columns on the die's
+# vertical centre line and every bump pitch from it, VSS columns half a pitch
+# from them, and rows on the horizontal centre line and every bump pitch
+# from it. A bump is its square pad, which joins every M9 strap of its rail
+# that lies under it, so the feed points for sign-off's power.sources run
+# along those straps across the pad.
+proc strap_spans {net layer} {
+  set spans {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-      lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend spans [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
-  return [lsort -real -unique $centres]
+  return [lsort -real -index 0 -unique $spans]
 }
 
-proc nearest {value candidates} {
-  return [lindex [lsort -real -index 1 [lmap candidate $candidates {list $candidate [expr {abs($candidate - $value)}]}]] 0 0]
-}
-
-set vdd_column [nearest [expr {$die_width / 2 - $bump_pitch / 4}] [strap_centres VDD M9]]
-set first_row [expr {fmod($die_height / 2, $bump_pitch)}]
+set columns [expr {int($die_width / $bump_pitch) + 1}]
+set rows [expr {int($die_height / $bump_pitch) + 1}]
+set reach [expr {$bump_pad / 2 - $mesh_width / 2 + $grid_step}]
+set feed_count [expr {int(round($bump_pad / $feed_step))}]
 set sources [open $build_dir/power_sources.toml w]
 puts $sources "# Generated by flow/pdn.tcl from the M9 straps of the grid."
-foreach net {VDD VSS} first_column [list $vdd_column [expr {$vdd_column + $bump_pitch / 2}]] {
-  set centres [strap_centres $net M9]
-  set points {}
-  for {set x [expr {fmod($first_column, $bump_pitch)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    if {$x < [lindex $centres 0] - $mesh_width || $x > [lindex $centres end] + $mesh_width} continue
-    set strap [nearest $x $centres]
-    if {abs($strap - $x) > 0.01} {
-      utl::error FLW 40 "no $net strap under the bump column at $x um"
-    }
-    for {set y $first_row} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {$y - 5.0 < $core_bottom || $y + 5.0 > $core_top} continue
-      foreach dy {-5.0 0.0 5.0} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+foreach net {VDD VSS} phase {0.0 0.5} {
+  set spans [strap_spans $net M9]
+  set lines {}
+  for {set column -$columns} {$column <= $columns} {incr column} {
+    set x [expr {$die_width / 2 + ($column + $phase) * $bump_pitch}]
+    if {$x < 0 || $x > $die_width} continue
+    for {set row -$rows} {$row <= $rows} {incr row} {
+      set y [expr {$die_height / 2 + $row * $bump_pitch}]
+      if {$y < 0 || $y > $die_height} continue
+      set straps 0
+      foreach span $spans {
+        lassign $span strap bottom top
+        if {abs($strap - $x) > $reach} continue
+        set points {}
+        for {set index 0} {$index < $feed_count} {incr index} {
+          set feed_y [expr {$y - $bump_pad / 2 + ($index + 0.5) * $feed_step}]
+          if {$feed_y - $mesh_width / 2 < $bottom || $feed_y + $mesh_width / 2 > $top} continue
+          lappend points [format {["M9", %.3f, %.3f]} $strap $feed_y]
+        }
+        if {$points ne {}} {
+          lappend lines "  [join $points {, }]"
+          incr straps
+        }
+      }
+      if {$straps == 0} {
+        utl::error FLW 40 [format "no %s strap under the bump at (%.3f, %.3f) um" $net $x $y]
       }
     }
   }
-  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts $sources "sources.$net = \[\n[join $lines ",\n"],\n\]"
 }
 close $sources
 

@@ -18,6 +18,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_only_layers {M8 M9}
 
+# POWER GRID
+set bump_pitch 50.0            ;# um, each rail, in both directions
+set bump_pad 16.0              ;# um, square
+set feed_step 2.0              ;# um between feed points along a strap under a pad
+set mesh_width 1.6             ;# M8 and M9
+set mesh_pitch [expr {$bump_pitch / 9}] ;# each rail, nine to a bump pitch
+
 # PLACEMENT
 set place_density 0.62
 set place_timing_driven 0      ;# the placer's rebuffering stalls on this design, see global_place.tcl
