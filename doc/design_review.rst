@@ -22,10 +22,11 @@ a run record under runs/. A row whose test has not run yet says so.
        even at the deepest D.
      - serious
      - The write pass fits each window while it is written, so the estimate
-       is complete L_EST = 24 cycles after the window ends. The correction is
-       synthesized for each word's own cycle and is aligned for D from 278 to
-       511 (specification, Feedforward synthesis).
-     - bench run ``ff_align`` at D = 278 and D = 511 (residual jitter) and
+       is complete L_EST = 25 cycles after the window ends (24 before the
+       update was split, R21). The correction is synthesized for each word's
+       own cycle and is aligned for D from 279 to 511 (specification,
+       Feedforward synthesis).
+     - bench run ``ff_align`` at D = 279 and D = 511 (residual jitter) and
        below the range (one-window lag)
    * - R2
      - A Godard detector over one word has a leakage term 3.4 times its peak,
@@ -168,3 +169,45 @@ a run record under runs/. A row whose test has not run yet says so.
      - ``vtr_reset_sync`` is two plain flops, so assertion and release are
        both synchronous. Its two edges are part of each minimum reset length.
      - signoff crossings (reset scheme); bench run ``reset_min``
+   * - R20
+     - At power-up the APB domain holds random state for two apb_clk edges
+       before its reset takes hold. A transfer it starts then can carry a
+       reload flag of 1 and random values, end a dsp reset that was released
+       early, and let sample words in with random shadows. The estimator's
+       frequency words then keep a random value.
+     - moderate
+     - The dsp side synchronizes the APB reset level and confirms a reload
+       only once it has seen the APB domain out of reset for 24 edges in a
+       row since the dsp reset. A reload that the APB reset follows sooner is
+       discarded, and the dsp reset waits for the reload after the APB reset
+       (specification, Resets).
+     - bench runs ``reset_min`` (words driven from power-up until the APB
+       reset ends), ``reset_dsp`` and ``reset_apb``, and the crossing unit
+       bench's power-ups from random and all-ones states
+   * - R21
+     - The worst setup path of run fp-4 at SS (-81 ps) starts at the GA
+       shadow in the APB register block and runs through the shift, the
+       19-bit add and the saturation of the amplitude update, and through the
+       update's bypass into the feedforward's amplitude register, in one
+       cycle.
+     - moderate
+     - The estimator reads every shadow from a local copy one edge behind it,
+       and the amplitude update takes two edges: the shifted sums are
+       registered, then added and saturated. L_EST becomes 25 and D_MIN 279.
+     - estimator unit bench and the bench cases ``ff_dmin`` (D = 279) and
+       ``ff_below``. Setup at SS on the new RTL comes with the next flow run
+   * - R22
+     - In the model's tone_step case at FS 6, TONE1_OMEGA at the programmed
+       frequency climbed 6 steps in 9 windows, and after a 64-step (269 kHz)
+       fall of the tone frequency it still stood 2 steps above the start
+       eight windows later. The read pass compared each record with its own
+       window's new estimates, weighted by the half-window sign, which left
+       only the window's internal slope, and with less than one tone period
+       per window the constant and amplitude errors leaked into the sum.
+     - serious
+     - The read pass compares each record with the previous window's
+       estimates, so the sum measures the tone's turn over one window, and
+       OMEGA steps only outside a dead band of M 2^16, scaled by the tone's
+       magnitude (specification, Read pass and Tracking bounds).
+     - bench run ``tone_step`` (hold within 4 steps, a 16-step step within
+       4 steps from 20 windows after it) and the model check of that case

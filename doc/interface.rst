@@ -224,9 +224,11 @@ shadow registers of the dsp domain):
 
 A write of TONE1_FREQ or TONE2_FREQ also loads the estimator's frequency word
 of that tone, at the start of the next window. From a dsp reset until the
-first word after it, the frequency words follow the shadows of TONE1_FREQ and
-TONE2_FREQ in every cycle. Other fields take effect in the dsp domain in the
-cycle in which the shadow registers load.
+first word after it, the frequency words follow TONE1_FREQ and TONE2_FREQ in
+every cycle. Other fields take effect in the dsp domain in the cycle in which
+the shadow registers load. The estimator (DEPTH for the feedforward index,
+FF_ENABLE, FREQ_TRACK, EST_GAIN and the tone words) takes them one cycle
+later, from local copies.
 
 Other registers:
 
@@ -304,10 +306,12 @@ Access timing
 - Every write transfers all configuration registers, so a change of several
   registers is not atomic. DELAY_INIT acts only while LOOP_ENABLE is 0, so
   CTRL is best written last.
-- While the dsp domain is in reset, or has not yet reloaded its shadows after
-  a reset (the reload request is raised), a status read ends in its first
-  access cycle with ``apb_pslverr`` and read data 0. Configuration writes are
-  accepted then and reach the dsp domain by its reload.
+- While the dsp domain is in reset, or has not yet confirmed a reload of its
+  shadows after a reset (the reload request is raised), a status read ends in
+  its first access cycle with ``apb_pslverr`` and read data 0. Configuration
+  writes are accepted then and reach the dsp domain by its reload. The
+  specification (Resets) gives the confirmation and what every port shows
+  from power-up to the end of the dsp reset.
 - During an APB reset ``apb_pready`` is low. At the end of an APB reset one
   configuration transfer copies the reset values into the shadow registers.
   An access whose access phase is already running when the APB reset ends is

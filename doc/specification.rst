@@ -413,11 +413,17 @@ position pos of window w is ``P_t[w] + OMEGA_t[w] * pos`` modulo 2^24. At the
 start of every window the write side stores ``P_t[w] = P_t[w-1] + 256 *
 OMEGA_t[w-1]`` and ``OMEGA_t[w]`` (the current frequency word) in a four-entry
 table indexed by the window number modulo 4. P starts at 0 after reset.
-OMEGA_t takes the shadow TONEt_FREQ in reset and in every cycle until the
-first word after the reset. At power-up a transfer that the APB domain
-starts before its own reset takes hold can end a dsp reset with random
-shadows, and the transfer at the end of the APB reset then still reaches
-OMEGA.
+OMEGA_t takes TONEt_FREQ in reset and in every cycle until the first word
+after the reset.
+
+The estimator reads every shadow it uses (DEPTH, FF_ENABLE, FREQ_TRACK, GA,
+FS, TONE1_FREQ, TONE2_FREQ and the tone load strobes) from a local copy that
+loads in every cycle, in reset too. A change of a shadow therefore reaches the
+estimator one edge after it reaches the other units. The shadows sit in the
+APB register block, away from the estimator, and the copies keep that wire out
+of the estimator's update paths. Only the load of OMEGA in reset takes the
+tone words straight. The datapath leaves reset at least one edge after the
+shadows load, so the copies hold the loaded values by then.
 
 Write pass
 ~~~~~~~~~~
@@ -434,7 +440,7 @@ A2 and B2 (16 bits each):
 - sums over the window: ``S0 += r``, ``S1c += r COS1``, ``S1s += r SIN1``,
   ``S2c += r COS2``, ``S2s += r SIN2``
 
-The records at positions 0 to 4 of a window are predicted with the estimates
+The records at positions 0 to 5 of a window are predicted with the estimates
 from before the previous window's update, because that update completes
 while they are in the pipeline.
 
@@ -443,7 +449,9 @@ After the last record of the window:
 - ``C0 += S0 >>> 8``
 - ``At += Stc >>> (14 + GA)`` and ``Bt += Sts >>> (14 + GA)``, saturated to 16 bits
 
-GA is the EST_GAIN amplitude shift. C0 starts at the angle of the first record
+GA is the EST_GAIN amplitude shift. The update takes two edges: the shifted
+sums are registered first, and the add and the saturation follow at the next
+edge. C0 starts at the angle of the first record
 after reset that is not skipped, so a static phase anywhere in the turn is
 acquired at once; with C0 starting at 0, a phase near half a turn made the
 amplitudes run away. That record and the four behind it, whose prediction did
@@ -458,16 +466,56 @@ Read pass
 ~~~~~~~~~
 
 While window w+1 is written, the bank of window w is read in address order.
-Each record's stored theta is delayed until window w's update is complete and
-then compared with the prediction from window w's new estimates and window w's
-tone phases, which gives r. With the template
-``Tt = (Bt COSt - At SINt) >>> 7`` and h = -1 for pos < 128 and +1 otherwise,
-the read pass sums ``Ft += h r Tt``. After the last record, if FREQ_TRACK is
-set, ``OMEGA_t += sign(Ft) * 2^FS`` (nothing when Ft = 0), where FS is the
-EST_GAIN frequency step. The sum is added to OMEGA about 29 edges into window
-w+2 and first stored in the table entry of window w+3, so a frequency result
-reaches the fit three windows after the window it was measured in. OMEGA is
-updated only after a read pass over a whole window.
+Each record's stored theta is compared with the prediction from the estimates
+of window w-1 (C0, A1, B1, A2 and B2 of its table entry) at window w's tone
+phases, which gives r. With the template ``Tt = (Bt COSt - At SINt) >>> 7``
+from the same estimates, the read pass sums ``Ft += r Tt`` over the window.
+
+Tt is the change of the prediction for a small advance of tone t's phase, so
+Ft measures how far the tone has turned during window w against the estimate
+that window w-1 left. A tone whose frequency is above OMEGA_t turns forward by
+about ``2 pi 256 (f - OMEGA_t) / 2^24`` radians per window (f as a frequency
+word), which makes Ft positive. Window w's own new estimates would not do,
+because they have already taken up the window's mean turn (the design review
+table, R22).
+
+After the last record, if FREQ_TRACK is set, OMEGA_t changes by one step of
+``2^FS`` (FS is the EST_GAIN frequency step):
+
+- ``OMEGA_t += 2^FS`` if ``Ft > Mt * 2^16``
+- ``OMEGA_t -= 2^FS`` if ``Ft < -Mt * 2^16``
+- no change otherwise
+
+where ``Mt = max(|At|, |Bt|) + (min(|At|, |Bt|) >>> 1)`` is a magnitude
+estimate from window w-1's entry. The noise of Ft grows with the tone
+amplitude, so the dead band is scaled by it. A tone with no amplitude gives a
+template and a sum of zero, so its OMEGA holds. The step is added to
+OMEGA about 29 edges into window w+2 and first stored in the table entry of
+window w+3, so a frequency result reaches the fit three windows after the
+window it was measured in. OMEGA is updated only after a read pass over a
+whole window.
+
+Tracking bounds
+~~~~~~~~~~~~~~~
+
+The bounds hold for the following stimulus and configuration, from the end of
+a dsp reset: tone 1 at 3.7 MHz with 0.15 UI, tone 2 at 8.9 MHz with 0.05 UI,
+a 30 dB signal-to-noise ratio, TONE1_FREQ and TONE2_FREQ at the tones'
+frequency words, FF_ENABLE and FREQ_TRACK set, GA 1 and FS 6 (a step is 64,
+about 4.2 kHz). Window 0 holds the first word after the reset, and OMEGA is
+read at position 80 of each window.
+
+- Hold: while tone 1 stays at its programmed frequency, OMEGA_1 is within
+  4 steps of TONE1_FREQ in every window.
+- Step: when tone 1 steps by 16 steps (1,024, 67 kHz) at the first word of
+  window s, with its phase continuous, OMEGA_1 first differs from its value
+  without the step in window s + 2, in the direction of the step, and is
+  within 4 steps of the new frequency in every window from s + 20 on.
+
+A step moves OMEGA by at most one step per window, so pulling in a frequency
+error of n steps takes at least n windows. With the stimulus above and a
+fall of 64 steps (269 kHz), the model pulls OMEGA_1 in at one step per
+window. A larger FS pulls in faster and holds the frequency more coarsely.
 
 Feedforward synthesis
 ~~~~~~~~~~~~~~~~~~~~~
@@ -491,10 +539,10 @@ The term is aligned, that is computed from its own window's estimate, when
 window w's estimate is complete before the amplitude set for window w is
 chosen. Let e0 be the edge at which the window's first word (index 256 w) is
 sampled at the pins. The estimate is complete, its flag set, at edge
-e0 + 255 + L_EST, with L_EST = 24. The set is chosen at the edge at which
+e0 + 255 + L_EST, with L_EST = 25. The set is chosen at the edge at which
 ``read_index`` loads word 256 w + 1, the first word evaluated at position 0,
 which is edge e0 + D + 2. The feedforward is therefore aligned for D from
-D_MIN = 278 to 511. Below that range each window uses the previous window's
+D_MIN = 279 to 511. Below that range each window uses the previous window's
 estimate, which lags by one window.
 
 Clocks, resets and crossings
@@ -534,12 +582,45 @@ the reset synchronizers are the only flops left out of scan.
   is low throughout.
 - ref_clk domain: the reset ends at the synchronizer's release. ``steer_req``
   is low throughout.
-- dsp_clk domain: the datapath is held in reset until the first reload of the
-  shadow registers after the release, and that moment is the end of the dsp
-  reset. ``in_valid`` is ignored and ``out_valid`` is low until then. The
-  reload ends within 4 apb_clk cycles of the release (24 to 33 dsp cycles in
-  the bench) unless the APB domain is in reset, and the datapath leaves reset
-  one edge after the shadows load.
+- dsp_clk domain: the datapath is held in reset until a confirmed reload of
+  the shadow registers after the release, and that moment is the end of the
+  dsp reset. ``in_valid`` is ignored, ``out_valid`` and ``out_start`` are low,
+  and status reads end with ``apb_pslverr`` until then. The reload comes
+  within 4 apb_clk cycles of the release unless the APB domain is in reset,
+  and the datapath leaves reset one edge after the shadows load, but no
+  earlier than 26 edges after the release. In the bench run ``reset_dsp`` the
+  first word is accepted 28 to 33 dsp cycles after the pin rises.
+
+A reload is confirmed once the dsp side has seen the APB domain out of reset
+for 24 edges in a row since the release of the dsp reset. The APB reset
+reaches the dsp side as a level through a ``vtr_sync_cell``. A reload that
+loads the shadows before the 24th edge waits for it, and it is discarded if
+the APB reset is seen first. The dsp reset then goes on until a reload that
+comes after the APB reset, normally the transfer at its end. After a dsp reset
+alone the reload round trip is about as long as the 24 edges, so the count
+seldom delays the end of the reset.
+
+The count closes a window at power-up. Until the APB reset takes hold, two
+apb_clk edges after ``apb_rst_n`` is low, the APB domain holds random state
+and can start a transfer with random values and a reload flag of 1. With every
+reset pin low from power-up, the APB reset reaches the dsp side at most two
+apb_clk cycles and four dsp_clk edges after power-up, and the dsp reset is
+released no earlier than six dsp_clk edges after power-up. The 24 edges cover
+that while apb_clk is at most 12 times slower than dsp_clk, as it is in func
+and in shift. Every later transfer of an APB domain that has been reset
+carries defined values.
+
+At power-up all three reset pins must be low from the start, with every clock
+running, for at least their minimum lengths. From the third dsp_clk edge
+after power-up until the end of the dsp reset the ports then show:
+
+- ``in_valid`` and ``in_data`` are ignored, so no word is accepted with
+  random shadows.
+- ``out_valid`` and ``out_start`` are low and ``out_data`` is 0.
+- ``steer_req`` is low until the ref reset ends, and no steering word is sent
+  until 256 words after the dsp reset ends.
+- APB accesses wait with ``apb_pready`` low until the APB reset ends, and
+  status reads end with ``apb_pslverr`` until the dsp reset ends.
 
 A reset of one domain alone clears that domain and nothing else. The
 configuration registers survive a dsp or ref reset, the shadow registers and
@@ -595,7 +676,12 @@ it in the cycle in which it sees the transfer.
      - dsp_clk
      - apb_clk
      - none (a level)
-     - the dsp domain is in reset or has not loaded its shadows since
+     - the dsp domain is in reset or has not confirmed a reload since
+   * - APB reset
+     - apb_clk
+     - dsp_clk
+     - none (a level)
+     - the APB domain is in reset
    * - status
      - apb_clk
      - dsp_clk, and back
@@ -623,9 +709,9 @@ it in the cycle in which it sees the transfer.
   dsp reset, 256 words after the reset ends, so the ref side never loads a
   changing word. It may send the held word once more after a dsp reset.
 - A dsp reset is followed by a reload because the dsp side raises the reload
-  request level while in reset and until its first load. The APB side
-  answers a raised request with a configuration transfer whenever none is
-  pending. It may answer twice, which reloads equal values.
+  request level while in reset and until the reload is confirmed. The APB
+  side answers a raised request with a configuration transfer whenever none
+  is pending. It may answer more than once, which reloads equal values.
 - The transfer made by an APB reset that lowers a high request loads the
   shadows but is no reload, because after power-up it carries a bank that has
   not yet taken its reset values. Its held word has a reload flag at 0, which
@@ -738,18 +824,62 @@ the north macro row, and that wire alone added 60 to 100 ps.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block draws about 40 mW, 13.2 mW of it in the macros (1.5 mW per
-register file, 0.6 mW per single-port RAM). A delay-line row with its
-channels draws about 2.9 W/mm2 and sets the grid. VDD and VSS bumps are each
-on a 50 um pitch, and the grid is rails on M1 and M2, straps on M5 and M6 at
-10.8 um, and a mesh of M7 (0.544 um), M8 and M9 (1.6 um) straps with the two
-rails alternating every 5 um. Under a bump the 50 x 50 um area that it feeds
-draws up to 7.3 mW, about 10 mA at 0.7 V. Five M9 straps of the rail share
-it, and each, at 0.25 ohm/um, drops about 2 mA x 0.25 ohm/um x 25 um / 2 =
-6 mV over the 25 um to the next bump. The M8 mesh and the vias add about as
-much again, so we expect about 1.5% of the supply against the limit of 2%.
-This is an estimate. The drop is judged by sign-off's ir check with the bump
-feed points (flow/pdn.tcl writes them), which has not run yet.
+Sign-off's power check reads 100.7 mW at the workload on run fp-4's final
+database (run ir-0 in runs/ir_closure.rst), 54.5 mW of it in the macros,
+because the limits take each macro at its Liberty power (6.04 mW per
+register file, 3.09 mW per single-port RAM) where the requirements allow
+13.2 mW for all ten. At sign-off's 0.7 V that is 144 mA a rail, and the
+limit of 2% leaves 14 mV. A delay-line row sets the grid: its four register
+files draw 34.5 mA on 47.5 x 33.6 um.
+
+The chip's bumps are on a 50 um pitch for each rail, with the VDD and VSS
+columns 25 um apart in shared rows. The block needs the array centred on it,
+at this phase from the die's lower left corner:
+
+- VDD columns at x = 32.327 + 50i um, one of them on the vertical centre
+  line, five over the die;
+- VSS columns at x = 7.327 + 50i um, six over the die;
+- rows at y = 17.365 + 50j um, one of them on the horizontal centre line,
+  three over the die.
+
+Every delay-line macro then lies within 26 um across of a bump column of
+each rail, and the top row runs through the macro rows. At the phase of run
+fp-4 the columns stopped 46 um (VDD, east) and 43 um (VSS, west) short of
+the die edges, and the corner macros lay 36 to 40 um from the nearest bump
+of one rail. Each bump is modelled as its 16 um square pad, which joins
+every M9 strap of its rail that lies under it, so flow/pdn.tcl writes feed
+points every 2 um along those straps across the pad.
+
+We size the grid at a delay-line row:
+
+- M8 and M9 carry only power. A bump that fed a whole row alone would spread
+  its 35 mA from the pad (radius about 8 um) over 25 um, which drops
+  I R ln(25/8) / 2 pi = 0.18 I R in a mesh of sheet resistance R. With
+  1.6 um straps (0.25 ohm/um) every 10 um of each rail, R is 2.5 ohm and the
+  drop 16 mV. Straps every 50/9 = 5.556 um of each rail give 1.39 ohm and
+  8.8 mV. Neighbouring bumps share the row's current, so both are upper
+  bounds. Half a bump pitch is then four and a half mesh pitches, so every
+  column of both rails lies on a strap of its own rail, and three straps of
+  the rail lie under each pad (two under the VSS pads at the die edges).
+- M5 and M6 straps have the stock widths of 0.12 and 0.288 um, every 5.4 um
+  of each rail. A register file brings each supply out on 44 M4 rails,
+  crossed by four M5 straps of the macro grid. At 8.6 mA its 12 crossings
+  with M6 at a 10.8 um pitch (two cuts each, 5.9 ohm) drop 4.2 mV, and the
+  24 at 5.4 um drop 2.1 mV. The channels between facing macros are 7.02 um
+  wide and about 6 um clear of the halos, so at 5.4 um every channel holds
+  an M5 strap of each rail.
+- M7 straps of 0.544 um every 5.0 um of each rail keep the path along an M6
+  strap over a register file to the next M7 strap of its rail within
+  2.5 um.
+- The logic draws about 2.2 uA/um2 (46 mW of logic and clock over the free
+  core), so an M5 strap between M6 straps drops under 0.2 mV and an M5 to
+  M6 crossing passes 64 uA (0.4 mV). The logic does not set the grid.
+
+On run fp-4's final database with this grid (run ir-1 in
+runs/ir_closure.rst) sign-off reads 1.61% on VDD and 1.68% on VSS, worst at
+the macro clock leaf buffers in the delay-line channels at the north edge.
+The grid takes 6.1% of the M5 tracks, 11.7% of M6 and 22.4% of M7 (3.9%,
+5.8% and 10.7% with the grid of run fp-4).
 
 Scan
 ~~~~

@@ -412,14 +412,15 @@ def case_feedforward(order, name, depth, aligned):
 
 
 def case_tone_step(order):
-    step_window = 6
+    step_window = 20
     fs = 6
-    delta = -64 << fs
+    step = 1 << fs
+    delta = -16 * step
     start = omega(TONE1_MHZ)
     step_mhz = (start + delta) / (1 << 24) * CYCLE_RATE / 1e6
     config = full_config(CTRL=FF | FREQ_TRACK, DEPTH=300, TONE1_FREQ=start, TONE2_FREQ=omega(TONE2_MHZ),
                          EST_GAIN=(fs << 8) | 1)
-    windows = step_window + 8
+    windows = step_window + 24
     count = windows * WINDOW
     tones = [(TONE1_MHZ, 0.15, 0.0), (TONE2_MHZ, 0.05, 0.7)]
     words = signal_words(count, seed=53, step_word=step_window * WINDOW, step_mhz=step_mhz, snr_db=30.0, tones=tones)
@@ -432,8 +433,24 @@ def case_tone_step(order):
     stepped = [allowed_values(case["run"], first, name)[0] for first, name in omega_reads]
     unstepped = [allowed_values(reference, first, name)[0] for first, name in omega_reads]
     first_diff = next((w for w, (a, b) in enumerate(zip(stepped, unstepped)) if a != b), None)
-    print(f"tone_step: TONE1_OMEGA - start by window {[v - start for v in stepped]}, "
-          f"without the step {[v - start for v in unstepped]}, first difference in window {first_diff}")
+    print(f"tone_step: TONE1_OMEGA - start in steps by window {[(v - start) // step for v in stepped]}, "
+          f"without the step {[(v - start) // step for v in unstepped]}, first difference in window {first_diff}")
+
+    # tracking bounds of the specification, in steps of 2^FS
+    hold_bound = 4
+    settle_windows = 20
+    for w, value in enumerate(unstepped):
+        if abs(value - start) > hold_bound * step:
+            case["problems"].append(f"tone_step: without the step TONE1_OMEGA is {(value - start) / step:+.0f} "
+                                    f"steps from TONE1_FREQ in window {w}")
+    for w, value in enumerate(stepped[:step_window]):
+        if abs(value - start) > hold_bound * step:
+            case["problems"].append(f"tone_step: TONE1_OMEGA is {(value - start) / step:+.0f} steps from "
+                                    f"TONE1_FREQ in window {w}, before the step")
+    for w, value in enumerate(stepped[step_window + settle_windows:], step_window + settle_windows):
+        if abs(value - (start + delta)) > hold_bound * step:
+            case["problems"].append(f"tone_step: TONE1_OMEGA is {(value - start - delta) / step:+.0f} steps "
+                                    f"from the new frequency in window {w}")
     if first_diff != step_window + 2:
         case["problems"].append(f"tone_step: a tone step in window {step_window} first changes TONE1_OMEGA "
                                 f"in window {first_diff}, expected {step_window + 2}")
@@ -441,6 +458,21 @@ def case_tone_step(order):
         case["problems"].append("tone_step: TONE1_OMEGA moves away from the new tone frequency")
     case["reference"] = [(0, value) for value in unstepped]
     case["params"] = [step_window, start + delta, fs, start, windows]
+    return case
+
+
+def case_tone_quiet(order):
+    # no jitter: the amplitudes, templates and dead bands stay a few LSB
+    fs = 2
+    config = full_config(CTRL=FF | FREQ_TRACK, DEPTH=300, TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ),
+                         EST_GAIN=(fs << 8) | 1)
+    windows = 16
+    words = signal_words(windows * WINDOW, seed=57, snr_db=30.0)
+    reads = [(w * WINDOW + offset, name) for w in range(windows)
+             for offset, name in ((20, "TONE2_AMP"), (80, "TONE1_OMEGA"), (200, "TONE2_OMEGA"))]
+    case = finish_case("tone_quiet", config, valid_words(words), order, extra_reads=reads)
+    moved = [allowed_values(case["run"], first, name)[0] for first, name in reads if name.endswith("OMEGA")]
+    print(f"tone_quiet: TONE1_OMEGA and TONE2_OMEGA by window {moved}")
     return case
 
 
@@ -576,9 +608,11 @@ def write_case(case, folder):
 BUILDERS = {
     "workload": case_workload,
     "loop_step": case_loop_step,
-    "ff_dmin": lambda order: case_feedforward(order, "ff_dmin", 278, True),
+    "ff_dmin": lambda order: case_feedforward(order, "ff_dmin", 279, True),
     "ff_d511": lambda order: case_feedforward(order, "ff_d511", 511, True),
     "ff_below": lambda order: case_feedforward(order, "ff_below", 262, False),
+    "ff_short": lambda order: case_feedforward(order, "ff_short", 5, False),
+    "tone_quiet": case_tone_quiet,
     "tone_step": case_tone_step,
     "gaps": case_gaps,
     "drift": case_drift,

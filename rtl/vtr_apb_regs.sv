@@ -466,12 +466,48 @@ module vtr_apb_regs (
   end
 
   // RELOAD AND DATAPATH RESET
-  // The datapath stays in reset for one edge after the first reload, so that
-  // units which take configuration values in reset see the loaded ones.
+  // A reload ends the dsp reset only once the APB domain has been seen out of
+  // reset for RELOAD_HOLD edges in a row since the dsp reset, and a reload
+  // that loads earlier waits for that. At power-up the APB domain can send
+  // random values with the reload flag set before its own reset takes hold,
+  // and that reset then reaches this side within those edges.
+  localparam logic [4:0] RELOAD_HOLD = 5'd24;
+
+  logic       apb_reset_dsp;
+  logic [4:0] apb_quiet;                       // edges without the APB reset, up to RELOAD_HOLD
+  logic       reload_loaded;                   // a reload waits for apb_quiet
+  logic       reload_done;
+
+  vtr_sync_cell u_apb_reset_dsp_sync (
+    .clk(dsp_clk),
+    .d(apb_reset),
+    .q(apb_reset_dsp)
+  );
+
+  always_ff @(posedge dsp_clk) begin
+    if (dsp_reset || apb_reset_dsp) begin
+      apb_quiet <= '0;
+    end else if (apb_quiet != RELOAD_HOLD) begin
+      apb_quiet <= apb_quiet + 5'd1;
+    end
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    if (dsp_reset || apb_reset_dsp || !reload_request) begin
+      reload_loaded <= 1'b0;
+    end else if (config_load && reload_value) begin
+      reload_loaded <= 1'b1;
+    end
+  end
+
+  assign reload_done = !apb_reset_dsp && apb_quiet == RELOAD_HOLD && (reload_loaded || (config_load && reload_value));
+
+  // The datapath stays in reset for one edge after the reload, so that units
+  // which take configuration values in reset see the loaded ones.
   always_ff @(posedge dsp_clk) begin
     if (dsp_reset) begin
       reload_request <= 1'b1;
-    end else if (config_load && reload_value) begin
+    end else if (reload_done) begin
       reload_request <= 1'b0;
     end
   end

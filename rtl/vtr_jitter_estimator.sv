@@ -34,6 +34,30 @@ module vtr_jitter_estimator (
   // index from port_index, so that its pipeline starts six edges before the
   // read address loads.
 
+  // SHADOW COPIES
+  // The configuration shadows sit in the APB register block, far from the
+  // estimator. Each is used from a local copy one edge behind it, so that no
+  // update path starts at a shadow. Only the reset load of OMEGA takes the
+  // tone words straight, so that OMEGA is known from the first reset edge.
+  logic [8:0]  depth_copy;
+  logic        ff_enable_copy;
+  logic        freq_track_copy;
+  logic [2:0]  ga_copy;
+  logic [3:0]  fs_copy;
+  logic [23:0] tone_freq [2];
+  logic [1:0]  tone_freq_load_copy;
+
+  always_ff @(posedge clk) begin
+    depth_copy <= depth;
+    ff_enable_copy <= ff_enable;
+    freq_track_copy <= freq_track;
+    ga_copy <= ga;
+    fs_copy <= fs;
+    tone_freq[0] <= tone1_freq;
+    tone_freq[1] <= tone2_freq;
+    tone_freq_load_copy <= tone_freq_load;
+  end
+
   logic [7:0] position;
   logic [1:0] window;
 
@@ -48,7 +72,6 @@ module vtr_jitter_estimator (
   logic        window_start;
   logic        previous_ok;
   logic [1:0]  pending;
-  logic [23:0] tone_freq [2];
   logic [23:0] omega [2];
   logic [23:0] omega_next [2];
   logic [23:0] start_phase [2];
@@ -59,8 +82,6 @@ module vtr_jitter_estimator (
   logic        frequency_update;
   logic [23:0] frequency_step [2];
 
-  assign tone_freq[0] = tone1_freq;
-  assign tone_freq[1] = tone2_freq;
   // Until the first record after a reset the frequency words follow the
   // shadows, so that a dsp reset ended by a transfer of random values at
   // power-up is mended by the transfer at the end of the APB reset.
@@ -68,7 +89,7 @@ module vtr_jitter_estimator (
   assign previous_ok = (position == 8'd0) ? running : have_previous;
 
   for (genvar t = 0; t < 2; t++) begin : g_start
-    assign omega_next[t] = (pending[t] || tone_freq_load[t]) ? tone_freq[t] : omega[t];
+    assign omega_next[t] = (pending[t] || tone_freq_load_copy[t]) ? tone_freq[t] : omega[t];
     assign start_phase_next[t] = start_phase[t] + {start_omega[t][15:0], 8'd0};
   end
 
@@ -77,8 +98,9 @@ module vtr_jitter_estimator (
       running <= 1'b0;
       have_previous <= 1'b0;
       pending <= '0;
+      omega[0] <= tone1_freq;
+      omega[1] <= tone2_freq;
       for (int t = 0; t < 2; t++) begin
-        omega[t] <= tone_freq[t];
         start_phase[t] <= '0;
         start_omega[t] <= '0;
       end
@@ -100,7 +122,7 @@ module vtr_jitter_estimator (
           table_phase[window][t] <= start_phase_next[t];
           table_omega[window][t] <= omega_next[t];
         end else begin
-          pending[t] <= pending[t] || tone_freq_load[t];
+          pending[t] <= pending[t] || tone_freq_load_copy[t];
           if (!running) begin
             omega[t] <= tone_freq[t];
           end else if (frequency_update) begin
@@ -141,7 +163,7 @@ module vtr_jitter_estimator (
       end
     end else begin
       write_live[1] <= record_valid;
-      read_request[1] <= previous_ok && freq_track;
+      read_request[1] <= previous_ok && freq_track_copy;
       for (int s = 2; s <= WRITE_LENGTH; s++) begin
         read_request[s] <= read_request[s-1];
       end
@@ -378,26 +400,17 @@ module vtr_jitter_estimator (
     end
   end
 
-  // E17 UPDATE
+  // E17 STEPS
+  // The update is split over two edges: the steps are registered first, and
+  // the add and the saturation follow alone.
   logic               update;
   logic [1:0]         update_window;
-  logic signed [15:0] c0_next;
-  logic signed [15:0] amplitude_next [4];
   logic signed [31:0] sum_tone [4];
-  logic signed [31:0] amplitude_step [4];
-  logic signed [18:0] amplitude_sum [4];
+  logic signed [15:0] c0_step;
+  logic signed [17:0] amplitude_step [4];
 
-  assign c0_next = c0 + 16'(sum0 >>> 8);
-
-  for (genvar k = 0; k < 4; k++) begin : g_amplitude
+  for (genvar k = 0; k < 4; k++) begin : g_sum_tone
     assign sum_tone[k] = {sum_high[k] + 8'(sum_carry[k]), sum_low[k]};
-    // The fixed part of the shift is taken first, so that GA selects among
-    // eight shifts and no adder sits in the path from the shadow register.
-    assign amplitude_step[k] = (sum_tone[k] >>> 14) >>> ga;
-    assign amplitude_sum[k] = 19'(amplitude[k]) + 19'(amplitude_step[k]);
-    assign amplitude_next[k] = (amplitude_sum[k] > 19'sd32767) ? 16'sh7fff
-                             : (amplitude_sum[k] < -19'sd32768) ? -16'sh8000
-                             : amplitude_sum[k][15:0];
   end
 
   always_ff @(posedge clk) begin
@@ -411,11 +424,46 @@ module vtr_jitter_estimator (
   end
 
   always_ff @(posedge clk) begin
+    if (update) begin
+      c0_step <= 16'(sum0 >>> 8);
+      for (int k = 0; k < 4; k++) begin
+        amplitude_step[k] <= 18'((sum_tone[k] >>> 14) >>> ga_copy);
+      end
+    end
+  end
+
+  // E18 UPDATE
+  logic               commit;
+  logic [1:0]         commit_window;
+  logic signed [15:0] c0_next;
+  logic signed [15:0] amplitude_next [4];
+  logic signed [18:0] amplitude_sum [4];
+
+  assign c0_next = c0 + c0_step;
+
+  for (genvar k = 0; k < 4; k++) begin : g_amplitude
+    assign amplitude_sum[k] = 19'(amplitude[k]) + 19'(amplitude_step[k]);
+    assign amplitude_next[k] = (amplitude_sum[k] > 19'sd32767) ? 16'sh7fff
+                             : (amplitude_sum[k] < -19'sd32768) ? -16'sh8000
+                             : amplitude_sum[k][15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit <= 1'b0;
+      commit_window <= '0;
+    end else begin
+      commit <= update;
+      commit_window <= update_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       c0 <= '0;
     end else if (c0_start) begin
       c0 <= residual_copy;
-    end else if (update) begin
+    end else if (commit) begin
       c0 <= c0_next;
     end
   end
@@ -432,21 +480,20 @@ module vtr_jitter_estimator (
           table_amplitude[w][k] <= '0;
         end
       end
-    end else if (update) begin
-      table_c0[update_window] <= c0_next;
+    end else if (commit) begin
+      table_c0[commit_window] <= c0_next;
       for (int k = 0; k < 4; k++) begin
         amplitude[k] <= amplitude_next[k];
-        table_amplitude[update_window][k] <= amplitude_next[k];
+        table_amplitude[commit_window][k] <= amplitude_next[k];
       end
-      complete[update_window] <= 1'b1;
-      complete[update_window + 2'd2] <= 1'b0;
+      complete[commit_window] <= 1'b1;
+      complete[commit_window + 2'd2] <= 1'b0;
     end
   end
 
   // READ PASS CONTROL
   // The bank is read at E16. Each angle of window w is compared with the
-  // prediction from window w's own table entries, which its update wrote
-  // before E18 reads them.
+  // prediction from window w - 1's table entries at window w's tone phases.
   logic [READ_LAST:READ_FIRST]   read_on;
   logic [READ_LAST:READ_FIRST+1] read_live;
   logic [9:0]                    read_position [READ_FIRST:READ_LAST];
@@ -505,7 +552,7 @@ module vtr_jitter_estimator (
     .gated_clk(read_clk)
   );
 
-  // E17 angle, E18 tables and window w's estimates, E19 products
+  // E17 angle, E18 tables and window w - 1's estimates, E19 products
   logic [63:0]        read_word;
   logic [15:0]        read_theta [17:20];
   logic [1:0]         read_set;
@@ -517,10 +564,16 @@ module vtr_jitter_estimator (
   logic signed [15:0] read_amplitude [4];
   logic signed [15:0] read_c0 [18:20];
   logic signed [23:0] read_product [8];
+  logic [15:0]        read_magnitude [2];        // max(|A|, |B|) + min(|A|, |B|) / 2
+  logic [15:0]        read_absolute [4];
 
   assign read_word = bank_data[!read_position[READ_FIRST][8]];
   assign read_stored = read_word[16];
-  assign read_set = read_position[17][9:8] - 2'd1;
+  assign read_set = read_position[17][9:8] - 2'd2;
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_absolute
+    assign read_absolute[k] = read_amplitude[k][15] ? 16'(-read_amplitude[k]) : 16'(read_amplitude[k]);
+  end
 
   for (genvar t = 0; t < 2; t++) begin : g_read_table
     assign read_lookup[t] = read_phase[t][23:16];
@@ -555,6 +608,13 @@ module vtr_jitter_estimator (
     read_product[5] <= read_amplitude[0] * read_sin[0];
     read_product[6] <= read_amplitude[3] * read_cos[1];
     read_product[7] <= read_amplitude[2] * read_sin[1];
+    for (int t = 0; t < 2; t++) begin
+      if (read_absolute[2*t] > read_absolute[2*t + 1]) begin
+        read_magnitude[t] <= read_absolute[2*t] + (read_absolute[2*t + 1] >> 1);
+      end else begin
+        read_magnitude[t] <= read_absolute[2*t + 1] + (read_absolute[2*t] >> 1);
+      end
+    end
   end
 
   // E20 upper parts and lower carries, as in the write pass
@@ -579,23 +639,12 @@ module vtr_jitter_estimator (
     end
   end
 
-  // E21 residual with the half-window sign, and the templates
-  logic [15:0]        read_difference;
-  logic [15:0]        read_difference_negated;
-  logic signed [16:0] read_residual;
+  // E21 residual and templates
+  logic signed [15:0] read_residual;
   logic signed [17:0] template [2];
 
-  assign read_difference = read_theta[20] - read_c0[20] - read_terms[0] - read_terms[1] - read_terms[2] - read_terms[3] - 16'(read_carry);
-  assign read_difference_negated = read_c0[20] + read_terms[0] + read_terms[1] + read_terms[2] + read_terms[3] + 16'(read_carry) - read_theta[20];
-
   always_ff @(posedge read_clk) begin
-    if (read_position[20][7]) begin
-      read_residual <= 17'(signed'(read_difference));
-    end else if (read_difference == 16'h8000) begin
-      read_residual <= 17'sd32768;
-    end else begin
-      read_residual <= 17'(signed'(read_difference_negated));
-    end
+    read_residual <= read_theta[20] - read_c0[20] - read_terms[0] - read_terms[1] - read_terms[2] - read_terms[3] - 16'(read_carry);
     for (int t = 0; t < 2; t++) begin
       template[t] <= template_plus[t] - template_minus[t] - 18'(template_borrow[t]);
     end
@@ -652,16 +701,30 @@ module vtr_jitter_estimator (
   end
 
   // E24 SIGN, E25 FREQUENCY UPDATE
-  // The window's word is refined only if the read pass ran over all of it.
+  // The window's word is refined only if the read pass ran over all of it,
+  // and only where the sum leaves the dead band of +-M 2^16.
   logic               whole;
   logic               sums_final;
   logic               read_update;
   logic signed [17:0] frequency_total_high [2];
+  logic signed [41:0] frequency_total [2];
+  logic signed [41:0] dead_band_high [2];
+  logic signed [41:0] dead_band_low [2];
+  logic signed [16:0] magnitude_negated [2];
   logic [1:0]         frequency_positive;
   logic [1:0]         frequency_negative;
 
   for (genvar t = 0; t < 2; t++) begin : g_sign
     assign frequency_total_high[t] = frequency_sum_high[t] + 18'(frequency_sum_carry[t]);
+    assign frequency_total[t] = {frequency_total_high[t], frequency_sum_low[t]};
+    assign dead_band_high[t] = {10'd0, read_magnitude[t], 16'd0};
+    assign dead_band_low[t] = {{9{magnitude_negated[t][16]}}, magnitude_negated[t], 16'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      magnitude_negated[t] <= -17'(read_magnitude[t]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -676,17 +739,17 @@ module vtr_jitter_estimator (
       sums_final <= read_position[READ_LAST][7:0] == 8'hff;
       read_update <= sums_final && whole;
       for (int t = 0; t < 2; t++) begin
-        frequency_negative[t] <= frequency_total_high[t][17];
-        frequency_positive[t] <= !frequency_total_high[t][17] && (frequency_total_high[t] != 18'sd0 || frequency_sum_low[t] != 24'd0);
+        frequency_negative[t] <= frequency_total[t] < dead_band_low[t];
+        frequency_positive[t] <= frequency_total[t] > dead_band_high[t];
       end
     end
   end
 
-  assign frequency_update = read_update && freq_track;
+  assign frequency_update = read_update && freq_track_copy;
 
   for (genvar t = 0; t < 2; t++) begin : g_step
-    assign frequency_step[t] = frequency_negative[t] ? -(24'd1 << fs)
-                             : frequency_positive[t] ? (24'd1 << fs)
+    assign frequency_step[t] = frequency_negative[t] ? -(24'd1 << fs_copy)
+                             : frequency_positive[t] ? (24'd1 << fs_copy)
                              : 24'd0;
   end
 
@@ -715,7 +778,7 @@ module vtr_jitter_estimator (
   logic signed [2:0]  ff_carry;
   logic signed [19:0] ff_scaled;
 
-  assign ff_depth = (depth == 9'd0) ? 9'd1 : depth;
+  assign ff_depth = (depth_copy == 9'd0) ? 9'd1 : depth_copy;
 
   // The depth is unknown until the first shadow load, so the index registers
   // are reset to keep the amplitude choice known from the end of reset.
@@ -770,9 +833,9 @@ module vtr_jitter_estimator (
   // this edge, so an entry written now is taken through the bypass.
   always_comb begin
     complete_next = complete;
-    if (update) begin
-      complete_next[update_window] = 1'b1;
-      complete_next[update_window + 2'd2] = 1'b0;
+    if (commit) begin
+      complete_next[commit_window] = 1'b1;
+      complete_next[commit_window + 2'd2] = 1'b0;
     end
   end
 
@@ -786,7 +849,7 @@ module vtr_jitter_estimator (
 
   assign use_previous_next = (ff_position[2] == 8'd0) ? !complete_next[ff_window[2]] : use_previous;
   assign ff_entry = ff_window[2] - 2'(use_previous_next);
-  assign ff_bypass = update && (update_window == ff_entry);
+  assign ff_bypass = commit && (commit_window == ff_entry);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -829,7 +892,7 @@ module vtr_jitter_estimator (
   assign ff_scaled = 20'(ff_carry) - 20'(ff_terms[0]) - 20'(ff_terms[1]) - 20'(ff_terms[2]) - 20'(ff_terms[3]);
 
   always_ff @(posedge clk) begin
-    if (rst || !ff_enable) begin
+    if (rst || !ff_enable_copy) begin
       ff_delay <= '0;
     end else if (ff_scaled > 20'sd131071) begin
       ff_delay <= 24'h7fffff;

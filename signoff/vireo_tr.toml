@@ -49,6 +49,11 @@ from = ["u_steer_sync.send_request", "u_steer_sync.ref_acknowledge"]
 reason = "request and acknowledge levels of the steering transfer, each a single flop into a vtr_sync_cell of the other domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.second_stage"]
+reason = "the APB domain's reset level, a single flop into a vtr_sync_cell of the dsp domain, which confirms a reload only after the APB reset has stayed released"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.ctrl_value", "u_apb_regs.depth_value", "u_apb_regs.kp_value", "u_apb_regs.ki_value", "u_apb_regs.skp_value", "u_apb_regs.ski_value", "u_apb_regs.delay_init_value", "u_apb_regs.tone1_freq_value", "u_apb_regs.tone2_freq_value", "u_apb_regs.ga_value", "u_apb_regs.fs_value", "u_apb_regs.tone_load_value", "u_apb_regs.reload_value"]
 reason = "the configuration bank is held while a transfer is pending, and the dsp shadows load it only when the synchronized config_request differs from config_acknowledge"

@@ -269,6 +269,7 @@ CORDIC_STAGES = 13
 TABLE_SCALE = 127
 TABLE_SHIFT = 7              # the table's full scale is 2^7 - 1
 FIT_SHIFT = 14               # S >>> (14 + GA) is half the error at GA 1
+DEAD_BAND_SHIFT = 16         # frequency dead band of +-M 2^16
 ATAN = [int(math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * 65536 + 0.5))
         for i in range(CORDIC_ITERATIONS)]
 COSINE = [int(math.floor(TABLE_SCALE * math.cos(2 * math.pi * n / WINDOW) + 0.5))
@@ -278,8 +279,8 @@ AMPLITUDE_BITS = 16
 FF_INDEX_OFFSET = 5          # j = port_index + 5 - D is the index of read_index - 1
 
 # Write pass: E1 sums, E2 to E14 CORDIC, E15 products, E16 sums and bank
-# access, E17 update. Read pass: E17 angle from the bank, E19 products, E21
-# residual, E22 product, E23 sums, E24 update.
+# access, E17 steps, E18 update. Read pass: E17 angle from the bank, E19
+# products, E21 residual, E22 product, E23 sums, E24 update.
 WRITE_PHASE_STAGE = 10
 WRITE_LENGTH = 15
 READ_FIRST = 16
@@ -340,6 +341,8 @@ class JitterEstimator:
         self.residual_copy = 0
         self.sum0 = 0
         self.sum_tone = [0] * 4
+        self.c0_step = 0
+        self.amplitude_step = [0] * 4
         self.theta_hat_copy = 0
         self.write_theta = 0
         self.read_theta = {s: 0 for s in range(17, 21)}
@@ -353,12 +356,14 @@ class JitterEstimator:
         self.read_residual = 0
         self.frequency_product = [0, 0]
         self.frequency_sum = [0, 0]
+        self.read_magnitude = [0, 0]
         self.ff_entry = [(0, 0), (0, 0)]
         self.ff_amplitude = [0] * 4
         self.ff_cos = [0, 0]
         self.ff_sin = [0, 0]
         self.ff_product = [0] * 4
         self.ff_total = 0
+        self.shadow_copy = (0, 0, 0, 0, 0, 0, 0, 0)
         self.reset([0, 0])
 
     def reset(self, tone_freq):
@@ -380,6 +385,8 @@ class JitterEstimator:
         self.write_index = [0] * (WRITE_LENGTH + 1)
         self.update = 0
         self.update_window = 0
+        self.commit = 0
+        self.commit_window = 0
         self.read_on = [0] * (READ_LAST + 1)             # index s is stage Es
         self.read_live = [0] * (READ_LAST + 1)
         self.read_position = [0] * (READ_LAST + 1)
@@ -406,6 +413,11 @@ class JitterEstimator:
 
     def step(self, rst, record, record_valid, record_index, port_index, depth,
              ff_enable, freq_track, ga, fs, tone1_freq, tone2_freq, tone_freq_load):
+        # SHADOW COPIES
+        # Every shadow is used from a local copy one edge behind it, except the
+        # reset load of OMEGA, which takes the tone words straight.
+        shadows = (depth, ff_enable, freq_track, ga, fs, tone1_freq, tone2_freq, tone_freq_load)
+        depth, ff_enable, freq_track, ga, fs, tone1_freq, tone2_freq, tone_freq_load = self.shadow_copy
         tone_freq = [tone1_freq, tone2_freq]
         strobe = [(tone_freq_load >> t) & 1 for t in range(2)]
         position = record_index & 0xFF
@@ -514,21 +526,26 @@ class JitterEstimator:
             n["sum0"] = self.sum0 + self.residual_copy
             n["sum_tone"] = [self.sum_tone[k] + self.residual_product[k] for k in range(4)]
 
-        # E17 UPDATE
+        # E17 STEPS, E18 UPDATE
         n["update"] = int(self.write_index[WRITE_LENGTH] & 0xFF == 0xFF)
         n["update_window"] = self.write_index[WRITE_LENGTH] >> 8
+        n["commit"] = self.update
+        n["commit_window"] = self.update_window
         if self.update:
             shift = FIT_SHIFT + ga
-            c0 = signed(self.c0 + (self.sum0 >> 8), 16)
-            amplitude = [sat(self.amplitude[k] + (self.sum_tone[k] >> shift), AMPLITUDE_BITS)
+            n["c0_step"] = signed(self.sum0 >> 8, 16)
+            n["amplitude_step"] = [self.sum_tone[k] >> shift for k in range(4)]
+        if self.commit:
+            c0 = signed(self.c0 + self.c0_step, 16)
+            amplitude = [sat(self.amplitude[k] + self.amplitude_step[k], AMPLITUDE_BITS)
                          for k in range(4)]
             table_amplitude = [list(e) for e in self.table_amplitude]
             table_c0 = list(self.table_c0)
             complete = list(self.complete)
-            table_amplitude[self.update_window] = list(amplitude)
-            table_c0[self.update_window] = c0
-            complete[self.update_window] = 1
-            complete[(self.update_window + 2) & 3] = 0
+            table_amplitude[self.commit_window] = list(amplitude)
+            table_c0[self.commit_window] = c0
+            complete[self.commit_window] = 1
+            complete[(self.commit_window + 2) & 3] = 0
             n.update(c0=c0, amplitude=amplitude, table_amplitude=table_amplitude,
                      table_c0=table_c0, complete=complete)
         if c0_start:
@@ -556,8 +573,9 @@ class JitterEstimator:
                 n["read_theta"][s] = self.read_theta[s - 1]
             n["read_cos"] = [COSINE[(p >> 16) & 0xFF] for p in self.read_phase]
             n["read_sin"] = [COSINE[((p >> 16) - 64) & 0xFF] for p in self.read_phase]
-            table_window = ((self.read_position[18] >> 8) - 1) & 3
+            table_window = ((self.read_position[18] >> 8) - 2) & 3
             a1, b1, a2, b2 = self.table_amplitude[table_window]
+            n["read_magnitude"] = [max(abs(a), abs(b)) + (min(abs(a), abs(b)) >> 1) for a, b in ((a1, b1), (a2, b2))]
             cos, sin = self.read_cos, self.read_sin
             n["read_product"] = [a1 * cos[0], b1 * sin[0], a2 * cos[1], b2 * sin[1],
                                  b1 * cos[0], a1 * sin[0], b2 * cos[1], a2 * sin[1]]
@@ -566,8 +584,7 @@ class JitterEstimator:
             n["read_theta_hat"] = unsigned(self.read_c0 + (sum(p[0:4]) >> TABLE_SHIFT), 16)
             n["template"] = {20: [(p[4] - p[5]) >> TABLE_SHIFT, (p[6] - p[7]) >> TABLE_SHIFT],
                              21: self.template[20]}
-            sign = 1 if self.read_position[20] & 0x80 else -1
-            n["read_residual"] = sign * signed(self.read_theta[20] - self.read_theta_hat, 16)
+            n["read_residual"] = signed(self.read_theta[20] - self.read_theta_hat, 16)
             n["frequency_product"] = [self.read_residual * t for t in self.template[21]]
 
         stage = self.read_position[READ_FIRST]
@@ -590,7 +607,9 @@ class JitterEstimator:
 
         # E24 SIGN
         n["read_update"] = int(self.sums_final and self.whole)
-        n["frequency_sign"] = [(f > 0) - (f < 0) for f in self.frequency_sum]
+        # the dead band of +-M 2^16 around zero
+        band = [m << DEAD_BAND_SHIFT for m in self.read_magnitude]
+        n["frequency_sign"] = [(f > band[t]) - (f < -band[t]) for t, f in enumerate(self.frequency_sum)]
 
         # FEEDFORWARD
         ff_depth = max(depth, 1)
@@ -621,5 +640,6 @@ class JitterEstimator:
         for name, value in n.items():
             setattr(self, name, value)
         if rst:
-            self.reset(tone_freq)
+            self.reset(shadows[5:7])
+        self.shadow_copy = shadows
         return self.outputs()

@@ -220,9 +220,9 @@ def alignment_check(depth):
 
 
 def estimator_vectors(rng, cycles):
-    # the feedforward is aligned from D_MIN = 278: L_EST = 24 seen from the pins
-    assert alignment_check(277) == {1}, "D = 277 should use the previous window's estimate"
-    assert alignment_check(278) == {0}, "D = 278 should use its own window's estimate"
+    # the feedforward is aligned from D_MIN = 279: L_EST = 25 seen from the pins
+    assert alignment_check(278) == {1}, "D = 278 should use the previous window's estimate"
+    assert alignment_check(279) == {0}, "D = 279 should use its own window's estimate"
 
     unit = control.JitterEstimator()
     detector = control.TimingDetector(8)

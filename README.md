@@ -79,6 +79,19 @@ the first word after a reset) and from the setup report of run fp-2 (the
 estimator's gain shift without an adder). Later RTL changes need a reason
 from a report, a review or a failing test.
 
+Changes after the freeze (doc/design_review.rst, R20 to R22):
+
+- The estimator reads its shadows from local copies and splits the
+  amplitude update over two edges, because fp-4's worst setup paths at SS
+  run from the GA shadow through that update. L_EST is 25 and D_MIN 279.
+- The read pass measures the tone's turn against the previous window's
+  estimate, with a dead band scaled by the tone's magnitude, because the
+  frequency words drifted at the programmed frequency and missed a 269 kHz
+  step in the model's tone_step case.
+- A reload ends a dsp reset only once the APB domain has been seen out of
+  reset for 24 edges in a row, because a transfer from the APB domain's
+  random state at power-up could end the dsp reset with random shadows.
+
 The outline is fixed in flow/settings.tcl: a die of 264.654 x 134.730 um,
 35,657 um2, with a core of 260.334 x 130.410 um inside 2.16 um margins. It
 is what 53% starting utilization gives for the cells and macros synthesized
