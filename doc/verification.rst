@@ -149,15 +149,23 @@ with a comment line that says it is generated.
    * - ``lock_0`` to ``lock_7``
      - loop and steering on, D 300
      - 2,560 words each, static offset n/8 UI
-   * - ``ff_dmin``, ``ff_d511``, ``ff_below``
-     - feedforward only, D 278, 511 and 262
+   * - ``ff_dmin``, ``ff_d511``, ``ff_below``, ``ff_short``
+     - feedforward only, D 279, 511, 262 and 5
      - 2,048 words with both tones. ``reference.hex`` holds the output with
-       the feedforward off
+       the feedforward off. At D 5 each delayed window starts before the
+       previous window's estimate is complete, so the table entry is read
+       while its update is written
    * - ``tone_step``
-     - feedforward and frequency tracking on, FS 6, D 300
-     - tone 1 moves by -4,096 in OMEGA (268.6 kHz) at window 6, with
+     - feedforward and frequency tracking on, GA 1, FS 6, D 300
+     - the stimulus of the specification's tracking bounds over 44 windows.
+       Tone 1 moves by 16 steps (-1,024 in OMEGA, 67 kHz) at window 20, with
        continuous phase. ``reference.hex`` holds TONE1_OMEGA of every window
        without the step
+   * - ``tone_quiet``
+     - feedforward and frequency tracking on, D 300
+     - 30 dB without jitter tones, so that both tone estimates and their
+       dead bands stay a few LSB wide. TONE2_AMP, TONE1_OMEGA and
+       TONE2_OMEGA are read in every window
    * - ``gaps``
      - loop, feedforward and steering on, D 300
      - 3,000 words in bursts of 1 to 39 with gaps of 1 to 8 cycles, 3 dB
@@ -184,7 +192,9 @@ Runs
 
 Every run starts with all three resets low for 8 apb_clk cycles, except
 ``reset_min``, which starts from whatever state the simulator gives with all
-three at their minimum length.
+three at their minimum length. The bench itself starts from zeros, and the
+sign-off checks gatesim and mutants start it from random states. By hand a
+random start is ``+verilator+rand+reset+2 +verilator+seed+N``.
 
 .. list-table::
    :header-rows: 1
@@ -212,18 +222,25 @@ three at their minimum length.
        less than 0.02 UI over the eight offsets
      - R2
    * - ``test=feedforward``
-     - At D 278 and 511 the feedforward changes output words of window 0.
-       At D 262 it first changes a word of window 1. Over windows 3 to 7 the
-       residual jitter with the feedforward is at most 0.2 of that without
-       it. The pattern noise of the measure, taken from the same signal
-       without tones, is removed from both first
+     - At D 279 and 511 the feedforward changes output words of window 0.
+       At D 262 and 5 it first changes a word of window 1. Over windows 3
+       to 7 the residual jitter with the feedforward is at most 0.2 of that
+       without it at D 279 and 511. The pattern noise of the measure, taken
+       from the same signal without tones, is removed from both first. At
+       D 5 the output words are compared with the model while the estimate
+       that a window uses is still being updated
      - R1
    * - ``test=tone_step``
      - A dsp reset in the middle of a read pass, with frequency tracking on,
        before the case. TONE1_AMP, TONE1_OMEGA and TONE2_OMEGA are read in
        every window and must equal the model's. The first window in which
-       TONE1_OMEGA differs from the run without the step must be window 8,
-       two windows after the step, in the direction of the step
+       TONE1_OMEGA differs from the run without the step must be window 22,
+       two windows after the step, in the direction of the step. The
+       specification's tracking bounds are checked on the values read:
+       TONE1_OMEGA within 4 steps of TONE1_FREQ in every window before the
+       step, and within 4 steps of the new frequency from window 40 on.
+       Then ``tone_quiet``, with both frequency words compared with the
+       model in every window
      - R10
    * - ``test=gaps``
      - The ``gaps`` case, then tag words with 35% random gaps and k = 1, so
@@ -240,7 +257,16 @@ three at their minimum length.
        within 7 apb cycles of the release. Status reads during the reset end
        in their first access cycle with ``apb_pslverr`` and data 0. Then 1,
        2, 3 and 4 writes of DELAY_INIT before or during a dsp reset, each
-       read back as DELAY, and DEPTH written during a reset
+       read back as DELAY, and DEPTH written during a reset. Nine dsp resets
+       of 4 cycles placed 0 to 2 cycles after the start of a DELAY_INIT
+       write, so that its transfer arrives just after the release, with
+       frequency tracking on: PHASE must then read the angle of the first
+       record after the reset (the bench computes it from the tag word with
+       the detector and CORDIC arithmetic of the specification), and
+       TONE1_AMP and TONE2_AMP must read 0. Twelve dsp resets at D 1 with a
+       DELAY_INIT write during each, alternating the integer offset between
+       2 and 3: every word accepted after the reset must leave with the
+       written offset
      - R4, R5, R6
    * - ``test=reset_apb``
      - Register map: reset values, reserved bits, byte address bits, writes
@@ -252,7 +278,12 @@ three at their minimum length.
        DELAY_INIT and the latency of the reset DEPTH. ID reads with the setup
        in the cycle before the reset ends and in the first cycle after it
        (which must end in one access cycle), writes at the end of a reset,
-       and a status read in the first cycle after it
+       and a status read in the first cycle after it. Then eight APB resets
+       that start while the dsp side waits for its reload, with the dsp pin
+       released just after the APB domain entered reset and the dsp pin held
+       0 to 7 apb cycles longer each time, so that the request level is high
+       in some of them. The first word accepted must be sampled after the
+       APB reset ended
      - R4, R6
    * - ``test=reset_ref``
      - The ``steer`` case with 21 ref resets at the minimum length: 12 at
@@ -264,8 +295,15 @@ three at their minimum length.
        delivery hold
      - R5, R6, R7
    * - ``test=reset_min``
-     - All three resets at their minimum length from the start state, then
-       reset values and latency. A dsp reset of 4 cycles at every third dsp
+     - All three resets at their minimum length from the start state, with
+       a tag word at ``in_valid`` in every cycle until the APB domain has
+       left reset and an ID read whose access phase is running then. From
+       the third edge of each clock, ``out_valid``, ``out_start`` and
+       ``out_data`` stay 0 and ``steer_req`` stays low until its reset has
+       ended. The ID read must end after the APB reset, with the ID. None of
+       the words may be accepted: no output word, no steering transfer, and
+       every status register at its reset value. Then reset values and
+       latency. A dsp reset of 4 cycles at every third dsp
        cycle of a DELAY_INIT write, and of a status read (both outcomes of
        the status read must occur). An APB reset of 4 cycles in each apb
        cycle of a configuration write and of a status read. All three
@@ -287,8 +325,9 @@ three at their minimum length.
 Results
 -------
 
-On the RTL and model as committed with this document, bench built as below
-(run times of the simulation alone, on one core):
+Sign-off's bench check (``--only design,bench``) on the RTL, model and cases
+of this change, with the simulation times of its logs (the machine was
+shared, so the times vary by a factor of two between runs):
 
 .. list-table::
    :header-rows: 1
@@ -300,43 +339,43 @@ On the RTL and model as committed with this document, bench built as below
    * - ``test=workload``
      - pass
      - 14,619
-     - 0.12 s
+     - 0.14 s
    * - ``test=lock``
      - pass
      - 41,740
-     - 0.22 s
+     - 0.43 s
    * - ``test=feedforward``
      - pass
-     - 14,202
-     - 0.11 s
+     - 18,259
+     - 0.27 s
    * - ``test=tone_step``
      - pass
-     - 7,550
-     - 0.04 s
+     - 21,919
+     - 0.30 s
    * - ``test=gaps``
      - pass
      - 7,495
-     - 0.04 s
+     - 0.09 s
    * - ``test=reset_dsp``
      - pass
-     - 13,124
-     - 0.06 s
+     - 23,597
+     - 0.23 s
    * - ``test=reset_apb``
      - pass
-     - 10,475
-     - 0.05 s
+     - 17,409
+     - 0.15 s
    * - ``test=reset_ref``
      - pass
      - 16,721
-     - 0.11 s
+     - 0.23 s
    * - ``test=reset_min``
      - pass
      - 28,136
-     - 0.10 s
+     - 0.19 s
    * - ``test=collisions``
      - pass
      - 29,337
-     - 0.15 s
+     - 0.32 s
 
 .. list-table::
    :header-rows: 1
@@ -354,48 +393,84 @@ On the RTL and model as committed with this document, bench built as below
      - 18
      - ``test=workload``
    * - ``lock_worst_phase_ui``
-     - 0.0287
+     - 0.0229
      - ``test=lock``
    * - ``lock_phase_spread_ui``
-     - 0.0121
+     - 0.0130
      - ``test=lock``
-   * - ``ff_residual_ratio_d278``
-     - 0.072
+   * - ``ff_residual_ratio_d279``
+     - 0.048
      - ``test=feedforward``
    * - ``ff_residual_ratio_d511``
-     - 0.072
+     - 0.048
      - ``test=feedforward``
    * - ``ff_residual_ratio_d262``
-     - 0.099
+     - 0.119
+     - ``test=feedforward``
+   * - ``ff_residual_ratio_d5``
+     - 1.807
      - ``test=feedforward``
    * - ``tone_step_windows``
      - 2
      - ``test=tone_step``
+   * - ``tone_hold_error_steps``
+     - 2.00
+     - ``test=tone_step``
+   * - ``tone_settled_error_steps``
+     - 2.00
+     - ``test=tone_step``
+
+The tracking bounds fail on the RTL of commit e7ec348, whose read pass
+weighted the residual by the sign of the half window. Run on the cases of
+this change, TONE1_OMEGA stayed within 4 steps before the step but was 7 to
+8 steps from the new frequency in windows 40 to 43, and the bench failed
+there. At D 5 the feedforward makes the jitter worse than none (ratio
+1.81, in the model as in the RTL). The specification's Feedforward synthesis
+section states that below D 10 the first words of each window find the
+previous tone-phase entry in their table slot. The bench compares that case
+with the model and sets no bound on it.
 
 The sign-off checks bench, coverage and mutants passed with the ten runs at
 commit e7ec348. Coverage reached 97.6% of the lines and 96.4% of the
 branches, and the runs caught 27 of 30 mutants over all modules (90%) and
-19 of 20 in control logic (95%). The survivors:
+19 of 20 in control logic (95%). We answered its four survivors with the
+phases below, and checked each by applying the mutation by hand to a copy of
+the RTL and running the phase against it:
 
-- the reload flag of the configuration transfer held at 1, which lets the
-  transfer made by an APB reset end a dsp reset. The bench starts from a
-  zero state, where that transfer does not arise. The power-up test of the
-  crossing testbench (tests/unit) failed on the RTL before the flag, which
-  behaves as this mutant does, on seeds 1 to 4 of both synchronizer builds.
-- in the jitter estimator, the reset value of the amplitude table, one bit
-  of the read-pass template product and the reset of the read request.
+- The amplitude table written in every cycle, from the mutant of its reset.
+  ``ff_short`` fails bit-exactly, because at D 5 the feedforward reads the
+  table entry while its update is written. Sign-off now catches the mutant
+  in ``test=feedforward``.
+- The reset of the read request, which also leaves the write pipeline's
+  index and live bits uncleared. The short resets of ``test=reset_dsp``
+  fail on the RTL of e7ec348, where PHASE then read the angle of a record
+  from before the reset (bff9 for b8fb). On the RTL of this change a dsp
+  reset lasts at least 26 edges, longer than that pipeline, and sign-off
+  proves the mutant equivalent.
+- One bit of tone 2's template product. ``tone_quiet`` with FS 6 over 24
+  windows failed on four signal seeds, with TONE2_OMEGA one step off the
+  model from window 5 to 16. With FS 2 over 16 windows it passed. On the RTL
+  of this change sign-off draws a bit of the frequency dead band there
+  instead, which ``test=workload`` catches.
+- The reload flag set in every apb_clk cycle out of reset instead of by a
+  transfer. No phase catches it. The flag differs from the RTL's only between
+  the end of an APB reset and the first transfer after it, and no transfer
+  reaches the dsp side in that time while the dsp side answers a change
+  within three dsp_clk edges. ``test=reset_apb`` now checks the statement
+  behind the flag, and it fails on a flag that an APB reset does not clear.
+
+Sign-off's mutants check on the RTL, model and cases of this change caught
+29 of 30 mutants over all modules (96.7%) and 19 of 20 in control logic
+(95%), with 3 more proved equivalent, in 406 s on 2 threads. The survivors
+are the reload flag above and ``reload_loaded`` inverted where the reload
+ends the dsp reset. That mutant ends a reset whose reload came before the
+24th quiet edge only with a later reload, which the APB side sends again
+while the reload request is raised. The bench bounds the end of a dsp reset
+only from above, at 7 apb cycles after the pin rose, so the later end passes.
 
 In ``test=workload`` every configuration write and every status read took 4
-apb cycles. In ``test=reset_dsp`` the first word was accepted 24 to 33 dsp
+apb cycles. In ``test=reset_dsp`` the first word was accepted 28 to 33 dsp
 cycles after the reset pin rose.
-
-Frequency tracking reacts to the step of ``tone_step`` two windows later, as
-stated. It does not follow smaller errors. With the signal at the programmed
-frequency, TONE1_OMEGA still rises by one step in most windows (0, 0, 64,
-128 and so on up to 512 in 10 windows at FS 6, in the model and so in the
-RTL). A step of 33.6 kHz changed no window at all. The bench checks the
-latency only, because the specification gives no bound on the tracking
-error.
 
 Four-state simulation
 ---------------------
@@ -449,9 +524,10 @@ What is not checked
   only after stitching.
 - The value of ``steer_word`` after a ref reset, which the specification does
   not give.
-- The convergence of frequency tracking to a new tone, for the reason given
-  under Results.
-- The lower bound of the reload time. The dsp reset ended 24 to 33 dsp cycles
-  after the pin rose (``test=reset_dsp``), a little under the 3 apb cycles
-  that the specification gives as the shortest reload. The bench bounds only
-  the longest, 7 apb cycles.
+- Frequency tracking of tone 2, and of tone 1 at other amplitudes, signal
+  levels and steps than those of the specification's tracking bounds. Tone
+  2 is compared with the model only.
+- The lower bound of the time from the release of a dsp reset to its end.
+  ``test=reset_dsp`` prints the time for each of its resets and fails only
+  above 7 apb cycles.
+- A dsp_clk slower than apb_clk. The bench runs the functional periods only.

@@ -463,14 +463,16 @@ def case_tone_step(order):
 
 def case_tone_quiet(order):
     # no jitter: the amplitudes, templates and dead bands stay a few LSB
-    fs = 2
-    config = full_config(CTRL=FF | FREQ_TRACK, DEPTH=300, TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ),
+    fs = 6
+    start = omega(TONE1_MHZ)
+    config = full_config(CTRL=FF | FREQ_TRACK, DEPTH=300, TONE1_FREQ=start, TONE2_FREQ=omega(TONE2_MHZ),
                          EST_GAIN=(fs << 8) | 1)
-    windows = 16
-    words = signal_words(windows * WINDOW, seed=57, snr_db=30.0)
+    windows = 24
+    words = signal_words(windows * WINDOW, seed=71, snr_db=30.0, tones=[])
     reads = [(w * WINDOW + offset, name) for w in range(windows)
              for offset, name in ((20, "TONE2_AMP"), (80, "TONE1_OMEGA"), (200, "TONE2_OMEGA"))]
     case = finish_case("tone_quiet", config, valid_words(words), order, extra_reads=reads)
+    case["params"] = [windows, start, fs, start, windows]
     moved = [allowed_values(case["run"], first, name)[0] for first, name in reads if name.endswith("OMEGA")]
     print(f"tone_quiet: TONE1_OMEGA and TONE2_OMEGA by window {moved}")
     return case

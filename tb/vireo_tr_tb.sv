@@ -1000,6 +1000,73 @@ module vireo_tr_tb;
     return $sqrt(sum / real'(count));
   endfunction
 
+  // ANGLE OF A SINGLE-WORD RECORD
+  // The look-ahead detector's record for the first valid word after a dsp
+  // reset, when its sliding sums hold that word alone, and the CORDIC angle
+  // that the estimator takes as its first C0.
+  localparam int AHEAD_TRIM = 2;
+  localparam int AHEAD_SCALE = 1;
+
+  function automatic int sample_of_input(input logic [127:0] word, input int lane, input int pol, input int part);
+    logic signed [7:0] v;
+    v = word[32 * lane + 16 * pol + 8 * part +: 8];
+    return int'(v);
+  endfunction
+
+  function automatic int saturate16(input int value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return value;
+  endfunction
+
+  function automatic int cordic_atan(input int i);
+    return int'($floor($atan(2.0 ** (-i)) / (2.0 * 3.14159265358979) * 65536.0 + 0.5));
+  endfunction
+
+  function automatic logic [15:0] first_record_angle(input logic [127:0] word);
+    int ur, ui, vr, vi;
+    int x, y, xn;
+    int angle;
+    x = 0;
+    y = 0;
+    for (int p = 0; p < 2; p++) begin
+      // U = s0 - j s1 - s2 + j s3, V = s0 + j s1 - s2 - j s3
+      ur = sample_of_input(word, 0, p, 0) + sample_of_input(word, 1, p, 1) - sample_of_input(word, 2, p, 0) - sample_of_input(word, 3, p, 1);
+      ui = sample_of_input(word, 0, p, 1) - sample_of_input(word, 1, p, 0) - sample_of_input(word, 2, p, 1) + sample_of_input(word, 3, p, 0);
+      vr = sample_of_input(word, 0, p, 0) - sample_of_input(word, 1, p, 1) - sample_of_input(word, 2, p, 0) + sample_of_input(word, 3, p, 1);
+      vi = sample_of_input(word, 0, p, 1) + sample_of_input(word, 1, p, 0) - sample_of_input(word, 2, p, 1) - sample_of_input(word, 3, p, 0);
+      ur = ur >>> AHEAD_TRIM;
+      ui = ui >>> AHEAD_TRIM;
+      vr = vr >>> AHEAD_TRIM;
+      vi = vi >>> AHEAD_TRIM;
+      x += saturate16((ur * vr + ui * vi) >>> AHEAD_SCALE);
+      y += saturate16((ui * vr - ur * vi) >>> AHEAD_SCALE);
+    end
+
+    // CORDIC in vectoring mode
+    angle = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      angle = 32'h8000;
+    end
+    x = x <<< 2;
+    y = y <<< 2;
+    for (int i = 0; i < 14; i++) begin
+      if (y >= 0) begin
+        xn = x + (y >>> i);
+        y = y - (x >>> i);
+        angle += cordic_atan(i);
+      end else begin
+        xn = x - (y >>> i);
+        y = y + (x >>> i);
+        angle -= cordic_atan(i);
+      end
+      x = xn;
+    end
+    return 16'(angle);
+  endfunction
+
   `include "vireo_tr_tb_tests.svh"
 
   // MAIN
@@ -1013,6 +1080,7 @@ module vireo_tr_tb;
     ref_rst_n = 1'b0;
     if (test_name == "reset_min") begin
       // all three pins at their minimum length, from whatever state the start left
+      power_up_watch();
       fork
         begin repeat (RESET_MIN) @(negedge dsp_clk); dsp_rst_n = 1'b1; end
         begin @(negedge apb_clk); repeat (RESET_MIN) @(negedge apb_clk); apb_rst_n = 1'b1; end

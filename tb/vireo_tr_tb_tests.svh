@@ -193,7 +193,7 @@
 
   // FEEDFORWARD ALIGNMENT
   task automatic test_feedforward();
-    string names [3] = '{"ff_dmin", "ff_d511", "ff_below"};
+    string names [4] = '{"ff_dmin", "ff_d511", "ff_below", "ff_short"};
     int first_diff;
     int measure_first;
     int measure_count;
@@ -205,7 +205,7 @@
     real ratio;
     real bound;
     bit aligned;
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 4; c++) begin
       if (c > 0) reset_dsp_and_wait();
       run_case(names[c]);
       aligned = meta_mem[META_PARAM][0];
@@ -250,6 +250,9 @@
   // TONE FREQUENCY STEP
   // The frequency word that the estimator uses, read in every window, against
   // the same signal without the step (reference.hex, one word per window).
+  localparam int TRACK_BOUND_STEPS = 4;      // tracking error allowed, in frequency steps
+  localparam int TRACK_SETTLE_WINDOWS = 20;  // windows after the step from which the bound holds again
+
   task automatic test_tone_step();
     int step_window;
     int target;
@@ -259,6 +262,12 @@
     int value;
     int unstepped;
     int direction;
+    int step;
+    int error;
+    int hold_worst;
+    int settled_worst;
+    int hold_windows;
+    int settled_windows;
 
     // a dsp reset in the middle of a read pass must cancel it
     phase_name = "read_pass_reset";
@@ -293,6 +302,55 @@
       fail($sformatf("tone step in window %0d: the frequency word first reacts in window %0d, expected window %0d",
                      step_window, first_diff, step_window + 2));
     $display("FIGURE tone_step_windows %0d", first_diff < 0 ? -1 : first_diff - step_window);
+
+    // tracking bounds: before the step around TONE1_FREQ, and from
+    // TRACK_SETTLE_WINDOWS after it around the new frequency
+    phase_name = "tracking_bounds";
+    step = 1 << int'(meta_mem[META_PARAM + 2]);
+    hold_worst = 0;
+    settled_worst = 0;
+    hold_windows = 0;
+    settled_windows = 0;
+    for (int i = 0; i < status_count; i++) begin
+      if (status_mem[3 * i + 1][11:0] != ADDR_TONE1_OMEGA) continue;
+      if (i > 0 && status_mem[3 * i] == status_mem[3 * i - 3] && status_mem[3 * i + 1] == status_mem[3 * i - 2]) continue;
+      window = int'(status_mem[3 * i]) / 256;
+      value = int'(status_got[i]);
+      if (window >= int'(meta_mem[META_PARAM + 4])) continue;
+      if (window < step_window) begin
+        error = value - initial_omega;
+        error = error < 0 ? -error : error;
+        hold_windows++;
+        if (error > hold_worst) hold_worst = error;
+        if (error > TRACK_BOUND_STEPS * step)
+          fail($sformatf("hold: in window %0d TONE1_OMEGA is %0d, %0.2f steps from TONE1_FREQ %0d, allowed %0d",
+                         window, value, real'(value - initial_omega) / real'(step), initial_omega, TRACK_BOUND_STEPS));
+      end else if (window >= step_window + TRACK_SETTLE_WINDOWS) begin
+        error = value - target;
+        error = error < 0 ? -error : error;
+        settled_windows++;
+        if (error > settled_worst) settled_worst = error;
+        if (error > TRACK_BOUND_STEPS * step)
+          fail($sformatf("step: in window %0d TONE1_OMEGA is %0d, %0.2f steps from the new frequency %0d, allowed %0d",
+                         window, value, real'(value - target) / real'(step), target, TRACK_BOUND_STEPS));
+      end
+    end
+    note($sformatf("TONE1_OMEGA within %0.2f steps of TONE1_FREQ over %0d windows before the step, within %0.2f steps of the new frequency over %0d windows from window %0d",
+                   real'(hold_worst) / real'(step), hold_windows, real'(settled_worst) / real'(step), settled_windows,
+                   step_window + TRACK_SETTLE_WINDOWS));
+    $display("FIGURE tone_hold_error_steps %0.2f", real'(hold_worst) / real'(step));
+    $display("FIGURE tone_settled_error_steps %0.2f", real'(settled_worst) / real'(step));
+    if (hold_windows < 8 || settled_windows < 2)
+      fail($sformatf("tracking bounds: the case reads TONE1_OMEGA in %0d windows before the step and %0d after settling",
+                     hold_windows, settled_windows));
+
+    // No jitter at all: the tone estimates stay small, so the templates and
+    // dead bands are a few LSB and every bit of a template product can decide
+    // a frequency step. TONE1_OMEGA and TONE2_OMEGA are compared with the
+    // model in every window.
+    phase_name = "tone_quiet";
+    reset_dsp_and_wait();
+    run_case("tone_quiet");
   endtask
 
   // RANDOM GAPS
@@ -433,6 +491,81 @@
       if (reads_error == 0) fail($sformatf("trial %0d: no status read ended with apb_pslverr during the dsp reset", trial));
     end
 
+    // A reset pulse just before a write's transfer reaches the dsp side is
+    // ended by that transfer, which is the shortest dsp reset there is. The
+    // estimator must start again from the first record after it.
+    phase_name = "short_reset";
+    tag_config(40, DELAY_MIDDLE, 32'h4);
+    tags_start();
+    for (int trial = 0; trial < 9; trial++) begin
+      repeat (300 + 7 * trial) @(negedge dsp_clk);
+      value = DELAY_MIDDLE + 32'h8 * (trial + 1);
+      fork
+        apb_write(ADDR_DELAY_INIT, value);
+        begin
+          wait (apb_psel);
+          repeat (trial % 3) @(negedge dsp_clk);
+          pulse_dsp_reset(RESET_MIN);
+        end
+      join
+      // PHASE first, well before the first window update can move C0. Every
+      // tag word gives the same record, because its X samples are equal in
+      // all lanes and its Y samples are fixed.
+      reads_error = 0;
+      do begin
+        apb_read(ADDR_PHASE, data, slverr);
+        reads_error++;
+      end while (slverr && reads_error < 60);
+      if (slverr)
+        fail($sformatf("trial %0d: PHASE reads end with apb_pslverr long after the dsp reset", trial));
+      else if (data[15:0] !== first_record_angle(tag_word(0)))
+        fail($sformatf("trial %0d: PHASE after a dsp reset is %h, expected %h, the angle of the first record after it",
+                       trial, data[15:0], first_record_angle(tag_word(0))));
+      apb_expect(ADDR_TONE1_AMP, 32'h0, $sformatf("TONE1_AMP before the first window after dsp reset %0d", trial));
+      apb_expect(ADDR_TONE2_AMP, 32'h0, $sformatf("TONE2_AMP before the first window after dsp reset %0d", trial));
+    end
+    tags_stop();
+    repeat (120) @(negedge dsp_clk);
+
+    // A DELAY_INIT write during a dsp reset reaches the dsp side by the
+    // reload, so it must be in effect from the first word accepted after the
+    // reset. At D 1 a word meets the distribution register five edges after
+    // it was accepted, so a reset that ended before the reload would show in
+    // the integer offset of the first words. The release moves against the
+    // reload transfers, which the APB side repeats while the dsp side waits.
+    phase_name = "write_in_reset";
+    tag_config(1, 32'h0060_0000);
+    tags_start();
+    for (int trial = 0; trial < 12; trial++) begin
+      int k_new;
+      k_new = 2 + trial % 2;
+      repeat (60) @(negedge dsp_clk);
+      log_clear();
+      @(negedge dsp_clk);
+      dsp_rst_n = 1'b0;
+      fall_stamp = dsp_edge;
+      apb_write(ADDR_DELAY_INIT, k_new << 21);
+      repeat (trial) @(negedge dsp_clk);
+      dsp_rst_n = 1'b1;
+      rise_stamp = dsp_edge;
+      repeat (200) @(negedge dsp_clk);
+      first = log_index_after(fall_stamp + 2);
+      if (first >= log_count - 8) begin
+        fail($sformatf("trial %0d: too few outputs after the dsp reset", trial));
+        continue;
+      end
+      accept = log_stamp[first] + 1 - SAMPLE_LATENCY - 1;
+      note($sformatf("trial %0d: first word accepted %0d cycles after the pin rose", trial, accept - (rise_stamp + 1)));
+      if (accept > rise_stamp + 3 + int'(7.0 * apb_period_ns / dsp_period_ns))
+        fail($sformatf("trial %0d: the dsp reset ended %0d cycles after the pin rose, later than the reload allows",
+                       trial, accept - (rise_stamp + 1)));
+      tag_accept_from = accept;
+      check_tag_outputs(first, log_count, k_new, 1, $sformatf("DELAY_INIT written during dsp reset %0d", trial), worst, checked);
+      if (checked < 100) fail($sformatf("trial %0d: %0d words after the reset, expected more", trial, checked));
+    end
+    tags_stop();
+    repeat (120) @(negedge dsp_clk);
+
     // odd and even numbers of writes before the reset, and writes during it
     phase_name = "reload";
     tags_start();
@@ -559,6 +692,51 @@
     apb_transfer(1'b0, ADDR_FLAGS, '0, data, slverr, result, 1'b1);
     if (result != APB_DONE || slverr)
       fail($sformatf("status read in the first cycle after an APB reset: result %0d, pslverr %0d", result, slverr));
+
+    // An APB reset while the dsp side waits for its reload. The dsp pin is
+    // released just after the APB domain has entered reset, so the transfer
+    // that the APB reset makes by lowering a high request reaches a dsp side
+    // that is out of its own reset. That transfer is no reload, and the dsp
+    // reset ends only with the transfer at the end of the APB reset. The dsp
+    // pin is held 0 to 7 apb cycles longer in each trial, which changes the
+    // level of the request when the APB reset comes.
+    phase_name = "apb_in_reload";
+    tag_config(40);
+    tags_start();
+    for (int trial = 0; trial < 8; trial++) begin
+      int fall_stamp;
+      int release_stamp;
+      int first;
+      int accept;
+      repeat (100) @(negedge dsp_clk);
+      log_clear();
+      @(negedge dsp_clk);
+      dsp_rst_n = 1'b0;
+      fall_stamp = dsp_edge;
+      repeat (RESET_MIN + trial) @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      wait (!apb_sync_model[1]);
+      repeat (3) @(negedge dsp_clk);
+      dsp_rst_n = 1'b1;
+      repeat (6) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      wait (apb_sync_model[1]);
+      release_stamp = dsp_edge;
+      // the APB reset brings back the reset DEPTH
+      repeat (200 + 300 + SAMPLE_LATENCY) @(negedge dsp_clk);
+      first = log_index_after(fall_stamp + 2);
+      if (first >= log_count) begin
+        fail($sformatf("trial %0d: no output after the APB reset", trial));
+        continue;
+      end
+      accept = log_stamp[first] + 1 - SAMPLE_LATENCY - 300;
+      note($sformatf("trial %0d: the dsp reset ended %0d cycles after the APB reset", trial, accept - release_stamp));
+      if (accept <= release_stamp)
+        fail($sformatf("trial %0d: the dsp reset ended %0d cycles before the end of the APB reset, by a transfer of the APB reset",
+                       trial, release_stamp - accept));
+    end
+    tags_stop();
+    repeat (120) @(negedge dsp_clk);
   endtask
 
   // REF RESET
@@ -618,6 +796,67 @@
     join
   endtask
 
+  // POWER-UP WATCH
+  // Runs from time 0 in test=reset_min, beside the reset pins. Tag words are
+  // driven in every cycle until the APB domain leaves reset, which is before
+  // the first configuration transfer with defined values, so none of them may
+  // be accepted. An ID read has its access phase running when the APB reset
+  // ends.
+  int power_apb_release = -1;      // dsp stamp at which the APB domain left reset
+  int power_quiet_errors = 0;
+  int power_log_base = 0;          // output words logged before the third dsp edge, from the start state
+  int power_rise_base = 0;         // steer_req rises before the ref reset ended
+  int power_id_result = -1;
+  int power_id_end = -1;
+  logic [31:0] power_id_data = '0;
+
+  task automatic power_up_watch();
+    fork
+      begin
+        source_mode = SOURCE_TAG;
+        tag_gap_percent = 0;
+        @(posedge apb_rst_n);
+        wait (apb_sync_model[1]);
+        power_apb_release = dsp_edge;
+        source_mode = SOURCE_IDLE;
+      end
+      begin
+        logic [31:0] data;
+        bit slverr;
+        @(posedge apb_rst_n);
+        apb_transfer(1'b0, ADDR_ID, '0, data, slverr, power_id_result);
+        power_id_data = slverr ? 32'hDEAD_0000 : data;
+        power_id_end = dsp_edge;
+      end
+      // outputs quiet from the third dsp edge on
+      begin
+        while (dsp_edge < 3) @(negedge dsp_clk);
+        power_log_base = log_count;
+        while (power_apb_release < 0 || dsp_edge < power_apb_release + 700) begin
+          if (out_valid !== 1'b0 || out_start !== 1'b0 || out_data !== '0) begin
+            if (power_quiet_errors < 4)
+              fail($sformatf("power-up: out_valid %b, out_start %b, out_data %h before any word can be accepted",
+                             out_valid, out_start, out_data));
+            power_quiet_errors++;
+          end
+          @(negedge dsp_clk);
+        end
+      end
+      // steer_req low from the third ref edge until the ref reset ends
+      begin
+        while (ref_edge < 3) @(negedge ref_clk);
+        while (!ref_sync_model[1]) begin
+          if (steer_req !== 1'b0) begin
+            if (power_quiet_errors < 4) fail("power-up: steer_req high during the ref reset");
+            power_quiet_errors++;
+          end
+          @(negedge ref_clk);
+        end
+        power_rise_base = req_rise_count;
+      end
+    join_none
+  endtask
+
   // MINIMUM RESETS
   task automatic test_reset_min();
     logic [31:0] data;
@@ -627,13 +866,26 @@
     int reads_error;
     int reads_value;
 
-    // after all three at their minimum length from the start state
+    // after all three at their minimum length from the start state, with
+    // words at in_valid until the APB reset ended
     phase_name = "power-up";
     load_case("defaults");
+    wait (power_id_end >= 0);
+    if (power_id_result != APB_DONE || power_id_data !== ID_VALUE)
+      fail($sformatf("power-up: the ID read waiting on the APB reset ended with result %0d, data %h",
+                     power_id_result, power_id_data));
+    else if (power_id_end <= power_apb_release)
+      fail("power-up: the ID read ended before the APB reset did");
     expect_config_reset("configuration after minimum resets");
     wait_dsp_ready();
     expect_reset_status("status after minimum resets");
     expect_no_output(400, "after minimum resets");
+    if (log_count != power_log_base)
+      fail($sformatf("power-up: %0d output words from words that arrived before the APB reset ended",
+                     log_count - power_log_base));
+    if (req_rise_count != power_rise_base)
+      fail($sformatf("power-up: %0d steering words sent, but no word has been accepted", req_rise_count - power_rise_base));
+    while (dsp_edge < power_apb_release + 700) @(negedge dsp_clk);
     tag_latency_check(300, 3, "after minimum resets");
 
     // dsp reset in each cycle of a configuration transfer
