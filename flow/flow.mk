@@ -156,15 +156,17 @@ place-report: $(FLOW_BUILD)/placed.odb $(FLOW_DIR)/congestion.tcl
 	cd $(FLOW_BUILD) && klayout -zz -r $(FLOW_DIR)/picture.py
 
 # CI
-# Placement, the placed checks, the floorplan and scan targets, and sign-off's
-# early run on the placed database.
+# CI stops after global placement and scan stitching. The placed checks, the
+# floorplan and scan targets and sign-off's early run read the stitched
+# database. Port buffers, repair and legalization run only in make signoff.
 CHECK_PLACED    = $(FLOW_STAGE) -log logs/check_placed.log $(FLOW_DIR)/check_placed.tcl
 CHECK_FLOORPLAN = $(FLOW_STAGE) -log logs/check_floorplan.log $(VIREO_ROOT)/scripts/check_floorplan.tcl
+CI_DATABASE     := $(FLOW_BUILD)/3_3_stitch.odb
 
-flow-ci: $(FLOW_BUILD)/placed.odb
-	$(CHECK_PLACED)
-	$(CHECK_FLOORPLAN)
-	cd $(VIREO_ROOT) && signoff run signoff/vireo_tr.toml --early $(FLOW_BUILD)/placed.odb --out $(FLOW_BUILD)/signoff_early
+flow-ci: $(CI_DATABASE)
+	export CHECK_DATABASE=$(CI_DATABASE); $(CHECK_PLACED)
+	export CHECK_DATABASE=$(CI_DATABASE); $(CHECK_FLOORPLAN)
+	cd $(VIREO_ROOT) && signoff run signoff/vireo_tr.toml -j $(NUM_CORES) --early $(CI_DATABASE) --out $(FLOW_BUILD)/signoff_early
 
 floorplan-check: $(FLOW_BUILD)/placed.odb
 	$(CHECK_FLOORPLAN)

@@ -27,7 +27,7 @@ set mesh_pitch [expr {$bump_pitch / 9}] ;# each rail, nine to a bump pitch
 
 # PLACEMENT
 set place_density 0.62
-set place_timing_driven 0      ;# the placer's rebuffering stalls on this design, see global_place.tcl
+set place_timing_driven 0      ;# 39 min for 18 ps on this design, see global_place.tcl
 set tap_distance 25
 set slvt_share 0.22            ;# SLVT cells after Vt recovery, the limit is 25%
 

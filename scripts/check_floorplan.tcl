@@ -25,13 +25,19 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set die [$block getDieArea]
 
 # UTILIZATION
-# The start is the synthesized cells and macros over the core, as the
+# The die was sized at RTL freeze for 53% starting utilization and is fixed
+# since, so the check holds the outline and never lets the start fall below
+# 53%. The start is the synthesized cells and macros over the core, as the
 # floorplan stage recorded them. Placement adds scan, taps, port buffers and
-# repair, which may raise it by up to 17 points.
+# repair, which may raise it by up to 17 points over 53%.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+lassign $die_outline frozen_width frozen_height
+judge [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}] [format "die %.3f x %.3f um, the frozen outline" $die_width $die_height]
 set synth_cells [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
 set synth_macros [[odb::dbDoubleProperty_find $block synth_macro_area] getValue]
 set start [expr {($synth_cells + $synth_macros) / $core_area}]
-judge [expr {abs($start - $core_utilization) <= 0.005}] [format "starting utilization %.1f%% (%.0f%% wanted)" [expr {100 * $start}] [expr {100 * $core_utilization}]]
+judge [expr {$start >= $core_utilization - 0.005}] [format "starting utilization %.1f%% in the outline sized for %.0f%%" [expr {100 * $start}] [expr {100 * $core_utilization}]]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
