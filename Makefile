@@ -14,6 +14,7 @@ include tests/scan/scan.mk
 include tests/ir/ir_map.mk
 include scripts/clock_report.mk
 include scripts/handoff.mk
+include scripts/setup_histogram.mk
 
 # MODEL AND CASES
 # Regenerates tests/cases from the reference model; the result is committed.

@@ -5,15 +5,20 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # SETUP
+# The margin makes the repair work on paths that global route and extraction
+# will push over. Gate cloning and load splitting are left out.
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -setup -sequence $setup_moves -skip_gate_cloning -setup_margin $cts_setup_margin \
+  -repair_tns 100 -max_utilization 75
 report_worst_slack -max
+report_tns -max
 
 # HOLD
 # scan_en is free in the flow, so shift paths between neighbours on a
 # chain are repaired at FF here as well.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization 75
-repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -setup -sequence $setup_moves -skip_gate_cloning -setup_margin $cts_setup_margin \
+  -repair_tns 100 -max_utilization 75
 
 # LEGALIZATION
 detailed_placement

@@ -3,9 +3,12 @@ set ::clock_tree_built 1
 load_stage 4_cts.odb
 
 # ROUTE
+# The repairs route on the router's own pin positions. With pin_access run
+# first, every incremental route regenerates the access patterns of each
+# changed row (FlexPA::updateDirtyInsts under GlobalRouter::updateDirtyRoutes),
+# and setup repair spent its time there. Pin access comes after the repairs.
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-pin_access
-global_route -congestion_report_file reports/grt_congestion.rpt -verbose
+global_route -congestion_report_file reports/grt_congestion_first.rpt
 estimate_parasitics -global_routing
 
 # REPAIR
@@ -15,15 +18,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/grt_congestion_design.rpt
 
-# Setup repair on global-route parasitics ran for 40 minutes on 971
-# endpoints without finishing a pass, so only hold is repaired here and setup
-# is left to the routed database.
+# Setup repair takes Vt swaps and sizing only, because each new buffer is
+# another net for the incremental route, and works on the worst
+# grt_setup_endpoints percent of the failing endpoints. On all of them it
+# gained at the same small rate for 17 minutes, and -max_iterations did not
+# stop it in this OpenROAD build. A limit of 20 passes an endpoint made setup
+# worse (-103 to -119 ps).
 estimate_parasitics -global_routing
+repair_timing -setup -sequence $grt_setup_moves -repair_tns $grt_setup_endpoints -max_utilization 75 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file reports/grt_congestion_timing.rpt
 
+# GUIDES
+pin_access
+global_route -congestion_report_file reports/grt_congestion.rpt -verbose
 check_placement -verbose
 global_connect
 write_db 5_1_grt.odb

@@ -38,20 +38,38 @@ set dsp_chains 6               ;# chains 0 to 5, then apb_clk and ref_clk
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 60
+set clock_cluster_size 16
+set clock_cluster_diameter 24  ;# um, a leaf wire of about 12 um each way
+set clock_slew_target 58       ;# ps at SS, for 54 ps at TT
+set clock_slew_ss_over_tt 1.119 ;# least SS to TT clock-pin slew ratio, sign-off of run fp-4
+set clock_slew_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_cluster_size 2
 set macro_cluster_diameter 40
 set port_parent_distance 30.0  ;# um from its loads' centre that moves a port leaf's parent
 set ref_stray_distance 40.0    ;# um from the ref_clk registers' median
 set ref_trunk_spacing 45.0     ;# um between ref_clk trunk buffers
+set accumulator_tap_distance 60.0 ;# um from the accumulator registers to a candidate tap
 set hold_margin 5              ;# ps at FF
 set hold_buffer_percent 8
+set setup_moves unbuffer,vt_swap,sizeup,swap,buffer ;# sizing and Vt first, no cloning or load splitting
+set cts_setup_margin 10        ;# ps, for part of the 33 ps that setup lost at global route in run fp-4
 
 # ROUTING
 set global_route_adjustment 0.25
 set detail_route_iterations 64
+set grt_setup_moves vt_swap,sizeup
+set grt_setup_endpoints 30     ;# percent of the failing endpoints, worst first
+
+# ECO
+set eco_setup_moves vt_swap,sizeup
+set eco_setup_margin 0
+set eco_setup_passes 3000
+set eco_slvt_share 0.225       ;# SLVT cells after the ECO's Vt recovery, the limit is 25%
+set vt_recovery_slack 5        ;# ps a cell and its neighbours need before it leaves SLVT
+set vt_rvt_slack 100           ;# ps above which a cell goes to RVT rather than LVT
+set vt_recovery_batch 2000
+set vt_recovery_rounds 12
 
 # FILL
 # Each threshold has its own implant, so every flavour needs its own fillers.

@@ -39,6 +39,7 @@ proc physical {master_name} {
 set cells 0
 set area 0.0
 set slvt 0
+set flavours {L 0 R 0 SL 0}
 set hold_buffers 0
 set hold_area 0.0
 set strays {}
@@ -51,6 +52,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {$area + [um2 $master]}]
   if {[string match *_ASAP7_75t_SL $master_name]} {
     incr slvt
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> flavour]} {
+    dict incr flavours $flavour
   }
 
   # repair_timing -hold names its buffers hold1, hold2 and so on in this
@@ -81,6 +85,7 @@ proc row {figure value limit ok} {
 }
 lappend lines "Cell mix, $database"
 lappend lines [format "standard cells %d, area %.1f um2 (taps, fillers, decaps and macros aside)" $cells $area]
+lappend lines [format "LVT %d, RVT %d, SLVT %d cells" [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]
 lappend lines ""
 lappend lines [format "%-32s %-36s %-10s %s" figure value limit result]
 
