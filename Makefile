@@ -53,6 +53,7 @@ signoff: gds
 	$(MAKE) clock-report SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) cell-mix || status=1; \
 	$(MAKE) scan-flush || status=1; \
+	$(MAKE) setup-histogram SETUP_TIMING=$(SIGNOFF_OUT)/timing/func/SS || status=1; \
 	exit $$status
 
 clean:

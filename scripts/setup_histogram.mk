@@ -6,7 +6,7 @@
 VIREO_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD      ?= $(VIREO_ROOT)/build/flow
 PYTHON          ?= /usr/bin/python3
-SETUP_TIMING    ?= $(VIREO_ROOT)/build/signoff/vireo_tr/timing/func/SS
+SETUP_TIMING    ?= $(VIREO_ROOT)/build/signoff/full/timing/func/SS
 SETUP_RUN       ?=
 SETUP_HISTOGRAM ?= $(FLOW_BUILD)/reports/setup_histogram.txt
 HISTOGRAM_TEST  ?= $(VIREO_ROOT)/build/setup_histogram/test
