@@ -80,10 +80,52 @@ puts "ref_clk trunk: [expr {$stages + 1}] buffers over [format %.1f [ord::dbu_to
 detailed_placement
 
 # TREE
+# Every segment is sized for the SS slew target, not for the Liberty limit
+# of 320 ps. Levels are balanced so that the branches behind the clock gates
+# carry as many buffers as the register tree.
+configure_cts_characterization -max_slew $clock_slew_target
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
 set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# CLOCK PORTS
+# The outside driver is a BUFx2, which left 100 ps of slew on the wire from
+# the dsp_clk pin to the tree's root and 119 ps on apb_clk's. A buffer 3 um
+# inside each pin drives that wire instead. ref_clk has its trunk. The
+# buffers go in after the tree, because with them in place the tree builder
+# left every clock gate where placement put it, up to 100 um from its branch.
+lassign [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]] \
+  die_left die_bottom die_right die_top
+set inset [ord::microns_to_dbu 3.0]
+foreach port {dsp_clk apb_clk} {
+  set net [$block findNet $port]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [lindex [lsort -integer -index 1 [list [list west [expr {$x - $die_left}]] [list east [expr {$die_right - $x}]] \
+    [list south [expr {$y - $die_bottom}]] [list north [expr {$die_top - $y}]]]] 0 0]
+  switch $side {
+    west {set x [expr {$die_left + $inset}]}
+    east {set x [expr {$die_right - $inset}]}
+    south {set y [expr {$die_bottom + $inset}]}
+    north {set y [expr {$die_top - $inset}]}
+  }
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${port}_pin_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set pin_net [odb::dbNet_create $block ${port}_pin_net]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm Y] connect $pin_net
+  foreach term $loads {
+    $term disconnect
+    $term connect $pin_net
+  }
+  puts "$port: pin buffer on the $side edge for [llength $loads] loads"
+}
 detailed_placement
 write_db 4_1_tree.odb
 

@@ -48,15 +48,6 @@ proc driving_register {net} {
   return ""
 }
 
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-
 set registers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -136,6 +127,10 @@ dict for {name parent} $parents {
       $name $trial $worst]
   }
 }
+
+# CLOCK SLEW
+# The port parents and the macro tree can leave a net over the target.
+repair_clock_slew
 write_db 4_3_port_taps.odb
 
 # REPORT

@@ -49,7 +49,8 @@ cell-mix:
 # spoiled schedule sits in a copy of the project root whose other files link
 # to the real ones. It schedules the delay-line macros 20 ps late at SS
 # instead of early, and the estimator macros at -180 ps, past the 150 ps
-# bound. The test needs a database with the macro taps in place. The cell
+# bound. A copy of the SDC with a 20 ps clock-path slew limit must fail the
+# tree slew rows. The test needs a database with the macro taps in place. The cell
 # mix is run with its limits tightened below the measured figures, and once
 # with a loosened limit that it must refuse.
 CLOCK_TEST ?= $(VIREO_ROOT)/build/clockreport/test
@@ -70,6 +71,14 @@ clock-report-test:
 	grep -q "^estimator_macros offset at SS  *-180.0 ps .*FAIL$$" $(CLOCK_TEST)/spoiled.rpt
 	grep -qx "CLOCK REPORT FAIL" $(CLOCK_TEST)/spoiled.rpt
 	@echo "clock-report-test: the spoiled schedule fails on both rows"
+	cat $(VIREO_ROOT)/constraints/vireo_tr.sdc > $(CLOCK_TEST)/clock_slew.sdc
+	echo "set_max_transition -clock_path 20 [all_clocks]" >> $(CLOCK_TEST)/clock_slew.sdc
+	! FLOW_SDC=$(CLOCK_TEST)/clock_slew.sdc SIGNOFF_MODE=func CORNER=slow CLOCK_REPORT=$(CLOCK_TEST)/clock_slew.rpt \
+	  $(REPORT_SESSION) $(VIREO_ROOT)/scripts/clock_report.tcl > $(CLOCK_TEST)/clock_slew.log 2>&1
+	grep "tree slew" $(CLOCK_TEST)/clock_slew.rpt
+	grep -q "^dsp_clk tree slew, [1-9][0-9]* of [0-9]* pins over .*20.0 ps (SDC) *FAIL$$" $(CLOCK_TEST)/clock_slew.rpt
+	grep -qx "CLOCK REPORT FAIL" $(CLOCK_TEST)/clock_slew.rpt
+	@echo "clock-report-test: a 20 ps clock-path limit fails the tree slew"
 
 cell-mix-test:
 	mkdir -p $(CLOCK_TEST)

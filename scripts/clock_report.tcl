@@ -1,5 +1,6 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 source $flow_dir/design_query.tcl
+source $flow_dir/clock_query.tcl
 
 # SESSION
 # One mode and one corner per session. The SDC reads the mode from
@@ -25,6 +26,18 @@ foreach file [list $database $spef_file] {
   if {$file ne "" && ![file exists $file]} {
     error "no file $file"
   }
+}
+
+# CLOCK SLEW LIMIT
+# set_max_transition -clock_path reaches the timer as one limit per clock,
+# which the timer cannot report back, so the limit is noted as the SDC sets it.
+set clock_slew_limits {}
+rename ::sta::set_slew_limit_clk ::sta::sdc_set_slew_limit_clk
+proc ::sta::set_slew_limit_clk {clock edge path min_max slew} {
+  if {$path eq "clk"} {
+    dict set ::clock_slew_limits [sta::get_name $clock] [sta::time_sta_ui $slew]
+  }
+  ::sta::sdc_set_slew_limit_clk $clock $edge $path $min_max $slew
 }
 
 # LOAD
@@ -135,6 +148,30 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
       [expr {[dict get $means $clock] <= $insertion_limit}]
   } else {
     inform "$clock insertion, mean of $count registers" [ps [dict get $means $clock]]
+  }
+}
+
+# ARRIVAL SPREAD
+# Every register of each clock, gated branches included, in 10 ps bins.
+set histogram_lines {}
+foreach clock [dict keys $means] {
+  set values [dict get $clock_arrivals $clock]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  inform "$clock register arrivals, [llength $values] registers" \
+    [format "%.1f / %.1f / %.1f ps" $low [dict get $means $clock] $high]
+  inform "$clock register arrival spread" [ps [expr {$high - $low}]]
+  set bins {}
+  foreach value $values {
+    dict incr bins [expr {int(floor($value / 10.0))}]
+  }
+  lappend histogram_lines "$clock, [llength $values] registers (min / mean / max [format "%.1f / %.1f / %.1f ps" \
+    $low [dict get $means $clock] $high])"
+  set largest [tcl::mathfunc::max {*}[dict values $bins]]
+  for {set bin [expr {int(floor($low / 10.0))}]} {$bin <= int(floor($high / 10.0))} {incr bin} {
+    set count [expr {[dict exists $bins $bin] ? [dict get $bins $bin] : 0}]
+    lappend histogram_lines [format "  %4d to %4d ps %6d %s" [expr {10 * $bin}] [expr {10 * $bin + 10}] $count \
+      [string repeat # [expr {int(ceil(50.0 * $count / $largest))}]]]
   }
 }
 
@@ -250,7 +287,7 @@ dict for {group entry} $groups {
 }
 
 # CLOCK PIN SLEW
-# The SDC sets no clock slew limit, so the worst slew is reported only.
+# Register and macro clock pins, as sign-off reads them at TT.
 set scene [sta::find_scene $corner]
 set worst_slew 0.0
 set worst_slew_pin ""
@@ -274,6 +311,44 @@ foreach pin $slew_pins {
   }
 }
 inform "worst clock-pin slew, [llength $slew_pins] pins" [ps $worst_slew]
+
+# CLOCK TREE SLEW
+# Every pin of each tree: buffer, inverter and clock gate pins, and the clock
+# pins of registers and macros. At SS the TT slew is estimated with the least
+# SS to TT ratio that sign-off measured on run fp-4.
+set tree_worst {}
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+  set port [get_full_name [lindex [[sta::find_clock $clock] sources] 0]]
+  set pins {}
+  foreach net [clock_tree_nets $port] {
+    foreach iterm [$net getITerms] {
+      lappend pins [iterm_pin $iterm]
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set limit [expr {[dict exists $clock_slew_limits $clock] ? [dict get $clock_slew_limits $clock] : ""}]
+  foreach pin $pins {
+    set slew [pin_slew $pin $corner]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$limit ne "" && $slew > $limit} {
+      incr over
+    }
+  }
+  dict set tree_worst $clock [list $worst $worst_pin]
+  if {$limit ne ""} {
+    judge "$clock tree slew, $over of [llength $pins] pins over" [ps $worst] "[ps $limit] (SDC)" [expr {$over == 0}]
+  } else {
+    inform "$clock tree slew, [llength $pins] pins" [ps $worst]
+  }
+  if {$corner eq "slow"} {
+    inform "$clock tree slew at TT, estimate" [ps [expr {$worst / $clock_slew_ss_over_tt}]]
+  }
+}
 
 # REPORT
 file mkdir [file dirname $report_file]
@@ -313,7 +388,14 @@ if {[info exists port_extremes]} {
   }
 }
 lappend lines ""
+lappend lines "Register arrivals at $corner_label"
+lappend lines {*}$histogram_lines
+
+lappend lines ""
 lappend lines "Worst clock-pin slew at $corner_label: [ps $worst_slew] at $worst_slew_pin"
+dict for {clock entry} $tree_worst {
+  lappend lines "Worst $clock tree slew at $corner_label: [ps [lindex $entry 0]] at [lindex $entry 1]"
+}
 lappend lines "Sign-off holds clock-pin slew to 60 ps at the typical corner."
 lappend lines ""
 lappend lines "$mode $corner: [expr {[llength $rows] - $failures}] rows pass or inform, $failures fail"
