@@ -764,6 +764,13 @@ assumed 7,000 um2 of cells and a core near 200 x 100 um; the block is larger
 because the estimator and the interpolator carry more and wider products than
 that estimate allowed.
 
+The outline was fixed at RTL freeze at 264.654 x 134.730 um (35,657 um2),
+with a core of 260.334 x 130.410 um. The closure's synthesis script, which
+keeps Yosys's prefix adders through ABC and maps register arrays before
+their words merge, and the estimator's new pipeline registers raise the
+synthesized cells to 15,500 um2, so the start in the fixed core is 56.4%
+(run pre in runs/runs.csv) where the outline was sized for 53%.
+
 Floorplan
 ~~~~~~~~~
 
@@ -820,6 +827,22 @@ buffer of the register branch to the ten leaves. The offset therefore scales
 with the corner as the register tree does. Taps on nearer tree nets were
 tried first and failed: every tree net early enough lies 50 to 150 um from
 the north macro row, and that wire alone added 60 to 100 ps.
+
+The register tree is built to a slew target rather than to the tree
+builder's defaults. The clock-pin limit is 60 ps at TT, and the least ratio
+of SS to TT slew on run fp-4's clock pins was 1.119, so 54 ps at TT (10%
+margin) is 60 ps at SS, and the tree is sized for 58 ps at SS to leave room
+for the estimate. Leaves hold at most 16 registers within 24 um, so a leaf
+wire runs about 12 um each way. After the tree, every tree net over the
+target has its driver upsized up to BUFx24 and, once that is the largest,
+its loads split onto a new buffer. A BUFx12 sits 3 um inside the dsp_clk
+and apb_clk pins, added after the tree, because with it in place the
+builder left the clock gates up to 100 um from their branches.
+
+The 24 registers of the accumulator recursion are moved onto a leaf of
+their own. The stage measures up to five ungated tree nets within 60 um of
+the registers and hangs the leaf on the one whose arrival lands nearest the
+mean of all registers.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,3 +18,12 @@ fp-4 placed,08649d2 (make signoff from a clean clone),detailed placement (placem
 fp-4 cts,e09623e (resumed after placement),clock trees and repair (placement parasitics),-69.9,-15.84,-8.1,-,-,19761,-
 fp-4 grt,e09623e,global route and hold repair (global-route parasitics),-103.0,-44.58,0.2,0,-,19786,-
 fp-4,1b038ff (resumed at the ECO),ECO (every signal net routed again); GDS; whole sign-off run and own checks (extracted parasitics),-81.1,-19.0,-4.1,0,0,16011 cells + 3652 macros,120437
+pl-1 to pl-15,fp-4's netlist and databases,global placement trials: threads; density grid; timing-driven; lane regions (runs/placement_closure.rst),-370.6 best case before repair,-,-,-,-,-,-
+ci-4,4a99eba (flow-ci stops after stitching),global placement and scan stitching; placed checks; early sign-off PASS,-,-,-,-,-,-,-
+ir-0,fp-4's final database,IR at the Liberty macro power with fp-4's grid (runs/ir_closure.rst),-,-,-,-,-,-,-
+ir-1,470a7db grid on fp-4's final database,IR with the centred bumps and the denser grid (runs/ir_closure.rst),-,-,-,0,-,-,-
+rp-1 to rp-7,fp-4's databases,repair trials after the tree; at global route; in the ECO before its route; Vt recovery (runs/setup_closure.rst; runs/vt_recovery.rst),-69.4 (ECO before routing),-12.76,5.0,-,-,-,-
+cts-1,4718c5b trees on fp-4's placement,clock trees and repair (placement parasitics; runs/clock_closure.rst),-70.9,-13.3,-12.8,-,-,-,-
+pre placed,4a99eba scripts on the netlist of 0548f0e,detailed placement (placement parasitics),-6.2,-0.027,-11.7,-,-,20408 cells and macros,127759
+pre cts,f76bb5e (fp-4's trees; new repair),clock trees and repair (placement parasitics),10.7,0.0,3.4,-,-,-,-
+pre grt,f76bb5e,global route and repair (global-route parasitics),-8.8,-0.025,-0.7,0,-,20866 cells and macros,-
