@@ -1,6 +1,6 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_4_vt.odb
 
 # FILL
 # Decap cells go in first, where the gaps are wide enough, and fillers close

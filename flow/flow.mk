@@ -105,10 +105,18 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl
 	  --out $(FLOW_BUILD)/signoff_route
 	export ECO_SPEF_DIR=$(FLOW_BUILD)/signoff_route/parasitics; $(FLOW_STAGE) -log logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
+# VT RECOVERY
+# SLVT cells with slack go back to LVT or RVT on sign-off's extraction of the
+# ECO's route. A swap keeps the footprint, so no wire changes.
+$(FLOW_BUILD)/5_4_vt.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/vt_recovery.tcl
+	cd $(VIREO_ROOT) && signoff run signoff/vireo_tr.toml --only parasitics -D flow=$(FLOW_BUILD) -D stage=5_3_eco \
+	  --out $(FLOW_BUILD)/signoff_eco
+	export ECO_SPEF_DIR=$(FLOW_BUILD)/signoff_eco/parasitics; $(FLOW_STAGE) -log logs/5_4_vt.log $(FLOW_DIR)/vt_recovery.tcl
+
 # FINISHING
 final: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_4_vt.odb $(FLOW_DIR)/finish.tcl
 	$(FLOW_STAGE) -log logs/6_final.log $(FLOW_DIR)/finish.tcl
 
 # GDS
