@@ -27,3 +27,8 @@ cts-1,4718c5b trees on fp-4's placement,clock trees and repair (placement parasi
 pre placed,4a99eba scripts on the netlist of 0548f0e,detailed placement (placement parasitics),-6.2,-0.027,-11.7,-,-,20408 cells and macros,127759
 pre cts,f76bb5e (fp-4's trees; new repair),clock trees and repair (placement parasitics),10.7,0.0,3.4,-,-,-,-
 pre grt,f76bb5e,global route and repair (global-route parasitics),-8.8,-0.025,-0.7,0,-,20866 cells and macros,-
+fp-5 placed,b0a4fcb (make signoff from a clean clone beside the checkout),detailed placement (placement parasitics),-6.2,-0.027,-11.7,-,-,20408 cells and macros,127759
+fp-5 cts,b0a4fcb,clock trees and repair (placement parasitics),10.7,0.0,2.4,-,-,-,-
+fp-5 grt,b0a4fcb,global route and repair (global-route parasitics),-13.8,-0.069,1.3,0,-,-,-
+fp-5,b0a4fcb (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks (extracted parasitics); SIGNOFF FAIL,-4.8,-0.005,-13.0,0,42710 router violations after the ECO's extraction,17079 cells + 3652 macros,127301
+fp-5-route,b0a4fcb scripts on fp-5's 5_2_route.odb,fill and GDS of the database before the ECO (no joined path in the stream),-,-,-,-,-,-,-

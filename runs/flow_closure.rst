@@ -1,0 +1,131 @@
+Closure pass
+============
+
+Run ``fp-5`` is ``make signoff`` in a fresh clone of commit b0a4fcb placed
+beside the checkout, so that sign-off compared the lock, with an empty build
+folder and 12 threads. It ran uninterrupted from synthesis to the last of our
+own checks in 2 h 28 min (04:39 to 07:07 UTC). It carries every change of the closure: the RTL
+batch, the synthesis script, the centred bump array and denser grid, the
+clock trees built to a slew target, the repair sequences and the flow's
+minimum input delay for shift.
+
+Verdict
+-------
+
+Sign-off ended in SIGNOFF FAIL with 23 checks passing. Of the items that
+fp-4 missed, ir, clocks, rtl, setup at the placement and tree stages, the
+accumulator arrival and the SLVT share now pass. Six checks failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 17 items passed
+   FAIL  drc          2 of 7 items passed
+   FAIL  lvs          6 of 7 items passed
+   FAIL  slack        30 of 36 items passed
+   FAIL  electrical   11 of 13 items passed
+   FAIL  record       16 of 25 items passed
+   SIGNOFF FAIL vireo_tr (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical, record
+
+Our own checks all passed: the IR map (VDD 1.61%, VSS 1.57%), the clock
+report at SS and FF in both modes, the cell mix (SLVT 22.10%, hold buffers
+1.19% of cell area) and the scan flush.
+
+Routed database damaged after the ECO's route
+---------------------------------------------
+
+The ECO's detailed route ended clean (``Number of violations = 0``), but the
+database it wrote failed sign-off's routing check with 42,710 router
+violations (28,829 of them M2 minimum area, 9,754 M3 corner spacing), and
+the GDS lost 15 M2 paths:
+
+.. code-block:: text
+
+   fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 8.757 um, ...
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), ...
+
+KLayout's deck then found 26,533 V1.M2.EN.2 markers, 2,161 M3.S.6 and 208
+M2.S.6, which fp-4 did not have. The markers are spread over the die and
+over every common cell master, so no cell or region causes them. The only
+new step between the route and the write was the Vt recovery's OpenRCX
+extraction in the ECO's own session. The same finishing and GDS steps on
+fp-5's database before the ECO (5_2_route.odb, run fp-5-route) stream
+without a single joined path. The extraction now runs nowhere in the flow:
+the ECO writes its database straight after the route, and the Vt recovery
+is a stage of its own on sign-off's extraction (commit 72b4f67). The ECO was
+run again on fp-5's 5_2_route.odb with that change (run fp-5b).
+
+Figures
+-------
+
+.. list-table:: fp-4 against fp-5, sign-off's figures (extracted, SS unless named)
+   :header-rows: 1
+
+   * - figure
+     - fp-4
+     - fp-5
+   * - setup, func
+     - -81.1 ps, 605 endpoints
+     - -4.8 ps, 1 endpoint
+   * - hold, func FF
+     - +2.7 ps
+     - -7.2 ps (4 scan_in to SI endpoints)
+   * - hold, shift FF
+     - -4.1 ps (11 in_data inputs)
+     - -13.0 ps (124 in_data inputs)
+   * - slew at SS
+     - no pin over
+     - 15 pins at 372 ps in u_ted_loop
+   * - clock-pin slew at TT
+     - 64.3 ps
+     - 53.1 ps
+   * - dsp_clk insertion
+     - 324.2 ps
+     - 327.0 ps
+   * - port skew (sign-off)
+     - 43.8 ps
+     - 27.2 ps
+   * - accumulator loop arrival
+     - +13.9 to +27.6 ps
+     - +9.8 to +12.0 ps
+   * - IR drop VDD, VSS
+     - 6.64%, 5.76%
+     - 1.61%, 1.57%
+   * - SLVT share
+     - 25.14%
+     - 22.10%
+   * - hold buffers
+     - 1.76%
+     - 1.19%
+   * - cells (logic, placed)
+     - 105,247, 120,437
+     - 115,769, 127,301
+   * - wire length
+     - 580,098 um
+     - 631,780 um
+   * - power at the workload
+     - 113.9 mW (with the limits' old macro figure)
+     - 102.5 mW, 54.5 mW of it in the macros
+
+Stage by stage, on the flow's own parasitics: placement -6.2 ps (fp-4
+-61.3 ps), after the trees and repair +10.7 ps with a 10 ps margin, at
+global route -13.8 ps (TNS -69 ps), on sign-off's extraction of the route
++9.2 ps before the ECO's repair.
+
+Shift hold at the sample inputs
+-------------------------------
+
+The flow's constraints now give the sample inputs shift's 0 ps minimum input
+delay, and the flow's repair saw hold met at FF with its 5 ps margin after
+the ECO. Sign-off still reads -13.0 ps at FF in shift on 124 in_data inputs,
+and -12.8 ps at TT, while func passes on the same paths with its 25 ps. The
+cause is not found yet. A hold check of the SDFH data pin that depends on
+scan_en, which shift holds at 1 and the flow leaves free, is one candidate;
+the ECO's full reroute after its hold repair is another.
+
+Not checked
+-----------
+
+- fp-5's routed database before the ECO was not given to sign-off's routing
+  check (24 minutes a run).
+- The slew misses in u_ted_loop and the hold misses at scan_in were not
+  traced to a cause.
