@@ -117,10 +117,30 @@ Shift hold at the sample inputs
 The flow's constraints now give the sample inputs shift's 0 ps minimum input
 delay, and the flow's repair saw hold met at FF with its 5 ps margin after
 the ECO. Sign-off still reads -13.0 ps at FF in shift on 124 in_data inputs,
-and -12.8 ps at TT, while func passes on the same paths with its 25 ps. The
-cause is not found yet. A hold check of the SDFH data pin that depends on
-scan_en, which shift holds at 1 and the flow leaves free, is one candidate;
-the ECO's full reroute after its hold repair is another.
+and -12.8 ps at TT, while func passes on the same paths with its 25 ps.
+
+A plain sta session on fp-5's final netlist and sign-off's FF extraction
+(run hold-q) reads the same -13.0 ps on in_data[86] in the flow's own mode.
+The port budget counts from a reference register that the constraints pick
+near the mean clock arrival, and here that register sits behind an
+interpolator clock gate and arrives at 186.0 ps at FF, while the port
+register on the ungated tree arrives at 215.0 ps:
+
+.. code-block:: text
+
+   183.58 ^ clkbuf_leaf_10_u_farrow/stage_clk[2]/Y (BUFx8_ASAP7_75t_L)
+   186.04 ^ u_farrow/g_output[10].u_horner/g_horner[3].acc[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.00  186.04 v input external delay
+   ...
+   215.01 ^ u_input_stage/port_data[86]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+          -13.02   slack (VIOLATED)
+
+A register that lies at the mean at SS need not lie at the mean at FF, so
+the hold that the flow repairs depends on which register the session picks.
+The ECO's repair, whose session picked its reference before the full
+reroute, saw the inputs met. The next step is a hold margin at the sample
+inputs that covers the spread of the reference at FF, or a repair that
+reads each corner's own reference.
 
 Not checked
 -----------
@@ -129,3 +149,5 @@ Not checked
   check (24 minutes a run).
 - The slew misses in u_ted_loop and the hold misses at scan_in were not
   traced to a cause.
+- Run fp-5-route gave sign-off's drc check the fill and GDS of fp-5's
+  database before the ECO, and it passed; its routing check was not read.
