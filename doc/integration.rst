@@ -489,7 +489,8 @@ Caveats
   offsets, the power and the IR drop.
 - Run fp-5 is not signed off. The misses that bear on integration are hold
   in shift at the sample inputs (-13.0 ps at FF on up to 124 ``in_data``
-  inputs), hold at ``scan_in`` in func (-7.2 ps at FF), and the routed
-  database after the ECO, which is being routed again.
+  inputs) and hold at ``scan_in`` in func (-7.2 ps at FF). The database of
+  run fp-5b, fp-5 resumed at its ECO, is the one that routes, streams and
+  passes DRC and LVS.
 - The SDC files are written at SS, and their ``-reference_pin`` registers
   are the ones nearest the mean there.

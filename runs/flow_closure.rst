@@ -142,6 +142,30 @@ reroute, saw the inputs met. The next step is a hold margin at the sample
 inputs that covers the spread of the reference at FF, or a repair that
 reads each corner's own reference.
 
+Run fp-5b
+---------
+
+fp-5b is fp-5 resumed at its ECO: fp-5's 5_2_route.odb with commit 72b4f67,
+whose ECO writes its database straight after the route and whose Vt
+recovery reads sign-off's extraction in a stage of its own. Sign-off ran on
+its database from the checkout at commit 678b696 with ``--record``. The
+route ended clean as before, the stream joined no path, and the database
+that fp-5 lost now passes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vireo_tr (not signed off): 26 passed; open: slack, electrical
+
+Setup, hold and slew equal fp-5's, so the extraction had not changed timing.
+The Vt recovery found SLVT at 22.10%, under its 22.5% target, and swapped
+nothing. Our own checks pass on fp-5b: the IR map (1.61% and 1.57%), the
+clock report at both corners in both modes, the cell mix and the scan flush
+of all 8 chains.
+
 Not checked
 -----------
 

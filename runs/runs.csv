@@ -32,3 +32,4 @@ fp-5 cts,b0a4fcb,clock trees and repair (placement parasitics),10.7,0.0,2.4,-,-,
 fp-5 grt,b0a4fcb,global route and repair (global-route parasitics),-13.8,-0.069,1.3,0,-,-,-
 fp-5,b0a4fcb (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks (extracted parasitics); SIGNOFF FAIL,-4.8,-0.005,-13.0,0,42710 router violations after the ECO's extraction,17079 cells + 3652 macros,127301
 fp-5-route,b0a4fcb scripts on fp-5's 5_2_route.odb,fill; GDS (no joined path in the stream); sign-off drc PASS,-,-,-,-,-,-,-
+fp-5b,b0a4fcb resumed at the ECO with 72b4f67; sign-off from 678b696,ECO; Vt recovery on sign-off's extraction; GDS; whole sign-off run (--record) and own checks; SIGNOFF OPEN,-4.8,-0.005,-13.0,0,0,17079 cells + 3652 macros,127301

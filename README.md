@@ -8,67 +8,71 @@ together. It is one flat block, `vireo_tr`, in ASAP7 at SS, 0.63 V, 100 C,
 with ten SRAM macros, three clocks (dsp_clk, apb_clk and ref_clk) and two
 modes (func and shift).
 
-![Routed vireo_tr, run fp-4](runs/fp_4_final.png)
+![Routed vireo_tr, run fp-5](runs/fp_5_final.png)
 
-Routed block of run fp-4: estimator pink, interpolator violet, look-ahead
+Routed block of run fp-5: estimator pink, interpolator violet, look-ahead
 detector dark blue, loop detector olive, delay line green, APB registers blue,
 loop filter cyan, macros grey.
 
-**Status: not signed off.** The RTL is frozen at commit e7ec348 and the
-die outline is fixed (below). Run fp-4 is `make signoff` in a clean clone:
-synthesis through GDS, the whole sign-off run and our own checks
-(runs/flow_clean_pass.rst). A second sign-off run of fp-4's final database,
-with signoff/pending and runs/signoff.csv brought up to fp-4, ended in
-SIGNOFF OPEN: 25 checks pass, DRC, LVS, gatesim, electrical and the lock
-among them, and rtl, ir, slack and clocks fail only on pending items. The
-misses are setup at SS (-81.1 ps), hold in shift (-4.1 ps), clock-pin slew
-at TT (64.3 ps), IR drop, the rtl check, and of our own checks the
-accumulator loop's arrival and the SLVT share. The block is more than twice
-the planned size.
+**Status: not signed off; release 1.0 is not made.** Run fp-5 is `make
+signoff` in a clean clone of commit b0a4fcb beside the checkout, uninterrupted
+from synthesis to our own checks (runs/flow_closure.rst). Its ECO's
+in-session extraction damaged the routed database (42,710 router violations,
+15 M2 paths lost in the GDS, DRC and LVS failing), so sign-off ended in
+SIGNOFF FAIL. Run fp-5b resumed fp-5 at its ECO with commit 72b4f67, which
+takes the extraction out of the ECO, and sign-off of its database from this
+checkout (with `--record`) ends in SIGNOFF OPEN: 26 checks pass, and slack and electrical fail only on pending items. Routing, DRC, LVS, setup
+within 5 ps, IR drop, the clock trees, the rtl check, the SLVT share and the
+accumulator arrival pass or are within 5 ps. What stays open, each in
+signoff/pending with its figure: hold in shift at the sample inputs
+(-13.0 ps), hold at scan_in in func (-7.2 ps), 15 slew pins at 372 ps and
+one setup endpoint at -4.8 ps. Our own checks all pass on fp-5b.
 
 ## Targets and results
 
-Figures of run fp-4: RTL of commit e7ec348, synthesis and placement of commit
-08649d2, the clock trees to the route of commit e09623e and the ECO, fill,
-GDS and checks of commit 1b038ff (runs/flow_clean_pass.rst says why the run
-was resumed twice). Report excerpts are in runs/fp_4_reports.txt.
+Figures of run fp-5b, which is run fp-5 (commit b0a4fcb) resumed at its ECO
+with commit 72b4f67, signed off from the checkout at commit 678b696 (runs/flow_closure.rst,
+excerpts in runs/fp_5_reports.txt), against fp-4, the previous full run.
+Every figure but routing, DRC and LVS equals fp-5's.
 
-| target | limit | measured in fp-4 | fp-2, for comparison |
+| target | limit | measured in fp-5b | fp-4 |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8 | 8 |
 | sample latency beyond the depth | 16 cycles | 15 | 15 |
 | loop latency | 22 cycles | 18 (at the pins) | 18 |
 | lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | same |
-| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.051 at D 278 and 511, 0.119 at D 262 | same |
-| RTL coverage | 90% lines and branches | 97.6% and 96.4% | 97.6% and 96.4% |
-| mutants | 85% of 30, 70% of 20 control | 90% and 95% | 93.3% and 95% |
-| gate-level bench | every run from random starts | 20 of 20 (synthesis and final netlists) | 18 of 20 |
-| size | about 50,000 cells | 105,247 logic cells, 120,437 placed | 105,860 and 120,816 |
-| setup at SS, extracted | 0 | -81.1 ps, TNS -19.0 ns over 605 endpoints | -40.4 ps over 477 |
-| hold at FF, extracted | 0 | +2.7 ps func; -4.1 ps shift on 11 in_data inputs | +1.1 ps |
-| slew at SS | 320 ps | no pin over | 5 pins at 321 to 322 ps |
-| port skew (sign-off) | 45.5 ps from the mean | 43.8 ps | 83.5 ps |
-| clock-pin slew at TT | 60 ps | 64.3 ps on 3 of 11,092 pins | 122 ps (ref_clk) |
-| dsp_clk insertion, offsets aside | 350 ps | 324.2 ps at SS, 190.9 ps at FF | 308.1 and 184.5 ps |
-| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -77 to -69 ps at SS, estimator -97 to -95 ps at SS; both pass at FF | pass |
-| accumulator loop arrival | 0 within 25 ps | +13.9 to +27.6 ps at SS (fails by 2.6 ps), passes at FF | +17.8 to +24.6 ps |
-| skew, own count | 80 ps | dsp_clk port registers 61.3 ps, apb_clk 18.9 ps, ref_clk 2.8 ps at SS | 125.1, 22.5, 36.0 ps |
-| hold-buffer area | under 8% of cell area | 1.76% (3,860 buffers) | 1.97% |
-| SLVT share | 25% of cells | 25.14% (fails) | 22.85% |
-| static IR drop per rail | 2% | VDD 6.64%, VSS 5.76% at 113.9 mW, of which 67.7 mW in macros | 6.86% and 6.97% |
-| routing | no violation, no overflow | 0 router violations, 0 DRC, LVS clean, no overflow | same |
-| starting utilization | 53% | 52.6% of the fixed core (58.3% after the trees and repair) | 53% |
-| scan | 8 chains, flush through every chain | 8 of 8 flush on the final netlist | 8 of 8 |
-| RTL against the final netlist | sign-off rtl | fails: 2,268 registers renamed by synthesis | 2,267 |
+| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.051, 0.119 |
+| frequency tracking | within 4 steps of the tone | 2 steps held, 2 steps after a step | drifted |
+| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.6% and 96.4% |
+| mutants | 85% of 30, 70% of 20 control | 96.7% and 95% | 90% and 95% |
+| gate-level bench | every run from random starts | 20 of 20 | 20 of 20 |
+| size | about 50,000 cells | 115,769 logic cells, 127,301 placed | 105,247 and 120,437 |
+| setup at SS, extracted | 0 | -4.8 ps on 1 endpoint | -81.1 ps over 605 |
+| hold, extracted | 0 at SS, TT and FF | func -7.2 ps (FF, 4 scan_in to SI); shift -13.0 ps (FF, 124 in_data inputs) | +2.7 ps; -4.1 ps |
+| slew at SS | 320 ps | 15 pins at 372 ps in u_ted_loop | no pin over |
+| port skew (sign-off) | 45.5 ps from the mean | 27.2 ps | 43.8 ps |
+| clock-pin slew at TT | 60 ps | 53.1 ps | 64.3 ps |
+| dsp_clk insertion, offsets aside | 350 ps | 327.0 ps at SS, 199.8 ps at FF | 324.2 and 190.9 ps |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.3 to -76.0 ps, estimator -101.4 to -100.8 ps at SS; -45.9 to -37.8 and -56.9 to -56.6 ps at FF | pass |
+| accumulator loop arrival | 0 within 25 ps | +9.8 to +12.0 ps at SS | +13.9 to +27.6 ps |
+| skew, own count | 80 ps | dsp_clk port registers 50.3 ps, apb_clk 22.5 ps, ref_clk 4.2 ps at SS | 61.3, 18.9, 2.8 ps |
+| hold-buffer area | under 8% of cell area | 1.19% (2,796 buffers) | 1.76% |
+| SLVT share | 25% of cells | 22.10% | 25.14% |
+| static IR drop per rail | 2% | VDD 1.61%, VSS 1.57% at 102.5 mW (54.5 mW in macros at their Liberty power) | 6.64% and 5.76% |
+| routing | no violation, no overflow | 0 router violations, no overflow, 0 paths lost in the GDS (fp-5: 42,710 router violations after the ECO's extraction) | 0 |
+| DRC and LVS | clean | DRC and LVS pass (fp-5 failed both) | clean |
+| die area | 35,657 um2 | 35,656.8 um2 | same |
+| starting utilization | 53% at sizing | 56.4% of the fixed core | 52.6% |
+| scan | 8 chains, flush through every chain | 8 of 8 | 8 of 8 |
+| RTL against the final netlist | sign-off rtl | passes | failed |
 
 The run records in runs/ give the settings and the reports behind each
-figure: runs/flow_clean_pass.rst (runs fp-3 and fp-4, the power-up fault,
-and the changes for the pass), runs/flow_first_pass.rst (runs fp-1 and
-fp-2, with excerpts in runs/fp_2_reports.txt), runs/scan_flush.rst,
-runs/synth_order.rst, runs/flow_placement.rst, runs/flow_vt_recovery.rst,
-runs/flow_slvt.rst, runs/flow_gpl_timing.rst, runs/flow_scan_enable.rst and
-runs/flow_checks_placed.rst. runs/runs.csv is the run table, and
-runs/signoff.csv holds sign-off's recorded figures of fp-4.
+figure: runs/flow_closure.rst (run fp-5), one record for each class of the
+closure (runs/synth_adders.rst, runs/synth_registers.rst,
+runs/clock_closure.rst, runs/setup_closure.rst, runs/vt_recovery.rst,
+runs/ir_closure.rst, runs/placement_closure.rst), and the earlier passes
+(runs/flow_clean_pass.rst, runs/flow_first_pass.rst). runs/runs.csv is the
+run table, and runs/signoff.csv holds sign-off's recorded figures.
 
 ## RTL freeze and die outline
 
@@ -92,93 +96,95 @@ Changes after the freeze (doc/design_review.rst, R20 to R22):
   reset for 24 edges in a row, because a transfer from the APB domain's
   random state at power-up could end the dsp reset with random shadows.
 
-The outline is fixed in flow/settings.tcl: a die of 264.654 x 134.730 um,
-35,657 um2, with a core of 260.334 x 130.410 um inside 2.16 um margins. It
-is what 53% starting utilization gives for the cells and macros synthesized
-from commit 9ef1077 (14,340.6 um2 of cells and 3,651.6 um2 of macros), and
-the frozen RTL starts at 52.6% in it. This is the outline to join the limits
-as die_area_um2. It is 2.3 times the plan's area, since the block has 2.3
-times the planned cells.
+The outline is fixed in flow/settings.tcl and stands in the limits as the
+die_area_um2 goal: a die of 264.654 x 134.730 um, 35,657 um2, with a core of
+260.334 x 130.410 um inside 2.16 um margins. It is what 53% starting
+utilization gave for the cells and macros synthesized from commit 9ef1077.
+The closure's synthesis script (prefix adders kept through ABC, register
+arrays mapped before their words merge) and the estimator's new registers
+raise the start in it to 56.4%, and the floorplan check holds the outline
+rather than the 53%. It is 2.3 times the plan's area, since the block has
+2.3 times the planned cells.
 
 ## Closed and open
 
 Closed:
 - Specification, interface and review table (doc/), with the review's
-  findings R1 to R19 and the test or run that covers each.
+  findings R1 to R22 and the test or run that covers each.
 - RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
   (model/vtr/), unit benches for each unit, and the independent top-level
   testbench with ten runs (tb/), cases from the model (tests/cases/).
 - A four-state Icarus run in which no control output is unknown after reset
   (tests/xprop/).
 - Constraints for func and shift (constraints/) and our own stages from the
-  floorplan to the GDS (flow/): placement, scan, the clock trees with the
-  skew schedule, repair, routing, fill and GDS.
-- Crossings, structure, equivalence of the layout with synthesis, and the
-  scan flush of every chain (tests/scan/).
+  floorplan to the GDS (flow/).
+- Setup at SS: the synthesis script keeps Yosys's Kogge-Stone adders through
+  ABC, where the stock ABC script rebuilt 97 carry chains as MAJ ripples
+  (runs/synth_adders.rst). Placement now starts at -6.2 ps (fp-4 -61.3 ps),
+  and fp-5 signs off at -4.8 ps on one endpoint.
+- Sign-off's rtl check: register arrays are mapped before their words merge
+  (runs/synth_registers.rst).
+- IR drop: the bump array is centred on the block, each bump feeds the M9
+  straps under its 16 um pad, and the grid is denser (runs/ir_closure.rst).
+  fp-5 reads 1.61% and 1.57%.
+- Clock trees built to a slew target at SS with a slew repair of every tree
+  pin, and the accumulator loop on its own leaf (runs/clock_closure.rst).
+  fp-5 reads 53.1 ps at TT, and the accumulator loop +9.8 to +12.0 ps.
+- SLVT share: sizing and Vt first in every repair, and a Vt recovery stage
+  after the ECO (runs/setup_closure.rst, runs/vt_recovery.rst). 22.10%.
+- The frequency tracking of the estimator meets the specification's bound
+  (2 steps against 4), and the bench's check of it fails on the previous RTL.
+- The power-up window: a reload ends a dsp reset only once the APB reset has
+  stayed released, and the bench powers up from random states with sample
+  words in flight.
+- Three of fp-4's four surviving mutants are killed by new bench checks.
+- CI stops after global placement and scan stitching, with the placed checks
+  and sign-off's early run on that database (runs/placement_closure.rst).
 - Checks of our own for what sign-off does not measure: the clock report
-  against the schedule (scripts/clock_report.tcl), hold-buffer area and SLVT
-  share (scripts/cell_mix.tcl), the IR drop map (scripts/ir_map.py) and the
-  scan flush. Each was seen to fail on a bad input.
-- The power-up fault of the gate-level bench: the synthesized netlist of the
-  frozen RTL passes every gate-level run, reset_min among them, and the
-  crossing testbench powers up from random and all-ones states 33 times a
-  seed (runs/flow_clean_pass.rst).
-- The ref_clk registers' clock: a buffer chain from the port replaces the
-  tree builder's long wires (runs/flow_clean_pass.rst, run fp-3).
-- Hand-off views: `make views` writes the abstract LEF, the netlist, the SDC,
-  sign-off's extraction and a timing model at SS and at FF, each corner in a
-  session of its own.
+  against the schedule with the arrival spread and the slew at every tree
+  pin (scripts/clock_report.tcl), hold-buffer area and SLVT share
+  (scripts/cell_mix.tcl), the IR drop map (scripts/ir_map.py), the scan
+  flush, the failing-endpoint histogram (scripts/setup_histogram.py) and the
+  views check (scripts/check_views.py). Each was seen to fail on a bad
+  input.
+- Hand-off: `make views` and `make handoff`, the integration notes
+  (doc/integration.rst) with the generated pin order and arrival tables.
+  The notes still give fp-4's figures in the places they name.
 
 Open:
-- Setup at SS: -81.1 ps, TNS -19.0 ns over 605 endpoints in fp-4. The worst
-  paths run from the GA shadow into the estimator's amplitude update, and
-  its 19-bit sum is a ripple of 14 MAJ cells (about 0.4 ns at SS), so the
-  synthesis map of that adder is the next thing to look at. fp-4's placement
-  started 160 ps worse than the one of fp-1 and fp-2 (ci-3). Setup repair on
-  the routed database does not run: the ECO repairs slew and hold.
-- Hold in shift mode at FF: -4.1 ps on 11 in_data inputs. The flow repairs
-  hold with the func minimum input delay of 25 ps, and shift's is 0 ps.
-- Clock-pin slew at TT: 64.3 ps on 3 delay-line registers against 60 ps.
-- IR drop: 6.64% and 5.76% against 2%. The power check counts 67.7 mW in the
-  macros, their Liberty power plus the limits' 1.5 and 0.6 mW each, where the
-  requirements set 1.5 and 0.6 mW for IR. We take this as a limit that
-  misstates the requirements (signoff/pending). The worst drop is at the
-  delay-line macros in the north corners.
-- The accumulator loop's registers arrive up to +27.6 ps from the register
-  mean at SS, 2.6 ps outside the schedule's 25 ps.
-- SLVT: 25.14% of cells against 25%, after the repairs of the trees, the
-  route and the ECO.
-- A sample word that arrives at power-up between the early end of a dsp
-  reset (when the APB domain starts a transfer before its own reset takes
-  hold) and the transfer at the end of the APB reset leaves the estimator's
-  frequency words random. The bench does not send words then, and the
-  specification does not yet forbid it.
-- Sign-off's rtl check fails, since synthesis merges the words of register
-  arrays and renames them. Mapping the arrays when the RTL is read passed
-  rtl on a trial netlist but left the first placement 600 ps worse, so the
-  flow does not do it.
-- Size: 106k logic cells against about 50k planned. The jitter estimator
+- No `make signoff` has run uninterrupted at the commit that signs off:
+  fp-5 ran uninterrupted at b0a4fcb, and its ECO's in-session OpenRCX
+  extraction, run for the Vt recovery after the route, left a database with
+  42,710 router violations and 15 M2 paths that the GDS stream drops. The
+  extraction is gone from the ECO and the Vt recovery is a stage of its own
+  (commit 72b4f67); fp-5b ran those stages again on fp-5's routed database.
+- Hold in shift at the sample inputs: -13.0 ps at FF and -12.8 ps at TT on
+  up to 124 in_data inputs, although the flow's constraints now take shift's
+  0 ps minimum input delay and the flow sees hold met. The cause is not
+  found.
+- Hold in func at scan_in to scan inputs: -7.2 ps at FF on 4 endpoints,
+  -1.3 ps at TT on 2. The flow repairs hold at FF only, and sign-off also
+  times TT.
+- Slew: 15 pins at 372 ps in u_ted_loop against 320 ps at SS.
+- Setup at SS: -4.8 ps on one estimator amplitude register.
+- The reload flag held at 1 still survives the mutant check: it differs from
+  the RTL only between the end of an APB reset and the next transfer, and no
+  transfer reaches the dsp side then at the specified clock ratios. A
+  second mutant, the reload wait inverted, survives as well, because the
+  bench can bound the end of a reset only from above.
+- At D 5 the feedforward makes the jitter worse (residual ratio 1.81); the
+  specification bounds it only from D_MIN.
+- Size: 116k logic cells against about 50k planned. The jitter estimator
   and the interpolator carry most of it; runs/synth_order.rst lists the cuts.
-- `make signoff` has not yet run from a clean clone to the end in one go:
-  fp-3 stopped at the extraction before the ECO (the ref_clk trunk nets
-  shared their buffers' names), and fp-4 was resumed after its placement and
-  again at its ECO, whose incremental detailed route stopped with DRT-1231.
-- The port-tree stage (flow/port_taps.tcl) left fp-4's tree as it was; port
-  skew passed there without it.
-- Four mutants survive the top-level bench: the reload flag held at 1 (the
-  crossing testbench's power-up test catches its equivalent, the bench does
-  not), and in the estimator the table reset, one template product bit and
-  the read-request reset.
-- The frequency tracking of the estimator random-walks at a 0.4% frequency
-  error instead of converging.
 - A steering word sent while the ref side finishes a transfer cancelled by a
   dsp reset is acknowledged without being sent, with a synthesizer slower
   than about 30 ref_clk cycles a handshake (interface, Requests that meet).
   The loop through a synthesizer model is not simulated.
 - The macros have typical views only, so every figure that rests on them is
   an estimate.
-- The placer does not keep each lane's interpolator above its own pins; the
-  floorplan has no placement guides.
+- The placer cannot keep each lane's interpolator above its own pins: lane
+  fences packed the rest of the block to 68% and cost 100 ps of setup
+  (runs/placement_closure.rst).
 
 Flat timing across a hierarchy does not apply: the block is one level with
 no hardened partition.
@@ -188,10 +194,11 @@ no hardened partition.
 The test command is `bash .ci/run`. It installs NumPy if it is missing, then
 runs, each as one step: `make ci-bench` (sign-off's lock, design, bench,
 mutants and coverage), `make xprop`, `make unit`, `make ci-flow` (synthesis
-and our stages through detailed placement, the placed checks, the floorplan
-and scan check, and `signoff run --early` on the placed database), the scan
-flush of the placed netlist and its failing case, and the IR map script's
-test cases.
+and our stages through global placement and scan stitching, the placed
+checks, the floorplan and scan check, and `signoff run --early` on the
+stitched database), the scan flush of the stitched netlist and its failing
+case, and the test cases of the IR map script and of the views check. At
+3 threads it took 27 minutes on the commit before run fp-5.
 
 | command | what it does |
 |---|---|
@@ -200,10 +207,11 @@ test cases.
 | `make unit` | the unit benches of every unit against its model |
 | `make xprop` | the four-state Icarus run |
 | `make place` | synthesis and our own stages through detailed placement, in build/flow |
-| `make gds` | the same through the clock trees, routing, fill and the GDS |
+| `make gds` | the same through the clock trees, routing, the ECO, Vt recovery, fill and the GDS |
 | `make signoff` | everything through the GDS, the whole sign-off run, and our own checks |
-| `make scan-flush`, `make clock-report`, `make cell-mix` | the own checks on build/flow/final.odb |
-| `make views` | after `make signoff`: abstract LEF, netlist, SDC, extraction and a timing model at SS and FF, in build/flow/views |
+| `make scan-flush`, `make clock-report`, `make cell-mix`, `make setup-histogram` | the own checks on build/flow/final.odb and sign-off's timing |
+| `make views` | after `make signoff`: GDS, abstract LEF, netlist, SDC of each mode, extraction and a timing model for each mode at SS and FF, in build/flow/views |
+| `make handoff`, `make views-check` | the views read back and gathered with the integration notes, pin order and arrivals in build/handoff |
 
 build/ is scratch and may be a link to a cache folder.
 
@@ -220,3 +228,5 @@ Verilator 5, Icarus Verilog 13 and Python 3 with NumPy.
 - doc/interface.rst: ports, registers, pin order and colliding requests
 - doc/design_review.rst: the review table and what covers each row
 - doc/verification.rst: the testbench runs
+- doc/integration.rst: notes for the DSP top level, with the generated pin
+  order (doc/pin_order.csv) and arrival tables (doc/skew_arrivals.rst)
