@@ -44,12 +44,28 @@ proc read_constraints {} {
   }
 }
 
-proc load_stage {database} {
+# Once the tree is built, the port budgets take as their reference the
+# register nearest the mean clock arrival, chosen from the arrivals at the
+# moment the SDC is read. A stage that times ports after the tree passes the script
+# that annotates its parasitics: it runs before the SDC, so that the clock
+# nets carry their wires when the reference is chosen, and again after it,
+# so that the SDC's set_load reaches the reduced nets. Read before any
+# parasitics, the SDC of run fp-5's final database chose
+# u_farrow/out_data[0], whose FF arrival put shift hold at in_data[86] at
+# +4.4 ps where sign-off reads -13.0; annotated first, it reads -11.7 ps
+# (run ref-order in runs/flow_closure.rst).
+proc load_stage {database {parasitics {}}} {
   read_db $database
   select_cells
-  read_constraints
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
+  read_constraints
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
 }
 
 # CELL SELECTION

@@ -1,8 +1,9 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 4_3_port_taps.odb
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+load_stage 4_3_port_taps.odb {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # SETUP
 # The margin makes the repair work on paths that global route and extraction

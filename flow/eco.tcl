@@ -1,29 +1,31 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
-set block [ord::get_db_block]
-
 # PARASITICS
 # Sign-off's extraction of the routed database, one file a corner, goes over
 # placement estimates. A net that the repair touches is estimated again, where
 # with the extraction alone it would get no wire load at all (EST-0027).
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+load_stage 5_2_route.odb {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+}
+set block [ord::get_db_block]
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
 # REPAIR
 # Slew, setup by Vt swaps and sizing without new buffers, so that few nets
-# change here, then hold at FF. The slew margin covers the few ps by which the
-# repair's estimate and sign-off differ (five pins 2 ps over in run fp-2).
+# change here, then hold at FF. The slew margin covers what the full reroute
+# below adds to a long net: in run fp-5 interp_data[97], an INVx1 driving
+# 95 um along the south edge, read 288.5 ps at SS on the route's extraction
+# and 371.9 ps after the reroute (wire 15.6 to 20.6 fF), against 320 ps.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
-repair_design -slew_margin 5
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_passes $eco_setup_passes -max_utilization 75 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_utilization 75

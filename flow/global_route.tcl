@@ -1,6 +1,9 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 4_cts.odb
+load_stage 4_cts.odb {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # ROUTE
 # The repairs route on the router's own pin positions. With pin_access run

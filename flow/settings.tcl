@@ -65,11 +65,14 @@ set grt_setup_endpoints 30     ;# percent of the failing endpoints, worst first
 set eco_setup_moves vt_swap,sizeup
 set eco_setup_margin 0
 set eco_setup_passes 3000
+set eco_slew_margin 20        ;# percent below the slew limit, for the reroute (runs/flow_closure.rst)
 set eco_slvt_share 0.225       ;# SLVT cells after the ECO's Vt recovery, the limit is 25%
 set vt_recovery_slack 5        ;# ps a cell and its neighbours need before it leaves SLVT
 set vt_rvt_slack 100           ;# ps above which a cell goes to RVT rather than LVT
 set vt_recovery_batch 2000
 set vt_recovery_rounds 12
+set vt_setup_margin 5         ;# ps at SS, on the final wires, for the swap to SLVT before the recovery
+set vt_setup_rounds 6
 
 # FILL
 # Each threshold has its own implant, so every flavour needs its own fillers.

@@ -1,6 +1,5 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
 
 # PARASITICS
 # Sign-off's extraction of the ECO's routed database, read from files. In run
@@ -8,8 +7,10 @@ load_stage 5_3_eco.odb
 # which had ended without a violation, and the database it wrote failed
 # sign-off's routing check (28,829 M2 minimum-area faults) and lost 15 M2
 # paths in the GDS. The recovery now runs in a session of its own.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+load_stage 5_3_eco.odb {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -157,6 +158,71 @@ proc recover_vt {} {
     $swapped [dict size $refused] {*}$figures]
 }
 
+# SETUP BY VT SWAP
+# The ECO repairs setup on the extraction of the route before its own, and
+# its full reroute moves slack by a few ps: one estimator endpoint went from
+# met to -4.8 ps in run fp-5b. Here the extraction is of the final wires, so
+# the cells of every path under vt_setup_margin that are not SLVT go to the
+# SLVT cell of the same footprint, worst path first, and no wire moves. A
+# cell whose input driver has less than twice the hold margin stays as it
+# is, and a round that makes hold worse than before, below zero, is taken
+# back. The recovery below takes back any of its own swaps that lower the
+# worst slack again.
+proc path_cells {margin} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max [sta::time_ui_sta $margin]] {
+    foreach pin [[$path_end path] pins] {
+      set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
+proc swap_up_vt {} {
+  set db [ord::get_db]
+  set reference [timing_figures]
+  puts [format "Setup Vt swap: setup %.2f ps, TNS %.1f ps, hold %.2f ps before" {*}$reference]
+  set swapped 0
+  for {set round 1} {$round <= $::vt_setup_rounds} {incr round} {
+    set batch {}
+    foreach inst [path_cells $::vt_setup_margin] {
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name] || [$inst isDoNotTouch] || [on_clock $inst]} continue
+      if {![regexp {_ASAP7_75t_[LR]$} $name]} continue
+      set held 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+        set hold [get_property [sta::find_pin [[$net getFirstOutput] getName]] slack_min]
+        if {[string is double -strict $hold] && $hold < 2 * $::hold_margin} { set held 1 }
+      }
+      set target [$db findMaster [regsub {_[LR]$} $name _SL]]
+      if {$held || $target eq "NULL"} continue
+      lappend batch $inst [$inst getMaster]
+      $inst swapMaster $target
+    }
+    if {![llength $batch]} break
+    set figures [timing_figures]
+    puts [format "Setup Vt swap: round %d, %d cells, setup %.2f ps, TNS %.1f ps, hold %.2f ps" \
+      $round [expr {[llength $batch] / 2}] {*}$figures]
+    lassign $figures setup tns hold
+    if {$hold < min([lindex $reference 2], 0.0) - 0.1 || $setup < [lindex $reference 0] - 0.1} {
+      foreach {inst master} $batch { $inst swapMaster $master }
+      puts "Setup Vt swap: round $round taken back"
+      break
+    }
+    incr swapped [expr {[llength $batch] / 2}]
+    set reference $figures
+    if {$setup >= $::vt_setup_margin} break
+  }
+  set figures [timing_figures]
+  puts [format "Setup Vt swap: %d cells swapped, setup %.2f ps, TNS %.1f ps, hold %.2f ps after" $swapped {*}$figures]
+}
+
+swap_up_vt
 recover_vt
 report_worst_slack -max
 report_tns -max

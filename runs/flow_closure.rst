@@ -166,12 +166,69 @@ nothing. Our own checks pass on fp-5b: the IR map (1.61% and 1.57%), the
 clock report at both corners in both modes, the cell mix and the scan flush
 of all 8 chains.
 
+Reference register and the order of a stage
+---------------------------------------------
+
+The hold of the shift section above followed the order in which a stage read
+its files. Every stage after the tree read the SDC right after the database,
+before any parasitics, so the port budgets chose their reference register
+from clock arrivals without wires. Run ref-order read fp-5b's final
+database and sign-off's SS and FF extraction in the flow's mode, twice, in
+plain OpenROAD sessions of 4 threads (build folder refdiag):
+
+.. code-block:: text
+
+   order                        reference (dsp_clk)                              in_data[86] hold at FF   first scan_in hold at FF
+   SDC, then SPEF (the flow's)  u_farrow/out_data[0]$_SDFFE_PP0P_/CLK             +4.43 ps                 +10.21 ps
+   SPEF, SDC, SPEF again        u_jitter_estimator/frequency_sum_low[1][6]/CLK    -11.66 ps                -5.87 ps
+
+With the extraction read first, the flow's mode reads what sign-off reads at
+FF in shift (-13.0 ps) and in func (-7.2 ps at scan_in) to within 1.4 ps;
+the rest is the one reference that serves both corners of the session. The
+mean arrival is 327.0 ps at SS and 199.8 ps at FF in both orders. So
+load_stage now takes the script that annotates a stage's parasitics, runs it
+before the SDC and again after it (for set_load), and the tree's repair,
+global route, the ECO and the Vt recovery pass theirs.
+
+Run eco-test read fp-5's routed database with that ECO script up to its
+reroute (8 threads): the repair found 278 hold endpoints, inserted 66 hold
+buffers and ended with in_data[56] at +5.08 ps at FF in the flow's mode, the
+hold margin.
+
+Slew at interp_data[97]
+-----------------------
+
+The 15 slew pins lie on one net, interp_data[97]: an INVx1 in
+u_farrow/g_output[9] at (176, 4) um that drives an AND2 beside it and three
+u_ted_loop gates at (81, 3) um, 95 um along the south edge. On the route's
+extraction, which the ECO repairs on, its far pin read 288.5 ps at SS, under
+the ECO's 5% margin (304 ps); the ECO's full reroute took its wire from 15.6
+to 20.6 fF and the pin to 371.9 ps. The ECO's slew margin is now 20%. In run
+eco-test that repair found 107 nets under the margin, resized 39 cells and
+inserted 142 buffers on 77 nets, and no pin was over the limit after it.
+
+Setup after the reroute
+-----------------------
+
+The one setup miss of fp-5b (-4.8 ps) came from the ECO's reroute, after
+its repair. The Vt recovery stage reads the extraction of the final wires,
+so it now first swaps the cells of each path under 5 ps that are not SLVT to
+the SLVT cell of the same footprint, which moves no wire. Run vt-up ran that
+stage on fp-5b's ECO database and sign-off's extraction of it (4 threads):
+
+.. code-block:: text
+
+   Setup Vt swap: setup -4.75 ps, TNS -4.8 ps, hold -11.66 ps before
+   Setup Vt swap: round 1, 2 cells, setup 9.30 ps, TNS 0.0 ps, hold -11.66 ps
+   Vt recovery: round 1, 28133 of 127301 cells SLVT (22.10%), 27600 candidates
+
+The hold figure of that session is fp-5b's own shift miss, now read with the
+reference that sign-off uses.
+
 Not checked
 -----------
 
 - fp-5's routed database before the ECO was not given to sign-off's routing
   check (24 minutes a run).
-- The slew misses in u_ted_loop and the hold misses at scan_in were not
-  traced to a cause.
 - Run fp-5-route gave sign-off's drc check the fill and GDS of fp-5's
   database before the ECO, and it passed; its routing check was not read.
