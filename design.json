@@ -74,6 +74,7 @@
       "+test=tone_step",
       "+test=gaps",
       "+test=reset_dsp",
+      "+test=reload",
       "+test=reset_apb",
       "+test=reset_ref",
       "+test=reset_min",

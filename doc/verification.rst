@@ -253,8 +253,10 @@ random start is ``+verilator+rand+reset+2 +verilator+seed+N``.
        model's values after reset, and no output without input. Eight dsp
        resets of 4 to 7 cycles in tag traffic: ``out_valid`` stays low, the
        first output is 0 from the cleared window, and the first word
-       accepted is the one sampled in the cycle in which the reset ended,
-       within 7 apb cycles of the release. Status reads during the reset end
+       accepted is the one sampled in the cycle in which the reset ended. The
+       reset must end no earlier than 26 edges after the release and no
+       later than one edge after a reload 4 apb cycles after the release.
+       Status reads during the reset end
        in their first access cycle with ``apb_pslverr`` and data 0. Then 1,
        2, 3 and 4 writes of DELAY_INIT before or during a dsp reset, each
        read back as DELAY, and DEPTH written during a reset. Nine dsp resets
@@ -263,11 +265,19 @@ random start is ``+verilator+rand+reset+2 +verilator+seed+N``.
        frequency tracking on: PHASE must then read the angle of the first
        record after the reset (the bench computes it from the tag word with
        the detector and CORDIC arithmetic of the specification), and
-       TONE1_AMP and TONE2_AMP must read 0. Twelve dsp resets at D 1 with a
-       DELAY_INIT write during each, alternating the integer offset between
-       2 and 3: every word accepted after the reset must leave with the
-       written offset
+       TONE1_AMP and TONE2_AMP must read 0
      - R4, R5, R6
+   * - ``test=reload``
+     - 44 dsp resets at D 1 with a DELAY_INIT write during each, alternating
+       the integer offset between 2 and 3. The pin rises 0 to 43 dsp cycles
+       after the write has ended, which spans the 4 apb cycles in which the
+       reload comes, so the release meets every phase of the reload
+       transfers that the APB side repeats while the dsp side waits. The
+       first of them then loads before the 24th quiet edge in some trials
+       and after it in others. Every word accepted after the reset must
+       leave with the written offset, and the reset must end within the
+       bounds of ``test=reset_dsp``
+     - R18, R20
    * - ``test=reset_apb``
      - Register map: reset values, reserved bits, byte address bits, writes
        to read-only registers and accesses to unlisted addresses end with
@@ -325,9 +335,10 @@ random start is ``+verilator+rand+reset+2 +verilator+seed+N``.
 Results
 -------
 
-Sign-off's bench check (``--only design,bench``) on the RTL, model and cases
-of this change, with the simulation times of its logs (the machine was
-shared, so the times vary by a factor of two between runs):
+Sign-off's bench check (``signoff run signoff/vireo_tr.toml --only
+lock,design,bench,mutants,coverage``) on the RTL of commit 322873e with this
+bench, with the simulation times of its logs (the machine was shared, so the
+times vary by a factor of two between runs):
 
 .. list-table::
    :header-rows: 1
@@ -339,43 +350,47 @@ shared, so the times vary by a factor of two between runs):
    * - ``test=workload``
      - pass
      - 14,619
-     - 0.14 s
+     - 0.08 s
    * - ``test=lock``
      - pass
      - 41,740
-     - 0.43 s
+     - 0.24 s
    * - ``test=feedforward``
      - pass
      - 18,259
-     - 0.27 s
+     - 0.13 s
    * - ``test=tone_step``
      - pass
-     - 21,919
-     - 0.30 s
+     - 23,967
+     - 0.16 s
    * - ``test=gaps``
      - pass
      - 7,495
-     - 0.09 s
+     - 0.04 s
    * - ``test=reset_dsp``
      - pass
-     - 23,597
-     - 0.23 s
+     - 19,036
+     - 0.09 s
+   * - ``test=reload``
+     - pass
+     - 15,739
+     - 0.10 s
    * - ``test=reset_apb``
      - pass
      - 17,409
-     - 0.15 s
+     - 0.09 s
    * - ``test=reset_ref``
      - pass
      - 16,721
-     - 0.23 s
+     - 0.16 s
    * - ``test=reset_min``
      - pass
      - 28,136
-     - 0.19 s
+     - 0.12 s
    * - ``test=collisions``
      - pass
      - 29,337
-     - 0.32 s
+     - 0.18 s
 
 .. list-table::
    :header-rows: 1
@@ -459,18 +474,50 @@ the RTL and running the phase against it:
   within three dsp_clk edges. ``test=reset_apb`` now checks the statement
   behind the flag, and it fails on a flag that an APB reset does not clear.
 
-Sign-off's mutants check on the RTL, model and cases of this change caught
-29 of 30 mutants over all modules (96.7%) and 19 of 20 in control logic
-(95%), with 3 more proved equivalent, in 406 s on 2 threads. The survivors
-are the reload flag above and ``reload_loaded`` inverted where the reload
-ends the dsp reset. That mutant ends a reset whose reload came before the
-24th quiet edge only with a later reload, which the APB side sends again
-while the reload request is raised. The bench bounds the end of a dsp reset
-only from above, at 7 apb cycles after the pin rose, so the later end passes.
+Sign-off's mutants check of run fp-5b caught 29 of 30 mutants over all
+modules (96.7%) and 19 of 20 in control logic (95%). Its survivors were the
+reload flag above and ``reload_loaded`` inverted where the reload ends the
+dsp reset. That mutant ends a reset whose first reload loads before the 24th
+quiet edge only with a later reload, which the APB side sends again while the
+reload request is raised, and it ends a reset whose first reload comes after
+the 24th edge without any reload. The bench then bounded the end of a dsp
+reset only from above, at 7 apb cycles after the pin rose, and every release
+of its DELAY_INIT trials met a reload before the 24th edge, so both cases
+passed.
+
+The end of every dsp reset in ``test=reset_dsp`` and ``test=reload`` is now
+held to the specification's bounds (Resets): no earlier than 26 edges after
+the release, and one edge after the reload, which comes within 4 apb_clk
+cycles of the release. ``test=reload`` moves the release over those 4 apb
+cycles. With the mutation applied by hand to a copy of the RTL, the reset
+ended 47 to 58 edges after the release in 18 of the 44 trials of
+``test=reload``, and in 2 trials (pin released 18 and 19 cycles after the
+write) it ended without a reload, so the first words left at the old offset.
+``test=reset_dsp`` failed in 3 of its 8 mid-traffic resets (55 to 58 edges).
+On the RTL both runs pass from zero, all-ones and random starts
+(``+verilator+rand+reset+0``, ``1`` and ``2``), and a reset ended 26 to 34
+edges after the release. The lower bound fails on a copy of the RTL with
+RELOAD_HOLD at 12, where resets ended 14 to 25 edges after the release.
+
+The sign-off run of the table above caught 29 of 30 mutants over all
+modules (96.7%) and 20 of 20 in control logic (100%), with 3 more proved
+equivalent, in 413 s on 2 threads. ``reload_loaded`` is caught in
+``test=reset_dsp``. The reload flag is the one survivor. No phase is written
+for it, because the specification states no behaviour at the ports that it
+changes. The flag differs from the RTL's only while a transfer is pending at
+the end of an APB reset. The minimum APB reset of 4 edges lets the
+acknowledge of the transfer that the reset starts return by the fourth edge,
+and the dsp side loads that transfer within three dsp_clk edges, before the
+flag can change, at any dsp_clk faster than 0.75 times apb_clk. Before the
+APB reset takes hold at power-up the flag of the RTL is random as well, and
+the 24-edge wait discards a reload that it carries. Applied by hand to a
+copy of the RTL, the mutant also passed every run from zero, all-ones and
+random starts. Coverage reached 97.9% of the lines and 96.8% of the
+branches.
 
 In ``test=workload`` every configuration write and every status read took 4
 apb cycles. In ``test=reset_dsp`` the first word was accepted 28 to 33 dsp
-cycles after the reset pin rose.
+cycles after the reset pin rose, and in ``test=reload`` 28 to 36.
 
 Four-state simulation
 ---------------------
@@ -503,9 +550,9 @@ The cases are generated from the project root, in about 20 s on 2 cores::
    python3 model/gen_cases.py --jobs 2
 
 The sign-off bench check (``make bench``) builds and runs the bench with the
-ten runs listed in the design description, ``+test=workload``,
+eleven runs listed in the design description, ``+test=workload``,
 ``+test=lock``, ``+test=feedforward``, ``+test=tone_step``, ``+test=gaps``,
-``+test=reset_dsp``, ``+test=reset_apb``, ``+test=reset_ref``,
+``+test=reset_dsp``, ``+test=reload``, ``+test=reset_apb``, ``+test=reset_ref``,
 ``+test=reset_min`` and ``+test=collisions``. By hand, with the RTL files of
 the design description in their order::
 
@@ -527,7 +574,4 @@ What is not checked
 - Frequency tracking of tone 2, and of tone 1 at other amplitudes, signal
   levels and steps than those of the specification's tracking bounds. Tone
   2 is compared with the model only.
-- The lower bound of the time from the release of a dsp reset to its end.
-  ``test=reset_dsp`` prints the time for each of its resets and fails only
-  above 7 apb cycles.
 - A dsp_clk slower than apb_clk. The bench runs the functional periods only.

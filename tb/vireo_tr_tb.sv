@@ -53,6 +53,8 @@ module vireo_tr_tb;
   localparam int STATUS_WINDOW = 110;     // dsp cycles in which a scheduled status read must end
   localparam int APB_TIMEOUT = 40;        // apb cycles
   localparam int RESET_MIN = 4;
+  localparam int RESET_END_MIN = 26;      // dsp edges from the release of a dsp reset to its earliest end
+  localparam int RELOAD_APB_CYCLES = 4;   // apb cycles from the release in which the reload comes
 
   // CASE STORAGE
   localparam int MAX_STIM = 16384;
@@ -1104,6 +1106,7 @@ module vireo_tr_tb;
       "tone_step":    test_tone_step();
       "gaps":         test_gaps();
       "reset_dsp":    test_reset_dsp();
+      "reload":       test_reload();
       "reset_apb":    test_reset_apb();
       "reset_ref":    test_reset_ref();
       "reset_min":    test_reset_min();

@@ -378,6 +378,27 @@
   endtask
 
   // DSP RESET
+  // The end of a dsp reset, seen from the first word accepted after it. The
+  // release is the second edge after the pin rose. The reset ends no earlier
+  // than RESET_END_MIN edges after the release, and one edge after the
+  // reload, which comes within RELOAD_APB_CYCLES of the release. The first
+  // word is sampled at the edge after the end.
+  task automatic check_reset_end(input int rise_stamp, input int accept, input string what);
+    int release_edge;
+    int earliest;
+    int latest;
+    release_edge = rise_stamp + 2;
+    earliest = release_edge + RESET_END_MIN + 1;
+    latest = release_edge + int'($ceil(real'(RELOAD_APB_CYCLES) * apb_period_ns / dsp_period_ns)) + 2;
+    if (latest < earliest) latest = earliest;
+    if (accept < earliest)
+      fail($sformatf("%s: the dsp reset ended %0d edges after the release, earlier than %0d",
+                     what, accept - 1 - release_edge, RESET_END_MIN));
+    if (accept > latest)
+      fail($sformatf("%s: the dsp reset ended %0d edges after the release, later than a reload %0d apb cycles after it allows",
+                     what, accept - 1 - release_edge, RELOAD_APB_CYCLES));
+  endtask
+
   task automatic test_reset_dsp();
     logic [31:0] data;
     bit slverr;
@@ -449,12 +470,7 @@
       accept = log_stamp[first] + 1 - SAMPLE_LATENCY - 40;
       note($sformatf("trial %0d: pin low %0d cycles, first word accepted %0d cycles after the pin rose",
                      trial, rise_stamp - fall_stamp, accept - (rise_stamp + 1)));
-      if (accept < rise_stamp + 3)
-        fail($sformatf("trial %0d: a word was accepted %0d cycles after the pin rose, before the synchronizer released",
-                       trial, accept - (rise_stamp + 1)));
-      if (accept > rise_stamp + 3 + int'(7.0 * apb_period_ns / dsp_period_ns))
-        fail($sformatf("trial %0d: the dsp reset ended %0d cycles after the pin rose, later than the reload allows",
-                       trial, accept - (rise_stamp + 1)));
+      check_reset_end(rise_stamp, accept, $sformatf("trial %0d", trial));
       if (log_word[first][159:0] !== '0)
         fail($sformatf("trial %0d: the first output after a dsp reset is %h, expected 0 from the cleared window",
                        trial, log_word[first][159:0]));
@@ -527,45 +543,6 @@
     tags_stop();
     repeat (120) @(negedge dsp_clk);
 
-    // A DELAY_INIT write during a dsp reset reaches the dsp side by the
-    // reload, so it must be in effect from the first word accepted after the
-    // reset. At D 1 a word meets the distribution register five edges after
-    // it was accepted, so a reset that ended before the reload would show in
-    // the integer offset of the first words. The release moves against the
-    // reload transfers, which the APB side repeats while the dsp side waits.
-    phase_name = "write_in_reset";
-    tag_config(1, 32'h0060_0000);
-    tags_start();
-    for (int trial = 0; trial < 12; trial++) begin
-      int k_new;
-      k_new = 2 + trial % 2;
-      repeat (60) @(negedge dsp_clk);
-      log_clear();
-      @(negedge dsp_clk);
-      dsp_rst_n = 1'b0;
-      fall_stamp = dsp_edge;
-      apb_write(ADDR_DELAY_INIT, k_new << 21);
-      repeat (trial) @(negedge dsp_clk);
-      dsp_rst_n = 1'b1;
-      rise_stamp = dsp_edge;
-      repeat (200) @(negedge dsp_clk);
-      first = log_index_after(fall_stamp + 2);
-      if (first >= log_count - 8) begin
-        fail($sformatf("trial %0d: too few outputs after the dsp reset", trial));
-        continue;
-      end
-      accept = log_stamp[first] + 1 - SAMPLE_LATENCY - 1;
-      note($sformatf("trial %0d: first word accepted %0d cycles after the pin rose", trial, accept - (rise_stamp + 1)));
-      if (accept > rise_stamp + 3 + int'(7.0 * apb_period_ns / dsp_period_ns))
-        fail($sformatf("trial %0d: the dsp reset ended %0d cycles after the pin rose, later than the reload allows",
-                       trial, accept - (rise_stamp + 1)));
-      tag_accept_from = accept;
-      check_tag_outputs(first, log_count, k_new, 1, $sformatf("DELAY_INIT written during dsp reset %0d", trial), worst, checked);
-      if (checked < 100) fail($sformatf("trial %0d: %0d words after the reset, expected more", trial, checked));
-    end
-    tags_stop();
-    repeat (120) @(negedge dsp_clk);
-
     // odd and even numbers of writes before the reset, and writes during it
     phase_name = "reload";
     tags_start();
@@ -594,6 +571,55 @@
     tags_stop();
     repeat (120) @(negedge dsp_clk);
     tag_latency_check(52, 3, "DEPTH written during a dsp reset");
+  endtask
+
+  // RELOAD WAIT
+  task automatic test_reload();
+    int fall_stamp;
+    int rise_stamp;
+    int first;
+    int accept;
+    int worst;
+    int checked;
+
+    // A DELAY_INIT write during a dsp reset reaches the dsp side by the
+    // reload, so it must be in effect from the first word accepted after the
+    // reset. At D 1 a word meets the distribution register five edges after
+    // it was accepted, so a reset that ended before the reload would show in
+    // the integer offset of the first words. The release moves in steps of
+    // one dsp cycle over RELOAD_APB_CYCLES, so that it meets every phase of
+    // the reload transfers, which the APB side repeats while the dsp side
+    // waits. The first reload after the release then comes before the 24th
+    // quiet edge in some trials and after it in others.
+    phase_name = "write_in_reset";
+    tag_config(1, 32'h0060_0000);
+    tags_start();
+    for (int trial = 0; trial < int'(real'(RELOAD_APB_CYCLES) * apb_period_ns / dsp_period_ns); trial++) begin
+      int k_new;
+      k_new = 2 + trial % 2;
+      repeat (60) @(negedge dsp_clk);
+      log_clear();
+      @(negedge dsp_clk);
+      dsp_rst_n = 1'b0;
+      fall_stamp = dsp_edge;
+      apb_write(ADDR_DELAY_INIT, k_new << 21);
+      repeat (trial) @(negedge dsp_clk);
+      dsp_rst_n = 1'b1;
+      rise_stamp = dsp_edge;
+      repeat (200) @(negedge dsp_clk);
+      first = log_index_after(fall_stamp + 2);
+      if (first >= log_count - 8) begin
+        fail($sformatf("trial %0d: too few outputs after the dsp reset", trial));
+        continue;
+      end
+      accept = log_stamp[first] + 1 - SAMPLE_LATENCY - 1;
+      note($sformatf("trial %0d: first word accepted %0d cycles after the pin rose", trial, accept - (rise_stamp + 1)));
+      check_reset_end(rise_stamp, accept, $sformatf("trial %0d", trial));
+      tag_accept_from = accept;
+      check_tag_outputs(first, log_count, k_new, 1, $sformatf("DELAY_INIT written during dsp reset %0d", trial), worst, checked);
+      if (checked < 100) fail($sformatf("trial %0d: %0d words after the reset, expected more", trial, checked));
+    end
+    tags_stop();
   endtask
 
   // APB RESET
