@@ -1,6 +1,107 @@
 Closure pass
 ============
 
+Run ``fp-6`` is ``make signoff`` in a fresh clone of commit 322873e placed
+beside the checkout, with an empty build folder and 12 threads. It ran
+uninterrupted from synthesis to the last of our own checks in 2 h 23 min
+(09:10 to 11:34 UTC) and ended with exit status 0. It carries the three
+fixes below (reference register, ECO slew margin, setup Vt swap) on top of
+fp-5's flow.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 371 s
+   PASS  electrical   13 of 13 items passed, 368 s
+   PASS  routing      6 of 6 items passed, 866 s
+   PASS  drc          3 of 3 items passed, 753 s
+   PASS  lvs          7 of 7 items passed, 391 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS vireo_tr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Our own checks all passed in the same run: the IR map (VDD 1.61%, VSS
+1.57%), the clock report at SS and FF in both modes, the cell mix, the scan
+flush of all 8 chains and the setup histogram (no failing endpoint).
+Excerpts are in runs/fp_6_reports.txt.
+
+.. list-table:: fp-5b against fp-6 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - fp-5b
+     - fp-6
+   * - setup at SS, func
+     - -4.8 ps (1 endpoint)
+     - +7.7 ps (u_ted_loop/error[12] to u_loop_filter/integral_step[21])
+   * - hold at FF, func and shift
+     - -7.2 ps and -13.0 ps
+     - +1.7 ps (u_input_stage/write_data[97] to an estimator SI)
+   * - hold at TT, func and shift
+     - -1.3 ps and -12.8 ps
+     - +6.8 ps
+   * - hold at SS
+     - -8.5 ps in shift
+     - +11.9 ps
+   * - slew at SS
+     - 15 pins at 371.9 ps
+     - no pin over, worst 277.3 ps
+   * - clock-pin slew at TT
+     - 53.1 ps
+     - 53.2 ps
+   * - port skew, dsp_clk at SS
+     - 27.2 ps
+     - 27.7 ps
+   * - dsp_clk mean arrival, SS and FF
+     - 327.0 and 199.8 ps
+     - 327.3 and 200.0 ps
+   * - placed cells
+     - 127,301
+     - 127,617
+   * - wire length
+     - 631,780 um
+     - 632,143 um
+   * - power at the workload, TT
+     - 102.5 mW
+     - 102.6 mW
+   * - IR drop, VDD and VSS
+     - 1.61% and 1.57%
+     - 1.61% and 1.57%
+   * - SLVT share after the Vt recovery
+     - 22.10%
+     - 21.99%
+
+Stage slacks of fp-6 (flow's own figures, both corners): 10.7 ps setup and
+2.4 ps hold after the tree's repair, -18.1 ps and 0.6 ps at global route,
++5.5 ps and -6.1 ps on sign-off's extraction of the route before the ECO,
++7.7 ps and +1.7 ps on the extraction of the ECO's reroute, where the setup
+Vt swap found no path under its 5 ps margin. The ECO's repair found 102
+slew nets under its 20% margin (132 buffers) and 146 hold endpoints (119
+hold buffers). The reroute took the hold margin of 5 ps down to 1.7 ps at FF.
+
+Record and views of fp-6
+------------------------
+
+Run fp-6-record is sign-off from the checkout at commit 9d48aab, whose bench
+adds ``test=reload``, on fp-6's database (``-D flow`` to fp-6's build,
+``--record``, 10 threads). It ended in SIGNOFF PASS with 28 checks passing
+and the record written, and its figures equal fp-6's. The new bench passed
+on the RTL (16 of 16) and on fp-6's netlists (gatesim 22 of 22), and the
+mutants check caught 20 of 20 control mutants.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 587 s
+   PASS  mutants      2 of 2 items passed, 922 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vireo_tr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make views`` and ``make handoff`` then ran on fp-6's final database and
+sign-off's extraction (3 threads): the four timing models, each in a
+session of its own, the abstract, the netlist, both SPEF files and the SDC
+of each mode, and the views check ended in VIEWS CHECK PASS.
+
+Run fp-5
+--------
+
 Run ``fp-5`` is ``make signoff`` in a fresh clone of commit b0a4fcb placed
 beside the checkout, so that sign-off compared the lock, with an empty build
 folder and 12 threads. It ran uninterrupted from synthesis to the last of our
@@ -9,8 +110,8 @@ batch, the synthesis script, the centred bump array and denser grid, the
 clock trees built to a slew target, the repair sequences and the flow's
 minimum input delay for shift.
 
-Verdict
--------
+Verdict of fp-5
+~~~~~~~~~~~~~~~
 
 Sign-off ended in SIGNOFF FAIL with 23 checks passing. Of the items that
 fp-4 missed, ir, clocks, rtl, setup at the placement and tree stages, the
@@ -232,3 +333,10 @@ Not checked
   check (24 minutes a run).
 - Run fp-5-route gave sign-off's drc check the fill and GDS of fp-5's
   database before the ECO, and it passed; its routing check was not read.
+- fp-6 signs off with 1.7 ps of hold at FF and 7.7 ps of setup at SS. The
+  ECO repairs hold to 5 ps on the route's extraction, and its reroute took
+  3.3 ps of that, so a change that moves the reroute more could reopen hold
+  at FF. No run with a larger ECO hold margin was made.
+- The flow's two-corner session picks one reference register for SS and FF
+  together, where sign-off picks one a corner. In run ref-order the two
+  differed by 1.4 ps of hold; fp-6 was not measured for it.

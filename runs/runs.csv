@@ -33,3 +33,10 @@ fp-5 grt,b0a4fcb,global route and repair (global-route parasitics),-13.8,-0.069,
 fp-5,b0a4fcb (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks (extracted parasitics); SIGNOFF FAIL,-4.8,-0.005,-13.0,0,42710 router violations after the ECO's extraction,17079 cells + 3652 macros,127301
 fp-5-route,b0a4fcb scripts on fp-5's 5_2_route.odb,fill; GDS (no joined path in the stream); sign-off drc PASS,-,-,-,-,-,-,-
 fp-5b,b0a4fcb resumed at the ECO with 72b4f67; sign-off from 678b696,ECO; Vt recovery on sign-off's extraction; GDS; whole sign-off run (--record) and own checks; SIGNOFF OPEN,-4.8,-0.005,-13.0,0,0,17079 cells + 3652 macros,127301
+ref-order,5a86c29 (flow mode) on fp-5b's final.odb and sign-off's extraction,timing only: SDC read before and after the parasitics; shift hold at in_data[86] FF +4.43 and -11.66 ps,-,-,-11.66,-,-,-,-
+vt-up,322873e Vt recovery stage on fp-5b's 5_3_eco.odb and sign-off's extraction,setup Vt swap (2 cells) and Vt recovery,9.3,0.0,-11.66,-,-,-,127301
+eco-test,322873e ECO on fp-5's 5_2_route.odb up to its reroute,ECO repair: 142 slew buffers; 66 hold buffers; flow-mode hold at in_data +5.08 ps FF,9.18,0.0,5.0,-,-,-,-
+fp-6 cts,322873e,clock trees and repair (placement parasitics),10.7,0.0,2.4,-,-,-,-
+fp-6 grt,322873e,global route and repair (global-route parasitics),-18.1,-0.125,0.6,0,-,-,-
+fp-6,322873e (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks (extracted parasitics); SIGNOFF PASS,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
+fp-6-record,9d48aab on fp-6's database (sign-off --record),whole sign-off run with the bench of 9d48aab; SIGNOFF PASS; record written,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
