@@ -160,7 +160,7 @@ a run record under runs/. A row whose test has not run yet says so.
      - moderate
      - The datapath stays in reset until the first reload, and that moment is
        the end of the dsp reset.
-     - bench run ``reset_dsp``
+     - bench runs ``reset_dsp`` and ``reload``
    * - R19
      - An asynchronously cleared reset synchronizer changes its output at any
        time, which violates setup and hold of every synchronous-reset
@@ -182,7 +182,7 @@ a run record under runs/. A row whose test has not run yet says so.
        discarded, and the dsp reset waits for the reload after the APB reset
        (specification, Resets).
      - bench runs ``reset_min`` (words driven from power-up until the APB
-       reset ends), ``reset_dsp`` and ``reset_apb``, and the crossing unit
+       reset ends), ``reset_dsp``, ``reload`` and ``reset_apb``, and the crossing unit
        bench's power-ups from random and all-ones states
    * - R21
      - The worst setup path of run fp-4 at SS (-81 ps) starts at the GA
@@ -195,7 +195,7 @@ a run record under runs/. A row whose test has not run yet says so.
        and the amplitude update takes two edges: the shifted sums are
        registered, then added and saturated. L_EST becomes 25 and D_MIN 279.
      - estimator unit bench and the bench cases ``ff_dmin`` (D = 279) and
-       ``ff_below``. Setup at SS on the new RTL comes with the next flow run
+       ``ff_below``. Setup at SS on the new RTL: +7.7 ps in run fp-6
    * - R22
      - In the model's tone_step case at FS 6, TONE1_OMEGA at the programmed
        frequency climbed 6 steps in 9 windows, and after a 64-step (269 kHz)

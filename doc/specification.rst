@@ -809,6 +809,22 @@ than 24 bits is split over two stages.
 - The accumulator recursion holds one 24-bit add and the clamp; the
   distribution register then reaches the four lanes over about 130 um.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Every hold repair works to 5 ps at FF. The ECO repairs on sign-off's
+extraction of the route and then routes every signal net again, which took
+3.3 ps of that margin in run fp-6. The ECO repairs slew to 20% under the
+320 ps limit, because the reroute lengthened the longest such net by a
+third of its wire (interp_data[97], 288.5 to 371.9 ps in run fp-5b). After
+the reroute only footprint-preserving Vt swaps are made, on the extraction of
+the final wires, and they lift every path under 5 ps of setup slack.
+
+Port budgets count from a reference register near the mean clock arrival,
+which the SDC picks when it is read. Every stage after the tree therefore
+annotates its parasitics before it reads the SDC, so that it times the
+ports against the register that sign-off picks.
+
 Clock schedule
 ~~~~~~~~~~~~~~
 

@@ -534,13 +534,19 @@ first valid word on, since it holds), and when the run did not produce 1,000
 output words, 18 APB transfers and 2 steering transfers. ``make xprop``
 (``tests/xprop/xprop.mk``) builds and runs it.
 
-The run fails on the current RTL. No APB transfer ends and the dsp datapath
-never leaves reset. The request and acknowledge flops of the crossings are
-never reset, as the specification's Crossings section requires, so in a
-four-state simulator they stay X. The pending compare is then X, and it
-reaches the enable of the APB bank's clock gate, the shadow registers and
-``apb_pready``. The run can pass only once those flops get a known value
-after reset in four-state simulation.
+On the RTL of commit 9d48aab the run passes with 2,977 output words, 18 APB
+transfers and 13 steering transfers (``make xprop``). It failed on the RTL
+at commit 2d4f5fc, whose request and acknowledge flops of the crossings had
+no reset: they stayed X in the four-state simulator, no APB transfer ended
+and the dsp datapath never left reset.
+
+Sign-off's run fp-6-record (``signoff run signoff/vireo_tr.toml --record``
+from commit 9d48aab on the database of run fp-6) ran this bench on the RTL
+and on fp-6's netlists. The bench check passed 16 of 16 items and the
+gatesim check 22 of 22, every run from a random start on the synthesized
+and the final netlist. The mutants check caught 29 of 30 mutants over all
+modules (96.7%) and 20 of 20 in control logic (100%), and coverage stayed
+at 97.9% of lines and 96.8% of branches.
 
 Running
 -------

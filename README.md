@@ -8,67 +8,61 @@ together. It is one flat block, `vireo_tr`, in ASAP7 at SS, 0.63 V, 100 C,
 with ten SRAM macros, three clocks (dsp_clk, apb_clk and ref_clk) and two
 modes (func and shift).
 
-![Routed vireo_tr, run fp-5](runs/fp_5_final.png)
+![Routed vireo_tr, run fp-6](runs/fp_6_final.png)
 
-Routed block of run fp-5: estimator pink, interpolator violet, look-ahead
+Routed block of run fp-6: estimator pink, interpolator violet, look-ahead
 detector dark blue, loop detector olive, delay line green, APB registers blue,
 loop filter cyan, macros grey.
 
-**Status: not signed off; release 1.0 is not made.** Run fp-5 is `make
-signoff` in a clean clone of commit b0a4fcb beside the checkout, uninterrupted
-from synthesis to our own checks (runs/flow_closure.rst). Its ECO's
-in-session extraction damaged the routed database (42,710 router violations,
-15 M2 paths lost in the GDS, DRC and LVS failing), so sign-off ended in
-SIGNOFF FAIL. Run fp-5b resumed fp-5 at its ECO with commit 72b4f67, which
-takes the extraction out of the ECO, and sign-off of its database from this
-checkout (with `--record`) ends in SIGNOFF OPEN: 26 checks pass, and slack and electrical fail only on pending items. Routing, DRC, LVS, setup
-within 5 ps, IR drop, the clock trees, the rtl check, the SLVT share and the
-accumulator arrival pass or are within 5 ps. What stays open, each in
-signoff/pending with its figure: hold in shift at the sample inputs
-(-13.0 ps), hold at scan_in in func (-7.2 ps), 15 slew pins at 372 ps and
-one setup endpoint at -4.8 ps. Our own checks all pass on fp-5b.
+**Status: signed off.** Run fp-6 is `make signoff` in a clean clone of
+commit 322873e beside the checkout, uninterrupted from synthesis to our own
+checks in 2 h 23 min, and it ends in **SIGNOFF PASS** (29 checks pass; frozen,
+antenna, rebuilt, levels and faults have nothing to judge). Every check of
+our own passes in the same run (runs/flow_closure.rst, excerpts in
+runs/fp_6_reports.txt).
+The record run fp-6-record, sign-off from commit 9d48aab on fp-6's database,
+also ends in SIGNOFF PASS and wrote runs/signoff.csv. Release 1.0 is made
+once sign-off's release bars pass on the same database.
 
 ## Targets and results
 
-Figures of run fp-5b, which is run fp-5 (commit b0a4fcb) resumed at its ECO
-with commit 72b4f67, signed off from the checkout at commit 678b696 (runs/flow_closure.rst,
-excerpts in runs/fp_5_reports.txt), against fp-4, the previous full run.
-Every figure but routing, DRC and LVS equals fp-5's.
+Figures of run fp-6 (commit 322873e), from its sign-off run and our own
+checks, against fp-5b, the best database before it.
 
-| target | limit | measured in fp-5b | fp-4 |
+| target | limit | measured in fp-6 | fp-5b |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8 | 8 |
 | sample latency beyond the depth | 16 cycles | 15 | 15 |
 | loop latency | 22 cycles | 18 (at the pins) | 18 |
 | lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | same |
-| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.051, 0.119 |
-| frequency tracking | within 4 steps of the tone | 2 steps held, 2 steps after a step | drifted |
-| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.6% and 96.4% |
-| mutants | 85% of 30, 70% of 20 control | 96.7% and 95% | 90% and 95% |
-| gate-level bench | every run from random starts | 20 of 20 | 20 of 20 |
-| size | about 50,000 cells | 115,769 logic cells, 127,301 placed | 105,247 and 120,437 |
-| setup at SS, extracted | 0 | -4.8 ps on 1 endpoint | -81.1 ps over 605 |
-| hold, extracted | 0 at SS, TT and FF | func -7.2 ps (FF, 4 scan_in to SI); shift -13.0 ps (FF, 124 in_data inputs) | +2.7 ps; -4.1 ps |
-| slew at SS | 320 ps | 15 pins at 372 ps in u_ted_loop | no pin over |
-| port skew (sign-off) | 45.5 ps from the mean | 27.2 ps | 43.8 ps |
-| clock-pin slew at TT | 60 ps | 53.1 ps | 64.3 ps |
-| dsp_clk insertion, offsets aside | 350 ps | 327.0 ps at SS, 199.8 ps at FF | 324.2 and 190.9 ps |
-| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.3 to -76.0 ps, estimator -101.4 to -100.8 ps at SS; -45.9 to -37.8 and -56.9 to -56.6 ps at FF | pass |
-| accumulator loop arrival | 0 within 25 ps | +9.8 to +12.0 ps at SS | +13.9 to +27.6 ps |
-| skew, own count | 80 ps | dsp_clk port registers 50.3 ps, apb_clk 22.5 ps, ref_clk 4.2 ps at SS | 61.3, 18.9, 2.8 ps |
-| hold-buffer area | under 8% of cell area | 1.19% (2,796 buffers) | 1.76% |
-| SLVT share | 25% of cells | 22.10% | 25.14% |
-| static IR drop per rail | 2% | VDD 1.61%, VSS 1.57% at 102.5 mW (54.5 mW in macros at their Liberty power) | 6.64% and 5.76% |
-| routing | no violation, no overflow | 0 router violations, no overflow, 0 paths lost in the GDS (fp-5: 42,710 router violations after the ECO's extraction) | 0 |
-| DRC and LVS | clean | DRC and LVS pass (fp-5 failed both) | clean |
+| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | same |
+| frequency tracking | within 4 steps of the tone | 2 steps held, 2 steps after a step | same |
+| RTL coverage | 90% lines and branches | 97.9% and 96.8% | same |
+| mutants | 85% of 30, 70% of 20 control | 96.7% and 95%; 96.7% and 100% with the bench of commit 9d48aab (run fp-6-record) | 96.7% and 95% |
+| gate-level bench | every run from random starts | 20 of 20; 22 of 22 with the bench of commit 9d48aab | 20 of 20 |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 115,769 and 127,301 |
+| setup at SS, extracted | 0 | +7.7 ps | -4.8 ps on 1 endpoint |
+| hold, extracted | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF, both modes | func -7.2 ps; shift -13.0 ps |
+| slew at SS | 320 ps | no pin over, worst 277.3 ps | 15 pins at 372 ps |
+| port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | 27.2 ps |
+| clock-pin slew at TT | 60 ps | 53.2 ps | 53.1 ps |
+| dsp_clk insertion, offsets aside | 350 ps | 327.3 ps at SS, 200.0 ps at FF | 327.0 and 199.8 ps |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | similar |
+| accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | +9.8 to +12.0 ps |
+| skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | 50.3, 22.5, 4.2 ps |
+| hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | 1.19% |
+| SLVT share | 25% of cells | 21.99% | 22.10% |
+| static IR drop per rail | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW (54.5 mW in macros at their Liberty power) | same |
+| routing | no violation, no overflow | 0 router violations, no overflow, 0 of 128,144 nets open | same |
+| DRC and LVS | clean | DRC and LVS pass | same |
 | die area | 35,657 um2 | 35,656.8 um2 | same |
-| starting utilization | 53% at sizing | 56.4% of the fixed core | 52.6% |
+| starting utilization | 53% at sizing | 56.4% of the fixed core | same |
 | scan | 8 chains, flush through every chain | 8 of 8 | 8 of 8 |
-| RTL against the final netlist | sign-off rtl | passes | failed |
+| RTL against the final netlist | sign-off rtl | passes | passes |
 
 The run records in runs/ give the settings and the reports behind each
-figure: runs/flow_closure.rst (run fp-5), one record for each class of the
-closure (runs/synth_adders.rst, runs/synth_registers.rst,
+figure: runs/flow_closure.rst (runs fp-5, fp-5b and fp-6), one record for
+each class of the closure (runs/synth_adders.rst, runs/synth_registers.rst,
 runs/clock_closure.rst, runs/setup_closure.rst, runs/vt_recovery.rst,
 runs/ir_closure.rst, runs/placement_closure.rst), and the earlier passes
 (runs/flow_clean_pass.rst, runs/flow_first_pass.rst). runs/runs.csv is the
@@ -113,7 +107,7 @@ Closed:
   findings R1 to R22 and the test or run that covers each.
 - RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
   (model/vtr/), unit benches for each unit, and the independent top-level
-  testbench with ten runs (tb/), cases from the model (tests/cases/).
+  testbench with eleven runs (tb/), cases from the model (tests/cases/).
 - A four-state Icarus run in which no control output is unknown after reset
   (tests/xprop/).
 - Constraints for func and shift (constraints/) and our own stages from the
@@ -121,23 +115,35 @@ Closed:
 - Setup at SS: the synthesis script keeps Yosys's Kogge-Stone adders through
   ABC, where the stock ABC script rebuilt 97 carry chains as MAJ ripples
   (runs/synth_adders.rst). Placement now starts at -6.2 ps (fp-4 -61.3 ps),
-  and fp-5 signs off at -4.8 ps on one endpoint.
+  and fp-6 signs off at +7.7 ps.
 - Sign-off's rtl check: register arrays are mapped before their words merge
   (runs/synth_registers.rst).
 - IR drop: the bump array is centred on the block, each bump feeds the M9
   straps under its 16 um pad, and the grid is denser (runs/ir_closure.rst).
-  fp-5 reads 1.61% and 1.57%.
+  fp-6 reads 1.61% and 1.57%.
 - Clock trees built to a slew target at SS with a slew repair of every tree
   pin, and the accumulator loop on its own leaf (runs/clock_closure.rst).
-  fp-5 reads 53.1 ps at TT, and the accumulator loop +9.8 to +12.0 ps.
+  fp-6 reads 53.2 ps at TT, and the accumulator loop +9.6 to +12.6 ps.
 - SLVT share: sizing and Vt first in every repair, and a Vt recovery stage
-  after the ECO (runs/setup_closure.rst, runs/vt_recovery.rst). 22.10%.
+  after the ECO (runs/setup_closure.rst, runs/vt_recovery.rst). 21.99%.
 - The frequency tracking of the estimator meets the specification's bound
   (2 steps against 4), and the bench's check of it fails on the previous RTL.
 - The power-up window: a reload ends a dsp reset only once the APB reset has
   stayed released, and the bench powers up from random states with sample
   words in flight.
-- Three of fp-4's four surviving mutants are killed by new bench checks.
+- Three of fp-4's four surviving mutants are killed by new bench checks, and
+  so is the reload wait inverted, which came with the closure's RTL. It
+  fails `test=reset_dsp` and the new `test=reload`, which hold the end of a
+  dsp reset to the specification's bounds from below and above.
+- Hold at the sample and scan inputs: every stage after the tree annotates
+  its parasitics before it reads the SDC, so the port budgets take the same
+  reference register as sign-off (runs/flow_closure.rst). fp-6 meets hold in
+  both modes at every corner.
+- Slew: the ECO repairs slew to 20% under the limit, which covers what its
+  reroute adds to a long net (interp_data[97], 288.5 to 371.9 ps in fp-5b).
+- Setup after the reroute: the Vt recovery stage first swaps any path under
+  5 ps to SLVT on the final extraction, with no wire moved.
+- `make signoff` uninterrupted at commit 322873e, SIGNOFF PASS (run fp-6).
 - CI stops after global placement and scan stitching, with the placed checks
   and sign-off's early run on that database (runs/placement_closure.rst).
 - Checks of our own for what sign-off does not measure: the clock report
@@ -148,30 +154,17 @@ Closed:
   views check (scripts/check_views.py). Each was seen to fail on a bad
   input.
 - Hand-off: `make views` and `make handoff`, the integration notes
-  (doc/integration.rst) with the generated pin order and arrival tables.
-  The notes still give fp-4's figures in the places they name.
+  (doc/integration.rst) with the generated pin order and arrival tables,
+  all from run fp-6. The views of fp-6 pass the views check.
 
 Open:
-- No `make signoff` has run uninterrupted at the commit that signs off:
-  fp-5 ran uninterrupted at b0a4fcb, and its ECO's in-session OpenRCX
-  extraction, run for the Vt recovery after the route, left a database with
-  42,710 router violations and 15 M2 paths that the GDS stream drops. The
-  extraction is gone from the ECO and the Vt recovery is a stage of its own
-  (commit 72b4f67); fp-5b ran those stages again on fp-5's routed database.
-- Hold in shift at the sample inputs: -13.0 ps at FF and -12.8 ps at TT on
-  up to 124 in_data inputs, although the flow's constraints now take shift's
-  0 ps minimum input delay and the flow sees hold met. The cause is not
-  found.
-- Hold in func at scan_in to scan inputs: -7.2 ps at FF on 4 endpoints,
-  -1.3 ps at TT on 2. The flow repairs hold at FF only, and sign-off also
-  times TT.
-- Slew: 15 pins at 372 ps in u_ted_loop against 320 ps at SS.
-- Setup at SS: -4.8 ps on one estimator amplitude register.
-- The reload flag held at 1 still survives the mutant check: it differs from
-  the RTL only between the end of an APB reset and the next transfer, and no
-  transfer reaches the dsp side then at the specified clock ratios. A
-  second mutant, the reload wait inverted, survives as well, because the
-  bench can bound the end of a reset only from above.
+- The reload flag held at 1 still survives the mutant check. It differs
+  from the RTL only while a configuration transfer is pending as an APB
+  reset ends, which the specified minimum APB reset rules out, and no bench
+  run can reach it without breaking a rule of the specification
+  (doc/verification.rst).
+- Hold at FF is met by 1.7 ps in fp-6. The ECO repairs it to 5 ps, and its
+  reroute takes up to about 3 ps of that.
 - At D 5 the feedforward makes the jitter worse (residual ratio 1.81); the
   specification bounds it only from D_MIN.
 - Size: 116k logic cells against about 50k planned. The jitter estimator
