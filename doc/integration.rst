@@ -478,6 +478,20 @@ The first transfer after a reset is accepted in the cycle in which the
 reset ends. An APB access whose access phase is already running when the
 APB reset ends is served one cycle later.
 
+What was run
+------------
+
+- Every figure here comes from run fp-6 (``make signoff`` at commit
+  322873e, SIGNOFF PASS) or from the views that ``make views`` built on its
+  final database, each timing model in a session of its own.
+- ``make handoff`` read the views back: the LEF pins against the pin order,
+  an arc in every Liberty model for every port, and each mode's SDC loaded on
+  the netlist in a fresh session with check_setup clean (VIEWS CHECK PASS).
+- The models were not timed against a top level, and no flat timing of the
+  block inside a top level was run. The block was not simulated with its
+  timing models or its SDF.
+- The IR drop was analysed at the one bump phase given above.
+
 Caveats
 -------
 

@@ -377,3 +377,12 @@ cycle later. The synthesizer takes the word and raises ``steer_ack``. Then
 A dsp reset can make the ref side send the held word once more, so the
 synthesizer may receive the same word twice in a row. The word is two's complement, and a positive word asks for a
 higher sampling frequency.
+
+What was run
+------------
+
+The ports, the register map and the colliding requests above are exercised
+by the top-level testbench on the RTL and on the netlists of run fp-6, with
+the runs and their checks listed in the verification notes. The loop through
+a synthesizer model is not simulated, and neither is a dsp_clk slower than
+apb_clk.
