@@ -99,6 +99,22 @@ sign-off's extraction (3 threads): the four timing models, each in a
 session of its own, the abstract, the netlist, both SPEF files and the SDC
 of each mode, and the views check ended in VIEWS CHECK PASS.
 
+Release run
+-----------
+
+Run fp-6-release is ``signoff run signoff/vireo_tr.toml --release`` from
+the checkout at commit 0e5bcbf on fp-6's database (10 threads, 18 min). The
+release bars allow nothing open, and the run passed with the record
+compared against the file that fp-6-record wrote:
+
+.. code-block:: text
+
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS vireo_tr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives release true and no check left out. Release 1.0 is tagged
+on the commit that records this run.
+
 Run fp-5
 --------
 

@@ -21,8 +21,15 @@ antenna, rebuilt, levels and faults have nothing to judge). Every check of
 our own passes in the same run (runs/flow_closure.rst, excerpts in
 runs/fp_6_reports.txt).
 The record run fp-6-record, sign-off from commit 9d48aab on fp-6's database,
-also ends in SIGNOFF PASS and wrote runs/signoff.csv. Release 1.0 is made
-once sign-off's release bars pass on the same database.
+also ends in SIGNOFF PASS and wrote runs/signoff.csv.
+
+**Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
+322873e, which run fp-6 built and signed off, with the testbench of commit
+9d48aab and the hand-off documents from fp-6. Sign-off's release bars
+(`signoff run signoff/vireo_tr.toml --release`, run fp-6-release from commit
+0e5bcbf on fp-6's database) end in SIGNOFF PASS with 29 checks passing and
+none open. The hand-off views (`make handoff`) are built from fp-6's final
+database and pass the views check; they are built, never committed.
 
 ## Targets and results
 
