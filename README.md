@@ -198,7 +198,8 @@ and our stages through global placement and scan stitching, the placed
 checks, the floorplan and scan check, and `signoff run --early` on the
 stitched database), the scan flush of the stitched netlist and its failing
 case, and the test cases of the IR map script and of the views check. At
-3 threads it took 27 minutes on the commit before run fp-5.
+3 threads it passed all eight steps in 30 minutes (1,788 s) on commit
+0e5bcbf, on a machine shared with a flow run and a sign-off run.
 
 | command | what it does |
 |---|---|
