@@ -115,6 +115,22 @@ compared against the file that fp-6-record wrote:
 Its report gives release true and no check left out. Release 1.0 is tagged
 on the commit that records this run.
 
+Run fp-7
+--------
+
+Run fp-7 is ``make signoff`` in a fresh clone of commit 65fa2b8, which has
+the flow of 322873e and the bench of 9d48aab, with 12 threads from 11:56
+UTC. Its routed, ECO, Vt recovery and final databases are byte for byte
+those of fp-6 (final.odb md5 b56869d2a144...), so the flow repeats exactly
+from a clean checkout. Its GDS has the same size and differs in 1,344 bytes,
+which we take to be the dates that the stream writes (not checked).
+It ran uninterrupted to the last of our own checks in 2 h 34 min (to 14:30
+UTC) with exit status 0. Sign-off ended in SIGNOFF PASS with 29 checks
+passing, the record compared (29 of 29) and the new bench passing on the
+RTL and the netlists (bench 16 of 16, gatesim 22 of 22), and every check of
+our own passed (IR map, clock report, cell mix, scan flush, setup histogram
+with a worst slack of 7.7 ps).
+
 Run fp-5
 --------
 

@@ -41,3 +41,4 @@ fp-6 grt,322873e,global route and repair (global-route parasitics),-18.1,-0.125,
 fp-6,322873e (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks (extracted parasitics); SIGNOFF PASS,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
 fp-6-record,9d48aab on fp-6's database (sign-off --record),whole sign-off run with the bench of 9d48aab; SIGNOFF PASS; record written,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
 fp-6-release,0e5bcbf on fp-6's database (sign-off --release),whole sign-off run with the release bars; SIGNOFF PASS,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
+fp-7,65fa2b8 (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks; databases identical to fp-6; SIGNOFF PASS,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617

@@ -21,7 +21,10 @@ antenna, rebuilt, levels and faults have nothing to judge). Every check of
 our own passes in the same run (runs/flow_closure.rst, excerpts in
 runs/fp_6_reports.txt).
 The record run fp-6-record, sign-off from commit 9d48aab on fp-6's database,
-also ends in SIGNOFF PASS and wrote runs/signoff.csv.
+also ends in SIGNOFF PASS and wrote runs/signoff.csv. Run fp-7 is `make
+signoff` in a clean clone of commit 65fa2b8, which carries the release's
+flow and bench, uninterrupted in 2 h 34 min: its databases are byte for
+byte fp-6's, and it ends in SIGNOFF PASS with every check of our own passing.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off, with the testbench of commit
