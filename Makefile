@@ -1,5 +1,7 @@
 PYTHON    ?= /usr/bin/python3
-NUM_CORES ?= 8
+# Placement and routing results follow the thread count. Release 1.0 was built
+# at 12, so a plain make signoff rebuilds its database exactly.
+NUM_CORES ?= 12
 SIGNOFF   := signoff run signoff/vireo_tr.toml
 
 export PYTHON NUM_CORES

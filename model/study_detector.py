@@ -13,54 +13,8 @@ from vtr import control, signal  # noqa: E402
 WARMUP = 16
 
 
-class AlternatingDetector(control.TimingDetector):
-    """A proposed variant, not the RTL: every second valid word the window is
-    taken one sample earlier (lane 3 of the word before the window in, lane 3
-    of the newest word out). The stationary leakage term changes sign with the
-    parity of the window start, so it cancels on average."""
-
-    def reset(self):
-        super().reset()
-        self.lane3 = [[0j, 0j] for _ in range(self.words + 1)]
-        self.lane3_next = [0j, 0j]
-        self.parity = 0
-
-    def product_bins(self):
-        if not self.parity:
-            return self.bins
-        out = []
-        for pol, (x, z) in enumerate(self.bins):
-            d = self.lane3[self.words][pol] - self.lane3[0][pol]
-            dr, di = int(d.real), int(d.imag)
-            out.append(((x[0] - di, x[1] + dr), (z[0] + di, z[1] - dr)))
-        return out
-
-    def step(self, rst, data, valid, index):
-        shifting = self.valid[0] and not rst
-        out = super().step(rst, data, valid, index)
-        if rst:
-            return out
-        if shifting:
-            self.lane3 = [list(self.lane3_next)] + self.lane3[:-1]
-            self.parity ^= 1
-        if valid:
-            self.lane3_next = [complex(control.sample(data, self.width, 3, pol, 0),
-                                       control.sample(data, self.width, 3, pol, 1))
-                               for pol in range(control.POLARIZATIONS)]
-        return out
-
-
-class WideDetector(control.TimingDetector):
-    """The earlier build, for comparison: products from X and Z trimmed by two
-    bits less, with the output shift four bits larger."""
-
-    def __init__(self, width, words=control.DETECTOR_WORDS):
-        super().__init__(width, trim=control.default_trim(width) - 2,
-                         scale=control.DETECTOR_SCALE + 4, words=words)
-
-
-def run_detector(words, width, window, variant=control.TimingDetector):
-    detector = variant(width, words=window)
+def run_detector(words, width, window):
+    detector = control.TimingDetector(width, words=window)
     errors = []
     fields = []
     for index, word in enumerate(words):
@@ -71,7 +25,7 @@ def run_detector(words, width, window, variant=control.TimingDetector):
     return np.array(errors), np.array(fields)
 
 
-def characteristic(offsets, count, window, width, snr_db, seed, variant=control.TimingDetector):
+def characteristic(offsets, count, window, width, snr_db, seed):
     mean = []
     noise = []
     peak = 0
@@ -83,7 +37,7 @@ def characteristic(offsets, count, window, width, snr_db, seed, variant=control.
         gain = 1 << (width - 8)
         words = signal.pack(stimulus.quantize(values, bits=width, gain=gain), width)
         clipped += stimulus.clipped
-        errors, fields = run_detector(words, width, window, variant)
+        errors, fields = run_detector(words, width, window)
         mean.append(errors.mean())
         noise.append(errors.std())
         peak = max(peak, int(np.abs(fields).max()))
@@ -136,19 +90,6 @@ def main():
                       f"{saturated:9d}  {kind}")
             if clipped:
                 print(f"    {clipped} input samples clipped")
-    variants = [("proposed variant, window start alternating between lane 0 and lane 3",
-                 AlternatingDetector),
-                ("earlier build, X and Z trimmed by two bits less, SCALE 5", WideDetector)]
-    for name, variant in variants:
-        print(f"{name}:")
-        for width in (8, 10):
-            mean, noise, peak, saturated, clipped = characteristic(
-                offsets, args.words, 8, width, args.snr, args.seed, variant)
-            for where, slope, sigma in crossings(offsets, mean, noise):
-                kind = "stable" if slope > 0 else "unstable"
-                print(f"{32:3d} {width:5d} {where if where < 0.5 else where - 1:+11.4f} "
-                      f"{slope:12.0f} {sigma:9.0f} {sigma / abs(slope):8.4f} {peak:12d} "
-                      f"{saturated:9d}  {kind}")
     if args.table:
         np.savetxt(args.table, np.array(columns).T, fmt="%.4f",
                    header="offset_ui N16_w8 N16_w10 N32_w8 N32_w10")

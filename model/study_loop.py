@@ -8,10 +8,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from study_detector import AlternatingDetector  # noqa: E402
 from vtr import control, signal  # noqa: E402
-
-FF_INDEX_OFFSET = control.FF_INDEX_OFFSET
 
 
 class ClosedLoop:
@@ -27,15 +24,14 @@ class ClosedLoop:
     """
 
     def __init__(self, stimulus, depth=300, loop_enable=1, ff_enable=1, freq_track=1,
-                 kp=8, ki=16, ga=1, fs=4, tone_freq=(0, 0), detector=control.TimingDetector,
-                 ff_from=0):
+                 kp=8, ki=16, ga=1, fs=4, tone_freq=(0, 0), ff_from=0):
         self.stimulus = stimulus
         self.depth = depth
         self.config = dict(loop_enable=loop_enable, ff_enable=ff_enable, freq_track=freq_track,
                            kp=kp, ki=ki, ga=ga, fs=fs, tone_freq=tone_freq)
         self.ff_from = ff_from
-        self.ahead = detector(8, error_output=False)
-        self.loop = detector(10, record_output=False)
+        self.ahead = control.TimingDetector(8, error_output=False)
+        self.loop = control.TimingDetector(10, record_output=False)
         self.filter = control.LoopFilter()
         self.estimator = control.JitterEstimator()
 
@@ -132,14 +128,10 @@ TONES = [(5.0, 0.1, 0.3), (6.0, 0.1, 1.7)]
 OFFSETS = (0.0, 0.25, 0.5, 0.75)
 
 
-def residual_rms(args, tones, offset, depth, ff_index_shift=0, **options):
-    control.FF_INDEX_OFFSET = FF_INDEX_OFFSET + ff_index_shift
-    try:
-        stimulus = signal.Stimulus(args.cycles * 2 + 200, seed=7, offset_ui=offset, tones=tones)
-        loop = ClosedLoop(stimulus, depth=depth, **options)
-        words, phase = loop.residual(loop.run(args.cycles), args.cycles // 2)
-    finally:
-        control.FF_INDEX_OFFSET = FF_INDEX_OFFSET
+def residual_rms(args, tones, offset, depth, **options):
+    stimulus = signal.Stimulus(args.cycles * 2 + 200, seed=7, offset_ui=offset, tones=tones)
+    loop = ClosedLoop(stimulus, depth=depth, **options)
+    words, phase = loop.residual(loop.run(args.cycles), args.cycles // 2)
     error = wrap_ui(phase - np.mean(phase))
     return np.std(error), np.max(np.abs(error))
 
@@ -171,14 +163,6 @@ def jitter_study(args):
         ("loop and feedforward, D 300, FREQ_TRACK 0", 300, dict(base, freq_track=0)),
         ("loop and feedforward, D 300, GA 2", 300, dict(base, ga=2)),
     ]
-    if args.proposals:
-        cases += [
-            ("proposed feedforward at j = i + 2, D 300", 300, dict(base, ff_index_shift=3)),
-            ("proposed alternating detector window, D 300", 300,
-             dict(base, detector=AlternatingDetector)),
-            ("proposed j = i + 2 and alternating window, D 300", 300,
-             dict(base, ff_index_shift=3, detector=AlternatingDetector)),
-        ]
     table(args, cases, TONES)
 
 
@@ -204,7 +188,6 @@ def main():
     parser.add_argument("--depth", type=int, default=300)
     parser.add_argument("--kp", type=int, default=8)
     parser.add_argument("--ki", type=int, default=16)
-    parser.add_argument("--proposals", action="store_true", help="add the proposed variants to the jitter study")
     args = parser.parse_args()
     if args.study == "lock":
         lock_study(args)

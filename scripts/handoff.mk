@@ -10,7 +10,7 @@ FLOW_BUILD  ?= $(VIREO_ROOT)/build/flow
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
 HANDOFF_DIR ?= $(VIREO_ROOT)/build/handoff
-HANDOFF_RUN ?= fp-4
+include $(VIREO_ROOT)/scripts/handoff_run.mk
 
 VIEW_DIR     = $(FLOW_BUILD)/views
 HANDOFF_CLOCK_CASES := func_slow func_fast shift_slow shift_fast

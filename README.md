@@ -217,7 +217,11 @@ case, and the test cases of the IR map script and of the views check. At
 | `make views` | after `make signoff`: GDS, abstract LEF, netlist, SDC of each mode, extraction and a timing model for each mode at SS and FF, in build/flow/views |
 | `make handoff`, `make views-check` | the views read back and gathered with the integration notes, pin order and arrivals in build/handoff |
 
-build/ is scratch and may be a link to a cache folder.
+build/ is scratch and may be a link to a cache folder. Every flow target runs
+at `NUM_CORES` threads, 12 by default, which is the count that built release
+1.0. Placement and routing follow the thread count, so only a plain `make
+signoff` at 12 rebuilds the released database byte for byte (run fp-7). At 8
+it built another database, which also signed off.
 
 ## Tools
 
