@@ -7,6 +7,11 @@ with its fix and the test or run that covers it. The coverage column names
 the bench run (``+test=NAME`` of the top-level testbench), a sign-off check, or
 a run record under runs/. A row whose test has not run yet says so.
 
+Rows R23 and R24 are the steering faults that ECO 1 (release 1.1) fixes.
+Its changed sections of the specification and the interface were reviewed in
+the same way, by a reader given only the requirements and those sections, and
+rows R25 to R28 are what that reading found.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -211,3 +216,80 @@ a run record under runs/. A row whose test has not run yet says so.
        magnitude (specification, Read pass and Tracking bounds).
      - bench run ``tone_step`` (hold within 4 steps, a 16-step step within
        4 steps from 20 windows after it) and the model check of that case
+   * - R23
+     - Release 1.0: the ref side waits for ``steer_ack`` low of transfer A at
+       request level 1, behind a synthesizer slower than about 30 ref_clk
+       cycles a handshake. A dsp reset returns the request to 0, the
+       synchronized acknowledge is still 0, and the first update B after the
+       reset toggles the request back to 1. When ``steer_ack`` falls the ref
+       side takes the live level 1 as its acknowledge, so B counts as sent on
+       both sides and the synthesizer keeps A's word. Capturing the level at
+       the load does not help, since B then matches it.
+     - serious
+     - ECO 1: the datapath reset level crosses to the ref domain through a
+       new ``vtr_sync_cell``. While it is seen the acknowledge follows the
+       request and no word is loaded, and a transfer that it met ends without
+       an acknowledge, so a waiting B is sent next (specification, Crossings;
+       interface, Requests that meet).
+     - ECO 1's bench run ``steer_resets`` (a dsp reset in every ref_clk cycle
+       of a transfer, handshakes of 1 to 64 cycles), which fails on the
+       release 1.0 RTL, and the unit bench of ``vtr_steer_sync``
+   * - R24
+     - Release 1.0: a ref reset made the acknowledge follow the request, so a
+       transfer that it interrupted, or an update made during it, counted as
+       sent. If updates then stop, the synthesizer keeps an older word.
+     - moderate
+     - ECO 1: the acknowledge keeps its level through a ref reset, so the
+       interrupted or waiting word is sent once ``steer_ack`` is low. Only a
+       dsp reset, at power-up too, makes it follow the request.
+     - ``steer_resets`` (ref reset alone in every cycle of a transfer, and
+       both resets together) and the unit bench
+   * - R25
+     - The delivery bound of ECO 1 was stated as six ref_clk edges after the
+       fall of ``steer_ack``. With the ``steer_ack`` port register and a
+       request synchronizer that resolves late, ``steer_req`` rises at the
+       seventh. The list of events also left out the first fall of
+       ``steer_ack`` after a ref reset, and the send time of the update was
+       not tied to a pin.
+     - moderate
+     - The bound is seven edges, in functional mode, with its count, the
+       send at the sixth dsp_clk edge after the port register takes the word
+       with index bits [7:0] = 0, and the first fall of ``steer_ack`` after a
+       ref reset as a further event (interface, Steering handshake).
+     - ``steer_resets`` and the unit bench measure the edges from each event
+   * - R26
+     - At power-up the ref domain holds random state until its reset takes
+       hold at the second ref_clk edge, so ``steer_req`` can be high with a
+       random word for up to about 21 dsp_clk edges, against the stated "from
+       the third dsp_clk edge". The same holds for ``apb_pready`` until the
+       third apb_clk edge.
+     - moderate
+     - The claims start at the third edge of each domain's own clock, and
+       the synthesizer must ignore ``steer_req`` until ``ref_rst_n`` has been
+       low for two ref_clk cycles (specification, Resets; integration notes,
+       Resets). The scan flops have no asynchronous clear to do better.
+     - not testable at the pins from a random start; gate-level runs start
+       from random states after that window
+   * - R27
+     - ECO 1's text: both resets together, and a dsp reset in the ref_clk
+       edge between the request and the reset crossing their synchronizers,
+       can send the held word once more, which the rows did not allow. A
+       loaded transfer that a dsp reset meets still completes, so the
+       synthesizer does not keep its word in every case. The outcome of a dsp
+       reset near a send was not tied to a window at the pins.
+     - minor
+     - The rows allow the repeat, say that a loaded transfer completes, and
+       give the window of two synchronizer edges, one clearing edge and up to
+       three ref_clk edges after ``dsp_rst_n`` falls, inside which either
+       outcome can occur.
+     - ``steer_resets`` accepts a repeat of the held word only after a reset
+   * - R28
+     - ECO 1's counts: a 4-cycle ``dsp_rst_n`` whose edges both meet the
+       reset synchronizer late gives a datapath reset of 28 edges, not 30.
+       The reason given for the ``ref_rst_n`` minimum was that of the APB
+       reset, and the rule that no reset clears another domain's flop did not
+       name the steering exception.
+     - minor
+     - Counted again (28 edges, 25.5 ns, at least three clean ref_clk
+       samples), the ``ref_rst_n`` reason given, and the exception stated.
+     - ``steer_resets`` uses the minimum ``dsp_rst_n`` length

@@ -340,20 +340,23 @@ Requests that meet
      - the newest word waits and is sent once the transfer ends; older words
        are dropped
    * - a steering transfer and a ref reset
-     - ``steer_req`` falls with the reset. After it, no request is made until
-       ``steer_ack`` is low, and the next steering update sends the newest
-       word
+     - ``steer_req`` falls with the reset, and the acknowledge keeps its
+       level. After the reset, once ``steer_ack`` is low, the ref side sends
+       the held word again, so the synthesizer may receive the same word twice
+       in a row. A word that was waiting is sent the same way
    * - a steering transfer and a dsp reset
-     - the reset lowers the request. A transfer that the ref side has seen ends
-       with the held word, one it has not seen is dropped, and an acknowledged
-       one may send the held word once more. The next steering update after
-       the reset sends the restarted filter's word
-   * - a steering update while the ref side completes a transfer cancelled by
-       a dsp reset
-     - the word is acknowledged without being sent, and the next update sends
-       a newer word. The first update comes 256 words after the reset, so
-       this needs a synthesizer slower than about 30 ref_clk cycles for one
-       handshake
+     - the reset lowers the request, and the ref side sets its acknowledge to
+       the request while it sees the reset. A transfer that the ref side had
+       loaded finishes its handshake with the loaded word and is not
+       acknowledged, and a word that it had not loaded is dropped. Within the
+       window below either outcome can occur. The synthesizer keeps its word,
+       or takes the loaded one, until the first update after the reset, which
+       is sent once the handshake in progress ends, whatever its length
+   * - a steering transfer, a ref reset and a dsp reset
+     - ``steer_req`` falls with the ref reset, and the acknowledge follows the
+       request while the dsp reset is seen. The held word may be sent once
+       more and is not acknowledged. The first update after the dsp reset is
+       sent once both resets have ended and ``steer_ack`` is low
    * - a configuration write and an APB reset
      - the write does not end. The shadows keep their values, or take the
        written value if its transfer had started, and the reset values follow
@@ -374,9 +377,39 @@ cycle later. The synthesizer takes the word and raises ``steer_ack``. Then
 ``steer_req`` falls, and the transfer ends when ``steer_ack`` is low again.
 ``steer_word`` does not change from the rise of ``steer_req`` until the fall of
 ``steer_ack``, and it has no reset, so it keeps its value through a ref reset.
-A dsp reset can make the ref side send the held word once more, so the
-synthesizer may receive the same word twice in a row. The word is two's complement, and a positive word asks for a
-higher sampling frequency.
+The word is two's complement, and a positive word asks for a higher sampling
+frequency.
+
+Every steering update made after the end of the last dsp reset reaches
+``steer_word`` in a handshake, unless a newer word does first, and no update
+counts as sent on the dsp side before that. The dsp side sends the filter's
+word at the sixth dsp_clk edge after the port register takes the input word
+whose index has bits [7:0] equal to 0, or once the transfer in progress has
+been acknowledged. In functional mode, once updates stop, ``steer_req`` rises
+with the newest word by the seventh rising edge of ref_clk after the last of
+these events:
+
+- the dsp_clk edge at which the dsp side sends the word,
+- the fall of ``steer_ack`` that ends the handshake before it,
+- the end of a ref reset, or the first fall of ``steer_ack`` after it.
+
+The edges after the fall of ``steer_ack`` are counted as the port register
+(1), the acknowledge (2), the dsp side's answer within one ref_clk cycle, the
+request synchronizer (3 and 4), the load of ``steer_word`` (5) and
+``steer_req`` (6), plus one edge when the synchronizer resolves late.
+The synthesizer therefore holds the newest word at the end of that handshake,
+for any handshake time.
+
+The same word can arrive twice in a row after a ref reset, and after a dsp
+reset. A dsp reset can start one more transfer of the held word in the
+ref_clk edge between the request and the reset crossing the synchronizers,
+or meet a loaded transfer, which then completes. The window in which a dsp
+reset meets a send is the reset synchronizer's two edges and one clearing
+edge after ``dsp_rst_n`` falls, and then up to three ref_clk edges. Inside it
+either outcome of the table above can occur. A dsp reset drops an update that
+the ref side has not loaded, and the restarted filter's first word comes 256
+words after the reset ends, so input words must flow after a dsp reset for
+the synthesizer to leave its old word.
 
 What was run
 ------------

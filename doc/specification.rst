@@ -617,16 +617,24 @@ after power-up until the end of the dsp reset the ports then show:
 - ``in_valid`` and ``in_data`` are ignored, so no word is accepted with
   random shadows.
 - ``out_valid`` and ``out_start`` are low and ``out_data`` is 0.
-- ``steer_req`` is low until the ref reset ends, and no steering word is sent
-  until 256 words after the dsp reset ends.
-- APB accesses wait with ``apb_pready`` low until the APB reset ends, and
+- ``steer_req`` is low from the third ref_clk edge until the ref reset ends,
+  and after it no steering word is sent until 256 words after the dsp reset
+  ends. Before its reset takes hold the ref domain holds random state, and
+  ``steer_req`` can then be high with a random word, so the synthesizer must
+  ignore ``steer_req`` until ``ref_rst_n`` has been low for two ref_clk
+  cycles.
+- From the third apb_clk edge, APB accesses wait with ``apb_pready`` low until
+  the APB reset ends, and
   status reads end with ``apb_pslverr`` until the dsp reset ends.
 
-A reset of one domain alone clears that domain and nothing else. The
+A reset of one domain alone clears that domain and nothing else, with one
+exception: while the ref side sees a dsp reset, its steering acknowledge
+follows the request, which drops a steering word that it has not loaded. The
 configuration registers survive a dsp or ref reset, the shadow registers and
 every loop and estimator state survive an APB reset until the transfer at its
 end, and a dsp reset leaves the steering word held by the synthesizer as it
-is, although it may send that word once more.
+is until the first steering update after the reset, except that a transfer
+already loaded completes with its word.
 
 .. list-table:: Minimum reset lengths (pin low)
    :header-rows: 1
@@ -645,8 +653,11 @@ is, although it may send that word once more.
        fourth, even when a synchronizer resolves one edge late
    * - ref_rst_n
      - 4 ref_clk cycles
-     - the same; the handshake itself waits for ``steer_ack`` low after reset,
-       so the length need not cover the synthesizer's response
+     - two synchronizer edges to enter reset, then one edge to clear
+       ``steer_req`` and the handshake state, with one cycle of margin. The
+       handshake waits for ``steer_ack`` low after the reset and keeps its
+       acknowledge through it, so the length need not cover the
+       synthesizer's response
 
 Crossings
 ~~~~~~~~~
@@ -692,22 +703,42 @@ it in the cycle in which it sees the transfer.
      - ref_clk
      - steering word, 20 bits
      - a new steering word while no transfer is pending
+   * - dsp reset for steering
+     - dsp_clk
+     - ref_clk
+     - none (a level)
+     - the datapath is in reset (``reload_hold``)
 
 - Each request flop has a synchronous reset to 0 by its own domain's reset
   (``config_request`` and ``status_request`` by the APB reset,
   ``send_request`` by the dsp reset). The held words have no reset, and no
-  reset of one domain clears a flop of another.
+  reset of one domain clears a flop of another, apart from the steering
+  acknowledge, which follows the request while the ref side sees a dsp
+  reset.
 - A receiver in its own reset follows its synchronizer, so it sees no pending
-  transfer and loads nothing. A receiver never loads a word other than the
+  transfer and loads nothing. The steering receiver is the exception. It
+  keeps its acknowledge through a ref reset, so that a transfer which the
+  reset interrupts is sent again, and it follows the request instead while
+  it sees the dsp reset. A receiver never loads a word other than the
   held one: a sender reset that lowers a request either starts one more
   transfer of the unchanged held word or cancels a pending one.
 - During an APB reset the bank keeps its contents while a transfer is
   pending, and the dsp side answers every change of the request within three
   dsp_clk edges, well inside one apb_clk cycle. The reset values reach the
   shadows with the transfer at the end of the APB reset.
-- The held steering word changes only with the first steering update after a
-  dsp reset, 256 words after the reset ends, so the ref side never loads a
-  changing word. It may send the held word once more after a dsp reset.
+- The held steering word changes only with a send, which needs the
+  acknowledge equal to the request on the dsp side, while the ref side loads
+  only while they differ on its side. After a dsp reset the first send comes
+  256 words after the reset ends, long after the ref side has stopped
+  following the request, so the ref side never loads a changing word.
+- A dsp reset restarts the request level at 0, so the ref side must not
+  acknowledge a transfer that the reset met: the level that it would take
+  may already belong to the first word after the reset. It remembers such a
+  transfer, ends its handshake without an acknowledge, and then sends the
+  newer word if one is waiting. The datapath reset lasts at least 28 dsp_clk
+  edges (25.5 ns) even when both pin edges meet the reset synchronizer late,
+  so its synchronizer in the ref domain takes at least three clean samples
+  of it.
 - A dsp reset is followed by a reload because the dsp side raises the reload
   request level while in reset and until the reload is confirmed. The APB
   side answers a raised request with a configuration transfer whenever none
