@@ -349,7 +349,8 @@ Requests that meet
        the request while it sees the reset. A transfer that the ref side had
        loaded finishes its handshake with the loaded word and is not
        acknowledged, and a word that it had not loaded is dropped. Within the
-       window below either outcome can occur. The synthesizer keeps its word,
+       window below either outcome can occur, and the held word may be sent
+       once more. The synthesizer keeps its word,
        or takes the loaded one, until the first update after the reset, which
        is sent once the handshake in progress ends, whatever its length
    * - a steering transfer, a ref reset and a dsp reset
@@ -385,8 +386,8 @@ Every steering update made after the end of the last dsp reset reaches
 counts as sent on the dsp side before that. The dsp side sends the filter's
 word at the sixth dsp_clk edge after the port register takes the input word
 whose index has bits [7:0] equal to 0, or once the transfer in progress has
-been acknowledged. In functional mode, once updates stop, ``steer_req`` rises
-with the newest word by the seventh rising edge of ref_clk after the last of
+been acknowledged. In functional mode ``steer_req`` rises with each word, or
+with a newer one, by the seventh rising edge of ref_clk after the last of
 these events:
 
 - the dsp_clk edge at which the dsp side sends the word,
@@ -407,9 +408,12 @@ or meet a loaded transfer, which then completes. The window in which a dsp
 reset meets a send is the reset synchronizer's two edges and one clearing
 edge after ``dsp_rst_n`` falls, and then up to three ref_clk edges. Inside it
 either outcome of the table above can occur. A dsp reset drops an update that
-the ref side has not loaded, and the restarted filter's first word comes 256
-words after the reset ends, so input words must flow after a dsp reset for
-the synthesizer to leave its old word.
+the ref side has not loaded. The restarted filter's first word comes 256
+dsp_clk cycles after the first input word that follows the reset, so the
+synthesizer keeps its old word until an input word arrives. From then on the
+filter gives a word every 256 cycles, whether or not ``in_valid`` is high, so
+at the pins updates stop only while the dsp side is in reset or waits for its
+first word.
 
 What was run
 ------------

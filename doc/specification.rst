@@ -749,9 +749,13 @@ it in the cycle in which it sees the transfer.
   the APB reset clears at the edge that lowers the request, and every other
   transfer has the flag at 1. A dsp reset that ends during an APB reset
   therefore ends with the transfer at the end of the APB reset.
-- A ref reset during a steering transfer drops ``steer_req``. After the reset
-  no request is made until ``steer_ack`` is low, and the word that was being
-  sent, or a newer one, is sent again by the next steering update.
+- A ref reset during a steering transfer drops ``steer_req`` and keeps the
+  acknowledge. After the reset no request is made until ``steer_ack`` is low,
+  and then the held word is sent again, without waiting for an update. A
+  synthesizer that acknowledges the withdrawn request late can end the repeat
+  with that acknowledge. This is harmless, because the held word cannot
+  change while its transfer is pending, so the synthesizer has taken the same
+  word either way.
 - Each crossing has a maximum delay of one dsp_clk period
   (``set_max_delay -ignore_clock_latency``) and no hold check, and so do the
   reset pins into their synchronizers.
@@ -765,7 +769,9 @@ The ref side loads ``steer_word`` when it sees a pending transfer and
 acknowledge to the dsp side. ``steer_word`` is stable while ``steer_req`` is
 high and until ``steer_ack`` falls. ``steer_ack`` is sampled by a port
 register, so each phase takes at least one ref_clk cycle more than the
-synthesizer's response.
+synthesizer's response. The word index counts every cycle once the first word
+after a dsp reset has been accepted, so from then on the steering filter gives
+a word every 256 dsp_clk cycles, whether or not ``in_valid`` is high.
 
 Clock gating
 ~~~~~~~~~~~~

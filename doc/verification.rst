@@ -581,3 +581,230 @@ What is not checked
   levels and steps than those of the specification's tracking bounds. Tone
   2 is compared with the model only.
 - A dsp_clk slower than apb_clk. The bench runs the functional periods only.
+
+ECO 1: steering handshake after resets
+--------------------------------------
+
+ECO 1 changes what the steering crossing does after a reset (interface
+specification, Requests that meet and Steering handshake, and the
+specification's Crossings). The released bench stays as it is. Its changes
+for ECO 1 are ``eco/steer_bench.patch``, which ``make eco-src`` applies to
+the copy in ``build/eco1/src`` after the RTL patch. The patch adds the run
+``test=steer_resets``, the twelfth of the design description, and changes
+two checks.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+- Steering order. After a ref reset the ref side now sends the held word
+  again, so the synthesizer can receive the same word twice in a row. The
+  order check accepts a word equal to the one received before it when a ref
+  reset pin fell between the two rises, or at most two ref cycles before the
+  first one. Without this change ``test=reset_ref`` fails on the patched RTL
+  with "received steering word 00083 at dsp 2441 is not the next produced
+  word in order".
+- Rise of ``steer_req`` while ``steer_ack`` is high. The bench asked for
+  ``steer_ack`` low at the pin for two cycles before a rise, one cycle more
+  than the interface specification, which loads the word once the port
+  register shows ``steer_ack`` low. The extra cycle matters only when the
+  synthesizer raises ``steer_ack`` for a request that a ref reset withdrew,
+  just as the ref side sends the held word again. The release never sent it
+  again, so this did not occur before. The check now allows that one cycle
+  in that case only. Without the change, ``test=steer_resets`` fails on the
+  patched RTL in 2 of its 141 ref reset trials (seed 1).
+
+The synthesizer model can also take fixed acknowledge times for its next
+transfer. Only ``test=steer_resets`` uses them, so the other runs draw the
+same random delays as before. No check of ``test=reset_min`` or
+``test=collisions`` needed a change. Their steering phases check only the
+handshake rules and that nothing is sent after power-up before the first
+word, and the new specification keeps both.
+
+Run test=steer_resets
+~~~~~~~~~~~~~~~~~~~~~
+
+The loop is off and steering on, at D 1. The accumulator then holds
+DELAY_INIT, and every steering word follows from the specification's filter
+(Steering) with x = DELAY_INIT - 3 * 2^21. SKP (0 to 3) and SKI (6 to 8) are
+drawn once for the run. The bench computes each word and the dsp edge at
+which the filter gives it, 5 edges after the port register samples the
+first word of the window, as in the reference model. It finds the first
+word after a dsp reset from the first ``out_valid``, 13 + D cycles later.
+Every dsp reset is followed by a write of a DELAY_INIT of the other sign, so
+that each word of the run names exactly one update.
+
+The word index counts every cycle after the first word, with ``in_valid``
+low as well (specification, Input stage), and the bench saw at the pins
+that updates go on without ``in_valid``. Updates therefore never stop while
+the datapath runs, and the delivery bound is judged for each update whose
+deadline comes before the next update, 256 cycles later.
+
+Each trial waits for an update that finds the handshake idle, so that its
+transfer starts at the filter edge. The resets then come at an offset in
+ref cycles from that edge, and each pin is low for its minimum length
+(specification, Resets): 4 dsp_clk or 4 ref_clk cycles. An acknowledge
+time is the number of ref cycles from the change of ``steer_req`` that the
+synthesizer sees to its change of ``steer_ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - resets
+     - acknowledge times
+     - trials
+   * - ``dsp_reset_N``, N = 1, 3, 8, 16, 32, 64
+     - a dsp reset in each ref cycle 0 to 2N + 12 after the filter edge, which
+       covers the transfer until the acknowledge is back on the dsp side, 0
+       to 6 dsp cycles into that ref cycle at random. Every offset is run for
+       a transfer at request level 1 (an odd send since the last dsp reset)
+       and at level 0
+     - N ref cycles at both edges of ``steer_ack``
+     - 2 (2N + 13)
+   * - ``ref_reset``
+     - a ref reset in each ref cycle 0 to 140. In one trial in four
+       ``steer_ack`` stays high until between 2 cycles before and 4 cycles
+       after the end of the reset
+     - 1 to 64 at random for each edge, long enough to reach the offset
+     - 141
+   * - ``both_resets``
+     - both resets, the ref pin 8 ref cycles before to 8 after the dsp pin,
+       at a random request level
+     - as for ``ref_reset``
+     - 141
+
+Checks, in every ref cycle of the run:
+
+- Every rise of ``steer_req`` carries a word of the run that the filter
+  gave before that rise, and of a later update than the word of the rise
+  before it. The same word twice in a row needs a ref reset or a dsp reset
+  whose pin fell after the first rise or at most two ref cycles before it.
+  It fails when the ref side has certainly seen the dsp reset before its own
+  reset ended (dsp pin low at least 8 dsp cycles and 3 ref cycles before
+  that end), because then nothing may be sent again.
+- While the newest update has not been sent, the handshake is idle and no
+  dsp reset has begun since the update, ``steer_req`` must rise with the
+  newest word by the sixth ref edge after the last of: the filter edge, the
+  last fall of ``steer_ack`` and the end of the last ref reset. The figure
+  ``steer_delivery_edges`` is the largest distance measured.
+- At the end of every trial, once the newest word has arrived and the
+  handshake is idle, STEER must read that word.
+
+``+seed=N`` (default 1) seeds the offsets within a cycle, the gains,
+DELAY_INIT, the acknowledge times and the distance between the pins.
+
+Unit bench of the steering crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/tests/vtr_steer_sync_tb.sv`` drives ``vtr_steer_sync`` alone. The
+datapath reset lasts 30 dsp_clk edges, its shortest, with
+``dsp_reset_level`` one edge behind it. The ref reset is the synchronizer's
+output, high for 4 ref_clk edges. Words come every 256 dsp cycles, the first
+261 edges after a dsp reset. The bench first holds both resets from
+power-up for random lengths from their shortest on, and then runs the three
+sweeps of ``test=steer_resets`` with the same checks. The dsp reset sweep
+takes every acknowledge time from 1 to 64 (9,984 trials), and the other two
+run four times (564 trials each). Unlike the block, the source can stop: no
+word follows the first word after the resets of a trial until the
+synthesizer holds it, so a word that counts as sent without being sent
+shows as a wrong word at the synthesizer.
+
+``make eco-unit`` builds the bench twice with Verilator. One build uses the
+synchronizers as they are, the other ``tests/unit/vtr_sync_cell_late.sv``,
+which resolves a change one edge late at random. In that build the delivery
+bound is checked at 7 edges. Each build runs seeds 1 to 4 from random
+starts (``+verilator+rand+reset+2``). By default it reads the patched
+``vtr_steer_sync.sv`` and ``vtr_sync_cell.sv`` in ``build/eco1/src/rtl``,
+and ``ECO1_UNIT_RTL=rtl`` runs the released module.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - RTL
+     - result
+   * - ``signoff run signoff/vireo_tr_eco1.toml -j 2 --only lock,design,bench``
+       (``make eco-bench`` at 2 cores)
+     - patched
+     - 12 of 12 runs pass, 6.1 s of RTL simulation together.
+       ``test=steer_resets``: 934 trials, 3,557 updates, 2,801 rises, 135
+       words sent again after a ref reset and none after a dsp reset alone,
+       ``steer_delivery_edges`` 6, 938 us simulated in 4.8 s
+   * - ``make eco-bench-released``
+     - released
+     - ``test=steer_resets`` fails with 82 errors in ``dsp_reset_32``,
+       ``dsp_reset_64`` and ``ref_reset``, and the other 11 runs pass
+   * - ``signoff run signoff/vireo_tr_eco1.toml -j 2 --only mutants,coverage``
+     - patched
+     - 29 of 30 mutants caught over all modules, 20 of 20 in control logic,
+       97.9% of lines and 96.8% of branches
+   * - ``make eco-unit``
+     - patched
+     - 8 of 8 runs pass (11 ms simulated, 8 to 10 s each). Newest word sent
+       at most 6 ref edges after its last event, 7 with late synchronizers
+   * - ``make eco-unit ECO1_UNIT_RTL=rtl``
+     - released
+     - 8 of 8 runs fail, in ``dsp_reset`` from acknowledge time 19 on, in
+       ``ref_reset`` and in most runs also in ``both_resets``
+   * - ``make eco-xprop``
+     - patched
+     - pass, with 2,977 output words, 18 APB transfers and 13 steering
+       transfers
+
+The first failing line of ``test=steer_resets`` on the released RTL, and
+of the unit bench (on-time synchronizers, seed 1):
+
+.. code-block:: text
+
+   BENCH FAIL [steer_resets/dsp_reset_32] t=156570.729 ns dsp 172055: dsp reset 0 ref cycles into a transfer at level 1: steer_req did not rise with the newest word 0094d by ref edge 24464, 6 edges after the fall of steer_ack
+   ERROR 837469530 ps [dsp_reset] dsp reset 2 ref cycles into a transfer at level 1, acknowledge after 19: steer_req did not rise with the newest word 4db0a by ref edge 130854, 6 edges after the fall of steer_ack
+
+The released RTL fails from acknowledge time 19 in the unit bench, but only
+from 32 in the block. In the block the next update comes 256 cycles later
+and replaces the word that was lost. The bound then fails only when the
+handshake that the reset met ends within about 30 ref cycles of the lost
+update.
+
+Every check of the new run and of the unit bench was seen to fail once,
+on copies of the released RTL with one fault each, run by hand:
+
+- ``steer_word`` loaded with bit 0 inverted: no steering word of the run,
+  out of order (block only), and the delivery bound.
+- A transfer seen in every idle cycle: the same word twice in a row without
+  a reset, and sent again after a ref reset that met a dsp reset.
+- An older word loaded once in eight sends: the same word twice in a row,
+  the delivery bound, and the synthesizer left with an older word (unit
+  bench).
+- STEER fed with bit 1 of the steering word inverted: STEER reads a word
+  other than the newest.
+- In the unit bench alone: ``steer_req`` not cleared by the ref reset,
+  ``steer_req`` lowered without waiting for ``steer_ack``, ``steer_word``
+  counting while ``steer_ack`` is high, and a load while the port register
+  shows ``steer_ack`` high. Each fails its handshake rule.
+
+A word sent before the filter gave it cannot be made at the pins. That check
+failed with a copy of each bench that stamps the words too late: the filter
+latency set to 30 edges in the block's bench, and 4 ref edges added in the
+unit bench.
+
+The new run simulates about 60 times longer than any other run. On the
+final netlist of release 1.0, built by hand as sign-off's gatesim builds it,
+it took 172 s for 934 us, at the 5.4 us/s of the other runs, and gatesim
+repeats it from four starts on each of the two netlists.
+
+What ECO 1's runs do not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The filter gives its word 5 dsp edges after the port register takes the
+  window's first word, and the dsp side sends it at the sixth (interface
+  specification, Steering handshake). The bench takes the 5 edges from the
+  reference model.
+- The specification's bound is seven ref edges, six with synchronizers that
+  resolve on time. Simulation never resolves late, so the block's run checks
+  six, and the unit bench's late build checks seven.
+- At the block's pins a word that a slow handshake holds back past the next
+  update cannot be told from one that was dropped, because the newer word
+  replaces it. Only the unit bench stops its source.
