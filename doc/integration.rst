@@ -14,6 +14,8 @@ The block is signed off. Every figure below is that of run fp-6, the
 release run, whose ``make signoff`` at commit 322873e ended in SIGNOFF PASS.
 ``make handoff-tables`` writes the generated tables again, and the other
 figures are taken by hand from the same run's sign-off output and views.
+The exception is the bump-phase figures under Power, which come from runs
+of their own on fp-6's final database and name them.
 
 Hand-off views
 --------------
@@ -352,8 +354,8 @@ Power
 
 The block is fed from the chip's bump array at M9, with VDD and VSS bumps
 each on a 50 um pitch in both directions and the two rails 25 um apart along
-x. The block needs the array centred on it, at this phase from the block's
-lower-left corner:
+x. The release was analysed with the array centred on the block, at this
+phase from the block's lower-left corner:
 
 - VDD bump columns at x = 32.327 + 50i um, one of them on the vertical
   centre line, five over the die
@@ -366,7 +368,7 @@ each rail. The M9 straps of each rail repeat every 5.556 um (nine to a bump
 pitch), so every bump column of both rails lies on a strap of its own rail.
 Each bump is its 16 um square pad, and flow/pdn.tcl writes feed points every
 2 um along every M9 strap of its rail under the pad for sign-off's ir
-check. Other phases were not analysed.
+check. Other slices meet other x phases of the array (Bump phases below).
 
 .. list-table:: Power at the workload and static IR drop (run fp-6, TT, 0.7 V)
    :header-rows: 1
@@ -396,6 +398,103 @@ and the package add to the block's, so the 2% per rail has to be shared
 between them and the block. The macros are counted at their Liberty power
 (6.0 mW per register file and 3.1 mW per single-port RAM), above the
 requirements' 1.5 and 0.6 mW, so the figure is conservative for them.
+
+Bump phases
+~~~~~~~~~~~
+
+Slices abut at the die width of 264.654 um, which is no multiple of the
+50 um bump pitch, so slice k meets the array shifted by 14.654k um (mod 50)
+along x from slice 0, and across the 64 slices every x phase occurs. The y
+phase is the same for every slice, and the spine must keep it: bump rows on
+the die's horizontal centre line, y = 67.365 um from the die's bottom edge,
+and every 50 um from it (17.365, 67.365 and 117.365 um over the die). No
+other y phase was analysed.
+
+We analysed ten x phases, with both rails shifted together by s = 0, 5,
+..., 45 um from the centred phase. ``make bump-phases`` runs
+scripts/bump_phases.tcl, which reads the M9 straps of the final database
+and writes one sign-off configuration per phase
+(signoff/bump_phases/vireo_tr_xNN.toml), by the pad rules of the grid
+script. A pad that hangs over the east or west die edge is the bump that
+the neighbouring slice also sees. It is counted, and it feeds the straps of
+this slice that lie wholly under its part inside the die. The outermost M9
+straps stand 3.7 to 9.3 um inside the die edges, so such a pad reaches a
+strap only at the east VDD strap, from a centre up to 2.66 um beyond the
+edge, and none of the ten phases puts one there. At s = 0 the script gives
+exactly the released feed points. ``make bump-phases-ir`` runs sign-off's
+power and ir checks on each configuration, as runs ir-x00 to ir-x45.
+
+.. list-table:: Worst static drop at each x phase (TT, 0.7 V, 102.6 mW)
+   :header-rows: 1
+
+   * - run
+     - shift (um)
+     - VDD
+     - VSS
+   * - ir-x00
+     - 0
+     - 1.61% (11.3 mV)
+     - 1.57% (11.0 mV)
+   * - ir-x05
+     - 5
+     - 2.02% (14.2 mV)
+     - 1.54% (10.8 mV)
+   * - ir-x10
+     - 10
+     - 2.42% (16.9 mV)
+     - 2.54% (17.8 mV)
+   * - ir-x15
+     - 15
+     - 2.83% (19.8 mV)
+     - 2.55% (17.9 mV)
+   * - ir-x20
+     - 20
+     - 3.24% (22.7 mV)
+     - 2.21% (15.4 mV)
+   * - ir-x25
+     - 25
+     - 1.46% (10.2 mV)
+     - 1.85% (13.0 mV)
+   * - ir-x30
+     - 30
+     - 1.55% (10.8 mV)
+     - 1.98% (13.9 mV)
+   * - ir-x35
+     - 35
+     - 2.72% (19.0 mV)
+     - 2.33% (16.3 mV)
+   * - ir-x40
+     - 40
+     - 2.34% (16.4 mV)
+     - 2.32% (16.2 mV)
+   * - ir-x45
+     - 45
+     - 1.93% (13.5 mV)
+     - 1.60% (11.2 mV)
+
+Six of the ten phases exceed the 2% per rail, so the released grid does not
+meet the limit at every x phase, and each of them stands as an open item.
+The worst is s = 20 um, with VDD at 3.24% at a macro clock leaf buffer in
+the channel east of the north-west register file (14.958, 129.870 um). At
+every phase the worst pin is such a leaf in a channel of a corner
+delay-line row. The drop there grows by about 0.08 points per um of
+distance to the nearest bump column of its rail that feeds a strap, because
+the row's current reaches the corner along the M8 straps. A column that
+hangs over the die edge feeds nothing at these phases, so a corner row can
+be fed from up to 37 um away.
+
+The grid strengthening planned for ECO 1 (eco/pdn_strengthen.tcl) uses M8
+and M9 alone: M8 straps widened from 1.6 to 1.76 um and three M9 straps in
+the strips between the grid and the core edges. On a copy of the final database it
+brings the phases where a hanging pad then finds a strap within 2% and
+gains 0.03 to 0.17 points elsewhere, but five of the ten phases (+10, +15,
++20, +35 and +40 um) still exceed 2%, the worst at +15 um with VDD at 2.66%
+(run record Static IR drop at every bump phase). Within the block neither
+M8 and M9 nor M5 to M7 can add the lateral conductance that the remaining
+phases need. We propose M8 straps that run to the die edges, so that
+abutted slices join their meshes and a bump over an edge feeds both. This
+puts M8 into the 2.16 um edge margins, and it can only be judged by the top
+level's analysis of neighbouring slices.
 
 Test
 ----
@@ -490,7 +589,9 @@ What was run
 - The models were not timed against a top level, and no flat timing of the
   block inside a top level was run. The block was not simulated with its
   timing models or its SDF.
-- The IR drop was analysed at the one bump phase given above.
+- The IR drop was analysed at the centred bump phase (fp-6) and at ten x
+  phases on the same database (runs ir-x00 to ir-x45), not at phases
+  between them or at another y phase.
 
 Caveats
 -------

@@ -42,3 +42,23 @@ fp-6,322873e (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own c
 fp-6-record,9d48aab on fp-6's database (sign-off --record),whole sign-off run with the bench of 9d48aab; SIGNOFF PASS; record written,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
 fp-6-release,0e5bcbf on fp-6's database (sign-off --release),whole sign-off run with the release bars; SIGNOFF PASS,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
 fp-7,65fa2b8 (uninterrupted),ECO; Vt recovery; GDS; whole sign-off run and own checks; databases identical to fp-6; SIGNOFF PASS,7.7,0.0,1.7,0,0,17108 cells + 3652 macros,127617
+ir-x00,fp-6's final database (322873e),IR with the bump array shifted +0 um along x: VDD 1.61% VSS 1.57% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x05,fp-6's final database (322873e),IR with the bump array shifted +5 um along x: VDD 2.02% VSS 1.54% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x10,fp-6's final database (322873e),IR with the bump array shifted +10 um along x: VDD 2.42% VSS 2.54% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x15,fp-6's final database (322873e),IR with the bump array shifted +15 um along x: VDD 2.83% VSS 2.55% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x20,fp-6's final database (322873e),IR with the bump array shifted +20 um along x: VDD 3.24% VSS 2.21% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x25,fp-6's final database (322873e),IR with the bump array shifted +25 um along x: VDD 1.46% VSS 1.85% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x30,fp-6's final database (322873e),IR with the bump array shifted +30 um along x: VDD 1.55% VSS 1.98% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x35,fp-6's final database (322873e),IR with the bump array shifted +35 um along x: VDD 2.72% VSS 2.33% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x40,fp-6's final database (322873e),IR with the bump array shifted +40 um along x: VDD 2.34% VSS 2.32% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-x45,fp-6's final database (322873e),IR with the bump array shifted +45 um along x: VDD 1.93% VSS 1.60% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x00,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +0 um along x after the M8/M9 strengthening: VDD 1.55% VSS 1.54% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x05,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +5 um along x after the M8/M9 strengthening: VDD 1.92% VSS 1.51% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x10,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +10 um along x after the M8/M9 strengthening: VDD 2.28% VSS 1.59% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x15,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +15 um along x after the M8/M9 strengthening: VDD 2.66% VSS 2.46% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x20,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +20 um along x after the M8/M9 strengthening: VDD 1.44% VSS 2.13% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x25,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +25 um along x after the M8/M9 strengthening: VDD 1.43% VSS 1.80% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x30,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +30 um along x after the M8/M9 strengthening: VDD 1.52% VSS 1.90% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x35,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +35 um along x after the M8/M9 strengthening: VDD 2.63% VSS 2.23% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x40,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +40 um along x after the M8/M9 strengthening: VDD 2.27% VSS 1.53% (runs/ir_phases.rst),-,-,-,-,-,-,-
+ir-pdn-x45,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +45 um along x after the M8/M9 strengthening: VDD 1.88% VSS 1.57% (runs/ir_phases.rst),-,-,-,-,-,-,-
