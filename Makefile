@@ -6,7 +6,7 @@ SIGNOFF   := signoff run signoff/vireo_tr.toml
 
 export PYTHON NUM_CORES
 
-.PHONY: all model cases bench mutants lint unit xprop ci-bench ci-flow signoff clean
+.PHONY: all model cases bench mutants lint unit xprop ci-bench ci-eco-bench ci-flow signoff clean
 
 all: bench
 
@@ -17,6 +17,11 @@ include tests/ir/ir_map.mk
 include scripts/clock_report.mk
 include scripts/handoff.mk
 include scripts/setup_histogram.mk
+include scripts/bump_phases.mk
+include scripts/ir_requirements.mk
+include eco/eco1.mk
+include eco/eco1_signoff.mk
+include eco/bench.mk
 
 # MODEL AND CASES
 # Regenerates tests/cases from the reference model; the result is committed.
@@ -37,15 +42,22 @@ unit:
 	$(MAKE) -f tests/unit/infra.mk infra
 
 # CI
+# Release 1.0's RTL and bench are locked, so CI runs its bench alone, and the
+# mutants and coverage on ECO 1's patched copy, which is the design that
+# changes.
 ci-bench:
-	$(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/ci/bench
+	$(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/bench
+
+ci-eco-bench: eco-src
+	signoff run signoff/vireo_tr_eco1.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/ci/eco1_bench
 
 ci-flow: flow-ci
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, then the sign-off command and the
-# checks of our own for what it does not measure. All of them run, and the
-# target fails if any of them did.
+# checks of our own for what it does not measure, for release 1.0 and then
+# for ECO 1 on its database. All of them run, and the target fails if any of
+# them did.
 SIGNOFF_OUT := build/signoff/full
 
 signoff: gds
@@ -56,6 +68,7 @@ signoff: gds
 	$(MAKE) cell-mix || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) setup-histogram SETUP_TIMING=$(SIGNOFF_OUT)/timing/func/SS || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -12,6 +12,14 @@ PYTHON      ?= python3
 HANDOFF_DIR ?= $(VIREO_ROOT)/build/handoff
 include $(VIREO_ROOT)/scripts/handoff_run.mk
 
+# VIEWS OF THE HAND-OFF RUN
+# The views, tables and hand-off folder follow the database named in
+# handoff_run.mk. The flow's stage command fixes its folder when it is read,
+# so the views get their own.
+handoff handoff-tables views: FLOW_BUILD = $(abspath $(HANDOFF_BUILD))
+views: VIEW_SPEF_DIR = $(abspath $(HANDOFF_SPEF))
+views: FLOW_STAGE = cd $(FLOW_BUILD) && mkdir -p logs reports && openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
 VIEW_DIR     = $(FLOW_BUILD)/views
 HANDOFF_CLOCK_CASES := func_slow func_fast shift_slow shift_fast
 VIEW_FILES   = vireo_tr.lef vireo_tr.v vireo_tr_SS.spef vireo_tr_FF.spef vireo_tr_func.sdc vireo_tr_shift.sdc \

@@ -1,0 +1,178 @@
+# ECO 1: the steering handshake after a dsp reset, on the released database.
+ECO1_BUILD := build/eco1
+ECO1_SRC   := $(ECO1_BUILD)/src
+ECO1_RTL_PATCHES := eco/steer_handshake.patch
+ECO1_TB_PATCHES  := eco/steer_bench.patch
+
+.PHONY: eco-src eco-bench eco eco-timing eco-scan-flush eco-clean
+
+# PATCHED COPY
+# The released rtl/, tb/ and design.json are copied and patched. The copy's
+# design.json names its own files, since sign-off reads every path from the
+# project's root.
+eco-src: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: design.json $(wildcard rtl/*.sv tb/*) $(ECO1_RTL_PATCHES) $(wildcard $(ECO1_TB_PATCHES)) eco/patch_design.py
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb design.json $(ECO1_SRC)/
+	for patch in $(ECO1_RTL_PATCHES) $(wildcard $(ECO1_TB_PATCHES)); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	$(PYTHON) eco/patch_design.py $(ECO1_SRC)/design.json $(ECO1_SRC)
+
+eco-bench: eco-src
+	signoff run signoff/vireo_tr_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
+
+# LAYOUT ECO
+# Each stage is one session on the last stage's database, under build/eco1.
+# build/flow is only read: its files are tested for, never made, because
+# their dates are older than the checkout.
+ECO_CORES    ?= 8
+ECO_PDN      ?= $(if $(wildcard eco/pdn_strengthen.tcl),1,0)
+ECO1_DIR     := $(VIREO_ROOT)/$(ECO1_BUILD)
+ECO1_RELEASE := $(VIREO_ROOT)/build/flow
+ECO1_QUERY   := eco/eco_query.tcl
+ECO1_CONFIG  := signoff/vireo_tr_eco1.toml
+
+ECO1_RELEASE_CHECK = test -f $(ECO1_RELEASE)/final.odb -a -f $(ECO1_RELEASE)/1_synth.v \
+  || { echo "eco: the released database is not in build/flow"; exit 1; }
+ECO1_TIME = /usr/bin/time -a -o $(ECO1_DIR)/reports/stage_times.txt -f "$(1) %e s, %M kB"
+ECO1_RUN  = cd $(ECO1_DIR) && mkdir -p logs reports && FLOW_BUILD=$(ECO1_DIR) $(2) \
+  $(call ECO1_TIME,$(1)) openroad -exit -no_init -no_splash -threads $(ECO_CORES) -log logs/$(1).log
+ECO1_PARASITICS = mkdir -p $(ECO1_DIR)/reports && cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)) \
+  signoff run $(ECO1_CONFIG) --only parasitics -D stage=$(1) --out $(ECO1_BUILD)/signoff_$(1)
+ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABEL=$(1) \
+  ECO_TIMING_DB=$(3) ECO_SPEF_DIR=$(4)) $(VIREO_ROOT)/eco/eco_timing.tcl
+
+# One routing pass: label, pass, input and output database, the nets to
+# route and the new cells. A pass that ends with exit code 3 has freed the
+# nets that DRT-1231 named, and runs again with them.
+ECO1_ROUTE = for round in 1 2 3 4 5 6 7 8 9 10; do \
+    $(call ECO1_RUN,$(1)_$(2)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_PASS=$(2) ECO_ROUTE_IN=$(3) ECO_ROUTE_OUT=$(4) \
+      ECO_ROUTE_NETS=$(5) ECO_ROUTE_CELLS=$(6)) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
+    test $$status -eq 3 || break; \
+  done; test $$status -eq 0
+
+eco: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/reports/timing_release_func.rpt eco-scan-flush
+
+# SYNTHESIS
+# The release's synthesis script on the patched RTL. A new bench patch
+# remakes the copy but not the RTL, so the copy is only ordered first.
+$(ECO1_BUILD)/1_synth.v: $(ECO1_RTL_PATCHES) $(wildcard rtl/*.sv) design.json $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/config.mk \
+    | $(ECO1_SRC)/design.json
+	mkdir -p $(ECO1_DIR)/reports
+	$(call ECO1_TIME,1_synth) $(MAKE) synth FLOW_BUILD=$(ECO1_DIR)/synth VIREO_DESIGN_JSON=$(VIREO_ROOT)/$(ECO1_SRC)/design.json
+	cp $(ECO1_DIR)/synth/1_synth.v $@
+
+# NETLIST PATCH
+# Both netlists are linked as the flow links them, their register cones are
+# compared, and the changed cones are copied into the released database.
+$(ECO1_BUILD)/netlists/release.odb: eco/netlist_link.tcl
+	$(ECO1_RELEASE_CHECK)
+	mkdir -p $(ECO1_DIR)/netlists
+	$(call ECO1_RUN,2_1_release_netlist,ECO_NETLIST=$(ECO1_RELEASE)/1_synth.v ECO_NETLIST_DB=netlists/release.odb) \
+	  $(VIREO_ROOT)/eco/netlist_link.tcl
+
+$(ECO1_BUILD)/netlists/eco.odb: $(ECO1_BUILD)/1_synth.v eco/netlist_link.tcl
+	mkdir -p $(ECO1_DIR)/netlists
+	$(call ECO1_RUN,2_1_eco_netlist,ECO_NETLIST=$(ECO1_DIR)/1_synth.v ECO_NETLIST_DB=netlists/eco.odb) \
+	  $(VIREO_ROOT)/eco/netlist_link.tcl
+
+$(ECO1_BUILD)/reports/eco_registers.csv: $(ECO1_BUILD)/netlists/release.odb $(ECO1_BUILD)/netlists/eco.odb \
+    eco/netlist_compare.tcl $(ECO1_QUERY)
+	$(call ECO1_RUN,2_2_compare) $(VIREO_ROOT)/eco/netlist_compare.tcl
+
+$(ECO1_BUILD)/2_patch.odb: $(ECO1_BUILD)/reports/eco_registers.csv eco/netlist_patch.tcl $(ECO1_QUERY)
+	$(ECO1_RELEASE_CHECK)
+	$(call ECO1_RUN,2_3_patch,ECO_START=$(ECO1_RELEASE)/final.odb) $(VIREO_ROOT)/eco/netlist_patch.tcl
+
+# PLACEMENT AND SCAN
+$(ECO1_BUILD)/3_place.odb: $(ECO1_BUILD)/2_patch.odb eco/eco_place.tcl $(ECO1_QUERY)
+	$(call ECO1_RUN,3_place) $(VIREO_ROOT)/eco/eco_place.tcl
+
+$(ECO1_BUILD)/4_scan.odb: $(ECO1_BUILD)/3_place.odb eco/eco_scan.tcl $(ECO1_QUERY)
+	$(call ECO1_RUN,4_scan) $(VIREO_ROOT)/eco/eco_scan.tcl
+
+# ROUTING
+# Two passes, the second for the neighbours of the first pass's wires.
+$(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUERY)
+	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt > reports/eco_touched_nets.txt
+	cd $(ECO1_DIR) && awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv > reports/eco_new_cells.txt
+	rm -f $(ECO1_DIR)/reports/route_freed_*.txt
+	$(call ECO1_ROUTE,route,1,4_scan.odb,5_1_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
+	$(call ECO1_ROUTE,route,2,5_1_route.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
+
+# GRID STRAPS
+# eco/pdn_strengthen.tcl adds M8 and M9 straps and vias to the routed
+# database. ECO_PDN=0 leaves it out; by default it runs when it exists.
+ifeq ($(ECO_PDN),1)
+ECO1_ROUTED := 5_pdn
+$(ECO1_BUILD)/5_pdn.odb: $(ECO1_BUILD)/5_route.odb eco/pdn_strengthen.tcl
+	$(call ECO1_RUN,5_pdn,ECO_PDN_IN=$(ECO1_DIR)/5_route.odb ECO_PDN_OUT=$(ECO1_DIR)/5_pdn.odb) \
+	  $(VIREO_ROOT)/eco/pdn_strengthen.tcl
+else
+ECO1_ROUTED := 5_route
+endif
+
+# REPAIR
+# Timing of the routed database on sign-off's extraction, in both modes,
+# and a repair of the new cells and touched nets only if something fails.
+$(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl eco/eco_timing.tcl $(ECO1_QUERY)
+	$(call ECO1_PARASITICS,$(ECO1_ROUTED))
+	for mode in func shift; do \
+	  $(call ECO1_TIMING,routed,$$mode,$(ECO1_ROUTED).odb,$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics) || exit 1; \
+	done
+	$(call ECO1_RUN,6_repair,ECO_INPUT=$(ECO1_ROUTED).odb ECO_SPEF_DIR=$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics) \
+	  $(VIREO_ROOT)/eco/eco_repair.tcl
+	rm -f $(ECO1_DIR)/reports/repair_freed_*.txt
+	if test -s $(ECO1_DIR)/reports/eco_repair_nets.txt; then \
+	  $(call ECO1_ROUTE,repair,1,6_1_repair.odb,6_2_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt) \
+	  && $(call ECO1_ROUTE,repair,2,6_2_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
+	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi
+
+# VT RECOVERY
+# On the repaired database's extraction, for the ECO's own cells only. A
+# swap keeps the footprint, so the extraction still holds after it.
+$(ECO1_BUILD)/7_vt.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_vt.tcl eco/eco_timing.tcl $(ECO1_QUERY)
+	$(call ECO1_PARASITICS,6_repair)
+	$(call ECO1_RUN,7_vt,ECO_SPEF_DIR=$(ECO1_DIR)/signoff_6_repair/parasitics) $(VIREO_ROOT)/eco/eco_vt.tcl
+	for mode in func shift; do \
+	  $(call ECO1_TIMING,final,$$mode,7_vt.odb,$(ECO1_DIR)/signoff_6_repair/parasitics) || exit 1; \
+	done
+
+# FINISHING
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/7_vt.odb eco/eco_finish.tcl
+	$(call ECO1_RUN,8_final,ECO_INPUT=7_vt.odb) $(VIREO_ROOT)/eco/eco_finish.tcl
+
+# GDS
+# As the flow's gds target, with the layer file's LEF paths counted from
+# build/eco1, where the DEF is.
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO1_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO1_DIR)
+	cd $(ECO1_DIR) && GDS_ALLOW_EMPTY='fake.*' $(call ECO1_TIME,8_gds) klayout -zz -rd design_name=vireo_tr -rd in_def=final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/8_gds.log 2>&1 \
+	  || { tail -20 logs/8_gds.log; exit 1; }
+	grep -q "ERROR" $(ECO1_DIR)/logs/8_gds.log && { grep ERROR $(ECO1_DIR)/logs/8_gds.log; exit 1; } || true
+	$(call ECO1_RUN,8_picture,PICTURE_STAGE=final) $(FLOW_DIR)/picture.tcl
+	cd $(ECO1_DIR) && FLOW_BUILD=$(ECO1_DIR) PICTURE_STAGE=final klayout -zz -r $(FLOW_DIR)/picture.py
+
+# CHECKS
+# Timing of the released database on the extraction that its Vt recovery
+# read, for the comparison, and the scan flush of the ECO's database.
+$(ECO1_BUILD)/reports/timing_release_func.rpt: eco/eco_timing.tcl
+	$(ECO1_RELEASE_CHECK)
+	test -f $(ECO1_RELEASE)/signoff_eco/parasitics/SS.spef -a -f $(ECO1_RELEASE)/signoff_eco/parasitics/FF.spef
+	for mode in func shift; do \
+	  $(call ECO1_TIMING,release,$$mode,$(ECO1_RELEASE)/final.odb,$(ECO1_RELEASE)/signoff_eco/parasitics) || exit 1; \
+	done
+
+eco-timing: $(ECO1_BUILD)/reports/timing_release_func.rpt $(ECO1_BUILD)/7_vt.odb
+
+eco-scan-flush: $(ECO1_BUILD)/final.odb
+	$(MAKE) scan-flush ODB=$(ECO1_BUILD)/final.odb SCAN_CHAINS=$(ECO1_BUILD)/reports/scan_chains.csv \
+	  SCAN_BUILD=$(ECO1_BUILD)/scan
+
+# The patched sources stay, since eco-src makes them.
+eco-clean:
+	find $(ECO1_BUILD) -mindepth 1 -maxdepth 1 ! -name src -exec rm -rf {} +

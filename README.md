@@ -10,36 +10,44 @@ modes (func and shift).
 
 ![Routed vireo_tr, run fp-6](runs/fp_6_final.png)
 
-Routed block of run fp-6: estimator pink, interpolator violet, look-ahead
-detector dark blue, loop detector olive, delay line green, APB registers blue,
-loop filter cyan, macros grey.
+Routed block of run fp-6 (release 1.0): estimator pink, interpolator violet,
+look-ahead detector dark blue, loop detector olive, delay line green, APB
+registers blue, loop filter cyan, macros grey.
 
-**Status: signed off.** Run fp-6 is `make signoff` in a clean clone of
-commit 322873e beside the checkout, uninterrupted from synthesis to our own
-checks in 2 h 23 min, and it ends in **SIGNOFF PASS** (29 checks pass; frozen,
-antenna, rebuilt, levels and faults have nothing to judge). Every check of
-our own passes in the same run (runs/flow_closure.rst, excerpts in
-runs/fp_6_reports.txt).
-The record run fp-6-record, sign-off from commit 9d48aab on fp-6's database,
-also ends in SIGNOFF PASS and wrote runs/signoff.csv. Run fp-7 is `make
-signoff` in a clean clone of commit 65fa2b8, which carries the release's
-flow and bench, uninterrupted in 2 h 34 min: its databases are byte for
-byte fp-6's, and it ends in SIGNOFF PASS with every check of our own passing.
+**Release 1.1 (ECO 1) is not signed off.** ECO 1 fixes a steering word that
+release 1.0 acknowledges without sending after a dsp reset, and strengthens
+the power grid for the bump phases that other slices of the spine meet. Its
+specification, review rows (R23 to R28), RTL patch and bench patch are in
+(doc/, eco/). The new bench run `test=steer_resets` fails on the release 1.0
+RTL and passes on the patched copy, with the unit bench and the four-state
+run (doc/verification.rst). `make eco` builds the ECO on the released
+database. Its first build (run eco1-1, runs/eco1.rst) kept every released
+cell in place and met timing as the release did, and sign-off's equiv,
+crossings, structure and placement checks passed on it. Sign-off's routing
+check failed it with 419 violations next to the new wires, and the route is
+being reworked. No whole sign-off run of ECO 1 and no `make signoff` from a
+clean clone were made yet. IR at every bump phase is open too (below).
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
-322873e, which run fp-6 built and signed off, with the testbench of commit
-9d48aab and the hand-off documents from fp-6. Sign-off's release bars
-(`signoff run signoff/vireo_tr.toml --release`, run fp-6-release from commit
-0e5bcbf on fp-6's database) end in SIGNOFF PASS with 29 checks passing and
-none open. The hand-off views (`make handoff`) are built from fp-6's final
-database and pass the views check; they are built, never committed.
+322873e, which run fp-6 built and signed off (`make signoff` in a clean
+clone, SIGNOFF PASS, 29 checks), with the testbench of commit 9d48aab and
+the hand-off documents from fp-6. Sign-off's release bars (run fp-6-release)
+end in SIGNOFF PASS with none open. Run fp-7 repeated fp-6's databases byte
+for byte. Since then the bump array was analysed at ten x phases on fp-6's
+database (runs ir-x00 to ir-x45, runs/ir_phases.rst). Six of the ten exceed
+the 2% per rail, the worst VDD 3.24% at +20 um, so release 1.0 meets the IR
+limit only at the centred phase, and each failing phase stands in
+signoff/pending.
 
 ## Targets and results
 
-Figures of run fp-6 (commit 322873e), from its sign-off run and our own
-checks, against fp-5b, the best database before it.
+Release 1.0's figures are those of run fp-6 (commit 322873e), from its
+sign-off run and our own checks. ECO 1's come from its bench on the patched
+copy (`make ci-eco-bench`, on the commit of this README), from run eco1-1
+and its partial sign-off run eco1-1-partial (runs/eco1.rst), and from the
+bump-phase runs. Where ECO 1 has no figure, the check was not run on it.
 
-| target | limit | measured in fp-6 | fp-5b |
+| target | limit | release 1.0 (fp-6) | ECO 1 (patched copy, eco1-1) |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8 | 8 |
 | sample latency beyond the depth | 16 cycles | 15 | 15 |
@@ -47,28 +55,31 @@ checks, against fp-5b, the best database before it.
 | lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | same |
 | feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | same |
 | frequency tracking | within 4 steps of the tone | 2 steps held, 2 steps after a step | same |
-| RTL coverage | 90% lines and branches | 97.9% and 96.8% | same |
-| mutants | 85% of 30, 70% of 20 control | 96.7% and 95%; 96.7% and 100% with the bench of commit 9d48aab (run fp-6-record) | 96.7% and 95% |
-| gate-level bench | every run from random starts | 20 of 20; 22 of 22 with the bench of commit 9d48aab | 20 of 20 |
-| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 115,769 and 127,301 |
-| setup at SS, extracted | 0 | +7.7 ps | -4.8 ps on 1 endpoint |
-| hold, extracted | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF, both modes | func -7.2 ps; shift -13.0 ps |
-| slew at SS | 320 ps | no pin over, worst 277.3 ps | 15 pins at 372 ps |
-| port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | 27.2 ps |
-| clock-pin slew at TT | 60 ps | 53.2 ps | 53.1 ps |
-| dsp_clk insertion, offsets aside | 350 ps | 327.3 ps at SS, 200.0 ps at FF | 327.0 and 199.8 ps |
-| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | similar |
-| accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | +9.8 to +12.0 ps |
-| skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | 50.3, 22.5, 4.2 ps |
-| hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | 1.19% |
-| SLVT share | 25% of cells | 21.99% | 22.10% |
-| static IR drop per rail | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW (54.5 mW in macros at their Liberty power) | same |
-| routing | no violation, no overflow | 0 router violations, no overflow, 0 of 128,144 nets open | same |
-| DRC and LVS | clean | DRC and LVS pass | same |
-| die area | 35,657 um2 | 35,656.8 um2 | same |
-| starting utilization | 53% at sizing | 56.4% of the fixed core | same |
-| scan | 8 chains, flush through every chain | 8 of 8 | 8 of 8 |
-| RTL against the final netlist | sign-off rtl | passes | passes |
+| steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets`; the run fails on the 1.0 RTL |
+| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.9% and 96.8% |
+| mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
+| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 127,631 placed |
+| setup at SS, extracted | 0 | +7.7 ps | +7.8 ps (own session on sign-off's extraction) |
+| hold, extracted | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF, both modes | +12.0 ps SS, +1.8 ps FF in func, +3.3 ps FF in shift (own session) |
+| slew at SS | 320 ps | no pin over, worst 277.3 ps | no pin over (own session) |
+| port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
+| clock-pin slew at TT | 60 ps | 53.2 ps | not run |
+| dsp_clk insertion, offsets aside | 350 ps | 327.3 ps at SS, 200.0 ps at FF | not run (dsp_clk tree unchanged) |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | not run |
+| accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | not run |
+| skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | not run |
+| hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | not run |
+| SLVT share | 25% of cells | 21.99% | not run |
+| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run on eco1-1; 1.55% and 1.54% on a copy with the first grid strengthening |
+| static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | open: five of ten over with the first strengthening, worst VDD 2.66% at +15 um (runs/ir_phases.rst) |
+| routing | no violation, no overflow | 0 router violations, no overflow | 419 violations in sign-off's routing check |
+| DRC and LVS | clean | DRC and LVS pass | not run |
+| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree unchanged; 82 cells added, 68 removed, 0 moved |
+| die area | 35,657 um2 | 35,656.8 um2 | 35,656.8 um2 |
+| starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
+| scan | 8 chains, flush through every chain | 8 of 8 | chain 7 from 29 to 30 flops; flush not run on the final ECO database |
+| RTL against the final netlist | sign-off rtl, equiv | passes | equiv passes; rtl not run |
 
 The run records in runs/ give the settings and the reports behind each
 figure: runs/flow_closure.rst (runs fp-5, fp-5b and fp-6), one record for
@@ -114,7 +125,16 @@ rather than the 53%. It is 2.3 times the plan's area, since the block has
 
 Closed:
 - Specification, interface and review table (doc/), with the review's
-  findings R1 to R22 and the test or run that covers each.
+  findings R1 to R28 and the test or run that covers each.
+- Review of release 1.0: a plain `make signoff` runs at the release's 12
+  threads, `make handoff` takes its run from scripts/handoff_run.mk and
+  passes on fp-6's database, the report excerpts no longer name the lock's
+  folder, and the model studies hold only the RTL's own detector.
+- ECO 1's specification, review and tests: the steering handshake after a
+  dsp reset, a ref reset and both (interface, Requests that meet and
+  Steering handshake), `test=steer_resets` failing on the 1.0 RTL and
+  passing on the patched copy, the unit bench of `vtr_steer_sync` and the
+  four-state run on the patched copy (doc/verification.rst).
 - RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
   (model/vtr/), unit benches for each unit, and the independent top-level
   testbench with eleven runs (tb/), cases from the model (tests/cases/).
@@ -179,10 +199,25 @@ Open:
   specification bounds it only from D_MIN.
 - Size: 116k logic cells against about 50k planned. The jitter estimator
   and the interpolator carry most of it; runs/synth_order.rst lists the cuts.
-- A steering word sent while the ref side finishes a transfer cancelled by a
-  dsp reset is acknowledged without being sent, with a synthesizer slower
-  than about 30 ref_clk cycles a handshake (interface, Requests that meet).
-  The loop through a synthesizer model is not simulated.
+- Release 1.0 acknowledges a steering word without sending it when a dsp
+  reset meets a transfer behind a synthesizer slower than about 30 ref_clk
+  cycles a handshake, and a ref reset counts the transfer that it interrupts
+  as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
+  where `test=steer_resets` and the unit bench pass. The loop through a
+  synthesizer model is not simulated.
+- ECO 1's layout: sign-off's routing check finds 419 violations next to the
+  ECO's new wires in run eco1-1, and the frozen check needs its layer list
+  and exceptions for the changed grid. The whole sign-off run of ECO 1, its
+  own checks (clock report, cell mix, scan flush, IR map, setup histogram),
+  its views and hand-off, and `make signoff` from a clean clone have not run.
+- IR at every x phase of the bump array: six of ten phases exceed 2% on the
+  release 1.0 grid (worst VDD 3.24% at +20 um), five with ECO 1's first
+  strengthening (worst VDD 2.66% at +15 um). Further strengthening is being
+  tried (runs/ir_phases.rst, signoff/pending).
+- At power-up the ref and APB domains hold random state until their resets
+  take hold, so ``steer_req`` can be high with a random word for up to two
+  ref_clk cycles (review row R26). The synthesizer must ignore it until
+  ``ref_rst_n`` has been low for two ref_clk cycles.
 - The macros have typical views only, so every figure that rests on them is
   an estimate.
 - The placer cannot keep each lane's interpolator above its own pins: lane
@@ -194,15 +229,19 @@ no hardened partition.
 
 ## Commands
 
-The test command is `bash .ci/run`. It installs NumPy if it is missing, then
-runs, each as one step: `make ci-bench` (sign-off's lock, design, bench,
-mutants and coverage), `make xprop`, `make unit`, `make ci-flow` (synthesis
-and our stages through global placement and scan stitching, the placed
-checks, the floorplan and scan check, and `signoff run --early` on the
-stitched database), the scan flush of the stitched netlist and its failing
-case, and the test cases of the IR map script and of the views check. At
-3 threads it passed all eight steps in 30 minutes (1,788 s) on commit
-0e5bcbf, on a machine shared with a flow run and a sign-off run.
+The test command is `bash .ci/run`. It installs NumPy if it is missing,
+starts `make ci-flow` in the background (synthesis and our stages through
+global placement and scan stitching, the placed checks, the floorplan and
+scan check, and `signoff run --early` on the stitched database), and runs,
+each as one step: `make ci-bench` (release 1.0: sign-off's lock, design and
+bench), `make ci-eco-bench` (ECO 1 on its patched copy: lock, design, bench,
+mutants and coverage), `make xprop`, `make eco-xprop`, `make unit`, `make
+eco-unit`, the test cases of the IR map script and of the views check, then
+the flow step, the scan flush of the stitched netlist and its failing case.
+Release 1.0's RTL and bench are locked, so the mutants and coverage run on
+ECO 1's copy, the design that changes. `make ci-eco-bench` took 5 min 38 s
+at 3 threads on the commit of this README, and the whole CI has not been
+timed since this change.
 
 | command | what it does |
 |---|---|
@@ -212,16 +251,21 @@ case, and the test cases of the IR map script and of the views check. At
 | `make xprop` | the four-state Icarus run |
 | `make place` | synthesis and our own stages through detailed placement, in build/flow |
 | `make gds` | the same through the clock trees, routing, the ECO, Vt recovery, fill and the GDS |
-| `make signoff` | everything through the GDS, the whole sign-off run, and our own checks |
+| `make signoff` | everything through the GDS, the whole sign-off run and our own checks, then ECO 1 (`make eco-signoff`) |
 | `make scan-flush`, `make clock-report`, `make cell-mix`, `make setup-histogram` | the own checks on build/flow/final.odb and sign-off's timing |
-| `make views` | after `make signoff`: GDS, abstract LEF, netlist, SDC of each mode, extraction and a timing model for each mode at SS and FF, in build/flow/views |
+| `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
+| `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where only `test=steer_resets` may fail |
+| `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
+| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst) |
+| `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
+| `make -f scripts/bump_phases.mk bump-phases`, `bump-phases-ir` | the feed points and sign-off configurations of the ten bump phases, and their power and ir runs |
+| `make views` | after `make signoff`: GDS, abstract LEF, netlist, SDC of each mode, extraction and a timing model for each mode at SS and FF, of the database that scripts/handoff_run.mk names |
 | `make handoff`, `make views-check` | the views read back and gathered with the integration notes, pin order and arrivals in build/handoff |
 
 build/ is scratch and may be a link to a cache folder. Every flow target runs
 at `NUM_CORES` threads, 12 by default, which is the count that built release
 1.0. Placement and routing follow the thread count, so only a plain `make
-signoff` at 12 rebuilds the released database byte for byte (run fp-7). At 8
-it built another database, which also signed off.
+signoff` at 12 rebuilds the released database byte for byte (run fp-7).
 
 ## Tools
 
