@@ -10,8 +10,11 @@ edges, which carry no pins. The ports and their behaviour are given in the
 interface specification. These notes give what the top level needs to place,
 time, feed and test the block.
 
-The block is signed off. Every figure below is that of run fp-6, the
-release run, whose ``make signoff`` at commit 322873e ended in SIGNOFF PASS.
+Release 1.0 is signed off, with the bump array centred on the block. Every
+figure below is that of run fp-6, the release run, whose ``make signoff`` at
+commit 322873e ended in SIGNOFF PASS. At six of ten other x phases of the
+bump array its static IR drop exceeds 2% (Power, Bump phases), and release
+1.1 (below) is not signed off yet.
 ``make handoff-tables`` writes the generated tables again, and the other
 figures are taken by hand from the same run's sign-off output and views.
 The exception is the bump-phase figures under Power, which come from runs
@@ -576,6 +579,36 @@ interface specification (Access timing, Requests that meet).
 The first transfer after a reset is accepted in the cycle in which the
 reset ends. An APB access whose access phase is already running when the
 APB reset ends is served one cycle later.
+
+At power-up the ref and APB domains hold random state until their resets
+take hold at the second edge of their own clock, so ``steer_req`` can be
+high with a random word for up to two ref_clk cycles. The synthesizer must
+ignore ``steer_req`` until ``ref_rst_n`` has been low for two ref_clk cycles.
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on release 1.0's database. It is not signed off yet
+(runs/eco1.rst), and every figure in these notes other than this section's
+remains that of release 1.0.
+
+- Ports, pins and pin order are those of release 1.0, and sign-off's frozen
+  check holds them in run eco1-1.
+- Steering after resets changes as the interface specification gives it
+  (Requests that meet, Steering handshake). After a dsp reset the first
+  update is sent once the handshake in progress ends, whatever the
+  synthesizer's handshake time. After a ref reset the interrupted word is
+  sent again once ``steer_ack`` is low, so the synthesizer can receive the
+  same word twice in a row. ``steer_req`` rises with each word by the seventh
+  ref_clk edge after the last of its events.
+- Scan chain 7 (ref_clk) holds 30 flops instead of 29 in run eco1-1: the
+  steering crossing gains three flops and its state machine loses two.
+  Chains 0 to 6 are unchanged.
+- The ECO adds no cell to the dsp_clk or apb_clk trees, and its three new
+  flops hang on an existing ref_clk leaf. The arrival tables and power of
+  release 1.1 come with its sign-off run, which has not been made.
+- The power grid gains M8 and M9 metal for the bump phases (Power, Bump
+  phases). The abstract's pins are unchanged.
 
 What was run
 ------------
