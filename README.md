@@ -239,9 +239,11 @@ mutants and coverage), `make xprop`, `make eco-xprop`, `make unit`, `make
 eco-unit`, the test cases of the IR map script and of the views check, then
 the flow step, the scan flush of the stitched netlist and its failing case.
 Release 1.0's RTL and bench are locked, so the mutants and coverage run on
-ECO 1's copy, the design that changes. `make ci-eco-bench` took 5 min 38 s
-at 3 threads on the commit of this README, and the whole CI has not been
-timed since this change.
+ECO 1's copy, the design that changes. From a clean clone of commit
+b650a85, with an empty HOME, at 4 threads for the flow and 3 for the
+benches, it passed all 11 steps in 20 min 41 s (the flow 811 s, ECO 1's
+bench with mutants and coverage 357 s), on a machine shared with an ECO run
+and IR runs.
 
 | command | what it does |
 |---|---|
