@@ -58,7 +58,9 @@ proc read_names {file} {
 
 proc write_names {file names} {
   set channel [open $file w]
-  puts $channel [join [lsort -unique $names] \n]
+  if {[llength $names]} {
+    puts $channel [join [lsort -unique $names] \n]
+  }
   close $channel
 }
 

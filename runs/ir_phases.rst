@@ -279,3 +279,42 @@ Not checked
   its hand-off views (LEF, GDS) were not built.
 - The drop in the bumps and the package, which adds to the block's.
 - The proposed M8 extension to the die edges, which needs the top level.
+
+Later strengthening
+-------------------
+
+A second and a third version of eco/pdn_strengthen.tcl followed, from the
+current maps of the failing phases. The committed version is the last one.
+On a copy of fp-6's final database with it, sign-off's power and ir checks
+were run at the five phases that the first version left over 2% (runs
+ir-final-x10, x15, x20, x35 and x40, build/ir_phases/pdn_final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - shift (um)
+     - result
+   * - ir-final-x10
+     - 10
+     - pass, both rails
+   * - ir-final-x15
+     - 15
+     - VSS 2.18% (15.3 mV) at the macro clock leaf of rank 2, column 1
+       (248.778, 129.6 um), VDD within 2%
+   * - ir-final-x20
+     - 20
+     - pass, both rails
+   * - ir-final-x35
+     - 35
+     - pass, both rails
+   * - ir-final-x40
+     - 40
+     - pass, both rails
+
+The other five phases, which passed with the first version, were not run
+again with the last one, and the grid and drc checks were not repeated on
+it. The change from the first version and its own record of cause and fix,
+the IR analysis of our own at the requirements' macro power
+(scripts/ir_requirements.tcl) and the ten phases on an ECO 1 database with
+the last version have not been completed, so +15 um stays open.

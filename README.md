@@ -72,7 +72,7 @@ bump-phase runs. Where ECO 1 has no figure, the check was not run on it.
 | hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | not run |
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run on eco1-1; 1.55% and 1.54% on a copy with the first grid strengthening |
-| static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | open: five of ten over with the first strengthening, worst VDD 2.66% at +15 um (runs/ir_phases.rst) |
+| static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | open: with the last strengthening on a copy of fp-6's database, +15 um still reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
 | routing | no violation, no overflow | 0 router violations, no overflow | 419 violations in sign-off's routing check |
 | DRC and LVS | clean | DRC and LVS pass | not run |
 | frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree unchanged; 82 cells added, 68 removed, 0 moved |
@@ -212,8 +212,13 @@ Open:
   its views and hand-off, and `make signoff` from a clean clone have not run.
 - IR at every x phase of the bump array: six of ten phases exceed 2% on the
   release 1.0 grid (worst VDD 3.24% at +20 um), five with ECO 1's first
-  strengthening (worst VDD 2.66% at +15 um). Further strengthening is being
-  tried (runs/ir_phases.rst, signoff/pending).
+  strengthening (worst VDD 2.66% at +15 um). With the last strengthening on
+  a copy of fp-6's database, +15 um still reads VSS 2.18%, and the phases
+  that passed before were not run again (runs/ir_phases.rst,
+  signoff/pending). The IR analysis of our own at the requirements' macro
+  power, which the architecture lets stand in where the macros' Liberty
+  power alone fails the limit, is written (scripts/ir_requirements.tcl) but
+  has no result yet.
 - At power-up the ref and APB domains hold random state until their resets
   take hold, so ``steer_req`` can be high with a random word for up to two
   ref_clk cycles (review row R26). The synthesizer must ignore it until
