@@ -43,12 +43,13 @@ ECO1_PARASITICS = mkdir -p $(ECO1_DIR)/reports && cd $(VIREO_ROOT) && $(call ECO
 ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABEL=$(1) \
   ECO_TIMING_DB=$(3) ECO_SPEF_DIR=$(4)) $(VIREO_ROOT)/eco/eco_timing.tcl
 
-# One routing pass: label, pass, input and output database, the nets to
-# route and the new cells. A pass that ends with exit code 3 has freed the
-# nets that DRT-1231 named, and runs again with them.
-ECO1_ROUTE = for round in 1 2 3 4 5 6 7 8 9 10; do \
-    $(call ECO1_RUN,$(1)_$(2)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_PASS=$(2) ECO_ROUTE_IN=$(3) ECO_ROUTE_OUT=$(4) \
-      ECO_ROUTE_NETS=$(5) ECO_ROUTE_CELLS=$(6)) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
+# A route: label, input and output database, the nets to route and the new
+# cells. A session that ends with exit code 3 has freed the nets that
+# DRT-1231 named, and the route runs again with them.
+ECO1_ROUTE = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
+  for round in 1 2 3 4 5 6 7 8 9 10; do \
+    $(call ECO1_RUN,$(1)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(3) \
+      ECO_ROUTE_NETS=$(4) ECO_ROUTE_CELLS=$(5)) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
     test $$status -eq 3 || break; \
   done; test $$status -eq 0
 
@@ -93,17 +94,14 @@ $(ECO1_BUILD)/4_scan.odb: $(ECO1_BUILD)/3_place.odb eco/eco_scan.tcl $(ECO1_QUER
 	$(call ECO1_RUN,4_scan) $(VIREO_ROOT)/eco/eco_scan.tcl
 
 # ROUTING
-# Two passes, the second for the neighbours of the first pass's wires.
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUERY)
 	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt > reports/eco_touched_nets.txt
 	cd $(ECO1_DIR) && awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv > reports/eco_new_cells.txt
-	rm -f $(ECO1_DIR)/reports/route_freed_*.txt
-	$(call ECO1_ROUTE,route,1,4_scan.odb,5_1_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
-	$(call ECO1_ROUTE,route,2,5_1_route.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
+	$(call ECO1_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
 
 # GRID STRAPS
-# eco/pdn_strengthen.tcl adds M8 and M9 straps and vias to the routed
-# database. ECO_PDN=0 leaves it out; by default it runs when it exists.
+# eco/pdn_strengthen.tcl adds straps and vias to the routed database. It
+# runs when the file exists, and ECO_PDN=0 leaves it out.
 ifeq ($(ECO_PDN),1)
 ECO1_ROUTED := 5_pdn
 $(ECO1_BUILD)/5_pdn.odb: $(ECO1_BUILD)/5_route.odb eco/pdn_strengthen.tcl
@@ -123,10 +121,8 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 	done
 	$(call ECO1_RUN,6_repair,ECO_INPUT=$(ECO1_ROUTED).odb ECO_SPEF_DIR=$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics) \
 	  $(VIREO_ROOT)/eco/eco_repair.tcl
-	rm -f $(ECO1_DIR)/reports/repair_freed_*.txt
 	if test -s $(ECO1_DIR)/reports/eco_repair_nets.txt; then \
-	  $(call ECO1_ROUTE,repair,1,6_1_repair.odb,6_2_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt) \
-	  && $(call ECO1_ROUTE,repair,2,6_2_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
+	  $(call ECO1_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
 	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi
 
 # VT RECOVERY

@@ -263,14 +263,16 @@ proc legalize {insts} {
 # to be routed is held: its wire is detached and a copy of its shapes stands
 # in as special wiring, fixed and without guides. Afterwards each held net
 # gets its own wire and guides back. The nets in names lose their wires and
-# are routed anew, those in keep stay routable with their wires and guides,
-# and so does every net whose wires cross a cell in cells, so the router can
-# move it off the new pins.
+# are routed anew, and every net whose wires cross a cell in cells stays
+# routable with its wires and guides, so the router can move it off the new
+# pins. Note that the router checks no corner spacing against special
+# wiring, so sign-off's checker can still find such faults between a routed
+# and a held net.
 #
-# global_route routes just the nets without wires, so the routable nets
-# with wires keep their guides. In a fresh session its incremental mode
-# (-start_incremental) sees none of the changes of the earlier stages: with
-# the touched nets' pins joined again it rerouted no net (GRT-0009).
+# global_route routes just the nets without wires, so the crossing nets keep
+# their guides. In a fresh session its incremental mode (-start_incremental)
+# sees none of the changes of the earlier stages: with the touched nets'
+# pins joined again it rerouted no net (GRT-0009).
 #
 # detailed_route can stop with DRT-1231 on a pin of a net that was not
 # touched, whose old wires leave the pin no access point. The router keeps
@@ -279,10 +281,10 @@ proc legalize {insts} {
 # again with them in names.
 #
 # Returns every net that the router could change.
-proc route_nets {names keep cells drc_report freed_file} {
+proc route_nets {names cells drc_report freed_file} {
   set block [ord::get_db_block]
   set routable {}
-  foreach name [concat $names $keep] {
+  foreach name $names {
     dict set routable $name 1
   }
 
@@ -299,8 +301,8 @@ proc route_nets {names keep cells drc_report freed_file} {
     }
     lappend held [hold_net $net $shapes]
   }
-  puts "ECO route: [llength $names] nets to route, [llength $keep] kept routable, [llength $held] held,\
-    [llength $crossing] crossing the new cells: $crossing"
+  puts "ECO route: [llength $names] nets to route, [llength $held] held, [llength $crossing] crossing the new cells:\
+    $crossing"
   clear_pin_access
 
   foreach name $names {
@@ -309,10 +311,8 @@ proc route_nets {names keep cells drc_report freed_file} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {[llength $names]} {
-    set_global_routing_layer_adjustment $::signal_layers $::global_route_adjustment
-    global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt -verbose
-  }
+  set_global_routing_layer_adjustment $::signal_layers $::global_route_adjustment
+  global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt -verbose
   if {[catch {detailed_route -output_drc $drc_report -or_seed 1 \
       -droute_end_iter $::detail_route_iterations -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
@@ -338,31 +338,7 @@ proc route_nets {names keep cells drc_report freed_file} {
   foreach entry $held {
     release_net $entry
   }
-  lsort -unique [concat $names $keep $crossing]
-}
-
-# Held nets within a halo of the shapes of the given nets, on the same
-# layer.
-proc nets_near {names halo} {
-  set block [ord::get_db_block]
-  set shapes {}
-  set given {}
-  foreach name $names {
-    dict set given $name 1
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      lappend shapes {*}[wire_shapes [$net getWire]]
-    }
-  }
-  set bins [binned_shapes $shapes $halo]
-  set near {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $given [$net getName]] || [$net getWire] eq "NULL"} continue
-    if {[near_shapes $bins [wire_shapes [$net getWire]]]} {
-      lappend near [$net getName]
-    }
-  }
-  return $near
+  lsort -unique [concat $names $crossing]
 }
 
 # The router's writer crashed in dbITerm::setAccessPoint on the pin access
@@ -459,16 +435,6 @@ proc binned_boxes {boxes halo} {
   return $bins
 }
 
-proc binned_shapes {shapes halo} {
-  set bins {}
-  foreach shape $shapes {
-    lassign $shape kind name x0 y0 x1 y1
-    add_box bins [shape_layer $kind $name] [expr {$x0 - $halo}] [expr {$y0 - $halo}] \
-      [expr {$x1 + $halo}] [expr {$y1 + $halo}]
-  }
-  return $bins
-}
-
 proc add_box {bins_name layer x0 y0 x1 y1} {
   upvar $bins_name bins
   for {set x [expr {$x0 / 2000}]} {$x <= $x1 / 2000} {incr x} {
@@ -509,17 +475,6 @@ proc near {bins shapes layers} {
     lassign $shape kind name x0 y0 x1 y1
     if {[shape_layer $kind $name] ni $layers} continue
     if {[meets $bins "" $x0 $y0 $x1 $y1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Whether a shape meets a box on its own layer.
-proc near_shapes {bins shapes} {
-  foreach shape $shapes {
-    lassign $shape kind name x0 y0 x1 y1
-    if {[meets $bins [shape_layer $kind $name] $x0 $y0 $x1 $y1]} {
       return 1
     }
   }

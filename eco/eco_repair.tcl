@@ -106,8 +106,8 @@ foreach entry $repaired_cells {
   puts $report "[lindex $entry 0],repaired,[lindex $entry 1]"
 }
 close $report
-# The nets whose pins changed are routed again by the route stage's two
-# passes, on 6_1_repair.odb.
+# The nets whose pins changed are routed again as in the route stage, on
+# 6_1_repair.odb.
 write_names reports/eco_repair_nets.txt [dict keys $changed_nets]
 write_names reports/eco_repair_new_cells.txt [lmap inst $added {$inst getName}]
 write_db 6_1_repair.odb

@@ -8,11 +8,21 @@ It is a script on release 1.0's final database, built by the unchanged flow.
 ``make eco`` runs it under build/eco1, and signoff/vireo_tr_eco1.toml signs
 it off with the same limits.
 
-Run eco1-1 is ``make eco ECO_CORES=8`` from the working tree of this
-record's commit, on a copy of run fp-7's build/flow, whose databases are byte
-for byte those of fp-6. Run eco1-1-partial is ``signoff run
-signoff/vireo_tr_eco1.toml --only frozen,routing,placement,equiv,crossings,structure``
-on its final database.
+Run eco1-1 is ``make eco ECO_CORES=8`` from the working tree of 2f4c822, on
+a copy of run fp-7's build/flow, whose databases are byte for byte those of
+fp-6. Run eco1-1-partial is ``signoff run signoff/vireo_tr_eco1.toml --only
+frozen,routing,placement,equiv,crossings,structure`` on its final database.
+
+Run eco1-2 is ``make eco-clean`` and ``make eco ECO_CORES=8`` on the same
+build/flow, with the route reworked (see Routing) and the last grid
+strengthening of 6cdbd50. It stopped twice, and ``make eco`` went on from the
+stage that had changed: once at the repair stage, whose list of nets to
+route again held one empty line when nothing failed, and once to go back
+from a two-pass route to one pass. Both times the stages before the change
+were marked current with ``make -t``, because the edit touched only
+eco/eco_query.tcl's routing and list procedures, which those stages do not
+reach. Run eco1-2-partial is the same partial sign-off on its final
+database.
 
 Stages
 ------
@@ -23,39 +33,60 @@ Stages
    * - stage
      - what it does
      - time (eco1-1)
+     - time (eco1-2)
    * - 1_synth
      - the release's synthesis script on the patched copy (build/eco1/src)
      - 284 s
+     - 379 s
    * - 2_1, 2_2 compare
      - both netlists linked as the flow links them, and every register's
        next-state cone compared, with register names as the cut points
      - 26 s, 229 s
+     - 36 s, 369 s
    * - 2_3 patch
      - the changed cones copied from the new netlist into the released
        database, the new flops made SDFH scan flops on the ref_clk leaf of
        their neighbours, and the gates that drive nothing any more removed
      - 21 s
+     - 26 s
    * - 3 place
      - the fill under the new cells removed, every old cell LOCKED, and
        detailed placement of the new cells
      - 22 s
+     - 22 s
    * - 4 scan
      - the new flops stitched into chain 7
      - 18 s
+     - 19 s
    * - 5 route
-     - the wires of the touched nets destroyed, incremental global route and
-       detailed route of those nets
+     - eco1-1: the touched nets routed on a scratch copy and their wires
+       copied back. eco1-2: the touched nets routed in place with every
+       other net held as special wiring (see Routing)
      - 339 s
+     - 371 s
    * - 5_pdn
-     - eco/pdn_strengthen.tcl, straps and vias on M8 and M9
+     - eco/pdn_strengthen.tcl, the grid strengthening's straps and vias
+       (its first version in eco1-1, its last in eco1-2)
      - 4 s
+     - 123 s
    * - 6 repair, 7 vt
      - setup, hold and slew on sign-off's extraction of the routed ECO, and
        Vt recovery of the new cells only
      - 190 s and 172 s, plus 300 s of extraction before each
+     - 243 s and 199 s, plus 390 s and 367 s of extraction
+   * - timing reports
+     - eco/eco_timing.tcl in func and shift, on the routed database, after
+       Vt recovery and on the release
+     - about 190 s each
+     - 187 s to 207 s each
    * - 8 final
      - fill, the DEF and netlist, the GDS and the layout picture
      - 69 s
+     - 68 s
+   * - scan flush
+     - make scan-flush on the final database and its chain list
+     - about 4 min
+     - 194 s
 
 Netlist patch
 -------------
@@ -82,7 +113,30 @@ changed. Synthesis encoded the handshake state in two flops where the
 release had four, so two flops go. ``reload_hold`` keeps its cone and gains
 a load, the first stage of the new synchronizer.
 
-.. list-table:: Cells and nets (eco1-1, build/eco1/reports)
+The new netlist's register names differ from the release's in two ways
+beyond the three new flops:
+
+- ``u_apb_regs/reload_hold`` comes back as ``datapath_reset_level``, since
+  Yosys names a flop after an output port that it alone drives. The compare
+  pairs a lost and a new register whose cones match once every unpaired name
+  is held as unknown, and the database keeps the released name::
+
+     ECO compare: register u_apb_regs/reload_hold comes back as u_apb_regs/datapath_reset_level
+
+- ``state[0..3]$_DFF_P_`` become ``state[0..1]$_SDFFE_PP0P_``. The suffix
+  names the inferred flop type, so the compare matches registers without
+  it, and ``state[0]`` and ``state[1]`` keep their released instances.
+
+A structural compare that counted buffers, drive strength and Vt first
+flagged 1,692 registers, nearly all in the unchanged estimator and APB
+registers: Yosys's internal names carry the source path and line, and with
+other names the unchanged modules come back buffered and sized differently.
+The compare therefore sees buffers as wires and gates by their function.
+The new cells keep their module: the new synchronizer gets a module instance
+``u_steer_sync/u_dsp_reset_sync``, without which the timer read no
+parasitics for its nets (STA-1650 on each of them).
+
+.. list-table:: Cells and nets (eco1-1, and eco1-2 where it differs)
    :header-rows: 1
 
    * - figure
@@ -103,14 +157,65 @@ a load, the first stage of the new synchronizer.
      - 94 removed, 187 added
      - only where new cells needed room, then the gaps filled again
    * - nets rerouted
-     - 257 in the route's list, 316 in sign-off's frozen count
-     - the 158 nets of the patch, the nets of the scan stitch and the nets
-       that the route freed next to the new wires
-       (build/eco1/reports/eco_rerouted_nets.txt). Sign-off also counts the
-       supply nets and nets whose wires the router changed nearby
+     - eco1-1: 257 in the route's list, 316 in sign-off's frozen count.
+       eco1-2: 258 routable, 250 in sign-off's count
+     - the 156 nets whose pins changed in the patch and the scan stitch,
+       and the 102 nets whose wires crossed a new cell
+       (build/eco1/reports/5_route_routable.txt), of which the router
+       changed 250
    * - scan chain 7
      - 29 to 30 flops
      - 3 new flops, 2 removed
+
+Routing
+-------
+
+eco1-1 routed the touched nets on a scratch copy in which every other net
+was special wiring, and copied the new wires back into the database opcode
+by opcode. Tcl has no binding for the decoder's getRect, so the copy read
+each patch's box another way, and the copies did not reproduce the router's
+patches: a route of the same nets in place, checked by sign-off's routing
+check on its own (``--only routing -D stage=5_route``), had no Min_Area
+fault and 7 Corner_Spacing faults where eco1-1-partial had 419.
+
+The route of eco1-2 works in place. Before it, in order:
+
+- With only the touched nets' wires destroyed, detailed_route worked on the
+  whole block and was killed for memory at 20% of its first pass (40.6 GB
+  resident, ``Out of memory: Killed process 12424 (openroad.bin)``). The
+  release's own ECO route, which routes every net, peaked at 43 GB on 12
+  threads.
+- ``global_route -start_incremental`` in a fresh session knows none of the
+  changes of the earlier stages. With one pin of each touched net joined
+  again it printed ``[INFO GRT-0009] rerouting 0 nets`` and the new nets
+  had no guides. A plain global_route routes only the nets without wires
+  and keeps the guides of the others, so the stage uses that.
+- With every other net special, the router's writer crashed in
+  ``dbITerm::setAccessPoint`` on the pin access left from the release's
+  route. The stage clears the pin access first, as sign-off's own export
+  does.
+
+So every net that is not routed is held while the router runs: its wire is
+detached and a copy of its shapes stands in as special wiring, without
+guides, and afterwards it gets its wire and guides back. The 102 nets whose
+wires cross a new cell stay routable. The router peaked at 12 GB::
+
+   ECO route: 156 nets to route, 127703 held, 102 crossing the new cells: ...
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route: 258 nets routable, freed after DRT-1231:
+
+The router checks no corner spacing against special wiring, so sign-off can
+still find such faults between a routed and a held net. A second pass, in
+a session of its own with the 1,318 held nets within 0.2 um of the new wires
+routable as well (the router reuses its design from the first pass within
+one session, and stopped with DRT-0218 there), went from 74 to 0 router
+violations, but sign-off then found 12 Corner_Spacing faults on M3 instead
+of 7, spread along the neighbours that the router's first iteration had
+routed anew, and it took 766 s and 19 GB. eco1-2 is back to one pass.
+
+No DRT-1231 came up in any run, so the loop that frees the named net and
+routes again (exit code 3 of eco/eco_route.tcl, up to ten rounds in
+eco/eco1.mk) has not been exercised.
 
 Timing
 ------
@@ -136,8 +241,22 @@ Our own timing session on sign-off's extraction of each database
      - +12.0
      - +1.8
      - +3.3
+   * - eco1-2 routed
+     - +7.8
+     - +12.0
+     - +1.8
+     - +3.3
+   * - eco1-2 after Vt recovery
+     - +7.8
+     - +12.0
+     - +1.8
+     - +3.3
 
-The new cells' own paths have at least 518.9 ps of setup and 18.2 ps of
+Setup at FF is +217.5 ps in func, and setup in shift +451.4 ps at SS and
++686.4 ps at FF, on all of them. No database has a slew or capacitance
+violation. Nothing failed, so the repair stage changed nothing, and Vt
+recovery moved all 64 SLVT cells of the ECO to RVT with no change in these
+figures. The new cells' own paths have at least 518.9 ps of setup and 18.2 ps of
 hold slack. The new crossing, ``reload_hold`` to the first stage of
 ``u_dsp_reset_sync``, is held to one dsp_clk period by the existing
 dsp_clk to ref_clk maximum delay.
@@ -166,12 +285,39 @@ Sign-off of eco1-1 (partial)
        M2 to M5), near the new wires at the north edge, between ECO nets,
        ref_clk tree nets and nets of the jitter estimator
 
-The routing failure is the open item of this ECO. The detailed route of
-the touched nets reported no violation in its own count, but the nets that
-it held in place were not checked against the new wires. The route is
-being reworked so that the nets next to the new wires are checked and
-repaired too. No whole sign-off run of ECO 1 was made, so release 1.1 is
-not signed off.
+The routing failure of eco1-1 came from the copy of the wires (see
+Routing).
+
+Sign-off of eco1-2 (partial)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv
+     - pass: 11,319 of 11,319 registers, 217 outputs and 1,318 macro inputs
+       proved equal to build/eco1/1_synth.v
+   * - structure, crossings, placement
+     - pass, 377 crossings, 127,631 placed cells, 61.55%
+   * - frozen
+     - open: ports, pins, pin order, outline, placement, clock tree and the
+       except list pass; M8 and M9 fail on the grid strengthening's straps
+       and vias. cells_added 82, cells_removed 68, cells_resized 0,
+       cells_moved 0, nets_rerouted 250
+   * - routing
+     - open: 7 Corner_Spacing faults on M3, each between a net that the
+       route could change and a held one, 6 of them beside the new cells at
+       the north edge (x 194 to 204 um) and one beside ``reload_hold``
+       (``tone1_freq[7]`` and ``u_apb_regs/_0473_``). No opens or shorts
+
+The router counts no corner spacing against special wiring, and a second
+pass with the neighbours routable only moved the faults (see Routing). Not
+tried: routing the 14 nets of the faults anew in a third session, which
+meets the same limit of the router, or moving the 7 corners by hand.
+
+No whole sign-off run of ECO 1 was made, so release 1.1 is not signed off.
 
 Not run
 -------
@@ -181,3 +327,6 @@ Not run
 - ``make signoff`` from a clean clone, which builds release 1.0 and then
   ECO 1.
 - The views and the hand-off from the ECO's database.
+- Fanout in the ECO's own timing reports: ``sta::max_fanout_violation_count``
+  crashes in CheckFanouts::check on the released database too, so the
+  reports leave fanout to sign-off.

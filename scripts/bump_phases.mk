@@ -12,6 +12,7 @@ BUMP_SHIFTS     := 00 05 10 15 20 25 30 35 40 45
 BUMP_CONFIGS    ?= signoff/bump_phases
 BUMP_IR_BUILD   ?= build/ir_phases
 BUMP_IR_THREADS ?= 4
+BUMP_IR_FLAGS   ?=
 BUMP_IR_RUNS    := $(addprefix bump-phase-ir-x,$(BUMP_SHIFTS))
 
 .PHONY: bump-phases bump-phases-ir bump-phases-eco1 bump-phases-eco1-ir $(BUMP_IR_RUNS)
@@ -30,7 +31,8 @@ bump-phases-ir:
 $(BUMP_IR_RUNS): bump-phase-ir-x%:
 	mkdir -p $(BUMP_IR_BUILD)
 	status=0; \
-	signoff run $(BUMP_CONFIGS)/$(BUMP_NAME)_x$*.toml --only power,ir -j $(BUMP_IR_THREADS) --out $(BUMP_IR_BUILD)/x$* \
+	signoff run $(BUMP_CONFIGS)/$(BUMP_NAME)_x$*.toml --only power,ir -j $(BUMP_IR_THREADS) $(BUMP_IR_FLAGS) \
+	  --out $(BUMP_IR_BUILD)/x$* \
 	  > $(BUMP_IR_BUILD)/x$*.log 2>&1 || status=1; \
 	tail -n 20 $(BUMP_IR_BUILD)/x$*.log; \
 	$(PYTHON) scripts/ir_map.py --supply 0.7 --config $(BUMP_CONFIGS)/$(BUMP_NAME)_x$*.toml \
@@ -40,8 +42,9 @@ $(BUMP_IR_RUNS): bump-phase-ir-x%:
 # ECO 1 DATABASE
 # The grid strengthening moves and adds M9 straps, so the feed points of
 # ECO 1's database differ from the release's, and there is no released set
-# to compare with. Its configurations are generated from signoff/vireo_tr_eco1.toml
-# after every ECO build.
+# to compare with. Its configurations are generated from
+# signoff/vireo_tr_eco1.toml after every ECO build. BUMP_IR_FLAGS="-D eco=DIR"
+# runs them on a copy of the ECO's files in DIR while the ECO is built again.
 BUMP_ECO1 := BUMP_ODB=build/eco1/final.odb BUMP_BASE=signoff/vireo_tr_eco1.toml BUMP_NAME=vireo_tr_eco1 \
   BUMP_REFERENCE=none BUMP_CONFIGS=signoff/bump_phases_eco1 BUMP_IR_BUILD=build/ir_phases/eco1
 

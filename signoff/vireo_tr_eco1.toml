@@ -87,7 +87,7 @@ reason = "APB addresses are word addresses, so paddr[1:0] are ignored, and no re
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9"]
+layers = ["M1"]
 # The new flops join the ref_clk tree, and the patch removes the old cones
 # of the changed registers with the flops state[2] and state[3].
 except = [
