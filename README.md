@@ -24,8 +24,8 @@ run (doc/verification.rst). `make eco` builds the ECO on the released
 database. Its first build (run eco1-1, runs/eco1.rst) kept every released
 cell in place and met timing as the release did, and sign-off's equiv,
 crossings, structure and placement checks passed on it. Sign-off's routing
-check failed it with 419 violations next to the new wires, and the route is
-being reworked. No whole sign-off run of ECO 1 and no `make signoff` from a
+check failed it with 419 violations next to the new wires. The reworked
+route of run eco1-2 leaves 7 corner-spacing faults on M3 (runs/eco1.rst). No whole sign-off run of ECO 1 and no `make signoff` from a
 clean clone were made yet. IR at every bump phase is open too (below).
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
@@ -73,7 +73,7 @@ bump-phase runs. Where ECO 1 has no figure, the check was not run on it.
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run on eco1-1; 1.55% and 1.54% on a copy with the first grid strengthening |
 | static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | open: with the last strengthening on a copy of fp-6's database, +15 um still reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | 419 violations in sign-off's routing check |
+| routing | no violation, no overflow | 0 router violations, no overflow | 7 M3 corner-spacing faults in run eco1-2 (419 in eco1-1) |
 | DRC and LVS | clean | DRC and LVS pass | not run |
 | frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree unchanged; 82 cells added, 68 removed, 0 moved |
 | die area | 35,657 um2 | 35,656.8 um2 | 35,656.8 um2 |
