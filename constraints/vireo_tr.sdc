@@ -43,6 +43,10 @@ if {$vireo_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   # The tester holds every domain out of reset while it shifts.
   set_case_analysis 1 [get_ports {dsp_rst_n apb_rst_n ref_rst_n}]
+  # The timer stops a clock gate's arc once SE is a constant 1, although the
+  # gate then passes every edge. SE is held at 0 at the gates, so that the
+  # registers behind them keep their clock and their shift paths are timed.
+  set_case_analysis 0 [get_pins -hierarchical */u_icg/SE]
 }
 
 # LOADS AND DRIVERS
