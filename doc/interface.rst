@@ -223,7 +223,9 @@ shadow registers of the dsp domain):
      - amplitude update shift and frequency step of the estimator
 
 A write of TONE1_FREQ or TONE2_FREQ also loads the estimator's frequency word
-of that tone, at the start of the next window. From a dsp reset until the
+of that tone, at the start of the next window: at the sixth dsp_clk edge
+after the port register takes the window's first word, from a shadow loaded
+by the fourth. From a dsp reset until the
 first word after it, the frequency words follow TONE1_FREQ and TONE2_FREQ in
 every cycle. Other fields take effect in the dsp domain in the cycle in which
 the shadow registers load. The estimator (DEPTH for the feedforward index,
@@ -298,11 +300,13 @@ Access timing
   pending, then updates the register and starts a transfer of every
   configuration register. It ends (``apb_pready`` high) once the dsp domain
   has acknowledged the transfer, so the shadow registers hold the new value
-  when the write ends. With nothing pending it ends in its fourth access
-  cycle, or its fifth when a synchronizer resolves late (3 or 4 wait states).
+  when the write ends. With the functional clocks and nothing pending it ends
+  in its fourth access cycle, or its fifth when a synchronizer resolves late
+  (3 or 4 wait states).
 - A read of a status register requests a snapshot of every status field from
   the dsp domain and ends once the snapshot has arrived, with the field from
-  that snapshot. It takes 3 or 4 wait states, as a write does.
+  that snapshot. With the functional clocks it takes 3 or 4 wait states, as
+  a write does.
 - Every write transfers all configuration registers, so a change of several
   registers is not atomic. DELAY_INIT acts only while LOOP_ENABLE is 0, so
   CTRL is best written last.
@@ -358,6 +362,13 @@ Requests that meet
        request while the dsp reset is seen. The held word may be sent once
        more and is not acknowledged. The first update after the dsp reset is
        sent once both resets have ended and ``steer_ack`` is low
+   * - a configuration write accepted before the transfer at the end of an
+       APB reset starts
+     - that transfer carries the written value, with the reset values of the
+       other registers
+   * - a TONEn_FREQ load and a frequency step of that tone in one window
+     - the load at the window start replaces OMEGA, so a step made between
+       the write and the load is lost; a later step adds to the loaded word
    * - a configuration write and an APB reset
      - the write does not end. The shadows keep their values, or take the
        written value if its transfer had started, and the reset values follow
@@ -379,7 +390,8 @@ cycle later. The synthesizer takes the word and raises ``steer_ack``. Then
 ``steer_word`` does not change from the rise of ``steer_req`` until the fall of
 ``steer_ack``, and it has no reset, so it keeps its value through a ref reset.
 The word is two's complement, and a positive word asks for a higher sampling
-frequency.
+frequency. The dsp side sends w as it stands at the send, so a word that
+waits when STEER_ENABLE goes 0 is sent as 0.
 
 Every steering update made after the end of the last dsp reset reaches
 ``steer_word`` in a handshake, unless a newer word does first, and no update

@@ -193,7 +193,9 @@ integer offsets k is 15 + D, within the required 16 + D (without gaps; a gap
 between the words of a window adds its length). ``out_valid`` is high 13 + D
 edges after every ``in_valid``, so a gap leaves the block as a gap of the same
 length. ``out_start`` is high with the output word whose W1 index has bits
-[7:0] equal to 0, which marks the first word of every estimator window.
+[7:0] equal to 0, which marks the first word of every estimator window. The
+first output word after a dsp reset, whose W1 is the reset zero word, has
+``out_start`` low.
 
 Read pipeline timing
 --------------------
@@ -349,7 +351,8 @@ is computed beside it by a second adder that is outside the recursion.
 - L1 to L3 update on the valid bit of ``e``.
 - The accumulator and the distribution register update on ``read_valid``.
 - While LOOP_ENABLE is 0, ``I`` is cleared, ``f`` is 0 and ``a`` is held at
-  DELAY_INIT. The feedforward term still acts on d.
+  DELAY_INIT, and both clamp flags are 0. The feedforward term still acts
+  on d.
 - c is 0 while FF_ENABLE is 0.
 
 Loop latency, from the window-and-shift register to the first edge at which
@@ -366,15 +369,31 @@ The synthesizer takes the whole frequency offset, so the delay stays near the
 middle of the window. Once per window, when the port register loads a word
 whose index has bits [7:0] equal to 0, other than the first word after a reset
 (so first at index 256), the steering filter reads the
-distance from the middle, ``x = a - 3 * 2^21``, and computes
+distance from the middle, ``x = a - 3 * 2^21``, with a as it stands after the
+first edge that follows that load, and computes
 
 - ``SI = sat(SI + (x >>> SKI), 32)``
 - ``w = sat((-((x >>> SKP) + SI)) >>> 8, 20)``
 
 w goes to the steering crossing, which sends the newest word whenever no
 transfer is pending. A positive word asks for a higher sampling frequency. SI is
-cleared while STEER_ENABLE is 0, and w is then 0. With the default shifts the
-steering loop is far slower than the delay loop, so the two do not interact.
+cleared while STEER_ENABLE is 0, and w is then 0.
+
+The default shifts (SKP 8, SKI 12) assume a synthesizer that moves the
+sampling frequency by 2^-18 of itself (3.8 ppm) per LSB of ``steer_word`` and
+applies a word before the next window's distance is read, 256 dsp_clk cycles
+later. A window holds 1,024 samples, so a frequency error e changes x by
+2^31 e per window, and the loop per window is
+
+- ``x[n+1] = x[n] - p x[n] - q SI[n]``, with ``p = 2^31 K 2^-(SKP + 8)`` and
+  ``q = 2^31 K 2^-8`` for a scale K per LSB,
+
+which gives p = 1/8 and an integral gain 2^(SKP - SKI) p = 1/128 at the
+defaults: poles at 0.935, a damping of 0.73 and a settling time constant of
+about 15 windows (3.5 us), so the steering loop is far slower than the
+delay loop and the two do not interact. A
+synthesizer with twice the scale needs SKP and SKI one larger each, and
+SKI - SKP = 4 keeps the damping near 0.7 wherever p is near 1/8.
 
 Jitter estimator
 ----------------
@@ -487,13 +506,15 @@ After the last record, if FREQ_TRACK is set, OMEGA_t changes by one step of
 - no change otherwise
 
 where ``Mt = max(|At|, |Bt|) + (min(|At|, |Bt|) >>> 1)`` is a magnitude
-estimate from window w-1's entry. The noise of Ft grows with the tone
+estimate from window w's own entry, which is complete when the read pass
+ends. The noise of Ft grows with the tone
 amplitude, so the dead band is scaled by it. A tone with no amplitude gives a
 template and a sum of zero, so its OMEGA holds. The step is added to
 OMEGA about 29 edges into window w+2 and first stored in the table entry of
 window w+3, so a frequency result reaches the fit three windows after the
 window it was measured in. OMEGA is updated only after a read pass over a
-whole window.
+whole window. A step needs FREQ_TRACK set throughout the read pass of window
+w and at the step.
 
 Tracking bounds
 ~~~~~~~~~~~~~~~
@@ -585,8 +606,9 @@ the reset synchronizers are the only flops left out of scan.
 - dsp_clk domain: the datapath is held in reset until a confirmed reload of
   the shadow registers after the release, and that moment is the end of the
   dsp reset. ``in_valid`` is ignored, ``out_valid`` and ``out_start`` are low,
-  and status reads end with ``apb_pslverr`` until then. The reload comes
-  within 4 apb_clk cycles of the release unless the APB domain is in reset,
+  and status reads end with ``apb_pslverr`` until then. With the functional
+  clocks the reload comes within 4 apb_clk cycles of the release unless the
+  APB domain is in reset,
   and the datapath leaves reset one edge after the shadows load, but no
   earlier than 26 edges after the release. In the bench run ``reset_dsp`` the
   first word is accepted 28 to 33 dsp cycles after the pin rises.
