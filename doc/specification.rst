@@ -470,10 +470,11 @@ After the last record of the window:
 
 GA is the EST_GAIN amplitude shift. The update takes two edges: the shifted
 sums are registered first, and the add and the saturation follow at the next
-edge. C0 starts at the angle of the first record
-after reset that is not skipped, so a static phase anywhere in the turn is
-acquired at once; with C0 starting at 0, a phase near half a turn made the
-amplitudes run away. That record and the four behind it, whose prediction did
+edge. C0 starts at the angle of the eighth record after reset that is not
+skipped, so a static phase anywhere in the turn is acquired at once. The
+look-ahead sums start from zero and fill only on valid words, and the eighth
+such record is the first whose sums are sure to hold all NW = 8 words. The
+records before it, that record and the four behind it, whose prediction did
 not yet use the started C0, are left out of the sums. Because each window corrects the fit by
 its own residual, the estimates of close tones and of the constant separate
 over successive windows, where a single window's correlation cannot separate
@@ -543,13 +544,18 @@ Feedforward synthesis
 
 For the word with index i that enters the window, the term is evaluated at
 index j = i - 1: window wj = j[9:8] and position pj = j[7:0], with the tone
-phases of table entry wj. The synthesis phase is loaded from the entry at the
-window's first word and then advanced by OMEGA every word, so after a DEPTH
-change it is off by OMEGA times the jump until the next window starts. Below
-D = 10 the first words of each window still find the previous tone-phase
-entry in their table slot. The amplitude set is chosen at the first word of
-each delayed window: the entry of window wj if it is complete then, else the
-entry of window wj - 1. The term, in delay units, is
+phases of table entry wj. The synthesis phase is loaded from the entry at
+position 0 and then advanced by OMEGA every word. The index j is formed six
+edges before ``read_index`` loads the word, from the estimator's copy of DEPTH,
+so the terms of the first seven words that ``read_index`` loads after a DEPTH
+change are still evaluated at the old depth, and j jumps after them. Wherever j
+is not the previous j plus one and pj is below 8, the phase is loaded again, as
+the entry's phase plus pj times its OMEGA. After a jump to a later position the
+phase is off by OMEGA times the jump until the next window starts. Below D = 10
+the first words of each window still find the previous tone-phase entry in
+their table slot. The amplitude set is chosen wherever the phase is loaded: the
+entry of window wj if it is complete then, else the entry of window wj - 1. The
+term, in delay units, is
 
 ``c = sat(-(((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 7) <<< 6), 24)``
 
