@@ -36,10 +36,11 @@ mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
 # UNIT BENCHES
-unit:
-	$(MAKE) -f tests/unit/datapath.mk datapath
-	$(MAKE) -f tests/unit/control.mk control
-	$(MAKE) -f tests/unit/infra.mk infra
+# The model describes release 1.1, so the units run from the patched copy.
+unit: eco-src
+	$(MAKE) -f tests/unit/datapath.mk datapath DATAPATH_RTL=$(abspath $(ECO1_SRC))/rtl
+	$(MAKE) -f tests/unit/control.mk control CONTROL_RTL=$(abspath $(ECO1_SRC))/rtl
+	$(MAKE) -f tests/unit/infra.mk infra INFRA_RTL=$(ECO1_SRC)/rtl INFRA_DESIGN_JSON=$(abspath $(ECO1_SRC))/design.json
 
 # CI
 # Release 1.0's RTL and bench are locked, so CI runs its bench alone, and the

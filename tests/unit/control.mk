@@ -1,12 +1,13 @@
 CONTROL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CONTROL_ROOT := $(abspath $(CONTROL_DIR)/../..)
 CONTROL_BUILD ?= $(CONTROL_ROOT)/build/rtl_b2
+CONTROL_RTL ?= $(CONTROL_ROOT)/rtl
 CONTROL_THREADS ?= 2
 PYTHON ?= /usr/bin/python3
 VERILATOR ?= verilator
 
 CONTROL_VECTORS := $(PYTHON) $(CONTROL_DIR)/control_vectors.py
-CONTROL_GATE := $(CONTROL_ROOT)/rtl/vtr_clock_gate.sv $(CONTROL_ROOT)/models/ICGx1_ASAP7_75t_L.sv
+CONTROL_GATE := $(CONTROL_RTL)/vtr_clock_gate.sv $(CONTROL_ROOT)/models/ICGx1_ASAP7_75t_L.sv
 CONTROL_VERILATE := $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique -j $(CONTROL_THREADS)
 CONTROL_RUN := +verilator+rand+reset+2 +verilator+seed+7
@@ -27,7 +28,7 @@ vtr_timing_detector:
 	    --record-output $$2 --error-output $$3 || exit 1; \
 	  $(CONTROL_VERILATE) --top-module vtr_timing_detector_tb -GWIDTH=$$1 \
 	    -GRECORD_OUTPUT=$$2 -GERROR_OUTPUT=$$3 -Mdir $(CONTROL_BUILD)/$$name $(CONTROL_GATE) \
-	    $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
+	    $(CONTROL_RTL)/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
 	  $(CONTROL_BUILD)/$$name/Vvtr_timing_detector_tb $(CONTROL_RUN) \
 	    +vectors=$(CONTROL_BUILD)/$$name.hex || exit 1; \
 	done
@@ -36,13 +37,13 @@ vtr_timing_detector:
 vtr_loop_filter:
 	$(CONTROL_VECTORS) vtr_loop_filter $(CONTROL_BUILD)/loop_filter.hex --cycles 100000
 	$(CONTROL_VERILATE) --top-module vtr_loop_filter_tb -Mdir $(CONTROL_BUILD)/loop_filter \
-	  $(CONTROL_GATE) $(CONTROL_ROOT)/rtl/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
+	  $(CONTROL_GATE) $(CONTROL_RTL)/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
 	$(CONTROL_BUILD)/loop_filter/Vvtr_loop_filter_tb $(CONTROL_RUN) +vectors=$(CONTROL_BUILD)/loop_filter.hex
 
 # JITTER ESTIMATOR
 CONTROL_ESTIMATOR_RTL := $(CONTROL_GATE) $(CONTROL_ROOT)/models/fakeram_256x64.v \
-	$(CONTROL_ROOT)/rtl/vtr_ram_sp_256x64.sv $(CONTROL_ROOT)/rtl/vtr_tone_table.sv \
-	$(CONTROL_ROOT)/rtl/vtr_cordic.sv $(CONTROL_ROOT)/rtl/vtr_jitter_estimator.sv
+	$(CONTROL_RTL)/vtr_ram_sp_256x64.sv $(CONTROL_RTL)/vtr_tone_table.sv \
+	$(CONTROL_RTL)/vtr_cordic.sv $(CONTROL_RTL)/vtr_jitter_estimator.sv
 
 vtr_jitter_estimator:
 	$(CONTROL_VECTORS) vtr_jitter_estimator $(CONTROL_BUILD)/estimator.hex --cycles 60000
@@ -63,11 +64,11 @@ control_four_state: control
 	  name=detector_$$1_$$2$$3; \
 	  $(IVERILOG) -g2012 -P vtr_timing_detector_tb.WIDTH=$$1 -P vtr_timing_detector_tb.RECORD_OUTPUT=$$2 \
 	    -P vtr_timing_detector_tb.ERROR_OUTPUT=$$3 -o $(CONTROL_BUILD)/$$name.vvp $(CONTROL_GATE) \
-	    $(CONTROL_ROOT)/rtl/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
+	    $(CONTROL_RTL)/vtr_timing_detector.sv $(CONTROL_DIR)/vtr_timing_detector_tb.sv || exit 1; \
 	  $(VVP) -n $(CONTROL_BUILD)/$$name.vvp +vectors=$(CONTROL_BUILD)/$$name.hex || exit 1; \
 	done
 	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/loop_filter.vvp $(CONTROL_GATE) \
-	  $(CONTROL_ROOT)/rtl/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
+	  $(CONTROL_RTL)/vtr_loop_filter.sv $(CONTROL_DIR)/vtr_loop_filter_tb.sv
 	$(VVP) -n $(CONTROL_BUILD)/loop_filter.vvp +vectors=$(CONTROL_BUILD)/loop_filter.hex
 	$(IVERILOG) -g2012 -o $(CONTROL_BUILD)/estimator.vvp $(CONTROL_ESTIMATOR_RTL) \
 	  $(CONTROL_DIR)/vtr_jitter_estimator_tb.sv

@@ -6,9 +6,11 @@ INFRA_SMOKE_SEEDS ?= 1 2
 INFRA_ORDERS ?= 2 3 4
 INFRA_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-INFRA_CROSSING_RTL := rtl/vtr_apb_regs.sv rtl/vtr_steer_sync.sv rtl/vtr_sync_cell.sv \
-                      rtl/vtr_reset_sync.sv rtl/vtr_clock_gate.sv
-INFRA_DESIGN_RTL = $(shell $(INFRA_PYTHON) -c 'import json; print(" ".join(json.load(open("$(INFRA_ROOT)/design.json"))["files"]))')
+INFRA_RTL ?= rtl
+INFRA_DESIGN_JSON ?= $(INFRA_ROOT)/design.json
+INFRA_CROSSING_RTL := $(INFRA_RTL)/vtr_apb_regs.sv $(INFRA_RTL)/vtr_steer_sync.sv $(INFRA_RTL)/vtr_sync_cell.sv \
+                      $(INFRA_RTL)/vtr_reset_sync.sv $(INFRA_RTL)/vtr_clock_gate.sv
+INFRA_DESIGN_RTL = $(shell $(INFRA_PYTHON) -c 'import json; print(" ".join(json.load(open("$(INFRA_DESIGN_JSON)"))["files"]))')
 INFRA_MODELS := models/ICGx1_ASAP7_75t_L.sv models/fakeregfile_128x64.v models/fakeram_256x64.v
 INFRA_VERILATOR := verilator --binary --timing -j 2 --x-initial unique --x-assign unique -Wno-fatal
 
@@ -25,9 +27,9 @@ INFRA_CROSSING_BUILDS := rtl late
 infra-crossings:
 	@mkdir -p $(INFRA_BUILD)/crossings
 	@cd $(INFRA_ROOT) && for variant in $(INFRA_CROSSING_BUILDS); do \
-	  if [ $$variant = late ]; then sync=tests/unit/vtr_sync_cell_late.sv; else sync=rtl/vtr_sync_cell.sv; fi; \
+	  if [ $$variant = late ]; then sync=tests/unit/vtr_sync_cell_late.sv; else sync=$(INFRA_RTL)/vtr_sync_cell.sv; fi; \
 	  $(INFRA_VERILATOR) --top-module vtr_apb_regs_tb -Mdir $(INFRA_BUILD)/crossings/obj_$$variant -o vtr_apb_regs_tb \
-	    tests/unit/vtr_apb_regs_tb.sv $(filter-out rtl/vtr_sync_cell.sv,$(INFRA_CROSSING_RTL)) $$sync models/ICGx1_ASAP7_75t_L.sv \
+	    tests/unit/vtr_apb_regs_tb.sv $(filter-out $(INFRA_RTL)/vtr_sync_cell.sv,$(INFRA_CROSSING_RTL)) $$sync models/ICGx1_ASAP7_75t_L.sv \
 	    > $(INFRA_BUILD)/crossings/build_$$variant.log 2>&1 || { tail -n 30 $(INFRA_BUILD)/crossings/build_$$variant.log; exit 1; }; \
 	done
 	@cd $(INFRA_ROOT) && for variant in $(INFRA_CROSSING_BUILDS); do for seed in $(INFRA_SEEDS); do \
@@ -66,7 +68,7 @@ infra-smoke:
 infra-lint:
 	@mkdir -p $(INFRA_BUILD)/lint
 	@cd $(INFRA_ROOT) && failed=0; \
-	missing="$(filter-out $(INFRA_DESIGN_RTL),$(wildcard rtl/*.sv))"; \
+	missing="$(filter-out $(INFRA_DESIGN_RTL),$(wildcard $(INFRA_RTL)/*.sv))"; \
 	if [ -n "$$missing" ]; then echo "design.json does not list: $$missing"; failed=1; fi; \
 	for order in $(INFRA_ORDERS); do \
 	  verilator --lint-only -Wall --top-module vireo_tr -GFARROW_ORDER=$$order \

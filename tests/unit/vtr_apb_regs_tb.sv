@@ -1428,7 +1428,8 @@ module vtr_apb_regs_tb;
 
     // REF RESET IN EACH PHASE OF THE HANDSHAKE
     // A slow synthesizer still holds steer_ack when the reset ends, and the
-    // next update is pending at once.
+    // next update is pending at once. The acknowledge keeps its level through
+    // the reset, so the held word may be sent once more.
     begin_test("ref_reset_phases");
     max_response = 12;
     for (int offset = 0; offset < 64; offset++) begin
@@ -1447,7 +1448,7 @@ module vtr_apb_regs_tb;
       check(shadows_match(), "a ref reset changed the shadows");
       send_update();
       steering_quiet(600);
-      check_received(1'b1);
+      check_received(1'b1, 1'b1);
     end
     max_response = 6;
     end_test();
@@ -1552,6 +1553,7 @@ module vtr_apb_regs_tb;
     end_test();
 
     // ALL RESETS TOGETHER
+    // The held word may be sent once more across the resets.
     begin_test("resets_together");
     for (int offset = 0; offset < 12; offset++) begin
       received.delete();
@@ -1583,7 +1585,7 @@ module vtr_apb_regs_tb;
       steering_quiet(400);
       send_update();
       steering_quiet(400);
-      check_received(1'b1);
+      check_received(1'b1, 1'b1);
     end
     end_test();
 
