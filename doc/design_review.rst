@@ -27,8 +27,8 @@ rows R25 to R28 are what that reading found.
        even at the deepest D.
      - serious
      - The write pass fits each window while it is written, so the estimate
-       is complete L_EST = 25 cycles after the window ends (24 before the
-       update was split, R21). The correction is synthesized for each word's
+       is complete L_EST = 23 cycles after the window ends (one more since
+       the update was split, R21). The correction is synthesized for each word's
        own cycle and is aligned for D from 279 to 511 (specification,
        Feedforward synthesis).
      - bench run ``ff_align`` at D = 279 and D = 511 (residual jitter) and
@@ -198,7 +198,7 @@ rows R25 to R28 are what that reading found.
      - moderate
      - The estimator reads every shadow from a local copy one edge behind it,
        and the amplitude update takes two edges: the shifted sums are
-       registered, then added and saturated. L_EST becomes 25 and D_MIN 279.
+       registered, then added and saturated. L_EST becomes 23 and D_MIN 279.
      - estimator unit bench and the bench cases ``ff_dmin`` (D = 279) and
        ``ff_below``. Setup at SS on the new RTL: +7.7 ps in run fp-6
    * - R22

@@ -479,8 +479,11 @@ not yet use the started C0, are left out of the sums. Because each window correc
 its own residual, the estimates of close tones and of the constant separate
 over successive windows, where a single window's correlation cannot separate
 them. The new amplitudes {A1, B1, A2, B2} are written into a four-entry table
-by window number and marked complete. They are complete exactly L_EST cycles
-after the window's last word was sampled at the pins.
+by window number and marked complete. The update of window w registers its
+shifted sums at the 22nd edge after the port register takes the window's
+last word, and adds them and sets the flag at the 23rd, so the amplitudes are
+complete L_EST = 23 cycles after that word. An EST_GAIN whose shadow loads by
+the edge that takes position 19 of the next window acts on that update.
 
 Read pass
 ~~~~~~~~~
@@ -545,32 +548,40 @@ Feedforward synthesis
 For the word with index i that enters the window, the term is evaluated at
 index j = i - 1: window wj = j[9:8] and position pj = j[7:0], with the tone
 phases of table entry wj. The synthesis phase is loaded from the entry at
-position 0 and then advanced by OMEGA every word. The index j is formed six
-edges before ``read_index`` loads the word, from the estimator's copy of DEPTH,
-so the terms of the first seven words that ``read_index`` loads after a DEPTH
-change are still evaluated at the old depth, and j jumps after them. Wherever j
-is not the previous j plus one and pj is below 8, the phase is loaded again, as
-the entry's phase plus pj times its OMEGA. After a jump to a later position the
-phase is off by OMEGA times the jump until the next window starts. Below D = 10
-the first words of each window still find the previous tone-phase entry in
-their table slot. The amplitude set is chosen wherever the phase is loaded: the
-entry of window wj if it is complete then, else the entry of window wj - 1. The
-term, in delay units, is
+position 0 and then advanced by OMEGA every word. Below D = 10 the window's
+phase starts from the slot's previous entry and advances by the OMEGA that the
+slot holds at each word. The amplitude set is chosen where the phase is
+loaded: the entry of window wj if it is complete then, else the entry of
+window wj - 1. The chosen entry is read at every word of the window. A
+window's complete flag is cleared at the update of the window two before it.
+The term, in delay units, is
 
 ``c = sat(-(((A1 COS1 + B1 SIN1 + A2 COS2 + B2 SIN2) >>> 7) <<< 6), 24)``
 
 and is 0 while FF_ENABLE is 0. It reaches the pre-add in time for the word's
 own accumulator update.
 
+The index j is formed six edges before ``read_index`` loads the word, from
+the estimator's copy of DEPTH, so the terms of the first seven words that
+``read_index`` loads after a DEPTH change are still evaluated at the old
+depth, and j jumps after them. Wherever j is not the previous j plus one and
+pj is below 8, the phase is loaded again, as the entry's phase plus pj times
+its OMEGA, and the amplitude set is chosen again. From the jump until the
+delayed stream's next window start the term is free. From that start on it
+is exact, except for those seven words.
+
 The term is aligned, that is computed from its own window's estimate, when
 window w's estimate is complete before the amplitude set for window w is
 chosen. Let e0 be the edge at which the window's first word (index 256 w) is
 sampled at the pins. The estimate is complete, its flag set, at edge
-e0 + 255 + L_EST, with L_EST = 25. The set is chosen at the edge at which
-``read_index`` loads word 256 w + 1, the first word evaluated at position 0,
-which is edge e0 + D + 2. The feedforward is therefore aligned for D from
+e0 + 255 + L_EST, with L_EST = 23. The set for window w is chosen at edge
+e0 + D - 1, three edges before ``read_index`` loads word 256 w + 1, the first
+word evaluated at position 0. The feedforward is therefore aligned for D from
 D_MIN = 279 to 511. Below that range each window uses the previous window's
-estimate, which lags by one window.
+estimate, which lags by one window. For D below 23 that holds from word
+23 - D of the window on: the first 23 - D words read the entry of window
+wj - 1 before its update is written, and that entry still holds the estimate
+of window wj - 5, or zero after a reset.
 
 Clocks, resets and crossings
 ----------------------------

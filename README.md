@@ -102,7 +102,7 @@ Changes after the freeze (doc/design_review.rst, R20 to R22):
 
 - The estimator reads its shadows from local copies and splits the
   amplitude update over two edges, because fp-4's worst setup paths at SS
-  run from the GA shadow through that update. L_EST is 25 and D_MIN 279.
+  run from the GA shadow through that update. L_EST is 23 and D_MIN 279.
 - The read pass measures the tone's turn against the previous window's
   estimate, with a dead band scaled by the tone's magnitude, because the
   frequency words drifted at the programmed frequency and missed a 269 kHz
