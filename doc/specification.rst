@@ -523,19 +523,27 @@ w and at the step.
 Tracking bounds
 ~~~~~~~~~~~~~~~
 
-The bounds hold for the following stimulus and configuration, from the end of
-a dsp reset: tone 1 at 3.7 MHz with 0.15 UI, tone 2 at 8.9 MHz with 0.05 UI,
-a 30 dB signal-to-noise ratio, TONE1_FREQ and TONE2_FREQ at the tones'
-frequency words, FF_ENABLE and FREQ_TRACK set, GA 1 and FS 6 (a step is 64,
-about 4.2 kHz). Window 0 holds the first word after the reset, and OMEGA is
-read at position 80 of each window.
+The bounds come from model/study_tracking.py, 64 draws of the following
+stimulus and configuration from the end of a dsp reset: tone 1 at 3.7 MHz
+with 0.15 UI, tone 2 at 8.9 MHz with 0.05 UI, both at random phases, a 30 dB
+signal-to-noise ratio with its own seed in each draw, D drawn from 279 to
+511, TONE1_FREQ and TONE2_FREQ at the tones' frequency words, FF_ENABLE and
+FREQ_TRACK set, GA 1 and FS 6 (a step is 64, about 4.2 kHz). Window 0 holds
+the first word after the reset, and OMEGA is read at position 80 of each
+window. At the first word of window s = 24, tone 1 steps by 16 steps (1,024,
+67 kHz) with its phase continuous, up in half the draws and down in the
+others.
 
 - Hold: while tone 1 stays at its programmed frequency, OMEGA_1 is within
-  4 steps of TONE1_FREQ in every window.
-- Step: when tone 1 steps by 16 steps (1,024, 67 kHz) at the first word of
-  window s, with its phase continuous, OMEGA_1 first differs from its value
-  without the step in window s + 2, in the direction of the step, and is
-  within 4 steps of the new frequency in every window from s + 20 on.
+  8 steps of TONE1_FREQ in every window of every draw, and within 4 steps in
+  59 of the 64.
+- Step: OMEGA_1 first differs from its value without the step in window
+  s + 2 (20 draws), s + 3 (35), s + 4 (7) or s + 5 (2), always in the
+  direction of the step.
+- Pull-in: OMEGA_1 is within 4 steps of the new frequency in every window
+  from s + 17 on in 60 draws, and from s + 36 on in 61. In three draws, all
+  of them steps up, it is still 9 to 11 steps off at window s + 47, the
+  last one run, so no pull-in time holds for every draw.
 
 A step moves OMEGA by at most one step per window, so pulling in a frequency
 error of n steps takes at least n windows. With the stimulus above and a
