@@ -24,7 +24,7 @@ include eco/eco1_signoff.mk
 include eco/bench.mk
 
 # MODEL AND CASES
-# Regenerates tests/cases from the reference model; the result is committed.
+# Regenerates tests/cases_1_1 from the reference model; the result is committed.
 model cases:
 	$(PYTHON) model/gen_cases.py
 

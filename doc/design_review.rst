@@ -151,7 +151,9 @@ rows R25 to R28 are what that reading found.
        current estimate in every window, so close tones and the constant
        separate over windows, and the phase is unwrapped against the
        prediction.
-     - bench run ``workload`` (tones at 5 and 6 MHz with a static offset)
+     - bench run ``feedforward``, phase ``ff_start_5mhz`` (tones at 5 and
+       6 MHz with a static phase of 0.3 turn, from a minimum dsp reset), and
+       ``ff_start_3mhz``. Both fail on the release 1.0 RTL
    * - R17
      - A request toggled during a ref reset is hidden from an edge detector,
        so the dsp side waits for an acknowledge forever.

@@ -5,8 +5,10 @@ The top-level testbench drives ``vireo_tr`` at its pins only, with the three
 clocks at their functional periods, and compares every output word bit-exactly
 with the reference model. It was written from the specification and the
 interface specification, not from the RTL. The reference model is run
-beforehand by ``model/gen_cases.py``, which writes one folder per case under
-``tests/cases``. The bench reads those folders with ``$readmemh``.
+beforehand by ``model/gen_cases.py``, which wrote one folder per case under
+``tests/cases`` for release 1.0 (release 1.1's cases are in
+``tests/cases_1_1``, see ECO 1 below). The bench reads those folders with
+``$readmemh``.
 
 Beside the bench there is a short four-state run in Icarus, which checks that
 no control output is unknown after reset.
@@ -555,6 +557,9 @@ The cases are generated from the project root, in about 20 s on 2 cores::
 
    python3 model/gen_cases.py --jobs 2
 
+With the model of release 1.1 the command writes ``tests/cases_1_1``, 27
+cases in about 50 s on 4 cores.
+
 The sign-off bench check (``make bench``) builds and runs the bench with the
 eleven runs listed in the design description, ``+test=workload``,
 ``+test=lock``, ``+test=feedforward``, ``+test=tone_step``, ``+test=gaps``,
@@ -808,3 +813,225 @@ What ECO 1's runs do not check
 - At the block's pins a word that a slow handshake holds back past the next
   update cannot be told from one that was dropped, because the newer word
   replaces it. Only the unit bench stops its source.
+
+ECO 1: estimator start and DEPTH changes
+----------------------------------------
+
+ECO 1 also mends two faults of the jitter estimator (specification, Write
+pass and Feedforward synthesis). C0 now starts at the angle of the eighth
+record that is not skipped, where release 1.0 took the first, whose
+look-ahead sums held one word. After a DEPTH change the feedforward phase is
+loaded again, and the amplitude set chosen again, wherever the index jumps
+to a position below 8, where release 1.0 did both only when the index passed
+position 0. The bench changes for both are ``eco/estimator_bench.patch``,
+which ``make eco-src`` applies after ``eco/steer_bench.patch``.
+
+Cases of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The reference model now describes release 1.1, so ``model/gen_cases.py``
+writes its cases to ``tests/cases_1_1``, and the patched bench reads them
+from there. ``tests/cases`` stays as the model of release 1.0 wrote it, for
+the released bench. The new start of C0 moves every estimate, so every case
+that uses the feedforward or reads the estimator differs between the two
+folders. At D 279 and 511 the residual ratio of ``test=feedforward`` goes
+from 0.048 to 0.052, at D 262 from 0.119 to 0.092, and the worst hold error
+of ``tone_step`` from 2 to 3 steps of its bound of 4.
+
+Sign-off allows a bench twelve runs, and ``test=steer_resets`` is the
+twelfth, so the new cases are phases of ``test=feedforward``, after its four
+cases. Each starts after a dsp reset of the minimum length (4 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase (case)
+     - configuration and signal
+     - checks
+   * - ``ff_start_5mhz``
+     - LOOP_ENABLE, D 511, TONE1_FREQ 0x0129E4 (5 MHz), TONE2_FREQ 0x016578
+       (6 MHz), GA 1, FS 6. Dual-polarization QPSK, 32 LSB rms, no noise, a
+       static offset that puts PHASE near +0.3 turn, 0.1 UI at 5 MHz
+       (0.25 rad) and 0.1 UI at 6 MHz (6.17 rad). FF_ENABLE is written after
+       24 windows. 32 windows
+     - PHASE in window 0 equals the angle of the eighth record that is not
+       skipped, which the bench computes from the words with the detector
+       and CORDIC arithmetic of the specification. PHASE, TONE1_AMP and
+       TONE2_AMP equal the model's in every window. The residual jitter over
+       windows 24 to 28 of the output with the feedforward is at most 0.2 of
+       that without it (the bound of ``ff_dmin``), with the pattern noise
+       removed as there. The words are compared with the model up to the
+       write
+   * - ``ff_start_3mhz``
+     - as ``ff_start_5mhz`` with the same words at the start, tones at
+       3.7 and 8.9 MHz
+     - as ``ff_start_5mhz``
+   * - ``ff_start_gaps``
+     - CTRL 0, D 300, TONE1_FREQ and TONE2_FREQ at 3.7 and 8.9 MHz, GA 1,
+       FS 6, 2 windows. Ten gaps among the first twenty cycles, after the
+       first word
+     - PHASE in window 0 as above, counted over valid words only, and the
+       words and status reads against the model
+   * - ``ff_jump_282``
+     - FF_ENABLE only, D 511, tones of 0.15 UI at 3.7 MHz and 0.08 UI at
+       8.9 MHz, 15 windows. DEPTH 282 is written so that the shadow loads
+       while ``read_index`` is at position 23 of window 10, and the pointer
+       lands three words before window 11
+     - the words against the model, with the variant of the load step that
+       the pins show. Every word of window 11 from its eighth on is
+       interpolated at DELAY_INIT + c, with c and the interpolation computed
+       by the bench from the specification, and the amplitudes as TONE1_AMP
+       and TONE2_AMP read them. ``out_start`` 14 + D cycles after window
+       11's first word, and the outputs without a gap at the new depth
+   * - ``ff_jump_262``
+     - as ``ff_jump_282``, to D 262, below D_MIN, so window 11 must take the
+       amplitudes of window 10
+     - as ``ff_jump_282``
+   * - ``ff_jump_460``
+     - as ``ff_jump_282`` from D 262 to 460. The pointer jumps back from
+       position 194 of window 11 and reaches window 11 a second time, where
+       it must take the amplitudes of window 11
+     - as ``ff_jump_282``
+
+The specification lets the first seven words read after a DEPTH change take
+the old depth, so window 11 is checked against the term from its eighth word
+on, and against the model on every word. In all three cases they are the
+last four words of window 10 and the first three of window 11.
+
+Writes during a case
+~~~~~~~~~~~~~~~~~~~~
+
+The FF_ENABLE and DEPTH writes cross to the dsp domain during the traffic, so
+the cycle in which the shadows load depends on the clock phases. The bench
+starts such a case so that the falling edge of ``apb_clk`` at which the write
+begins comes within one dsp_clk cycle of the write's case cycle, and the
+shadows then load 16 cycles after that cycle, give or take the one cycle by
+which the clock phases drift over a case. ``meta.hex`` gives the write at
+positions 28 to 31. For the DEPTH writes the model writes the output words
+of five load steps, two either side of the nominal one, over the words in
+which they differ, and the bench takes the one whose words the pins show.
+Every run so far, from zeros and from three random starts, matched the
+nominal step. For ``ff_start_*`` the loop carries the load cycle into every
+later word, so the words are compared up to the write and only the status
+reads, which the estimator takes from the undelayed words, after it.
+
+Changed check
+~~~~~~~~~~~~~
+
+In ``test=reset_dsp``, phase ``short_reset``, PHASE after a dsp reset must
+now be the angle of the record of the eighth tag word after the reset
+(``bff9``), no longer of the first (``b8fb``). It is read 40 cycles after the
+first read that ends without ``apb_pslverr``, so that the eighth record has
+started C0. Tag words add the same to the sums in every cycle, so no window
+update moves C0 afterwards. On the released RTL the phase fails in each of
+its nine resets.
+
+Released RTL
+~~~~~~~~~~~~
+
+``make eco-bench-released`` runs the patched bench on the released RTL,
+with ``VTR_RELEASE_1_0_CASES`` defined so that the runs of release 1.0 read
+their cases from ``tests/cases``. It requires ``test=steer_resets``,
+``reset_dsp/short_reset`` and the six phases above to fail, and every other
+run and phase to pass. Each phase's first failing line:
+
+.. code-block:: text
+
+   BENCH FAIL [reset_dsp/short_reset] ... trial 0: PHASE after a dsp reset is b8fb, expected bff9, the angle of the record of the 8th word after it
+   BENCH FAIL [feedforward/ff_start_5mhz] ... case ff_start_5mhz: status read of 060 at case cycle 60 gave 0000d73b, expected 00004799
+   BENCH FAIL [feedforward/ff_start_3mhz] ... case ff_start_3mhz: status read of 060 at case cycle 60 gave 0000d73b, expected 00004687
+   BENCH FAIL [feedforward/ff_start_gaps] ... case ff_start_gaps: status read of 060 at case cycle 60 gave 00006da7, expected 00003335
+   BENCH FAIL [feedforward/ff_jump_282] ... case ff_jump_282: output word 4: expected start 0 data 108390b4..., got start 0 data 10c3a0b0...
+   BENCH FAIL [feedforward/ff_jump_262] ... case ff_jump_262: output word 4: expected start 0 data 108390b4..., got start 0 data 10c3a0b0...
+   BENCH FAIL [feedforward/ff_jump_460] ... case ff_jump_460: output word 257: expected start 1 data e0f501af..., got start 1 data e1b4e1bf...
+
+The DEPTH cases differ from the model from their first windows on, because
+the estimates of release 1.0 start elsewhere. The check of window 11 against
+the term uses the amplitudes that the RTL itself reports, so it shows the
+second fault apart from the first:
+
+.. code-block:: text
+
+   ff_jump_282: 248 of 249 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2823 with k 2 M 214, where the term gives k 3 M 25
+   ff_jump_262: 247 of 249 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2823 with k 2 M 217, where the term gives k 3 M 23
+   ff_jump_460: 248 of 249 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2823 with k 3 M 28, where the term gives k 3 M 25
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 RTL
+     - patched copy
+   * - PHASE in window 0, ``ff_start_5mhz`` and ``ff_start_3mhz``
+     - -10,437 (the first word's record)
+     - +18,329 and +18,055
+   * - TONE1_AMP in window 16, ``ff_start_5mhz`` (A1, B1)
+     - +25,511, +23,406
+     - -1,008, -7,338
+   * - rms output phase with and without the feedforward, ``ff_start_5mhz``
+     - 0.275 and 0.116 UI
+     - 0.050 and 0.116 UI
+   * - ``ff_start_5mhz_ratio``
+     - 2.550
+     - 0.173
+   * - ``ff_start_3mhz_ratio``
+     - 2.333
+     - 0.131
+   * - words of window 11 off the term (of 249)
+     - 247 to 248
+     - 0
+
+Each new check was seen to fail once. The PHASE and ratio checks and the
+check of window 11 fail on the released RTL as above. With cases from the
+model of release 1.0, which has both faults, the bit-exact comparisons of all
+six phases pass on the released RTL while those checks fail, which shows
+that they do not rest on the model. Two copies of the model of release 1.1
+with one mend taken back each were run through the generator. With the
+amplitude set chosen only at position 0, 235 output words of ``ff_jump_262``
+and 245 of ``ff_jump_460`` differ from the cases, and the generator's own
+check of the term fails, while ``ff_jump_282``, whose choice does not change,
+is the same. With the eight records counted in cycles instead of valid words,
+PHASE of ``ff_start_gaps`` reads 466f instead of 3335.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - RTL
+     - result
+   * - ``signoff run signoff/vireo_tr_eco1.toml -j 4 --only lock,design,bench``
+       (as ``make eco-bench``)
+     - patched
+     - 12 of 12 runs pass, 17 of 17 items. ``test=feedforward`` 61,914 dsp
+       cycles (56.3 us) in 0.9 to 1.2 s, ``test=reset_dsp`` 19,927 cycles in
+       0.2 s. The patched ``test=feedforward`` also passes from three random
+       starts and from all ones, each matching the nominal load step
+   * - ``make eco-bench-released``
+     - released
+     - the eight expected runs and phases fail, every other run and phase
+       passes
+   * - ``signoff run signoff/vireo_tr_eco1.toml -j 4 --only mutants,coverage``
+     - patched
+     - 29 of 30 mutants caught over all modules (96.7%), 20 of 20 in control
+       logic (100%), 506 s. The survivor is the reload flag of
+       ``vtr_apb_regs`` (Results, above). Of the drawn mutants two sit in the
+       new estimator logic, the C0 start count and the phase reload after a
+       jump, and ``test=gaps`` catches both. Coverage 97.97% of lines and
+       96.85% of branches, with nothing uncovered in the new logic
+
+What these phases do not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The first seven words after a DEPTH change, which the specification lets
+  take the old depth, are compared with the model only.
+- The residual bound holds for the two signals above, drawn with seed 4 of
+  the signal generator. It is not a property of every signal at D 511 with
+  the loop on and tones 1 MHz apart. The model gives 0.119 for the 5 MHz
+  case with seed 1 and 0.210 with seed 8, whose fit also runs away on the
+  released RTL.
+- A DEPTH change that lands eight or more words before a window start, whose
+  phase the specification leaves off until the next window, and DEPTH
+  changes with gaps in the words.

@@ -1,29 +1,53 @@
 # FOLDERS
 ECO1_RELEASED := build/eco1_tb/released
+ECO1_RELEASED_CONFIG := build/eco1_tb/vireo_tr_released.toml
+ECO1_RELEASED_OUT := build/signoff/eco1_bench_released
 ECO1_UNIT     := build/eco1_tb/unit
 ECO1_XPROP    := build/eco1_tb/xprop
 
 .PHONY: eco-bench-released eco-unit eco-xprop
 
 # RELEASED RTL WITH THE ECO BENCH
-# Sign-off must fail there, in test=steer_resets alone, so the target
-# ignores its status and checks the run logs instead.
+# Sign-off must fail there in the runs and phases of ECO1_RELEASED_FAILS
+# alone (a bare run name for a whole run), so the target ignores its status
+# and checks the run logs instead. The runs that release 1.0 has read its
+# cases from tests/cases, because tests/cases_1_1 comes from release 1.1's
+# model.
+ECO1_RELEASED_FAILS := steer_resets reset_dsp/short_reset \
+  feedforward/ff_start_5mhz feedforward/ff_start_3mhz feedforward/ff_start_gaps \
+  feedforward/ff_jump_282 feedforward/ff_jump_262 feedforward/ff_jump_460
+
 eco-bench-released:
 	rm -rf $(ECO1_RELEASED)
 	mkdir -p $(ECO1_RELEASED)
 	cp -r rtl tb design.json $(ECO1_RELEASED)/
 	for patch in $(wildcard $(ECO1_TB_PATCHES)); do patch -s -p1 -d $(ECO1_RELEASED) < $$patch || exit 1; done
 	$(PYTHON) eco/patch_design.py $(ECO1_RELEASED)/design.json $(ECO1_RELEASED)
-	sed 's|^design = .*|design = "$(ECO1_RELEASED)/design.json"|' signoff/vireo_tr_eco1.toml > build/eco1_tb/vireo_tr_released.toml
-	-signoff run build/eco1_tb/vireo_tr_released.toml -j 2 --only lock,design,bench --out build/signoff/eco1_bench_released
-	@logs=build/signoff/eco1_bench_released/bench; \
-	test -f "$$logs/run.test=steer_resets.log" || { echo "eco-bench-released: test=steer_resets did not run"; exit 1; }; \
-	grep -m 1 "BENCH FAIL" "$$logs/run.test=steer_resets.log" || { echo "eco-bench-released: test=steer_resets passed on the released RTL"; exit 1; }; \
-	for log in $$logs/run.test=*.log; do \
-	  case $$log in *steer_resets*) continue;; esac; \
-	  tail -n 20 $$log | grep -qx "BENCH PASS" || { echo "eco-bench-released: $$log did not pass"; exit 1; }; \
+	$(PYTHON) -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  design["bench"]["defines"] = {"VTR_RELEASE_1_0_CASES": 1}; design["bench"]["data"].append("tests/cases"); \
+	  json.dump(design, open(path, "w"), indent=2)' $(ECO1_RELEASED)/design.json
+	sed 's|^design = .*|design = "$(ECO1_RELEASED)/design.json"|' signoff/vireo_tr_eco1.toml > $(ECO1_RELEASED_CONFIG)
+	-signoff run $(ECO1_RELEASED_CONFIG) -j 2 --only lock,design,bench --out $(ECO1_RELEASED_OUT)
+	@logs=$(ECO1_RELEASED_OUT)/bench; status=0; \
+	for expected in $(ECO1_RELEASED_FAILS); do \
+	  run=$${expected%%/*}; log=$$logs/run.test=$$run.log; \
+	  test -f $$log || { echo "eco-bench-released: test=$$run did not run"; exit 1; }; \
+	  case $$expected in */*) pattern="BENCH FAIL [$$expected]";; *) pattern="BENCH FAIL";; esac; \
+	  grep -m 1 -F "$$pattern" $$log || { echo "eco-bench-released: $$expected passed on the released RTL"; status=1; }; \
 	done; \
-	echo "eco-bench-released: test=steer_resets fails on the released RTL, every other run passes"
+	for log in $$logs/run.test=*.log; do \
+	  run=$${log##*/run.test=}; run=$${run%.log}; \
+	  phases=$$(for expected in $(ECO1_RELEASED_FAILS); do \
+	    case $$expected in $$run) echo "*";; $$run/*) echo "$${expected#*/}";; esac; done); \
+	  if [ -z "$$phases" ]; then \
+	    tail -n 20 $$log | grep -qx "BENCH PASS" || { echo "eco-bench-released: $$log did not pass"; status=1; }; \
+	  elif [ "$$phases" != "*" ]; then \
+	    others=$$(grep -o "BENCH FAIL \[$$run/[^]]*\]" $$log | sed 's|.*/||; s|]$$||' | sort -u | grep -vxF "$$phases"); \
+	    [ -z "$$others" ] || { echo "eco-bench-released: test=$$run also fails in" $$others; status=1; }; \
+	  fi; \
+	done; \
+	test $$status -eq 0 || exit 1; \
+	echo "eco-bench-released: $(ECO1_RELEASED_FAILS) fail on the released RTL, every other run and phase passes"
 
 # STEERING SYNCHRONIZER
 # Two builds per source: the synchronizers as they are, and the stand-in

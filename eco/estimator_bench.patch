@@ -1,0 +1,624 @@
+--- a/tb/vireo_tr_tb.sv
++++ b/tb/vireo_tr_tb.sv
+@@ -80,6 +80,11 @@
+   localparam int META_REFERENCE_FIRST = 8;
+   localparam int META_PARAM = 9;          // 9 .. 15, by case kind
+   localparam int META_RESET_STATUS = 16;  // 16 .. 24, status after a dsp reset, in STATUS_ADDR order
++  localparam int META_ORDER = 26;
++  localparam int META_WRITE = 28;         // case cycle of a configuration write during the case, 0 for none
++  localparam int META_WRITE_ADDR = 29;
++  localparam int META_WRITE_VALUE = 30;
++  localparam int META_VARIANTS = 31;      // variants of its load step in reference.hex
+ 
+   // DUT PORTS
+   logic         dsp_clk = 1'b0;
+@@ -246,9 +251,17 @@
+   int config_count = 0;
+   int case_depth = 300;
+ 
+-  task automatic load_case(input string name);
++  // Release 1.1's cases come from its model. The released RTL is run with
++  // release 1.0's cases for the runs that both releases have.
++`ifdef VTR_RELEASE_1_0_CASES
++  localparam string SHARED_CASES = "tests/cases/";
++`else
++  localparam string SHARED_CASES = "tests/cases_1_1/";
++`endif
++
++  task automatic load_case(input string name, input bit release_1_1 = 1'b0);
+     string folder;
+-    folder = {"tests/cases/", name, "/"};
++    folder = {release_1_1 ? "tests/cases_1_1/" : SHARED_CASES, name, "/"};
+     case_name = name;
+     for (int i = 0; i < META_WORDS; i++) meta_mem[i] = '0;
+     $readmemh({folder, "meta.hex"}, meta_mem);
+@@ -799,6 +812,17 @@
+       apb_write(config_mem[2 * i][11:0], config_mem[2 * i + 1]);
+   endtask
+ 
++  // A configuration write during the case starts at its case cycle, between
++  // the status reads, which never share the bus with it.
++  bit case_write_pending = 1'b0;
++
++  task automatic case_write(input int until_stamp);
++    if (!case_write_pending || case_stamp0 + int'(meta_mem[META_WRITE]) > until_stamp) return;
++    while (dsp_edge < case_stamp0 + int'(meta_mem[META_WRITE])) @(negedge dsp_clk);
++    apb_write(meta_mem[META_WRITE_ADDR][11:0], meta_mem[META_WRITE_VALUE]);
++    case_write_pending = 1'b0;
++  endtask
++
+   task automatic status_schedule();
+     int i;
+     int issue;
+@@ -809,6 +833,7 @@
+     i = 0;
+     while (i < status_count) begin
+       issue = case_stamp0 + int'(status_mem[3 * i]);
++      case_write(issue);
+       while (dsp_edge < issue) @(negedge dsp_clk);
+       apb_read(status_mem[3 * i + 1][11:0], data, slverr);
+       if (!slverr && apb_last_cycles < status_cycles_min) status_cycles_min = apb_last_cycles;
+@@ -834,17 +859,40 @@
+                        j - i > 1 ? " (or a later value of the read window)" : ""));
+       i = j;
+     end
++    case_write(32'h7fff_ffff);
+   endtask
+ 
+   int case_received_first = 0;
+ 
++  // The shadows load a fixed number of apb_clk edges after a write starts,
++  // and the write starts at the first falling edge of apb_clk after its case
++  // cycle. The case therefore starts so that this edge comes within one
++  // dsp_clk cycle, and the shadows load in the same case cycle in every run,
++  // give or take the one cycle by which the clock phases drift.
++  task automatic align_case_write(input int write_cycle);
++    real apb_fall;
++    real dsp_fall;
++    real gap;
++    @(negedge apb_clk);
++    apb_fall = $realtime;
++    @(negedge dsp_clk);
++    dsp_fall = $realtime;
++    // stim line 0 is driven at the second falling dsp_clk edge from here
++    gap = apb_fall - (dsp_fall + real'(write_cycle + 1) * dsp_period_ns);
++    gap = gap - apb_period_ns * $floor(gap / apb_period_ns);
++    repeat (int'($floor(gap / dsp_period_ns))) @(negedge dsp_clk);
++  endtask
++
+   // Runs one case from a fresh dsp domain: configuration, readiness, traffic,
+   // scheduled status reads, then the output and steering checks.
+-  task automatic run_case(input string name, input bit check_steer = 1'b1);
+-    load_case(name);
++  // A case with a configuration write is compared with expect.hex up to the
++  // write and checked on by its own run after that.
++  task automatic run_case(input string name, input bit check_steer = 1'b1, input bit release_1_1 = 1'b0);
++    load_case(name, release_1_1);
+     phase_name = name;
+     write_case_config();
+     wait_dsp_ready();
++    if (meta_mem[META_WRITE] != 0) align_case_write(int'(meta_mem[META_WRITE]));
+     log_clear();
+     case_latency = SAMPLE_LATENCY + case_depth;
+     case_out_index = 0;
+@@ -854,6 +902,8 @@
+     source_pos = 0;
+     case_running = 1'b1;
+     case_stamp0 = dsp_edge;
++    case_write_pending = meta_mem[META_WRITE] != 0;
++    if (case_write_pending) case_cut = case_stamp0 + int'(meta_mem[META_WRITE]);
+     source_mode = SOURCE_CASE;
+     case_active = 1'b1;
+     out_hold_armed = 1'b1;
+@@ -1030,12 +1080,14 @@
+     return $sqrt(sum / real'(count));
+   endfunction
+ 
+-  // ANGLE OF A SINGLE-WORD RECORD
+-  // The look-ahead detector's record for the first valid word after a dsp
+-  // reset, when its sliding sums hold that word alone, and the CORDIC angle
+-  // that the estimator takes as its first C0.
++  // ANGLE OF THE START RECORD
++  // The look-ahead detector's record from its sliding sums over the valid
++  // words since a dsp reset, at most AHEAD_WORDS of them, and its CORDIC
++  // angle. The estimator starts C0 at the angle of the AHEAD_WORDS-th record
++  // that is not skipped.
+   localparam int AHEAD_TRIM = 2;
+   localparam int AHEAD_SCALE = 1;
++  localparam int AHEAD_WORDS = 8;
+ 
+   function automatic int sample_of_input(input logic [127:0] word, input int lane, input int pol, input int part);
+     logic signed [7:0] v;
+@@ -1053,18 +1105,25 @@
+     return int'($floor($atan(2.0 ** (-i)) / (2.0 * 3.14159265358979) * 65536.0 + 0.5));
+   endfunction
+ 
+-  function automatic logic [15:0] first_record_angle(input logic [127:0] word);
++  // x and y of the record, the two polarizations added
++  task automatic record_of_words(input logic [127:0] words [AHEAD_WORDS], input int count, output int x, output int y);
+     int ur, ui, vr, vi;
+-    int x, y, xn;
+-    int angle;
++    logic [127:0] word;
+     x = 0;
+     y = 0;
+     for (int p = 0; p < 2; p++) begin
+-      // U = s0 - j s1 - s2 + j s3, V = s0 + j s1 - s2 - j s3
+-      ur = sample_of_input(word, 0, p, 0) + sample_of_input(word, 1, p, 1) - sample_of_input(word, 2, p, 0) - sample_of_input(word, 3, p, 1);
+-      ui = sample_of_input(word, 0, p, 1) - sample_of_input(word, 1, p, 0) - sample_of_input(word, 2, p, 1) + sample_of_input(word, 3, p, 0);
+-      vr = sample_of_input(word, 0, p, 0) - sample_of_input(word, 1, p, 1) - sample_of_input(word, 2, p, 0) + sample_of_input(word, 3, p, 1);
+-      vi = sample_of_input(word, 0, p, 1) + sample_of_input(word, 1, p, 0) - sample_of_input(word, 2, p, 1) - sample_of_input(word, 3, p, 0);
++      ur = 0;
++      ui = 0;
++      vr = 0;
++      vi = 0;
++      for (int n = 0; n < count; n++) begin
++        word = words[n];
++        // U = s0 - j s1 - s2 + j s3, V = s0 + j s1 - s2 - j s3
++        ur += sample_of_input(word, 0, p, 0) + sample_of_input(word, 1, p, 1) - sample_of_input(word, 2, p, 0) - sample_of_input(word, 3, p, 1);
++        ui += sample_of_input(word, 0, p, 1) - sample_of_input(word, 1, p, 0) - sample_of_input(word, 2, p, 1) + sample_of_input(word, 3, p, 0);
++        vr += sample_of_input(word, 0, p, 0) - sample_of_input(word, 1, p, 1) - sample_of_input(word, 2, p, 0) + sample_of_input(word, 3, p, 1);
++        vi += sample_of_input(word, 0, p, 1) + sample_of_input(word, 1, p, 0) - sample_of_input(word, 2, p, 1) - sample_of_input(word, 3, p, 0);
++      end
+       ur = ur >>> AHEAD_TRIM;
+       ui = ui >>> AHEAD_TRIM;
+       vr = vr >>> AHEAD_TRIM;
+@@ -1072,8 +1131,14 @@
+       x += saturate16((ur * vr + ui * vi) >>> AHEAD_SCALE);
+       y += saturate16((ui * vr - ur * vi) >>> AHEAD_SCALE);
+     end
++  endtask
+ 
+-    // CORDIC in vectoring mode
++  // CORDIC in vectoring mode
++  function automatic logic [15:0] record_angle(input int x_in, input int y_in);
++    int x, y, xn;
++    int angle;
++    x = x_in;
++    y = y_in;
+     angle = 0;
+     if (x < 0) begin
+       x = -x;
+@@ -1097,6 +1162,29 @@
+     return 16'(angle);
+   endfunction
+ 
++  // Sums are kept in a ring of the newest AHEAD_WORDS words, so the order of
++  // the words in it does not matter.
++  task automatic start_angle(input logic [127:0] words [], output logic [15:0] angle, output bit found);
++    logic [127:0] ring [AHEAD_WORDS];
++    int x;
++    int y;
++    int live;
++    live = 0;
++    found = 1'b0;
++    angle = '0;
++    for (int n = 0; n < words.size(); n++) begin
++      ring[n % AHEAD_WORDS] = words[n];
++      record_of_words(ring, n + 1 < AHEAD_WORDS ? n + 1 : AHEAD_WORDS, x, y);
++      if (x == 0 && y == 0) continue;
++      live++;
++      if (live == AHEAD_WORDS) begin
++        angle = record_angle(x, y);
++        found = 1'b1;
++        return;
++      end
++    end
++  endtask
++
+   `include "vireo_tr_tb_tests.svh"
+ 
+   // MAIN
+--- a/tb/vireo_tr_tb_tests.svh
++++ b/tb/vireo_tr_tb_tests.svh
+@@ -245,6 +245,348 @@
+       if (aligned && ratio > bound)
+         fail($sformatf("%s: residual jitter ratio %0.3f exceeds %0.3f", names[c], ratio, bound));
+     end
++    estimator_start();
++    depth_jumps();
++  endtask
++
++  // ESTIMATOR START
++  // After a dsp reset of the minimum length the loop runs for 24 windows
++  // before the case turns the feedforward on. PHASE in window 0 must hold
++  // the angle of the eighth record that is not skipped, and the residual
++  // jitter over five windows with the feedforward is held to the bound of the
++  // aligned cases. The words after the write are not compared with the model,
++  // because the loop carries the cycle in which the shadows load into every
++  // later word. Status reads are compared in every window.
++  task automatic check_start_phase();
++    logic [127:0] words [];
++    logic [15:0] expected;
++    bit found;
++    int count;
++    count = 0;
++    for (int line = 0; line < stim_count && count < 64; line++) count += stim_mem[line][128];
++    words = new [count];
++    count = 0;
++    for (int line = 0; line < stim_count && count < words.size(); line++)
++      if (stim_mem[line][128]) begin
++        words[count] = stim_mem[line][127:0];
++        count++;
++      end
++    start_angle(words, expected, found);
++    if (!found) begin
++      fail($sformatf("%s: no record of the first words is live", case_name));
++      return;
++    end
++    for (int i = 0; i < status_count; i++)
++      if (status_mem[3 * i + 1][11:0] == ADDR_PHASE) begin
++        note($sformatf("%s: PHASE %h in window 0", case_name, status_got[i][15:0]));
++        if (status_got[i][15:0] !== expected)
++          fail($sformatf("%s: PHASE reads %h in window 0, expected %h, the angle of the eighth record that is not skipped",
++                         case_name, status_got[i][15:0], expected), 1'b1);
++        return;
++      end
++    fail($sformatf("%s: the case reads no PHASE", case_name));
++  endtask
++
++  task automatic estimator_start();
++    string names [2] = '{"ff_start_5mhz", "ff_start_3mhz"};
++    int measure_first;
++    int measure_count;
++    real mean;
++    real rms_ff;
++    real rms_off;
++    real floor;
++    real residual;
++    real ratio;
++    real bound;
++    for (int c = 0; c < 2; c++) begin
++      reset_dsp_and_wait(RESET_MIN);
++      run_case(names[c], 1'b1, 1'b1);
++      check_start_phase();
++      bound = real'(meta_mem[META_PARAM]) / 1000.0;
++      measure_first = int'(meta_mem[META_PARAM + 1]);
++      measure_count = int'(meta_mem[META_PARAM + 2]);
++      floor = real'(meta_mem[META_PARAM + 3]) / 1.0e6;
++      if (measure_first + measure_count > log_count || measure_first + measure_count > reference_count) begin
++        fail($sformatf("%s: the residual window %0d + %0d lies outside the %0d outputs", names[c],
++                       measure_first, measure_count, log_count));
++        continue;
++      end
++      phase_of_words(0, measure_first, measure_count);
++      rms_ff = phase_rms(0, measure_count, mean);
++      phase_of_words(2, measure_first, measure_count);
++      rms_off = phase_rms(0, measure_count, mean);
++      residual = rms_ff * rms_ff - floor * floor;
++      ratio = $sqrt(residual > 0.0 ? residual : 0.0) / $sqrt(rms_off * rms_off - floor * floor > 1.0e-12 ?
++                                                              rms_off * rms_off - floor * floor : 1.0e-12);
++      $display("FIGURE %s_ratio %0.3f", names[c], ratio);
++      note($sformatf("%s: output phase %0.4f UI rms with feedforward, %0.4f without, %0.4f without tones",
++                     names[c], rms_ff, rms_off, floor));
++      if (ratio > bound)
++        fail($sformatf("%s: residual jitter ratio %0.3f exceeds %0.3f", names[c], ratio, bound), 1'b1);
++    end
++
++    // gaps among the first words, which the sums do not count
++    reset_dsp_and_wait(RESET_MIN);
++    run_case("ff_start_gaps", 1'b1, 1'b1);
++    check_start_phase();
++  endtask
++
++  // DEPTH JUMPS
++  // DEPTH is written so that the read pointer lands three words before a
++  // window start, forward and back. The delayed words after the jump are
++  // compared with the variant of the load step that the pins show, over the
++  // words in which the variants differ, and with expect.hex after them.
++  // Without gaps every word leaves 13 + D cycles after it arrived, so the
++  // outputs run on without a gap at the new depth.
++  task automatic check_depth_jump();
++    int first;
++    int span;
++    int variants;
++    int depth_after;
++    int best;
++    int best_length;
++    int length;
++    int wrong;
++    int first_wrong;
++    int last_line;
++    variants = int'(meta_mem[META_VARIANTS]);
++    first = int'(meta_mem[META_REFERENCE_FIRST]);
++    depth_after = int'(meta_mem[META_WRITE_VALUE]);
++    if (variants < 1 || reference_count % variants != 0 || log_count < first) begin
++      fail($sformatf("%s: %0d variants of %0d words do not fit the %0d outputs", case_name, variants,
++                     reference_count, log_count));
++      return;
++    end
++    span = reference_count / variants;
++
++    // from the write to the variants
++    for (int i = case_out_index; i < first; i++)
++      if (log_word[i] !== expect_mem[i])
++        fail($sformatf("%s: output word %0d before the jump: expected %h, got %h", case_name, i, expect_mem[i],
++                       log_word[i]));
++
++    // the load step that the pins show
++    best = -1;
++    best_length = -1;
++    for (int v = 0; v < variants; v++) begin
++      length = 0;
++      while (length < span && first + length < log_count && log_word[first + length] === reference_mem[v * span + length])
++        length++;
++      if (length > best_length) begin
++        best = v;
++        best_length = length;
++      end
++    end
++    if (best_length < span) begin
++      fail($sformatf("%s: output word %0d matches no load step of the write: expected %h (load step %0d), got %h",
++                     case_name, first + best_length, reference_mem[best * span + best_length],
++                     best - variants / 2, log_word[first + best_length]), 1'b1);
++    end else begin
++      note($sformatf("%s: the words of the jump match load step %0d of the write, of %0d to %0d", case_name,
++                     best - variants / 2, -(variants / 2), variants / 2));
++    end
++
++    // after the variants, the first window start after the jump and on
++    wrong = 0;
++    first_wrong = -1;
++    for (int i = first + span; i < expect_count && i < log_count; i++)
++      if (log_word[i] !== expect_mem[i]) begin
++        wrong++;
++        if (first_wrong < 0) first_wrong = i;
++      end
++    if (wrong > 0)
++      fail($sformatf("%s: %0d output words after the jump differ from the model, the first is word %0d (out_start %0d): expected %h, got %h",
++                     case_name, wrong, first_wrong, log_word[first_wrong][160], expect_mem[first_wrong], log_word[first_wrong]),
++           1'b1);
++
++    // the outputs at the new depth
++    last_line = stim_count - 1;
++    while (last_line > 0 && !stim_mem[last_line][128]) last_line--;
++    if (log_count != expect_count)
++      fail($sformatf("%s: %0d output words, expected %0d", case_name, log_count, expect_count));
++    else if (log_stamp[log_count - 1] - log_stamp[0] != log_count - 1)
++      fail($sformatf("%s: the outputs have a gap", case_name));
++    else if (log_stamp[log_count - 1] != case_stamp0 + last_line + SAMPLE_LATENCY + depth_after)
++      fail($sformatf("%s: the last word left %0d cycles after it arrived, expected %0d at D %0d", case_name,
++                     log_stamp[log_count - 1] - case_stamp0 - last_line, SAMPLE_LATENCY + depth_after, depth_after));
++  endtask
++
++  // TERM OF THE FIRST WINDOW AFTER A JUMP
++  // Every output word of that window must be interpolated at DELAY_INIT + c,
++  // with c from the specification's term at the word's own index and the
++  // amplitude set that the window chooses, which the case reads as TONE1_AMP
++  // and TONE2_AMP. The bench interpolates the input words itself. The first
++  // OLD_DEPTH_WORDS words read after the change still take the old depth.
++  localparam int D_MIN = 279;
++  localparam int SET_COMPLETE = 280;      // edges from a window's first word to its complete estimate, 255 + L_EST
++  localparam int OLD_DEPTH_WORDS = 7;
++  localparam real PI = 3.141592653589793;
++
++  function automatic int tone_cosine(input int entry);
++    return int'($floor(127.0 * $cos(2.0 * PI * real'(entry) / 256.0) + 0.5));
++  endfunction
++
++  function automatic int feedforward_term(input logic [23:0] omega1, input logic [23:0] omega2, input int index,
++                                          input logic [31:0] amp1, input logic [31:0] amp2);
++    longint phase;
++    int entry;
++    int total;
++    longint shifted;
++    total = 0;
++    for (int t = 0; t < 2; t++) begin
++      phase = (longint'(index) * longint'(t == 0 ? omega1 : omega2)) & 64'hFF_FFFF;
++      entry = int'(phase >> 16);
++      total += int'($signed(t == 0 ? amp1[15:0] : amp2[15:0])) * tone_cosine(entry);
++      total += int'($signed(t == 0 ? amp1[31:16] : amp2[31:16])) * tone_cosine((entry - 64) & 255);
++    end
++    shifted = -(longint'(total >>> 7) <<< 6);
++    if (shifted > 64'sd8388607) return 8388607;
++    if (shifted < -64'sd8388608) return -8388608;
++    return int'(shifted);
++  endfunction
++
++  // Farrow stages of the specification, 4 times the real coefficients
++  function automatic int farrow_sample(input int x0, input int x1, input int x2, input int x3, input int mu,
++                                       input int order);
++    int c [5];
++    int a;
++    c[0] = 4 * x1;
++    if (order == 2) begin
++      c[1] = 2 * (-x0 - x1 + 3 * x2 - x3);
++      c[2] = 2 * (x0 - x1 - x2 + x3);
++    end else begin
++      c[1] = 2 * (x2 - x0);
++      c[2] = order == 3 ? 4 * x0 - 10 * x1 + 8 * x2 - 2 * x3 : 5 * x0 - 11 * x1 + 7 * x2 - x3;
++      c[3] = order == 3 ? -2 * x0 + 6 * x1 - 6 * x2 + 2 * x3 : -4 * x0 + 8 * x1 - 4 * x2;
++      c[4] = x0 - x1 - x2 + x3;
++    end
++    a = (c[order] * mu) >>> 6;
++    for (int i = order - 1; i >= 1; i--) a = ((a + 4 * c[i]) * mu) >>> 8;
++    a = (a + 4 * c[0] + 2) >>> 2;
++    return a > 511 ? 511 : (a < -512 ? -512 : a);
++  endfunction
++
++  function automatic logic [159:0] farrow_word(input logic [127:0] w0, input logic [127:0] w1, input logic [127:0] w2,
++                                               input int k, input int mu, input int order);
++    logic [159:0] word;
++    logic [127:0] source;
++    int s [12];
++    for (int channel = 0; channel < 4; channel++) begin
++      for (int m = 0; m < 12; m++) begin
++        source = m < 4 ? w0 : (m < 8 ? w1 : w2);
++        s[m] = sample_of_input(source, m % 4, channel / 2, channel % 2);
++      end
++      for (int lane = 0; lane < 4; lane++)
++        word[40 * lane + 10 * channel +: 10] = 10'(farrow_sample(s[k + lane], s[k + lane + 1], s[k + lane + 2],
++                                                                  s[k + lane + 3], mu, order));
++    end
++    return word;
++  endfunction
++
++  task automatic check_jump_window();
++    int target;
++    int depth_after;
++    int amplitude_window;
++    int order;
++    int first;
++    int j;
++    int c;
++    int delay;
++    int wrong;
++    int first_wrong;
++    int first_k;
++    int first_mu;
++    logic [31:0] amp1;
++    logic [31:0] amp2;
++    logic [23:0] omega1;
++    logic [23:0] omega2;
++    logic [23:0] delay_init;
++    bit have1;
++    bit have2;
++    logic [159:0] expected;
++    target = int'(meta_mem[META_PARAM]);
++    depth_after = int'(meta_mem[META_WRITE_VALUE]);
++    order = int'(meta_mem[META_ORDER]);
++    amplitude_window = depth_after >= D_MIN ? target : target - 1;
++
++    // configuration and the amplitude set, as the pins give them
++    for (int i = 0; i < config_count; i++) begin
++      if (config_mem[2 * i][11:0] == ADDR_TONE1_FREQ) omega1 = config_mem[2 * i + 1][23:0];
++      if (config_mem[2 * i][11:0] == ADDR_TONE2_FREQ) omega2 = config_mem[2 * i + 1][23:0];
++      if (config_mem[2 * i][11:0] == ADDR_DELAY_INIT) delay_init = config_mem[2 * i + 1][23:0];
++    end
++    have1 = 1'b0;
++    have2 = 1'b0;
++    for (int i = 0; i < status_count; i++) begin
++      if ((int'(status_mem[3 * i]) - SET_COMPLETE) / 256 != amplitude_window) continue;
++      if (status_mem[3 * i + 1][11:0] == ADDR_TONE1_AMP) begin amp1 = status_got[i]; have1 = 1'b1; end
++      if (status_mem[3 * i + 1][11:0] == ADDR_TONE2_AMP) begin amp2 = status_got[i]; have2 = 1'b1; end
++    end
++    if (!have1 || !have2) begin
++      fail($sformatf("%s: the case reads no amplitudes in window %0d", case_name, amplitude_window));
++      return;
++    end
++    for (int line = 0; line <= 256 * target + 256; line++)
++      if (!stim_mem[line][128]) begin
++        fail($sformatf("%s: stim line %0d has no word, so the index is not the line", case_name, line));
++        return;
++      end
++
++    // The word with W1 index 256 target leaves 14 + D cycles after W1 arrived.
++    first = log_index_after(case_stamp0 + 256 * target + SAMPLE_LATENCY + depth_after);
++    if (first + 256 > log_count || log_stamp[first] != case_stamp0 + 256 * target + 1 + SAMPLE_LATENCY + depth_after ||
++        !log_word[first][160]) begin
++      fail($sformatf("%s: no out_start %0d cycles after the first word of window %0d", case_name,
++                     SAMPLE_LATENCY + 1 + depth_after, target));
++      return;
++    end
++    wrong = 0;
++    first_wrong = -1;
++    for (int n = OLD_DEPTH_WORDS; n < 256; n++) begin
++      j = 256 * target + n;
++      c = feedforward_term(omega1, omega2, j, amp1, amp2);
++      delay = int'(delay_init) + c;
++      delay = delay < 0 ? 0 : (delay > 6 * (1 << 21) - 1 ? 6 * (1 << 21) - 1 : delay);
++      expected = farrow_word(stim_mem[j - 1][127:0], stim_mem[j][127:0], stim_mem[j + 1][127:0], delay >> 21,
++                             (delay >> 13) & 255, order);
++      if (log_word[first + n][159:0] !== expected) begin
++        wrong++;
++        if (first_wrong < 0) begin
++          first_wrong = n;
++          first_k = delay >> 21;
++          first_mu = (delay >> 13) & 255;
++        end
++      end
++    end
++    note($sformatf("%s: %0d words of window %0d against the term with the amplitudes of window %0d, %0d wrong",
++                   case_name, 256 - OLD_DEPTH_WORDS, target, amplitude_window, wrong));
++    if (wrong > 0) begin
++      int k_got;
++      int mu_got;
++      k_got = -1;
++      mu_got = -1;
++      j = 256 * target + first_wrong;
++      for (int k = 0; k < 6 && k_got < 0; k++)
++        for (int mu = 0; mu < 256; mu++)
++          if (farrow_word(stim_mem[j - 1][127:0], stim_mem[j][127:0], stim_mem[j + 1][127:0], k, mu, order) ===
++              log_word[first + first_wrong][159:0]) begin
++            k_got = k;
++            mu_got = mu;
++            break;
++          end
++      fail($sformatf("%s: %0d of %0d words of window %0d are interpolated at another delay than DELAY_INIT + c, the first at W1 index %0d with k %0d M %0d, where the term gives k %0d M %0d",
++                     case_name, wrong, 256 - OLD_DEPTH_WORDS, target, j, k_got, mu_got, first_k, first_mu), 1'b1);
++    end
++  endtask
++
++  task automatic depth_jumps();
++    string names [3] = '{"ff_jump_282", "ff_jump_262", "ff_jump_460"};
++    for (int c = 0; c < 3; c++) begin
++      reset_dsp_and_wait(RESET_MIN);
++      run_case(names[c], 1'b1, 1'b1);
++      check_depth_jump();
++      check_jump_window();
++    end
+   endtask
+ 
+   // TONE FREQUENCY STEP
+@@ -419,6 +761,9 @@
+     int read_cycles [64];
+     bit read_error [64];
+     logic [31:0] read_data [64];
++    logic [127:0] tag_words [];
++    logic [15:0] angle;
++    bit found;
+ 
+     // every gate closed: traffic stopped, no writes
+     run_case("drift");
+@@ -509,7 +854,7 @@
+ 
+     // A reset pulse just before a write's transfer reaches the dsp side is
+     // ended by that transfer, which is the shortest dsp reset there is. The
+-    // estimator must start again from the first record after it.
++    // estimator must start again from the eighth record after it.
+     phase_name = "short_reset";
+     tag_config(40, DELAY_MIDDLE, 32'h4);
+     tags_start();
+@@ -524,19 +869,25 @@
+           pulse_dsp_reset(RESET_MIN);
+         end
+       join
+-      // PHASE first, well before the first window update can move C0. Every
+-      // tag word gives the same record, because its X samples are equal in
+-      // all lanes and its Y samples are fixed.
++      // PHASE 40 cycles after the first read that ends without apb_pslverr,
++      // once the eighth record has started C0. Every tag word adds the same
++      // to the sums, because its X samples are equal in all lanes and its Y
++      // samples are fixed, so no window update moves C0 either.
+       reads_error = 0;
+       do begin
+         apb_read(ADDR_PHASE, data, slverr);
+         reads_error++;
+       end while (slverr && reads_error < 60);
++      repeat (40) @(negedge dsp_clk);
++      apb_read(ADDR_PHASE, data, slverr);
++      tag_words = new [AHEAD_WORDS];
++      for (int n = 0; n < AHEAD_WORDS; n++) tag_words[n] = tag_word(0);
++      start_angle(tag_words, angle, found);
+       if (slverr)
+         fail($sformatf("trial %0d: PHASE reads end with apb_pslverr long after the dsp reset", trial));
+-      else if (data[15:0] !== first_record_angle(tag_word(0)))
+-        fail($sformatf("trial %0d: PHASE after a dsp reset is %h, expected %h, the angle of the first record after it",
+-                       trial, data[15:0], first_record_angle(tag_word(0))));
++      else if (data[15:0] !== angle)
++        fail($sformatf("trial %0d: PHASE after a dsp reset is %h, expected %h, the angle of the record of the %0dth word after it",
++                       trial, data[15:0], angle, AHEAD_WORDS));
+       apb_expect(ADDR_TONE1_AMP, 32'h0, $sformatf("TONE1_AMP before the first window after dsp reset %0d", trial));
+       apb_expect(ADDR_TONE2_AMP, 32'h0, $sformatf("TONE2_AMP before the first window after dsp reset %0d", trial));
+     end
+--- a/design.json
++++ b/design.json
+@@ -63,7 +63,7 @@
+       "tb"
+     ],
+     "data": [
+-      "tests/cases"
++      "tests/cases_1_1"
+     ],
+     "seconds": 40,
+     "timescale": "1ns/1ps",
