@@ -1,4 +1,5 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
+source $::env(VIREO_ROOT)/scripts/shift_constraints.tcl
 source $::env(VIREO_ROOT)/eco/eco_query.tcl
 set ::clock_tree_built 1
 set mode $::env(SIGNOFF_MODE)

@@ -50,7 +50,8 @@ cell-mix:
 # to the real ones. It schedules the delay-line macros 20 ps late at SS
 # instead of early, and the estimator macros at -180 ps, past the 150 ps
 # bound. A copy of the SDC with a 20 ps clock-path slew limit must fail the
-# tree slew rows. The test needs a database with the macro taps in place. The cell
+# tree slew rows, and an insertion limit tightened to 300 ps must fail the
+# insertion row. The test needs a database with the macro taps in place. The cell
 # mix is run with its limits tightened below the measured figures, and once
 # with a loosened limit that it must refuse.
 CLOCK_TEST ?= $(VIREO_ROOT)/build/clockreport/test
@@ -79,6 +80,21 @@ clock-report-test:
 	grep -q "^dsp_clk tree slew, [1-9][0-9]* of [0-9]* pins over .*20.0 ps (SDC) *FAIL$$" $(CLOCK_TEST)/clock_slew.rpt
 	grep -qx "CLOCK REPORT FAIL" $(CLOCK_TEST)/clock_slew.rpt
 	@echo "clock-report-test: a 20 ps clock-path limit fails the tree slew"
+	! CLOCK_INSERTION_LIMIT_PS=300 SIGNOFF_MODE=func CORNER=slow CLOCK_REPORT=$(CLOCK_TEST)/insertion.rpt \
+	  $(REPORT_SESSION) $(VIREO_ROOT)/scripts/clock_report.tcl > $(CLOCK_TEST)/insertion.log 2>&1
+	grep "insertion" $(CLOCK_TEST)/insertion.rpt
+	grep -q "^dsp_clk insertion, latest of [0-9]* registers .*300.0 ps *FAIL$$" $(CLOCK_TEST)/insertion.rpt
+	grep -qx "CLOCK REPORT FAIL" $(CLOCK_TEST)/insertion.rpt
+	! CLOCK_INSERTION_LIMIT_PS=400 SIGNOFF_MODE=func CORNER=slow CLOCK_REPORT=$(CLOCK_TEST)/insertion_loose.rpt \
+	  $(REPORT_SESSION) $(VIREO_ROOT)/scripts/clock_report.tcl > $(CLOCK_TEST)/insertion_loose.log 2>&1
+	grep -q "CLOCK_INSERTION_LIMIT_PS must be a number no larger than 350.0" $(CLOCK_TEST)/insertion_loose.log
+	@echo "clock-report-test: a 300 ps insertion limit fails on the latest register, and 400 ps is refused"
+	cat $(VIREO_ROOT)/constraints/vireo_tr.sdc > $(CLOCK_TEST)/unmatched.sdc
+	echo "set_case_analysis 0 [get_pins -hierarchical */u_no_such_gate/SE]" >> $(CLOCK_TEST)/unmatched.sdc
+	! FLOW_SDC=$(CLOCK_TEST)/unmatched.sdc SIGNOFF_MODE=shift CORNER=fast CLOCK_REPORT=$(CLOCK_TEST)/unmatched.rpt \
+	  $(REPORT_SESSION) $(VIREO_ROOT)/scripts/clock_report.tcl > $(CLOCK_TEST)/unmatched.log 2>&1
+	grep -q "FLW-0002" $(CLOCK_TEST)/unmatched.log
+	@echo "clock-report-test: in shift a warning other than the clock gates' STA-1521 still stops the report"
 
 cell-mix-test:
 	mkdir -p $(CLOCK_TEST)

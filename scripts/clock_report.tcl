@@ -1,4 +1,5 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
+source [file join [file dirname [info script]] shift_constraints.tcl]
 source $flow_dir/design_query.tcl
 source $flow_dir/clock_query.tcl
 
@@ -53,12 +54,17 @@ if {$spef_file ne ""} {
 }
 puts "Parasitics: $parasitics"
 
-# CLOCK GATES IN SHIFT
-# The timer stops a gate's clock arc once SE is a constant 1, although the
-# gate then passes every edge. The shift sessions hold SE at 0 at the gates
-# instead, which leaves the arc as a plain gated clock with the same delay.
-if {$mode eq "shift"} {
-  set_case_analysis 0 [get_pins -hierarchical */u_icg/SE]
+# LIMITS
+# A limit may be tightened from the environment, never loosened.
+proc limit {name default} {
+  if {![info exists ::env($name)]} {
+    return $default
+  }
+  set value $::env($name)
+  if {![string is double -strict $value] || $value > $default} {
+    error "$name must be a number no larger than $default, not $value"
+  }
+  return $value
 }
 
 # TABLE
@@ -142,12 +148,34 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   }
   dict set means $clock [mean_clock_arrival $clock $corner]
   set count [llength [dict get $clock_arrivals $clock]]
-  if {$clock eq "dsp_clk"} {
-    set insertion_limit 350.0
-    judge "dsp_clk insertion, mean of $count registers" [ps [dict get $means $clock]] [ps $insertion_limit] \
-      [expr {[dict get $means $clock] <= $insertion_limit}]
-  } else {
-    inform "$clock insertion, mean of $count registers" [ps [dict get $means $clock]]
+  inform "$clock insertion, mean of $count registers" [ps [dict get $means $clock]]
+}
+
+# The schedule offsets macro clock pins alone, so every register counts
+# against the insertion limit.
+set insertion_limit [limit CLOCK_INSERTION_LIMIT_PS 350.0]
+if {[dict exists $clock_arrivals dsp_clk]} {
+  set latest {}
+  dict for {name entry} $registers {
+    lassign $entry pin clock arrival
+    if {$clock eq "dsp_clk"} {
+      lappend latest [list $arrival $name]
+    }
+  }
+  set latest [lsort -real -decreasing -index 0 $latest]
+  set over 0
+  foreach entry $latest {
+    if {[lindex $entry 0] > $insertion_limit} {
+      incr over
+    }
+  }
+  judge "dsp_clk insertion, latest of [llength $latest] registers" [ps [lindex $latest 0 0]] [ps $insertion_limit] \
+    [expr {$over == 0}]
+  if {$over} {
+    lappend notes "$over dsp_clk registers arrive later than [ps $insertion_limit], the latest:"
+    foreach entry [lrange $latest 0 4] {
+      lappend notes "  [ps [lindex $entry 0]] [lindex $entry 1]"
+    }
   }
 }
 
