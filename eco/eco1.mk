@@ -53,6 +53,23 @@ ECO1_ROUTE = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
     test $$status -eq 3 || break; \
   done; test $$status -eq 0
 
+# A checked route: the route above, then the router's checker over the
+# routed nets, and up to five more passes that route the nets of its
+# markers again, with no new cells. The route fails if markers remain.
+ECO1_CHECKED_ROUTE = $(call ECO1_ROUTE,$(1),$(2),$(3),$(4),$(5)) || exit 1; \
+  : > $(ECO1_DIR)/reports/no_cells.txt; \
+  for pass in 2 3 4 5 6 7; do \
+    $(call ECO1_RUN,$(1)_check,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_OUT=$(3)) $(VIREO_ROOT)/eco/eco_route_check.tcl || exit 1; \
+    test -s $(ECO1_DIR)/reports/$(1)_check_nets.txt || break; \
+    test $$pass -lt 7 || { echo "eco: markers remain after the last pass, see reports/$(1)_check.rpt"; exit 1; }; \
+    mv $(ECO1_DIR)/reports/$(1)_check.rpt $(ECO1_DIR)/reports/$(1)_check_pass$${pass}.rpt; \
+    mv $(ECO1_DIR)/reports/$(1)_check_nets.txt $(ECO1_DIR)/reports/$(1)_pass$${pass}_nets.txt; \
+    cp $(ECO1_DIR)/$(3) $(ECO1_DIR)/$(1)_before_pass$${pass}.odb; \
+    $(call ECO1_ROUTE,$(1)_pass$${pass},$(1)_before_pass$${pass}.odb,$(3),reports/$(1)_pass$${pass}_nets.txt,reports/no_cells.txt) \
+      || exit 1; \
+    cat $(ECO1_DIR)/reports/$(1)_pass$${pass}_routable.txt >> $(ECO1_DIR)/reports/$(1)_routable.txt; \
+  done
+
 eco: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/reports/timing_release_func.rpt eco-scan-flush
 
 # SYNTHESIS
@@ -68,7 +85,7 @@ $(ECO1_BUILD)/1_synth.v: $(ECO1_RTL_PATCHES) $(wildcard rtl/*.sv) design.json $(
 # Both netlists are linked as the flow links them, their register cones are
 # compared, and the changed cones are copied into the released database.
 $(ECO1_BUILD)/netlists/release.odb: eco/netlist_link.tcl
-	$(ECO1_RELEASE_CHECK)
+	test -f $(ECO1_RELEASE)/1_synth.v || { echo "eco: the released netlist is not in build/flow"; exit 1; }
 	mkdir -p $(ECO1_DIR)/netlists
 	$(call ECO1_RUN,2_1_release_netlist,ECO_NETLIST=$(ECO1_RELEASE)/1_synth.v ECO_NETLIST_DB=netlists/release.odb) \
 	  $(VIREO_ROOT)/eco/netlist_link.tcl
@@ -97,7 +114,7 @@ $(ECO1_BUILD)/4_scan.odb: $(ECO1_BUILD)/3_place.odb eco/eco_scan.tcl $(ECO1_QUER
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUERY)
 	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt > reports/eco_touched_nets.txt
 	cd $(ECO1_DIR) && awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv > reports/eco_new_cells.txt
-	$(call ECO1_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
+	$(call ECO1_CHECKED_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
 
 # GRID STRAPS
 # eco/pdn_strengthen.tcl adds straps and vias to the routed database. It
@@ -122,7 +139,7 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 	$(call ECO1_RUN,6_repair,ECO_INPUT=$(ECO1_ROUTED).odb ECO_SPEF_DIR=$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics) \
 	  $(VIREO_ROOT)/eco/eco_repair.tcl
 	if test -s $(ECO1_DIR)/reports/eco_repair_nets.txt; then \
-	  $(call ECO1_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
+	  $(call ECO1_CHECKED_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
 	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi
 
 # VT RECOVERY

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 set label $::env(ECO_ROUTE_LABEL)
 load_stage $::env(ECO_ROUTE_IN)
 set block [ord::get_db_block]
-set cells [read_names $::env(ECO_ROUTE_CELLS)]
+set cells [lsearch -all -inline -not -exact [read_names $::env(ECO_ROUTE_CELLS)] ""]
 set freed_file reports/${label}_freed.txt
 set freed [expr {[file exists $freed_file] ? [read_names $freed_file] : {}}]
 

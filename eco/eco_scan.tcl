@@ -32,10 +32,14 @@ proc location {inst} {
 }
 
 # INSERTION
-# Each new flop goes into the ref_clk chain where it lengthens the chain
+# Each new flop goes into a chain of its clock where it lengthens the chain
 # least: between two flops, or between scan_in and the first. It never goes
 # last, so the chain keeps an end that is no synchronizer's first stage. It
 # takes SE from the flop that it now feeds.
+set clock_chains [dict create apb_clk [list $dsp_chains] ref_clk [list $ref_chain]]
+for {set chain 0} {$chain < $dsp_chains} {incr chain} {
+  dict lappend clock_chains dsp_clk $chain
+}
 set touched {}
 set new_flops {}
 foreach name [listed reports/eco_cells.csv added] {
@@ -44,24 +48,26 @@ foreach name [listed reports/eco_cells.csv added] {
     lappend new_flops $inst
   }
 }
-set scan_in_point [port_point [$block findBTerm "scan_in\[$ref_chain\]"]]
 foreach flop $new_flops {
-  if {[clock_port [$flop findITerm CLK]] ne "ref_clk"} {
-    utl::error FLW 131 "[$flop getName] is not on ref_clk"
+  set clock [clock_port [$flop findITerm CLK]]
+  if {![dict exists $clock_chains $clock]} {
+    utl::error FLW 131 "[$flop getName] is on no chained clock ($clock)"
   }
-  set members [chain_flops $ref_chain]
   set point [location $flop]
   set best ""
-  for {set index 0} {$index < [llength $members]} {incr index} {
-    set previous [expr {$index == 0 ? $scan_in_point : [location [lindex $members [expr {$index - 1}]]]}]
-    set next [location [lindex $members $index]]
-    set cost [expr {[distance $previous $point] + [distance $point $next] - [distance $previous $next]}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $index]
+  foreach chain [dict get $clock_chains $clock] {
+    set members [chain_flops $chain]
+    set scan_in_point [port_point [$block findBTerm "scan_in\[$chain\]"]]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      set previous [expr {$index == 0 ? $scan_in_point : [location [lindex $members [expr {$index - 1}]]]}]
+      set next [location [lindex $members $index]]
+      set cost [expr {[distance $previous $point] + [distance $point $next] - [distance $previous $next]}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $chain [lindex $members $index]]
+      }
     }
   }
-  lassign $best cost index
-  set successor [lindex $members $index]
+  lassign $best cost chain successor
   set scan_input [$successor findITerm SI]
   set link [$scan_input getNet]
   $scan_input disconnect
@@ -71,7 +77,7 @@ foreach flop $new_flops {
   foreach net [list $link [[$flop findITerm QN] getNet] [[$successor findITerm SE] getNet]] {
     dict set touched [$net getName] 1
   }
-  puts [format "ECO scan: %s into chain %d ahead of %s, %.2f um longer" [$flop getName] $ref_chain \
+  puts [format "ECO scan: %s into chain %d ahead of %s, %.2f um longer" [$flop getName] $chain \
     [$successor getName] [ord::dbu_to_microns [expr {round($cost)}]]]
 }
 

@@ -269,26 +269,54 @@ foreach name $removed_names {
 }
 
 # CLOCKS
-# A new flop joins the ref_clk leaf of the nearest register of its unit on
-# that clock, measured from where its data pins are.
-set ref_flops {}
+# A new flop joins the leaf of the nearest register of its unit with the
+# same clock source, the port or the clock gate that the new netlist gives
+# it, measured from where its data pins are. The source is found through
+# buffers and inverters, which the tree adds.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return "gate [$inst getName]"
+    }
+    set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+set sources {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
-  if {[clock_port [$inst findITerm CLK]] eq "ref_clk"} {
-    lappend ref_flops $inst
-  }
+  dict lappend sources [clock_source [$inst findITerm CLK]] $inst
 }
 set new_cells [lmap entry $added_cells {$block findInst [lindex $entry 0]}]
 set points [start_points $new_cells [module_instances $build_dir/1_synth.v vtr_sync_cell]]
 foreach flop $new_flops {
   set name [$flop getName]
-  set eco_clock [[[dict get $eco_registers [register_name $flop]] findITerm CLK] getNet]
-  if {[join [lmap bterm [$eco_clock getBTerms] {$bterm getName}]] ne "ref_clk"} {
-    utl::error FLW 110 "new register $name is not clocked from the ref_clk port"
+  set source [clock_source [[dict get $eco_registers [register_name $flop]] findITerm CLK]]
+  if {$source eq "" || ![dict exists $sources $source]} {
+    utl::error FLW 110 "new register $name has a clock source ($source) that no released register has"
   }
   set unit [lindex [split $name /] 0]
   set nearest ""
-  foreach other $ref_flops {
+  foreach other [dict get $sources $source] {
     if {[lindex [split [$other getName] /] 0] ne $unit} continue
     set gap [distance [dict get $points $name] [pin_point [$other findITerm CLK]]]
     if {$nearest eq "" || $gap < $nearest_gap} {
@@ -297,10 +325,10 @@ foreach flop $new_flops {
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 111 "no ref_clk register in $unit for $name"
+    utl::error FLW 111 "no register of $unit on $source for $name"
   }
   connect [$flop findITerm CLK] [[$nearest findITerm CLK] getNet]
-  puts "ECO patch: $name clocked by [[[$nearest findITerm CLK] getNet] getName], as [$nearest getName] is"
+  puts "ECO patch: $name clocked by [[[$nearest findITerm CLK] getNet] getName] ($source), as [$nearest getName] is"
 }
 
 # HIERARCHY
