@@ -13,8 +13,9 @@ time, feed and test the block.
 Release 1.0 is signed off, with the bump array centred on the block. Every
 figure below is that of run fp-6, the release run, whose ``make signoff`` at
 commit 322873e ended in SIGNOFF PASS. At six of ten other x phases of the
-bump array its static IR drop exceeds 2% (Power, Bump phases), and release
-1.1 (below) is not signed off yet.
+bump array its static IR drop exceeds 2% (Power, Bump phases), its latest
+dsp_clk register arrives 2 to 3 ps after the 350 ps insertion bound, and
+release 1.1 (below) is not signed off yet.
 ``make handoff-tables`` writes the generated tables again, and the other
 figures are taken by hand from the same run's sign-off output and views.
 The exception is the bump-phase figures under Power, which come from runs
@@ -588,12 +589,11 @@ ignore ``steer_req`` until ``ref_rst_n`` has been low for two ref_clk cycles.
 Release 1.1
 -----------
 
-Release 1.1 is ECO 1 on release 1.0's database. It is not signed off yet
+Release 1.1 is one ECO on release 1.0's database. It is not signed off yet
 (runs/eco1.rst), and every figure in these notes other than this section's
 remains that of release 1.0.
 
-- Ports, pins and pin order are those of release 1.0, and sign-off's frozen
-  check holds them in run eco1-1.
+- Ports, pins and pin order are those of release 1.0.
 - Steering after resets changes as the interface specification gives it
   (Requests that meet, Steering handshake). After a dsp reset the first
   update is sent once the handshake in progress ends, whatever the
@@ -601,12 +601,16 @@ remains that of release 1.0.
   sent again once ``steer_ack`` is low, so the synthesizer can receive the
   same word twice in a row. ``steer_req`` rises with each word by the seventh
   ref_clk edge after the last of its events.
-- Scan chain 7 (ref_clk) holds 30 flops instead of 29 in run eco1-1: the
-  steering crossing gains three flops and its state machine loses two.
-  Chains 0 to 6 are unchanged.
-- The ECO adds no cell to the dsp_clk or apb_clk trees, and its three new
-  flops hang on an existing ref_clk leaf. The arrival tables and power of
-  release 1.1 come with its sign-off run, which has not been made.
+- The estimator's C0 starts at the eighth live record after a dsp reset,
+  and the feedforward phase is loaded again where a DEPTH jump lands its
+  index (specification, Write pass and Feedforward synthesis). The status
+  registers and output words after a dsp reset therefore differ from
+  release 1.0's.
+- The ECO adds six dsp_clk flops on existing leaves of the register tree
+  and removes nine, and on ref_clk adds three and removes two. The new
+  flops join the chains of their clock in run eco1-3: five into chain 3 and
+  one into chain 2 on dsp_clk, three into chain 7 on ref_clk. No buffer is
+  added to a clock tree.
 - The power grid gains M8 and M9 metal for the bump phases (Power, Bump
   phases). The abstract's pins are unchanged.
 

@@ -1,5 +1,5 @@
-ECO 1: steering handshake after a dsp reset
-===========================================
+ECO 1: release 1.1 on release 1.0's database
+=============================================
 
 ECO 1 fixes the steering word that release 1.0 acknowledges without sending
 after a dsp reset (design review R23 and R24), and carries the grid
@@ -319,8 +319,93 @@ meets the same limit of the router, or moving the 7 corners by hand.
 
 No whole sign-off run of ECO 1 was made, so release 1.1 is not signed off.
 
+Run eco1-3
+----------
+
+Run eco1-3 is ``make eco ECO_CORES=8`` from the working tree of commit
+72885f6 with the ECO flow changes of its own commit, on run r10-1's
+build/flow. r10-1 is ``make gds NUM_CORES=12`` of release 1.0 at commit
+8ce3fb9 in this checkout, which took 4 h 53 min on a machine shared with
+the benches. It is not byte for byte fp-6: sign-off's timing on it (run
+r10-1-timing, ``--only parasitics,timing``) reads setup +10.8 ps and hold
++3.7 ps where fp-6 read +7.7 and +1.7 ps. eco1-3 carries both RTL patches,
+the steering handshake and the estimator.
+
+The estimator patch changes far more than the steering one. The compare
+found 2,054 register inputs of another structure, of which 1,900 were equal
+on 4,096 random patterns and keep their released logic::
+
+   ECO compare: 11349 registers in the release netlist, 11347 in the new one
+   ECO compare: 154 registers with a new next state: u_jitter_estimator/c0_started, u_jitter_estimator/ff_amplitude\[0\]\[0\], ...
+   ECO compare: 9 new registers: u_jitter_estimator/c0_armed, u_jitter_estimator/c0_passed\[0\], ..., u_steer_sync/u_dsp_reset_sync/q
+   ECO compare: 11 registers gone: u_jitter_estimator/ff_first, u_jitter_estimator/ff_position\[2\]\[0\], ..., u_steer_sync/state\[3\]
+   ECO patch: 2879 cells added, 1183 removed, 3839 nets touched
+
+The 64 ff_amplitude registers change because their set choice now comes
+from ff_choose, the 48 ff_phase registers take the reload at a position,
+and c0 and c0_started take the new start. The cones of those registers are
+copied whole, so the patch adds 2,879 cells where the estimator's own
+synthesis grew by about 840.
+
+The first run stopped in the patch: the stage took every new flop for a
+ref_clk sink (``FLW-0110 new register u_jitter_estimator/c0_armed$_SDFF_PP0_
+is not clocked from the ref_clk port``). A new flop now joins the leaf of
+the nearest register of its unit with the same clock source, the port or
+the clock gate that the new netlist gives it, and the scan stage puts it in
+the chain of its clock where it costs least::
+
+   ECO patch: u_jitter_estimator/c0_armed$_SDFF_PP0_ clocked by clknet_leaf_260_dsp_clk_regs (port dsp_clk), as u_jitter_estimator/sum_low\[2\]\[4\]$_DFFE_PP_ is
+   ECO scan: u_jitter_estimator/ff_load$_SDFF_PP0_ into chain 2 ahead of u_loop_filter/frequency\[22\]$_SDFFE_PP0P_, 2...
+   ECO scan: chain 3 on dsp_clk, 1858 flops, ends on u_farrow/out_data\[86\]$_SDFFE_PP0P_
+
+Placement removed 3,393 fill cells for the 2,879 new cells, with every old
+cell locked. The route had 3,846 nets to route and 3,018 whose wires cross
+the new cells, among them dsp_clk leaf nets::
+
+   ECO route: 3846 nets to route, 122796 held, 3018 crossing the new cells: ...
+
+The route is now a checked route: after it, the router's checker runs in a
+fresh session over the routed nets with a 2 um margin, where every held net
+is a plain wire again, and the nets of its markers are routed again, up to
+six passes (eco/eco_route_check.tcl). When this record was written the router's first pass stood at 1,428
+violations after its third iteration (7,541 and 1,650 after the first two) and had not
+converged, with 24 GB resident, so neither the checker nor any later stage
+had run. The crossing nets include dsp_clk leaf nets, which the route may
+change.
+
+Goals
+~~~~~
+
+signoff/vireo_tr_eco1.toml bounds the ECO's changes from this run's patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - bound
+     - derivation
+   * - cells_added
+     - 3,030
+     - the patch's 2,879 cells, and 5% for the buffers of the repair stage
+   * - cells_removed
+     - 1,183
+     - the patch's removals; repair and Vt recovery remove nothing
+   * - nets_rerouted
+     - 7,200
+     - the 6,864 nets that the first route pass may change, and 5% for the
+       checked route's later passes
+
+The frozen except list is written by eco/frozen_except.py from the patch's
+cell list (reports/eco_cells.csv): its 1,183 removed cells and 9 added
+flops.
+
 Not run
 -------
+
+- Every stage of eco1-3 after the first route pass: the checker and its
+  passes, the grid strengthening, repair, Vt recovery, fill, GDS and the
+  scan flush, so the goals and the frozen except list were not yet judged
+  by sign-off.
 
 - The whole sign-off run on an ECO database, and with it gatesim, rtl,
   timing, power, ir, drc and lvs of the ECO.

@@ -64,3 +64,6 @@ ir-pdn-x40,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump ar
 ir-pdn-x45,fp-6's final database with eco/pdn_strengthen.tcl,IR with the bump array shifted +45 um along x after the M8/M9 strengthening: VDD 1.88% VSS 1.57% (runs/ir_phases.rst),-,-,-,-,-,-,-
 eco1-1,working tree of 2f4c822 on fp-7's build/flow (make eco ECO_CORES=8),ECO 1: netlist patch; placement with old cells locked; scan stitch; route of touched nets; grid strengthening; repair; Vt recovery; fill; GDS (runs/eco1.rst),7.8,0.0,1.8,-,-,-,127631
 eco1-1-partial,2f4c822 on eco1-1's final database,sign-off frozen routing placement equiv crossings structure: equiv crossings structure placement pass; routing fails with 419 violations; frozen fails on the M8 and M9 layers and its except list,-,-,-,-,419,-,127631
+r10-1,8ce3fb9 (make gds NUM_CORES=12),release 1.0 rebuilt to the GDS in this checkout; not byte for byte fp-6,-,-,-,0,0,-,-
+r10-1-timing,8ce3fb9 on r10-1's final database,sign-off --only parasitics and timing with the lock's shift constraints; both modes pass,10.8,0.0,3.7,-,-,-,-
+study-tracking,ea531ba,model/study_tracking.py: 64 draws of the tone-step stimulus (runs/study_tracking.txt),-,-,-,-,-,-,-

@@ -14,19 +14,30 @@ Routed block of run fp-6 (release 1.0): estimator pink, interpolator violet,
 look-ahead detector dark blue, loop detector olive, delay line green, APB
 registers blue, loop filter cyan, macros grey.
 
-**Release 1.1 (ECO 1) is not signed off.** ECO 1 fixes a steering word that
-release 1.0 acknowledges without sending after a dsp reset, and strengthens
-the power grid for the bump phases that other slices of the spine meet. Its
-specification, review rows (R23 to R28), RTL patch and bench patch are in
-(doc/, eco/). The new bench run `test=steer_resets` fails on the release 1.0
-RTL and passes on the patched copy, with the unit bench and the four-state
-run (doc/verification.rst). `make eco` builds the ECO on the released
-database. Its first build (run eco1-1, runs/eco1.rst) kept every released
-cell in place and met timing as the release did, and sign-off's equiv,
-crossings, structure and placement checks passed on it. Sign-off's routing
-check failed it with 419 violations next to the new wires. The reworked
-route of run eco1-2 leaves 7 corner-spacing faults on M3 (runs/eco1.rst). No whole sign-off run of ECO 1 and no `make signoff` from a
-clean clone were made yet. IR at every bump phase is open too (below).
+**Release 1.1 (ECO 1) is not signed off.** Release 1.1 is one ECO on
+release 1.0's database with every repair since 1.0, as patches in eco/ that
+`make eco-src` applies to a copy of the locked sources:
+
+- eco/steer_handshake.patch: a steering word that release 1.0 acknowledges
+  without sending after a dsp reset (review rows R23 to R28).
+- eco/estimator.patch: the estimator's C0 now starts at the eighth live
+  record after a dsp reset, whose look-ahead sums are full, where release
+  1.0 took a one-word record and could settle on a wrong fit (residual
+  ratio 2.55 on the bench's 5 MHz case, 0.173 after). After a DEPTH jump
+  that lands just before a window start, the feedforward phase and
+  amplitude set are loaded again where the index lands.
+- eco/pdn_strengthen.tcl: M8 and M9 straps and vias for the bump phases
+  that other slices of the spine meet.
+
+The new bench phases fail on the release 1.0 RTL and pass on the patched
+copy (doc/verification.rst). `make eco` builds release 1.1 on the
+released database (runs/eco1.rst). Its run eco1-3, on release 1.0 rebuilt in this checkout (run r10-1), patched
+2,879 cells in and 1,183 out with every released cell locked in place,
+and placed and stitched the new ones. Its checked route was still running
+when this README was written: the router's first pass over the 6,864 routable nets stood at 1,428 violations after its
+third iteration (7,541 and 1,650 after the first two), with 24 GB resident.
+No sign-off run of release 1.1 was made, and neither was `make signoff`
+from a clean clone, so release 1.1 has no layout figures yet.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -37,49 +48,58 @@ for byte. Since then the bump array was analysed at ten x phases on fp-6's
 database (runs ir-x00 to ir-x45, runs/ir_phases.rst). Six of the ten exceed
 the 2% per rail, the worst VDD 3.24% at +20 um, so release 1.0 meets the IR
 limit only at the centred phase, and each failing phase stands in
-signoff/pending.
+signoff/pending. Two checks were made stricter later, and run on release
+1.0 rebuilt in this checkout (run r10-1): sign-off's shift timing now clocks
+the registers behind the clock gates and meets hold at FF by 3.7 ps, and
+the clock report judges the latest dsp_clk register, which arrives at
+352.0 ps at SS against 350 ps (signoff/pending).
 
 ## Targets and results
 
 Release 1.0's figures are those of run fp-6 (commit 322873e), from its
-sign-off run and our own checks. ECO 1's come from its bench on the patched
-copy (`make ci-eco-bench`, on the commit of this README), from run eco1-1
-and its partial sign-off run eco1-1-partial (runs/eco1.rst), and from the
-bump-phase runs. Where ECO 1 has no figure, the check was not run on it.
+sign-off run and our own checks, except where a row names run r10-1, the
+rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
+shift constraints. Release 1.1's bench figures come from its bench on the
+patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
+from model/study_tracking.py (runs/study_tracking.txt), and its layout
+figures from run eco1-3 (runs/eco1.rst). Where release 1.1 has no figure,
+the check was not run on it.
 
-| target | limit | release 1.0 (fp-6) | ECO 1 (patched copy, eco1-1) |
+| target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8 | 8 |
 | sample latency beyond the depth | 16 cycles | 15 | 15 |
 | loop latency | 22 cycles | 18 (at the pins) | 18 |
-| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | same |
-| feedforward residual (two tones) | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | same |
-| frequency tracking | within 4 steps of the tone | 2 steps held, 2 steps after a step | same |
-| steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets`; the run fails on the 1.0 RTL |
-| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.9% and 96.8% |
+| lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `lock` passes |
+| feedforward residual, tones of 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz, no static offset, 30 dB | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.052 at D 279 and 511, 0.092 at D 262 |
+| feedforward residual after a dsp reset, tones of 0.1 UI at 5 and 6 MHz, or 3.7 and 8.9 MHz, with a static offset of 0.3 UI | bench bound 0.2 of uncorrected | not met: 2.550 and 2.333 (the fit settles on a wrong solution) | 0.173 and 0.131 (`ff_start_5mhz`, `ff_start_3mhz`); one model draw of the 5 MHz case reads 0.210 |
+| feedforward term after a DEPTH jump | exact from the first window start reached (specification, Feedforward synthesis) | not met: 248 of 249 words of the window off (`ff_jump_282`) | exact from the eighth word after the shadow load; the seven words before it keep the old depth's term |
+| frequency tracking | specification, Tracking bounds | 2 steps held, 2 steps after a step (`tone_step`) | over 64 model draws: held within 8 steps, first change 2 to 5 windows after the step and toward it, within 4 steps from s + 36 in 61 draws; 3 draws not pulled in by s + 47 |
+| steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
+| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.85% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
 | gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run |
-| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 127,631 placed |
-| setup at SS, extracted | 0 | +7.7 ps | +7.8 ps (own session on sign-off's extraction) |
-| hold, extracted | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF, both modes | +12.0 ps SS, +1.8 ps FF in func, +3.3 ps FF in shift (own session) |
-| slew at SS | 320 ps | no pin over, worst 277.3 ps | no pin over (own session) |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 2,879 cells added and 1,183 removed by the patch (eco1-3) |
+| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not reached |
+| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | not reached |
+| slew at SS | 320 ps | no pin over, worst 277.3 ps | not reached |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
 | clock-pin slew at TT | 60 ps | 53.2 ps | not run |
-| dsp_clk insertion, offsets aside | 350 ps | 327.3 ps at SS, 200.0 ps at FF | not run (dsp_clk tree unchanged) |
+| dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not run; the patch adds no buffer to the dsp_clk tree |
 | macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | not run |
 | accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | not run |
 | skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | not run |
 | hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | not run |
 | SLVT share | 25% of cells | 21.99% | not run |
-| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run on eco1-1; 1.55% and 1.54% on a copy with the first grid strengthening |
-| static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | open: with the last strengthening on a copy of fp-6's database, +15 um still reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | 7 M3 corner-spacing faults in run eco1-2 (419 in eco1-1) |
+| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
+| static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
+| routing | no violation, no overflow | 0 router violations, no overflow | not reached in eco1-3; run eco1-2 (steering patch only) left 7 M3 corner-spacing faults |
 | DRC and LVS | clean | DRC and LVS pass | not run |
-| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree unchanged; 82 cells added, 68 removed, 0 moved |
-| die area | 35,657 um2 | 35,656.8 um2 | 35,656.8 um2 |
+| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | not run; except list and goals from eco1-3's patch |
+| die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
-| scan | 8 chains, flush through every chain | 8 of 8 | chain 7 from 29 to 30 flops; flush not run on the final ECO database |
-| RTL against the final netlist | sign-off rtl, equiv | passes | equiv passes; rtl not run |
+| scan | 8 chains, flush through every chain | 8 of 8 | 9 new flops stitched: five into chain 3, one into chain 2, three into chain 7 (eco1-3); flush not run |
+| RTL against the final netlist | sign-off rtl, equiv | passes | not run |
 
 The run records in runs/ give the settings and the reports behind each
 figure: runs/flow_closure.rst (runs fp-5, fp-5b and fp-6), one record for
@@ -135,6 +155,20 @@ Closed:
   Steering handshake), `test=steer_resets` failing on the 1.0 RTL and
   passing on the patched copy, the unit bench of `vtr_steer_sync` and the
   four-state run on the patched copy (doc/verification.rst).
+- Release 1.1's estimator repairs (eco/estimator.patch): C0 starts from
+  full look-ahead sums after every dsp reset, gaps included, and the
+  feedforward phase and amplitude set are loaded again where a DEPTH jump
+  lands the index. The model follows both, release 1.1's cases are in
+  tests/cases_1_1, and the new `test=feedforward` phases fail on the 1.0
+  RTL and pass on the patched copy. The unit benches run on the patched
+  copy. The tracking bounds come from 64 model draws (specification,
+  Tracking bounds).
+- Shift timing clocks the registers behind the clock gates: the locked SDC
+  holds SE at 0 at every gate in shift. Sign-off's timing on release 1.0's
+  rebuilt database (run r10-1) meets hold at FF in shift by 3.7 ps.
+- The clock report judges the latest arrival of every dsp_clk register at
+  each corner against 350 ps, and the ECO configuration bounds the cells
+  added and removed and the nets rerouted ([[goal]], runs/eco1.rst).
 - RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
   (model/vtr/), unit benches for each unit, and the independent top-level
   testbench with eleven runs (tb/), cases from the model (tests/cases/).
@@ -193,8 +227,32 @@ Open:
   reset ends, which the specified minimum APB reset rules out, and no bench
   run can reach it without breaking a rule of the specification
   (doc/verification.rst).
-- Hold at FF is met by 1.7 ps in fp-6. The ECO repairs it to 5 ps, and its
-  reroute takes up to about 3 ps of that.
+- Hold at FF is met by 1.7 ps in fp-6 and 3.7 ps in r10-1. The ECO repairs
+  it to 5 ps, and its reroute takes up to about 3 ps of that.
+- dsp_clk insertion: the latest register arrives at 352.0 ps at SS in r10-1
+  (353.1 ps in fp-6), 15 registers over 350 ps, although the mean is
+  325.9 ps (signoff/pending). Release 1.1 adds no buffer to the dsp_clk
+  tree.
+- After a DEPTH change the first seven words that ``read_index`` loads keep
+  the old depth's feedforward term, also where they belong to the next
+  window, because the index is formed six edges ahead from the old depth.
+  Only a delay line that takes a new depth seven words later could give
+  them the new term, and the interface has the read pointer jump in the
+  cycle in which the shadow loads.
+- Frequency tracking after a step up of 16 steps: in 3 of 64 model draws
+  OMEGA_1 had not pulled in by 47 windows after the step (specification,
+  Tracking bounds), and the hold bound is 8 steps, not the 4 that release
+  1.0's single case read.
+- The flow's SDC reader stops on any warning, and in shift the locked SDC's
+  SE case value warns on every clock gate (STA-1521). The flow itself reads
+  the SDC only in its own mode, so our clock report and the ECO's timing
+  sessions, which read shift, accept that warning alone
+  (scripts/shift_constraints.tcl). `make views` was not run with the new
+  SDC.
+- Rebuilt in this checkout at 12 threads, release 1.0's database (run
+  r10-1) differs from fp-6's: setup +10.8 ps against +7.7 ps, and the dsp_clk
+  mean 325.9 ps against 327.3 ps. Run fp-7 had repeated fp-6 byte for byte on
+  another machine.
 - At D 5 the feedforward makes the jitter worse (residual ratio 1.81); the
   specification bounds it only from D_MIN.
 - Size: 116k logic cells against about 50k planned. The jitter estimator
@@ -205,11 +263,15 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- ECO 1's layout: sign-off's routing check finds 419 violations next to the
-  ECO's new wires in run eco1-1, and the frozen check needs its layer list
-  and exceptions for the changed grid. The whole sign-off run of ECO 1, its
-  own checks (clock report, cell mix, scan flush, IR map, setup histogram),
-  its views and hand-off, and `make signoff` from a clean clone have not run.
+- Release 1.1's layout: run eco1-3's route of 6,864 nets (3,846 touched, 3,018 crossing the new
+cells, dsp_clk leaf nets among them) had not converged when this README was
+written (1,428 router violations after its third iteration), so the
+checked route's checker and passes, and every stage after it, have not run
+on release 1.1. The 7 corner-spacing faults of run eco1-2 stay in
+signoff/pending. The whole sign-off run of
+  release 1.1, its own checks (clock report, cell mix, scan flush, IR map,
+  setup histogram), its views and hand-off, and `make signoff` from a clean
+  clone have not run.
 - IR at every x phase of the bump array: six of ten phases exceed 2% on the
   release 1.0 grid (worst VDD 3.24% at +20 um), five with ECO 1's first
   strengthening (worst VDD 2.66% at +15 um). With the last strengthening on
@@ -240,28 +302,32 @@ global placement and scan stitching, the placed checks, the floorplan and
 scan check, and `signoff run --early` on the stitched database), and runs,
 each as one step: `make ci-bench` (release 1.0: sign-off's lock, design and
 bench), `make ci-eco-bench` (ECO 1 on its patched copy: lock, design, bench,
-mutants and coverage), `make xprop`, `make eco-xprop`, `make unit`, `make
-eco-unit`, the test cases of the IR map script and of the views check, then
+mutants and coverage), `make xprop`, `make eco-xprop`, `make unit` (on
+release 1.1's patched copy, which the model describes), `make eco-unit`, the
+test cases of the IR map script and of the views check, then
 the flow step, the scan flush of the stitched netlist and its failing case.
 Release 1.0's RTL and bench are locked, so the mutants and coverage run on
 ECO 1's copy, the design that changes. From a clean clone of commit
 b650a85, with an empty HOME, at 4 threads for the flow and 3 for the
 benches, it passed all 11 steps in 20 min 41 s (the flow 811 s, ECO 1's
 bench with mutants and coverage 357 s), on a machine shared with an ECO run
-and IR runs.
+and IR runs. CI of the last landing (commit c800c7c) passed in 20 min 54 s.
+The benches of this commit were run on their own (`make eco-bench`,
+`eco-bench-released`, mutants and coverage, `make unit`, `make eco-xprop`
+and `make eco-unit` pass), but `.ci/run` was not.
 
 | command | what it does |
 |---|---|
 | `make bench` | `signoff run signoff/vireo_tr.toml --only lock,design,bench` |
-| `make model` | regenerates tests/cases from the reference model |
-| `make unit` | the unit benches of every unit against its model |
+| `make model` | regenerates release 1.1's cases (tests/cases_1_1) from the reference model; tests/cases holds release 1.0's |
+| `make unit` | the unit benches of every unit against its model, on the patched copy |
 | `make xprop` | the four-state Icarus run |
 | `make place` | synthesis and our own stages through detailed placement, in build/flow |
 | `make gds` | the same through the clock trees, routing, the ECO, Vt recovery, fill and the GDS |
 | `make signoff` | everything through the GDS, the whole sign-off run and our own checks, then ECO 1 (`make eco-signoff`) |
 | `make scan-flush`, `make clock-report`, `make cell-mix`, `make setup-histogram` | the own checks on build/flow/final.odb and sign-off's timing |
 | `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
-| `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where only `test=steer_resets` may fail |
+| `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where exactly `test=steer_resets`, `reset_dsp/short_reset` and the six new `feedforward` phases must fail |
 | `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
 | `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst) |
 | `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
