@@ -13,9 +13,12 @@ set box {}
 foreach name [read_names reports/${label}_routable.txt] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  set bounds [[$net getWire] getBBox]
-  if {$bounds eq "NULL" || $bounds eq ""} continue
-  set net_box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+  set shapes [wire_shapes [$net getWire]]
+  if {![llength $shapes]} continue
+  set net_box [list [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 2}]] \
+    [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 3}]] \
+    [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 4}]] \
+    [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 5}]]]
   if {![llength $box]} {
     set box $net_box
   } else {
@@ -28,14 +31,13 @@ if {![llength $box]} {
   utl::error FLW 150 "no routed net of reports/${label}_routable.txt has a wire"
 }
 lassign $box x0 y0 x1 y1
-set microns [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
-  ord::dbu_to_microns $value
-}]
-puts "ECO route check: box $microns um"
+set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+puts "ECO route check: box [lmap value $area {ord::dbu_to_microns $value}] um"
 
 # CHECK
+# The checker takes its box in database units.
 set report reports/${label}_check.rpt
-drt::check_drc -box $microns -output_file $report
+drt::check_drc -box $area -output_file $report
 
 # MARKERS
 # Each marker names its sources as net:NAME, among others. The nets of

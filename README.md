@@ -312,9 +312,10 @@ b650a85, with an empty HOME, at 4 threads for the flow and 3 for the
 benches, it passed all 11 steps in 20 min 41 s (the flow 811 s, ECO 1's
 bench with mutants and coverage 357 s), on a machine shared with an ECO run
 and IR runs. CI of the last landing (commit c800c7c) passed in 20 min 54 s.
-The benches of this commit were run on their own (`make eco-bench`,
-`eco-bench-released`, mutants and coverage, `make unit`, `make eco-xprop`
-and `make eco-unit` pass), but `.ci/run` was not.
+From a clean clone of commit 7552109, with an empty HOME, at 4 threads for
+the flow and 3 for the benches, it passed all 11 steps in 27 min 50 s (the
+flow 18 min, ECO 1's bench with mutants and coverage 537 s), on a machine
+shared with ECO run eco1-3's route.
 
 | command | what it does |
 |---|---|
