@@ -367,10 +367,21 @@ the new cells, among them dsp_clk leaf nets::
 The route is now a checked route: after it, the router's checker runs in a
 fresh session over the routed nets with a 2 um margin, where every held net
 is a plain wire again, and the nets of its markers are routed again, up to
-six passes (eco/eco_route_check.tcl). When this record was written the router's first pass stood at 1,428
-violations after its third iteration (7,541 and 1,650 after the first two) and had not
-converged, with 24 GB resident, so neither the checker nor any later stage
-had run. The crossing nets include dsp_clk leaf nets, which the route may
+six passes (eco/eco_route_check.tcl). The first pass took 3,019 s and
+30.4 GB, and its router ended clean::
+
+   [INFO DRT-0199]   Number of violations = 7541.
+   [INFO DRT-0199]   Number of violations = 1650.
+   ...
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route: 6864 nets routable, freed after DRT-1231:
+
+The check then stopped twice on its own script: the wire's bounding box
+comes back as a std::optional that Tcl cannot read, and the checker takes
+its box in database units. With both fixed it was run by hand on
+5_route.odb, over a box of 13.5 to 254.2 by 0.4 to 136.6 um, and had not
+finished when this record was written. No later stage had run. The crossing nets include dsp_clk leaf nets, which the route may
 change.
 
 Goals
@@ -402,8 +413,8 @@ flops.
 Not run
 -------
 
-- Every stage of eco1-3 after the first route pass: the checker and its
-  passes, the grid strengthening, repair, Vt recovery, fill, GDS and the
+- Every stage of eco1-3 after the first route pass: the checker's result and
+  its passes, the grid strengthening, repair, Vt recovery, fill, GDS and the
   scan flush, so the goals and the frozen except list were not yet judged
   by sign-off.
 

@@ -67,3 +67,4 @@ eco1-1-partial,2f4c822 on eco1-1's final database,sign-off frozen routing placem
 r10-1,8ce3fb9 (make gds NUM_CORES=12),release 1.0 rebuilt to the GDS in this checkout; not byte for byte fp-6,-,-,-,0,0,-,-
 r10-1-timing,8ce3fb9 on r10-1's final database,sign-off --only parasitics and timing with the lock's shift constraints; both modes pass,10.8,0.0,3.7,-,-,-,-
 study-tracking,ea531ba,model/study_tracking.py: 64 draws of the tone-step stimulus (runs/study_tracking.txt),-,-,-,-,-,-,-
+eco1-3,7552109 working tree on r10-1's build/flow (make eco ECO_CORES=8),ECO 1 with both RTL patches: patch 2879 added 1183 removed; placement; scan; first route pass 0 router violations (3019 s); route check not finished; later stages not run (runs/eco1.rst),-,-,-,-,0 router violations,-,-

@@ -33,9 +33,11 @@ The new bench phases fail on the release 1.0 RTL and pass on the patched
 copy (doc/verification.rst). `make eco` builds release 1.1 on the
 released database (runs/eco1.rst). Its run eco1-3, on release 1.0 rebuilt in this checkout (run r10-1), patched
 2,879 cells in and 1,183 out with every released cell locked in place,
-and placed and stitched the new ones. Its checked route was still running
-when this README was written: the router's first pass over the 6,864 routable nets stood at 1,428 violations after its
-third iteration (7,541 and 1,650 after the first two), with 24 GB resident.
+and placed and stitched the new ones. The first pass of its checked route,
+over 6,864 routable nets, ended with 0 router violations after 50 min and
+30 GB. The router's checker over the routed nets, which judges the held
+nets as plain wires, was still running when this README was written, and
+no later stage has run.
 No sign-off run of release 1.1 was made, and neither was `make signoff`
 from a clean clone, so release 1.1 has no layout figures yet.
 
@@ -263,10 +265,10 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- Release 1.1's layout: run eco1-3's route of 6,864 nets (3,846 touched, 3,018 crossing the new
-cells, dsp_clk leaf nets among them) had not converged when this README was
-written (1,428 router violations after its third iteration), so the
-checked route's checker and passes, and every stage after it, have not run
+- Release 1.1's layout: run eco1-3's first route pass over 6,864 nets (3,846 touched, 3,018
+crossing the new cells, dsp_clk leaf nets among them) ended with 0 router
+violations, but its checker had not finished when this README was written,
+and every stage after it (grid, repair, Vt recovery, fill, GDS) has not run
 on release 1.1. The 7 corner-spacing faults of run eco1-2 stay in
 signoff/pending. The whole sign-off run of
   release 1.1, its own checks (clock report, cell mix, scan flush, IR map,
