@@ -380,8 +380,11 @@ six passes (eco/eco_route_check.tcl). The first pass took 3,019 s and
 The check then stopped twice on its own script: the wire's bounding box
 comes back as a std::optional that Tcl cannot read, and the checker takes
 its box in database units. With both fixed it was run by hand on
-5_route.odb, over a box of 13.5 to 254.2 by 0.4 to 136.6 um, and had not
-finished when this record was written. No later stage had run. The crossing nets include dsp_clk leaf nets, which the route may
+5_route.odb, over a box of 13.5 to 254.2 by 0.4 to 136.6 um. That session
+ended after about 16 minutes with no result and no error line, its log
+stopping in the checker's shape queries (``[INFO DRT-0033] M7 shape
+region``), and the cause was not found. The route of eco1-3 is therefore
+not checked, and no later stage has run. The crossing nets include dsp_clk leaf nets, which the route may
 change.
 
 Goals

@@ -36,8 +36,9 @@ released database (runs/eco1.rst). Its run eco1-3, on release 1.0 rebuilt in thi
 and placed and stitched the new ones. The first pass of its checked route,
 over 6,864 routable nets, ended with 0 router violations after 50 min and
 30 GB. The router's checker over the routed nets, which judges the held
-nets as plain wires, was still running when this README was written, and
-no later stage has run.
+nets as plain wires, was run by hand after two fixes of its script, and its
+session ended without a result or an error line while it built its shape
+queries, so the route is not checked and no later stage has run.
 No sign-off run of release 1.1 was made, and neither was `make signoff`
 from a clean clone, so release 1.1 has no layout figures yet.
 
@@ -267,8 +268,8 @@ Open:
   synthesizer model is not simulated.
 - Release 1.1's layout: run eco1-3's first route pass over 6,864 nets (3,846 touched, 3,018
 crossing the new cells, dsp_clk leaf nets among them) ended with 0 router
-violations, but its checker had not finished when this README was written,
-and every stage after it (grid, repair, Vt recovery, fill, GDS) has not run
+violations, but its checker session ended without a result, and every
+stage after it (grid, repair, Vt recovery, fill, GDS) has not run
 on release 1.1. The 7 corner-spacing faults of run eco1-2 stay in
 signoff/pending. The whole sign-off run of
   release 1.1, its own checks (clock report, cell mix, scan flush, IR map,
