@@ -4,7 +4,7 @@ ECO1_SRC   := $(ECO1_BUILD)/src
 ECO1_RTL_PATCHES := eco/steer_handshake.patch eco/estimator.patch
 ECO1_TB_PATCHES  := eco/steer_bench.patch eco/estimator_bench.patch
 
-.PHONY: eco-src eco-bench eco eco-timing eco-scan-flush eco-clean
+.PHONY: eco-src eco-bench eco eco-timing eco-scan-flush eco-clean eco-route-check
 
 # PATCHED COPY
 # The released rtl/, tb/ and design.json are copied and patched. The copy's
@@ -53,19 +53,29 @@ ECO1_ROUTE = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
     test $$status -eq 3 || break; \
   done; test $$status -eq 0
 
-# A checked route: the route above, then the router's checker over the
-# routed nets, and up to five more passes that route the nets of its
-# markers again, with no new cells. The route fails if markers remain.
+# A checked route: the route above, then sign-off's routing check on its
+# database, and up to five more passes that route the nets of its markers
+# and their neighbours again, with no new cells. The route fails if markers
+# remain after the last pass. ECO_ROUTE_CHECK=0 leaves the check to the
+# sign-off run of the final database.
+ECO_ROUTE_CHECK ?= 1
 ECO1_CHECKED_ROUTE = $(call ECO1_ROUTE,$(1),$(2),$(3),$(4),$(5)) || exit 1; \
-  : > $(ECO1_DIR)/reports/no_cells.txt; \
+  $(if $(filter 1,$(ECO_ROUTE_CHECK)),$(call ECO1_CHECK_PASSES,$(1),$(3)),echo "eco: route $(1) not checked (ECO_ROUTE_CHECK=0)")
+
+# The check passes alone: label and routed database.
+ECO1_CHECK_PASSES = : > $(ECO1_DIR)/reports/no_cells.txt; \
   for pass in 2 3 4 5 6 7; do \
-    $(call ECO1_RUN,$(1)_check,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_OUT=$(3)) $(VIREO_ROOT)/eco/eco_route_check.tcl || exit 1; \
+    cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing \
+      -D stage=$(basename $(2)) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
+    grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_$(1)_check.log; \
+    $(call ECO1_RUN,$(1)_check,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_OUT=$(2) ECO_CHECK_DIR=$(ECO1_DIR)/signoff_$(1)_check) \
+      $(VIREO_ROOT)/eco/eco_route_markers.tcl || exit 1; \
     test -s $(ECO1_DIR)/reports/$(1)_check_nets.txt || break; \
-    test $$pass -lt 7 || { echo "eco: markers remain after the last pass, see reports/$(1)_check.rpt"; exit 1; }; \
-    mv $(ECO1_DIR)/reports/$(1)_check.rpt $(ECO1_DIR)/reports/$(1)_check_pass$${pass}.rpt; \
+    test $$pass -lt 7 || { echo "eco: markers remain after the last pass, see signoff_$(1)_check"; exit 1; }; \
+    cp $(ECO1_DIR)/signoff_$(1)_check/routing/violations.txt $(ECO1_DIR)/reports/$(1)_check_pass$${pass}.txt; \
     mv $(ECO1_DIR)/reports/$(1)_check_nets.txt $(ECO1_DIR)/reports/$(1)_pass$${pass}_nets.txt; \
-    cp $(ECO1_DIR)/$(3) $(ECO1_DIR)/$(1)_before_pass$${pass}.odb; \
-    $(call ECO1_ROUTE,$(1)_pass$${pass},$(1)_before_pass$${pass}.odb,$(3),reports/$(1)_pass$${pass}_nets.txt,reports/no_cells.txt) \
+    cp $(ECO1_DIR)/$(2) $(ECO1_DIR)/$(1)_before_pass$${pass}.odb; \
+    $(call ECO1_ROUTE,$(1)_pass$${pass},$(1)_before_pass$${pass}.odb,$(2),reports/$(1)_pass$${pass}_nets.txt,reports/no_cells.txt) \
       || exit 1; \
     cat $(ECO1_DIR)/reports/$(1)_pass$${pass}_routable.txt >> $(ECO1_DIR)/reports/$(1)_routable.txt; \
   done
@@ -115,6 +125,11 @@ $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUE
 	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt > reports/eco_touched_nets.txt
 	cd $(ECO1_DIR) && awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv > reports/eco_new_cells.txt
 	$(call ECO1_CHECKED_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
+
+# The check passes alone on the first route's database, for a route whose
+# check did not end.
+eco-route-check:
+	$(call ECO1_CHECK_PASSES,5_route,5_route.odb)
 
 # GRID STRAPS
 # eco/pdn_strengthen.tcl adds straps and vias to the routed database. It
