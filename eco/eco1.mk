@@ -117,13 +117,22 @@ $(ECO1_BUILD)/2_patch.odb: $(ECO1_BUILD)/reports/eco_registers.csv eco/netlist_p
 $(ECO1_BUILD)/3_place.odb: $(ECO1_BUILD)/2_patch.odb eco/eco_place.tcl $(ECO1_QUERY)
 	$(call ECO1_RUN,3_place) $(VIREO_ROOT)/eco/eco_place.tcl
 
-$(ECO1_BUILD)/4_scan.odb: $(ECO1_BUILD)/3_place.odb eco/eco_scan.tcl $(ECO1_QUERY)
-	$(call ECO1_RUN,4_scan) $(VIREO_ROOT)/eco/eco_scan.tcl
+# A repair on placement estimates before the route: the patch copies its
+# cones from an unbuffered synthesis netlist, and run eco1-3 read -443 ps of
+# setup and 52 slew misses on the routed extraction. It mends slew and setup
+# of the new cells and the nets in scope; hold waits for the extraction.
+$(ECO1_BUILD)/3_repair.odb: $(ECO1_BUILD)/3_place.odb eco/eco_repair.tcl $(ECO1_QUERY)
+	$(call ECO1_RUN,3_repair,ECO_INPUT=3_place.odb ECO_REPAIR_STAGE=place) $(VIREO_ROOT)/eco/eco_repair.tcl
+
+$(ECO1_BUILD)/4_scan.odb: $(ECO1_BUILD)/3_repair.odb eco/eco_scan.tcl $(ECO1_QUERY)
+	$(call ECO1_RUN,4_scan,ECO_SCAN_IN=3_repair.odb) $(VIREO_ROOT)/eco/eco_scan.tcl
 
 # ROUTING
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUERY)
-	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt > reports/eco_touched_nets.txt
-	cd $(ECO1_DIR) && awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv > reports/eco_new_cells.txt
+	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt reports/eco_place_repair_nets.txt \
+	  > reports/eco_touched_nets.txt
+	cd $(ECO1_DIR) && { awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv; cat reports/eco_place_repair_new_cells.txt; } \
+	  > reports/eco_new_cells.txt
 	$(call ECO1_CHECKED_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
 
 # The check passes alone on the first route's database, for a route whose

@@ -7,10 +7,21 @@ set ::clock_tree_built 1
 # As in the flow's ECO stage: sign-off's extraction of the routed database
 # goes over placement estimates, so a net that the repair changes is
 # estimated again.
-load_stage $::env(ECO_INPUT) {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+# At placement (ECO_REPAIR_STAGE=place) there is no extraction, and the
+# estimates alone stand; that repair mends slew and setup only, since hold
+# is judged on the routed extraction.
+set stage [expr {[info exists ::env(ECO_REPAIR_STAGE)] ? $::env(ECO_REPAIR_STAGE) : "route"}]
+set prefix [expr {$stage eq "place" ? "eco_place_repair" : "eco_repair"}]
+if {$stage eq "place"} {
+  load_stage $::env(ECO_INPUT) {
+    estimate_parasitics -placement
+  }
+} else {
+  load_stage $::env(ECO_INPUT) {
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+  }
 }
 set block [ord::get_db_block]
 
@@ -33,18 +44,45 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
   # Every cell but the ECO's own and every net but the touched ones are
   # dont_touch while the repair runs, so it can only size the new cells and
   # buffer the touched nets.
+  # The repair before the route adds cells and nets of its own.
   set new_cells [listed reports/eco_cells.csv added]
-  set scope_nets [concat [read_names reports/eco_patch_nets.txt] [read_names reports/eco_scan_nets.txt]]
+  set scope_nets [read_names reports/eco_patch_nets.txt]
+  if {$stage ne "place"} {
+    set scope_nets [concat $scope_nets [read_names reports/eco_scan_nets.txt]]
+  }
+  if {$stage ne "place" && [file exists reports/eco_place_repair_cells.csv]} {
+    set new_cells [concat $new_cells [listed reports/eco_place_repair_cells.csv repaired]]
+    set scope_nets [concat $scope_nets [read_names reports/eco_place_repair_nets.txt]]
+  }
+  # Old cells stay untouched. Those with a pin on a net in scope are left
+  # free for the slew repair, since the buffering of such a net stops on a
+  # held load (RSZ-3006); any size that it gives them is taken back after.
+  set new_names {}
+  foreach name $new_cells { dict set new_names $name 1 }
+  set scope_names {}
+  foreach name $scope_nets { dict set scope_names $name 1 }
+  set free_old {}
+  foreach name $scope_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![dict exists $new_names [$inst getName]]} {
+        dict set free_old [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+  }
   set held {}
   foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch] && [lsearch -exact $new_cells [$inst getName]] < 0} {
+    set name [$inst getName]
+    if {![$inst isDoNotTouch] && ![dict exists $new_names $name] && ![dict exists $free_old $name]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
   }
   set held_nets {}
   foreach net [$block getNets] {
-    if {![$net isDoNotTouch] && [lsearch -exact $scope_nets [$net getName]] < 0} {
+    if {![$net isDoNotTouch] && ![dict exists $scope_names [$net getName]]} {
       $net setDoNotTouch 1
       lappend held_nets $net
     }
@@ -55,22 +93,44 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
   }
 
   repair_design -slew_margin $eco_slew_margin
+  # Old cells get their sizes back before the timing repair sees them, and
+  # sizing an old cell on a held net stops that repair (ODB-0372), so the
+  # old cells are all held from here on.
+  set restored 0
+  foreach {name master} $free_old {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "ECO repair: [dict size $free_old] old cells on nets in scope left free for the slew repair, $restored given their size back"
   if {$setup < 0} {
     repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin -max_utilization 75
   }
-  if {$hold < 0} {
+  if {$hold < 0 && $stage ne "place"} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization 75
   }
   foreach inst $held { $inst setDoNotTouch 0 }
   foreach net $held_nets { $net setDoNotTouch 0 }
 
   # PLACEMENT
-  # New buffers get room from the fill cells as the patch's cells did.
+  # New buffers, and new cells that the repair made wider, get room from
+  # the fill cells as the patch's cells did.
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     if {![dict exists $before_cells $name]} {
       lappend added $inst
+      lappend moved $inst
+    } else {
+      lappend moved $inst
     }
     lappend repaired_cells [list $name [[$inst getMaster] getName]]
     foreach term [$inst getITerms] {
@@ -80,15 +140,15 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
       }
     }
   }
-  if {[llength $added]} {
+  if {[llength $moved]} {
     set points {}
-    foreach inst $added {
+    foreach inst $moved {
       dict set points [$inst getName] [$inst getLocation]
       $inst setPlacementStatus NONE
     }
-    set removed_fill [make_room $added $points]
-    legalize $added
-    set report [open reports/eco_repair_fill.csv w]
+    set removed_fill [make_room $moved $points]
+    legalize $moved
+    set report [open reports/${prefix}_fill.csv w]
     puts $report "cell,change,master"
     foreach entry $removed_fill {
       puts $report "[lindex $entry 0],removed,[lindex $entry 1]"
@@ -100,14 +160,14 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
   puts [format "ECO repair: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations on estimates after" {*}[figures]]
 }
 
-set report [open reports/eco_repair_cells.csv w]
+set report [open reports/${prefix}_cells.csv w]
 puts $report "cell,change,master"
 foreach entry $repaired_cells {
   puts $report "[lindex $entry 0],repaired,[lindex $entry 1]"
 }
 close $report
 # The nets whose pins changed are routed again as in the route stage, on
-# 6_1_repair.odb.
-write_names reports/eco_repair_nets.txt [dict keys $changed_nets]
-write_names reports/eco_repair_new_cells.txt [lmap inst $added {$inst getName}]
-write_db 6_1_repair.odb
+# 6_1_repair.odb; at placement they join the route's lists.
+write_names reports/${prefix}_nets.txt [dict keys $changed_nets]
+write_names reports/${prefix}_new_cells.txt [lmap inst $added {$inst getName}]
+write_db [expr {$stage eq "place" ? "3_repair.odb" : "6_1_repair.odb"}]

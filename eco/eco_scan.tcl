@@ -1,7 +1,7 @@
 source $::env(VIREO_ROOT)/flow/common.tcl
 source $flow_dir/design_query.tcl
 source $::env(VIREO_ROOT)/eco/eco_query.tcl
-read_db 3_place.odb
+read_db [expr {[info exists ::env(ECO_SCAN_IN)] ? $::env(ECO_SCAN_IN) : "3_place.odb"}]
 set block [ord::get_db_block]
 set syncs [module_instances $build_dir/1_synth.v vtr_sync_cell]
 set ref_chain [expr {$dsp_chains + 1}]

@@ -40,7 +40,8 @@ proc cell_slack {inst} {
 # setup or hold ends worse than before.
 set reference [figures]
 puts [format "ECO Vt: setup %.2f ps, TNS %.1f ps, hold %.2f ps before" {*}$reference]
-set new_cells [concat [listed reports/eco_cells.csv added] [listed reports/eco_repair_cells.csv repaired]]
+set new_cells [concat [listed reports/eco_cells.csv added] [listed reports/eco_repair_cells.csv repaired] \
+  [expr {[file exists reports/eco_place_repair_cells.csv] ? [listed reports/eco_place_repair_cells.csv repaired] : {}}]]
 set swapped {}
 set slvt 0
 foreach name [lsort -unique $new_cells] {

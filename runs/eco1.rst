@@ -381,11 +381,53 @@ The check then stopped twice on its own script: the wire's bounding box
 comes back as a std::optional that Tcl cannot read, and the checker takes
 its box in database units. With both fixed it was run by hand on
 5_route.odb, over a box of 13.5 to 254.2 by 0.4 to 136.6 um. That session
-ended after about 16 minutes with no result and no error line, its log
-stopping in the checker's shape queries (``[INFO DRT-0033] M7 shape
-region``), and the cause was not found. The route of eco1-3 is therefore
-not checked, and no later stage has run. The crossing nets include dsp_clk leaf nets, which the route may
-change.
+ended after about 16 minutes with no result. The kernel's log shows why::
+
+   Out of memory: Killed process 4498 (openroad.bin) total-vm:48964272kB, anon-rss:48308736kB
+
+A second session over the same box held 22 GB after 98 s and was stopped.
+Checked in tiles of 40 um, the router's checker reported 49 to 76 markers
+in each tile's core, most of them the false markers at the edges of its
+own work tiles that sign-off's routing check leaves out. So the route is
+now judged by sign-off's routing check itself (``--only routing -D
+stage=5_route``), and eco/eco_route_markers.tcl reads its markers
+(signoff_LABEL_check/routing/violations.txt) for the next pass. A marker
+line it cannot read, or a failed check that lists no marker, stops the
+stage; both were seen to stop it on a made-up report.
+
+Sign-off's routing check on eco1-3's 5_route.odb took 1,784 s and 13.2 GB,
+and found no open and no short, and 233 markers, all between a routed net
+and a held one or two nets beside each other near the new cells::
+
+   rules/Corner_Spacing/M2: 30     rules/Lef58EolKeepOut/M3: 3
+   rules/Corner_Spacing/M3: 177    rules/Lef58EolKeepOut/M4: 6
+   rules/Corner_Spacing/M4: 6      rules/Lef58EolKeepOut/M5: 3
+   rules/Corner_Spacing/M5: 2      rules/Lef58SpacingEndOfLine/M3: 1
+   rules/Corner_Spacing/M6: 1      rules/Lef58SpacingEndOfLine/M4: 2
+   rules/Metal_Spacing/M5: 1       rules/Lef58SpacingEndOfLine/M5: 1
+
+The second pass routed the 409 nets that the markers name and 2,022
+neighbours with a wire or via on a marker's layer within 0.3 um of it
+(2,431 nets; a 1 um halo on two layers gave 9,091). Its router did not
+converge: pin access took 9 min 39 s, and ten iterations over 62 min left
+102 violations (7,261, 1,354, 998, 301, 210, 186, 169, 124, 122, 102), each
+of the last ones taking about 5 minutes. It was stopped, and the first
+pass's database kept.
+
+Timing of that database after the grid strengthening, on sign-off's
+extraction (reports/timing_routed_func.rpt), read setup -443.0 ps at SS in
+func, a TNS of -21.2 ns, hold -33.4 ps at FF and 52 slew misses up to
+614 ps, all on the patch's cells. The worst path runs from the dsp reset
+synchroniser through a released BUFx2 (204 ps) into the patch's NOR2x1
+``u_jitter_estimator/eco1_63575`` (380 ps), which drives the new
+ff_phase reload enables unbuffered: the patch copies its cones from the
+synthesis netlist, which has no buffering. The repair stage then stopped
+in its first step::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_ted_loop/_16435_/B' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_ted_loop/_08906_
+
+So eco1-3 ends there. Run eco1-4 repairs before the route.
 
 Goals
 ~~~~~
