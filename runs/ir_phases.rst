@@ -318,3 +318,86 @@ it. The change from the first version and its own record of cause and fix,
 the IR analysis of our own at the requirements' macro power
 (scripts/ir_requirements.tcl) and the ten phases on an ECO 1 database with
 the last version have not been completed, so +15 um stays open.
+
+Own analysis at the requirements' macro power
+---------------------------------------------
+
+The architecture lets an IR analysis of our own at the requirements' macro
+power (1.5 mW for each 1R1W macro, 0.6 mW for each single-port one) stand
+in where sign-off, which takes the macros at their Liberty power (6.0 and
+3.1 mW at the workload) and can only add to it, fails the limit alone.
+scripts/ir_requirements.tcl solves each rail at each phase in OpenROAD with
+the extraction rules' layer resistances and the platform's cut
+resistances, every other instance at its power from a sign-off power run.
+
+Run ir-r10-x00 is ``make -f scripts/bump_phases.mk bump-phase-ir-x00`` on
+run r10-1's database (release 1.0 rebuilt): sign-off reads VDD 1.61% and
+VSS 1.57% at 102.61 mW, as fp-6 did. Run ir-req-1 is ``make -f
+scripts/ir_requirements.mk ir-requirements`` on the same database with
+that run's power (20 sessions of about 40 s), and run ir-req-lib-1 the
+same with ``IR_REQ_MACRO_MW=`` (macros at their Liberty power), for the
+comparison with sign-off. Both tables are in runs/ir_requirements.txt.
+
+.. list-table:: Worst drop per rail, own analysis, and sign-off (fp-6)
+   :header-rows: 1
+
+   * - shift (um)
+     - requirements' power (ir-req-1)
+     - Liberty power (ir-req-lib-1)
+     - sign-off, Liberty power
+   * - 0
+     - 0.80%, 0.94%
+     - 1.33%, 1.28%
+     - 1.61%, 1.57%
+   * - 5
+     - 0.88%, 0.93%
+     - 1.70%, 1.25%
+     - 2.02%, 1.54%
+   * - 10
+     - 0.98%, 1.15%
+     - 2.05%, 2.12%
+     - 2.42%, 2.54%
+   * - 15
+     - 1.11%, 1.15%
+     - 2.41%, 2.13%
+     - 2.83%, 2.55%
+   * - 20
+     - 1.24%, 1.06%
+     - 2.78%, 1.82%
+     - 3.24%, 2.21%
+   * - 25
+     - 0.75%, 0.96%
+     - 1.21%, 1.51%
+     - 1.46%, 1.85%
+   * - 30
+     - 0.80%, 0.93%
+     - 1.23%, 1.69%
+     - 1.55%, 1.98%
+   * - 35
+     - 1.13%, 1.03%
+     - 2.27%, 2.00%
+     - 2.72%, 2.33%
+   * - 40
+     - 1.01%, 1.03%
+     - 1.94%, 1.99%
+     - 2.34%, 2.32%
+   * - 45
+     - 0.90%, 0.94%
+     - 1.58%, 1.22%
+     - 1.93%, 1.60%
+
+Each cell gives VDD, then VSS. At Liberty power our analysis reads 14 to
+24% under sign-off at every phase and rail (sign-off over ours 1.17 to
+1.31), and the same pins are worst: the macro clock leaf buffers beside the
+delay-line register files. It fails four of sign-off's six failing phases
+(+10, +15, +20 and +35 um); at +5 and +40 um it reads 1.70% and 1.94%
+where sign-off reads 2.02% and 2.34%. That run is also the check's failing
+input: ``ir requirements: FAIL`` with the phases and pins named, exit 1.
+
+At the requirements' macro power every phase passes, the worst VDD 1.24%
+at +20 um and VSS 1.15% at +15 um. Each figure scaled by its own phase's
+and rail's ratio to sign-off gives at most 1.45% (VDD, +20 um), and the
+worst figure scaled by the largest ratio 1.63%, both within 2%. So the six
+failing phases of release 1.0 stand in signoff/pending as 'tool:' rows
+with these figures. Not run: this analysis on an ECO 1 database, and at y
+phases other than the one that the integration notes give.

@@ -68,3 +68,7 @@ r10-1,8ce3fb9 (make gds NUM_CORES=12),release 1.0 rebuilt to the GDS in this che
 r10-1-timing,8ce3fb9 on r10-1's final database,sign-off --only parasitics and timing with the lock's shift constraints; both modes pass,10.8,0.0,3.7,-,-,-,-
 study-tracking,ea531ba,model/study_tracking.py: 64 draws of the tone-step stimulus (runs/study_tracking.txt),-,-,-,-,-,-,-
 eco1-3,7552109 working tree on r10-1's build/flow (make eco ECO_CORES=8),ECO 1 with both RTL patches: patch 2879 added 1183 removed; placement; scan; first route pass 0 router violations (3019 s); route check not finished; later stages not run (runs/eco1.rst),-,-,-,-,0 router violations,-,-
+eco1-function,5456e66 on build/eco1/src,sign-off --only lock design bench coverage mutants size on release 1.1's patched sources: all pass (bench 17 of 17; mutant survivor 16 as in 1.0),-,-,-,-,-,-,122580 at synthesis
+ir-r10-x00,5456e66 on r10-1's final database,sign-off --only power ir at the centred bump phase: VDD 1.61% VSS 1.57% at 102.61 mW (as fp-6),-,-,-,-,-,-,-
+ir-req-1,5456e66 on r10-1's final database,own IR analysis at the requirements' macro power over ten x phases: all pass; worst VDD 1.24% at +20 um (runs/ir_requirements.txt),-,-,-,-,-,-,-
+ir-req-lib-1,5456e66 on r10-1's final database,own IR analysis at Liberty macro power: 14 to 24% under sign-off; fails +10 +15 +20 +35 um (runs/ir_requirements.txt),-,-,-,-,-,-,-
