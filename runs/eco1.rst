@@ -429,6 +429,73 @@ in its first step::
 
 So eco1-3 ends there. Run eco1-4 repairs before the route.
 
+Run eco1-4
+----------
+
+Run eco1-4 is ``make eco ECO_CORES=10 ECO_ROUTE_CHECK=0`` at commit
+198a1e0, from eco1-3's patch and placement (the same 2_patch.odb and
+3_place.odb), with the new stage 3_repair: the ECO repair on placement
+estimates before the scan stage and the route. It leaves the route's check
+to sign-off, since eco1-3's second pass did not converge. Excerpts are in
+runs/eco1_4_reports.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - 3_repair (199 s)
+     - on estimates: setup -397.8 to -8.2 ps, 52 slew misses to 0, hold
+       -29.1 ps left for the routed repair; 135 cells added or changed, 5 of
+       them new buffers; the released cells on nets in scope keep their
+       sizes (2 were taken back)
+   * - 4_scan (30 s)
+     - the 9 new flops in chains 3, 2 and 7, as in eco1-3
+   * - 5_route (2,215 s, 31.4 GB)
+     - 3,851 nets to route and 3,079 crossing the new cells, 0 router
+       violations
+   * - sign-off routing on 5_route.odb (1,446 s)
+     - no open or short; 221 markers, 187 of them Corner_Spacing (25 on
+       M2, 157 on M3), the rest end-of-line and spacing on M3 to M5
+   * - 5_pdn (151 s), extraction (532 s), timing (326 s and 332 s)
+     - func: setup -198.3 ps at SS (TNS -4.28 ns), hold -28.9 ps at SS and
+       -33.4 ps at FF; shift: setup met, the same hold misses; no slew or
+       capacitance miss
+   * - 6_repair
+     - setup -198.3 to -86.3 ps by sizing and Vt alone (233 cells, 12
+       endpoints left); the hold repair then stopped:
+       ``[ERROR RSZ-3009] insert_buffer failed on drvr_pin
+       'u_jitter_estimator/c0_armed$_SDFF_PP0_/QN'``
+
+So eco1-4 ends in 6_repair, and release 1.1 has no final database.
+
+Where the setup goes
+~~~~~~~~~~~~~~~~~~~~
+
+The estimates of 3_repair read -8.2 ps where the routed extraction of the
+same placement reads -198.3 ps. The worst path, from
+``u_jitter_estimator/ff_position[1][0]`` to ``ff_phase[0][21]``, is the
+reload's phase sum through 15 of the patch's cells, each 30 to 86 ps. They
+lie far apart: the path runs x = 93, 107, 98, 133, 138, 157, 95, 157, 107,
+98 um, with nets of 40 to 81 um routed within 1.2 times their placed half
+perimeter. The route does not detour; the patch's cells went wherever a
+fill cell was free in the densest region of the block. Why the estimates
+price nets of that length about 190 ps lower along the path was not
+measured: the resistance per um of the layers that they route on, against
+the estimates' setting, is the first thing to read.
+
+Not tried, each with its reason in the open list of the README:
+
+- Compact placement for the patch's cells: legalising them next to their
+  neighbours needs room that only moved released cells give, which the
+  frozen placement rules out; the estimator's region has only scattered
+  fill.
+- Estimates that match the routed extraction, so that the repair before
+  the route sees its figure, and buffering of the long nets in that repair
+  (its moves are Vt swaps and sizing only).
+- A hold repair that frees the released loads of a new driver, as the slew
+  repair does.
+
 Goals
 ~~~~~
 
@@ -458,10 +525,11 @@ flops.
 Not run
 -------
 
-- Every stage of eco1-3 after the first route pass: the checker's result and
-  its passes, the grid strengthening, repair, Vt recovery, fill, GDS and the
-  scan flush, so the goals and the frozen except list were not yet judged
-  by sign-off.
+- Every stage of eco1-4 after the failed hold repair: the route of the
+  repaired nets, Vt recovery, fill, GDS and the scan flush, so the goals and
+  the frozen except list were not yet judged by sign-off. The functional
+  checks of the patched sources (lock, design, bench, coverage, mutants,
+  size) passed (run eco1-function).
 
 - The whole sign-off run on an ECO database, and with it gatesim, rtl,
   timing, power, ir, drc and lvs of the ECO.
