@@ -479,10 +479,19 @@ reload's phase sum through 15 of the patch's cells, each 30 to 86 ps. They
 lie far apart: the path runs x = 93, 107, 98, 133, 138, 157, 95, 157, 107,
 98 um, with nets of 40 to 81 um routed within 1.2 times their placed half
 perimeter. The route does not detour; the patch's cells went wherever a
-fill cell was free in the densest region of the block. Why the estimates
-price nets of that length about 190 ps lower along the path was not
-measured: the resistance per um of the layers that they route on, against
-the estimates' setting, is the first thing to read.
+fill cell was free in the densest region of the block. Those nets route
+mostly on M5 and M6, and their extracted wire capacitance is 1.3 to 1.6
+times the placement estimate (a session on 5_pdn.odb, report_net before
+and after reading the SS extraction)::
+
+   net                                 estimate   extracted   routed on (um)
+   u_jitter_estimator/eco1_net33915    12.05 fF   19.04 fF    M6 46.6, M5 17.2, M4 16.4
+   u_jitter_estimator/eco1_net34199    12.00 fF   15.95 fF    M6 62.7, M5 6.6
+   u_jitter_estimator/eco1_net33773     8.11 fF   12.40 fF    M6 36.5, M5 22.3
+
+so the repair before the route sized for loads a third lighter than they
+are. The cause of the gap (coupling to the dense held wiring and the grid's
+M6 straps, or the estimate's layer setting) was not separated.
 
 Not tried, each with its reason in the open list of the README:
 
