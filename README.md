@@ -30,17 +30,21 @@ release 1.0's database with every repair since 1.0, as patches in eco/ that
   that other slices of the spine meet.
 
 The new bench phases fail on the release 1.0 RTL and pass on the patched
-copy (doc/verification.rst). `make eco` builds release 1.1 on the
-released database (runs/eco1.rst). Its run eco1-3, on release 1.0 rebuilt in this checkout (run r10-1), patched
-2,879 cells in and 1,183 out with every released cell locked in place,
-and placed and stitched the new ones. The first pass of its checked route,
-over 6,864 routable nets, ended with 0 router violations after 50 min and
-30 GB. The router's checker over the routed nets, which judges the held
-nets as plain wires, was run by hand after two fixes of its script, and its
-session ended without a result or an error line while it built its shape
-queries, so the route is not checked and no later stage has run.
-No sign-off run of release 1.1 was made, and neither was `make signoff`
-from a clean clone, so release 1.1 has no layout figures yet.
+copy (doc/verification.rst), and sign-off's lock, design, bench, coverage,
+mutants and size checks pass on the patched sources (run eco1-function).
+`make eco` builds release 1.1 on the released database (runs/eco1.rst).
+Its last run, eco1-4, on release 1.0 rebuilt in this checkout (run r10-1),
+patched 2,879 cells in and 1,183 out with every released cell locked in
+place, repaired them on placement estimates (setup -397.8 to -8.2 ps),
+and routed with 0 router violations. Routed, it misses timing: setup
+-198.3 ps at SS and hold -33.4 ps at FF on sign-off's extraction, since the
+patch's cells went wherever a fill cell was free in the dense estimator
+region, and their long nets carry 1.3 to 1.6 times the estimated wire
+capacitance. The repair after the route reached -86.3 ps and then stopped
+in its hold repair (RSZ-3009). Sign-off's routing check on that route finds
+no open or short and 221 spacing markers, 187 of them corner spacing
+between routed and held nets, which the router does not judge. So release
+1.1 has no final database, no GDS and no sign-off run.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -64,9 +68,10 @@ sign-off run and our own checks, except where a row names run r10-1, the
 rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints. Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
-from model/study_tracking.py (runs/study_tracking.txt), and its layout
-figures from run eco1-3 (runs/eco1.rst). Where release 1.1 has no figure,
-the check was not run on it.
+from model/study_tracking.py (runs/study_tracking.txt), its functional
+checks from run eco1-function, and its layout figures from run eco1-4 at
+commit 198a1e0 (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
+has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
@@ -81,11 +86,11 @@ the check was not run on it.
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
 | RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.85% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
-| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run |
-| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 2,879 cells added and 1,183 removed by the patch (eco1-3) |
-| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not reached |
-| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | not reached |
-| slew at SS | 320 ps | no pin over, worst 277.3 ps | not reached |
+| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run (no final netlist) |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 122,580 cells at synthesis (eco1-function); 2,879 cells added and 1,183 removed by the patch, 5 buffers by the repair before the route (eco1-4) |
+| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -198.3 ps routed (eco1-4, our timing session on sign-off's extraction), -86.3 ps after sizing and Vt; not signed off |
+| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | not met: -28.9 ps SS, -33.4 ps FF routed (eco1-4); the hold repair stopped |
+| slew at SS | 320 ps | no pin over, worst 277.3 ps | no pin over after the route (eco1-4) |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
 | clock-pin slew at TT | 60 ps | 53.2 ps | not run |
 | dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not run; the patch adds no buffer to the dsp_clk tree |
@@ -95,13 +100,13 @@ the check was not run on it.
 | hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | not run |
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
-| static IR drop per rail, every x phase | 2% | six of ten phases over, worst VDD 3.24% at +20 um | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not reached in eco1-3; run eco1-2 (steering patch only) left 7 M3 corner-spacing faults |
+| static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: 0 router violations, but sign-off's routing check finds 221 markers and no open or short (eco1-4) |
 | DRC and LVS | clean | DRC and LVS pass | not run |
-| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | not run; except list and goals from eco1-3's patch |
+| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | not run; except list and goals from the patch (eco1-3 and eco1-4 share it) |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
-| scan | 8 chains, flush through every chain | 8 of 8 | 9 new flops stitched: five into chain 3, one into chain 2, three into chain 7 (eco1-3); flush not run |
+| scan | 8 chains, flush through every chain | 8 of 8 | 9 new flops stitched: five into chain 3, one into chain 2, three into chain 7 (eco1-4); flush not run |
 | RTL against the final netlist | sign-off rtl, equiv | passes | not run |
 
 The run records in runs/ give the settings and the reports behind each
@@ -185,6 +190,11 @@ Closed:
   and fp-6 signs off at +7.7 ps.
 - Sign-off's rtl check: register arrays are mapped before their words merge
   (runs/synth_registers.rst).
+- IR at the requirements' macro power: our own analysis
+  (scripts/ir_requirements.tcl) passes all ten bump phases of release 1.0,
+  worst VDD 1.24% at +20 um (run ir-req-1), and was seen to fail at the
+  macros' Liberty power (run ir-req-lib-1). It stands in for the 'tool:'
+  rows of the six phases that sign-off fails at Liberty power.
 - IR drop: the bump array is centred on the block, each bump feeds the M9
   straps under its 16 um pad, and the grid is denser (runs/ir_closure.rst).
   fp-6 reads 1.61% and 1.57%.
@@ -266,24 +276,45 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- Release 1.1's layout: run eco1-3's first route pass over 6,864 nets (3,846 touched, 3,018
-crossing the new cells, dsp_clk leaf nets among them) ended with 0 router
-violations, but its checker session ended without a result, and every
-stage after it (grid, repair, Vt recovery, fill, GDS) has not run
-on release 1.1. The 7 corner-spacing faults of run eco1-2 stay in
-signoff/pending. The whole sign-off run of
-  release 1.1, its own checks (clock report, cell mix, scan flush, IR map,
-  setup histogram), its views and hand-off, and `make signoff` from a clean
-  clone have not run.
-- IR at every x phase of the bump array: six of ten phases exceed 2% on the
-  release 1.0 grid (worst VDD 3.24% at +20 um), five with ECO 1's first
-  strengthening (worst VDD 2.66% at +15 um). With the last strengthening on
-  a copy of fp-6's database, +15 um still reads VSS 2.18%, and the phases
-  that passed before were not run again (runs/ir_phases.rst,
-  signoff/pending). The IR analysis of our own at the requirements' macro
-  power, which the architecture lets stand in where the macros' Liberty
-  power alone fails the limit, is written (scripts/ir_requirements.tcl) but
-  has no result yet.
+- Release 1.1's layout (runs/eco1.rst, runs eco1-3 and eco1-4). The
+  patch copies 2,879 cells of changed register cones into the released
+  database, and with every released cell locked they land wherever a fill
+  cell is free in the estimator's region, up to 60 um from their
+  neighbours. Repaired on placement estimates before the route they read
+  -8.2 ps; routed, -198.3 ps at SS (func), since their long M5 and M6
+  nets carry 1.3 to 1.6 times the estimated wire capacitance, and hold
+  -33.4 ps at FF. The repair after the route, with Vt swaps and sizing
+  only, reached -86.3 ps, and its hold repair stopped on a new flop that
+  drives released cells (RSZ-3009). Not tried: room for the patch's cells
+  next to their neighbours, which needs released cells to move (the
+  [frozen] table keeps placement), estimates that match the extraction,
+  buffering in the repair, and a hold repair that frees the released loads.
+- Release 1.1's route: the router ends with 0 violations, but it does not
+  judge corners against the held nets, which are special wiring while it
+  runs. Sign-off's routing check finds 233 markers after eco1-3 and 221
+  after eco1-4 (most of them corner spacing on M2 and M3), and no open or
+  short. A second pass over the 2,431 nets of eco1-3's markers and their
+  neighbours did not converge (102 router violations after 10 iterations,
+  62 min). The router's own checker over the whole box was killed for
+  memory at 48 GB, so the ECO flow now takes the markers from sign-off's
+  routing check (eco/eco_route_markers.tcl). signoff/pending holds the
+  row.
+- Not run on release 1.1: Vt recovery, fill, GDS, the whole sign-off run,
+  its own checks (clock report, cell mix, scan flush, IR map, setup
+  histogram), its views and hand-off, and `make signoff` from a clean
+  clone.
+- IR at every x phase of the bump array: at the macros' Liberty power,
+  which is four to five times the requirements' figure and which sign-off
+  can only add to, six of ten phases exceed 2% on the release 1.0 grid
+  (worst VDD 3.24% at +20 um). Our own analysis at the requirements'
+  macro power stands in, as the architecture provides: all ten phases
+  pass, worst VDD 1.24% at +20 um (run ir-req-1). At Liberty power it reads
+  14 to 24% under sign-off (run ir-req-lib-1), so scaled by that ratio its
+  worst is 1.45% (1.63% with the largest ratio). The six phases stay in
+  signoff/pending as 'tool:' rows with these figures (runs/ir_phases.rst,
+  runs/ir_requirements.txt). ECO 1's grid strengthening was run on a copy
+  of fp-6's database only (+15 um VSS 2.18%), and neither analysis was run
+  on a release 1.1 database.
 - At power-up the ref and APB domains hold random state until their resets
   take hold, so ``steer_req`` can be high with a random word for up to two
   ref_clk cycles (review row R26). The synthesizer must ignore it until
@@ -333,9 +364,11 @@ shared with ECO run eco1-3's route.
 | `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
 | `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where exactly `test=steer_resets`, `reset_dsp/short_reset` and the six new `feedforward` phases must fail |
 | `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
-| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst) |
+| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE_CHECK=0` leaves each route's check to the sign-off run |
+| `make eco-route-check` | sign-off's routing check on build/eco1/5_route.odb and up to five passes that route its markers' nets again |
 | `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
 | `make -f scripts/bump_phases.mk bump-phases`, `bump-phases-ir` | the feed points and sign-off configurations of the ten bump phases, and their power and ir runs |
+| `make -f scripts/ir_requirements.mk ir-requirements` | our own IR analysis at the requirements' macro power at every bump phase, on the power of `bump-phase-ir-x00`; `IR_REQ_MACRO_MW=` takes the Liberty power instead |
 | `make views` | after `make signoff`: GDS, abstract LEF, netlist, SDC of each mode, extraction and a timing model for each mode at SS and FF, of the database that scripts/handoff_run.mk names |
 | `make handoff`, `make views-check` | the views read back and gathered with the integration notes, pin order and arrivals in build/handoff |
 
