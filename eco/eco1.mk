@@ -155,13 +155,17 @@ endif
 # REPAIR
 # Timing of the routed database on sign-off's extraction, in both modes,
 # and a repair of the new cells and touched nets only if something fails.
+# Its setup repair buffers the patch's long nets too: with sizing and Vt
+# alone run eco1-4 stopped at -86.3 ps. Pin swaps and cloning connect to
+# held nets (ODB-0373), so they stay out.
+ECO_ROUTED_MOVES ?= vt_swap,sizeup,buffer
 $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl eco/eco_timing.tcl $(ECO1_QUERY)
 	$(call ECO1_PARASITICS,$(ECO1_ROUTED))
 	for mode in func shift; do \
 	  $(call ECO1_TIMING,routed,$$mode,$(ECO1_ROUTED).odb,$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics) || exit 1; \
 	done
-	$(call ECO1_RUN,6_repair,ECO_INPUT=$(ECO1_ROUTED).odb ECO_SPEF_DIR=$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics) \
-	  $(VIREO_ROOT)/eco/eco_repair.tcl
+	$(call ECO1_RUN,6_repair,ECO_INPUT=$(ECO1_ROUTED).odb ECO_SPEF_DIR=$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics \
+	  ECO_SETUP_MOVES=$(ECO_ROUTED_MOVES)) $(VIREO_ROOT)/eco/eco_repair.tcl
 	if test -s $(ECO1_DIR)/reports/eco_repair_nets.txt; then \
 	  $(call ECO1_CHECKED_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
 	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi

@@ -110,11 +110,32 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
     }
   }
   puts "ECO repair: [dict size $free_old] old cells on nets in scope left free for the slew repair, $restored given their size back"
+  # The moves of the flow's ECO (Vt swaps and sizing) by default; an ECO
+  # whose new nets are long may add buffering (ECO_SETUP_MOVES).
+  set setup_moves [expr {[info exists ::env(ECO_SETUP_MOVES)] ? $::env(ECO_SETUP_MOVES) : $eco_setup_moves}]
   if {$setup < 0} {
-    repair_timing -setup -sequence $eco_setup_moves -setup_margin $eco_setup_margin -max_utilization 75
+    repair_timing -setup -sequence $setup_moves -setup_margin $eco_setup_margin -max_utilization 75
   }
+  # A hold buffer at a new driver moves its released loads, which a held
+  # cell refuses (RSZ-3009), so those loads are free again for the hold
+  # repair, and get their sizes back after it.
   if {$hold < 0 && $stage ne "place"} {
+    foreach name [dict keys $free_old] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
+    }
     repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+    set restored 0
+    foreach {name master} $free_old {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+      }
+      $inst setDoNotTouch 1
+    }
+    puts "ECO repair: $restored released cells given their size back after the hold repair"
   }
   foreach inst $held { $inst setDoNotTouch 0 }
   foreach net $held_nets { $net setDoNotTouch 0 }
