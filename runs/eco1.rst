@@ -505,6 +505,45 @@ Not tried, each with its reason in the open list of the README:
 - A hold repair that frees the released loads of a new driver, as the slew
   repair does.
 
+Run eco1-5
+----------
+
+Run eco1-5 goes on from eco1-4's 5_pdn.odb and its extraction, with the
+repair after the route at commit 7b5053b: its setup repair may buffer the
+patch's nets (``ECO_ROUTED_MOVES = vt_swap,sizeup,buffer``), and its hold
+repair frees the released loads of a new driver and gives them their sizes
+back. With pin swaps and cloning as well, the repair stopped at once
+(``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net
+u_ted_loop/_08904_``), so those stay out. Then the stages after it ran by
+hand in the same order as ``make eco``: the repair's route, then
+``make eco ECO_CORES=12 ECO_ROUTE_CHECK=0 -o build/eco1/3_repair.odb -o
+build/eco1/6_repair.odb`` for the Vt recovery, fill and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - 6_repair (411 s)
+     - on the routed extraction, with the changed nets estimated: setup
+       -198.3 to +0.06 ps (76 buffers, 140 cells resized, 5 pin swaps of
+       the patch's own cells), hold -33.4 to +2.4 ps (8 hold buffers, some
+       endpoints left within the margin, RSZ-0064), no released cell
+       resized
+   * - 6_route (3,506 s, 23.0 GB, 12 threads)
+     - 369 nets to route and 342 crossing the new cells (711); the router
+       ended with 4 violations, all M2 shorts, each between a routed net
+       and a patch net::
+
+          u_apb_regs/_0040_ and u_jitter_estimator/eco1_net34340 at (75.29, 132.14) um
+          u_jitter_estimator/_28413_ and u_jitter_estimator/eco1_net33075 at (100.04, 119.29) um
+          u_jitter_estimator/eco1_net23901 and u_jitter_estimator/eco1_net23999 at (177.60, 94.64) um
+          u_jitter_estimator/_21788_ and u_jitter_estimator/eco1_net34638 at (71.51, 125.96) um
+
+The route stage writes its database whatever the router leaves, and
+nothing in the flow stopped on those shorts; with ``ECO_ROUTE_CHECK=0`` the
+route's judge is the sign-off run, which has not run on this database.
+
 Goals
 ~~~~~
 
@@ -534,9 +573,9 @@ flops.
 Not run
 -------
 
-- Every stage of eco1-4 after the failed hold repair: the route of the
-  repaired nets, Vt recovery, fill, GDS and the scan flush, so the goals and
-  the frozen except list were not yet judged by sign-off. The functional
+- The whole sign-off run of eco1-5, so the goals and the frozen except
+  list were not yet judged by sign-off, and a route pass that mends the 4
+  M2 shorts that the repair's route left. The functional
   checks of the patched sources (lock, design, bench, coverage, mutants,
   size) passed (run eco1-function).
 

@@ -40,11 +40,15 @@ and routed with 0 router violations. Routed, it misses timing: setup
 -198.3 ps at SS and hold -33.4 ps at FF on sign-off's extraction, since the
 patch's cells went wherever a fill cell was free in the dense estimator
 region, and their long nets carry 1.3 to 1.6 times the estimated wire
-capacitance. The repair after the route reached -86.3 ps and then stopped
-in its hold repair (RSZ-3009). Sign-off's routing check on that route finds
+capacitance. With sizing and Vt alone, the repair after the route reached -86.3 ps and
+then stopped in its hold repair (RSZ-3009); with buffering and a hold
+repair that frees the released loads (run eco1-5) it reads setup +0.06 ps
+and hold +2.4 ps on the routed extraction with the changed nets estimated,
+but the route of its 711 nets left 4 M2 shorts. Sign-off's routing check on that route finds
 no open or short and 221 spacing markers, 187 of them corner spacing
 between routed and held nets, which the router does not judge. So release
-1.1 has no final database, no GDS and no sign-off run.
+1.1 has no signed-off database: its Vt recovery, fill and GDS were running
+when this was written, and no sign-off run of it has been made.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -69,8 +73,8 @@ rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints. Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt), its functional
-checks from run eco1-function, and its layout figures from run eco1-4 at
-commit 198a1e0 (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
+checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0) and eco1-5
+(commit 7b5053b) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
 has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
@@ -88,8 +92,8 @@ has no figure, the check was not run on it.
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
 | gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run (no final netlist) |
 | size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 122,580 cells at synthesis (eco1-function); 2,879 cells added and 1,183 removed by the patch, 5 buffers by the repair before the route (eco1-4) |
-| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -198.3 ps routed (eco1-4, our timing session on sign-off's extraction), -86.3 ps after sizing and Vt; not signed off |
-| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | not met: -28.9 ps SS, -33.4 ps FF routed (eco1-4); the hold repair stopped |
+| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -198.3 ps routed (eco1-4, our timing session on sign-off's extraction); +0.06 ps after the repair with buffering, before its route (eco1-5); not signed off |
+| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | not met: -28.9 ps SS, -33.4 ps FF routed (eco1-4); +2.4 ps after the repair, before its route (eco1-5); not signed off |
 | slew at SS | 320 ps | no pin over, worst 277.3 ps | no pin over after the route (eco1-4) |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
 | clock-pin slew at TT | 60 ps | 53.2 ps | not run |
@@ -101,7 +105,7 @@ has no figure, the check was not run on it.
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not met: 0 router violations, but sign-off's routing check finds 221 markers and no open or short (eco1-4) |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 221 markers and no open or short after the first route (eco1-4); the repair's route leaves 4 M2 shorts (eco1-5) |
 | DRC and LVS | clean | DRC and LVS pass | not run |
 | frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | not run; except list and goals from the patch (eco1-3 and eco1-4 share it) |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
