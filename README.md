@@ -289,10 +289,13 @@ Open:
   nets carry 1.3 to 1.6 times the estimated wire capacitance, and hold
   -33.4 ps at FF. The repair after the route, with Vt swaps and sizing
   only, reached -86.3 ps, and its hold repair stopped on a new flop that
-  drives released cells (RSZ-3009). Not tried: room for the patch's cells
-  next to their neighbours, which needs released cells to move (the
-  [frozen] table keeps placement), estimates that match the extraction,
-  buffering in the repair, and a hold repair that frees the released loads.
+  drives released cells (RSZ-3009). With buffering, and the released loads
+  free for the hold repair, it reads +0.06 ps and +2.4 ps before its own
+  route (run eco1-5), on estimates for the 369 changed nets, which read
+  low here; the route of those nets left 4 M2 shorts, which no pass has
+  mended yet. Not tried: room for the patch's cells next to their
+  neighbours, which needs released cells to move (the [frozen] table keeps
+  placement), and estimates that match the extraction.
 - Release 1.1's route: the router ends with 0 violations, but it does not
   judge corners against the held nets, which are special wiring while it
   runs. Sign-off's routing check finds 233 markers after eco1-3 and 221
@@ -303,7 +306,8 @@ Open:
   memory at 48 GB, so the ECO flow now takes the markers from sign-off's
   routing check (eco/eco_route_markers.tcl). signoff/pending holds the
   row.
-- Not run on release 1.1: Vt recovery, fill, GDS, the whole sign-off run,
+- Not run on release 1.1 by this landing: the end of eco1-5's Vt
+  recovery, fill and GDS, the whole sign-off run,
   its own checks (clock report, cell mix, scan flush, IR map, setup
   histogram), its views and hand-off, and `make signoff` from a clean
   clone.
