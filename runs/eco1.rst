@@ -542,7 +542,17 @@ build/eco1/6_repair.odb`` for the Vt recovery, fill and GDS.
 
 The route stage writes its database whatever the router leaves, and
 nothing in the flow stopped on those shorts; with ``ECO_ROUTE_CHECK=0`` the
-route's judge is the sign-off run, which has not run on this database.
+route's judge is the sign-off run. The Vt stage's extraction then stopped
+the flow (578 s)::
+
+   FAIL  parasitics   0 of 3 items passed, 575 s
+         fail SS: 6 of 129750 loaded nets have no or partial parasitics (unrouted or open?):
+         u_jitter_estimator/_03519_, u_jitter_estimator/eco1_net34118, u_jitter_estimator/eco1_net34264,
+         u_jitter_estimator/eco1_net34268, u_jitter_estimator/eco1_net34266 and 1 more
+
+So 6_repair.odb has six nets that are open or without wire, and eco1-5
+ends there: no Vt recovery, fill or GDS. Which nets the repair changed
+without listing them for its route was not traced.
 
 Goals
 ~~~~~

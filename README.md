@@ -44,11 +44,12 @@ capacitance. With sizing and Vt alone, the repair after the route reached -86.3 
 then stopped in its hold repair (RSZ-3009); with buffering and a hold
 repair that frees the released loads (run eco1-5) it reads setup +0.06 ps
 and hold +2.4 ps on the routed extraction with the changed nets estimated,
-but the route of its 711 nets left 4 M2 shorts. Sign-off's routing check on that route finds
+but the route of its 711 nets left 4 M2 shorts and 6 nets that
+sign-off's extraction finds open or without wire. Sign-off's routing check on that route finds
 no open or short and 221 spacing markers, 187 of them corner spacing
-between routed and held nets, which the router does not judge. So release
-1.1 has no signed-off database: its Vt recovery, fill and GDS were running
-when this was written, and no sign-off run of it has been made.
+between routed and held nets, which the router does not judge. The flow
+stopped there, so release 1.1 has no final database, no GDS and no
+sign-off run.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -105,7 +106,7 @@ has no figure, the check was not run on it.
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 221 markers and no open or short after the first route (eco1-4); the repair's route leaves 4 M2 shorts (eco1-5) |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 221 markers and no open or short after the first route (eco1-4); the repair's route leaves 4 M2 shorts and 6 nets that the extraction finds open (eco1-5) |
 | DRC and LVS | clean | DRC and LVS pass | not run |
 | frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | not run; except list and goals from the patch (eco1-3 and eco1-4 share it) |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
@@ -292,8 +293,8 @@ Open:
   drives released cells (RSZ-3009). With buffering, and the released loads
   free for the hold repair, it reads +0.06 ps and +2.4 ps before its own
   route (run eco1-5), on estimates for the 369 changed nets, which read
-  low here; the route of those nets left 4 M2 shorts, which no pass has
-  mended yet. Not tried: room for the patch's cells next to their
+  low here; the route of those nets left 4 M2 shorts and 6 nets open or
+  without wire, which no pass has mended yet. Not tried: room for the patch's cells next to their
   neighbours, which needs released cells to move (the [frozen] table keeps
   placement), and estimates that match the extraction.
 - Release 1.1's route: the router ends with 0 violations, but it does not
@@ -306,8 +307,8 @@ Open:
   memory at 48 GB, so the ECO flow now takes the markers from sign-off's
   routing check (eco/eco_route_markers.tcl). signoff/pending holds the
   row.
-- Not run on release 1.1 by this landing: the end of eco1-5's Vt
-  recovery, fill and GDS, the whole sign-off run,
+- Not run on release 1.1: Vt recovery, fill and GDS (eco1-5 stopped
+  before them), the whole sign-off run,
   its own checks (clock report, cell mix, scan flush, IR map, setup
   histogram), its views and hand-off, and `make signoff` from a clean
   clone.
