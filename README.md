@@ -33,7 +33,7 @@ The new bench phases fail on the release 1.0 RTL and pass on the patched
 copy (doc/verification.rst), and sign-off's lock, design, bench, coverage,
 mutants and size checks pass on the patched sources (run eco1-function).
 `make eco` builds release 1.1 on the released database (runs/eco1.rst).
-Its last run, eco1-4, on release 1.0 rebuilt in this checkout (run r10-1),
+Its runs eco1-4 and eco1-5, on release 1.0 rebuilt in this checkout (run r10-1),
 patched 2,879 cells in and 1,183 out with every released cell locked in
 place, repaired them on placement estimates (setup -397.8 to -8.2 ps),
 and routed with 0 router violations. Routed, it misses timing: setup
@@ -45,8 +45,8 @@ then stopped in its hold repair (RSZ-3009); with buffering and a hold
 repair that frees the released loads (run eco1-5) it reads setup +0.06 ps
 and hold +2.4 ps on the routed extraction with the changed nets estimated,
 but the route of its 711 nets left 4 M2 shorts and 6 nets that
-sign-off's extraction finds open or without wire. Sign-off's routing check on that route finds
-no open or short and 221 spacing markers, 187 of them corner spacing
+sign-off's extraction finds open or without wire. Sign-off's routing check on eco1-4's first route
+finds no open or short and 221 spacing markers, 187 of them corner spacing
 between routed and held nets, which the router does not judge. The flow
 stopped there, so release 1.1 has no final database, no GDS and no
 sign-off run.
