@@ -45,13 +45,28 @@ ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABE
 
 # A route: label, input and output database, the nets to route and the new
 # cells. A session that ends with exit code 3 has freed the nets that
-# DRT-1231 named, and the route runs again with them.
-ECO1_ROUTE = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
+# DRT-1231 named, and the route runs again with them. One that ends with
+# exit code 4 has written its database but left router violations, and up
+# to three mending routes, each in a session of its own on the last one's
+# database, route the nets that the violations name, with no new cells.
+ECO1_ROUTE_ROUNDS = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
   for round in 1 2 3 4 5 6 7 8 9 10; do \
     $(call ECO1_RUN,$(1)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(3) \
       ECO_ROUTE_NETS=$(4) ECO_ROUTE_CELLS=$(5)) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
     test $$status -eq 3 || break; \
-  done; test $$status -eq 0
+  done
+ECO1_ROUTE = : > $(ECO1_DIR)/reports/no_cells.txt; \
+  $(call ECO1_ROUTE_ROUNDS,$(1),$(2),$(3),$(4),$(5)); \
+  drc_nets=reports/$(1)_drc_nets.txt; \
+  for mend in 1 2 3; do \
+    test $$status -eq 4 || break; \
+    cp $(ECO1_DIR)/$(3) $(ECO1_DIR)/$(1)_before_mend$$mend.odb; \
+    cp $(ECO1_DIR)/$$drc_nets $(ECO1_DIR)/reports/$(1)_mend$${mend}_nets.txt; \
+    $(call ECO1_ROUTE_ROUNDS,$(1)_mend$$mend,$(1)_before_mend$$mend.odb,$(3),reports/$(1)_mend$${mend}_nets.txt,reports/no_cells.txt); \
+    cat $(ECO1_DIR)/reports/$(1)_mend$${mend}_routable.txt >> $(ECO1_DIR)/reports/$(1)_routable.txt; \
+    drc_nets=reports/$(1)_mend$${mend}_drc_nets.txt; \
+  done; \
+  test $$status -eq 0 || { echo "eco: route $(1) ends with status $$status, see reports/$(1)*_drc.rpt"; exit 1; }
 
 # A checked route: the route above, then sign-off's routing check on its
 # database, and up to five more passes that route the nets of its markers

@@ -341,6 +341,63 @@ proc route_nets {names cells drc_report freed_file} {
   lsort -unique [concat $names $crossing]
 }
 
+# A router's violation report: the nets that its violations name, and each
+# violation's layer and box in database units, as {nets boxes}. The report
+# holds, for each violation, a type line, a srcs line and a bbox line.
+proc drc_report_violations {file} {
+  if {![file exists $file]} {
+    utl::error FLW 181 "$file: the router wrote no violation report"
+  }
+  set nets {}
+  set boxes {}
+  set stream [open $file]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string match "violation type: *" $line]} continue
+    if {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+        -> x0 y0 x1 y1 layer]} {
+      lappend boxes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
+      continue
+    }
+    if {![string match "srcs: *" $line]} {
+      utl::error FLW 182 "$file:$number: line not read: $line"
+    }
+    set named {}
+    foreach source [lrange [split $line] 1 end] {
+      if {[string match "net:*" $source]} {
+        lappend named [string range $source 4 end]
+      }
+    }
+    if {![llength $named]} {
+      utl::error FLW 183 "$file:$number: a violation names no net to route again: $line"
+    }
+    lappend nets {*}$named
+  }
+  close $stream
+  list [lsort -unique $nets] $boxes
+}
+
+# Whether a wire's shapes meet a binned box on their layer; a via meets its
+# bottom layer and the one above.
+proc meets_on_layer {bins shapes} {
+  foreach shape $shapes {
+    lassign $shape kind name x0 y0 x1 y1
+    set layer [shape_layer $kind $name]
+    set touched [list $layer]
+    if {$kind eq "via"} {
+      lappend touched M[expr {[string range $layer 1 end] + 1}]
+    }
+    foreach layer $touched {
+      if {[meets $bins $layer $x0 $y0 $x1 $y1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # The router's writer crashed in dbITerm::setAccessPoint on the pin access
 # that the release's route left, once nets were special. So the pin access
 # goes before each route, and the router finds it anew.

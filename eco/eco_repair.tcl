@@ -25,6 +25,16 @@ if {$stage eq "place"} {
 }
 set block [ord::get_db_block]
 
+# The nets on a cell's pins: pin name, net name, "" for an open pin.
+proc pin_nets {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    dict set pins [[$term getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+
 # Fanout is left to sign-off, as in eco_timing.tcl.
 proc figures {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
@@ -88,8 +98,10 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
     }
   }
   set before_cells {}
+  set before_pins {}
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before_pins [$inst getName] [pin_nets $inst]
   }
 
   repair_design -slew_margin $eco_slew_margin
@@ -161,6 +173,29 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
       }
     }
   }
+  # A cell whose pins the repair swapped, or whose load pin it moved to a
+  # buffer, keeps its place and size, but the wires of the pin's old and
+  # new nets no longer end where they should: run eco1-5 left six such nets
+  # open after five swaps (RSZ-0043), though the setup moves named no swap.
+  # So both nets of every pin that changed net are routed again too.
+  set rewired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_pins $name]} continue
+    set old_pins [dict get $before_pins $name]
+    dict for {pin net_name} [pin_nets $inst] {
+      set old_name [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      if {$old_name eq $net_name} continue
+      incr rewired
+      foreach changed [list $old_name $net_name] {
+        set net [$block findNet $changed]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed_nets $changed $net
+        }
+      }
+    }
+  }
+  puts "ECO repair: $rewired pins of earlier cells on other nets than before"
   if {[llength $moved]} {
     set points {}
     foreach inst $moved {

@@ -32,3 +32,31 @@ set routable [route_nets $names $cells reports/${label}_drc.rpt $freed_file]
 write_names reports/${label}_routable.txt $routable
 puts "ECO route: [llength $routable] nets routable, freed after DRT-1231: $freed"
 write_db $::env(ECO_ROUTE_OUT)
+
+# ROUTER VIOLATIONS
+# Violations that the router left after its last iteration (run eco1-5 left
+# four M2 shorts) are mended by a route in a session of its own: the nets
+# that they name, and every signal net with a wire or via on a violation's
+# layer within ECO_MARKER_HALO um of its box, go to
+# reports/LABEL_drc_nets.txt, and the session ends with exit code 4. A
+# violation that names no net, or a line that is not read, stops the stage.
+lassign [drc_report_violations reports/${label}_drc.rpt] drc_nets drc_boxes
+if {[llength $drc_nets]} {
+  set halo [ord::microns_to_dbu [expr {[info exists ::env(ECO_MARKER_HALO)] ? $::env(ECO_MARKER_HALO) : 0.3}]]
+  set bins {}
+  foreach box $drc_boxes {
+    lassign $box layer x0 y0 x1 y1
+    add_box bins $layer [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+  }
+  set mend $drc_nets
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[meets_on_layer $bins [wire_shapes [$net getWire]]]} {
+      lappend mend [$net getName]
+    }
+  }
+  write_names reports/${label}_drc_nets.txt $mend
+  puts "ECO route: the router left [llength $drc_boxes] violations on [llength $drc_nets] nets,\
+    [llength [lsort -unique $mend]] with the neighbours to route again: $drc_nets"
+  exit 4
+}

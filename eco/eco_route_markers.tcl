@@ -62,27 +62,10 @@ foreach marker $markers {
   add_box bins $layer [expr {$px - $halo}] [expr {$py - $halo}] [expr {$px + $halo}] [expr {$py + $halo}]
 }
 set marked [llength [lsort -unique $nets]]
-# A via meets its bottom layer and the one above.
-proc meets_marker {bins shapes} {
-  foreach shape $shapes {
-    lassign $shape kind name x0 y0 x1 y1
-    set layer [shape_layer $kind $name]
-    set touched [list $layer]
-    if {$kind eq "via"} {
-      lappend touched M[expr {[string range $layer 1 end] + 1}]
-    }
-    foreach layer $touched {
-      if {[meets $bins $layer $x0 $y0 $x1 $y1]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
 if {[llength $markers]} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[meets_marker $bins [wire_shapes [$net getWire]]]} {
+    if {[meets_on_layer $bins [wire_shapes [$net getWire]]]} {
       lappend nets [$net getName]
     }
   }
