@@ -49,50 +49,69 @@ ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABE
 # exit code 4 has written its database but left router violations, and up
 # to three mending routes, each in a session of its own on the last one's
 # database, route the nets that the violations name, with no new cells.
+# The sixth argument is how the other nets are held while the router runs
+# (ECO_HOLD in eco/eco_query.tcl): special wiring by default, or their own
+# wires without guides.
+ECO_HOLD      ?= special
+ECO_PASS_HOLD ?= wires
 ECO1_ROUTE_ROUNDS = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
   for round in 1 2 3 4 5 6 7 8 9 10; do \
     $(call ECO1_RUN,$(1)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(3) \
-      ECO_ROUTE_NETS=$(4) ECO_ROUTE_CELLS=$(5)) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
+      ECO_ROUTE_NETS=$(4) ECO_ROUTE_CELLS=$(5) ECO_HOLD=$(or $(6),$(ECO_HOLD))) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
     test $$status -eq 3 || break; \
   done
 ECO1_ROUTE = : > $(ECO1_DIR)/reports/no_cells.txt; \
-  $(call ECO1_ROUTE_ROUNDS,$(1),$(2),$(3),$(4),$(5)); \
+  $(call ECO1_ROUTE_ROUNDS,$(1),$(2),$(3),$(4),$(5),$(6)); \
   drc_nets=reports/$(1)_drc_nets.txt; \
   for mend in 1 2 3; do \
     test $$status -eq 4 || break; \
-    cp $(ECO1_DIR)/$(3) $(ECO1_DIR)/$(1)_before_mend$$mend.odb; \
+    cp $(ECO1_DIR)/$(3) $(ECO1_DIR)/$(1)_before_mend$${mend}.odb; \
     cp $(ECO1_DIR)/$$drc_nets $(ECO1_DIR)/reports/$(1)_mend$${mend}_nets.txt; \
-    $(call ECO1_ROUTE_ROUNDS,$(1)_mend$$mend,$(1)_before_mend$$mend.odb,$(3),reports/$(1)_mend$${mend}_nets.txt,reports/no_cells.txt); \
+    $(call ECO1_ROUTE_ROUNDS,$(1)_mend$${mend},$(1)_before_mend$${mend}.odb,$(3),reports/$(1)_mend$${mend}_nets.txt,reports/no_cells.txt,$(6)); \
     cat $(ECO1_DIR)/reports/$(1)_mend$${mend}_routable.txt >> $(ECO1_DIR)/reports/$(1)_routable.txt; \
     drc_nets=reports/$(1)_mend$${mend}_drc_nets.txt; \
   done; \
   test $$status -eq 0 || { echo "eco: route $(1) ends with status $$status, see reports/$(1)*_drc.rpt"; exit 1; }
 
 # A checked route: the route above, then sign-off's routing check on its
-# database, and up to five more passes that route the nets of its markers
-# and their neighbours again, with no new cells. The route fails if markers
-# remain after the last pass. ECO_ROUTE_CHECK=0 leaves the check to the
-# sign-off run of the final database.
-ECO_ROUTE_CHECK ?= 1
+# database, and up to ECO_CHECK_ROUTES passes that route the nets of its
+# markers and their neighbours again, with no new cells, each followed by
+# the check again. The route fails if markers remain after the last pass.
+# The passes hold the other nets as ECO_PASS_HOLD says: their own wires by
+# default, since the router judged no corner against their special copies
+# (runs eco1-3 and eco1-4). ECO_CHECK_LAST=0 leaves the check after the last
+# pass to the sign-off run of the final database. The sixth argument turns
+# the check on (1) or off (0) for one route: run eco1-4 left the first route
+# unchecked (ECO_ROUTE5_CHECK), and run eco1-6 checked the repair's route
+# with one pass and left the last check to sign-off.
+ECO_ROUTE5_CHECK ?= 0
+ECO_ROUTE6_CHECK ?= 1
+ECO_CHECK_ROUTES ?= 1
+ECO_CHECK_LAST   ?= 0
 ECO1_CHECKED_ROUTE = $(call ECO1_ROUTE,$(1),$(2),$(3),$(4),$(5)) || exit 1; \
-  $(if $(filter 1,$(ECO_ROUTE_CHECK)),$(call ECO1_CHECK_PASSES,$(1),$(3)),echo "eco: route $(1) not checked (ECO_ROUTE_CHECK=0)")
+  $(if $(filter 1,$(6)),$(call ECO1_CHECK_PASSES,$(1),$(3)),echo "eco: route $(1) not checked")
 
 # The check passes alone: label and routed database.
 ECO1_CHECK_PASSES = : > $(ECO1_DIR)/reports/no_cells.txt; \
-  for pass in 2 3 4 5 6 7; do \
+  last=$$(( $(ECO_CHECK_ROUTES) + 2 )); pass=2; \
+  while test $$pass -le $$last; do \
+    if test $$pass -eq $$last -a "$(ECO_CHECK_LAST)" = 0; then \
+      echo "eco: the route of pass $$(( pass - 1 )) is not checked (ECO_CHECK_LAST=0); sign-off's routing check judges it"; break; \
+    fi; \
     cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing \
       -D stage=$(basename $(2)) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
     grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_$(1)_check.log; \
     $(call ECO1_RUN,$(1)_check,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_OUT=$(2) ECO_CHECK_DIR=$(ECO1_DIR)/signoff_$(1)_check) \
       $(VIREO_ROOT)/eco/eco_route_markers.tcl || exit 1; \
     test -s $(ECO1_DIR)/reports/$(1)_check_nets.txt || break; \
-    test $$pass -lt 7 || { echo "eco: markers remain after the last pass, see signoff_$(1)_check"; exit 1; }; \
+    test $$pass -lt $$last || { echo "eco: markers remain after the last pass, see signoff_$(1)_check"; exit 1; }; \
     cp $(ECO1_DIR)/signoff_$(1)_check/routing/violations.txt $(ECO1_DIR)/reports/$(1)_check_pass$${pass}.txt; \
     mv $(ECO1_DIR)/reports/$(1)_check_nets.txt $(ECO1_DIR)/reports/$(1)_pass$${pass}_nets.txt; \
     cp $(ECO1_DIR)/$(2) $(ECO1_DIR)/$(1)_before_pass$${pass}.odb; \
-    $(call ECO1_ROUTE,$(1)_pass$${pass},$(1)_before_pass$${pass}.odb,$(2),reports/$(1)_pass$${pass}_nets.txt,reports/no_cells.txt) \
+    $(call ECO1_ROUTE,$(1)_pass$${pass},$(1)_before_pass$${pass}.odb,$(2),reports/$(1)_pass$${pass}_nets.txt,reports/no_cells.txt,$(ECO_PASS_HOLD)) \
       || exit 1; \
     cat $(ECO1_DIR)/reports/$(1)_pass$${pass}_routable.txt >> $(ECO1_DIR)/reports/$(1)_routable.txt; \
+    pass=$$(( pass + 1 )); \
   done
 
 eco: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/reports/timing_release_func.rpt eco-scan-flush
@@ -148,12 +167,15 @@ $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUE
 	  > reports/eco_touched_nets.txt
 	cd $(ECO1_DIR) && { awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv; cat reports/eco_place_repair_new_cells.txt; } \
 	  > reports/eco_new_cells.txt
-	$(call ECO1_CHECKED_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt)
+	$(call ECO1_CHECKED_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt,$(ECO_ROUTE5_CHECK))
 
-# The check passes alone on the first route's database, for a route whose
-# check did not end.
+# The check passes alone on a route's database, for a route whose check did
+# not end: the first route by default, or ECO_CHECK_LABEL=6_route
+# ECO_CHECK_DB=6_repair.odb for the repair's.
+ECO_CHECK_LABEL ?= 5_route
+ECO_CHECK_DB    ?= 5_route.odb
 eco-route-check:
-	$(call ECO1_CHECK_PASSES,5_route,5_route.odb)
+	$(call ECO1_CHECK_PASSES,$(ECO_CHECK_LABEL),$(ECO_CHECK_DB))
 
 # GRID STRAPS
 # eco/pdn_strengthen.tcl adds straps and vias to the routed database. It
@@ -182,7 +204,7 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 	$(call ECO1_RUN,6_repair,ECO_INPUT=$(ECO1_ROUTED).odb ECO_SPEF_DIR=$(ECO1_DIR)/signoff_$(ECO1_ROUTED)/parasitics \
 	  ECO_SETUP_MOVES=$(ECO_ROUTED_MOVES)) $(VIREO_ROOT)/eco/eco_repair.tcl
 	if test -s $(ECO1_DIR)/reports/eco_repair_nets.txt; then \
-	  $(call ECO1_CHECKED_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt); \
+	  $(call ECO1_CHECKED_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt,$(ECO_ROUTE6_CHECK)); \
 	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi
 
 # VT RECOVERY

@@ -313,6 +313,19 @@ proc route_nets {names cells drc_report freed_file} {
   }
   set_global_routing_layer_adjustment $::signal_layers $::global_route_adjustment
   global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt -verbose
+  # With ECO_HOLD=wires the held nets are plain wires again while the
+  # router runs, still without guides, so it keeps them as they are and
+  # judges them as any other net's wires; global routing saw them as
+  # special wiring. By default (ECO_HOLD=special) they stay special.
+  set hold_mode [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : "special"}]
+  if {$hold_mode ni {special wires}} {
+    utl::error FLW 184 "ECO_HOLD is $hold_mode, not special or wires"
+  }
+  if {$hold_mode eq "wires"} {
+    foreach entry $held {
+      plain_net $entry
+    }
+  }
   if {[catch {detailed_route -output_drc $drc_report -or_seed 1 \
       -droute_end_iter $::detail_route_iterations -verbose 1} message]} {
     if {![string match *DRT-1231* $message]} {
@@ -444,11 +457,20 @@ proc hold_net {net shapes} {
   list $net $wire $swire $guides
 }
 
-proc release_net {entry} {
+# A held net's wire back in place of its special copy, still without its
+# guides.
+proc plain_net {entry} {
   lassign $entry net wire swire guides
   odb::dbSWire_destroy $swire
   $net clearSpecial
   $wire attach $net
+}
+
+proc release_net {entry} {
+  lassign $entry net wire swire guides
+  if {[$net isSpecial]} {
+    plain_net $entry
+  }
   # A new guide goes to the head of the net's list, so the list is rebuilt
   # from its end to keep the order that the router read before.
   foreach guide [lreverse $guides] {

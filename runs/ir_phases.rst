@@ -401,3 +401,10 @@ worst figure scaled by the largest ratio 1.63%, both within 2%. So the six
 failing phases of release 1.0 stand in signoff/pending as 'tool:' rows
 with these figures. Not run: this analysis on an ECO 1 database, and at y
 phases other than the one that the integration notes give.
+
+Run ir-x20-r2 tried the worst 'tool:' row again with sign-off 1.6d, as
+``make -f scripts/bump_phases.mk bump-phase-ir-x20`` on r10-1's final
+database (commit 7cd50c8). Sign-off's power check still takes each macro at
+its Liberty power and lets ``power.macro_mw`` only add to it, and it gives
+the same figures as run ir-x20: 102.61 mW, VDD 22.70 mV (3.24%) at the
+macro clock leaf of rank 1 column 0, VSS 15.44 mV (2.21%). The six rows stay.

@@ -72,6 +72,7 @@ eco1-function,5456e66 on build/eco1/src,sign-off --only lock design bench covera
 ir-r10-x00,5456e66 on r10-1's final database,sign-off --only power ir at the centred bump phase: VDD 1.61% VSS 1.57% at 102.61 mW (as fp-6),-,-,-,-,-,-,-
 ir-req-1,5456e66 on r10-1's final database,own IR analysis at the requirements' macro power over ten x phases: all pass; worst VDD 1.24% at +20 um (runs/ir_requirements.txt),-,-,-,-,-,-,-
 ir-req-lib-1,5456e66 on r10-1's final database,own IR analysis at Liberty macro power: 14 to 24% under sign-off; fails +10 +15 +20 +35 um (runs/ir_requirements.txt),-,-,-,-,-,-,-
+ir-x20-r2,7cd50c8 on r10-1's final database,sign-off 1.6d power and ir at +20 um again: VDD 3.24% VSS 2.21% at 102.61 mW as ir-x20 (runs/ir_phases.rst),-,-,-,-,-,-,-
 eco1-3-route-check,5456e66 on eco1-3's 5_route.odb,sign-off --only routing: no open or short; 233 markers (207 Corner_Spacing); a second route pass over 2431 nets stopped at 102 router violations after 10 iterations (runs/eco1.rst),-,-,-,-,233,-,-
 eco1-4,198a1e0 on eco1-3's 3_place.odb (make eco ECO_CORES=10 ECO_ROUTE_CHECK=0),repair before the route -397.8 to -8.2 ps on estimates; route 0 router violations (2215 s); routed func setup -198.3 ps hold -33.4 ps; 6_repair reached -86.3 ps and stopped in hold repair (RSZ-3009) (runs/eco1.rst),-198.3,-4.28,-33.4,-,221,-,-
 eco1-5,7b5053b on eco1-4's 5_pdn.odb,repair after the route with buffering: setup +0.06 ps and hold +2.4 ps on the routed extraction with the changed nets estimated; its route (3506 s) left 4 M2 shorts; the Vt stage's sign-off extraction failed on 6 nets without parasitics (runs/eco1.rst),0.06,-,2.4,-,4 router violations,-,-
