@@ -39,7 +39,7 @@ ECO1_TIME = /usr/bin/time -a -o $(ECO1_DIR)/reports/stage_times.txt -f "$(1) %e 
 ECO1_RUN  = cd $(ECO1_DIR) && mkdir -p logs reports && FLOW_BUILD=$(ECO1_DIR) $(2) \
   $(call ECO1_TIME,$(1)) openroad -exit -no_init -no_splash -threads $(ECO_CORES) -log logs/$(1).log
 ECO1_PARASITICS = mkdir -p $(ECO1_DIR)/reports && cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)) \
-  signoff run $(ECO1_CONFIG) --only parasitics -D stage=$(1) --out $(ECO1_BUILD)/signoff_$(1)
+  signoff run $(ECO1_CONFIG) --only parasitics -D eco=$(ECO1_BUILD) -D stage=$(1) --out $(ECO1_BUILD)/signoff_$(1)
 ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABEL=$(1) \
   ECO_TIMING_DB=$(3) ECO_SPEF_DIR=$(4)) $(VIREO_ROOT)/eco/eco_timing.tcl
 
@@ -53,7 +53,7 @@ ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABE
 # (ECO_HOLD in eco/eco_query.tcl): special wiring by default, or their own
 # wires without guides.
 ECO_HOLD      ?= special
-ECO_PASS_HOLD ?= wires
+ECO_PASS_HOLD ?= special
 ECO1_ROUTE_ROUNDS = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
   for round in 1 2 3 4 5 6 7 8 9 10; do \
     $(call ECO1_RUN,$(1)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(3) \
@@ -77,9 +77,10 @@ ECO1_ROUTE = : > $(ECO1_DIR)/reports/no_cells.txt; \
 # database, and up to ECO_CHECK_ROUTES passes that route the nets of its
 # markers and their neighbours again, with no new cells, each followed by
 # the check again. The route fails if markers remain after the last pass.
-# The passes hold the other nets as ECO_PASS_HOLD says: their own wires by
-# default, since the router judged no corner against their special copies
-# (runs eco1-3 and eco1-4). ECO_CHECK_LAST=0 leaves the check after the last
+# The passes hold the other nets as ECO_PASS_HOLD says: special wiring by
+# default. With their own wires (wires), a pass of 3,118 nets on run
+# eco1-6's 6_repair.odb held 46 GB resident before the router's first
+# iteration and was stopped. ECO_CHECK_LAST=0 leaves the check after the last
 # pass to the sign-off run of the final database. The sixth argument turns
 # the check on (1) or off (0) for one route: run eco1-4 left the first route
 # unchecked (ECO_ROUTE5_CHECK), and run eco1-6 checked the repair's route
@@ -98,7 +99,7 @@ ECO1_CHECK_PASSES = : > $(ECO1_DIR)/reports/no_cells.txt; \
     if test $$pass -eq $$last -a "$(ECO_CHECK_LAST)" = 0; then \
       echo "eco: the route of pass $$(( pass - 1 )) is not checked (ECO_CHECK_LAST=0); sign-off's routing check judges it"; break; \
     fi; \
-    cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing \
+    cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing -D eco=$(ECO1_BUILD) \
       -D stage=$(basename $(2)) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
     grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_$(1)_check.log; \
     $(call ECO1_RUN,$(1)_check,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_OUT=$(2) ECO_CHECK_DIR=$(ECO1_DIR)/signoff_$(1)_check) \

@@ -176,15 +176,26 @@ proc distance {a b} {
 # Each cell, widest first, takes the run of abutting fill cells nearest its
 # start point that is wide enough, within 20 rows. Only those fill cells go,
 # and the cell is put at the run's left end in the row's orientation.
+# freed gives, by cell name, the footprint that a cell left (x, y, width and
+# orientation): a cell that a repair resized or moved. Those footprints count
+# as free space in the runs, so a wider size can grow into its own place and
+# the fill beside it. Without them, the repairs of runs eco1-4 and eco1-6
+# moved their cells a median 4.2 and 3.1 um and up to 29.6 and 33.2 um; on
+# eco1-4's 3_place.odb the repair before the route then moved them a median
+# 0.22 um and 209 um in all, against 883 um.
 # Returns the fill cells removed, as name and master.
-proc make_room {insts points} {
+proc make_room {insts points {freed {}}} {
   set block [ord::get_db_block]
   set fills {}
   foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      dict lappend fills $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+      dict lappend fills $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst [$inst getOrient]]
     }
+  }
+  dict for {name footprint} $freed {
+    lassign $footprint x y width orient
+    dict lappend fills $y [list $x [expr {$x + $width}] "" $orient]
   }
   dict for {y row} $fills {
     dict set fills $y [lsort -integer -index 0 $row]
@@ -217,14 +228,27 @@ proc make_room {insts points} {
     }
     lassign $best cost y first last
     set row [dict get $fills $y]
-    set orient [[lindex $row $first 2] getOrient]
+    set orient [lindex $row $first 3]
     set x [lindex $row $first 0]
+    set used_end $x
     foreach entry [lrange $row $first $last] {
       set fill [lindex $entry 2]
-      lappend removed [list [$fill getName] [[$fill getMaster] getName]]
-      odb::dbInst_destroy $fill
+      set used_end [lindex $entry 1]
+      if {$fill ne ""} {
+        lappend removed [list [$fill getName] [[$fill getMaster] getName]]
+        odb::dbInst_destroy $fill
+      }
     }
-    dict set fills $y [lreplace $row $first $last]
+    # What the cell leaves of the last run entry stays free for the next.
+    set rest {}
+    if {$used_end > $x + $width} {
+      set rest [list [list [expr {$x + $width}] $used_end "" $orient]]
+      set last_fill [lindex $row $last 2]
+      if {$last_fill ne ""} {
+        set rest {}
+      }
+    }
+    dict set fills $y [lsort -integer -index 0 [concat [lreplace $row $first $last] $rest]]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

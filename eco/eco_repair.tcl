@@ -99,9 +99,11 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
   }
   set before_cells {}
   set before_pins {}
+  set before_footprints {}
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     dict set before_pins [$inst getName] [pin_nets $inst]
+    dict set before_footprints [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getWidth] [$inst getOrient]]
   }
 
   repair_design -slew_margin $eco_slew_margin
@@ -198,11 +200,15 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
   puts "ECO repair: $rewired pins of earlier cells on other nets than before"
   if {[llength $moved]} {
     set points {}
+    set freed {}
     foreach inst $moved {
       dict set points [$inst getName] [$inst getLocation]
+      if {[dict exists $before_footprints [$inst getName]]} {
+        dict set freed [$inst getName] [dict get $before_footprints [$inst getName]]
+      }
       $inst setPlacementStatus NONE
     }
-    set removed_fill [make_room $moved $points]
+    set removed_fill [make_room $moved $points $freed]
     legalize $moved
     set report [open reports/${prefix}_fill.csv w]
     puts $report "cell,change,master"
