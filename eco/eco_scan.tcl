@@ -81,6 +81,92 @@ foreach flop $new_flops {
     [$successor getName] [ord::dbu_to_microns [expr {round($cost)}]]]
 }
 
+# SYNCHRONIZER ORDER
+# In shift mode a first stage's QN drives the SI of the flop after it as
+# well as its own second stage, and sign-off's crossings check wants a first
+# stage to feed one flop and nothing else. Release 1.0's stitch put
+# u_apb_regs/u_status_acknowledge_sync's first stage ahead of another
+# synchronizer's first stage, so that check fails on release 1.0 in shift
+# mode. A first stage that is not followed by its own second stage gets
+# that second stage moved behind it. Only direct links, with no buffer or
+# latch between the flops, are moved; any other stops the stage.
+proc scan_successor {flop} {
+  set net [[$flop findITerm QN] getNet]
+  set next {}
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      lappend next [$term getInst]
+    }
+  }
+  if {[llength $next] > 1} {
+    utl::error FLW 134 "[$flop getName] feeds the SI of [llength $next] flops"
+  }
+  return [lindex $next 0]
+}
+proc second_stage {first syncs} {
+  set name [string map {\\ ""} [$first getName]]
+  foreach sync $syncs {
+    if {[string first "$sync/" $name] != 0} continue
+    set others {}
+    foreach term [[[$first findITerm QN] getNet] getITerms] {
+      if {[$term isOutputSignal]} continue
+      set load [$term getInst]
+      foreach out [$load getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach sink [[$out getNet] getITerms] {
+          set flop [$sink getInst]
+          if {[[$sink getMTerm] getName] eq "D" && [string match SDFH* [[$flop getMaster] getName]]
+              && [string first "$sync/" [string map {\\ ""} [$flop getName]]] == 0} {
+            lappend others $flop
+          }
+        }
+      }
+    }
+    set others [lsort -unique $others]
+    if {[llength $others] != 1} {
+      utl::error FLW 135 "[$first getName] reaches [llength $others] second stages"
+    }
+    return [lindex $others 0]
+  }
+  utl::error FLW 136 "[$first getName] is in no synchronizer"
+}
+set moved_stages 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach first [chain_flops $chain] {
+    if {![first_stage $first $syncs]} continue
+    set second [second_stage $first $syncs]
+    set after [scan_successor $first]
+    if {$after eq $second} continue
+    set in_term [$second findITerm SI]
+    set in_net [$in_term getNet]
+    set out_net [[$second findITerm QN] getNet]
+    set following [scan_successor $second]
+    set driver [$in_net getFirstOutput]
+    set direct [expr {$driver eq "NULL" ? [llength [$in_net getBTerms]] > 0
+      : [string match SDFH* [[[$driver getInst] getMaster] getName]]}]
+    if {$following eq "" || $after eq "" || !$direct} {
+      utl::error FLW 137 "[$second getName] is not linked directly to the flops beside it"
+    }
+    # The second stage leaves its place, and goes between the first stage
+    # and the flop after it.
+    set first_net [[$first findITerm QN] getNet]
+    set following_term [$following findITerm SI]
+    $following_term disconnect
+    $following_term connect $in_net
+    set after_term [$after findITerm SI]
+    $after_term disconnect
+    $after_term connect $out_net
+    $in_term disconnect
+    $in_term connect $first_net
+    foreach net [list $in_net $out_net $first_net] {
+      dict set touched [$net getName] 1
+    }
+    incr moved_stages
+    puts "ECO scan: [$second getName] moved behind [$first getName], ahead of [$after getName]"
+  }
+}
+puts "ECO scan: $moved_stages second stages moved behind their first stages"
+
 # CHAIN LIST
 # Every chain is walked again for the list that the scan flush reads, and
 # each must hold flops of one clock and end on no synchronizer's first stage.
@@ -94,6 +180,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   if {[first_stage [lindex $members end] $syncs]} {
     utl::error FLW 133 "chain $chain ends on [[lindex $members end] getName], a synchronizer's first stage"
+  }
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set flop [lindex $members $index]
+    if {[first_stage $flop $syncs] && [lindex $members [expr {$index + 1}]] ne [second_stage $flop $syncs]} {
+      utl::error FLW 138 "chain $chain has [[lindex $members [expr {$index + 1}]] getName] after the first stage [$flop getName]"
+    }
   }
   puts $report "$chain,$clocks,[llength $members],[[lindex $members 0] getName],[[lindex $members end] getName]"
   puts "ECO scan: chain $chain on $clocks, [llength $members] flops, ends on [[lindex $members end] getName]"

@@ -554,6 +554,80 @@ So 6_repair.odb has six nets that are open or without wire, and eco1-5
 ends there: no Vt recovery, fill or GDS. Which nets the repair changed
 without listing them for its route was not traced.
 
+Run eco1-6
+----------
+
+Run eco1-6 repeats eco1-5's repair and route on eco1-4's 5_pdn.odb and its
+extraction (build/eco1/signoff_5_pdn, inputs unchanged), with commit
+7cd50c8: the repair lists the nets of every pin that changed net, and the
+route mends what its router leaves. Its commands are the last two of the
+6_repair recipe, ``ECO1_RUN 6_repair`` and ``ECO1_ROUTE 6_route`` with
+``ECO_CORES=12``, from a scratch makefile that includes the Makefile;
+the recipe's extraction and timing of 5_pdn were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - 6_repair (411 s)
+     - as eco1-5: setup -198.3 to +0.06 ps and hold -33.4 to +2.4 ps with
+       the changed nets estimated, 76 buffers, 140 cells resized, 5 pin
+       swaps (``RSZ-0043``) though the moves named none. 134 pins of
+       earlier cells changed net, so 375 nets are to be routed where eco1-5
+       listed 369; the six that eco1-5 left open are among them
+   * - 6_route (3,291 s, 24.4 GB, 12 threads)
+     - 375 nets to route and 342 crossing the new cells (717); the router
+       left 4 M2 shorts at the places of eco1-5, each between a patch net
+       and a held neighbour
+   * - 6_route_mend1 (375 s, 12.4 GB)
+     - the 8 nets of the shorts and 41 neighbours within 0.3 um of them:
+       0 router violations
+   * - sign-off parasitics on 6_repair.odb (498 s)
+     - pass: every loaded net has parasitics (build/eco1/signoff_6_repair_pre)
+   * - timing on that extraction (``repaired``)
+     - func: setup -197.4 ps at SS (TNS -1.44 ns), +224.8 ps at FF; hold
+       +12.4 ps at SS and +3.0 ps at FF. shift: setup +449.6 ps at SS, hold
+       +12.4 and +3.0 ps. No slew or capacitance miss
+   * - sign-off routing on 6_repair.odb (1,264 s)
+     - no open or short; 365 markers: Corner_Spacing 50 on M2, 222 on M3,
+       7 on M4, 4 on M5; Lef58EolKeepOut 6, 51 and 3 on M3 to M5;
+       Lef58SpacingEndOfLine 2, 14 and 1; Metal_Spacing 5 on M4
+   * - pass 2 over the markers (3,118 nets, held as their own wires)
+     - stopped: 46 GB resident before the router's first iteration
+
+So the repair's +0.06 ps on estimates is -197.4 ps once its 375 nets are
+routed, and the TNS fell from -4.28 to -1.44 ns only. The worst path,
+``u_jitter_estimator/ff_entry_omega[0][16]`` to ``ff_phase[0][20]``, has 18
+cells of which 3 are the repair's buffers, and they lie at x = 126, 158,
+95, 93, 101, 97, 86, 128, 99, 131, 159, 131, 99, 93, 134, 127, 100 and 91 um
+before the end flop at 135 um (y 120 to 131 um). The patch's own placement
+put them at 100 and 130 um in turn, by the mean of their nets; the two
+repairs then moved eight of them 3 to 30 um each (``eco1_71791`` 29.6 um in
+the repair before the route), since a resized cell could take only a run of
+fill cells and not its own place, and the repair after the route put two of
+its three buffers 29 and 31 um from their start points. Commit ec3d8cd counts a moved
+cell's own footprint as free: on eco1-4's 3_place.odb the repair before the
+route then moves its 135 cells a median 0.22 um (4.2 um before) and 209 um
+in all (883 um before), with the same -8.2 ps on estimates (run eco1-7).
+
+Held wires
+~~~~~~~~~~
+
+The router judged no corner between the nets that it routed and the held
+nets' special copies, and sign-off finds them (221 markers after eco1-4's
+first route, 365 after eco1-6). On eco1-4's 5_pdn.odb, cut down to a 9 um
+window (88 to 97 um by 92 to 101 um, its 585 cells and the 170 nets wholly
+inside), ``drt::check_drc`` found the one marker of that window
+(``u_apb_regs/_0083_`` and ``u_apb_regs/_0762_``, Corner_Spacing on M3) with
+``_0762_`` held as special wiring too, and routes of 36 to 170 of the
+window's nets with the rest held either way left 0 router and 0 checker
+markers; so the window did not reproduce the faults. In that window a net
+kept as its own wire but without guides stayed unchanged while the router
+worked around it, so eco/eco_query.tcl can hold the nets so (ECO_HOLD=wires)
+after global routing. On the whole block that took 46 GB before the first
+iteration (pass 2 above), so the passes hold special wiring again.
+
 Goals
 ~~~~~
 
