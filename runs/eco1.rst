@@ -611,6 +611,47 @@ cell's own footprint as free: on eco1-4's 3_place.odb the repair before the
 route then moves its 135 cells a median 0.22 um (4.2 um before) and 209 um
 in all (883 um before), with the same -8.2 ps on estimates (run eco1-7).
 
+Sign-off groups on eco1-6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco1-6-logic is ``signoff run signoff/vireo_tr_eco1.toml --only
+frozen,goals,placement,structure,crossings,macros,grid -D stage=6_repair``
+at commit ec3d8cd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, structure, macros, grid
+     - pass
+   * - frozen
+     - ports, pins, pin order, outline, placement, clock tree and the except
+       list pass; layer M1 fails with 5,489 changes, each a new VIA12 of a
+       routed net (``amp1[18] (VIA12 new at 157.437 104.031)``). cells_added
+       2,969, cells_removed 1,183, cells_resized 0, cells_moved 0,
+       nets_rerouted 5,989
+   * - goals
+     - cells_added, cells_removed and nets_rerouted within their bounds;
+       the bench figures were not measured in this run
+   * - crossings
+     - fails in shift mode: the first stage of
+       ``u_apb_regs/u_status_acknowledge_sync`` drives the SI of
+       ``u_config_acknowledge_sync``'s first stage as well as its own
+       second stage
+
+Frozen M1 cannot hold for an ECO that routes new pins, since each routed
+pin has a VIA12, and every other metal layer changes too (the patch's nets
+on M2 to M7, the grid strengthening on M8 and M9); commit 56c65c5 freezes
+no layer. The crossings fault is release 1.0's: run r10-crossings
+(``--only crossings`` on r10-1's database with sign-off 1.6d) fails the
+same item, from the release's scan stitch, which orders each chain by
+place. Release 1.0 is locked, so signoff/pending lists it; from commit
+56c65c5 the ECO's scan stage moves each second stage right behind its
+first stage (seven on eco1-4's placement), and its chain list stops on a
+first stage that another flop follows (FLW-138, seen on eco1-4's
+4_scan.odb, whose chains have the old order).
+
 Held wires
 ~~~~~~~~~~
 
@@ -627,6 +668,97 @@ kept as its own wire but without guides stayed unchanged while the router
 worked around it, so eco/eco_query.tcl can hold the nets so (ECO_HOLD=wires)
 after global routing. On the whole block that took 46 GB before the first
 iteration (pass 2 above), so the passes hold special wiring again.
+
+Run eco1-7
+----------
+
+Run eco1-7 builds from eco1-4's 3_place.odb again in a second folder,
+build/eco1b, with a cell's own footprint counted as room when a repair
+places it again (commit ec3d8cd) and each synchronizer's second stage moved
+behind its first stage (commit 56c65c5). Its repair before the route ran in
+a scratch folder with eco1-4's reports and was copied in; the rest is
+``make build/eco1b/5_route.odb ECO1_BUILD=build/eco1b ECO_CORES=12 -o
+build/eco1b/3_repair.odb`` and then the same for 6_repair.odb with
+``ECO_ROUTE6_CHECK=0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - 3_repair (267 s)
+     - on estimates: setup -397.8 to -8.2 ps and 52 slew misses to 0, as
+       eco1-4; its 135 cells moved a median 0.22 um and 209 um in all
+       (eco1-4: 4.16 um and 883 um), at most 27.7 um
+   * - 4_scan (34 s)
+     - the 9 new flops as eco1-4, and 7 second stages moved behind their
+       first stages
+   * - 5_route (1,859 s, 31.6 GB)
+     - 3,869 nets to route and 3,043 crossing the new cells, 0 router
+       violations
+   * - 5_pdn (161 s), extraction (543 s), timing
+     - func: setup -142.0 ps at SS (TNS -3.78 ns; eco1-4 -198.3 ps and
+       -4.28 ns), hold -28.9 ps at SS and -33.3 ps at FF; shift: setup
+       +449.8 ps, the same hold misses
+   * - 6_repair, twice
+     - stopped at its first setup move with signal 11, once in
+       ``grt::GlobalRouter::getPinGridPositions`` (a buffer move, through
+       ``rsz::Rebuffer::rebufferPin``) and once, with
+       ``ECO_ROUTED_MOVES=vt_swap,sizeup``, in
+       ``grt::GlobalRouter::addDirtyNet`` (a swap, through
+       ``odb::dbInst::swapMaster``); the same script on eco1-4's 5_pdn.odb
+       did not stop (eco1-5, eco1-6). The cause was not traced
+
+The worst path after the first route is again the phase sum, now from
+``ff_entry_omega[0][14]`` to ``ff_phase[0][22]``: 17 of the patch's cells
+with 814 ps between the flops, 48 ps a cell on average.
+
+Placement by the global placer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco1-place-exp tried, in scratch sessions on eco1-4's 2_patch.odb, to
+place the patch's 2,879 cells by OpenROAD's global placer with every
+released cell fixed (FIRM) and every fill and decap cell removed (147,171),
+from the same start points, at a target density of 0.75, then
+``detailed_placement``; timing on placement estimates before any repair of
+ours, and the half perimeter of the patch's 3,827 data nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - setup at SS
+     - TNS
+     - half perimeter
+     - nets over 20 um
+   * - nearest fill run (3_place.odb of eco1-4)
+     - -397.8 ps
+     - -16.6 ns
+     - 39,890 um
+     - 504
+   * - legalized at the start points, fill removed
+     - -391.9 ps
+     - -15.9 ns
+     - not measured
+     - not measured
+   * - global placer, wire length only
+     - -371.9 ps
+     - -15.1 ns
+     - 24,443 um
+     - 292
+   * - global placer, ``-timing_driven``
+     - -37.8 ps
+     - -0.48 ns
+     - not measured
+     - not measured
+
+The timing-driven run keeps the placer's own repairs (``keep resizer
+changes``), which may touch released cells and nets, so its figure is not
+the placement's alone. The wire-length placement shortens the patch's
+nets by 39% and halves the long ones; on estimates that gains only 26 ps,
+but the routed loss of eco1-4 and eco1-6 came from long nets, so it is
+the next placement to route. Not tried: routing it, putting fill and
+decap cells back around it, and the frozen check on it.
 
 Goals
 ~~~~~
@@ -657,14 +789,13 @@ flops.
 Not run
 -------
 
-- The whole sign-off run of eco1-5, so the goals and the frozen except
-  list were not yet judged by sign-off, and a route pass that mends the 4
-  M2 shorts that the repair's route left. The functional
-  checks of the patched sources (lock, design, bench, coverage, mutants,
-  size) passed (run eco1-function).
-
-- The whole sign-off run on an ECO database, and with it gatesim, rtl,
-  timing, power, ir, drc and lvs of the ECO.
+- The whole sign-off run on an ECO database, and with it gatesim, equiv,
+  rtl, timing, power, ir, antenna, drc and lvs of the ECO. Sign-off's
+  frozen, goals, placement, structure, crossings, macros and grid ran on
+  eco1-6's 6_repair.odb (run eco1-6-logic), and its functional checks of
+  the patched sources (lock, design, bench, coverage, mutants, size) on
+  the patched copy (run eco1-function).
+- Vt recovery, fill, GDS and the scan flush of any ECO database.
 - ``make signoff`` from a clean clone, which builds release 1.0 and then
   ECO 1.
 - The views and the hand-off from the ECO's database.

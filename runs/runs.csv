@@ -76,3 +76,9 @@ ir-x20-r2,7cd50c8 on r10-1's final database,sign-off 1.6d power and ir at +20 um
 eco1-3-route-check,5456e66 on eco1-3's 5_route.odb,sign-off --only routing: no open or short; 233 markers (207 Corner_Spacing); a second route pass over 2431 nets stopped at 102 router violations after 10 iterations (runs/eco1.rst),-,-,-,-,233,-,-
 eco1-4,198a1e0 on eco1-3's 3_place.odb (make eco ECO_CORES=10 ECO_ROUTE_CHECK=0),repair before the route -397.8 to -8.2 ps on estimates; route 0 router violations (2215 s); routed func setup -198.3 ps hold -33.4 ps; 6_repair reached -86.3 ps and stopped in hold repair (RSZ-3009) (runs/eco1.rst),-198.3,-4.28,-33.4,-,221,-,-
 eco1-5,7b5053b on eco1-4's 5_pdn.odb,repair after the route with buffering: setup +0.06 ps and hold +2.4 ps on the routed extraction with the changed nets estimated; its route (3506 s) left 4 M2 shorts; the Vt stage's sign-off extraction failed on 6 nets without parasitics (runs/eco1.rst),0.06,-,2.4,-,4 router violations,-,-
+eco1-6,7cd50c8 on eco1-4's 5_pdn.odb,repair after the route and its route again: 375 nets listed (the 6 open nets of eco1-5 among them); the route's 4 M2 shorts mended by a second route of 49 nets; sign-off parasitics pass; routed func setup -197.4 ps hold +3.0 ps FF; sign-off routing 365 markers no open or short; a marker pass holding wires reached 46 GB and was stopped (runs/eco1.rst),-197.4,-1.44,3.0,-,365,-,-
+eco1-6-logic,ec3d8cd on eco1-6's 6_repair.odb,sign-off frozen goals placement structure crossings macros grid: frozen fails only on M1 (5489 new VIA12) and crossings on a synchronizer first stage in shift mode; goals 2969 added 1183 removed 5989 nets rerouted (runs/eco1.rst),-,-,-,-,-,-,-
+r10-crossings,56c65c5 on r10-1's final database,sign-off 1.6d crossings: fails in shift mode on u_status_acknowledge_sync's first stage (signoff/pending),-,-,-,-,-,-,-
+r10-layout,56c65c5 on r10-1's final database,sign-off 1.6d structure placement macros grid antenna: pass (antenna N/A: the kit has no antenna rules),-,-,-,-,-,-,-
+eco1-7,56c65c5 in build/eco1b from eco1-4's 3_place.odb,repair before the route with own footprints (cells moved median 0.22 um); 7 synchronizer second stages reordered; route 0 router violations (1859 s); routed func setup -142.0 ps hold -33.3 ps FF; 6_repair stopped twice on signal 11 in grt::GlobalRouter (runs/eco1.rst),-142.0,-3.78,-33.3,-,-,-,-
+eco1-place-exp,56c65c5 scratch sessions on eco1-4's 2_patch.odb,patch cells by the global placer with released cells fixed: estimates -371.9 ps (nearest fill -397.8 ps); half perimeter of patch nets 24443 um against 39890 um (runs/eco1.rst),-371.9,-15.15,-,-,-,-,-

@@ -33,23 +33,33 @@ The new bench phases fail on the release 1.0 RTL and pass on the patched
 copy (doc/verification.rst), and sign-off's lock, design, bench, coverage,
 mutants and size checks pass on the patched sources (run eco1-function).
 `make eco` builds release 1.1 on the released database (runs/eco1.rst).
-Its runs eco1-4 and eco1-5, on release 1.0 rebuilt in this checkout (run r10-1),
-patched 2,879 cells in and 1,183 out with every released cell locked in
-place, repaired them on placement estimates (setup -397.8 to -8.2 ps),
-and routed with 0 router violations. Routed, it misses timing: setup
--198.3 ps at SS and hold -33.4 ps at FF on sign-off's extraction, since the
-patch's cells went wherever a fill cell was free in the dense estimator
-region, and their long nets carry 1.3 to 1.6 times the estimated wire
-capacitance. With sizing and Vt alone, the repair after the route reached -86.3 ps and
-then stopped in its hold repair (RSZ-3009); with buffering and a hold
-repair that frees the released loads (run eco1-5) it reads setup +0.06 ps
-and hold +2.4 ps on the routed extraction with the changed nets estimated,
-but the route of its 711 nets left 4 M2 shorts and 6 nets that
-sign-off's extraction finds open or without wire. Sign-off's routing check on eco1-4's first route
-finds no open or short and 221 spacing markers, 187 of them corner spacing
-between routed and held nets, which the router does not judge. The flow
-stopped there, so release 1.1 has no final database, no GDS and no
-sign-off run.
+Runs eco1-4 and eco1-6, on release 1.0 rebuilt in this checkout (run
+r10-1), patched 2,879 cells in and 1,183 out with every released cell
+locked in place, repaired them on placement estimates, routed them, and
+repaired them again after the route. Run eco1-6 (commit 7cd50c8) routes
+every net whose pins the repair changed and mends the shorts that its
+router left, so its database has no open net and no short, and its
+routed hold is met (+3.0 ps at FF). Its setup at SS misses by 197.4 ps
+(TNS -1.44 ns): the patch's cells on the worst path lie at x = 90 to 100
+and 126 to 159 um in turn, since only scattered fill was free for them
+and the repairs moved resized cells up to 33 um; the repair's +0.06 ps
+on estimates did not survive the route. Sign-off's routing check finds
+365 markers on it (272 of them corner spacing on M2 and M3, between a
+routed net and a held one) and no open or short. A sign-off run of
+frozen, goals, placement, structure, crossings, macros and grid on it
+(run eco1-6-logic) passes all but frozen M1, which no routed ECO can
+keep and which the configuration no longer freezes, and crossings in
+shift mode, which release 1.0 fails too (below); its goals read 2,969
+cells added, 1,183 removed and 5,989 nets rerouted, within their bounds.
+Run eco1-7 (commits ec3d8cd and 56c65c5) placed the repairs' cells again
+with each resized cell free to stay in its own place, and put each
+synchronizer's second stage behind its first stage: its first route reads
+-142.0 ps at SS (eco1-4: -198.3 ps), and its repair after the route stopped
+twice on an OpenROAD crash (signal 11 in the global router's callbacks).
+In scratch sessions the global placer, with every released cell fixed,
+shortened the patch's nets by 39% against the nearest-fill placement (run
+eco1-place-exp); that placement was not routed.
+Release 1.1 has no final database, no GDS and no whole sign-off run.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -64,7 +74,13 @@ signoff/pending. Two checks were made stricter later, and run on release
 1.0 rebuilt in this checkout (run r10-1): sign-off's shift timing now clocks
 the registers behind the clock gates and meets hold at FF by 3.7 ps, and
 the clock report judges the latest dsp_clk register, which arrives at
-352.0 ps at SS against 350 ps (signoff/pending).
+352.0 ps at SS against 350 ps (signoff/pending). With the sign-off now on
+this machine (1.6d), release 1.0's crossings check fails in shift mode on
+r10-1's database (run r10-crossings): the scan stitch put the first stage
+of `u_status_acknowledge_sync` ahead of another synchronizer's first
+stage, so in shift mode it drives two flops; signoff/pending lists it, and
+release 1.1's scan stage mends it. Its structure, placement, macros and
+grid checks pass with 1.6d (run r10-layout).
 
 ## Targets and results
 
@@ -74,8 +90,8 @@ rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints. Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt), its functional
-checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0) and eco1-5
-(commit 7b5053b) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
+checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0), eco1-6
+(commit 7cd50c8) and eco1-6-logic (commit ec3d8cd) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
 has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
@@ -92,9 +108,9 @@ has no figure, the check was not run on it.
 | RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.85% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
 | gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run (no final netlist) |
-| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 122,580 cells at synthesis (eco1-function); 2,879 cells added and 1,183 removed by the patch, 5 buffers by the repair before the route (eco1-4) |
-| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -198.3 ps routed (eco1-4, our timing session on sign-off's extraction); +0.06 ps after the repair with buffering, before its route (eco1-5); not signed off |
-| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | not met: -28.9 ps SS, -33.4 ps FF routed (eco1-4); +2.4 ps after the repair, before its route (eco1-5); not signed off |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 122,580 cells at synthesis (eco1-function); 2,969 cells added and 1,183 removed in all, within the goals of 3,030 and 1,183 (eco1-6-logic) |
+| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -197.4 ps (TNS -1.44 ns) after the repair and its route (eco1-6, our timing session on sign-off's extraction); -198.3 ps before the repair (eco1-4); -142.0 ps before the repair with the repairs' cells kept in place (eco1-7); not signed off |
+| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | +12.4 ps SS, +3.0 ps FF in func and in shift after the repair and its route (eco1-6, our timing session); not signed off |
 | slew at SS | 320 ps | no pin over, worst 277.3 ps | no pin over after the route (eco1-4) |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
 | clock-pin slew at TT | 60 ps | 53.2 ps | not run |
@@ -106,9 +122,9 @@ has no figure, the check was not run on it.
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 221 markers and no open or short after the first route (eco1-4); the repair's route leaves 4 M2 shorts and 6 nets that the extraction finds open (eco1-5) |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 365 markers and no open or short after the repair's route (eco1-6); its router's last 4 shorts are mended by a second route of 49 nets |
 | DRC and LVS | clean | DRC and LVS pass | not run |
-| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | not run; except list and goals from the patch (eco1-3 and eco1-4 share it) |
+| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree pass; cells_added 2,969, cells_removed 1,183, nets_rerouted 5,989 within the goals (eco1-6-logic); no metal layer is frozen |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
 | scan | 8 chains, flush through every chain | 8 of 8 | 9 new flops stitched: five into chain 3, one into chain 2, three into chain 7 (eco1-4); flush not run |
@@ -281,35 +297,36 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- Release 1.1's layout (runs/eco1.rst, runs eco1-3 and eco1-4). The
-  patch copies 2,879 cells of changed register cones into the released
+- Release 1.1's setup (runs/eco1.rst, runs eco1-4 and eco1-6). The patch
+  copies 2,879 cells of changed register cones into the released
   database, and with every released cell locked they land wherever a fill
-  cell is free in the estimator's region, up to 60 um from their
-  neighbours. Repaired on placement estimates before the route they read
-  -8.2 ps; routed, -198.3 ps at SS (func), since their long M5 and M6
-  nets carry 1.3 to 1.6 times the estimated wire capacitance, and hold
-  -33.4 ps at FF. The repair after the route, with Vt swaps and sizing
-  only, reached -86.3 ps, and its hold repair stopped on a new flop that
-  drives released cells (RSZ-3009). With buffering, and the released loads
-  free for the hold repair, it reads +0.06 ps and +2.4 ps before its own
-  route (run eco1-5), on estimates for the 369 changed nets, which read
-  low here; the route of those nets left 4 M2 shorts and 6 nets open or
-  without wire, which no pass has mended yet. Not tried: room for the patch's cells next to their
-  neighbours, which needs released cells to move (the [frozen] table keeps
-  placement), and estimates that match the extraction.
-- Release 1.1's route: the router ends with 0 violations, but it does not
-  judge corners against the held nets, which are special wiring while it
-  runs. Sign-off's routing check finds 233 markers after eco1-3 and 221
-  after eco1-4 (most of them corner spacing on M2 and M3), and no open or
-  short. A second pass over the 2,431 nets of eco1-3's markers and their
-  neighbours did not converge (102 router violations after 10 iterations,
-  62 min). The router's own checker over the whole box was killed for
-  memory at 48 GB, so the ECO flow now takes the markers from sign-off's
-  routing check (eco/eco_route_markers.tcl). signoff/pending holds the
-  row.
-- Not run on release 1.1: Vt recovery, fill and GDS (eco1-5 stopped
-  before them), the whole sign-off run,
-  its own checks (clock report, cell mix, scan flush, IR map, setup
+  cell is free in the estimator's region. Routed after both repairs, the
+  worst path (`ff_entry_omega[0][16]` to `ff_phase[0][20]`, 18 cells)
+  swings between x = 86 to 101 and 126 to 159 um, and setup misses by
+  197.4 ps at SS (eco1-6). The repairs moved resized cells up to 33 um,
+  since only fill counted as room; with a cell's own place counted too
+  (commit ec3d8cd) the first route reads -142.0 ps (eco1-7), whose repair
+  after the route then stopped twice on an OpenROAD crash (signal 11 in
+  `grt::GlobalRouter`, from `repair_timing`). The global placer with every
+  released cell fixed shortens the patch's nets by 39% on eco1-4's patch
+  (run eco1-place-exp, not routed). Not tried: routing that placement,
+  and room next to their neighbours, which needs released cells to move
+  (the [frozen] table keeps placement).
+- Release 1.1's route: the router ends clean, or with a few shorts that a
+  second route of their nets mends (eco1-6), but it does not judge
+  corners against the held nets, which are special wiring while it runs.
+  Sign-off's routing check finds 221 markers after eco1-4's first route
+  and 365 after eco1-6's repair route (most of them corner spacing on M2
+  and M3), and no open or short. In a 9 um window of the block the router
+  made no such fault, so the cause was not found. Holding the other nets
+  as their own wires took 46 GB before the router's first iteration and
+  was stopped. signoff/pending holds the row.
+- Release 1.0's crossings check in shift mode with sign-off 1.6d (run
+  r10-crossings), from the scan stitch's order; release 1.1's scan stage
+  puts each synchronizer's second stage right behind its first stage
+  (eco/eco_scan.tcl). signoff/pending holds the row.
+- Not run on release 1.1: Vt recovery, fill and GDS, the whole sign-off
+  run, its own checks (clock report, cell mix, scan flush, IR map, setup
   histogram), its views and hand-off, and `make signoff` from a clean
   clone.
 - IR at every x phase of the bump array: at the macros' Liberty power,
@@ -373,8 +390,8 @@ shared with ECO run eco1-3's route.
 | `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
 | `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where exactly `test=steer_resets`, `reset_dsp/short_reset` and the six new `feedforward` phases must fail |
 | `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
-| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE_CHECK=0` leaves each route's check to the sign-off run |
-| `make eco-route-check` | sign-off's routing check on build/eco1/5_route.odb and up to five passes that route its markers' nets again |
+| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (0 and 1) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (1) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO1_BUILD=build/NAME` builds in another folder |
+| `make eco-route-check` | sign-off's routing check on build/eco1/5_route.odb (or `ECO_CHECK_LABEL=6_route ECO_CHECK_DB=6_repair.odb`) and the passes that route its markers' nets again |
 | `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
 | `make -f scripts/bump_phases.mk bump-phases`, `bump-phases-ir` | the feed points and sign-off configurations of the ten bump phases, and their power and ir runs |
 | `make -f scripts/ir_requirements.mk ir-requirements` | our own IR analysis at the requirements' macro power at every bump phase, on the power of `bump-phase-ir-x00`; `IR_REQ_MACRO_MW=` takes the Liberty power instead |
