@@ -505,7 +505,39 @@ proc release_net {entry} {
   }
 }
 
-# A wire's shapes: {via name x y x y} or {layer name x0 y0 x1 y1}.
+# A wire's patches, as {layer name x0 y0 x1 y1}. The path iterator below
+# leaves out the rectangles that the router adds to a wire (RECT in the
+# DEF), and Tcl cannot call the decoder's getRect, so they are read from
+# the wire's raw opcodes: a path (0) on a layer, its point as X (4) and Y
+# (5), then RECT (14) with the first offset and three operands (11) with
+# the others. A rectangle in any other order stops the stage.
+proc wire_patches {wire} {
+  global layer_names
+  if {![info exists layer_names]} {
+    foreach layer [[[[ord::get_db_block] getDataBase] getTech] getLayers] {
+      set layer_names([$layer getId]) [$layer getName]
+    }
+  }
+  set patches {}
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    if {([$wire getOpcode $index] & 31) != 14} continue
+    set ops [lmap offset {-3 -2 -1 1 2 3} {expr {[$wire getOpcode [expr {$index + $offset}]] & 31}}]
+    if {$index < 3 || $index + 3 >= $count || $ops ne {0 4 5 11 11 11}} {
+      utl::error FLW 185 "[[$wire getNet] getName]: a patch at opcode $index after $ops is not read"
+    }
+    set layer $layer_names([$wire getData [expr {$index - 3}]])
+    set x [$wire getData [expr {$index - 2}]]
+    set y [$wire getData [expr {$index - 1}]]
+    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx0 dy0 dx1 dy1
+    lappend patches [list layer $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+      [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+  }
+  return $patches
+}
+
+# A wire's shapes: {via name x y x y} or {layer name x0 y0 x1 y1}, with
+# its patches.
 proc wire_shapes {wire} {
   set path [odb::new_dbWirePath]
   set piece [odb::new_dbWirePathShape]
@@ -524,7 +556,7 @@ proc wire_shapes {wire} {
       }
     }
   }
-  return $shapes
+  concat $shapes [wire_patches $wire]
 }
 
 # Boxes binned by 2 um, grown by a halo, for near: with a layer name each,

@@ -669,6 +669,32 @@ worked around it, so eco/eco_query.tcl can hold the nets so (ECO_HOLD=wires)
 after global routing. On the whole block that took 46 GB before the first
 iteration (pass 2 above), so the passes hold special wiring again.
 
+Run eco1-6-pass2 routed only the 559 nets that eco1-6's 365 markers name
+(``ECO_MARKER_HALO=0``), on 6_repair.odb into 6_repair_p2.odb, holding the
+rest as special wiring: 2,819 s and 25.8 GB, one M2 violation left and
+mended by a route of 10 nets (347 s). Sign-off's routing check on it
+(1,819 s) finds 238 markers and one short (``clknet_5_11_0_dsp_clk_regs``
+to ``u_jitter_estimator/eco1_net34708`` on M4), no open. No marker repeats
+a pair of eco1-6's, and 237 of the 238 have a net of the pass on one side
+and a held net on the other: the pass moved the faults rather than mending
+them.
+
+Where the markers sit: the DEF of each check holds the router's patches
+(``NEW M2 ( 73809 95085 ) RECT ( -23 -9 0 9 )``, 214,160 on 96,680 nets).
+Of the 237 markers of eco1-6-pass2 between a routed and a held net, 159
+have a patch of the routed net within 60 nm on the marker's layer and 66
+a patch of the held net; of eco1-4's 221, 163 and 42. The held nets'
+special copies had no patches at all: ``dbWirePathItr`` leaves out the
+RECT opcodes, and Tcl cannot call the decoder's ``getRect``. From commit
+that follows this record, eco/eco_query.tcl reads them from the wire's raw
+opcodes (``wire_patches``: 214,388 patches on 96,740 nets of
+6_repair_p2.odb, in 12 s; the first of ``accumulator_loop_clock`` is the
+DEF's), so held copies now carry them; a patch in any other order than
+path, point and RECT stops the stage (FLW-185, seen on a made-up wire).
+That mends the held side only. Why the router leaves its own patches next
+to held wiring was not found, and no route has been run with the patched
+copies.
+
 Run eco1-7
 ----------
 
