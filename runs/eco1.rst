@@ -680,13 +680,15 @@ and a held net on the other: the pass moved the faults rather than mending
 them.
 
 Where the markers sit: the DEF of each check holds the router's patches
-(``NEW M2 ( 73809 95085 ) RECT ( -23 -9 0 9 )``, 214,160 on 96,680 nets).
+(``NEW M2 ( 73809 95085 ) RECT ( -23 -9 0 9 )``, 214,160 on 96,680 nets),
+and 338 of eco1-6's 365 markers lie within 60 nm of a patch of one of
+their two nets.
 Of the 237 markers of eco1-6-pass2 between a routed and a held net, 159
 have a patch of the routed net within 60 nm on the marker's layer and 66
 a patch of the held net; of eco1-4's 221, 163 and 42. The held nets'
 special copies had no patches at all: ``dbWirePathItr`` leaves out the
 RECT opcodes, and Tcl cannot call the decoder's ``getRect``. From commit
-that follows this record, eco/eco_query.tcl reads them from the wire's raw
+7dec62a, eco/eco_query.tcl reads them from the wire's raw
 opcodes (``wire_patches``: 214,388 patches on 96,740 nets of
 6_repair_p2.odb, in 12 s; the first of ``accumulator_loop_clock`` is the
 DEF's), so held copies now carry them; a patch in any other order than

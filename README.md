@@ -40,12 +40,13 @@ repaired them again after the route. Run eco1-6 (commit 7cd50c8) routes
 every net whose pins the repair changed and mends the shorts that its
 router left, so its database has no open net and no short, and its
 routed hold is met (+3.0 ps at FF). Its setup at SS misses by 197.4 ps
-(TNS -1.44 ns): the patch's cells on the worst path lie at x = 90 to 100
+(TNS -1.44 ns): the patch's cells on the worst path lie at x = 86 to 101
 and 126 to 159 um in turn, since only scattered fill was free for them
 and the repairs moved resized cells up to 33 um; the repair's +0.06 ps
 on estimates did not survive the route. Sign-off's routing check finds
 365 markers on it (272 of them corner spacing on M2 and M3, between a
-routed net and a held one) and no open or short. A sign-off run of
+routed net and a held one, 338 within 60 nm of a patch of one of the two)
+and no open or short. A sign-off run of
 frozen, goals, placement, structure, crossings, macros and grid on it
 (run eco1-6-logic) passes all but frozen M1, which no routed ECO can
 keep and which the configuration no longer freezes, and crossings in
@@ -317,10 +318,15 @@ Open:
   corners against the held nets, which are special wiring while it runs.
   Sign-off's routing check finds 221 markers after eco1-4's first route
   and 365 after eco1-6's repair route (most of them corner spacing on M2
-  and M3), and no open or short. In a 9 um window of the block the router
-  made no such fault, so the cause was not found. Holding the other nets
-  as their own wires took 46 GB before the router's first iteration and
-  was stopped. signoff/pending holds the row.
+  and M3), and no open or short. Most sit at a patch (DEF RECT) that the
+  router added to the routed net (159 of 237 after run eco1-6-pass2) or
+  that the held net carries (66), and the held nets' special copies had
+  no patches; commit 7dec62a copies them, and no route has run with
+  them yet. Why the router leaves its own patches next to held wiring
+  was not found. A pass that routes only the markers' 559 nets moved the
+  faults (238 markers and one short, run eco1-6-pass2), and holding the
+  other nets as their own wires took 46 GB before the router's first
+  iteration. signoff/pending holds the row.
 - Release 1.0's crossings check in shift mode with sign-off 1.6d (run
   r10-crossings), from the scan stitch's order; release 1.1's scan stage
   puts each synchronizer's second stage right behind its first stage
@@ -375,7 +381,10 @@ and IR runs. CI of the last landing (commit c800c7c) passed in 20 min 54 s.
 From a clean clone of commit 7552109, with an empty HOME, at 4 threads for
 the flow and 3 for the benches, it passed all 11 steps in 27 min 50 s (the
 flow 18 min, ECO 1's bench with mutants and coverage 537 s), on a machine
-shared with ECO run eco1-3's route.
+shared with ECO run eco1-3's route. From a clean clone of commit 97227f1,
+the same way, it passed all 11 steps in about 35 min (ECO 1's bench with
+mutants and coverage 712 s), on a machine shared with an ECO route, a
+sign-off routing check and placement experiments.
 
 | command | what it does |
 |---|---|
