@@ -608,8 +608,11 @@ remains that of release 1.0.
   release 1.0's.
 - The ECO adds six dsp_clk flops on existing leaves of the register tree
   and removes nine, and on ref_clk adds three and removes two. The new
-  flops join the chains of their clock in runs eco1-3 and eco1-4: five into
-  chain 3 and one into chain 2 on dsp_clk, three into chain 7 on ref_clk. No buffer is
+  flops join the chains of their clock in runs eco1-3, eco1-4 and eco1-7:
+  five into chain 3 and one into chain 2 on dsp_clk, three into chain 7 on
+  ref_clk. In run eco1-7 the second stages of seven synchronizers also
+  move to right behind their first stages, so that no first stage drives
+  another flop's scan input; chain lengths stay as they were. No buffer is
   added to a clock tree.
 - The power grid gains M8 and M9 metal for the bump phases (Power, Bump
   phases). The abstract's pins are unchanged.
