@@ -596,7 +596,8 @@ the recipe's extraction and timing of 5_pdn were not run again.
    * - pass 2 over the markers (3,118 nets, held as their own wires)
      - stopped: 46 GB resident before the router's first iteration
 
-So the repair's +0.06 ps on estimates is -197.4 ps once its 375 nets are
+The worst path and the marker counts are in runs/eco1_6_reports.txt. So
+the repair's +0.06 ps on estimates is -197.4 ps once its 375 nets are
 routed, and the TNS fell from -4.28 to -1.44 ns only. The worst path,
 ``u_jitter_estimator/ff_entry_omega[0][16]`` to ``ff_phase[0][20]``, has 18
 cells of which 3 are the repair's buffers, and they lie at x = 126, 158,
