@@ -641,6 +641,11 @@ at commit ec3d8cd:
        ``u_config_acknowledge_sync``'s first stage as well as its own
        second stage
 
+Run eco1-6-equiv (``--only equiv -D stage=6_repair``, 101 s) passes: 11,316
+registers' next states, clocks and resets, 217 outputs and 1,318 macro
+inputs proved equal to build/eco1/1_synth.v, with ``scan_en`` and
+``test_mode`` at 0.
+
 Frozen M1 cannot hold for an ECO that routes new pins, since each routed
 pin has a VIA12, and every other metal layer changes too (the patch's nets
 on M2 to M7, the grid strengthening on M8 and M9); commit 56c65c5 freezes
