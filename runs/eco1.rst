@@ -644,7 +644,11 @@ at commit ec3d8cd:
 Run eco1-6-equiv (``--only equiv -D stage=6_repair``, 101 s) passes: 11,316
 registers' next states, clocks and resets, 217 outputs and 1,318 macro
 inputs proved equal to build/eco1/1_synth.v, with ``scan_en`` and
-``test_mode`` at 0.
+``test_mode`` at 0. Run eco1-6-rtl (``--only rtl``, 779 s) passes against
+the patched RTL: 217 outputs and 11,577 of 11,733 registers' next states
+proved equal, and the other 156 compare points (Farrow Horner stages) held
+over 64 random runs of 20,000 cycles with no difference; it is not a full
+proof.
 
 Frozen M1 cannot hold for an ECO that routes new pins, since each routed
 pin has a VIA12, and every other metal layer changes too (the patch's nets
@@ -823,10 +827,10 @@ flops.
 Not run
 -------
 
-- The whole sign-off run on an ECO database, and with it gatesim, equiv,
-  rtl, timing, power, ir, antenna, drc and lvs of the ECO. Sign-off's
-  frozen, goals, placement, structure, crossings, macros and grid ran on
-  eco1-6's 6_repair.odb (run eco1-6-logic), and its functional checks of
+- The whole sign-off run on an ECO database, and with it gatesim,
+  timing, power, ir, antenna, drc and lvs of the ECO. Sign-off's frozen,
+  goals, placement, structure, crossings, macros, grid, equiv and rtl ran
+  on eco1-6's 6_repair.odb (runs eco1-6-logic, eco1-6-equiv, eco1-6-rtl), and its functional checks of
   the patched sources (lock, design, bench, coverage, mutants, size) on
   the patched copy (run eco1-function).
 - Vt recovery, fill, GDS and the scan flush of any ECO database.

@@ -52,6 +52,8 @@ frozen, goals, placement, structure, crossings, macros and grid on it
 keep and which the configuration no longer freezes, and crossings in
 shift mode, which release 1.0 fails too (below); its goals read 2,969
 cells added, 1,183 removed and 5,989 nets rerouted, within their bounds.
+Sign-off's equiv and rtl checks pass on it (runs eco1-6-equiv and
+eco1-6-rtl).
 Run eco1-7 (commits ec3d8cd and 56c65c5) placed the repairs' cells again
 with each resized cell free to stay in its own place, and put each
 synchronizer's second stage behind its first stage: its first route reads
@@ -92,7 +94,8 @@ shift constraints. Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt), its functional
 checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0), eco1-6
-(commit 7cd50c8) and eco1-6-logic (commit ec3d8cd) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
+(commit 7cd50c8), eco1-6-logic (commit ec3d8cd), eco1-6-equiv (commit ac53cf2),
+eco1-6-rtl (commit 574cb77) and eco1-7 (commit 56c65c5) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
 has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
@@ -129,7 +132,7 @@ has no figure, the check was not run on it.
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
 | scan | 8 chains, flush through every chain | 8 of 8 | 9 new flops stitched: five into chain 3, one into chain 2, three into chain 7 (eco1-4); flush not run |
-| RTL against the final netlist | sign-off rtl, equiv | passes | not run |
+| RTL against the final netlist | sign-off rtl, equiv | passes | equiv passes; rtl passes, 156 of 36,216 compare points by 64 random runs of 20,000 cycles (eco1-6-equiv and eco1-6-rtl, on the repaired database, not the final one) |
 
 The run records in runs/ give the settings and the reports behind each
 figure: runs/flow_closure.rst (runs fp-5, fp-5b and fp-6), one record for
