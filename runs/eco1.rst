@@ -703,9 +703,38 @@ opcodes (``wire_patches``: 214,388 patches on 96,740 nets of
 6_repair_p2.odb, in 12 s; the first of ``accumulator_loop_clock`` is the
 DEF's), so held copies now carry them; a patch in any other order than
 path, point and RECT stops the stage (FLW-185, seen on a made-up wire).
-That mends the held side only. Why the router leaves its own patches next
-to held wiring was not found, and no route has been run with the patched
-copies.
+That mends the held side only.
+
+Run eco1-6-pass2b repeats eco1-6-pass2 on the same 559 nets with commit
+7dec62a, so the held copies carry their patches (3,412 s and 27.3 GB; the
+router left 5 violations on 4 nets, and a mending route of 25 nets ended
+clean). Sign-off's routing check on its database (1,386 s) finds 208
+markers, all corner spacing (53 on M2, 150 on M3, 4 on M4, 1 on M5), and
+no open or short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - markers
+     - shorts
+   * - eco1-6, 6_repair.odb
+     - 365
+     - 0
+   * - eco1-6-pass2, copies without patches
+     - 238
+     - 1
+   * - eco1-6-pass2b, copies with patches
+     - 208
+     - 0
+
+The patches account for a small part only. Every marker left is corner
+spacing between a routed and a held net, and the router checks no corner
+spacing against special wiring, so a route that holds its neighbours as
+special wiring cannot see these faults. Holding the neighbours as plain
+wires (``ECO_HOLD=wires``) would let it, but held all nets that way and
+took 46 GB before the first iteration. Not tried: holding as plain wires
+only the nets whose shapes meet the routed nets' guides.
 
 Run eco1-7
 ----------

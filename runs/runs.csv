@@ -83,5 +83,6 @@ r10-layout,56c65c5 on r10-1's final database,sign-off 1.6d structure placement m
 eco1-7,56c65c5 in build/eco1b from eco1-4's 3_place.odb,repair before the route with own footprints (cells moved median 0.22 um); 7 synchronizer second stages reordered; route 0 router violations (1859 s); routed func setup -142.0 ps hold -33.3 ps FF; 6_repair stopped twice on signal 11 in grt::GlobalRouter (runs/eco1.rst),-142.0,-3.78,-33.3,-,-,-,-
 eco1-place-exp,56c65c5 scratch sessions on eco1-4's 2_patch.odb,patch cells by the global placer with released cells fixed: estimates -371.9 ps (nearest fill -397.8 ps); half perimeter of patch nets 24443 um against 39890 um (runs/eco1.rst),-371.9,-15.15,-,-,-,-,-
 eco1-6-pass2,7cd50c8 on eco1-6's 6_repair.odb,a route of only the 559 nets of the 365 markers: sign-off routing 238 markers and 1 short (M4) none a pair of eco1-6's; 159 of 237 by a patch of the routed net and 66 by one of the held net (runs/eco1.rst),-,-,-,-,239,-,-
+eco1-6-pass2b,7dec62a on eco1-6's 6_repair.odb,a route of the same 559 nets with the held copies carrying their router patches: sign-off routing 208 markers (all corner spacing; 53 M2 150 M3 4 M4 1 M5) and no open or short (runs/eco1.rst),-,-,-,-,208,-,-
 eco1-6-equiv,ac53cf2 on eco1-6's 6_repair.odb,sign-off equiv: pass; 11316 registers 217 outputs 1318 macro inputs proved equal to build/eco1/1_synth.v with scan_en = 0 and test_mode = 0 (runs/eco1.rst),-,-,-,-,-,-,-
 eco1-6-rtl,574cb77 on eco1-6's 6_repair.odb,sign-off rtl: pass; 217 outputs and 11577 of 11733 registers proved equal to the patched RTL and the other 156 compare points over 64 random runs of 20000 cycles with no difference (runs/eco1.rst),-,-,-,-,-,-,-

@@ -126,7 +126,7 @@ has no figure, the check was not run on it.
 | SLVT share | 25% of cells | 21.99% | not run |
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 365 markers and no open or short after the repair's route (eco1-6); its router's last 4 shorts are mended by a second route of 49 nets |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 365 markers and no open or short after the repair's route (eco1-6), and 208 after a pass over the markers' nets (eco1-6-pass2b); its router's last 4 shorts are mended by a second route of 49 nets |
 | DRC and LVS | clean | DRC and LVS pass | not run |
 | frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree pass; cells_added 2,969, cells_removed 1,183, nets_rerouted 5,989 within the goals (eco1-6-logic); no metal layer is frozen |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
@@ -323,13 +323,14 @@ Open:
   and 365 after eco1-6's repair route (most of them corner spacing on M2
   and M3), and no open or short. Most sit at a patch (DEF RECT) that the
   router added to the routed net (159 of 237 after run eco1-6-pass2) or
-  that the held net carries (66), and the held nets' special copies had
-  no patches; commit 7dec62a copies them, and no route has run with
-  them yet. Why the router leaves its own patches next to held wiring
-  was not found. A pass that routes only the markers' 559 nets moved the
-  faults (238 markers and one short, run eco1-6-pass2), and holding the
-  other nets as their own wires took 46 GB before the router's first
-  iteration. signoff/pending holds the row.
+  that the held net carries (66). A pass that routes only the markers'
+  559 nets moved the faults (238 markers and one short, run
+  eco1-6-pass2), and the same pass with the held copies carrying their
+  patches (commit 7dec62a) left 208 markers, all corner spacing, and no
+  short (run eco1-6-pass2b). Holding the other nets as their own wires
+  took 46 GB before the router's first iteration, and holding only the
+  routed nets' neighbours that way was not tried. signoff/pending holds
+  the row.
 - Release 1.0's crossings check in shift mode with sign-off 1.6d (run
   r10-crossings), from the scan stitch's order; release 1.1's scan stage
   puts each synchronizer's second stage right behind its first stage
