@@ -517,8 +517,9 @@ template and a sum of zero, so its OMEGA holds. The step is added to
 OMEGA about 29 edges into window w+2 and first stored in the table entry of
 window w+3, so a frequency result reaches the fit three windows after the
 window it was measured in. OMEGA is updated only after a read pass over a
-whole window. A step needs FREQ_TRACK set throughout the read pass of window
-w and at the step.
+whole window. A step needs FREQ_TRACK set in the shadows at every edge from
+the one that takes position 4 of window w + 1 to the one that takes position 3
+of window w + 2, and at the one that takes position 27 of window w + 2.
 
 Tracking bounds
 ~~~~~~~~~~~~~~~
@@ -538,8 +539,11 @@ others.
   8 steps of TONE1_FREQ in every window of every draw, and within 4 steps in
   59 of the 64.
 - Step: OMEGA_1 first differs from its value without the step in window
-  s + 2 (20 draws), s + 3 (35), s + 4 (7) or s + 5 (2), always in the
-  direction of the step.
+  s + 2 (20 draws), s + 3 (35), s + 4 (7) or s + 5 (2), in the direction of
+  the step in all 64. The first difference can be against the step, where
+  the run without the step takes a step that the run with it does not. With
+  another seed of the draws (11) the first difference comes in s + 2 (23
+  draws), s + 3 (32), s + 4 (7) or s + 5 (2), against the step in one.
 - Pull-in: OMEGA_1 is within 4 steps of the new frequency in every window
   from s + 17 on in 60 draws, and from s + 36 on in 61. In three draws, all
   of them steps up, it is still 9 to 11 steps off at window s + 47, the

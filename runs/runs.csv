@@ -67,6 +67,7 @@ eco1-1-partial,2f4c822 on eco1-1's final database,sign-off frozen routing placem
 r10-1,8ce3fb9 (make gds NUM_CORES=12),release 1.0 rebuilt to the GDS in this checkout; not byte for byte fp-6,-,-,-,0,0,-,-
 r10-1-timing,8ce3fb9 on r10-1's final database,sign-off --only parasitics and timing with the lock's shift constraints; both modes pass,10.8,0.0,3.7,-,-,-,-
 study-tracking,ea531ba,model/study_tracking.py: 64 draws of the tone-step stimulus (runs/study_tracking.txt),-,-,-,-,-,-,-
+study-tracking-seed11,f7b2b56,model/study_tracking.py --seed 11: 64 other draws of the tone-step stimulus; first change s+2 in 23 s+3 in 32 s+4 in 7 s+5 in 2 and against the step in 1; hold within 7 steps (runs/study_tracking_seed11.txt),-,-,-,-,-,-,-
 eco1-3,7552109 working tree on r10-1's build/flow (make eco ECO_CORES=8),ECO 1 with both RTL patches: patch 2879 added 1183 removed; placement; scan; first route pass 0 router violations (3019 s); route check not finished; later stages not run (runs/eco1.rst),-,-,-,-,0 router violations,-,-
 eco1-function,5456e66 on build/eco1/src,sign-off --only lock design bench coverage mutants size on release 1.1's patched sources: all pass (bench 17 of 17; mutant survivor 16 as in 1.0),-,-,-,-,-,-,122580 at synthesis
 ir-r10-x00,5456e66 on r10-1's final database,sign-off --only power ir at the centred bump phase: VDD 1.61% VSS 1.57% at 102.61 mW (as fp-6),-,-,-,-,-,-,-

@@ -92,7 +92,7 @@ sign-off run and our own checks, except where a row names run r10-1, the
 rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints. Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
-from model/study_tracking.py (runs/study_tracking.txt), its functional
+from model/study_tracking.py (runs/study_tracking.txt, and runs/study_tracking_seed11.txt for seed 11), its functional
 checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0), eco1-6
 (commit 7cd50c8), eco1-6-logic (commit ec3d8cd), eco1-6-equiv (commit ac53cf2),
 eco1-6-rtl (commit 574cb77) and eco1-7 (commit 56c65c5) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
@@ -105,9 +105,9 @@ has no figure, the check was not run on it.
 | loop latency | 22 cycles | 18 (at the pins) | 18 |
 | lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `lock` passes |
 | feedforward residual, tones of 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz, no static offset, 30 dB | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.052 at D 279 and 511, 0.092 at D 262 |
-| feedforward residual after a dsp reset, tones of 0.1 UI at 5 and 6 MHz, or 3.7 and 8.9 MHz, with a static offset of 0.3 UI | bench bound 0.2 of uncorrected | not met: 2.550 and 2.333 (the fit settles on a wrong solution) | 0.173 and 0.131 (`ff_start_5mhz`, `ff_start_3mhz`); one model draw of the 5 MHz case reads 0.210 |
+| feedforward residual after a dsp reset, tones of 0.1 UI at 5 and 6 MHz, or 3.7 and 8.9 MHz, with a static offset of 0.3 UI | bench bound 0.2 of uncorrected | not met: 2.550 and 2.333 (the fit settles on a wrong solution) | not met in every draw: the bench's cases read 0.173 and 0.131 (`ff_start_5mhz`, `ff_start_3mhz`), and other model draws read 0.210 at 5 and 6 MHz and D 511 (seed 8), and at D 279 0.203 and 0.221 at 5 and 6 MHz and 0.201 and 0.205 at 3.7 and 8.9 MHz (FARROW_ORDER 2 and 4); most draws read 0.11 to 0.19 |
 | feedforward term after a DEPTH jump | exact from the first window start reached (specification, Feedforward synthesis) | not met: 248 of 249 words of the window off (`ff_jump_282`) | exact from the eighth word after the shadow load; the seven words before it keep the old depth's term |
-| frequency tracking | specification, Tracking bounds | 2 steps held, 2 steps after a step (`tone_step`) | over 64 model draws: held within 8 steps, first change 2 to 5 windows after the step and toward it, within 4 steps from s + 36 in 61 draws; 3 draws not pulled in by s + 47 |
+| frequency tracking | specification, Tracking bounds | 2 steps held, 2 steps after a step (`tone_step`) | over 64 model draws: held within 8 steps, first change 2 to 5 windows after the step, toward it in all 64 (seed 7) and in 63 of 64 with seed 11, within 4 steps from s + 36 in 61 draws; 3 draws not pulled in by s + 47 |
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
 | RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.85% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
