@@ -10,7 +10,9 @@ a run record under runs/. A row whose test has not run yet says so.
 Rows R23 and R24 are the steering faults that ECO 1 (release 1.1) fixes.
 Its changed sections of the specification and the interface were reviewed in
 the same way, by a reader given only the requirements and those sections, and
-rows R25 to R28 are what that reading found.
+rows R25 to R28 are what that reading found. Rows R29 and R30 are faults of
+release 1.0's estimator that ECO 1 also mends; bench runs and model studies
+of the feedforward found them.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +297,32 @@ rows R25 to R28 are what that reading found.
      - Counted again (28 edges, 25.5 ns, at least three clean ref_clk
        samples), the ``ref_rst_n`` reason given, and the exception stated.
      - ``steer_resets`` uses the minimum ``dsp_rst_n`` length
+   * - R29
+     - After a dsp reset C0 started at the angle of the first record, whose
+       look-ahead sums hold one word, and the fit could settle on a wrong
+       solution: residual ratio 2.550 with tones at 5 and 6 MHz and 2.333 at
+       3.7 and 8.9 MHz, against the bound of 0.2.
+     - serious
+     - C0 starts at the angle of the eighth record that is not skipped
+       (specification, Write pass; eco/estimator.patch).
+     - ``feedforward`` phases ``ff_start_5mhz``, ``ff_start_3mhz`` and
+       ``ff_start_gaps``, and ``reset_dsp`` phase ``short_reset``
+   * - R30
+     - After a DEPTH write the read pointer jumped in the cycle in which the
+       shadow loaded, while the feedforward index, formed six edges ahead
+       from the estimator's copy of DEPTH, kept the old depth for the next
+       seven words. Words of the first window that the pointer reached took
+       the old depth's term (255 of 256 in ``ff_jump_282`` on release 1.0;
+       3 of 256 on the ECO's earlier patches, which loaded the phase again
+       at the jump).
+     - moderate
+     - The read address takes DEPTH through seven registers, so the pointer
+       jumps at the eighth dsp_clk edge after the shadow loads, with the
+       index (specification, Delay line and Feedforward synthesis;
+       interface, Requests that meet; eco/depth_lag.patch). The reload at
+       the jump is gone.
+     - ``feedforward`` phases ``ff_jump_282``, ``ff_jump_262`` (cases
+       ``ff_jump_262_1`` to ``_7``) and ``ff_jump_460`` (``ff_jump_460_1``
+       to ``_7``): the jump 7 cycles after the load, every landing 1 to 7
+       words before a window start, and every word of the first window
+       reached on the term

@@ -601,11 +601,14 @@ remains that of release 1.0.
   sent again once ``steer_ack`` is low, so the synthesizer can receive the
   same word twice in a row. ``steer_req`` rises with each word by the seventh
   ref_clk edge after the last of its events.
-- The estimator's C0 starts at the eighth live record after a dsp reset,
-  and the feedforward phase is loaded again where a DEPTH jump lands its
-  index (specification, Write pass and Feedforward synthesis). The status
-  registers and output words after a dsp reset therefore differ from
-  release 1.0's.
+- The estimator's C0 starts at the eighth live record after a dsp reset
+  (specification, Write pass). The status registers and output words after
+  a dsp reset therefore differ from release 1.0's.
+- After a DEPTH write the read pointer jumps seven dsp_clk cycles after the
+  shadow loads, not in that cycle (interface, Requests that meet), so the
+  skipped or repeated words come seven cycles later than in release 1.0.
+  The delay line's seven DEPTH registers add 63 dsp_clk flops; in run
+  eco1-8 they joined scan chains 2 (56) and 3 (7).
 - The ECO adds six dsp_clk flops on existing leaves of the register tree
   and removes nine, and on ref_clk adds three and removes two. The new
   flops join the chains of their clock in runs eco1-3, eco1-4 and eco1-7:

@@ -230,7 +230,8 @@ first word after it, the frequency words follow TONE1_FREQ and TONE2_FREQ in
 every cycle. Other fields take effect in the dsp domain in the cycle in which
 the shadow registers load. The estimator (DEPTH for the feedforward index,
 FF_ENABLE, FREQ_TRACK, EST_GAIN and the tone words) takes them one cycle
-later, from local copies.
+later, from local copies, and the delay line's read address takes DEPTH
+seven cycles later, at the eighth dsp_clk edge after the shadows load.
 
 Other registers:
 
@@ -377,7 +378,7 @@ Requests that meet
      - the read does not end, and the first read after the reset makes its own
        snapshot
    * - a write of DEPTH while words flow
-     - the read pointer jumps in the cycle in which the shadow loads: words are
+     - the read pointer jumps seven cycles after the shadow loads: words are
        skipped or repeated once
 
 Steering handshake

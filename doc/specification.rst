@@ -78,8 +78,12 @@ written and read on the same addresses.
   valid store.
 - Read: the read address register loads ``wp - D`` at every edge, so the macro
   and the valid store are read at edge n+2+D for the word that entered at
-  edge n. D is the effective depth, ``max(DEPTH, 1)``, with DEPTH from the
-  register of that name. D = 1 reads a word one edge after it was written.
+  edge n. D is the effective depth, ``max(DEPTH, 1)``. DEPTH reaches the read
+  address through seven registers from the shadow, so a new value takes
+  effect at the eighth edge after the shadow loads, when the first word whose
+  feedforward index was formed at the new depth is read (Feedforward
+  synthesis). In a dsp reset the seven registers all take the shadow. D = 1
+  reads a word one edge after it was written.
 - Read capture: each macro's output is registered at the next edge, in
   registers that sit in the macro's channel.
 - Rank mux: the capture of the rank that was read is selected and registered
@@ -574,13 +578,11 @@ and is 0 while FF_ENABLE is 0. It reaches the pre-add in time for the word's
 own accumulator update.
 
 The index j is formed six edges before ``read_index`` loads the word, from
-the estimator's copy of DEPTH, so the terms of the first seven words that
-``read_index`` loads after a DEPTH change are still evaluated at the old
-depth, and j jumps after them. Wherever j is not the previous j plus one and
-pj is below 8, the phase is loaded again, as the entry's phase plus pj times
-its OMEGA, and the amplitude set is chosen again. From the jump until the
-delayed stream's next window start the term is free. From that start on it
-is exact, except for those seven words.
+the estimator's copy of DEPTH, and the read address takes a new DEPTH seven
+edges after the shadow, so j jumps with the words that are read. After a
+DEPTH change the phase runs on from the jump, off by OMEGA times the jump,
+until j reaches position 0 of a window. From that word on the term is
+exact.
 
 The term is aligned, that is computed from its own window's estimate, when
 window w's estimate is complete before the amplitude set for window w is

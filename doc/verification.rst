@@ -557,8 +557,9 @@ The cases are generated from the project root, in about 20 s on 2 cores::
 
    python3 model/gen_cases.py --jobs 2
 
-With the model of release 1.1 the command writes ``tests/cases_1_1``, 27
-cases in about 50 s on 4 cores.
+With the model of release 1.1 the command writes ``tests/cases_1_1``, 39
+cases, each with the model's own checks (39 cases, 0 with a failed model
+check, in the last run of ``make cases``).
 
 The sign-off bench check (``make bench``) builds and runs the bench with the
 eleven runs listed in the design description, ``+test=workload``,
@@ -820,10 +821,10 @@ ECO 1: estimator start and DEPTH changes
 ECO 1 also mends two faults of the jitter estimator (specification, Write
 pass and Feedforward synthesis). C0 now starts at the angle of the eighth
 record that is not skipped, where release 1.0 took the first, whose
-look-ahead sums held one word. After a DEPTH change the feedforward phase is
-loaded again, and the amplitude set chosen again, wherever the index jumps
-to a position below 8, where release 1.0 did both only when the index passed
-position 0. The bench changes for both are ``eco/estimator_bench.patch``,
+look-ahead sums held one word. After a DEPTH change the read address now
+takes the new depth at the eighth edge after the shadow loads, together with
+the feedforward index, where release 1.0 moved the read address seven words
+ahead of the index. The bench changes for both are ``eco/estimator_bench.patch``,
 which ``make eco-src`` applies after ``eco/steer_bench.patch``.
 
 Cases of release 1.1
@@ -874,29 +875,39 @@ cases. Each starts after a dsp reset of the minimum length (4 cycles).
        words and status reads against the model
    * - ``ff_jump_282``
      - FF_ENABLE only, D 511, tones of 0.15 UI at 3.7 MHz and 0.08 UI at
-       8.9 MHz, 15 windows. DEPTH 282 is written so that the shadow loads
-       while ``read_index`` is at position 23 of window 10, and the pointer
-       lands three words before window 11
-     - the words against the model, with the variant of the load step that
-       the pins show. Every word of window 11 from its eighth on is
-       interpolated at DELAY_INIT + c, with c and the interpolation computed
-       by the bench from the specification, and the amplitudes as TONE1_AMP
-       and TONE2_AMP read them. ``out_start`` 14 + D cycles after window
-       11's first word, and the outputs without a gap at the new depth
-   * - ``ff_jump_262``
-     - as ``ff_jump_282``, to D 262, below D_MIN, so window 11 must take the
-       amplitudes of window 10
-     - as ``ff_jump_282``
-   * - ``ff_jump_460``
-     - as ``ff_jump_282`` from D 262 to 460. The pointer jumps back from
-       position 194 of window 11 and reaches window 11 a second time, where
-       it must take the amplitudes of window 11
-     - as ``ff_jump_282``
+       8.9 MHz, 16 windows. DEPTH 282 is written so that the shadow loads
+       while ``read_index`` is at position 23 of window 10. The pointer
+       jumps seven words later to position 4 of window 11, so window 12 is
+       the first whose start it reaches
+     - the jump cycle, the words against the model and the first window
+       after the jump, as described below
+   * - ``ff_jump_262`` (``ff_jump_262_1`` to ``_7``)
+     - as ``ff_jump_282`` from D 511 to 262, below D_MIN, 12 windows. The
+       pointer lands 1 to 7 words before window 8, which must take the
+       amplitudes of window 7
+     - as ``ff_jump_282``, and the seven cases must between them see every
+       landing from 1 to 7 words
+   * - ``ff_jump_460`` (``ff_jump_460_1`` to ``_7``)
+     - as ``ff_jump_262`` from D 262 to 460. The pointer jumps back from
+       window 8, lands 1 to 7 words before its start and reaches it a
+       second time, where it must take the amplitudes of window 8
+     - as ``ff_jump_262``
 
-The specification lets the first seven words read after a DEPTH change take
-the old depth, so window 11 is checked against the term from its eighth word
-on, and against the model on every word. In all three cases they are the
-last four words of window 10 and the first three of window 11.
+The bench finds the jump from the words. For each candidate cycle it
+rebuilds the reads of a single jump and searches k and M for every output
+word around the write, and exactly one cycle must explain them all. That
+cycle must lie seven cycles after the first cycle in which the shadow holds
+the new DEPTH, within the two cycles by which the load can move, and it
+must match the load step whose model words the pins show. The first
+``out_start`` after the jump must then fall on the first word of the first
+window whose start the reads reach, 14 + D cycles after it arrived, and
+every word of that window, from the one with ``out_start`` on, must be
+interpolated at DELAY_INIT + c. The bench computes c from the specification
+with the amplitudes that TONE1_AMP and TONE2_AMP report, and interpolates
+the words that the reads give, so a window that starts at the landing takes
+its first W0 from the old depth. The words are also compared with the model
+before, across and after the jump, and the outputs must run on without a
+gap at the new depth.
 
 Writes during a case
 ~~~~~~~~~~~~~~~~~~~~
@@ -911,7 +922,10 @@ positions 28 to 31. For the DEPTH writes the model writes the output words
 of five load steps, two either side of the nominal one, over the words in
 which they differ, and the bench takes the one whose words the pins show.
 Every run so far, from zeros and from three random starts, matched the
-nominal step. For ``ff_start_*`` the loop carries the load cycle into every
+nominal step. The DEPTH cases also wait, before they start, until that
+edge falls in the middle of its dsp_clk cycle, measured with the period that
+the clock shows. Their shadows then load 9 cycles after the write's case
+cycle in every run, so each case lands where the model puts it. For ``ff_start_*`` the loop carries the load cycle into every
 later word, so the words are compared up to the write and only the status
 reads, which the estimator takes from the undelayed words, after it.
 
@@ -933,7 +947,9 @@ Released RTL
 with ``VTR_RELEASE_1_0_CASES`` defined so that the runs of release 1.0 read
 their cases from ``tests/cases``. It requires ``test=steer_resets``,
 ``reset_dsp/short_reset`` and the six phases above to fail, and every other
-run and phase to pass. Each phase's first failing line:
+run and phase to pass. In its last run, on the patches of this release, it
+passed: each of them fails and nothing else does. Each phase's first failing
+line:
 
 .. code-block:: text
 
@@ -941,20 +957,45 @@ run and phase to pass. Each phase's first failing line:
    BENCH FAIL [feedforward/ff_start_5mhz] ... case ff_start_5mhz: status read of 060 at case cycle 60 gave 0000d73b, expected 00004799
    BENCH FAIL [feedforward/ff_start_3mhz] ... case ff_start_3mhz: status read of 060 at case cycle 60 gave 0000d73b, expected 00004687
    BENCH FAIL [feedforward/ff_start_gaps] ... case ff_start_gaps: status read of 060 at case cycle 60 gave 00006da7, expected 00003335
-   BENCH FAIL [feedforward/ff_jump_282] ... case ff_jump_282: output word 4: expected start 0 data 108390b4..., got start 0 data 10c3a0b0...
-   BENCH FAIL [feedforward/ff_jump_262] ... case ff_jump_262: output word 4: expected start 0 data 108390b4..., got start 0 data 10c3a0b0...
-   BENCH FAIL [feedforward/ff_jump_460] ... case ff_jump_460: output word 257: expected start 1 data e0f501af..., got start 1 data e1b4e1bf...
+   BENCH FAIL [feedforward/ff_jump_282] ... case ff_jump_282: output word 7: expected start 0 data 1c8d5e84a31d472e..., got start 0 data 1c8d5e84a21d471e...
+   BENCH FAIL [feedforward/ff_jump_262] ... case ff_jump_262_1: output word 1: expected start 1 data 0d70b2b89023f991..., got start 1 data 0d30a2b89023f971...
+   BENCH FAIL [feedforward/ff_jump_460] ... case ff_jump_460_1: output word 257: expected start 1 data dd32b0537cdf376d..., got start 1 data dd32c06f7bdf372d...
 
 The DEPTH cases differ from the model from their first windows on, because
-the estimates of release 1.0 start elsewhere. The check of window 11 against
-the term uses the amplitudes that the RTL itself reports, so it shows the
-second fault apart from the first:
+the estimates of release 1.0 start elsewhere. The checks of the jump cycle
+and of the first window after it do not rest on the model, and they show the
+second fault apart from the first. In all fifteen DEPTH cases the read
+pointer of release 1.0 jumps in the cycle in which the shadow loads:
 
 .. code-block:: text
 
-   ff_jump_282: 248 of 249 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2823 with k 2 M 214, where the term gives k 3 M 25
-   ff_jump_262: 247 of 249 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2823 with k 2 M 217, where the term gives k 3 M 23
-   ff_jump_460: 248 of 249 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2823 with k 3 M 28, where the term gives k 3 M 25
+   ff_jump_282: the read pointer jumps 0 cycles after the first cycle at which the shadow holds DEPTH 282 (load step 0), expected 7
+   ff_jump_282: 255 of 256 words of window 11 are interpolated at another delay than DELAY_INIT + c, the first at W1 index 2816 (read index 768) with k 2 M 222, where the term gives k 3 M 27
+   ff_jump_262_1: the read pointer jumps 0 cycles after the first cycle at which the shadow holds DEPTH 262 (load step 0), expected 7
+
+In ``ff_jump_262_*`` and ``ff_jump_460_*`` the early jump lands 8 to 14
+words before window 8, where release 1.0's term is right again, so there
+only the jump cycle and the words fail.
+
+Patches before this mend
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's patches of commit fa738e5 moved the read address at the shadow
+load and loaded the feedforward phase again where the index jumped. On
+those patches the bench passes every run but ``test=feedforward``, which
+fails in its three DEPTH phases (a run on a scratch copy of the ECO's
+configuration):
+
+.. code-block:: text
+
+   BENCH FAIL [feedforward/ff_jump_282] ... ff_jump_282: output word 2584 between the write and the variants: expected 0d4421f97e7df498..., got 0d1020fd7d7df498...
+   ff_jump_282: the read pointer jumps at case cycle 3096, 0 after load step 0, from stim line 2583 to 2813, 3 words before window 11
+   ff_jump_282: 256 words of window 11 against the term with the amplitudes of window 11, 3 wrong
+   BENCH FAIL [feedforward/ff_jump_262] ... ff_jump_262_7: the read pointer jumps 0 cycles after the first cycle at which the shadow holds DEPTH 262 (load step 0), expected 7
+
+There the index still took the old depth for the words read just after the
+jump, so three words of window 11 were off the term: the fault that this
+release mends.
 
 .. list-table::
    :header-rows: 1
@@ -970,28 +1011,29 @@ second fault apart from the first:
      - -1,008, -7,338
    * - rms output phase with and without the feedforward, ``ff_start_5mhz``
      - 0.275 and 0.116 UI
-     - 0.050 and 0.116 UI
+     - 0.0496 and 0.1160 UI
    * - ``ff_start_5mhz_ratio``
      - 2.550
      - 0.173
    * - ``ff_start_3mhz_ratio``
      - 2.333
      - 0.131
-   * - words of window 11 off the term (of 249)
-     - 247 to 248
+   * - cycles from the shadow load to the read pointer's jump
      - 0
+     - 7 in all fifteen DEPTH cases
+   * - words of the first window after the jump off the term (of 256)
+     - 255 (``ff_jump_282``), 0 in the others
+     - 0 in all fifteen
 
-Each new check was seen to fail once. The PHASE and ratio checks and the
-check of window 11 fail on the released RTL as above. With cases from the
-model of release 1.0, which has both faults, the bit-exact comparisons of all
-six phases pass on the released RTL while those checks fail, which shows
-that they do not rest on the model. Two copies of the model of release 1.1
-with one mend taken back each were run through the generator. With the
-amplitude set chosen only at position 0, 235 output words of ``ff_jump_262``
-and 245 of ``ff_jump_460`` differ from the cases, and the generator's own
-check of the term fails, while ``ff_jump_282``, whose choice does not change,
-is the same. With the eight records counted in cycles instead of valid words,
-PHASE of ``ff_start_gaps`` reads 466f instead of 3335.
+Each new check was seen to fail once. The PHASE, ratio, jump-cycle and
+window checks fail on the released RTL as above, and the jump-cycle and
+window checks on the patches of commit fa738e5. With cases from the model of
+release 1.0, which has both faults, the bit-exact comparisons of the three
+``ff_start_*`` phases passed on the released RTL while the PHASE and ratio
+checks failed, which shows that those do not rest on the model; that run
+was made with the cases of commit fa738e5 and was not repeated for the new
+DEPTH cases. With the eight records counted in cycles instead of valid
+words, PHASE of ``ff_start_gaps`` reads 466f instead of 3335.
 
 Results
 ~~~~~~~
@@ -1002,36 +1044,48 @@ Results
    * - command
      - RTL
      - result
-   * - ``signoff run signoff/vireo_tr_eco1.toml -j 4 --only lock,design,bench``
-       (as ``make eco-bench``)
+   * - ``signoff run`` of the ECO's configuration with ``--only
+       lock,design,bench,mutants,coverage`` (as ``make ci-eco-bench``), on a
+       scratch copy of the configuration
      - patched
-     - 12 of 12 runs pass, 17 of 17 items. ``test=feedforward`` 61,914 dsp
-       cycles (56.3 us) in 0.9 to 1.2 s, ``test=reset_dsp`` 19,927 cycles in
-       0.2 s. The patched ``test=feedforward`` also passes from three random
-       starts and from all ones, each matching the nominal load step
+     - 12 of 12 runs pass, 17 of 17 items. ``test=feedforward`` 137,145 dsp
+       cycles (124.8 us). Every DEPTH case jumps 7 cycles after load step 0,
+       and the landings before window 8 are 1 to 7 words in both groups.
+       29 of 30 mutants caught over all modules (96.7%), 20 of 20 in control
+       logic (100%), 450 s. The survivor is the reload flag of
+       ``vtr_apb_regs`` (Results, above). Of the drawn mutants one sits in the
+       new estimator logic, the C0 start count, and ``test=gaps`` catches it;
+       none sits in the seven DEPTH registers of the delay line. Coverage
+       97.97% of lines and 96.86% of branches
    * - ``make eco-bench-released``
      - released
      - the eight expected runs and phases fail, every other run and phase
        passes
-   * - ``signoff run signoff/vireo_tr_eco1.toml -j 4 --only mutants,coverage``
+   * - ``make unit`` (builds in a scratch folder) and ``make eco-xprop``
      - patched
-     - 29 of 30 mutants caught over all modules (96.7%), 20 of 20 in control
-       logic (100%), 506 s. The survivor is the reload flag of
-       ``vtr_apb_regs`` (Results, above). Of the drawn mutants two sit in the
-       new estimator logic, the C0 start count and the phase reload after a
-       jump, and ``test=gaps`` catches both. Coverage 97.97% of lines and
-       96.85% of branches, with nothing uncovered in the new logic
+     - pass: the unit benches of the datapath, the control and the
+       infrastructure on the patched copy, with the changed vectors, and the
+       four-state run
 
 What these phases do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The first seven words after a DEPTH change, which the specification lets
-  take the old depth, are compared with the model only.
+- The words between the jump and the first window start after it, whose
+  phase the specification gives as off by OMEGA times the jump, are
+  compared with the model only.
+- The bench cannot see the shadow load. Its "7 cycles after the load" rests
+  on the load cycle of a write centred in its dsp_clk cycle, 9 cycles after
+  the write's case cycle in every run so far, not on a derivation. The
+  older alignment of the other writes uses a period of 0.909 ns against the
+  clock's 0.910 ns, and may drift by up to 2 cycles over a case.
+- No mutant was drawn in the seven DEPTH registers of the delay line.
+- A jump that lands exactly on a window start reads that window's first W0
+  at the old depth, and a window start can be reached at the old depth
+  during the seven cycles; the specification does not state either.
 - The residual bound holds for the two signals above, drawn with seed 4 of
   the signal generator. It is not a property of every signal at D 511 with
   the loop on and tones 1 MHz apart. The model gives 0.119 for the 5 MHz
   case with seed 1 and 0.210 with seed 8, whose fit also runs away on the
   released RTL.
-- A DEPTH change that lands eight or more words before a window start, whose
-  phase the specification leaves off until the next window, and DEPTH
-  changes with gaps in the words.
+- DEPTH changes with gaps in the words. The released bench's
+  ``collisions/depth_jump`` phase does not check the jump cycle.

@@ -58,7 +58,7 @@
        while (dsp_edge < issue) @(negedge dsp_clk);
        apb_read(status_mem[3 * i + 1][11:0], data, slverr);
        if (!slverr && apb_last_cycles < status_cycles_min) status_cycles_min = apb_last_cycles;
-@@ -834,17 +859,40 @@
+@@ -834,17 +859,60 @@
                         j - i > 1 ? " (or a later value of the read window)" : ""));
        i = j;
      end
@@ -71,37 +71,58 @@
 +  // and the write starts at the first falling edge of apb_clk after its case
 +  // cycle. The case therefore starts so that this edge comes within one
 +  // dsp_clk cycle, and the shadows load in the same case cycle in every run,
-+  // give or take the one cycle by which the clock phases drift.
-+  task automatic align_case_write(input int write_cycle);
++  // give or take the one cycle by which the clock phases drift. A centred
++  // write also waits, up to about 91 apb_clk cycles, until that edge falls
++  // in the middle of its dsp_clk cycle, with the period that the clock
++  // shows, so that the load step no longer depends on where the case starts.
++  localparam real WRITE_PHASE_LOW = 0.4;
++  localparam real WRITE_PHASE_HIGH = 0.6;
++
++  task automatic align_case_write(input int write_cycle, input bit centred = 1'b0);
 +    real apb_fall;
 +    real dsp_fall;
 +    real gap;
-+    @(negedge apb_clk);
-+    apb_fall = $realtime;
-+    @(negedge dsp_clk);
-+    dsp_fall = $realtime;
-+    // stim line 0 is driven at the second falling dsp_clk edge from here
-+    gap = apb_fall - (dsp_fall + real'(write_cycle + 1) * dsp_period_ns);
-+    gap = gap - apb_period_ns * $floor(gap / apb_period_ns);
-+    repeat (int'($floor(gap / dsp_period_ns))) @(negedge dsp_clk);
++    real period;
++    real fraction;
++    period = dsp_period_ns;
++    if (centred) begin
++      @(negedge dsp_clk);
++      dsp_fall = $realtime;
++      @(negedge dsp_clk);
++      period = $realtime - dsp_fall;
++    end
++    forever begin
++      @(negedge apb_clk);
++      apb_fall = $realtime;
++      @(negedge dsp_clk);
++      dsp_fall = $realtime;
++      // stim line 0 is driven at the second falling dsp_clk edge from here
++      gap = apb_fall - (dsp_fall + real'(write_cycle + 1) * period);
++      gap = gap - apb_period_ns * $floor(gap / apb_period_ns);
++      fraction = gap / period - $floor(gap / period);
++      if (!centred || (fraction >= WRITE_PHASE_LOW && fraction < WRITE_PHASE_HIGH)) break;
++    end
++    repeat (int'($floor(gap / period))) @(negedge dsp_clk);
 +  endtask
 +
    // Runs one case from a fresh dsp domain: configuration, readiness, traffic,
    // scheduled status reads, then the output and steering checks.
 -  task automatic run_case(input string name, input bit check_steer = 1'b1);
 -    load_case(name);
+-    phase_name = name;
 +  // A case with a configuration write is compared with expect.hex up to the
 +  // write and checked on by its own run after that.
-+  task automatic run_case(input string name, input bit check_steer = 1'b1, input bit release_1_1 = 1'b0);
++  task automatic run_case(input string name, input bit check_steer = 1'b1, input bit release_1_1 = 1'b0,
++                          input string phase = "", input bit centred_write = 1'b0);
 +    load_case(name, release_1_1);
-     phase_name = name;
++    phase_name = phase == "" ? name : phase;
      write_case_config();
      wait_dsp_ready();
-+    if (meta_mem[META_WRITE] != 0) align_case_write(int'(meta_mem[META_WRITE]));
++    if (meta_mem[META_WRITE] != 0) align_case_write(int'(meta_mem[META_WRITE]), centred_write);
      log_clear();
      case_latency = SAMPLE_LATENCY + case_depth;
      case_out_index = 0;
-@@ -854,6 +902,8 @@
+@@ -854,6 +922,8 @@
      source_pos = 0;
      case_running = 1'b1;
      case_stamp0 = dsp_edge;
@@ -110,7 +131,7 @@
      source_mode = SOURCE_CASE;
      case_active = 1'b1;
      out_hold_armed = 1'b1;
-@@ -1030,12 +1080,14 @@
+@@ -1030,12 +1100,14 @@
      return $sqrt(sum / real'(count));
    endfunction
  
@@ -129,7 +150,7 @@
  
    function automatic int sample_of_input(input logic [127:0] word, input int lane, input int pol, input int part);
      logic signed [7:0] v;
-@@ -1053,18 +1105,25 @@
+@@ -1053,18 +1125,25 @@
      return int'($floor($atan(2.0 ** (-i)) / (2.0 * 3.14159265358979) * 65536.0 + 0.5));
    endfunction
  
@@ -163,7 +184,7 @@
        ur = ur >>> AHEAD_TRIM;
        ui = ui >>> AHEAD_TRIM;
        vr = vr >>> AHEAD_TRIM;
-@@ -1072,8 +1131,14 @@
+@@ -1072,8 +1151,14 @@
        x += saturate16((ur * vr + ui * vi) >>> AHEAD_SCALE);
        y += saturate16((ui * vr - ur * vi) >>> AHEAD_SCALE);
      end
@@ -179,7 +200,7 @@
      angle = 0;
      if (x < 0) begin
        x = -x;
-@@ -1097,6 +1162,29 @@
+@@ -1097,6 +1182,29 @@
      return 16'(angle);
    endfunction
  
@@ -211,7 +232,7 @@
    // MAIN
 --- a/tb/vireo_tr_tb_tests.svh
 +++ b/tb/vireo_tr_tb_tests.svh
-@@ -245,6 +245,348 @@
+@@ -245,6 +245,519 @@
        if (aligned && ratio > bound)
          fail($sformatf("%s: residual jitter ratio %0.3f exceeds %0.3f", names[c], ratio, bound));
      end
@@ -302,94 +323,23 @@
 +  endtask
 +
 +  // DEPTH JUMPS
-+  // DEPTH is written so that the read pointer lands three words before a
-+  // window start, forward and back. The delayed words after the jump are
-+  // compared with the variant of the load step that the pins show, over the
-+  // words in which the variants differ, and with expect.hex after them.
-+  // Without gaps every word leaves 13 + D cycles after it arrived, so the
-+  // outputs run on without a gap at the new depth.
-+  task automatic check_depth_jump();
-+    int first;
-+    int span;
-+    int variants;
-+    int depth_after;
-+    int best;
-+    int best_length;
-+    int length;
-+    int wrong;
-+    int first_wrong;
-+    int last_line;
-+    variants = int'(meta_mem[META_VARIANTS]);
-+    first = int'(meta_mem[META_REFERENCE_FIRST]);
-+    depth_after = int'(meta_mem[META_WRITE_VALUE]);
-+    if (variants < 1 || reference_count % variants != 0 || log_count < first) begin
-+      fail($sformatf("%s: %0d variants of %0d words do not fit the %0d outputs", case_name, variants,
-+                     reference_count, log_count));
-+      return;
-+    end
-+    span = reference_count / variants;
-+
-+    // from the write to the variants
-+    for (int i = case_out_index; i < first; i++)
-+      if (log_word[i] !== expect_mem[i])
-+        fail($sformatf("%s: output word %0d before the jump: expected %h, got %h", case_name, i, expect_mem[i],
-+                       log_word[i]));
-+
-+    // the load step that the pins show
-+    best = -1;
-+    best_length = -1;
-+    for (int v = 0; v < variants; v++) begin
-+      length = 0;
-+      while (length < span && first + length < log_count && log_word[first + length] === reference_mem[v * span + length])
-+        length++;
-+      if (length > best_length) begin
-+        best = v;
-+        best_length = length;
-+      end
-+    end
-+    if (best_length < span) begin
-+      fail($sformatf("%s: output word %0d matches no load step of the write: expected %h (load step %0d), got %h",
-+                     case_name, first + best_length, reference_mem[best * span + best_length],
-+                     best - variants / 2, log_word[first + best_length]), 1'b1);
-+    end else begin
-+      note($sformatf("%s: the words of the jump match load step %0d of the write, of %0d to %0d", case_name,
-+                     best - variants / 2, -(variants / 2), variants / 2));
-+    end
-+
-+    // after the variants, the first window start after the jump and on
-+    wrong = 0;
-+    first_wrong = -1;
-+    for (int i = first + span; i < expect_count && i < log_count; i++)
-+      if (log_word[i] !== expect_mem[i]) begin
-+        wrong++;
-+        if (first_wrong < 0) first_wrong = i;
-+      end
-+    if (wrong > 0)
-+      fail($sformatf("%s: %0d output words after the jump differ from the model, the first is word %0d (out_start %0d): expected %h, got %h",
-+                     case_name, wrong, first_wrong, log_word[first_wrong][160], expect_mem[first_wrong], log_word[first_wrong]),
-+           1'b1);
-+
-+    // the outputs at the new depth
-+    last_line = stim_count - 1;
-+    while (last_line > 0 && !stim_mem[last_line][128]) last_line--;
-+    if (log_count != expect_count)
-+      fail($sformatf("%s: %0d output words, expected %0d", case_name, log_count, expect_count));
-+    else if (log_stamp[log_count - 1] - log_stamp[0] != log_count - 1)
-+      fail($sformatf("%s: the outputs have a gap", case_name));
-+    else if (log_stamp[log_count - 1] != case_stamp0 + last_line + SAMPLE_LATENCY + depth_after)
-+      fail($sformatf("%s: the last word left %0d cycles after it arrived, expected %0d at D %0d", case_name,
-+                     log_stamp[log_count - 1] - case_stamp0 - last_line, SAMPLE_LATENCY + depth_after, depth_after));
-+  endtask
-+
-+  // TERM OF THE FIRST WINDOW AFTER A JUMP
-+  // Every output word of that window must be interpolated at DELAY_INIT + c,
-+  // with c from the specification's term at the word's own index and the
-+  // amplitude set that the window chooses, which the case reads as TONE1_AMP
-+  // and TONE2_AMP. The bench interpolates the input words itself. The first
-+  // OLD_DEPTH_WORDS words read after the change still take the old depth.
++  // DEPTH is written while words flow. The read address takes the new value
++  // DEPTH_LAG edges after the first edge at which the shadow holds it, which
++  // is the eighth edge after the shadow loads. The write is centred, so the
++  // shadow loads at the model's load step, and the bench finds the jump from
++  // the words themselves and holds it to that cycle. The words around the write
++  // are compared with the variant of the load step that the pins show, and
++  // with expect.hex before and after them. Without gaps every word leaves
++  // 13 + D cycles after it arrived, so the outputs run on without a gap at the
++  // new depth. The first window whose start the delayed stream reaches after
++  // the jump must then take its own term from its first word on.
++  localparam int DEPTH_LAG = 7;
 +  localparam int D_MIN = 279;
 +  localparam int SET_COMPLETE = 280;      // edges from a window's first word to its complete estimate, 255 + L_EST
-+  localparam int OLD_DEPTH_WORDS = 7;
++  localparam int JUMP_LANDINGS = 7;       // every landing from 1 to 7 words before a window start is seen
++  localparam int JUMP_CASES = 7;
++  localparam int JUMP_EARLY = 4;          // jump cycles searched before the load step
++  localparam int JUMP_LATE = 12;          // and after it
 +  localparam real PI = 3.141592653589793;
 +
 +  function automatic int tone_cosine(input int entry);
@@ -453,8 +403,236 @@
 +    return word;
 +  endfunction
 +
-+  task automatic check_jump_window();
++  // k and M at which an output word interpolates the input words of three
++  // stim lines, k -1 if there are none
++  task automatic find_interpolation(input logic [159:0] word, input int line0, input int line1, input int line2,
++                                    input int order, output int k_found, output int mu_found);
++    int s [4][12];
++    bit same;
++    k_found = -1;
++    mu_found = -1;
++    if (line0 < 0 || line1 < 0 || line2 < 0 || line0 >= stim_count || line1 >= stim_count || line2 >= stim_count)
++      return;
++    for (int channel = 0; channel < 4; channel++)
++      for (int m = 0; m < 12; m++)
++        s[channel][m] = sample_of_input(stim_mem[m < 4 ? line0 : (m < 8 ? line1 : line2)][127:0], m % 4,
++                                        channel / 2, channel % 2);
++    for (int k = 0; k < 6; k++)
++      for (int mu = 0; mu < 256; mu++) begin
++        same = 1'b1;
++        for (int channel = 0; channel < 4 && same; channel++)
++          for (int lane = 0; lane < 4 && same; lane++)
++            same = word[40 * lane + 10 * channel +: 10] ==
++                   10'(farrow_sample(s[channel][k + lane], s[channel][k + lane + 1], s[channel][k + lane + 2],
++                                     s[channel][k + lane + 3], mu, order));
++        if (same) begin
++          k_found = k;
++          mu_found = mu;
++          return;
++        end
++      end
++  endtask
++
++  // READ POINTER JUMP
++  // read_index after case cycle s is the stim line s - 1 - D, and the word
++  // that it loads at s leaves as W1 at case_stamp0 + s + SAMPLE_LATENCY, with
++  // the words loaded at s - 1 and s + 1 as W0 and W2. For a jump at case
++  // cycle e, every output word read from first to last must interpolate its
++  // three words at some k and M, which are searched because the term is free
++  // around a jump. The result for each window is kept for the next jump.
++  function automatic int read_line(input int s, input int jump, input int depth_before, input int depth_after);
++    return s - 1 - (s < jump ? depth_before : depth_after);
++  endfunction
++
++  int jump_seen [int];                    // 1 + k of a window that was searched, 0 for none found
++
++  task automatic jump_explains(input int jump, input int first, input int last, input int depth_before,
++                               input int depth_after, input int order, output bit explained, output int unexplained);
++    int li;
++    int lines [3];
++    int key;
++    int k;
++    int mu;
++    explained = 1'b1;
++    unexplained = -1;
++    for (int s = first; s <= last; s++) begin
++      for (int w = 0; w < 3; w++) lines[w] = read_line(s - 1 + w, jump, depth_before, depth_after);
++      li = log_index_after(case_stamp0 + s + SAMPLE_LATENCY - 1);
++      if (li >= log_count || log_stamp[li] != case_stamp0 + s + SAMPLE_LATENCY) begin
++        explained = 1'b0;
++        unexplained = s;
++        return;
++      end
++      // the window at s is told by how many of its words are read at the new depth
++      key = 4 * (s - first) + (s - 1 >= jump ? 1 : 0) + (s >= jump ? 1 : 0) + (s + 1 >= jump ? 1 : 0);
++      if (!jump_seen.exists(key)) begin
++        find_interpolation(log_word[li][159:0], lines[0], lines[1], lines[2], order, k, mu);
++        jump_seen[key] = k + 1;
++      end
++      if (jump_seen[key] == 0) begin
++        explained = 1'b0;
++        unexplained = s;
++        return;
++      end
++    end
++  endtask
++
++  // The jump cycle that explains every word read from load - JUMP_EARLY - 2
++  // to load + DEPTH_LAG + JUMP_LATE + 2, -1 for none and -2 for more than one.
++  task automatic find_jump(input int load, input int depth_before, input int depth_after, input int order,
++                           output int jump, output int first_unexplained);
++    bit explained;
++    int unexplained;
++    jump_seen.delete();
++    jump = -1;
++    first_unexplained = -1;
++    for (int e = load - JUMP_EARLY; e <= load + DEPTH_LAG + JUMP_LATE; e++) begin
++      jump_explains(e, load - JUMP_EARLY - 2, load + DEPTH_LAG + JUMP_LATE + 2, depth_before, depth_after, order,
++                    explained, unexplained);
++      if (explained) begin
++        if (jump != -1) begin
++          jump = -2;
++          return;
++        end
++        jump = e;
++      end else if (unexplained > first_unexplained) begin
++        first_unexplained = unexplained;
++      end
++    end
++  endtask
++
++  int jump_words_before;                  // from the landing to the first window start after it, -1 for no jump
++
++  task automatic check_depth_jump();
++    int first;
++    int span;
++    int variants;
++    int depth_before;
++    int depth_after;
++    int order;
++    int load;
++    int jump;
++    int landing;
 +    int target;
++    int unexplained;
++    int best;
++    int best_length;
++    int length;
++    int wrong;
++    int first_wrong;
++    int last_line;
++    int start_index;
++    variants = int'(meta_mem[META_VARIANTS]);
++    first = int'(meta_mem[META_REFERENCE_FIRST]);
++    depth_before = case_depth;
++    depth_after = int'(meta_mem[META_WRITE_VALUE]);
++    order = int'(meta_mem[META_ORDER]);
++    load = int'(meta_mem[META_PARAM + 1]);
++    jump_words_before = -1;
++    if (variants < 1 || reference_count % variants != 0 || log_count < first) begin
++      fail($sformatf("%s: %0d variants of %0d words do not fit the %0d outputs", case_name, variants,
++                     reference_count, log_count));
++      return;
++    end
++    span = reference_count / variants;
++
++    // from the write to the variants
++    for (int i = case_out_index; i < first; i++)
++      if (log_word[i] !== expect_mem[i])
++        fail($sformatf("%s: output word %0d between the write and the variants: expected %h, got %h", case_name, i, expect_mem[i],
++                       log_word[i]));
++
++    // the jump that the words show, against the interface's cycle
++    find_jump(load, depth_before, depth_after, order, jump, unexplained);
++    if (jump == -2) begin
++      fail($sformatf("%s: more than one jump cycle explains the words around the write", case_name), 1'b1);
++      return;
++    end
++    if (jump == -1) begin
++      fail($sformatf("%s: no single jump of the read pointer from DEPTH %0d to %0d explains the words around the write, the word read at case cycle %0d is the last one that fits",
++                     case_name, depth_before, depth_after, unexplained - 1), 1'b1);
++      return;
++    end
++    landing = jump - 1 - depth_after;
++    target = (landing + 255) / 256;
++    note($sformatf("%s: the read pointer jumps at case cycle %0d, %0d after load step 0, from stim line %0d to %0d, %0d words before window %0d",
++                   case_name, jump, jump - load, jump - 2 - depth_before, landing, 256 * target - landing, target));
++    if (jump - load != DEPTH_LAG)
++      fail($sformatf("%s: the read pointer jumps %0d cycles after the first cycle at which the shadow holds DEPTH %0d (load step 0), expected %0d",
++                     case_name, jump - load, depth_after, DEPTH_LAG), 1'b1);
++
++    // the load step that the pins show
++    best = -1;
++    best_length = -1;
++    for (int v = 0; v < variants; v++) begin
++      length = 0;
++      while (length < span && first + length < log_count && log_word[first + length] === reference_mem[v * span + length])
++        length++;
++      if (length > best_length) begin
++        best = v;
++        best_length = length;
++      end
++    end
++    if (best_length < span) begin
++      fail($sformatf("%s: output word %0d matches no load step of the write: expected %h (load step %0d), got %h",
++                     case_name, first + best_length, reference_mem[best * span + best_length],
++                     best - variants / 2, log_word[first + best_length]), 1'b1);
++    end else begin
++      note($sformatf("%s: the words of the jump match load step %0d of the write, of %0d to %0d", case_name,
++                     best - variants / 2, -(variants / 2), variants / 2));
++      if (jump != load + best - variants / 2 + DEPTH_LAG)
++        fail($sformatf("%s: the words match load step %0d, whose jump is at case cycle %0d, not %0d", case_name,
++                       best - variants / 2, load + best - variants / 2 + DEPTH_LAG, jump), 1'b1);
++    end
++
++    // after the variants, expect.hex to the end
++    wrong = 0;
++    first_wrong = -1;
++    for (int i = first + span; i < expect_count && i < log_count; i++)
++      if (log_word[i] !== expect_mem[i]) begin
++        wrong++;
++        if (first_wrong < 0) first_wrong = i;
++      end
++    if (wrong > 0)
++      fail($sformatf("%s: %0d output words after the jump differ from the model, the first is word %0d (out_start %0d): expected %h, got %h",
++                     case_name, wrong, first_wrong, log_word[first_wrong][160], expect_mem[first_wrong], log_word[first_wrong]),
++           1'b1);
++
++    // the outputs at the new depth
++    last_line = stim_count - 1;
++    while (last_line > 0 && !stim_mem[last_line][128]) last_line--;
++    if (log_count != expect_count)
++      fail($sformatf("%s: %0d output words, expected %0d", case_name, log_count, expect_count));
++    else if (log_stamp[log_count - 1] - log_stamp[0] != log_count - 1)
++      fail($sformatf("%s: the outputs have a gap", case_name));
++    else if (log_stamp[log_count - 1] != case_stamp0 + last_line + SAMPLE_LATENCY + depth_after)
++      fail($sformatf("%s: the last word left %0d cycles after it arrived, expected %0d at D %0d", case_name,
++                     log_stamp[log_count - 1] - case_stamp0 - last_line, SAMPLE_LATENCY + depth_after, depth_after));
++
++    // the first out_start of the words read from the jump on
++    for (int i = log_index_after(case_stamp0 + jump + SAMPLE_LATENCY - 1); i < log_count; i++)
++      if (log_word[i][160]) begin
++        start_index = log_stamp[i] - case_stamp0 - SAMPLE_LATENCY - 1 - depth_after;
++        if (start_index != 256 * target)
++          fail($sformatf("%s: the first out_start after the jump is on W1 stim line %0d, expected %0d, the start of window %0d",
++                         case_name, start_index, 256 * target, target), 1'b1);
++        break;
++      end
++    if (target != int'(meta_mem[META_PARAM]))
++      note($sformatf("%s: the model's jump leaves window %0d first, the words' jump window %0d", case_name,
++                     int'(meta_mem[META_PARAM]), target));
++    jump_words_before = 256 * target - landing;
++    check_jump_window(target, jump, depth_before);
++  endtask
++
++  // TERM OF THE FIRST WINDOW AFTER A JUMP
++  // Every output word of that window, from the one with out_start on, must
++  // be interpolated at DELAY_INIT + c, with c from the specification's term
++  // at the word's own index and the amplitude set that the window chooses,
++  // which the case reads as TONE1_AMP and TONE2_AMP. The bench interpolates
++  // the input words itself, from the words that the reads give, so a window
++  // that starts at the landing takes its first W0 from the old depth.
++  task automatic check_jump_window(input int target, input int jump, input int depth_before);
 +    int depth_after;
 +    int amplitude_window;
 +    int order;
@@ -466,6 +644,9 @@
 +    int first_wrong;
 +    int first_k;
 +    int first_mu;
++    int k_got;
++    int mu_got;
++    int lines [3];
 +    logic [31:0] amp1;
 +    logic [31:0] amp2;
 +    logic [23:0] omega1;
@@ -474,7 +655,6 @@
 +    bit have1;
 +    bit have2;
 +    logic [159:0] expected;
-+    target = int'(meta_mem[META_PARAM]);
 +    depth_after = int'(meta_mem[META_WRITE_VALUE]);
 +    order = int'(meta_mem[META_ORDER]);
 +    amplitude_window = depth_after >= D_MIN ? target : target - 1;
@@ -493,7 +673,7 @@
 +      if (status_mem[3 * i + 1][11:0] == ADDR_TONE2_AMP) begin amp2 = status_got[i]; have2 = 1'b1; end
 +    end
 +    if (!have1 || !have2) begin
-+      fail($sformatf("%s: the case reads no amplitudes in window %0d", case_name, amplitude_window));
++      fail($sformatf("%s: the case reads no amplitudes in window %0d", case_name, amplitude_window), 1'b1);
 +      return;
 +    end
 +    for (int line = 0; line <= 256 * target + 256; line++)
@@ -507,18 +687,19 @@
 +    if (first + 256 > log_count || log_stamp[first] != case_stamp0 + 256 * target + 1 + SAMPLE_LATENCY + depth_after ||
 +        !log_word[first][160]) begin
 +      fail($sformatf("%s: no out_start %0d cycles after the first word of window %0d", case_name,
-+                     SAMPLE_LATENCY + 1 + depth_after, target));
++                     SAMPLE_LATENCY + 1 + depth_after, target), 1'b1);
 +      return;
 +    end
 +    wrong = 0;
 +    first_wrong = -1;
-+    for (int n = OLD_DEPTH_WORDS; n < 256; n++) begin
++    for (int n = 0; n < 256; n++) begin
 +      j = 256 * target + n;
++      for (int w = 0; w < 3; w++) lines[w] = read_line(j + depth_after + w, jump, depth_before, depth_after);
 +      c = feedforward_term(omega1, omega2, j, amp1, amp2);
 +      delay = int'(delay_init) + c;
 +      delay = delay < 0 ? 0 : (delay > 6 * (1 << 21) - 1 ? 6 * (1 << 21) - 1 : delay);
-+      expected = farrow_word(stim_mem[j - 1][127:0], stim_mem[j][127:0], stim_mem[j + 1][127:0], delay >> 21,
-+                             (delay >> 13) & 255, order);
++      expected = farrow_word(stim_mem[lines[0]][127:0], stim_mem[lines[1]][127:0], stim_mem[lines[2]][127:0],
++                             delay >> 21, (delay >> 13) & 255, order);
 +      if (log_word[first + n][159:0] !== expected) begin
 +        wrong++;
 +        if (first_wrong < 0) begin
@@ -528,39 +709,50 @@
 +        end
 +      end
 +    end
-+    note($sformatf("%s: %0d words of window %0d against the term with the amplitudes of window %0d, %0d wrong",
-+                   case_name, 256 - OLD_DEPTH_WORDS, target, amplitude_window, wrong));
++    note($sformatf("%s: 256 words of window %0d against the term with the amplitudes of window %0d, %0d wrong",
++                   case_name, target, amplitude_window, wrong));
 +    if (wrong > 0) begin
-+      int k_got;
-+      int mu_got;
-+      k_got = -1;
-+      mu_got = -1;
 +      j = 256 * target + first_wrong;
-+      for (int k = 0; k < 6 && k_got < 0; k++)
-+        for (int mu = 0; mu < 256; mu++)
-+          if (farrow_word(stim_mem[j - 1][127:0], stim_mem[j][127:0], stim_mem[j + 1][127:0], k, mu, order) ===
-+              log_word[first + first_wrong][159:0]) begin
-+            k_got = k;
-+            mu_got = mu;
-+            break;
-+          end
-+      fail($sformatf("%s: %0d of %0d words of window %0d are interpolated at another delay than DELAY_INIT + c, the first at W1 index %0d with k %0d M %0d, where the term gives k %0d M %0d",
-+                     case_name, wrong, 256 - OLD_DEPTH_WORDS, target, j, k_got, mu_got, first_k, first_mu), 1'b1);
++      for (int w = 0; w < 3; w++) lines[w] = read_line(j + depth_after + w, jump, depth_before, depth_after);
++      find_interpolation(log_word[first + first_wrong][159:0], lines[0], lines[1], lines[2], order, k_got, mu_got);
++      fail($sformatf("%s: %0d of 256 words of window %0d are interpolated at another delay than DELAY_INIT + c, the first at W1 index %0d (read index %0d) with k %0d M %0d, where the term gives k %0d M %0d",
++                     case_name, wrong, target, j, j % 1024, k_got, mu_got, first_k, first_mu), 1'b1);
 +    end
 +  endtask
 +
++  // The stimulus of ff_jump_282 loads the shadow while read_index is at
++  // position 23 of window 10. The cases of ff_jump_262 and ff_jump_460 jump
++  // down from D 511 and up from D 262 just before the start of a window, and
++  // between them must leave the read pointer every distance from 1 to
++  // JUMP_LANDINGS words before a window start.
 +  task automatic depth_jumps();
-+    string names [3] = '{"ff_jump_282", "ff_jump_262", "ff_jump_460"};
-+    for (int c = 0; c < 3; c++) begin
-+      reset_dsp_and_wait(RESET_MIN);
-+      run_case(names[c], 1'b1, 1'b1);
-+      check_depth_jump();
-+      check_jump_window();
++    string groups [3] = '{"ff_jump_282", "ff_jump_262", "ff_jump_460"};
++    string name;
++    bit seen [JUMP_LANDINGS + 1];
++    string missing;
++    for (int g = 0; g < 3; g++) begin
++      for (int w = 0; w <= JUMP_LANDINGS; w++) seen[w] = 1'b0;
++      for (int c = 0; c < (g == 0 ? 1 : JUMP_CASES); c++) begin
++        name = g == 0 ? groups[g] : $sformatf("%s_%0d", groups[g], c + 1);
++        reset_dsp_and_wait(RESET_MIN);
++        run_case(name, 1'b1, 1'b1, groups[g], 1'b1);
++        check_depth_jump();
++        if (jump_words_before >= 1 && jump_words_before <= JUMP_LANDINGS) seen[jump_words_before] = 1'b1;
++      end
++      if (g == 0) continue;
++      missing = "";
++      for (int w = 1; w <= JUMP_LANDINGS; w++)
++        if (!seen[w]) missing = {missing, $sformatf(" %0d", w)};
++      if (missing != "")
++        fail($sformatf("%s: no case leaves the read pointer%s words before a window start", groups[g], missing), 1'b1);
++      else
++        note($sformatf("%s: the cases leave the read pointer 1 to %0d words before a window start", groups[g],
++                       JUMP_LANDINGS));
 +    end
    endtask
  
    // TONE FREQUENCY STEP
-@@ -419,6 +761,9 @@
+@@ -419,6 +932,9 @@
      int read_cycles [64];
      bit read_error [64];
      logic [31:0] read_data [64];
@@ -570,7 +762,7 @@
  
      // every gate closed: traffic stopped, no writes
      run_case("drift");
-@@ -509,7 +854,7 @@
+@@ -509,7 +1025,7 @@
  
      // A reset pulse just before a write's transfer reaches the dsp side is
      // ended by that transfer, which is the shortest dsp reset there is. The
@@ -579,7 +771,7 @@
      phase_name = "short_reset";
      tag_config(40, DELAY_MIDDLE, 32'h4);
      tags_start();
-@@ -524,19 +869,25 @@
+@@ -524,19 +1040,25 @@
            pulse_dsp_reset(RESET_MIN);
          end
        join

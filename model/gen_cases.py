@@ -60,9 +60,14 @@ FF_RATIO_BOUND = 0.2
 # A case that compares words after the write holds every load step within
 # WRITE_SPREAD of that step, and the bench takes the one that the pins show.
 WRITE_LOAD_CYCLES = 16
+# A centred write, which the bench starts in the middle of a dsp_clk cycle
+# with the period that the clock shows, loads the shadows this many steps
+# after its case cycle, without the spread.
+CENTRED_LOAD_CYCLES = 9
 WRITE_SPREAD = 2
 D_MIN = 279
-OLD_DEPTH_WORDS = 7      # words read after a DEPTH change whose term still takes the old depth
+JUMP_TARGET = 8          # window before whose start the swept DEPTH jumps land
+JUMP_CASES = 7           # landings 1 to 7 words before it
 
 
 class CaseError(Exception):
@@ -723,32 +728,41 @@ def feedforward_term(config, estimates, index, aligned):
     return control.sat(-((total >> 7) << 6), 24)
 
 
-def case_depth_jump(order, name, depth_before, depth_after):
+def case_depth_jump(order, name, depth_before, depth_after, landing, words_count):
+    """A write of DEPTH after which read_index holds landing at the jump."""
     config = full_config(CTRL=FF, DEPTH=depth_before, TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ))
     options = dict(seed=41, offset_ui=0.0, snr_db=30.0)
-    words = signal_words(15 * WINDOW, tones=[(TONE1_MHZ, 0.15, 0.2), (TONE2_MHZ, 0.08, 2.1)], **options)
+    words = signal_words(words_count, tones=[(TONE1_MHZ, 0.15, 0.2), (TONE2_MHZ, 0.08, 2.1)], **options)
 
-    # read_index after edge s is s - 1 - D, so this load moves it to three words
-    # before the start of window 11
-    target = 11
-    landing = target * WINDOW - 3
-    load = landing + 1 + depth_after
+    # read_index after edge s is s - 1 - D, and the read address takes a new
+    # DEPTH DEPTH_LAG edges after the shadow
+    target = -(-landing // WINDOW)
+    jump = landing + 1 + depth_after
+    load = jump - datapath.DEPTH_LAG
+    if (target + 3) * WINDOW > words_count:
+        raise CaseError(f"{name}: {words_count} words end before window {target + 2} is read")
 
-    # The amplitudes of windows 10 and 11, which the bench reads to compute
-    # the term itself. Each window's set holds from its update, 280 edges
-    # after its first word, to the next one, and the reads keep clear of the
-    # DEPTH write.
-    issue = load - WRITE_LOAD_CYCLES
+    # The amplitudes of the target window and the ones on either side, which
+    # the bench reads to compute the term itself, because the load can move
+    # the first window start after the jump by one. Each window's set holds
+    # from its update, 280 edges after its first word, to the next one, so a
+    # read starts from 290 to 426 edges into the window. The reads keep clear
+    # of the DEPTH write and of each other.
+    issue = load - CENTRED_LOAD_CYCLES
     reads = []
-    for window in (target - 1, target):
-        first = next(t for t in range(window * WINDOW + 290, (window + 1) * WINDOW + 280 - 180, 10)
-                     if not issue - 70 < t < issue + 80 and not issue - 70 < t + 70 < issue + 80)
-        reads += [(first, "TONE1_AMP"), (first + 70, "TONE2_AMP")]
+    for window in (target - 1, target, target + 1):
+        slots = [t for t in range(window * WINDOW + 290, window * WINDOW + 427)
+                 if not issue - 70 < t < issue + 80]
+        pair = next(((a, a + 70) for a in slots if a + 70 in slots), None)
+        if pair is None:
+            raise CaseError(f"{name}: no room for the amplitude reads of window {window} beside the DEPTH write")
+        reads += [(pair[0], "TONE1_AMP"), (pair[1], "TONE2_AMP")]
     case = finish_case(name, config, valid_words(words), order, extra_reads=reads,
-                       write=(load, "DEPTH", depth_after), variants=True, trace=True)
+                       write=(load, "DEPTH", depth_after), variants=True, trace=True,
+                       load_cycles=CENTRED_LOAD_CYCLES)
     if len([first for first, _ in reads if any(entry[0] == first for entry in case["status"])]) != len(reads):
         raise CaseError(f"{name}: an amplitude read was left out")
-    case["params"] = [target]
+    case["params"] = [target, load]
     run = case["run"]
 
     # outputs without a gap, 12 + D edges after their words
@@ -757,42 +771,32 @@ def case_depth_jump(order, name, depth_before, depth_after):
     if steps != list(range(steps[0], steps[0] + len(steps))) or steps[-1] != last_word + SAMPLE_LATENCY - 1 + depth_after:
         case["problems"].append(f"{name}: the model outputs do not run on without a gap to {last_word} + 12 + D")
 
-    # Every window load must use the specification's term: the tone phases at
-    # its index and the amplitude set of its window, or of the one before below
-    # D_MIN. The first OLD_DEPTH_WORDS words read after the change are still
-    # evaluated at the old depth, and from the next word on at the new one,
-    # where a jump to position 8 or later leaves the phase off until the next
-    # window starts.
+    # read_index moves once, DEPTH_LAG edges after the load. Every window load
+    # read before the jump uses the specification's term at the old depth, and
+    # every one from the first window start after the jump on uses it at the
+    # new depth: the tone phases at its index and the amplitude set of its
+    # window, or of the one before below D_MIN. Between the jump and that
+    # start the phase is off, and those words are not checked.
     for offset, fork in sorted(case["forks"].items()):
         read = fork.read_indices
-        if (read[load + offset] - read[load + offset - 1]) % 1024 != (1 + depth_before - depth_after) % 1024:
-            case["problems"].append(f"{name}: read_index does not jump at the load step {load + offset}")
+        moved = [step for step in range(load - WINDOW, load + WINDOW) if (read[step] - read[step - 1]) % 1024 != 1]
+        if moved != [jump + offset] or \
+                (read[jump + offset] - read[jump + offset - 1]) % 1024 != (1 + depth_before - depth_after) % 1024:
+            case["problems"].append(f"{name}: read_index moves at steps {moved}, expected once at {jump + offset}, "
+                                    f"{datapath.DEPTH_LAG} after the load at {load + offset}")
         absolute = None
-        previous = None
-        after = 0
-        skipping = False
         wrong = []
         checked = 0
-        old_depth_words = 0
         for step, index, k, mu in fork.taps:
             absolute = index if absolute is None else absolute + ((index - absolute + 512) % 1024) - 512
             j = absolute - 1
-            if step - 4 < load + offset:
+            if step - 4 < jump + offset:
                 depth = depth_before
-                previous = j
+            elif j >= target * WINDOW:
+                depth = depth_after
             else:
-                after += 1
-                if after <= OLD_DEPTH_WORDS:
-                    depth = depth_before
-                    if j // WINDOW == target:
-                        old_depth_words += 1
-                    j = previous + after
-                else:
-                    depth = depth_after
-                    if after == OLD_DEPTH_WORDS + 1:
-                        skipping = j % WINDOW >= 8
-                    skipping = skipping and j % WINDOW != 0
-            if j < 0 or skipping:
+                continue
+            if j < 0:
                 continue
             c = feedforward_term(config, fork.estimates, j, depth >= D_MIN)
             delay = min(max(config["DELAY_INIT"] + c, 0), 6 * (1 << 21) - 1)
@@ -805,11 +809,20 @@ def case_depth_jump(order, name, depth_before, depth_after):
                                     f"delay than the term, the first at index {j} with k {k} M {mu}, where the "
                                     f"term gives k {k_spec} M {mu_spec}")
         if offset == 0:
-            print(f"{name}: DEPTH {depth_before} to {depth_after}, read_index {read[load - 1]} to {read[load]} at "
-                  f"step {load}, {checked} words checked against the term, the first {old_depth_words} words of "
-                  f"window {target} at the old depth, variants differ in output words {case['reference_first']} "
-                  f"to {case['reference_first'] + len(case['reference']) // case['variants'] - 1}")
+            at_load = load - 2 - depth_before
+            print(f"{name}: DEPTH {depth_before} to {depth_after}, shadow load at step {load} with read_index at "
+                  f"position {at_load % WINDOW} of window {at_load // WINDOW}, read_index from {jump - 2 - depth_before} "
+                  f"to {landing} at step {jump}, {target * WINDOW - landing} words before window {target}, "
+                  f"{checked} words checked against the term, variants differ in output words "
+                  f"{case['reference_first']} to "
+                  f"{case['reference_first'] + len(case['reference']) // case['variants'] - 1}")
     return case
+
+
+def depth_jump_at_read(order, name, depth_before, depth_after, read_at_load, words_count):
+    """A write of DEPTH whose shadow loads while read_index holds read_at_load."""
+    landing = read_at_load + datapath.DEPTH_LAG + 1 + depth_before - depth_after
+    return case_depth_jump(order, name, depth_before, depth_after, landing, words_count)
 
 
 def case_defaults(order):
@@ -817,7 +830,7 @@ def case_defaults(order):
 
 
 def finish_case(name, config, lines, order, extra_reads=(), status_reads=True, write=None, variants=False,
-                trace=False):
+                trace=False, load_cycles=WRITE_LOAD_CYCLES):
     """write is (step, register, value), a configuration write whose shadows load at that step.
 
     Status reads that would meet its transfer on the bus are left out. With
@@ -834,7 +847,7 @@ def finish_case(name, config, lines, order, extra_reads=(), status_reads=True, w
     if status_reads:
         reads += status_schedule(traffic_end + depth + 64, STATUS_ORDER)
     if write is not None:
-        issue = write[0] - WRITE_LOAD_CYCLES
+        issue = write[0] - load_cycles
         reads = [(first, field) for first, field in reads if not issue - 70 < first < issue + 80]
     minimum = max([first + STATUS_WINDOW + 10 for first, _ in reads] + [traffic_end + depth + 40, len(lines)])
     padded = list(lines) + [(0, 0)] * (minimum + 2 * WINDOW - len(lines))
@@ -868,7 +881,7 @@ def finish_case(name, config, lines, order, extra_reads=(), status_reads=True, w
             "traffic_end": traffic_end, "params": [], "reference": [], "reference_first": 0,
             "order": order, "problems": [], "write": None, "variants": 0, "forks": forks}
     if write is not None:
-        case["write"] = (write[0] - WRITE_LOAD_CYCLES, CONFIG_ADDRESS[write[1]], write[2])
+        case["write"] = (write[0] - load_cycles, CONFIG_ADDRESS[write[1]], write[2])
     if variants:
         outputs = [runs[v].outputs for v in sorted(runs)]
         if len(set(len(words) for words in outputs)) != 1:
@@ -951,12 +964,17 @@ BUILDERS = {
     "ff_start_5mhz": lambda order: case_estimator_start(order, "ff_start_5mhz", (5.0, 6.0)),
     "ff_start_3mhz": lambda order: case_estimator_start(order, "ff_start_3mhz", (TONE1_MHZ, TONE2_MHZ)),
     "ff_start_gaps": case_estimator_gaps,
-    "ff_jump_282": lambda order: case_depth_jump(order, "ff_jump_282", 511, 282),
-    "ff_jump_262": lambda order: case_depth_jump(order, "ff_jump_262", 511, 262),
-    "ff_jump_460": lambda order: case_depth_jump(order, "ff_jump_460", 262, 460),
+    "ff_jump_282": lambda order: depth_jump_at_read(order, "ff_jump_282", 511, 282, 10 * WINDOW + 23, 16 * WINDOW),
 }
 for _number in range(8):
     BUILDERS[f"lock_{_number}"] = (lambda n: lambda order: case_lock(order, n))(_number)
+# DEPTH jumps down from 511 to 262 and up from 262 to 460 before the start
+# of window JUMP_TARGET
+for _before, _after in ((511, 262), (262, 460)):
+    for _words in range(1, JUMP_CASES + 1):
+        BUILDERS[f"ff_jump_{_after}_{_words}"] = (lambda name, before, after, words: lambda order: case_depth_jump(
+            order, name, before, after, JUMP_TARGET * WINDOW - words, (JUMP_TARGET + 4) * WINDOW))(
+                f"ff_jump_{_after}_{_words}", _before, _after, _words)
 
 
 def build(job):

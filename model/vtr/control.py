@@ -277,7 +277,6 @@ COSINE = [int(math.floor(TABLE_SCALE * math.cos(2 * math.pi * n / WINDOW) + 0.5)
 PHASE_BITS = 24
 AMPLITUDE_BITS = 16
 FF_INDEX_OFFSET = 5          # j = port_index + 5 - D is the index of read_index - 1
-FF_RELOAD_POSITIONS = 8      # a jump of the index to a position below this reloads the phase
 START_SKIPPED = 7            # live records after reset that C0 does not start from
 
 # Write pass: E1 sums, E2 to E14 CORDIC, E15 products, E16 sums and bank
@@ -403,9 +402,8 @@ class JitterEstimator:
         self.use_previous = 0
         self.ff_index = 0
         self.ff_window = {1: 0, 2: 0}
-        self.ff_position = {1: 0}
-        self.ff_load = 0
-        self.ff_choose = 0
+        self.ff_position = {1: 0, 2: 0}
+        self.ff_first = 0
         self.ff_phase = [0, 0]
         self.ff_delay = 0
 
@@ -628,17 +626,11 @@ class JitterEstimator:
         ff_depth = max(depth, 1)
         n["ff_index"] = (port_index + FF_INDEX_OFFSET - ff_depth) & 0x3FF
         j = self.ff_index
-        # a jump of the index (a DEPTH change) to a position below 8 loads the
-        # phase again, from the entry advanced to that position
-        position = j & 0xFF
-        follows = j == ((self.ff_window[1] << 8) + self.ff_position[1] + 1) & 0x3FF
         n["ff_window"] = {1: j >> 8, 2: self.ff_window[1]}
-        n["ff_position"] = {1: position}
-        n["ff_load"] = int(position < FF_RELOAD_POSITIONS and (position == 0 or not follows))
-        n["ff_choose"] = self.ff_load
+        n["ff_position"] = {1: j & 0xFF, 2: self.ff_position[1]}
+        n["ff_first"] = int(j & 0xFF == 0)
         n["ff_entry"] = [(self.table_phase[j >> 8][t], self.table_omega[j >> 8][t]) for t in range(2)]
-        advance = self.ff_position[1] & 7
-        n["ff_phase"] = [unsigned(phase + advance * omega if self.ff_load else self.ff_phase[t] + omega, PHASE_BITS)
+        n["ff_phase"] = [phase if self.ff_first else unsigned(self.ff_phase[t] + omega, PHASE_BITS)
                          for t, (phase, omega) in enumerate(self.ff_entry)]
         lookup = [p >> 16 for p in self.ff_phase]
         n["ff_cos"] = [COSINE[i] for i in lookup]
@@ -646,7 +638,8 @@ class JitterEstimator:
         # the choice sees the flags and the table as they are after this edge
         complete = n.get("complete", self.complete)
         table = n.get("table_amplitude", self.table_amplitude)
-        use_previous = (1 - complete[self.ff_window[2]]) if self.ff_choose else self.use_previous
+        use_previous = (1 - complete[self.ff_window[2]]) if self.ff_position[2] == 0 \
+            else self.use_previous
         n["use_previous"] = use_previous
         n["ff_amplitude"] = list(table[(self.ff_window[2] - use_previous) & 3])
         a1, b1, a2, b2 = self.ff_amplitude

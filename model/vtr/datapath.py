@@ -13,6 +13,7 @@ COLUMN_BITS = 64
 STAGES = 6
 COEFF_WIDTH = 13
 ACC_WIDTH = 16
+DEPTH_LAG = 7            # registers from the DEPTH shadow to the read address
 
 
 def signed(value, width):
@@ -179,6 +180,7 @@ class DelayLine:
     def __init__(self):
         self.ram = [[RegisterFile() for _ in range(COLUMNS)] for _ in range(RANKS)]
         self.valid_store = [0] * ADDRESSES
+        self.depth_lag = [0] * DEPTH_LAG
         self.read_index = 0
         self.read_valid = 0
         self.read_rank = 0
@@ -204,7 +206,10 @@ class DelayLine:
                     tap_start=self.tap_start)
 
     def step(self, rst, write_data, write_valid, write_index, port_index, depth, dist_k, dist_mu):
-        depth_words = max(depth, 1)
+        # DEPTH reaches the read address through DEPTH_LAG registers, which all
+        # take the shadow in reset
+        depth_words = max(self.depth_lag[-1], 1)
+        depth_lag = [depth] + [depth if rst else self.depth_lag[s - 1] for s in range(1, DEPTH_LAG)]
         read_address = self.read_index & (ADDRESSES - 1)
         write_address = write_index & (ADDRESSES - 1)
 
@@ -254,6 +259,7 @@ class DelayLine:
         capture_rank = self.read_rank
         capture_start = self.read_start
 
+        self.depth_lag = depth_lag
         self.read_index = read_index
         self.read_valid = read_valid
         self.read_rank = read_rank

@@ -208,7 +208,7 @@ def alignment_check(depth):
     choices = []
     for cycle in range(2600):
         rst = int(cycle < 8)
-        first = unit.ff_choose
+        first = unit.ff_position[2] == 0
         unit.step(rst, ahead["record"], ahead["out_valid"], ahead["out_index"], port["index"],
                   depth, 1, 0, 1, 4, 76260, 91512, 0)
         if cycle > 1200 and first:

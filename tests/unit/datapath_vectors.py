@@ -130,6 +130,9 @@ def delay_line_vectors(rng, cycles):
         schedule += [value] * (max(value, 1) + rng.randint(150, 400))
         if len(schedule) >= cycles:
             break
+    # The read address takes DEPTH seven edges after the input, and every
+    # stage between takes the input in reset.
+    lag = [schedule[0]] * datapath.DEPTH_LAG
     depth = schedule[0]
     depth_since = 0
     last_reset = 0
@@ -138,9 +141,11 @@ def delay_line_vectors(rng, cycles):
     checked = 0
     checked_depths = set()
     for cycle in range(cycles):
-        if schedule[cycle] != depth:
-            depth = schedule[cycle]
+        if lag[-1] != depth:
+            depth = lag[-1]
             depth_since = cycle
+        lag = [schedule[cycle]] + [schedule[cycle] if reset[cycle] else lag[s - 1]
+                                   for s in range(1, datapath.DEPTH_LAG)]
         if reset[cycle]:
             last_reset = cycle
         in_valid = gaps.next(reset[cycle])
@@ -151,7 +156,7 @@ def delay_line_vectors(rng, cycles):
         dist_k = rng.randrange(8)
         dist_mu = rng.randrange(256)
         out = unit.step(reset[cycle], before["write_data"], before["write_valid"],
-                        before["write_index"], before["port_index"], depth, dist_k, dist_mu)
+                        before["write_index"], before["port_index"], schedule[cycle], dist_k, dist_mu)
         source.step(reset[cycle], in_data, in_valid)
         entered.append((source.port_data, source.port_valid, source.port_index))
 
@@ -160,7 +165,7 @@ def delay_line_vectors(rng, cycles):
             checked_depths.add(depth)
 
         lines.append(fields(reset[cycle], before["write_valid"], before["write_index"],
-                            before["port_index"], depth, dist_k, dist_mu, before["write_data"],
+                            before["port_index"], schedule[cycle], dist_k, dist_mu, before["write_data"],
                             out["read_index"], out["read_valid"], out["tap_valid"],
                             out["tap_start"], out["tap_mu"], out["taps"]))
     assert checked > cycles // 3, checked

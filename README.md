@@ -23,9 +23,13 @@ release 1.0's database with every repair since 1.0, as patches in eco/ that
 - eco/estimator.patch: the estimator's C0 now starts at the eighth live
   record after a dsp reset, whose look-ahead sums are full, where release
   1.0 took a one-word record and could settle on a wrong fit (residual
-  ratio 2.55 on the bench's 5 MHz case, 0.173 after). After a DEPTH jump
-  that lands just before a window start, the feedforward phase and
-  amplitude set are loaded again where the index lands.
+  ratio 2.55 on the bench's 5 MHz case, 0.173 after).
+- eco/depth_lag.patch: the delay line's read address takes DEPTH through
+  seven registers, so after a DEPTH write the read pointer jumps at the
+  eighth dsp_clk edge after the shadow loads, with the feedforward index,
+  which the estimator forms six edges ahead. Release 1.0 moved the pointer
+  at the shadow load, seven words ahead of the index, and the words read
+  in between took the old depth's term.
 - eco/pdn_strengthen.tcl: M8 and M9 straps and vias for the bump phases
   that other slices of the spine meet.
 
@@ -106,10 +110,10 @@ has no figure, the check was not run on it.
 | lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `lock` passes |
 | feedforward residual, tones of 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz, no static offset, 30 dB | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.052 at D 279 and 511, 0.092 at D 262 |
 | feedforward residual after a dsp reset, tones of 0.1 UI at 5 and 6 MHz, or 3.7 and 8.9 MHz, with a static offset of 0.3 UI | bench bound 0.2 of uncorrected | not met: 2.550 and 2.333 (the fit settles on a wrong solution) | not met in every draw: the bench's cases read 0.173 and 0.131 (`ff_start_5mhz`, `ff_start_3mhz`), and other model draws read 0.210 at 5 and 6 MHz and D 511 (seed 8), and at D 279 0.203 and 0.221 at 5 and 6 MHz and 0.201 and 0.205 at 3.7 and 8.9 MHz (FARROW_ORDER 2 and 4); most draws read 0.11 to 0.19 |
-| feedforward term after a DEPTH jump | exact from the first window start reached (specification, Feedforward synthesis) | not met: 248 of 249 words of the window off (`ff_jump_282`) | exact from the eighth word after the shadow load; the seven words before it keep the old depth's term |
+| feedforward term after a DEPTH jump | exact from the first window start reached (specification, Feedforward synthesis) | not met: the pointer jumps at the shadow load, and 255 of 256 words of window 11 are off in `ff_jump_282` | exact from the first window start reached: 0 of 256 words off in all 15 DEPTH cases, landings 1 to 7 words before a start included, with the jump 7 cycles after the load (scratch run of the ECO bench, doc/verification.rst) |
 | frequency tracking | specification, Tracking bounds | 2 steps held, 2 steps after a step (`tone_step`) | over 64 model draws: held within 8 steps, first change 2 to 5 windows after the step, toward it in all 64 (seed 7) and in 63 of 64 with seed 11, within 4 steps from s + 36 in 61 draws; 3 draws not pulled in by s + 47 |
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
-| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.85% |
+| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.86% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
 | gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run (no final netlist) |
 | size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 122,580 cells at synthesis (eco1-function); 2,969 cells added and 1,183 removed in all, within the goals of 3,030 and 1,183 (eco1-6-logic) |
@@ -189,9 +193,10 @@ Closed:
   passing on the patched copy, the unit bench of `vtr_steer_sync` and the
   four-state run on the patched copy (doc/verification.rst).
 - Release 1.1's estimator repairs (eco/estimator.patch): C0 starts from
-  full look-ahead sums after every dsp reset, gaps included, and the
-  feedforward phase and amplitude set are loaded again where a DEPTH jump
-  lands the index. The model follows both, release 1.1's cases are in
+  full look-ahead sums after every dsp reset, gaps included, and
+  (eco/depth_lag.patch) the read pointer takes a new DEPTH with the
+  feedforward index, seven cycles after the shadow load. The model follows
+  both, release 1.1's cases are in
   tests/cases_1_1, and the new `test=feedforward` phases fail on the 1.0
   RTL and pass on the patched copy. The unit benches run on the patched
   copy. The tracking bounds come from 64 model draws (specification,
@@ -271,12 +276,11 @@ Open:
   (353.1 ps in fp-6), 15 registers over 350 ps, although the mean is
   325.9 ps (signoff/pending). Release 1.1 adds no buffer to the dsp_clk
   tree.
-- After a DEPTH change the first seven words that ``read_index`` loads keep
-  the old depth's feedforward term, also where they belong to the next
-  window, because the index is formed six edges ahead from the old depth.
-  Only a delay line that takes a new depth seven words later could give
-  them the new term, and the interface has the read pointer jump in the
-  cycle in which the shadow loads.
+- After a DEPTH write the read pointer jumps seven cycles after the shadow
+  loads (interface, Requests that meet). The bench cannot see the shadow
+  load, so its "7 cycles" rests on the load cycle of a centred write taken
+  from runs, and no mutant was drawn in the seven new DEPTH registers
+  (doc/verification.rst, What these phases do not check).
 - Frequency tracking after a step up of 16 steps: in 3 of 64 model draws
   OMEGA_1 had not pulled in by 47 windows after the step (specification,
   Tracking bounds), and the hold bound is 8 steps, not the 4 that release
