@@ -87,8 +87,11 @@ ECO1_ROUTE = : > $(ECO1_DIR)/reports/no_cells.txt; \
 # with one pass and left the last check to sign-off.
 ECO_ROUTE5_CHECK ?= 0
 ECO_ROUTE6_CHECK ?= 1
-ECO_CHECK_ROUTES ?= 1
-ECO_CHECK_LAST   ?= 0
+ECO_CHECK_ROUTES ?= 0
+ECO_CHECK_LAST   ?= 1
+# ECO_CHECK_FIRST=0 takes the check of the route already in
+# signoff_LABEL_check, for eco-route-check on a database that was checked.
+ECO_CHECK_FIRST  ?= 1
 ECO1_CHECKED_ROUTE = $(call ECO1_ROUTE,$(1),$(2),$(3),$(4),$(5)) || exit 1; \
   $(if $(filter 1,$(6)),$(call ECO1_CHECK_PASSES,$(1),$(3)),echo "eco: route $(1) not checked")
 
@@ -99,12 +102,20 @@ ECO1_CHECK_PASSES = : > $(ECO1_DIR)/reports/no_cells.txt; \
     if test $$pass -eq $$last -a "$(ECO_CHECK_LAST)" = 0; then \
       echo "eco: the route of pass $$(( pass - 1 )) is not checked (ECO_CHECK_LAST=0); sign-off's routing check judges it"; break; \
     fi; \
+    if test $$pass -eq 2 -a "$(ECO_CHECK_FIRST)" = 0; then \
+      test -f $(ECO1_DIR)/signoff_$(1)_check/report.json || { echo "eco: ECO_CHECK_FIRST=0 and no check of $(2)"; exit 1; }; \
+      echo "eco: the check of $(2) in signoff_$(1)_check is taken as it is (ECO_CHECK_FIRST=0)"; \
+    else \
     cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing -D eco=$(ECO1_BUILD) \
       -D stage=$(basename $(2)) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
+    fi; \
     grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_$(1)_check.log; \
     $(call ECO1_RUN,$(1)_check,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_OUT=$(2) ECO_CHECK_DIR=$(ECO1_DIR)/signoff_$(1)_check) \
       $(VIREO_ROOT)/eco/eco_route_markers.tcl || exit 1; \
     test -s $(ECO1_DIR)/reports/$(1)_check_nets.txt || break; \
+    if test $$pass -ge $$last -a "$(ECO_CHECK_ROUTES)" = 0; then \
+      echo "eco: markers of signoff_$(1)_check left to the corner fix (ECO_CHECK_ROUTES=0)"; break; \
+    fi; \
     test $$pass -lt $$last || { echo "eco: markers remain after the last pass, see signoff_$(1)_check"; exit 1; }; \
     cp $(ECO1_DIR)/signoff_$(1)_check/routing/violations.txt $(ECO1_DIR)/reports/$(1)_check_pass$${pass}.txt; \
     mv $(ECO1_DIR)/reports/$(1)_check_nets.txt $(ECO1_DIR)/reports/$(1)_pass$${pass}_nets.txt; \
@@ -208,14 +219,30 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 	  $(call ECO1_CHECKED_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt,$(ECO_ROUTE6_CHECK)); \
 	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi
 
+# CORNER FIX
+# The markers of sign-off's routing check on the repaired database, taken
+# from the route's own check when it is newer than the database, are mended
+# by eco/eco_corner_fix.tcl: a line end that faces another net's end corner
+# to corner on the next track is extended past it. Sign-off's routing check
+# on the final database judges the result.
+ECO1_ROUTABLE = $(foreach file,$(sort $(wildcard $(ECO1_DIR)/reports/5_route*_routable.txt $(ECO1_DIR)/reports/6_route*_routable.txt)),$(file))
+$(ECO1_BUILD)/6_fix.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_corner_fix.tcl
+	if ! test $(ECO1_DIR)/signoff_6_route_check/report.json -nt $(ECO1_DIR)/6_repair.odb; then \
+	  cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_6_route_check) signoff run $(ECO1_CONFIG) --only routing -D eco=$(ECO1_BUILD) \
+	    -D stage=6_repair --out $(ECO1_BUILD)/signoff_6_route_check > $(ECO1_DIR)/logs/signoff_6_route_check.log 2>&1; \
+	  grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_6_route_check.log || exit 1; \
+	fi
+	$(call ECO1_RUN,6_fix,ECO_INPUT=6_repair.odb ECO_OUTPUT=6_fix.odb ECO_CHECK_DIR=$(ECO1_DIR)/signoff_6_route_check \
+	  ECO_ROUTABLE="$(ECO1_ROUTABLE)") $(VIREO_ROOT)/eco/eco_corner_fix.tcl
+
 # VT RECOVERY
-# On the repaired database's extraction, for the ECO's own cells only. A
+# On the fixed database's extraction, for the ECO's own cells only. A
 # swap keeps the footprint, so the extraction still holds after it.
-$(ECO1_BUILD)/7_vt.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_vt.tcl eco/eco_timing.tcl $(ECO1_QUERY)
-	$(call ECO1_PARASITICS,6_repair)
-	$(call ECO1_RUN,7_vt,ECO_SPEF_DIR=$(ECO1_DIR)/signoff_6_repair/parasitics) $(VIREO_ROOT)/eco/eco_vt.tcl
+$(ECO1_BUILD)/7_vt.odb: $(ECO1_BUILD)/6_fix.odb eco/eco_vt.tcl eco/eco_timing.tcl $(ECO1_QUERY)
+	$(call ECO1_PARASITICS,6_fix)
+	$(call ECO1_RUN,7_vt,ECO_SPEF_DIR=$(ECO1_DIR)/signoff_6_fix/parasitics) $(VIREO_ROOT)/eco/eco_vt.tcl
 	for mode in func shift; do \
-	  $(call ECO1_TIMING,final,$$mode,7_vt.odb,$(ECO1_DIR)/signoff_6_repair/parasitics) || exit 1; \
+	  $(call ECO1_TIMING,final,$$mode,7_vt.odb,$(ECO1_DIR)/signoff_6_fix/parasitics) || exit 1; \
 	done
 
 # FINISHING

@@ -340,15 +340,58 @@ proc route_nets {names cells drc_report freed_file} {
   # With ECO_HOLD=wires the held nets are plain wires again while the
   # router runs, still without guides, so it keeps them as they are and
   # judges them as any other net's wires; global routing saw them as
-  # special wiring. By default (ECO_HOLD=special) they stay special.
+  # special wiring. By default (ECO_HOLD=special) they stay special. With
+  # ECO_HOLD=near only the held nets with a wire or via on a layer of a
+  # routed net's guide, within ECO_NEAR_HALO um of it, are plain wires, so
+  # the router checks corner spacing against them; the others, which it
+  # cannot come near, stay special. The guides span whole global routing
+  # cells, so this is coarse: in run eco1-8 the pass over the 285 nets of
+  # 159 markers made 22,136 held nets plain (48,329 with the markers'
+  # neighbours), the router held 37 GB from its track assignment on, and
+  # it stopped in its first iteration with DRT-1231 on the SE pin of a
+  # held scan flop (runs/eco1.rst). eco/eco_corner_fix.tcl mends those
+  # markers instead.
   set hold_mode [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : "special"}]
-  if {$hold_mode ni {special wires}} {
-    utl::error FLW 184 "ECO_HOLD is $hold_mode, not special or wires"
+  if {$hold_mode ni {special wires near}} {
+    utl::error FLW 184 "ECO_HOLD is $hold_mode, not special, wires or near"
   }
   if {$hold_mode eq "wires"} {
     foreach entry $held {
       plain_net $entry
     }
+  } elseif {$hold_mode eq "near"} {
+    set halo [ord::microns_to_dbu [expr {[info exists ::env(ECO_NEAR_HALO)] ? $::env(ECO_NEAR_HALO) : 0.5}]]
+    set bins {}
+    set guided 0
+    foreach name [concat $names $crossing] {
+      foreach guide [[$block findNet $name] getGuides] {
+        set box [$guide getBox]
+        add_box bins [[$guide getLayer] getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        incr guided
+      }
+    }
+    if {!$guided} {
+      utl::error FLW 186 "ECO_HOLD is near, and no routed net has a guide"
+    }
+    set plain 0
+    foreach entry $held {
+      set net [lindex $entry 0]
+      set shapes {}
+      foreach box [[lindex $entry 2] getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          lappend shapes [list via [$via getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lappend shapes [list layer [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {[meets_on_layer $bins $shapes]} {
+        plain_net $entry
+        incr plain
+      }
+    }
+    puts "ECO route: $plain of [llength $held] held nets are plain wires near $guided guides of the routed nets"
   }
   if {[catch {detailed_route -output_drc $drc_report -or_seed 1 \
       -droute_end_iter $::detail_route_iterations -verbose 1} message]} {

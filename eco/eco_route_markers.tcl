@@ -48,6 +48,20 @@ set bins {}
 foreach marker $markers {
   lassign $marker rule layer names x y
   foreach name $names {
+    # A cell's own shapes (inst:NAME) stay where they are; the net beside
+    # them is routed again.
+    if {[string match "inst:*" $name]} {
+      if {![info exists plain_insts]} {
+        set plain_insts {}
+        foreach inst [$block getInsts] {
+          dict set plain_insts [string map {\\ ""} [$inst getName]] 1
+        }
+      }
+      if {![dict exists $plain_insts [string range $name 5 end]]} {
+        utl::error FLW 164 "marker cell [string range $name 5 end] is not in the database"
+      }
+      continue
+    }
     if {![dict exists $plain $name]} {
       utl::error FLW 163 "marker net $name is not in the database"
     }

@@ -2,7 +2,7 @@ source $::env(VIREO_ROOT)/flow/common.tcl
 source $::env(VIREO_ROOT)/eco/eco_query.tcl
 set ::clock_tree_built 1
 
-load_stage 6_repair.odb {
+load_stage 6_fix.odb {
   read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 }

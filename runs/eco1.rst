@@ -851,7 +851,123 @@ signoff/vireo_tr_eco1.toml bounds the ECO's changes from this run's patch:
 
 The frozen except list is written by eco/frozen_except.py from the patch's
 cell list (reports/eco_cells.csv): its 1,183 removed cells and 9 added
-flops.
+flops. It was written again from run eco1-8's patch (223 removed cells and
+70 added flops, 293 names).
+
+Run eco1-8
+----------
+
+Run eco1-8 builds release 1.1 with the patches of commit eaa4e77 (the
+delay line's seven DEPTH registers, and the C0 start alone in
+eco/estimator.patch) in build/eco1c: ``make eco ECO1_BUILD=build/eco1c
+ECO_CORES=10`` from the working tree with those patches, up to the checked
+route of the repair, then by hand as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - 1_synth (524 s), 2_2_compare (777 s)
+     - 11,349 registers in the release netlist and 11,417 in the new one;
+       51 registers with a new next state (the read index among them), 70
+       new (the 63 DEPTH registers, the C0 start count, the steering
+       flops), 2 gone (``state[2]``, ``state[3]``)
+   * - 2_3_patch (43 s)
+     - 400 cells added, 223 removed, 578 nets touched (eco1-4: 2,879 and
+       1,183). The DEPTH registers take the leaves of the nearest released
+       registers: ``depth_lag[0]`` leaves 13 and 10, ``depth_lag[1]`` to
+       ``[6]`` leaf 166
+   * - 3_repair (227 s)
+     - on estimates: setup -735.4 to -14.6 ps, 149 slew misses to 0
+   * - 4_scan (70 s)
+     - the 70 new flops join chains 2 (56), 3 (11) and 7 (3); 7 second
+       stages of synchronizers moved behind their first stages
+   * - 5_route (2,388 s, 29.0 GB) and one mending route (178 s)
+     - 640 nets to route and 1,052 crossing the new cells; the router left
+       4 violations on 2 nets, which the mending route cleared
+   * - 5_pdn, extraction (504 s), timing
+     - func at SS: setup -114.8 ps (TNS -3.15 ns), hold -102.1 ps; at FF
+       setup +197.4 ps, hold -90.5 ps
+   * - 6_repair (375 s)
+     - setup -114.75 and hold -102.07 ps before, -5.89 and -16.68 ps on
+       estimates after, with 188 hold buffers
+   * - 6_route (1,043 s, 20.1 GB)
+     - 260 nets to route and 442 crossing, no router violation
+   * - sign-off routing check (1,329 s, 13.1 GB)
+     - 159 markers, no open or short: corner spacing 21 on M2, 129 on M3
+       and 1 on M5; 6 EOL keep-out and 2 end-of-line spacing on M2, each
+       between a DEPTH register's own shapes and a net beside it. The
+       marker pass stopped on the first of those (a cell's name where a
+       net's was expected); eco/eco_route_markers.tcl now skips them
+
+Of the 151 corner markers, 139 lie within 60 nm of a patch (a rectangle
+that the router adds to a wire) of a net that the route could change, and
+116 are between such a patched routed net and a held net with no patch
+there. In the cases read, two line ends on neighbouring tracks of the
+same layer, 18 nm apart, end 0 to 5 nm apart along the track, one of them
+at a patch, where the corner spacing is 20 nm.
+
+Run eco1-8-near: the marker pass with ``ECO_HOLD=near`` (held nets with a
+wire on a layer of a routed net's guide made plain wires for the router).
+With the markers' 1,581 nets and neighbours it made 48,329 held nets plain
+and reached 38.6 GB at track assignment, and was stopped, since the
+machine's free memory fell to 3 GB beside a CI run. With only the markers'
+285 nets (``ECO_MARKER_HALO=0``, ``ECO_NEAR_HALO=0.2``) it made 22,136
+plain, held 37 GB, and stopped in its first iteration (70%, 2,953
+violations) on DRT-1231 at the SE pin of a held scan flop, after 1,696 s.
+
+Run eco1-8-fix: eco/eco_corner_fix.tcl on 6_repair.odb (about 4 min),
+with the markers of the route's check. For each corner marker between two
+line ends on neighbouring tracks, it extends one end along its track until
+it runs 10 nm past the other, so that the two run side by side at the
+track spacing instead of facing corner to corner: the routed net's end
+first, the other where the routed one has no room. It extends an end only
+where no other shape of the layer lies within the end-to-end spacing
+(31 nm) ahead of the new end on its track, or within the corner spacing of
+its new corners on the far track. It extended 124 ends and left 35 markers
+(27 without room, 8 not between two nets). Sign-off's routing check on
+the result (``--only routing -D stage=6_fix``, 1,553 s) lists 35 markers,
+exactly those left: corner spacing 3 on M2 and 24 on M3, 6 EOL keep-out
+and 2 end-of-line spacing on M2, no open or short. None of the 124
+extensions made a marker. The script then tried a 1 nm run where 10 nm
+has no room (run eco1-8-fix2: 125 extended, 34 left).
+
+Run eco1-8-vt: ``make build/eco1c/7_vt.odb -o build/eco1c/6_repair.odb``
+on 6_fix.odb: extraction 644 s, Vt recovery 325 s (101 of the ECO's 123 SLVT cells swapped back, timing unchanged), timing
+on the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - func
+     - -35.6 ps (TNS -0.68 ns)
+     - +13.1 ps
+     - +219.6 ps
+     - -16.3 ps (TNS -0.03 ns)
+   * - shift
+     - +457.7 ps
+     - +13.1 ps
+     - +688.2 ps
+     - -16.3 ps
+
+Both misses are at the new DEPTH registers. The worst setup path runs from
+the dsp reset synchronizer through the release's reset buffering and three
+slew buffers (load_slew4755 to 4757, 38 to 84 ps each) to the reset select
+of ``depth_lag[1][8]``, then through a hold buffer on its D pin: 1,298 ps
+of arrival. The worst hold path is ``depth_lag[0][7]`` to
+``depth_lag[1][7]``, launched on leaf 13 and captured on leaf 166, whose
+clock pin is 59 ps from its leaf buffer: 88 ps of skew at FF against a
+data path of 100 ps that already carries four hold buffers. The clock
+leaves that the patch gives the DEPTH registers, and their places far from
+those leaves, cause both; a patch that puts the seven stages on one leaf
+beside it was not written. Fill, the final database, the GDS and the scan
+flush of eco1-8 were not run.
 
 Not run
 -------

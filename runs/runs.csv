@@ -87,3 +87,6 @@ eco1-6-pass2,7cd50c8 on eco1-6's 6_repair.odb,a route of only the 559 nets of th
 eco1-6-pass2b,7dec62a on eco1-6's 6_repair.odb,a route of the same 559 nets with the held copies carrying their router patches: sign-off routing 208 markers (all corner spacing; 53 M2 150 M3 4 M4 1 M5) and no open or short (runs/eco1.rst),-,-,-,-,208,-,-
 eco1-6-equiv,ac53cf2 on eco1-6's 6_repair.odb,sign-off equiv: pass; 11316 registers 217 outputs 1318 macro inputs proved equal to build/eco1/1_synth.v with scan_en = 0 and test_mode = 0 (runs/eco1.rst),-,-,-,-,-,-,-
 eco1-6-rtl,574cb77 on eco1-6's 6_repair.odb,sign-off rtl: pass; 217 outputs and 11577 of 11733 registers proved equal to the patched RTL and the other 156 compare points over 64 random runs of 20000 cycles with no difference (runs/eco1.rst),-,-,-,-,-,-,-
+eco1-8,patches of eaa4e77 in build/eco1c,"7_vt on 6_fix.odb: func setup -35.6 ps at SS (TNS -0.68 ns), hold -16.3 ps at FF, both at the new DEPTH registers; sign-off routing 159 markers after the repair's route (runs/eco1.rst)",-35.6,-0.68,-16.3,-,159,-,-
+eco1-8-near,eco1-8's 6_repair.odb,"marker pass with ECO_HOLD=near: 22136 held nets plain, 37 GB, stopped in the first iteration on DRT-1231 (runs/eco1.rst)",-,-,-,-,-,-,-
+eco1-8-fix,eco1-8's 6_repair.odb,"eco/eco_corner_fix.tcl extended 124 line ends: sign-off routing 35 markers (27 corner spacing, 8 end of line at the DEPTH registers), exactly those left, no open or short (runs/eco1.rst)",-,-,-,-,35,-,-

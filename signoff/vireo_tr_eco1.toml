@@ -94,10 +94,40 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the old cones of the changed registers with their lost flops.
 # except list written by eco/frozen_except.py from the patch's cell list, do not edit
 except = [
-  "u_jitter_estimator/c0_armed$_SDFF_PP0_", "u_jitter_estimator/c0_passed\\[0\\]$_SDFFE_PP0P_",
+  "u_delay_line/depth_lag\\[0\\]\\[0\\]$_DFF_P_", "u_delay_line/depth_lag\\[0\\]\\[1\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[0\\]\\[2\\]$_DFF_P_", "u_delay_line/depth_lag\\[0\\]\\[3\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[0\\]\\[4\\]$_DFF_P_", "u_delay_line/depth_lag\\[0\\]\\[5\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[0\\]\\[6\\]$_DFF_P_", "u_delay_line/depth_lag\\[0\\]\\[7\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[0\\]\\[8\\]$_DFF_P_", "u_delay_line/depth_lag\\[1\\]\\[0\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[1\\]\\[1\\]$_DFF_P_", "u_delay_line/depth_lag\\[1\\]\\[2\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[1\\]\\[3\\]$_DFF_P_", "u_delay_line/depth_lag\\[1\\]\\[4\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[1\\]\\[5\\]$_DFF_P_", "u_delay_line/depth_lag\\[1\\]\\[6\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[1\\]\\[7\\]$_DFF_P_", "u_delay_line/depth_lag\\[1\\]\\[8\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[2\\]\\[0\\]$_DFF_P_", "u_delay_line/depth_lag\\[2\\]\\[1\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[2\\]\\[2\\]$_DFF_P_", "u_delay_line/depth_lag\\[2\\]\\[3\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[2\\]\\[4\\]$_DFF_P_", "u_delay_line/depth_lag\\[2\\]\\[5\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[2\\]\\[6\\]$_DFF_P_", "u_delay_line/depth_lag\\[2\\]\\[7\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[2\\]\\[8\\]$_DFF_P_", "u_delay_line/depth_lag\\[3\\]\\[0\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[3\\]\\[1\\]$_DFF_P_", "u_delay_line/depth_lag\\[3\\]\\[2\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[3\\]\\[3\\]$_DFF_P_", "u_delay_line/depth_lag\\[3\\]\\[4\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[3\\]\\[5\\]$_DFF_P_", "u_delay_line/depth_lag\\[3\\]\\[6\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[3\\]\\[7\\]$_DFF_P_", "u_delay_line/depth_lag\\[3\\]\\[8\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[4\\]\\[0\\]$_DFF_P_", "u_delay_line/depth_lag\\[4\\]\\[1\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[4\\]\\[2\\]$_DFF_P_", "u_delay_line/depth_lag\\[4\\]\\[3\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[4\\]\\[4\\]$_DFF_P_", "u_delay_line/depth_lag\\[4\\]\\[5\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[4\\]\\[6\\]$_DFF_P_", "u_delay_line/depth_lag\\[4\\]\\[7\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[4\\]\\[8\\]$_DFF_P_", "u_delay_line/depth_lag\\[5\\]\\[0\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[5\\]\\[1\\]$_DFF_P_", "u_delay_line/depth_lag\\[5\\]\\[2\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[5\\]\\[3\\]$_DFF_P_", "u_delay_line/depth_lag\\[5\\]\\[4\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[5\\]\\[5\\]$_DFF_P_", "u_delay_line/depth_lag\\[5\\]\\[6\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[5\\]\\[7\\]$_DFF_P_", "u_delay_line/depth_lag\\[5\\]\\[8\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[6\\]\\[0\\]$_DFF_P_", "u_delay_line/depth_lag\\[6\\]\\[1\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[6\\]\\[2\\]$_DFF_P_", "u_delay_line/depth_lag\\[6\\]\\[3\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[6\\]\\[4\\]$_DFF_P_", "u_delay_line/depth_lag\\[6\\]\\[5\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[6\\]\\[6\\]$_DFF_P_", "u_delay_line/depth_lag\\[6\\]\\[7\\]$_DFF_P_",
+  "u_delay_line/depth_lag\\[6\\]\\[8\\]$_DFF_P_", "u_jitter_estimator/c0_armed$_SDFF_PP0_", "u_jitter_estimator/c0_passed\\[0\\]$_SDFFE_PP0P_",
   "u_jitter_estimator/c0_passed\\[1\\]$_SDFFE_PP0P_", "u_jitter_estimator/c0_passed\\[2\\]$_SDFFE_PP0P_",
-  "u_jitter_estimator/ff_choose$_SDFF_PP0_", "u_jitter_estimator/ff_load$_SDFF_PP0_", "u_steer_sync/restarted$_SDFFE_PP0P_",
-  "u_steer_sync/u_dsp_reset_sync/first_stage$_DFF_P_", "u_steer_sync/u_dsp_reset_sync/q$_DFF_P_",
+  "u_steer_sync/restarted$_SDFFE_PP0P_", "u_steer_sync/u_dsp_reset_sync/first_stage$_DFF_P_", "u_steer_sync/u_dsp_reset_sync/q$_DFF_P_",
   "u_steer_sync/_264_", "u_steer_sync/_263_", "u_steer_sync/_266_", "u_steer_sync/_265_", "u_steer_sync/_268_",
   "u_steer_sync/_267_", "u_steer_sync/_270_", "u_steer_sync/_269_", "u_steer_sync/_272_", "u_steer_sync/_271_",
   "u_steer_sync/_274_", "u_steer_sync/_273_", "u_steer_sync/_276_", "u_steer_sync/_275_", "u_steer_sync/_278_",
@@ -109,294 +139,51 @@ except = [
   "u_steer_sync/_282_", "u_steer_sync/_281_", "u_steer_sync/_245_", "u_steer_sync/_293_", "u_steer_sync/_292_",
   "u_steer_sync/_291_", "u_steer_sync/_290_", "u_steer_sync/_289_", "u_steer_sync/_307_", "u_steer_sync/_306_",
   "u_steer_sync/_305_", "u_steer_sync/_241_", "u_steer_sync/_297_", "u_steer_sync/_296_", "u_steer_sync/_295_",
-  "u_steer_sync/_294_", "u_jitter_estimator/_65672_", "u_jitter_estimator/_62060_", "u_jitter_estimator/_62059_",
-  "u_jitter_estimator/_62058_", "u_jitter_estimator/_62057_", "u_jitter_estimator/_62056_", "u_jitter_estimator/_62067_",
-  "u_jitter_estimator/_62066_", "u_jitter_estimator/_62065_", "u_jitter_estimator/_62064_", "u_jitter_estimator/_62063_",
-  "u_jitter_estimator/_62076_", "u_jitter_estimator/_62075_", "u_jitter_estimator/_62074_", "u_jitter_estimator/_62073_",
-  "u_jitter_estimator/_62072_", "u_jitter_estimator/_62082_", "u_jitter_estimator/_62081_", "u_jitter_estimator/_62080_",
-  "u_jitter_estimator/_62079_", "u_jitter_estimator/_62078_", "u_jitter_estimator/_62088_", "u_jitter_estimator/_62087_",
-  "u_jitter_estimator/_62086_", "u_jitter_estimator/_62085_", "u_jitter_estimator/_62084_", "u_jitter_estimator/_62094_",
-  "u_jitter_estimator/_62093_", "u_jitter_estimator/_62092_", "u_jitter_estimator/_62091_", "u_jitter_estimator/_62090_",
-  "u_jitter_estimator/_62100_", "u_jitter_estimator/_62099_", "u_jitter_estimator/_62098_", "u_jitter_estimator/_62097_",
-  "u_jitter_estimator/_62096_", "u_jitter_estimator/_62106_", "u_jitter_estimator/_62105_", "u_jitter_estimator/_62104_",
-  "u_jitter_estimator/_62103_", "u_jitter_estimator/_62102_", "u_jitter_estimator/_62112_", "u_jitter_estimator/_62111_",
-  "u_jitter_estimator/_62110_", "u_jitter_estimator/_62109_", "u_jitter_estimator/_62108_", "u_jitter_estimator/_65641_",
-  "u_jitter_estimator/_65640_", "u_jitter_estimator/_65639_", "u_jitter_estimator/_65638_", "u_jitter_estimator/_65637_",
-  "u_jitter_estimator/_61982_", "u_jitter_estimator/_61981_", "u_jitter_estimator/_61980_", "u_jitter_estimator/_61977_",
-  "u_jitter_estimator/_61974_", "u_jitter_estimator/_62018_", "u_jitter_estimator/_62017_", "u_jitter_estimator/_62016_",
-  "u_jitter_estimator/_62015_", "u_jitter_estimator/_62014_", "u_jitter_estimator/_62031_", "u_jitter_estimator/_62030_",
-  "u_jitter_estimator/_62029_", "u_jitter_estimator/_62028_", "u_jitter_estimator/_62027_", "u_jitter_estimator/_62044_",
-  "u_jitter_estimator/_62043_", "u_jitter_estimator/_62042_", "u_jitter_estimator/_62041_", "u_jitter_estimator/_62040_",
-  "u_jitter_estimator/_62052_", "u_jitter_estimator/_62051_", "u_jitter_estimator/_62050_", "u_jitter_estimator/_61979_",
-  "u_jitter_estimator/_62049_", "u_jitter_estimator/_61976_", "u_jitter_estimator/_62048_", "u_jitter_estimator/_61929_",
-  "u_jitter_estimator/_61928_", "u_jitter_estimator/_61927_", "u_jitter_estimator/_62118_", "u_jitter_estimator/_62117_",
-  "u_jitter_estimator/_62116_", "u_jitter_estimator/_61978_", "u_jitter_estimator/_62115_", "u_jitter_estimator/_61975_",
-  "u_jitter_estimator/_62114_", "u_jitter_estimator/_61926_", "u_jitter_estimator/_71418_", "u_jitter_estimator/_71417_",
-  "u_jitter_estimator/_71416_", "u_jitter_estimator/_71415_", "u_jitter_estimator/_71421_", "u_jitter_estimator/_71420_",
-  "u_jitter_estimator/_71419_", "u_jitter_estimator/_71423_", "u_jitter_estimator/_71422_", "u_jitter_estimator/_71425_",
-  "u_jitter_estimator/_71424_", "u_jitter_estimator/_71427_", "u_jitter_estimator/_71426_", "u_jitter_estimator/_71429_",
-  "u_jitter_estimator/_71428_", "u_jitter_estimator/_71451_", "u_jitter_estimator/_71450_", "u_jitter_estimator/_71453_",
-  "u_jitter_estimator/_71452_", "u_jitter_estimator/_71174_", "u_jitter_estimator/_71173_", "u_jitter_estimator/_71172_",
-  "u_jitter_estimator/_71171_", "u_jitter_estimator/_71170_", "u_jitter_estimator/_71169_", "u_jitter_estimator/_71164_",
-  "u_jitter_estimator/_71158_", "u_jitter_estimator/_71105_", "u_jitter_estimator/_71096_", "u_jitter_estimator/_71092_",
-  "u_jitter_estimator/_71089_", "u_jitter_estimator/_71228_", "u_jitter_estimator/_71227_", "u_jitter_estimator/_71226_",
-  "u_jitter_estimator/_71225_", "u_jitter_estimator/_71224_", "u_jitter_estimator/_71221_", "u_jitter_estimator/_71212_",
-  "u_jitter_estimator/_71211_", "u_jitter_estimator/_71198_", "u_jitter_estimator/_71180_", "u_jitter_estimator/_71175_",
-  "u_jitter_estimator/_71253_", "u_jitter_estimator/_71252_", "u_jitter_estimator/_71250_", "u_jitter_estimator/_71249_",
-  "u_jitter_estimator/_71248_", "u_jitter_estimator/_71247_", "u_jitter_estimator/_71246_", "u_jitter_estimator/_71244_",
-  "u_jitter_estimator/_71231_", "u_jitter_estimator/_71229_", "u_jitter_estimator/_71095_", "u_jitter_estimator/_71272_",
-  "u_jitter_estimator/_71271_", "u_jitter_estimator/_71270_", "u_jitter_estimator/_71269_", "u_jitter_estimator/_71268_",
-  "u_jitter_estimator/_71267_", "u_jitter_estimator/_71264_", "u_jitter_estimator/_71255_", "u_jitter_estimator/_71176_",
-  "u_jitter_estimator/_71455_", "u_jitter_estimator/_71454_", "u_jitter_estimator/load_slew4494",
-  "u_jitter_estimator/_71337_", "u_jitter_estimator/_71336_", "u_jitter_estimator/_71335_", "u_jitter_estimator/_71334_",
-  "u_jitter_estimator/_71333_", "u_jitter_estimator/_71163_", "u_jitter_estimator/_71100_", "u_jitter_estimator/_71332_",
-  "u_jitter_estimator/_71331_", "u_jitter_estimator/_71328_", "u_jitter_estimator/_71327_", "u_jitter_estimator/_71099_",
-  "u_jitter_estimator/_71348_", "u_jitter_estimator/_71347_", "u_jitter_estimator/_71345_", "u_jitter_estimator/_71344_",
-  "u_jitter_estimator/_71343_", "u_jitter_estimator/_71220_", "u_jitter_estimator/_71215_", "u_jitter_estimator/_71179_",
-  "u_jitter_estimator/_71342_", "u_jitter_estimator/_71338_", "u_jitter_estimator/_71178_", "u_jitter_estimator/_71358_",
-  "u_jitter_estimator/_71357_", "u_jitter_estimator/_71356_", "u_jitter_estimator/_71355_", "u_jitter_estimator/_71354_",
-  "u_jitter_estimator/_71245_", "u_jitter_estimator/_71104_", "u_jitter_estimator/_71353_", "u_jitter_estimator/_71352_",
-  "u_jitter_estimator/_71349_", "u_jitter_estimator/_71230_", "u_jitter_estimator/_71103_", "u_jitter_estimator/_71351_",
-  "u_jitter_estimator/_71350_", "u_jitter_estimator/_71365_", "u_jitter_estimator/_71364_", "u_jitter_estimator/_71363_",
-  "u_jitter_estimator/_71362_", "u_jitter_estimator/_71266_", "u_jitter_estimator/_71265_", "u_jitter_estimator/_71361_",
-  "u_jitter_estimator/_71360_", "u_jitter_estimator/_71359_", "u_jitter_estimator/_71254_", "u_jitter_estimator/_71177_",
-  "u_jitter_estimator/_71369_", "u_jitter_estimator/_71368_", "u_jitter_estimator/_71367_", "u_jitter_estimator/_71366_",
-  "u_jitter_estimator/_71129_", "u_jitter_estimator/_71128_", "u_jitter_estimator/_71113_", "u_jitter_estimator/_71112_",
-  "u_jitter_estimator/_71157_", "u_jitter_estimator/_71135_", "u_jitter_estimator/_71123_", "u_jitter_estimator/_71108_",
-  "u_jitter_estimator/_71375_", "u_jitter_estimator/_71374_", "u_jitter_estimator/_71373_", "u_jitter_estimator/_71372_",
-  "u_jitter_estimator/_71371_", "u_jitter_estimator/_71370_", "u_jitter_estimator/_71210_", "u_jitter_estimator/_71199_",
-  "u_jitter_estimator/_71197_", "u_jitter_estimator/_71196_", "u_jitter_estimator/_71191_", "u_jitter_estimator/_71183_",
-  "u_jitter_estimator/_71181_", "u_jitter_estimator/_71379_", "u_jitter_estimator/_71378_", "u_jitter_estimator/_71377_",
-  "u_jitter_estimator/_71376_", "u_jitter_estimator/_71237_", "u_jitter_estimator/_71236_", "u_jitter_estimator/_71130_",
-  "u_jitter_estimator/_71235_", "u_jitter_estimator/_71234_", "u_jitter_estimator/_71233_", "u_jitter_estimator/_71243_",
-  "u_jitter_estimator/_71242_", "u_jitter_estimator/_71241_", "u_jitter_estimator/_71240_", "u_jitter_estimator/_71239_",
-  "u_jitter_estimator/_71238_", "u_jitter_estimator/_71232_", "u_jitter_estimator/_71111_", "u_jitter_estimator/_71383_",
-  "u_jitter_estimator/_71382_", "u_jitter_estimator/_71251_", "u_jitter_estimator/_71381_", "u_jitter_estimator/_71380_",
-  "u_jitter_estimator/_71261_", "u_jitter_estimator/_71260_", "u_jitter_estimator/_71259_", "u_jitter_estimator/_71258_",
-  "u_jitter_estimator/_71263_", "u_jitter_estimator/_71262_", "u_jitter_estimator/_71256_", "u_jitter_estimator/_71182_",
-  "u_jitter_estimator/_71410_", "u_jitter_estimator/_71409_", "u_jitter_estimator/_71408_", "u_jitter_estimator/_71407_",
-  "u_jitter_estimator/_71329_", "u_jitter_estimator/_71122_", "u_jitter_estimator/_71117_", "u_jitter_estimator/_71156_",
-  "u_jitter_estimator/_71151_", "u_jitter_estimator/_71330_", "u_jitter_estimator/_71142_", "u_jitter_estimator/_71141_",
-  "u_jitter_estimator/_71138_", "u_jitter_estimator/_71134_", "u_jitter_estimator/_71133_", "u_jitter_estimator/_71116_",
-  "u_jitter_estimator/_71150_", "u_jitter_estimator/_71146_", "u_jitter_estimator/_71145_", "u_jitter_estimator/_71414_",
-  "u_jitter_estimator/_71413_", "u_jitter_estimator/_71346_", "u_jitter_estimator/_71412_", "u_jitter_estimator/_71411_",
-  "u_jitter_estimator/_71340_", "u_jitter_estimator/_71190_", "u_jitter_estimator/_71209_", "u_jitter_estimator/_71339_",
-  "u_jitter_estimator/_71200_", "u_jitter_estimator/_71341_", "u_jitter_estimator/_71203_", "u_jitter_estimator/_71202_",
-  "u_jitter_estimator/_71201_", "u_jitter_estimator/_71257_", "u_jitter_estimator/_71185_", "u_jitter_estimator/_71184_",
-  "u_jitter_estimator/_71326_", "u_jitter_estimator/_71457_", "u_jitter_estimator/_71456_", "u_jitter_estimator/_71029_",
-  "u_jitter_estimator/_71028_", "u_jitter_estimator/_71027_", "u_jitter_estimator/_71026_", "u_jitter_estimator/_71051_",
-  "u_jitter_estimator/_71050_", "u_jitter_estimator/_71049_", "u_jitter_estimator/_71054_", "u_jitter_estimator/_71053_",
-  "u_jitter_estimator/_71056_", "u_jitter_estimator/_71055_", "u_jitter_estimator/_71058_", "u_jitter_estimator/_71057_",
-  "u_jitter_estimator/_71060_", "u_jitter_estimator/_71059_", "u_jitter_estimator/_71082_", "u_jitter_estimator/_71081_",
-  "u_jitter_estimator/_71084_", "u_jitter_estimator/_71083_", "u_jitter_estimator/_70754_", "u_jitter_estimator/_70753_",
-  "u_jitter_estimator/_70751_", "u_jitter_estimator/_70750_", "u_jitter_estimator/_70749_", "u_jitter_estimator/_70748_",
-  "u_jitter_estimator/_70743_", "u_jitter_estimator/_70737_", "u_jitter_estimator/_70684_", "u_jitter_estimator/_70675_",
-  "u_jitter_estimator/_70671_", "u_jitter_estimator/_70668_", "u_jitter_estimator/_70809_", "u_jitter_estimator/_70808_",
-  "u_jitter_estimator/_70806_", "u_jitter_estimator/_70805_", "u_jitter_estimator/_70804_", "u_jitter_estimator/_70801_",
-  "u_jitter_estimator/_70792_", "u_jitter_estimator/_70791_", "u_jitter_estimator/_70778_", "u_jitter_estimator/_70760_",
-  "u_jitter_estimator/_70755_", "u_jitter_estimator/_70833_", "u_jitter_estimator/_70832_", "u_jitter_estimator/_70831_",
-  "u_jitter_estimator/_70830_", "u_jitter_estimator/_70829_", "u_jitter_estimator/_70828_", "u_jitter_estimator/_70827_",
-  "u_jitter_estimator/_70825_", "u_jitter_estimator/_70812_", "u_jitter_estimator/_70810_", "u_jitter_estimator/_70674_",
-  "u_jitter_estimator/_70852_", "u_jitter_estimator/_70851_", "u_jitter_estimator/_70850_", "u_jitter_estimator/_70849_",
-  "u_jitter_estimator/_70848_", "u_jitter_estimator/_70847_", "u_jitter_estimator/_70844_", "u_jitter_estimator/_70835_",
-  "u_jitter_estimator/_70756_", "u_jitter_estimator/_71086_", "u_jitter_estimator/_71085_", "u_jitter_estimator/_71052_",
-  "u_jitter_estimator/_70863_", "u_jitter_estimator/_70862_", "u_jitter_estimator/_70861_", "u_jitter_estimator/_70860_",
-  "u_jitter_estimator/_70859_", "u_jitter_estimator/_70742_", "u_jitter_estimator/_70679_", "u_jitter_estimator/_70858_",
-  "u_jitter_estimator/_70857_", "u_jitter_estimator/_70854_", "u_jitter_estimator/_70853_", "u_jitter_estimator/_70678_",
-  "u_jitter_estimator/_70873_", "u_jitter_estimator/_70872_", "u_jitter_estimator/_70871_", "u_jitter_estimator/_70870_",
-  "u_jitter_estimator/_70869_", "u_jitter_estimator/_70800_", "u_jitter_estimator/_70795_", "u_jitter_estimator/_70759_",
-  "u_jitter_estimator/_70868_", "u_jitter_estimator/_70864_", "u_jitter_estimator/_70758_", "u_jitter_estimator/_70883_",
-  "u_jitter_estimator/_70882_", "u_jitter_estimator/_70881_", "u_jitter_estimator/_70880_", "u_jitter_estimator/_70879_",
-  "u_jitter_estimator/_70826_", "u_jitter_estimator/_70683_", "u_jitter_estimator/_70878_", "u_jitter_estimator/_70877_",
-  "u_jitter_estimator/_70874_", "u_jitter_estimator/_70811_", "u_jitter_estimator/_70682_", "u_jitter_estimator/_70876_",
-  "u_jitter_estimator/_70875_", "u_jitter_estimator/_70995_", "u_jitter_estimator/_70994_", "u_jitter_estimator/_70993_",
-  "u_jitter_estimator/_70992_", "u_jitter_estimator/_70846_", "u_jitter_estimator/_70845_", "u_jitter_estimator/_70991_",
-  "u_jitter_estimator/_70990_", "u_jitter_estimator/_70989_", "u_jitter_estimator/_70834_", "u_jitter_estimator/_70757_",
-  "u_jitter_estimator/_71001_", "u_jitter_estimator/_71000_", "u_jitter_estimator/_70998_", "u_jitter_estimator/_70997_",
-  "u_jitter_estimator/_70708_", "u_jitter_estimator/_70707_", "u_jitter_estimator/_70692_", "u_jitter_estimator/_70691_",
-  "u_jitter_estimator/_70736_", "u_jitter_estimator/_70714_", "u_jitter_estimator/_70702_", "u_jitter_estimator/_70687_",
-  "u_jitter_estimator/_71007_", "u_jitter_estimator/_71006_", "u_jitter_estimator/_71005_", "u_jitter_estimator/_71004_",
-  "u_jitter_estimator/_71003_", "u_jitter_estimator/_71002_", "u_jitter_estimator/_70790_", "u_jitter_estimator/_70779_",
-  "u_jitter_estimator/_70777_", "u_jitter_estimator/_70776_", "u_jitter_estimator/_70771_", "u_jitter_estimator/_70763_",
-  "u_jitter_estimator/_70761_", "u_jitter_estimator/_70667_", "u_jitter_estimator/_71012_", "u_jitter_estimator/_71011_",
-  "u_jitter_estimator/_70807_", "u_jitter_estimator/_71010_", "u_jitter_estimator/_71009_", "u_jitter_estimator/_70818_",
-  "u_jitter_estimator/_70817_", "u_jitter_estimator/_70709_", "u_jitter_estimator/_70816_", "u_jitter_estimator/_70815_",
-  "u_jitter_estimator/_70814_", "u_jitter_estimator/_70824_", "u_jitter_estimator/_70823_", "u_jitter_estimator/_70822_",
-  "u_jitter_estimator/_70821_", "u_jitter_estimator/_70820_", "u_jitter_estimator/_70819_", "u_jitter_estimator/_70813_",
-  "u_jitter_estimator/_70690_", "u_jitter_estimator/_71017_", "u_jitter_estimator/_71016_", "u_jitter_estimator/_71014_",
-  "u_jitter_estimator/_71013_", "u_jitter_estimator/_70841_", "u_jitter_estimator/_70840_", "u_jitter_estimator/_70839_",
-  "u_jitter_estimator/_70838_", "u_jitter_estimator/_70843_", "u_jitter_estimator/_70842_", "u_jitter_estimator/_70836_",
-  "u_jitter_estimator/_70762_", "u_jitter_estimator/_71021_", "u_jitter_estimator/_71020_", "u_jitter_estimator/_71019_",
-  "u_jitter_estimator/_71018_", "u_jitter_estimator/_70855_", "u_jitter_estimator/_70701_", "u_jitter_estimator/_70696_",
-  "u_jitter_estimator/_70735_", "u_jitter_estimator/_70730_", "u_jitter_estimator/_70856_", "u_jitter_estimator/_70721_",
-  "u_jitter_estimator/_70720_", "u_jitter_estimator/_70717_", "u_jitter_estimator/_70713_", "u_jitter_estimator/_70712_",
-  "u_jitter_estimator/_70695_", "u_jitter_estimator/_70729_", "u_jitter_estimator/_70725_", "u_jitter_estimator/_70724_",
-  "u_jitter_estimator/_71025_", "u_jitter_estimator/_71024_", "u_jitter_estimator/_71015_", "u_jitter_estimator/_70999_",
-  "u_jitter_estimator/_71023_", "u_jitter_estimator/_71022_", "u_jitter_estimator/_70866_", "u_jitter_estimator/_70770_",
-  "u_jitter_estimator/_70789_", "u_jitter_estimator/_70865_", "u_jitter_estimator/_70780_", "u_jitter_estimator/_70867_",
-  "u_jitter_estimator/_70783_", "u_jitter_estimator/_70782_", "u_jitter_estimator/_70781_", "u_jitter_estimator/_70837_",
-  "u_jitter_estimator/_70765_", "u_jitter_estimator/_70764_", "u_jitter_estimator/_71008_", "u_jitter_estimator/load_slew4495",
-  "u_jitter_estimator/_70666_", "u_jitter_estimator/_71088_", "u_jitter_estimator/_71087_", "u_jitter_estimator/_70752_",
-  "u_jitter_estimator/_70665_", "u_jitter_estimator/_59043_", "u_jitter_estimator/_59042_", "u_jitter_estimator/_59041_",
-  "u_jitter_estimator/_59040_", "u_jitter_estimator/_59039_", "u_jitter_estimator/_59038_", "u_jitter_estimator/_59037_",
-  "u_jitter_estimator/_59036_", "u_jitter_estimator/_59054_", "u_jitter_estimator/_59053_", "u_jitter_estimator/_59052_",
-  "u_jitter_estimator/_59051_", "u_jitter_estimator/_59050_", "u_jitter_estimator/_59049_", "u_jitter_estimator/_59048_",
-  "u_jitter_estimator/_59047_", "u_jitter_estimator/_59066_", "u_jitter_estimator/_59065_", "u_jitter_estimator/_59064_",
-  "u_jitter_estimator/_59063_", "u_jitter_estimator/_59062_", "u_jitter_estimator/_59060_", "u_jitter_estimator/_59059_",
-  "u_jitter_estimator/_59058_", "u_jitter_estimator/_59077_", "u_jitter_estimator/_59076_", "u_jitter_estimator/_59075_",
-  "u_jitter_estimator/_59074_", "u_jitter_estimator/_59073_", "u_jitter_estimator/_59072_", "u_jitter_estimator/_59071_",
-  "u_jitter_estimator/_59070_", "u_jitter_estimator/_59089_", "u_jitter_estimator/_59088_", "u_jitter_estimator/_59087_",
-  "u_jitter_estimator/_59086_", "u_jitter_estimator/_59085_", "u_jitter_estimator/_59084_", "u_jitter_estimator/_59083_",
-  "u_jitter_estimator/_59081_", "u_jitter_estimator/_59105_", "u_jitter_estimator/_59104_", "u_jitter_estimator/_59102_",
-  "u_jitter_estimator/_59100_", "u_jitter_estimator/_59098_", "u_jitter_estimator/_59097_", "u_jitter_estimator/_59095_",
-  "u_jitter_estimator/_59094_", "u_jitter_estimator/_59115_", "u_jitter_estimator/_59114_", "u_jitter_estimator/_59113_",
-  "u_jitter_estimator/_59112_", "u_jitter_estimator/_59111_", "u_jitter_estimator/_59110_", "u_jitter_estimator/_59109_",
-  "u_jitter_estimator/_59108_", "u_jitter_estimator/_59125_", "u_jitter_estimator/_59124_", "u_jitter_estimator/_59123_",
-  "u_jitter_estimator/_59122_", "u_jitter_estimator/_59121_", "u_jitter_estimator/_59120_", "u_jitter_estimator/_59119_",
-  "u_jitter_estimator/_59118_", "u_jitter_estimator/_59137_", "u_jitter_estimator/_59136_", "u_jitter_estimator/_59135_",
-  "u_jitter_estimator/_59134_", "u_jitter_estimator/_59133_", "u_jitter_estimator/_59132_", "u_jitter_estimator/_59131_",
-  "u_jitter_estimator/_59130_", "u_jitter_estimator/_67763_", "u_jitter_estimator/_67762_", "u_jitter_estimator/_67761_",
-  "u_jitter_estimator/_67760_", "u_jitter_estimator/_67759_", "u_jitter_estimator/_67758_", "u_jitter_estimator/_67757_",
-  "u_jitter_estimator/_67756_", "u_jitter_estimator/_58987_", "u_jitter_estimator/_58986_", "u_jitter_estimator/_58983_",
-  "u_jitter_estimator/_58980_", "u_jitter_estimator/_58977_", "u_jitter_estimator/_58975_", "u_jitter_estimator/_58972_",
-  "u_jitter_estimator/_58969_", "u_jitter_estimator/_58998_", "u_jitter_estimator/_58997_", "u_jitter_estimator/_58996_",
-  "u_jitter_estimator/_58995_", "u_jitter_estimator/_58994_", "u_jitter_estimator/_58993_", "u_jitter_estimator/_58992_",
-  "u_jitter_estimator/_58991_", "u_jitter_estimator/_59009_", "u_jitter_estimator/_59008_", "u_jitter_estimator/_59007_",
-  "u_jitter_estimator/_59006_", "u_jitter_estimator/_59005_", "u_jitter_estimator/_59004_", "u_jitter_estimator/_59003_",
-  "u_jitter_estimator/_59002_", "u_jitter_estimator/_59021_", "u_jitter_estimator/_59020_", "u_jitter_estimator/_59019_",
-  "u_jitter_estimator/_59018_", "u_jitter_estimator/_59017_", "u_jitter_estimator/_59016_", "u_jitter_estimator/_59015_",
-  "u_jitter_estimator/_59014_", "u_jitter_estimator/_59032_", "u_jitter_estimator/_59031_", "u_jitter_estimator/_58985_",
-  "u_jitter_estimator/_59030_", "u_jitter_estimator/_58982_", "u_jitter_estimator/_59029_", "u_jitter_estimator/_58979_",
-  "u_jitter_estimator/_59028_", "u_jitter_estimator/_59027_", "u_jitter_estimator/_58974_", "u_jitter_estimator/_59026_",
-  "u_jitter_estimator/_59025_", "u_jitter_estimator/_59013_", "u_jitter_estimator/_58781_", "u_jitter_estimator/_59148_",
-  "u_jitter_estimator/_59147_", "u_jitter_estimator/_59146_", "u_jitter_estimator/_59145_", "u_jitter_estimator/_59144_",
-  "u_jitter_estimator/_59143_", "u_jitter_estimator/_59142_", "u_jitter_estimator/_59141_", "u_jitter_estimator/_59399_",
-  "u_jitter_estimator/_59398_", "u_jitter_estimator/_59396_", "u_jitter_estimator/_59394_", "u_jitter_estimator/_59392_",
-  "u_jitter_estimator/_59391_", "u_jitter_estimator/_59389_", "u_jitter_estimator/_59388_", "u_jitter_estimator/_59410_",
-  "u_jitter_estimator/_59409_", "u_jitter_estimator/_59408_", "u_jitter_estimator/_59407_", "u_jitter_estimator/_59406_",
-  "u_jitter_estimator/_59405_", "u_jitter_estimator/_59404_", "u_jitter_estimator/_59403_", "u_jitter_estimator/_59421_",
-  "u_jitter_estimator/_59420_", "u_jitter_estimator/_59419_", "u_jitter_estimator/_59418_", "u_jitter_estimator/_59417_",
-  "u_jitter_estimator/_59416_", "u_jitter_estimator/_59415_", "u_jitter_estimator/_59414_", "u_jitter_estimator/_59433_",
-  "u_jitter_estimator/_59432_", "u_jitter_estimator/_59431_", "u_jitter_estimator/_59430_", "u_jitter_estimator/_59429_",
-  "u_jitter_estimator/_59428_", "u_jitter_estimator/_59427_", "u_jitter_estimator/_59426_", "u_jitter_estimator/_59444_",
-  "u_jitter_estimator/_59443_", "u_jitter_estimator/_59442_", "u_jitter_estimator/_59441_", "u_jitter_estimator/_59440_",
-  "u_jitter_estimator/_59439_", "u_jitter_estimator/_59438_", "u_jitter_estimator/_59437_", "u_jitter_estimator/_59455_",
-  "u_jitter_estimator/_59454_", "u_jitter_estimator/_59453_", "u_jitter_estimator/_59452_", "u_jitter_estimator/_59451_",
-  "u_jitter_estimator/_59450_", "u_jitter_estimator/_59449_", "u_jitter_estimator/_59448_", "u_jitter_estimator/_59465_",
-  "u_jitter_estimator/_59464_", "u_jitter_estimator/_59463_", "u_jitter_estimator/_59462_", "u_jitter_estimator/_59461_",
-  "u_jitter_estimator/_59460_", "u_jitter_estimator/_59459_", "u_jitter_estimator/_59458_", "u_jitter_estimator/_59476_",
-  "u_jitter_estimator/_59475_", "u_jitter_estimator/_59474_", "u_jitter_estimator/_59473_", "u_jitter_estimator/_59472_",
-  "u_jitter_estimator/_59470_", "u_jitter_estimator/_59469_", "u_jitter_estimator/_59468_", "u_jitter_estimator/_59487_",
-  "u_jitter_estimator/_59486_", "u_jitter_estimator/_59485_", "u_jitter_estimator/_59484_", "u_jitter_estimator/_59483_",
-  "u_jitter_estimator/_59482_", "u_jitter_estimator/_59481_", "u_jitter_estimator/_59480_", "u_jitter_estimator/_64604_",
-  "u_jitter_estimator/_64603_", "u_jitter_estimator/_64602_", "u_jitter_estimator/_64601_", "u_jitter_estimator/_64600_",
-  "u_jitter_estimator/_64599_", "u_jitter_estimator/_64598_", "u_jitter_estimator/_64597_", "u_jitter_estimator/_59337_",
-  "u_jitter_estimator/_59336_", "u_jitter_estimator/_59335_", "u_jitter_estimator/_59334_", "u_jitter_estimator/_59333_",
-  "u_jitter_estimator/_59332_", "u_jitter_estimator/_59331_", "u_jitter_estimator/_59330_", "u_jitter_estimator/_59348_",
-  "u_jitter_estimator/_59347_", "u_jitter_estimator/_59346_", "u_jitter_estimator/_59345_", "u_jitter_estimator/_59344_",
-  "u_jitter_estimator/_59061_", "u_jitter_estimator/_59343_", "u_jitter_estimator/_59342_", "u_jitter_estimator/_59341_",
-  "u_jitter_estimator/_59360_", "u_jitter_estimator/_59359_", "u_jitter_estimator/_59358_", "u_jitter_estimator/_59357_",
-  "u_jitter_estimator/_59356_", "u_jitter_estimator/_59354_", "u_jitter_estimator/_59353_", "u_jitter_estimator/_59352_",
-  "u_jitter_estimator/_59371_", "u_jitter_estimator/_59370_", "u_jitter_estimator/_59369_", "u_jitter_estimator/_59368_",
-  "u_jitter_estimator/_59367_", "u_jitter_estimator/_59366_", "u_jitter_estimator/_59365_", "u_jitter_estimator/_59082_",
-  "u_jitter_estimator/_59364_", "u_jitter_estimator/_59383_", "u_jitter_estimator/_59382_", "u_jitter_estimator/_59103_",
-  "u_jitter_estimator/_59381_", "u_jitter_estimator/_59101_", "u_jitter_estimator/_59380_", "u_jitter_estimator/_59099_",
-  "u_jitter_estimator/_59379_", "u_jitter_estimator/_59355_", "u_jitter_estimator/_59378_", "u_jitter_estimator/_59096_",
-  "u_jitter_estimator/_59377_", "u_jitter_estimator/_59376_", "u_jitter_estimator/_59375_", "u_jitter_estimator/_59129_",
-  "u_jitter_estimator/_59090_", "u_jitter_estimator/_59499_", "u_jitter_estimator/_59498_", "u_jitter_estimator/_59397_",
-  "u_jitter_estimator/_59497_", "u_jitter_estimator/_59395_", "u_jitter_estimator/_59496_", "u_jitter_estimator/_59393_",
-  "u_jitter_estimator/_59495_", "u_jitter_estimator/_59494_", "u_jitter_estimator/_59390_", "u_jitter_estimator/_59493_",
-  "u_jitter_estimator/_59491_", "u_jitter_estimator/_59384_", "u_jitter_estimator/_59747_", "u_jitter_estimator/_59746_",
-  "u_jitter_estimator/_59745_", "u_jitter_estimator/_59744_", "u_jitter_estimator/_59743_", "u_jitter_estimator/_59742_",
-  "u_jitter_estimator/_59741_", "u_jitter_estimator/_59740_", "u_jitter_estimator/_59758_", "u_jitter_estimator/_59757_",
-  "u_jitter_estimator/_59756_", "u_jitter_estimator/_59755_", "u_jitter_estimator/_59754_", "u_jitter_estimator/_59753_",
-  "u_jitter_estimator/_59752_", "u_jitter_estimator/_59751_", "u_jitter_estimator/_59770_", "u_jitter_estimator/_59769_",
-  "u_jitter_estimator/_59768_", "u_jitter_estimator/_59767_", "u_jitter_estimator/_59766_", "u_jitter_estimator/_59764_",
-  "u_jitter_estimator/_59763_", "u_jitter_estimator/_59762_", "u_jitter_estimator/_59781_", "u_jitter_estimator/_59780_",
-  "u_jitter_estimator/_59779_", "u_jitter_estimator/_59778_", "u_jitter_estimator/_59777_", "u_jitter_estimator/_59776_",
-  "u_jitter_estimator/_59775_", "u_jitter_estimator/_59774_", "u_jitter_estimator/_59793_", "u_jitter_estimator/_59792_",
-  "u_jitter_estimator/_59791_", "u_jitter_estimator/_59790_", "u_jitter_estimator/_59789_", "u_jitter_estimator/_59788_",
-  "u_jitter_estimator/_59787_", "u_jitter_estimator/_59785_", "u_jitter_estimator/_59809_", "u_jitter_estimator/_59808_",
-  "u_jitter_estimator/_59806_", "u_jitter_estimator/_59804_", "u_jitter_estimator/_59802_", "u_jitter_estimator/_59801_",
-  "u_jitter_estimator/_59799_", "u_jitter_estimator/_59798_", "u_jitter_estimator/_59819_", "u_jitter_estimator/_59818_",
-  "u_jitter_estimator/_59817_", "u_jitter_estimator/_59816_", "u_jitter_estimator/_59815_", "u_jitter_estimator/_59814_",
-  "u_jitter_estimator/_59813_", "u_jitter_estimator/_59812_", "u_jitter_estimator/_59829_", "u_jitter_estimator/_59828_",
-  "u_jitter_estimator/_59827_", "u_jitter_estimator/_59826_", "u_jitter_estimator/_59825_", "u_jitter_estimator/_59824_",
-  "u_jitter_estimator/_59823_", "u_jitter_estimator/_59822_", "u_jitter_estimator/_59841_", "u_jitter_estimator/_59840_",
-  "u_jitter_estimator/_59839_", "u_jitter_estimator/_59838_", "u_jitter_estimator/_59837_", "u_jitter_estimator/_59836_",
-  "u_jitter_estimator/_59835_", "u_jitter_estimator/_59834_", "u_jitter_estimator/_67401_", "u_jitter_estimator/_67400_",
-  "u_jitter_estimator/_67399_", "u_jitter_estimator/_67398_", "u_jitter_estimator/_58976_", "u_jitter_estimator/_67397_",
-  "u_jitter_estimator/_67396_", "u_jitter_estimator/_67395_", "u_jitter_estimator/_67394_", "u_jitter_estimator/_59691_",
-  "u_jitter_estimator/_59690_", "u_jitter_estimator/_59688_", "u_jitter_estimator/_59686_", "u_jitter_estimator/_59684_",
-  "u_jitter_estimator/_59683_", "u_jitter_estimator/_59681_", "u_jitter_estimator/_59680_", "u_jitter_estimator/_59702_",
-  "u_jitter_estimator/_59701_", "u_jitter_estimator/_59700_", "u_jitter_estimator/_59699_", "u_jitter_estimator/_59698_",
-  "u_jitter_estimator/_59697_", "u_jitter_estimator/_59696_", "u_jitter_estimator/_59695_", "u_jitter_estimator/_59713_",
-  "u_jitter_estimator/_59712_", "u_jitter_estimator/_59711_", "u_jitter_estimator/_59710_", "u_jitter_estimator/_59709_",
-  "u_jitter_estimator/_59708_", "u_jitter_estimator/_59707_", "u_jitter_estimator/_59706_", "u_jitter_estimator/_59425_",
-  "u_jitter_estimator/_59725_", "u_jitter_estimator/_59724_", "u_jitter_estimator/_59723_", "u_jitter_estimator/_59722_",
-  "u_jitter_estimator/_59721_", "u_jitter_estimator/_59720_", "u_jitter_estimator/_59719_", "u_jitter_estimator/_59718_",
-  "u_jitter_estimator/_59736_", "u_jitter_estimator/_59735_", "u_jitter_estimator/_59689_", "u_jitter_estimator/_59734_",
-  "u_jitter_estimator/_59687_", "u_jitter_estimator/_59733_", "u_jitter_estimator/_59685_", "u_jitter_estimator/_59732_",
-  "u_jitter_estimator/_59471_", "u_jitter_estimator/_59731_", "u_jitter_estimator/_59682_", "u_jitter_estimator/_59730_",
-  "u_jitter_estimator/_59492_", "u_jitter_estimator/_59729_", "u_jitter_estimator/_59717_", "u_jitter_estimator/_59500_",
-  "u_jitter_estimator/_59852_", "u_jitter_estimator/_59851_", "u_jitter_estimator/_59850_", "u_jitter_estimator/_59849_",
-  "u_jitter_estimator/_59848_", "u_jitter_estimator/_59847_", "u_jitter_estimator/_59846_", "u_jitter_estimator/_59845_",
-  "u_jitter_estimator/_60109_", "u_jitter_estimator/_60108_", "u_jitter_estimator/_60106_", "u_jitter_estimator/_60104_",
-  "u_jitter_estimator/_60102_", "u_jitter_estimator/_60101_", "u_jitter_estimator/_60099_", "u_jitter_estimator/_60098_",
-  "u_jitter_estimator/_60120_", "u_jitter_estimator/_60119_", "u_jitter_estimator/_60118_", "u_jitter_estimator/_60117_",
-  "u_jitter_estimator/_60116_", "u_jitter_estimator/_60115_", "u_jitter_estimator/_60114_", "u_jitter_estimator/_60113_",
-  "u_jitter_estimator/_60131_", "u_jitter_estimator/_60130_", "u_jitter_estimator/_60129_", "u_jitter_estimator/_60128_",
-  "u_jitter_estimator/_60127_", "u_jitter_estimator/_60126_", "u_jitter_estimator/_60125_", "u_jitter_estimator/_60124_",
-  "u_jitter_estimator/_60143_", "u_jitter_estimator/_60142_", "u_jitter_estimator/_60141_", "u_jitter_estimator/_60140_",
-  "u_jitter_estimator/_60139_", "u_jitter_estimator/_60138_", "u_jitter_estimator/_60137_", "u_jitter_estimator/_60136_",
-  "u_jitter_estimator/_60154_", "u_jitter_estimator/_60153_", "u_jitter_estimator/_60152_", "u_jitter_estimator/_60151_",
-  "u_jitter_estimator/_60150_", "u_jitter_estimator/_60149_", "u_jitter_estimator/_60148_", "u_jitter_estimator/_60147_",
-  "u_jitter_estimator/_60165_", "u_jitter_estimator/_60164_", "u_jitter_estimator/_60163_", "u_jitter_estimator/_60162_",
-  "u_jitter_estimator/_60161_", "u_jitter_estimator/_60160_", "u_jitter_estimator/_60159_", "u_jitter_estimator/_60158_",
-  "u_jitter_estimator/_60175_", "u_jitter_estimator/_60174_", "u_jitter_estimator/_60173_", "u_jitter_estimator/_60172_",
-  "u_jitter_estimator/_60171_", "u_jitter_estimator/_60170_", "u_jitter_estimator/_60169_", "u_jitter_estimator/_60168_",
-  "u_jitter_estimator/_60185_", "u_jitter_estimator/_60184_", "u_jitter_estimator/_60183_", "u_jitter_estimator/_60182_",
-  "u_jitter_estimator/_60181_", "u_jitter_estimator/_60180_", "u_jitter_estimator/_60179_", "u_jitter_estimator/_60178_",
-  "u_jitter_estimator/_60196_", "u_jitter_estimator/_60195_", "u_jitter_estimator/_60194_", "u_jitter_estimator/_60193_",
-  "u_jitter_estimator/_60192_", "u_jitter_estimator/_60191_", "u_jitter_estimator/_60190_", "u_jitter_estimator/_60189_",
-  "u_jitter_estimator/_67393_", "u_jitter_estimator/_67392_", "u_jitter_estimator/_67391_", "u_jitter_estimator/_67390_",
-  "u_jitter_estimator/_58971_", "u_jitter_estimator/_67389_", "u_jitter_estimator/_67388_", "u_jitter_estimator/_67387_",
-  "u_jitter_estimator/_67386_", "u_jitter_estimator/_60047_", "u_jitter_estimator/_60046_", "u_jitter_estimator/_60045_",
-  "u_jitter_estimator/_60044_", "u_jitter_estimator/_60043_", "u_jitter_estimator/_60042_", "u_jitter_estimator/_60041_",
-  "u_jitter_estimator/_60040_", "u_jitter_estimator/_60058_", "u_jitter_estimator/_60057_", "u_jitter_estimator/_60056_",
-  "u_jitter_estimator/_60055_", "u_jitter_estimator/_60054_", "u_jitter_estimator/_59765_", "u_jitter_estimator/_60053_",
-  "u_jitter_estimator/_60052_", "u_jitter_estimator/_60051_", "u_jitter_estimator/_60070_", "u_jitter_estimator/_60069_",
-  "u_jitter_estimator/_60068_", "u_jitter_estimator/_60067_", "u_jitter_estimator/_60066_", "u_jitter_estimator/_60064_",
-  "u_jitter_estimator/_60063_", "u_jitter_estimator/_60062_", "u_jitter_estimator/_60081_", "u_jitter_estimator/_60080_",
-  "u_jitter_estimator/_60079_", "u_jitter_estimator/_60078_", "u_jitter_estimator/_60077_", "u_jitter_estimator/_60076_",
-  "u_jitter_estimator/_60075_", "u_jitter_estimator/_59786_", "u_jitter_estimator/_60074_", "u_jitter_estimator/_60093_",
-  "u_jitter_estimator/_60092_", "u_jitter_estimator/_59807_", "u_jitter_estimator/_60091_", "u_jitter_estimator/_59805_",
-  "u_jitter_estimator/_60090_", "u_jitter_estimator/_59803_", "u_jitter_estimator/_60089_", "u_jitter_estimator/_60065_",
-  "u_jitter_estimator/_60088_", "u_jitter_estimator/_59800_", "u_jitter_estimator/_60087_", "u_jitter_estimator/_60086_",
-  "u_jitter_estimator/_60085_", "u_jitter_estimator/_59833_", "u_jitter_estimator/_59794_", "u_jitter_estimator/_60207_",
-  "u_jitter_estimator/_60206_", "u_jitter_estimator/_60107_", "u_jitter_estimator/_58984_", "u_jitter_estimator/_60205_",
-  "u_jitter_estimator/_60105_", "u_jitter_estimator/_58981_", "u_jitter_estimator/_60204_", "u_jitter_estimator/_60103_",
-  "u_jitter_estimator/_58978_", "u_jitter_estimator/_60203_", "u_jitter_estimator/_58968_", "u_jitter_estimator/_60202_",
-  "u_jitter_estimator/_60100_", "u_jitter_estimator/_58973_", "u_jitter_estimator/_60201_", "u_jitter_estimator/_58970_",
-  "u_jitter_estimator/_60200_", "u_jitter_estimator/_60135_", "u_jitter_estimator/_58967_", "u_jitter_estimator/_58966_",
-  "u_jitter_estimator/_60094_", "u_jitter_estimator/_58780_", "u_jitter_estimator/_58779_", "u_jitter_estimator/_58778_",
-  "u_jitter_estimator/_58777_", "u_jitter_estimator/_58776_", "u_jitter_estimator/_58775_", "u_jitter_estimator/_58774_",
-  "u_jitter_estimator/_58773_", "u_jitter_estimator/_58772_", "u_jitter_estimator/_58771_", "u_jitter_estimator/wire4519",
-  "u_jitter_estimator/wire4520", "u_jitter_estimator/_58747_", "u_jitter_estimator/_58746_", "u_jitter_estimator/_58770_",
-  "u_jitter_estimator/_65541_", "wire4340", "wire4341", "u_steer_sync/_303_", "u_steer_sync/wire4346",
-  "u_steer_sync/_302_", "u_steer_sync/_301_", "u_steer_sync/_240_", "u_steer_sync/_239_", "u_steer_sync/_238_",
-  "u_steer_sync/_236_", "u_jitter_estimator/_68332_", "u_jitter_estimator/_68331_", "u_jitter_estimator/_68330_",
-  "u_jitter_estimator/_68329_", "u_jitter_estimator/_68206_", "u_jitter_estimator/_68205_", "u_jitter_estimator/_68204_",
-  "u_jitter_estimator/_68203_", "u_jitter_estimator/_67902_", "u_jitter_estimator/_67901_", "u_jitter_estimator/_67900_",
-  "u_jitter_estimator/ff_first$_SDFF_PP0_", "u_jitter_estimator/ff_position\\[2\\]\\[0\\]$_SDFF_PP0_",
-  "u_jitter_estimator/ff_position\\[2\\]\\[1\\]$_SDFF_PP0_", "u_jitter_estimator/ff_position\\[2\\]\\[2\\]$_SDFF_PP0_",
-  "u_jitter_estimator/ff_position\\[2\\]\\[3\\]$_SDFF_PP0_", "u_jitter_estimator/ff_position\\[2\\]\\[4\\]$_SDFF_PP0_",
-  "u_jitter_estimator/ff_position\\[2\\]\\[5\\]$_SDFF_PP0_", "u_jitter_estimator/ff_position\\[2\\]\\[6\\]$_SDFF_PP0_",
-  "u_jitter_estimator/ff_position\\[2\\]\\[7\\]$_SDFF_PP0_", "u_steer_sync/state\\[2\\]$_DFF_P_",
-  "u_steer_sync/state\\[3\\]$_DFF_P_",
+  "u_steer_sync/_294_", "u_jitter_estimator/_62060_", "u_jitter_estimator/_62059_", "u_jitter_estimator/_62058_",
+  "u_jitter_estimator/_62057_", "u_jitter_estimator/_62056_", "u_jitter_estimator/_62067_", "u_jitter_estimator/_62066_",
+  "u_jitter_estimator/_62065_", "u_jitter_estimator/_62064_", "u_jitter_estimator/_62063_", "u_jitter_estimator/_62076_",
+  "u_jitter_estimator/_62075_", "u_jitter_estimator/_62074_", "u_jitter_estimator/_62073_", "u_jitter_estimator/_62072_",
+  "u_jitter_estimator/_62082_", "u_jitter_estimator/_62081_", "u_jitter_estimator/_62080_", "u_jitter_estimator/_62079_",
+  "u_jitter_estimator/_62078_", "u_jitter_estimator/_62088_", "u_jitter_estimator/_62087_", "u_jitter_estimator/_62086_",
+  "u_jitter_estimator/_62085_", "u_jitter_estimator/_62084_", "u_jitter_estimator/_62094_", "u_jitter_estimator/_62093_",
+  "u_jitter_estimator/_62092_", "u_jitter_estimator/_62091_", "u_jitter_estimator/_62090_", "u_jitter_estimator/_62100_",
+  "u_jitter_estimator/_62099_", "u_jitter_estimator/_62098_", "u_jitter_estimator/_62097_", "u_jitter_estimator/_62096_",
+  "u_jitter_estimator/_62106_", "u_jitter_estimator/_62105_", "u_jitter_estimator/_62104_", "u_jitter_estimator/_62103_",
+  "u_jitter_estimator/_62102_", "u_jitter_estimator/_62112_", "u_jitter_estimator/_62111_", "u_jitter_estimator/_62110_",
+  "u_jitter_estimator/_62109_", "u_jitter_estimator/_62108_", "u_jitter_estimator/_65641_", "u_jitter_estimator/_65640_",
+  "u_jitter_estimator/_65639_", "u_jitter_estimator/_65638_", "u_jitter_estimator/_65637_", "u_jitter_estimator/_61982_",
+  "u_jitter_estimator/_61981_", "u_jitter_estimator/_61980_", "u_jitter_estimator/_61977_", "u_jitter_estimator/_61974_",
+  "u_jitter_estimator/_62018_", "u_jitter_estimator/_62017_", "u_jitter_estimator/_62016_", "u_jitter_estimator/_62015_",
+  "u_jitter_estimator/_62014_", "u_jitter_estimator/_62031_", "u_jitter_estimator/_62030_", "u_jitter_estimator/_62029_",
+  "u_jitter_estimator/_62028_", "u_jitter_estimator/_62027_", "u_jitter_estimator/_62044_", "u_jitter_estimator/_62043_",
+  "u_jitter_estimator/_62042_", "u_jitter_estimator/_62041_", "u_jitter_estimator/_62040_", "u_jitter_estimator/_62052_",
+  "u_jitter_estimator/_62051_", "u_jitter_estimator/_62050_", "u_jitter_estimator/_61979_", "u_jitter_estimator/_62049_",
+  "u_jitter_estimator/_61976_", "u_jitter_estimator/_62048_", "u_jitter_estimator/_61929_", "u_jitter_estimator/_61928_",
+  "u_jitter_estimator/_61927_", "u_jitter_estimator/_62118_", "u_jitter_estimator/_62117_", "u_jitter_estimator/_62116_",
+  "u_jitter_estimator/_61978_", "u_jitter_estimator/_62115_", "u_jitter_estimator/_61975_", "u_jitter_estimator/_62114_",
+  "u_jitter_estimator/_61926_", "u_jitter_estimator/_65541_", "u_delay_line/_08076_", "u_delay_line/_08075_",
+  "u_delay_line/_08074_", "u_delay_line/_08073_", "u_delay_line/_08069_", "u_delay_line/_08059_",
+  "u_delay_line/_08055_", "u_delay_line/_08084_", "u_delay_line/_08083_", "u_delay_line/_08082_",
+  "u_delay_line/_08080_", "u_delay_line/_08077_", "u_delay_line/_08072_", "u_delay_line/_08053_",
+  "u_delay_line/_08088_", "u_delay_line/_08087_", "u_delay_line/_08071_", "u_delay_line/_08085_",
+  "u_delay_line/_08058_", "u_delay_line/_08054_", "u_delay_line/_08091_", "u_delay_line/_08090_",
+  "u_delay_line/_08079_", "u_delay_line/_08078_", "u_delay_line/_08070_", "u_delay_line/_08089_",
+  "u_delay_line/_08081_", "u_delay_line/_08056_", "u_delay_line/_08406_", "u_delay_line/_08405_",
+  "u_delay_line/_08065_", "u_delay_line/_08064_", "u_delay_line/_08063_", "u_delay_line/_08068_",
+  "u_delay_line/_08060_", "u_delay_line/_08057_", "u_delay_line/_08007_", "u_delay_line/_08006_",
+  "u_delay_line/_08005_", "u_delay_line/_07990_", "u_delay_line/_07987_", "u_delay_line/_11232_",
+  "u_delay_line/_08086_", "u_delay_line/_08062_", "u_delay_line/_08061_", "u_delay_line/_08004_",
+  "u_delay_line/_08067_", "u_delay_line/_07988_", "u_delay_line/_08401_", "u_delay_line/_08003_",
+  "u_delay_line/_07989_", "u_delay_line/_08402_", "u_delay_line/_08002_", "u_delay_line/_08066_",
+  "u_delay_line/_10132_", "u_delay_line/_08001_", "u_delay_line/_08000_", "u_delay_line/_07999_",
+  "u_delay_line/_07998_", "u_delay_line/_07997_", "u_delay_line/_07996_", "u_delay_line/_07995_",
+  "u_delay_line/_07994_", "u_delay_line/_07993_", "u_delay_line/_07991_", "u_delay_line/_07992_",
+  "wire4340", "wire4341", "u_steer_sync/_303_", "u_steer_sync/wire4346", "u_steer_sync/_302_",
+  "u_steer_sync/_301_", "u_steer_sync/_240_", "u_steer_sync/_239_", "u_steer_sync/_238_", "u_steer_sync/_236_",
+  "u_steer_sync/state\\[2\\]$_DFF_P_", "u_steer_sync/state\\[3\\]$_DFF_P_",
 ]
 # end of the written except list
-reason = "ECO 1 copies the new cones of u_steer_sync and u_jitter_estimator from the resynthesized RTL. Its nine new flops are new sinks of existing dsp_clk and ref_clk leaves, and the cells removed are the old cones of the changed registers with the flops that the new RTL no longer has: the steering state flops state[2] and state[3], ff_first and ff_position[2]"
+reason = "ECO 1 copies the new cones of u_steer_sync, u_jitter_estimator and u_delay_line from the resynthesized RTL. Its 70 new flops (the 63 DEPTH registers of the delay line, the C0 start count and the steering flops) are new sinks of existing dsp_clk and ref_clk leaves, and the cells removed are the old cones of the changed registers with the two steering state flops, state[2] and state[3], that the new RTL no longer has"
 
 # GOALS
 # Bounds on what the ECO may touch, from the netlist patch and the route of

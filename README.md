@@ -66,6 +66,20 @@ twice on an OpenROAD crash (signal 11 in the global router's callbacks).
 In scratch sessions the global placer, with every released cell fixed,
 shortened the patch's nets by 39% against the nearest-fill placement (run
 eco1-place-exp); that placement was not routed.
+Run eco1-8 (patches of commit eaa4e77) builds release 1.1 with the DEPTH
+registers of eco/depth_lag.patch: 400 cells in and 223 out. After its
+repair and route, sign-off's routing check finds 159 markers, no open or
+short; 139 of the 151 corner markers sit at a router patch of a routed net,
+whose line end meets a held net's end corner to corner on the next track.
+eco/eco_corner_fix.tcl (stage 6_fix) extends such an end past the other
+one where there is room: on eco1-8 it extended 124 ends, and sign-off's
+routing check then lists 35 markers, exactly those it left (run
+eco1-8-fix). On the extraction of that database setup at SS misses by
+35.6 ps (TNS -0.68 ns) and hold at FF by 16.3 ps, both at the new DEPTH
+registers, whose clock pins lie far from the leaves that the patch gave
+them (run eco1-8-vt). A route that makes the held nets near the routed ones
+plain wires, so that the router sees their corners, held 37 GB and stopped
+in its first iteration (run eco1-8-near).
 Release 1.1 has no final database, no GDS and no whole sign-off run.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
