@@ -105,6 +105,18 @@ proc start_points {insts {groups {}}} {
       set centres {}
       foreach term [$inst getITerms] {
         set net [$term getNet]
+        # A flop on a clock leaf is drawn towards the leaf's buffer as
+        # towards one more data net, so that its clock wire stays short:
+        # in run eco1-8 a DEPTH register's clock pin lay 59 ps from its
+        # leaf buffer at FF, and the hold repair filled the skew with
+        # buffers on a path that setup needed.
+        if {$net ne "NULL" && [[$term getMTerm] getName] eq "CLK" && ![llength [$net getBTerms]]} {
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL"} {
+            lappend centres [pin_point $driver]
+          }
+          continue
+        }
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[[$term getMTerm] getName] in {CLK SE SI}} continue
         set pins {}
@@ -313,7 +325,10 @@ proc route_nets {names cells drc_report freed_file} {
   }
 
   # HELD NETS
-  set boxes [binned_boxes [lmap name $cells {[$block findInst $name] getBBox}] 0]
+  # A net counts as crossing within 50 nm of a new cell, the reach of the
+  # end-of-line keep-out (31 nm): in run eco1-8 two held nets just outside
+  # new flops kept M2 ends that faced the flops' own M2 shapes.
+  set boxes [binned_boxes [lmap name $cells {[$block findInst $name] getBBox}] [ord::microns_to_dbu 0.05]]
   set crossing {}
   set held {}
   foreach net [$block getNets] {

@@ -931,7 +931,9 @@ the result (``--only routing -D stage=6_fix``, 1,553 s) lists 35 markers,
 exactly those left: corner spacing 3 on M2 and 24 on M3, 6 EOL keep-out
 and 2 end-of-line spacing on M2, no open or short. None of the 124
 extensions made a marker. The script then tried a 1 nm run where 10 nm
-has no room (run eco1-8-fix2: 125 extended, 34 left).
+has no room (run eco1-8-fix2: 125 extended, 34 left, and sign-off's
+routing check on it, 1,546 s, lists exactly those 34: corner spacing 3 on
+M2 and 23 on M3, and the same 8 end-of-line markers).
 
 Run eco1-8-vt: ``make build/eco1c/7_vt.odb -o build/eco1c/6_repair.odb``
 on 6_fix.odb: extraction 644 s, Vt recovery 325 s (101 of the ECO's 123 SLVT cells swapped back, timing unchanged), timing
@@ -968,6 +970,18 @@ leaves that the patch gives the DEPTH registers, and their places far from
 those leaves, cause both; a patch that puts the seven stages on one leaf
 beside it was not written. Fill, the final database, the GDS and the scan
 flush of eco1-8 were not run.
+
+Run eco1-9
+----------
+
+Run eco1-9 starts from eco1-8's patch (its 2_patch.odb and reports, copied
+to build/eco1d) with two changes in eco/eco_query.tcl: a new flop's start
+point counts its clock leaf's buffer as one more net to be near, and a net
+counts as crossing the new cells within 50 nm of them, the reach of the
+end-of-line keep-out. ``make build/eco1d/7_vt.odb ECO1_BUILD=build/eco1d
+ECO_CORES=10 -o build/eco1d/2_patch.odb``. 3_repair: setup -719.5 ps
+before and -14.7 ps on estimates after; 5_route: 648 nets to route and
+1,264 crossing the new cells (eco1-8: 640 and 1,052).
 
 Not run
 -------

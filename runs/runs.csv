@@ -90,3 +90,4 @@ eco1-6-rtl,574cb77 on eco1-6's 6_repair.odb,sign-off rtl: pass; 217 outputs and 
 eco1-8,patches of eaa4e77 in build/eco1c,"7_vt on 6_fix.odb: func setup -35.6 ps at SS (TNS -0.68 ns), hold -16.3 ps at FF, both at the new DEPTH registers; sign-off routing 159 markers after the repair's route (runs/eco1.rst)",-35.6,-0.68,-16.3,-,159,-,-
 eco1-8-near,eco1-8's 6_repair.odb,"marker pass with ECO_HOLD=near: 22136 held nets plain, 37 GB, stopped in the first iteration on DRT-1231 (runs/eco1.rst)",-,-,-,-,-,-,-
 eco1-8-fix,eco1-8's 6_repair.odb,"eco/eco_corner_fix.tcl extended 124 line ends: sign-off routing 35 markers (27 corner spacing, 8 end of line at the DEPTH registers), exactly those left, no open or short (runs/eco1.rst)",-,-,-,-,35,-,-
+eco1-8-fix2,eco1-8's 6_repair.odb,"eco/eco_corner_fix.tcl with a 1 nm run where 10 nm has no room: 125 ends extended, sign-off routing 34 markers, exactly those left (runs/eco1.rst)",-,-,-,-,34,-,-

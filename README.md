@@ -73,8 +73,8 @@ short; 139 of the 151 corner markers sit at a router patch of a routed net,
 whose line end meets a held net's end corner to corner on the next track.
 eco/eco_corner_fix.tcl (stage 6_fix) extends such an end past the other
 one where there is room: on eco1-8 it extended 124 ends, and sign-off's
-routing check then lists 35 markers, exactly those it left (run
-eco1-8-fix). On the extraction of that database setup at SS misses by
+routing check then lists 34 markers, exactly those it left (runs
+eco1-8-fix and eco1-8-fix2). On the extraction of that database setup at SS misses by
 35.6 ps (TNS -0.68 ns) and hold at FF by 16.3 ps, both at the new DEPTH
 registers, whose clock pins lie far from the leaves that the patch gave
 them (run eco1-8-vt). A route that makes the held nets near the routed ones
@@ -109,11 +109,12 @@ Release 1.0's figures are those of run fp-6 (commit 322873e), from its
 sign-off run and our own checks, except where a row names run r10-1, the
 rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints. Release 1.1's bench figures come from its bench on the
-patched copy (`make ci-eco-bench` on commit 72885f6), its tracking figures
+patched copy (`make ci-eco-bench`, in CI of commit eaa4e77), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt, and runs/study_tracking_seed11.txt for seed 11), its functional
 checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0), eco1-6
 (commit 7cd50c8), eco1-6-logic (commit ec3d8cd), eco1-6-equiv (commit ac53cf2),
-eco1-6-rtl (commit 574cb77) and eco1-7 (commit 56c65c5) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
+eco1-6-rtl (commit 574cb77), eco1-7 (commit 56c65c5) and eco1-8, eco1-8-fix and eco1-8-vt
+(patches of commit eaa4e77) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
 has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
@@ -319,7 +320,17 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- Release 1.1's setup (runs/eco1.rst, runs eco1-4 and eco1-6). The patch
+- Release 1.1's timing on run eco1-8 (patches of commit eaa4e77, which
+  drop the feedforward reload and its product): setup at SS -35.6 ps and
+  hold at FF -16.3 ps, both at the new DEPTH registers. The patch put
+  `depth_lag[0]` on leaf 13 and the other six stages on leaf 166, with
+  clock pins far from their leaf buffers (88 ps of skew at FF between the
+  first two stages); the hold repair filled that with buffers, one of
+  them on the D pin that the worst setup path, from the dsp reset through
+  the release's reset buffering, also crosses. Run eco1-9 (commit
+  following eaa4e77's patches, build/eco1d) draws each new flop towards its
+  leaf buffer when it is placed (runs/eco1.rst). The earlier runs below had the larger
+  patch. Release 1.1's setup (runs/eco1.rst, runs eco1-4 and eco1-6). The patch
   copies 2,879 cells of changed register cones into the released
   database, and with every released cell locked they land wherever a fill
   cell is free in the estimator's region. Routed after both repairs, the
@@ -347,8 +358,13 @@ Open:
   patches (commit 7dec62a) left 208 markers, all corner spacing, and no
   short (run eco1-6-pass2b). Holding the other nets as their own wires
   took 46 GB before the router's first iteration, and holding only the
-  routed nets' neighbours that way was not tried. signoff/pending holds
-  the row.
+  held nets near the routed nets' guides that way still took 37 GB and
+  stopped on DRT-1231 (run eco1-8-near). On run eco1-8 the repair's route
+  left 159 markers; stage 6_fix (eco/eco_corner_fix.tcl) extends a line
+  end that faces another net's end corner to corner on the next track,
+  and left 34 there, 26 of them corner spacing without room to extend and
+  8 end-of-line faults between a new DEPTH register's own M2 shapes and a
+  net beside it (run eco1-8-fix). signoff/pending holds the row.
 - Release 1.0's crossings check in shift mode with sign-off 1.6d (run
   r10-crossings), from the scan stitch's order; release 1.1's scan stage
   puts each synchronizer's second stage right behind its first stage
@@ -400,6 +416,9 @@ b650a85, with an empty HOME, at 4 threads for the flow and 3 for the
 benches, it passed all 11 steps in 20 min 41 s (the flow 811 s, ECO 1's
 bench with mutants and coverage 357 s), on a machine shared with an ECO run
 and IR runs. CI of the last landing (commit c800c7c) passed in 20 min 54 s.
+From a clean clone of commit eaa4e77 (39 cases of release 1.1), the same
+way, it passed all 11 steps in about 34 min (ECO 1's bench with mutants
+and coverage 704 s), beside an ECO route.
 From a clean clone of commit 7552109, with an empty HOME, at 4 threads for
 the flow and 3 for the benches, it passed all 11 steps in 27 min 50 s (the
 flow 18 min, ECO 1's bench with mutants and coverage 537 s), on a machine
