@@ -980,8 +980,16 @@ point counts its clock leaf's buffer as one more net to be near, and a net
 counts as crossing the new cells within 50 nm of them, the reach of the
 end-of-line keep-out. ``make build/eco1d/7_vt.odb ECO1_BUILD=build/eco1d
 ECO_CORES=10 -o build/eco1d/2_patch.odb``. 3_repair: setup -719.5 ps
-before and -14.7 ps on estimates after; 5_route: 648 nets to route and
-1,264 crossing the new cells (eco1-8: 640 and 1,052).
+before and -14.7 ps on estimates after; 5_route (3,290 s, 28.3 GB): 648
+nets to route and 1,264 crossing the new cells (eco1-8: 640 and 1,052).
+The router left 4 violations on M2 (metal spacing and EOL keep-out)
+between ``u_write_cordic/_00314_`` and ``_02819_`` at 139.70 65.24 um and
+between ``_00318_`` and ``_02790_`` at 143.74 64.89 um. The first mending
+route (1,459 s) left 4 again between two other pairs of write-CORDIC nets,
+and the second was running at this record, with the third the last that
+the stage allows. So eco1-9 has no timing and no routing check yet, and
+whether drawing the flops to their leaves mends eco1-8's skew is not
+known.
 
 Not run
 -------

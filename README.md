@@ -328,8 +328,10 @@ Open:
   first two stages); the hold repair filled that with buffers, one of
   them on the D pin that the worst setup path, from the dsp reset through
   the release's reset buffering, also crosses. Run eco1-9 (commit
-  following eaa4e77's patches, build/eco1d) draws each new flop towards its
-  leaf buffer when it is placed (runs/eco1.rst). The earlier runs below had the larger
+  181191c, eco1-8's patch in build/eco1d) draws each new flop towards its
+  leaf buffer when it is placed; its first route left 4 M2 faults between
+  two estimator nets, which two mending routes moved to other pairs, and
+  it has no timing figure (runs/eco1.rst). The earlier runs below had the larger
   patch. Release 1.1's setup (runs/eco1.rst, runs eco1-4 and eco1-6). The patch
   copies 2,879 cells of changed register cones into the released
   database, and with every released cell locked they land wherever a fill
@@ -418,7 +420,7 @@ bench with mutants and coverage 357 s), on a machine shared with an ECO run
 and IR runs. CI of the last landing (commit c800c7c) passed in 20 min 54 s.
 From a clean clone of commit eaa4e77 (39 cases of release 1.1), the same
 way, it passed all 11 steps in about 34 min (ECO 1's bench with mutants
-and coverage 704 s), beside an ECO route.
+and coverage 704 s), beside an ECO route, and so did commit 181191c.
 From a clean clone of commit 7552109, with an empty HOME, at 4 threads for
 the flow and 3 for the benches, it passed all 11 steps in 27 min 50 s (the
 flow 18 min, ECO 1's bench with mutants and coverage 537 s), on a machine
