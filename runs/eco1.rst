@@ -985,11 +985,14 @@ nets to route and 1,264 crossing the new cells (eco1-8: 640 and 1,052).
 The router left 4 violations on M2 (metal spacing and EOL keep-out)
 between ``u_write_cordic/_00314_`` and ``_02819_`` at 139.70 65.24 um and
 between ``_00318_`` and ``_02790_`` at 143.74 64.89 um. The first mending
-route (1,459 s) left 4 again between two other pairs of write-CORDIC nets,
-and the second was running at this record, with the third the last that
-the stage allows. So eco1-9 has no timing and no routing check yet, and
-whether drawing the flops to their leaves mends eco1-8's skew is not
-known.
+route (1,459 s, beside a CI run) left 4 again between two other pairs of
+write-CORDIC nets, and the second (222 s) left none. On the extraction of
+5_pdn.odb, before the repair, func reads setup -99.5 ps and hold -75.7 ps
+at SS, and hold -60.8 ps at FF (TNS -2.98 and -1.05 ns; eco1-8 at the same
+stage: -114.8, -102.1 and -90.5 ps). The worst setup paths again run from
+the dsp reset synchronizer to ``depth_lag[6]``, and the worst hold paths
+end at ``depth_lag[1]`` and ``[2]``. The repair and what follows were
+running at this record; they have no figures.
 
 Not run
 -------

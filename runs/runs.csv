@@ -91,3 +91,4 @@ eco1-8,patches of eaa4e77 in build/eco1c,"7_vt on 6_fix.odb: func setup -35.6 ps
 eco1-8-near,eco1-8's 6_repair.odb,"marker pass with ECO_HOLD=near: 22136 held nets plain, 37 GB, stopped in the first iteration on DRT-1231 (runs/eco1.rst)",-,-,-,-,-,-,-
 eco1-8-fix,eco1-8's 6_repair.odb,"eco/eco_corner_fix.tcl extended 124 line ends: sign-off routing 35 markers (27 corner spacing, 8 end of line at the DEPTH registers), exactly those left, no open or short (runs/eco1.rst)",-,-,-,-,35,-,-
 eco1-8-fix2,eco1-8's 6_repair.odb,"eco/eco_corner_fix.tcl with a 1 nm run where 10 nm has no room: 125 ends extended, sign-off routing 34 markers, exactly those left (runs/eco1.rst)",-,-,-,-,34,-,-
+eco1-9,181191c on eco1-8's 2_patch.odb (build/eco1d),"new flops drawn towards their clock leaf buffers: routed 5_pdn before the repair func setup -99.5 ps and hold -75.7 ps at SS, hold -60.8 ps at FF (runs/eco1.rst)",-99.5,-2.98,-75.7,-,-,-,-

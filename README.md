@@ -329,9 +329,10 @@ Open:
   them on the D pin that the worst setup path, from the dsp reset through
   the release's reset buffering, also crosses. Run eco1-9 (commit
   181191c, eco1-8's patch in build/eco1d) draws each new flop towards its
-  leaf buffer when it is placed; its first route left 4 M2 faults between
-  two estimator nets, which two mending routes moved to other pairs, and
-  it has no timing figure (runs/eco1.rst). The earlier runs below had the larger
+  leaf buffer when it is placed. Before its repair it reads setup -99.5 ps
+  and hold -75.7 ps at SS, and hold -60.8 ps at FF (eco1-8 at that stage:
+  -114.8, -102.1 and -90.5 ps), again at the DEPTH registers; it has no
+  figure after a repair (runs/eco1.rst). The earlier runs below had the larger
   patch. Release 1.1's setup (runs/eco1.rst, runs eco1-4 and eco1-6). The patch
   copies 2,879 cells of changed register cones into the released
   database, and with every released cell locked they land wherever a fill
