@@ -12,17 +12,14 @@ set ::clock_tree_built 1
 # is judged on the routed extraction.
 set stage [expr {[info exists ::env(ECO_REPAIR_STAGE)] ? $::env(ECO_REPAIR_STAGE) : "route"}]
 set prefix [expr {$stage eq "place" ? "eco_place_repair" : "eco_repair"}]
-if {$stage eq "place"} {
-  load_stage $::env(ECO_INPUT) {
-    estimate_parasitics -placement
-  }
-} else {
-  load_stage $::env(ECO_INPUT) {
-    estimate_parasitics -placement
+proc annotate {} {
+  estimate_parasitics -placement
+  if {$::stage ne "place"} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
   }
 }
+load_stage $::env(ECO_INPUT) annotate
 set block [ord::get_db_block]
 
 # The nets on a cell's pins: pin name, net name, "" for an open pin.
@@ -47,7 +44,145 @@ lassign $before setup hold slews capacitances
 set repaired_cells {}
 set added {}
 set changed_nets {}
-if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
+
+# RETAP
+# The patch joins a new cell's input to the released net that carries its
+# signal, which may be a copy at the far end of a chain of buffers: on run
+# eco1-9 the dsp-reset loads of the DEPTH registers and of the estimator hung
+# on u_ted_loop/_08906_, three buffers and some 300 ps after the copy that
+# passes by them, and the DEPTH registers missed setup by 99.5 ps. So each
+# data input of a new cell that misses setup, on a net driven by a released
+# buffer (BUFx*, which does not invert), moves to the copy of the same
+# signal, in the buffer tree from its root, whose driver gives the least
+# arrival plus 1 ps for each um from the driver to the cell, when that is
+# 20 ps less than its own net's. It moves behind a new buffer beside that
+# copy's driver; the moves are taken back if the total negative setup slack
+# grows.
+# The nets are estimated again and routed again, and the repair that follows
+# sizes the buffer and buffers the new load where it needs it.
+set retap_ps_per_um 1.0
+set retap_gain_ps 20.0
+set retap_master BUFx12f_ASAP7_75t_SL
+set retap_cells {}
+set retap_moves {}
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return ""
+}
+proc is_buffer_term {term} {
+  expr {$term ne "" && [regexp {^BUFx} [[[$term getInst] getMaster] getName]]}
+}
+proc buffer_input_net {term} {
+  [[$term getInst] findITerm A] getNet
+}
+proc retap_cost {driver inst} {
+  set pin [get_pins [$driver getName /]]
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  set from [[$driver getInst] getBBox]
+  set box [$inst getBBox]
+  set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set distance [expr {(abs(([$from xMin] + [$from xMax] - [$box xMin] - [$box xMax]) / 2.0) \
+    + abs(([$from yMin] + [$from yMax] - [$box yMin] - [$box yMax]) / 2.0)) / $um}]
+  expr {$arrival + $::retap_ps_per_um * $distance}
+}
+set retap_new {}
+foreach name [concat [listed reports/eco_cells.csv added] \
+    [expr {[file exists reports/eco_place_repair_cells.csv] ? [listed reports/eco_place_repair_cells.csv repaired] : {}}]] {
+  dict set retap_new $name 1
+}
+set retapped 0
+set retap_tns [sta::total_negative_slack_cmd max]
+foreach name [dict keys $retap_new] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] eq "CLK"} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {![is_buffer_term $driver] || [dict exists $retap_new [[$driver getInst] getName]]} continue
+    if {[get_property [get_pins [$term getName /]] slack_max] >= 0} continue
+    # The root of the buffer tree, then every copy in it.
+    set root $net
+    while {[is_buffer_term [set root_driver [net_driver $root]]]} {
+      set root [buffer_input_net $root_driver]
+    }
+    set copies [list $root]
+    for {set i 0} {$i < [llength $copies]} {incr i} {
+      foreach load [[lindex $copies $i] getITerms] {
+        if {[$load isInputSignal] && [regexp {^BUFx} [[[$load getInst] getMaster] getName]] \
+            && ![dict exists $retap_new [[$load getInst] getName]]} {
+          set out [[$load getInst] findITerm Y]
+          if {[$out getNet] ne "NULL"} { lappend copies [$out getNet] }
+        }
+      }
+    }
+    set own_cost [retap_cost $driver $inst]
+    set best $net
+    set best_cost $own_cost
+    foreach copy $copies {
+      set copy_driver [net_driver $copy]
+      if {$copy eq $net || $copy_driver eq ""} continue
+      set cost [retap_cost $copy_driver $inst]
+      if {$cost < $best_cost} { set best $copy; set best_cost $cost }
+    }
+    if {$best eq $net || $own_cost - $best_cost < $retap_gain_ps} continue
+    # A new buffer beside the copy's driver takes the new load, so that the
+    # released copy sees one more input pin and not the wire to the new cells.
+    set copy_box [[[net_driver $best] getInst] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $retap_master] eco_retap_buffer_$retapped]
+    set tap [odb::dbNet_create $block eco_retap_net_$retapped]
+    $buffer setLocation [$copy_box xMin] [$copy_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $tap
+    $term disconnect
+    $term connect $tap
+    puts [format "ECO retap: %s from %s (%.1f ps by distance) to %s (%.1f ps) through %s, %d copies in the tree from %s" \
+      [$term getName /] [$net getName] $own_cost [$best getName] $best_cost [$buffer getName] [llength $copies] [$root getName]]
+    lappend retap_moves [list $term $net $buffer $tap]
+    lappend retap_cells $buffer
+    dict set changed_nets [$net getName] $net
+    dict set changed_nets [$best getName] $best
+    dict set changed_nets [$tap getName] $tap
+    incr retapped
+  }
+}
+# The moved nets are annotated again as at the start: an estimate of one
+# net on top of the extraction (est::estimate_parasitic_net) stopped the
+# repair after it with EST-0104. The extraction of a net that gained a
+# buffer's input beside its driver, or lost a load, still holds within that
+# pin's wire.
+if {$retapped} {
+  set own_tns $retap_tns
+  annotate
+  set tns [sta::total_negative_slack_cmd max]
+  puts [format "ECO retap: setup TNS %.1f ps before, %.1f ps after" [sta::time_sta_ui $own_tns] [sta::time_sta_ui $tns]]
+  if {$tns < $own_tns} {
+    puts "ECO retap: all taken back, since setup TNS grew"
+    foreach move $retap_moves {
+      lassign $move term net buffer tap
+      $term disconnect
+      $term connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $tap
+    }
+    set retap_cells {}
+    set changed_nets {}
+    set retapped 0
+    annotate
+  }
+}
+puts "ECO retap: $retapped inputs of new cells moved to another copy of their signal"
+if {$retapped} {
+  set before [figures]
+  puts [format "ECO repair: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations after the retap" {*}$before]
+  lassign $before setup hold slews capacitances
+}
+
+if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0 && $retapped == 0} {
   puts "ECO repair: nothing fails, the database is unchanged"
 } else {
   # SCOPE
@@ -55,8 +190,9 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
   # dont_touch while the repair runs, so it can only size the new cells and
   # buffer the touched nets.
   # The repair before the route adds cells and nets of its own.
-  set new_cells [listed reports/eco_cells.csv added]
-  set scope_nets [read_names reports/eco_patch_nets.txt]
+  set new_cells [concat [listed reports/eco_cells.csv added] [lmap inst $retap_cells {$inst getName}]]
+  set scope_nets [concat [read_names reports/eco_patch_nets.txt] \
+    [lmap inst $retap_cells {[[$inst findITerm Y] getNet] getName}]]
   if {$stage ne "place"} {
     set scope_nets [concat $scope_nets [read_names reports/eco_scan_nets.txt]]
   }
@@ -139,6 +275,46 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
       if {$inst ne "NULL"} { $inst setDoNotTouch 0 }
     }
     repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+    # RELEASED ENDPOINTS
+    # Hold misses left after that end at released registers whose data
+    # pin's net is held: on run eco1-9 five scan-in pins of gated estimator
+    # and status registers, at -9.3 ps and better, whose leaves the new flops
+    # joined. Those registers and nets are freed, the hold repair runs again,
+    # and the registers get their sizes back.
+    set released_hold {}
+    if {[sta::worst_slack_cmd min] < 0} {
+      set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+      puts "ECO repair: [llength $hold_paths] endpoints still miss hold"
+      foreach path $hold_paths {
+        set pin [get_property $path endpoint]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "" || $inst eq "NULL"} continue
+        set term [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$term eq "NULL"} continue
+        set inst [$term getInst]
+        set net [$term getNet]
+        if {$net eq "NULL" || [dict exists $new_names [$inst getName]]} continue
+        dict set released_hold [$inst getName] [[$inst getMaster] getName]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        set driver [net_driver $net]
+        if {$driver ne "" && ![dict exists $new_names [[$driver getInst] getName]]} {
+          dict set released_hold [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]
+          [$driver getInst] setDoNotTouch 0
+        }
+      }
+      puts "ECO repair: [dict size $released_hold] released registers with hold misses and their drivers freed for a second hold repair"
+      if {[dict size $released_hold]} {
+        repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+        foreach {name master} $released_hold {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL"} continue
+          if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+          }
+        }
+      }
+    }
     set restored 0
     foreach {name master} $free_old {
       set inst [$block findInst $name]
@@ -173,6 +349,16 @@ if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set changed_nets [$net getName] $net
       }
+    }
+  }
+  # The retap's buffers are new, wherever the repair left them.
+  foreach inst $retap_cells {
+    if {$inst ni $moved} {
+      lappend added $inst
+      lappend moved $inst
+      lappend repaired_cells [list [$inst getName] [[$inst getMaster] getName]]
+    } elseif {$inst ni $added} {
+      lappend added $inst
     }
   }
   # A cell whose pins the repair swapped, or whose load pin it moved to a
