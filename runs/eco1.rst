@@ -830,7 +830,10 @@ decap cells back around it, and the frozen check on it.
 Goals
 ~~~~~
 
-signoff/vireo_tr_eco1.toml bounds the ECO's changes from this run's patch:
+signoff/vireo_tr_eco1.toml bounds the ECO's changes. The first bounds came
+from run eco1-3's patch (2,879 cells added, 1,183 removed, 6,864 nets for
+the first route). They were derived again from the patch of commit eaa4e77
+as run eco1-9 lays it out (build/eco1d/reports):
 
 .. list-table::
    :header-rows: 1
@@ -839,15 +842,20 @@ signoff/vireo_tr_eco1.toml bounds the ECO's changes from this run's patch:
      - bound
      - derivation
    * - cells_added
-     - 3,030
-     - the patch's 2,879 cells, and 5% for the buffers of the repair stage
+     - 600
+     - the patch's 400 cells (eco_cells.csv), and half as many again for
+       the repairs' buffers: eco1-9's repairs added 4 before the route and
+       119 after it (107 and 10 hold buffers, one slew buffer, one retap
+       buffer), 523 in all
    * - cells_removed
-     - 1,183
+     - 223
      - the patch's removals; repair and Vt recovery remove nothing
    * - nets_rerouted
-     - 7,200
-     - the 6,864 nets that the first route pass may change, and 5% for the
-       checked route's later passes
+     - 2,740
+     - the 2,281 nets that eco1-9's routes may change (the first route and
+       its mending routes, 1,925 nets, and the repair's route, 635, of
+       which 356 not in the first), and a fifth more for the corner fix and
+       any further mending route
 
 The frozen except list is written by eco/frozen_except.py from the patch's
 cell list (reports/eco_cells.csv): its 1,183 removed cells and 9 added

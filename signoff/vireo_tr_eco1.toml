@@ -186,21 +186,22 @@ except = [
 reason = "ECO 1 copies the new cones of u_steer_sync, u_jitter_estimator and u_delay_line from the resynthesized RTL. Its 70 new flops (the 63 DEPTH registers of the delay line, the C0 start count and the steering flops) are new sinks of existing dsp_clk and ref_clk leaves, and the cells removed are the old cones of the changed registers with the two steering state flops, state[2] and state[3], that the new RTL no longer has"
 
 # GOALS
-# Bounds on what the ECO may touch, from the netlist patch and the route of
-# run eco1-3 (runs/eco1.rst, Goals): the patch's cells with 5% for the
-# repair stage's buffers, the patch's removals, and the nets that the route
-# may change with 5% for the checked route's later passes.
+# Bounds on what the ECO may touch, from the netlist patch of the DEPTH
+# registers and its routes on run eco1-9 (runs/eco1.rst, Goals): the
+# patch's 400 cells with half as many again for the repairs' buffers (123
+# on eco1-9), the patch's 223 removals, and the 2,281 nets that its routes
+# may change with a fifth more for the corner fix and mending routes.
 [[goal]]
 figure = "cells_added"
-max = 3030
+max = 600
 
 [[goal]]
 figure = "cells_removed"
-max = 1183
+max = 223
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7200
+max = 2740
 
 [power]
 workload = "test=workload"
