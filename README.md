@@ -37,50 +37,33 @@ The new bench phases fail on the release 1.0 RTL and pass on the patched
 copy (doc/verification.rst), and sign-off's lock, design, bench, coverage,
 mutants and size checks pass on the patched sources (run eco1-function).
 `make eco` builds release 1.1 on the released database (runs/eco1.rst).
-Runs eco1-4 and eco1-6, on release 1.0 rebuilt in this checkout (run
-r10-1), patched 2,879 cells in and 1,183 out with every released cell
-locked in place, repaired them on placement estimates, routed them, and
-repaired them again after the route. Run eco1-6 (commit 7cd50c8) routes
-every net whose pins the repair changed and mends the shorts that its
-router left, so its database has no open net and no short, and its
-routed hold is met (+3.0 ps at FF). Its setup at SS misses by 197.4 ps
-(TNS -1.44 ns): the patch's cells on the worst path lie at x = 86 to 101
-and 126 to 159 um in turn, since only scattered fill was free for them
-and the repairs moved resized cells up to 33 um; the repair's +0.06 ps
-on estimates did not survive the route. Sign-off's routing check finds
-365 markers on it (272 of them corner spacing on M2 and M3, between a
-routed net and a held one, 338 within 60 nm of a patch of one of the two)
-and no open or short. A sign-off run of
-frozen, goals, placement, structure, crossings, macros and grid on it
-(run eco1-6-logic) passes all but frozen M1, which no routed ECO can
-keep and which the configuration no longer freezes, and crossings in
-shift mode, which release 1.0 fails too (below); its goals read 2,969
-cells added, 1,183 removed and 5,989 nets rerouted, within their bounds.
-Sign-off's equiv and rtl checks pass on it (runs eco1-6-equiv and
-eco1-6-rtl).
-Run eco1-7 (commits ec3d8cd and 56c65c5) placed the repairs' cells again
-with each resized cell free to stay in its own place, and put each
-synchronizer's second stage behind its first stage: its first route reads
--142.0 ps at SS (eco1-4: -198.3 ps), and its repair after the route stopped
-twice on an OpenROAD crash (signal 11 in the global router's callbacks).
-In scratch sessions the global placer, with every released cell fixed,
-shortened the patch's nets by 39% against the nearest-fill placement (run
-eco1-place-exp); that placement was not routed.
-Run eco1-8 (patches of commit eaa4e77) builds release 1.1 with the DEPTH
-registers of eco/depth_lag.patch: 400 cells in and 223 out. After its
-repair and route, sign-off's routing check finds 159 markers, no open or
-short; 139 of the 151 corner markers sit at a router patch of a routed net,
-whose line end meets a held net's end corner to corner on the next track.
-eco/eco_corner_fix.tcl (stage 6_fix) extends such an end past the other
-one where there is room: on eco1-8 it extended 124 ends, and sign-off's
-routing check then lists 34 markers, exactly those it left (runs
-eco1-8-fix and eco1-8-fix2). On the extraction of that database setup at SS misses by
-35.6 ps (TNS -0.68 ns) and hold at FF by 16.3 ps, both at the new DEPTH
-registers, whose clock pins lie far from the leaves that the patch gave
-them (run eco1-8-vt). A route that makes the held nets near the routed ones
-plain wires, so that the router sees their corners, held 37 GB and stopped
-in its first iteration (run eco1-8-near).
-Release 1.1 has no final database, no GDS and no whole sign-off run.
+Run eco1-9 (commit d50f697, with the patches of commit eaa4e77: 400 cells
+in and 223 out) laid release 1.1 out once to a final database and GDS, and
+sign-off's whole run on it (run eco1-9-signoff, goals of commit ec9a482)
+ends in **SIGNOFF FAIL**, so release 1.1 is not signed off. 26 checks
+pass, among them frozen, goals (523 cells added, 223 removed, 1,519 nets
+rerouted), crossings, equiv, rtl, gatesim, bench, coverage, mutants, power,
+IR, DRC and LVS, and hold at every corner in both modes (+3.2 ps at FF in
+func and in shift). Three fail and one is open (signoff/pending):
+
+- slack: setup at SS misses by 2.2 ps (TNS 2.6 ps) at two released paths
+  from `u_apb_regs/reload_hold` through `datapath_reset` to the enables of
+  two `u_farrow` clock gates. The repair's retap buffer, which moved the
+  DEPTH registers' reset select off a late copy of the reset (their setup
+  went from -99.5 ps to +181.8 ps on the ECO's pins), loads that net.
+- clocks: clock-pin slew at TT reaches 109.7 ps against 60 ps at 58 new
+  DEPTH and estimator flops, which the patch hangs on existing dsp_clk
+  leaves; with them the latest dsp_clk register arrives at 381.6 ps at SS
+  (our clock report; 350 ps allowed).
+- record: no passing run to record.
+- routing (open): 25 corner-spacing markers (2 on M2, 23 on M3) that the
+  corner fix had no room to mend, of 144 after the repair's route; no open
+  or short.
+
+The scan flush passes on all 8 chains. Report excerpts are in
+runs/eco1_9_reports.txt and the layout in runs/eco1_9_final.png. The
+earlier runs eco1-4 to eco1-8, with their larger or differently placed
+patches, are in runs/eco1.rst.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -111,10 +94,9 @@ rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints. Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench`, in CI of commit eaa4e77), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt, and runs/study_tracking_seed11.txt for seed 11), its functional
-checks from run eco1-function, and its layout figures from runs eco1-4 (commit 198a1e0), eco1-6
-(commit 7cd50c8), eco1-6-logic (commit ec3d8cd), eco1-6-equiv (commit ac53cf2),
-eco1-6-rtl (commit 574cb77), eco1-7 (commit 56c65c5) and eco1-8, eco1-8-fix and eco1-8-vt
-(patches of commit eaa4e77) (runs/eco1.rst, runs/eco1_4_reports.txt). Where release 1.1
+checks from run eco1-function, and its layout figures from run eco1-9 (commit
+d50f697 on the patches of commit eaa4e77) and its sign-off run eco1-9-signoff
+(goals of commit ec9a482) (runs/eco1.rst, runs/eco1_9_reports.txt). Where release 1.1
 has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
@@ -130,28 +112,28 @@ has no figure, the check was not run on it.
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
 | RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.86% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
-| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | not run (no final netlist) |
-| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 122,580 cells at synthesis (eco1-function); 2,969 cells added and 1,183 removed in all, within the goals of 3,030 and 1,183 (eco1-6-logic) |
-| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -197.4 ps (TNS -1.44 ns) after the repair and its route (eco1-6, our timing session on sign-off's extraction); -198.3 ps before the repair (eco1-4); -142.0 ps before the repair with the repairs' cells kept in place (eco1-7); not signed off |
-| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | +12.4 ps SS, +3.0 ps FF in func and in shift after the repair and its route (eco1-6, our timing session); not signed off |
-| slew at SS | 320 ps | no pin over, worst 277.3 ps | no pin over after the route (eco1-4) |
+| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | 24 of 24 items pass (run eco1-9-signoff) |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 1.2086e5 cells at synthesis (sign-off's figure); 523 cells added and 223 removed, within the goals of 600 and 223 (run eco1-9-signoff) |
+| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -2.2 ps (TNS -2.6 ps), two released paths to `u_farrow` clock-gate enables; the ECO's own pins +181.8 ps (run eco1-9-signoff) |
+| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | +12.6 ps SS, +8.5 ps TT, +3.2 ps FF in func, +3.2 ps FF in shift (run eco1-9-signoff) |
+| slew at SS | 320 ps | no pin over, worst 277.3 ps | electrical passes (run eco1-9-signoff) |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
-| clock-pin slew at TT | 60 ps | 53.2 ps | not run |
-| dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not run; the patch adds no buffer to the dsp_clk tree |
-| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | not run |
+| clock-pin slew at TT | 60 ps | 53.2 ps | not met: 109.7 ps at `u_delay_line/depth_lag[5][8]`, 58 new flops over (run eco1-9-signoff) |
+| dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not met: 381.6 ps at SS, the mean 326.8 ps (clock report on run eco1-9-signoff's extraction) |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | delay line -82.0 to -74.2 ps, estimator -99.5 to -99.2 ps at SS (clock report, eco1-9) |
 | accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | not run |
 | skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | not run |
 | hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | not run |
 | SLVT share | 25% of cells | 21.99% | not run |
-| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | not run |
+| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | ir passes at 102.8 mW (run eco1-9-signoff) |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not met: sign-off's routing check finds 365 markers and no open or short after the repair's route (eco1-6), and 208 after a pass over the markers' nets (eco1-6-pass2b); its router's last 4 shorts are mended by a second route of 49 nets |
-| DRC and LVS | clean | DRC and LVS pass | not run |
-| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | ports, pins, pin order, outline, placement and clock tree pass; cells_added 2,969, cells_removed 1,183, nets_rerouted 5,989 within the goals (eco1-6-logic); no metal layer is frozen |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: 25 corner-spacing markers (2 on M2, 23 on M3), no open or short; 144 after the repair's route, 119 mended by the corner fix (run eco1-9-signoff, runs/eco1.rst) |
+| DRC and LVS | clean | DRC and LVS pass | DRC and LVS pass (run eco1-9-signoff) |
+| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | passes: ports, pins, pin order, outline, placement and clock tree; cells_added 523, cells_removed 223, nets_rerouted 1,519 within the goals of 600, 223 and 2,740 (run eco1-9-signoff); no metal layer is frozen |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
-| scan | 8 chains, flush through every chain | 8 of 8 | 9 new flops stitched: five into chain 3, one into chain 2, three into chain 7 (eco1-4); flush not run |
-| RTL against the final netlist | sign-off rtl, equiv | passes | equiv passes; rtl passes, 156 of 36,216 compare points by 64 random runs of 20,000 cycles (eco1-6-equiv and eco1-6-rtl, on the repaired database, not the final one) |
+| scan | 8 chains, flush through every chain | 8 of 8 | 8 of 8 (make eco-scan-flush on run eco1-9's final database) |
+| RTL against the final netlist | sign-off rtl, equiv | passes | equiv and rtl pass; rtl with 166 of 36,426 compare points by 20,000 random cycles (run eco1-9-signoff) |
 
 The run records in runs/ give the settings and the reports behind each
 figure: runs/flow_closure.rst (runs fp-5, fp-5b and fp-6), one record for
@@ -289,8 +271,7 @@ Open:
   it to 5 ps, and its reroute takes up to about 3 ps of that.
 - dsp_clk insertion: the latest register arrives at 352.0 ps at SS in r10-1
   (353.1 ps in fp-6), 15 registers over 350 ps, although the mean is
-  325.9 ps (signoff/pending). Release 1.1 adds no buffer to the dsp_clk
-  tree.
+  325.9 ps, and at 381.6 ps in release 1.1 (run eco1-9; signoff/pending).
 - After a DEPTH write the read pointer jumps seven cycles after the shadow
   loads (interface, Requests that meet). The bench cannot see the shadow
   load, so its "7 cycles" rests on the load cycle of a centred write taken
@@ -320,62 +301,28 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- Release 1.1's timing on run eco1-8 (patches of commit eaa4e77, which
-  drop the feedforward reload and its product): setup at SS -35.6 ps and
-  hold at FF -16.3 ps, both at the new DEPTH registers. The patch put
-  `depth_lag[0]` on leaf 13 and the other six stages on leaf 166, with
-  clock pins far from their leaf buffers (88 ps of skew at FF between the
-  first two stages); the hold repair filled that with buffers, one of
-  them on the D pin that the worst setup path, from the dsp reset through
-  the release's reset buffering, also crosses. Run eco1-9 (commit
-  181191c, eco1-8's patch in build/eco1d) draws each new flop towards its
-  leaf buffer when it is placed. Before its repair it reads setup -99.5 ps
-  and hold -75.7 ps at SS, and hold -60.8 ps at FF (eco1-8 at that stage:
-  -114.8, -102.1 and -90.5 ps), again at the DEPTH registers; it has no
-  figure after a repair (runs/eco1.rst). The earlier runs below had the larger
-  patch. Release 1.1's setup (runs/eco1.rst, runs eco1-4 and eco1-6). The patch
-  copies 2,879 cells of changed register cones into the released
-  database, and with every released cell locked they land wherever a fill
-  cell is free in the estimator's region. Routed after both repairs, the
-  worst path (`ff_entry_omega[0][16]` to `ff_phase[0][20]`, 18 cells)
-  swings between x = 86 to 101 and 126 to 159 um, and setup misses by
-  197.4 ps at SS (eco1-6). The repairs moved resized cells up to 33 um,
-  since only fill counted as room; with a cell's own place counted too
-  (commit ec3d8cd) the first route reads -142.0 ps (eco1-7), whose repair
-  after the route then stopped twice on an OpenROAD crash (signal 11 in
-  `grt::GlobalRouter`, from `repair_timing`). The global placer with every
-  released cell fixed shortens the patch's nets by 39% on eco1-4's patch
-  (run eco1-place-exp, not routed). Not tried: routing that placement,
-  and room next to their neighbours, which needs released cells to move
-  (the [frozen] table keeps placement).
-- Release 1.1's route: the router ends clean, or with a few shorts that a
-  second route of their nets mends (eco1-6), but it does not judge
-  corners against the held nets, which are special wiring while it runs.
-  Sign-off's routing check finds 221 markers after eco1-4's first route
-  and 365 after eco1-6's repair route (most of them corner spacing on M2
-  and M3), and no open or short. Most sit at a patch (DEF RECT) that the
-  router added to the routed net (159 of 237 after run eco1-6-pass2) or
-  that the held net carries (66). A pass that routes only the markers'
-  559 nets moved the faults (238 markers and one short, run
-  eco1-6-pass2), and the same pass with the held copies carrying their
-  patches (commit 7dec62a) left 208 markers, all corner spacing, and no
-  short (run eco1-6-pass2b). Holding the other nets as their own wires
-  took 46 GB before the router's first iteration, and holding only the
-  held nets near the routed nets' guides that way still took 37 GB and
-  stopped on DRT-1231 (run eco1-8-near). On run eco1-8 the repair's route
-  left 159 markers; stage 6_fix (eco/eco_corner_fix.tcl) extends a line
-  end that faces another net's end corner to corner on the next track,
-  and left 34 there, 26 of them corner spacing without room to extend and
-  8 end-of-line faults between a new DEPTH register's own M2 shapes and a
-  net beside it (run eco1-8-fix). signoff/pending holds the row.
+- Release 1.1's setup at SS: -2.2 ps at two released paths through
+  `datapath_reset`, which the repair's retap buffer loads (run
+  eco1-9-signoff). A smaller retap buffer, or a copy of the reset off those
+  paths, was not tried; the retap's own rule judged the move on
+  estimates, where it read no miss (runs/eco1.rst, Run eco1-9).
+- Release 1.1's clock-pin slew (109.7 ps at TT, 58 pins) and dsp_clk
+  insertion (381.6 ps at SS): the patch joins its 70 new flops to existing
+  leaves, and gives them no leaf buffer of their own.
+- Release 1.1's route: the router does not judge corners against the held
+  nets, which are special wiring while it runs. On run eco1-9 sign-off's
+  routing check found 144 markers after the repair's route, stage 6_fix
+  (eco/eco_corner_fix.tcl) extended 119 line ends, and 25 corner-spacing
+  markers remain where no end has room (run eco1-9-signoff). Holding the
+  other nets as their own wires took 37 to 46 GB and stopped (runs
+  eco1-6-pass2b, eco1-8-near). signoff/pending holds the row.
 - Release 1.0's crossings check in shift mode with sign-off 1.6d (run
   r10-crossings), from the scan stitch's order; release 1.1's scan stage
   puts each synchronizer's second stage right behind its first stage
   (eco/eco_scan.tcl). signoff/pending holds the row.
-- Not run on release 1.1: Vt recovery, fill and GDS, the whole sign-off
-  run, its own checks (clock report, cell mix, scan flush, IR map, setup
-  histogram), its views and hand-off, and `make signoff` from a clean
-  clone.
+- Not run on release 1.1: IR at the ten x phases of the bump array,
+  its cell mix, IR map and setup histogram, its views and hand-off, and
+  `make signoff` from a clean clone (which rebuilds release 1.0 first).
 - IR at every x phase of the bump array: at the macros' Liberty power,
   which is four to five times the requirements' figure and which sign-off
   can only add to, six of ten phases exceed 2% on the release 1.0 grid
