@@ -51,10 +51,11 @@ func and in shift). Three fail and one is open (signoff/pending):
   two `u_farrow` clock gates. The repair's retap buffer, which moved the
   DEPTH registers' reset select off a late copy of the reset (their setup
   went from -99.5 ps to +181.8 ps on the ECO's pins), loads that net.
-- clocks: clock-pin slew at TT reaches 109.7 ps against 60 ps at 58 new
-  DEPTH and estimator flops, which the patch hangs on existing dsp_clk
-  leaves; with them the latest dsp_clk register arrives at 381.6 ps at SS
-  (our clock report; 350 ps allowed).
+- clocks: clock-pin slew at TT reaches 109.7 ps against 60 ps at 58
+  clock pins, the worst at the new DEPTH register `depth_lag[5][8]`; the
+  patch hangs its 70 new flops on existing dsp_clk leaves. The latest
+  dsp_clk register arrives at 381.6 ps at SS (our clock report; 350 ps
+  allowed). Which of the 58 pins are new flops was not listed.
 - record: no passing run to record.
 - routing (open): 25 corner-spacing markers (2 on M2, 23 on M3) that the
   corner fix had no room to mend, of 144 after the repair's route; no open
@@ -118,7 +119,7 @@ has no figure, the check was not run on it.
 | hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | +12.6 ps SS, +8.5 ps TT, +3.2 ps FF in func, +3.2 ps FF in shift (run eco1-9-signoff) |
 | slew at SS | 320 ps | no pin over, worst 277.3 ps | electrical passes (run eco1-9-signoff) |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
-| clock-pin slew at TT | 60 ps | 53.2 ps | not met: 109.7 ps at `u_delay_line/depth_lag[5][8]`, 58 new flops over (run eco1-9-signoff) |
+| clock-pin slew at TT | 60 ps | 53.2 ps | not met: 109.7 ps at `u_delay_line/depth_lag[5][8]`, 58 pins over (run eco1-9-signoff) |
 | dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not met: 381.6 ps at SS, the mean 326.8 ps (clock report on run eco1-9-signoff's extraction) |
 | macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | delay line -82.0 to -74.2 ps, estimator -99.5 to -99.2 ps at SS (clock report, eco1-9) |
 | accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | not run |
@@ -204,6 +205,12 @@ Closed:
 - The clock report judges the latest arrival of every dsp_clk register at
   each corner against 350 ps, and the ECO configuration bounds the cells
   added and removed and the nets rerouted ([[goal]], runs/eco1.rst).
+- Release 1.1's layout (run eco1-9, commit d50f697): a final database and
+  GDS on which sign-off's frozen, goals, crossings, equiv, rtl, gatesim,
+  power, IR, DRC and LVS pass and hold is met at every corner in both
+  modes (run eco1-9-signoff), and the scan flush passes on all 8 chains.
+  Its setup, clock-pin slew, dsp_clk insertion and routing stay open
+  (below).
 - RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
   (model/vtr/), unit benches for each unit, and the independent top-level
   testbench with eleven runs (tb/), cases from the model (tests/cases/).
@@ -306,9 +313,10 @@ Open:
   eco1-9-signoff). A smaller retap buffer, or a copy of the reset off those
   paths, was not tried; the retap's own rule judged the move on
   estimates, where it read no miss (runs/eco1.rst, Run eco1-9).
-- Release 1.1's clock-pin slew (109.7 ps at TT, 58 pins) and dsp_clk
-  insertion (381.6 ps at SS): the patch joins its 70 new flops to existing
-  leaves, and gives them no leaf buffer of their own.
+- Release 1.1's clock-pin slew (109.7 ps at TT, 58 pins, the worst at a new
+  DEPTH register) and dsp_clk insertion (381.6 ps at SS): the patch joins
+  its 70 new flops to existing leaves, and gives them no leaf buffer of
+  their own; which pins the new flops are among was not listed.
 - Release 1.1's route: the router does not judge corners against the held
   nets, which are special wiring while it runs. On run eco1-9 sign-off's
   routing check found 144 markers after the repair's route, stage 6_fix
