@@ -223,17 +223,36 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 # The markers of sign-off's routing check on the repaired database, taken
 # from the route's own check when it is newer than the database, are mended
 # by eco/eco_corner_fix.tcl: a line end that faces another net's end corner
-# to corner on the next track is extended past it. Sign-off's routing check
-# on the final database judges the result.
-ECO1_ROUTABLE = $(foreach file,$(sort $(wildcard $(ECO1_DIR)/reports/5_route*_routable.txt $(ECO1_DIR)/reports/6_route*_routable.txt)),$(file))
+# to corner on the next track is extended past it. Where an end has no room,
+# the marker's routed nets are routed again (round 2 on), with the held nets
+# near their guides as plain wires (ECO_HOLD=near), since the router checks
+# no corner against special wiring; sign-off's routing check on that route
+# and the corner fix follow, up to ECO_FIX_ROUNDS rounds in all. Sign-off's
+# routing check on the final database judges the result.
+ECO_FIX_ROUNDS ?= 3
+ECO1_CHECK_ROUTING = cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing \
+  -D eco=$(ECO1_BUILD) -D stage=$(2) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
+  grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_$(1)_check.log
+ECO1_FIX = $(call ECO1_RUN,$(1),ECO_INPUT=$(2) ECO_OUTPUT=$(1).odb ECO_CHECK_DIR=$(ECO1_DIR)/signoff_$(3)_check \
+  ECO_FIX_LABEL=$(1) ECO_ROUTABLE="$$(ls $(ECO1_DIR)/reports/5_route*_routable.txt $(ECO1_DIR)/reports/6_*route*_routable.txt \
+  2>/dev/null | sort | tr '\n' ' ')") $(VIREO_ROOT)/eco/eco_corner_fix.tcl
 $(ECO1_BUILD)/6_fix.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_corner_fix.tcl
 	if ! test $(ECO1_DIR)/signoff_6_route_check/report.json -nt $(ECO1_DIR)/6_repair.odb; then \
-	  cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_6_route_check) signoff run $(ECO1_CONFIG) --only routing -D eco=$(ECO1_BUILD) \
-	    -D stage=6_repair --out $(ECO1_BUILD)/signoff_6_route_check > $(ECO1_DIR)/logs/signoff_6_route_check.log 2>&1; \
-	  grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_6_route_check.log || exit 1; \
+	  $(call ECO1_CHECK_ROUTING,6_route,6_repair) || exit 1; \
 	fi
-	$(call ECO1_RUN,6_fix,ECO_INPUT=6_repair.odb ECO_OUTPUT=6_fix.odb ECO_CHECK_DIR=$(ECO1_DIR)/signoff_6_route_check \
-	  ECO_ROUTABLE="$(ECO1_ROUTABLE)") $(VIREO_ROOT)/eco/eco_corner_fix.tcl
+	$(call ECO1_FIX,6_fix_1,6_repair.odb,6_route) || exit 1
+	fix=1; \
+	while test -s $(ECO1_DIR)/reports/6_fix_$${fix}_left_nets.txt -a $$fix -lt $(ECO_FIX_ROUNDS); do \
+	  next=$$(( fix + 1 )); \
+	  $(call ECO1_ROUTE,6_fix_$${next}_route,6_fix_$${fix}.odb,6_fix_$${next}_route.odb,reports/6_fix_$${fix}_left_nets.txt,reports/no_cells.txt,near) \
+	    || exit 1; \
+	  $(call ECO1_CHECK_ROUTING,6_fix_$${next}_route,6_fix_$${next}_route) || exit 1; \
+	  $(call ECO1_FIX,6_fix_$${next},6_fix_$${next}_route.odb,6_fix_$${next}_route) || exit 1; \
+	  fix=$$next; \
+	done; \
+	test -s $(ECO1_DIR)/reports/6_fix_$${fix}_left_nets.txt \
+	  && echo "eco: markers left after $$fix corner fix rounds, see reports/6_fix_$${fix}.txt"; \
+	cp $(ECO1_DIR)/6_fix_$${fix}.odb $(ECO1_DIR)/6_fix.odb
 
 # VT RECOVERY
 # On the fixed database's extraction, for the ECO's own cells only. A
@@ -282,3 +301,34 @@ eco-scan-flush: $(ECO1_BUILD)/final.odb
 # The patched sources stay, since eco-src makes them.
 eco-clean:
 	find $(ECO1_BUILD) -mindepth 1 -maxdepth 1 ! -name src -exec rm -rf {} +
+
+# CORNER FIX TEST
+# eco/eco_corner_fix.tcl on three corner gaps drawn on a placed database
+# (eco/tests/corner_fix_case.tcl): it must extend the routed end where it
+# has room, on M2 and M3, and leave the pair whose ends have none, with
+# the routed net of that pair, and only it, in the left nets.
+CORNER_FIX_DB   ?= build/flow/3_3_stitch.odb
+CORNER_FIX_TEST := $(VIREO_ROOT)/build/corner_fix_test
+CORNER_FIX_ROUTABLE ?= $(CORNER_FIX_TEST)/routable.txt
+.PHONY: corner-fix-test
+corner-fix-test:
+	rm -rf $(CORNER_FIX_TEST)
+	mkdir -p $(CORNER_FIX_TEST)/reports
+	cd $(CORNER_FIX_TEST) && FLOW_BUILD=$(CORNER_FIX_TEST) CASE_IN=$(abspath $(CORNER_FIX_DB)) CASE_OUT=case.odb \
+	  CASE_DIR=$(CORNER_FIX_TEST) openroad -exit -no_init -no_splash -threads 2 -log case.log \
+	  $(VIREO_ROOT)/eco/tests/corner_fix_case.tcl > /dev/null
+	cd $(CORNER_FIX_TEST) && FLOW_BUILD=$(CORNER_FIX_TEST) ECO_INPUT=case.odb ECO_OUTPUT=fixed.odb \
+	  ECO_CHECK_DIR=$(CORNER_FIX_TEST) ECO_FIX_LABEL=case_fix ECO_ROUTABLE=$(CORNER_FIX_ROUTABLE) \
+	  openroad -exit -no_init -no_splash -threads 2 -log fix.log $(VIREO_ROOT)/eco/eco_corner_fix.tcl > /dev/null
+	cd $(CORNER_FIX_TEST) && cat reports/case_fix.txt && status=0; \
+	  while read -r kind net rest; do \
+	    case $$kind in \
+	      extended) grep -qF "extended $$net $$rest," reports/case_fix.txt || { echo "not extended: $$net $$rest"; status=1; } ;; \
+	      left) grep -F ": Corner Spacing/M2: $$net and " reports/case_fix.txt | grep -q "^left (no room" \
+	              || { echo "not left: $$net"; status=1; } ;; \
+	      left_nets) test "$$(cat reports/case_fix_left_nets.txt)" = "$$net" \
+	              || { echo "left nets: $$(cat reports/case_fix_left_nets.txt), not $$net"; status=1; } ;; \
+	    esac; \
+	  done < expected.txt; \
+	  test $$(grep -c . reports/case_fix.txt) -eq 3 || { echo "the report has not three lines"; status=1; }; \
+	  test $$status -eq 0 && echo "corner-fix-test: two ends extended where they have room, one pair left with its routed net"

@@ -24,7 +24,9 @@ set corner 20
 set routable {}
 foreach file [split $::env(ECO_ROUTABLE) " "] {
   foreach name [read_names $file] {
-    dict set routable $name 1
+    # Names in the lists are the database's, with escaped brackets; the
+    # markers name nets plain.
+    dict set routable [string map {\\ ""} $name] 1
   }
 }
 set plain {}
@@ -153,14 +155,44 @@ proc crowded {layer own x0 y0 x1 y1} {
   return ""
 }
 
-set report [open reports/eco_corner_fix.txt w]
+# A marker left: its nets go to reports/LABEL_left_nets.txt for a route
+# that sees the nets around them (eco/eco1.mk): the routed nets of the
+# marker, or all of its nets where none was routed. Supply nets and cells'
+# own shapes stay.
+set label [expr {[info exists ::env(ECO_FIX_LABEL)] ? $::env(ECO_FIX_LABEL) : "eco_corner_fix"}]
+set left_nets {}
+proc leave {names} {
+  global left left_nets routable plain
+  incr left
+  set nets {}
+  foreach name $names {
+    if {[string match inst:* $name]} continue
+    if {![dict exists $plain $name]} {
+      utl::error FLW 192 "marker net $name is not in the database"
+    }
+    set net [dict get $plain $name]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend nets [list $name [$net getName]]
+  }
+  set routed {}
+  foreach entry $nets {
+    if {[dict exists $routable [lindex $entry 0]]} {
+      lappend routed $entry
+    }
+  }
+  foreach entry [expr {[llength $routed] ? $routed : $nets}] {
+    lappend left_nets [lindex $entry 1]
+  }
+}
+
+set report [open reports/$label.txt w]
 set fixed 0
 set left 0
 foreach marker $markers {
   lassign $marker rule layer names px py line
   if {$rule ne "Corner Spacing" || [llength $names] != 2 || [lsearch -glob $names inst:*] >= 0} {
     puts $report "left (not a corner between two nets): $line"
-    incr left
+    leave $names
     continue
   }
   set vertical [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL"}]
@@ -187,7 +219,7 @@ foreach marker $markers {
   }
   if {[llength $ends] != 2} {
     puts $report "left (a net has no shape at the marker): $line"
-    incr left
+    leave $names
     continue
   }
   # The net to extend: a routed one first, the other where the routed one
@@ -196,7 +228,7 @@ foreach marker $markers {
   if {[lindex $first 2] < [lindex $second 3] && [lindex $second 2] < [lindex $first 3] \
       || ([lindex $first 4] < [lindex $second 5] && [lindex $second 4] < [lindex $first 5])} {
     puts $report "left (the shapes are not two ends on neighbouring tracks): $line"
-    incr left
+    leave $names
     continue
   }
   set order [expr {[dict exists $routable [lindex $second 0]] && ![dict exists $routable [lindex $first 0]] \
@@ -242,7 +274,7 @@ foreach marker $markers {
   }
   if {!$done} {
     puts $report "left (no room: [join $blockers {, }]): $line"
-    incr left
+    leave $names
     continue
   }
   set box [expr {$vertical ? [list $a0 $e0 $a1 $e1] : [list $e0 $a0 $e1 $a1]}]
@@ -260,5 +292,7 @@ foreach marker $markers {
   incr fixed
 }
 close $report
-puts "ECO corner fix: [llength $markers] markers, $fixed ends extended, $left left (reports/eco_corner_fix.txt)"
+write_names reports/${label}_left_nets.txt [lsort -unique $left_nets]
+puts "ECO corner fix: [llength $markers] markers, $fixed ends extended, $left left (reports/$label.txt),\
+  [llength [lsort -unique $left_nets]] nets of them in reports/${label}_left_nets.txt"
 write_db $::env(ECO_OUTPUT)
