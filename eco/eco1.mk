@@ -228,8 +228,11 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 # near their guides as plain wires (ECO_HOLD=near), since the router checks
 # no corner against special wiring; sign-off's routing check on that route
 # and the corner fix follow, up to ECO_FIX_ROUNDS rounds in all. Sign-off's
-# routing check on the final database judges the result.
-ECO_FIX_ROUNDS ?= 3
+# routing check on the final database judges the result. The nets held as
+# plain wires are those within ECO_FIX_NEAR_HALO um of a routed net's
+# guide, since a corner reaches 20 nm and an end of line 31 nm.
+ECO_FIX_ROUNDS    ?= 3
+ECO_FIX_NEAR_HALO ?= 0.1
 ECO1_CHECK_ROUTING = cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing \
   -D eco=$(ECO1_BUILD) -D stage=$(2) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
   grep -E "^(OPEN|FAIL|PASS) +routing" $(ECO1_DIR)/logs/signoff_$(1)_check.log
@@ -241,7 +244,7 @@ $(ECO1_BUILD)/6_fix.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_corner_fix.tcl
 	  $(call ECO1_CHECK_ROUTING,6_route,6_repair) || exit 1; \
 	fi
 	$(call ECO1_FIX,6_fix_1,6_repair.odb,6_route) || exit 1
-	fix=1; \
+	export ECO_NEAR_HALO=$(ECO_FIX_NEAR_HALO); fix=1; \
 	while test -s $(ECO1_DIR)/reports/6_fix_$${fix}_left_nets.txt -a $$fix -lt $(ECO_FIX_ROUNDS); do \
 	  next=$$(( fix + 1 )); \
 	  $(call ECO1_ROUTE,6_fix_$${next}_route,6_fix_$${fix}.odb,6_fix_$${next}_route.odb,reports/6_fix_$${fix}_left_nets.txt,reports/no_cells.txt,near) \
