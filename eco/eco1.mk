@@ -26,7 +26,9 @@ eco-bench: eco-src
 # Each stage is one session on the last stage's database, under build/eco1.
 # build/flow is only read: its files are tested for, never made, because
 # their dates are older than the checkout.
-ECO_CORES    ?= 8
+# Threads of each ECO session: 12, as the release's flow, so that make
+# signoff lays release 1.1 out as its run record says.
+ECO_CORES    ?= 12
 ECO_PDN      ?= $(if $(wildcard eco/pdn_strengthen.tcl),1,0)
 ECO1_DIR     := $(VIREO_ROOT)/$(ECO1_BUILD)
 ECO1_RELEASE := $(VIREO_ROOT)/build/flow

@@ -366,8 +366,9 @@ each as one step: `make ci-bench` (release 1.0: sign-off's lock, design and
 bench), `make ci-eco-bench` (ECO 1 on its patched copy: lock, design, bench,
 mutants and coverage), `make xprop`, `make eco-xprop`, `make unit` (on
 release 1.1's patched copy, which the model describes), `make eco-unit`, the
-test cases of the IR map script and of the views check, then
-the flow step, the scan flush of the stitched netlist and its failing case.
+test cases of the IR map script, of the views check and of the corner gap
+check, then the flow step, the scan flush of the stitched netlist and its
+failing case, and the ECO's corner fix on its test case.
 Release 1.0's RTL and bench are locked, so the mutants and coverage run on
 ECO 1's copy, the design that changes. From a clean clone of commit
 b650a85, with an empty HOME, at 4 threads for the flow and 3 for the
@@ -395,10 +396,12 @@ sign-off routing check and placement experiments.
 | `make gds` | the same through the clock trees, routing, the ECO, Vt recovery, fill and the GDS |
 | `make signoff` | everything through the GDS, the whole sign-off run and our own checks, then ECO 1 (`make eco-signoff`) |
 | `make scan-flush`, `make clock-report`, `make cell-mix`, `make setup-histogram` | the own checks on build/flow/final.odb and sign-off's timing |
+| `make corner-gaps` | our own measure of corner gaps on M2 and M3 (the kit's M2.S.6 and M3.S.6, 20 nm) over the whole die of build/flow/final.gds, or `CORNER_GDS=`; `make corner-gaps-test` runs it on generated cases |
+| `make corner-fix-test` | the ECO's corner fix on three corner gaps drawn on build/flow/3_3_stitch.odb |
 | `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
 | `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where exactly `test=steer_resets`, `reset_dsp/short_reset` and the six new `feedforward` phases must fail |
 | `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
-| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (0 and 1) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (1) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO1_BUILD=build/NAME` builds in another folder |
+| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (0 and 1) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (1) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO_FIX_ROUNDS` (3) bounds the corner fix's rounds, each after the first a route of the markers' routed nets with the nets near them as plain wires; `ECO1_BUILD=build/NAME` builds in another folder |
 | `make eco-route-check` | sign-off's routing check on build/eco1/5_route.odb (or `ECO_CHECK_LABEL=6_route ECO_CHECK_DB=6_repair.odb`) and the passes that route its markers' nets again |
 | `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
 | `make -f scripts/bump_phases.mk bump-phases`, `bump-phases-ir` | the feed points and sign-off configurations of the ten bump phases, and their power and ir runs |
