@@ -53,7 +53,8 @@ CASES = [
 
 def write(path, good, rows):
     layout = kdb.Layout()
-    layout.dbu = 0.001
+    # The flow's GDS has a database unit of 0.25 nm.
+    layout.dbu = 0.00025
     top = layout.create_cell("corner_case")
     indices = {name: layout.layer(*spec) for name, spec in LAYERS.items()}
     for number, (name, layer, wires, bad_dx, good_dx) in enumerate(CASES):
@@ -69,7 +70,7 @@ def write(path, good, rows):
                 x0, x1 = x0 + origin, x1 + origin
             else:
                 y0, y1 = y0 + origin, y1 + origin
-            top.shapes(indices[layer]).insert(kdb.Box(x0, y0, x1, y1))
+            top.shapes(indices[layer]).insert(kdb.DBox(x0 / 1000, y0 / 1000, x1 / 1000, y1 / 1000))
         if not good:
             gap = math.hypot(dx, PITCH - WIDTH)
             if layer == "M2":
