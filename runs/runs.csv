@@ -94,3 +94,5 @@ eco1-8-fix2,eco1-8's 6_repair.odb,"eco/eco_corner_fix.tcl with a 1 nm run where 
 eco1-9,181191c on eco1-8's 2_patch.odb (build/eco1d),"new flops drawn towards their clock leaf buffers: routed 5_pdn before the repair func setup -99.5 ps and hold -75.7 ps at SS, hold -60.8 ps at FF (runs/eco1.rst)",-99.5,-2.98,-75.7,-,-,-,-
 eco1-9-repair,d50f697 on eco1-9's 5_pdn.odb (build/eco1d),"retap of the DEPTH reset select and second hold repair of released endpoints; after route, corner fix and 7_vt: func setup -2.2 ps at SS (TNS -2.6 ps, two released u_farrow clock-gate enables), hold +3.2 ps at FF; sign-off routing 144 markers after the route, 25 left after the corner fix (runs/eco1.rst)",-2.2,-0.0026,3.2,-,25,-,-
 eco1-9-signoff,d50f697 (goals of ec9a482) on build/eco1d/final.odb,"whole sign-off: SIGNOFF FAIL, 26 pass; slack -2.2 ps at SS (2 released endpoints), clock-pin slew 109.7 ps at TT (58 new flops), routing open with 25 markers, record; hold +3.2 ps at FF in func and shift; frozen 523 added, 223 removed, 1519 nets rerouted (runs/eco1.rst, runs/eco1_9_reports.txt)",-2.2,-0.0026,3.2,-,25,17155,-
+r10-2,83938b9 (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to the GDS on a new machine, 4 h 0 min",-,-,-,-,-,-,-
+r10-2-corner-gaps,a214218 on r10-2's final.gds,"own corner gap check (make corner-gaps): no gap under 20 nm on M2 (579,337 shapes) or M3 (401,891) over the whole die, 65 s; a copy with two 18.7 nm M2 gaps drawn in lists both",-,-,-,-,0 corner gaps,-,-

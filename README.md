@@ -44,7 +44,9 @@ ends in **SIGNOFF FAIL**, so release 1.1 is not signed off. 26 checks
 pass, among them frozen, goals (523 cells added, 223 removed, 1,519 nets
 rerouted), crossings, equiv, rtl, gatesim, bench, coverage, mutants, power,
 IR, DRC and LVS, and hold at every corner in both modes (+3.2 ps at FF in
-func and in shift). Three fail and one is open (signoff/pending):
+func and in shift). Sign-off's DRC judges a sample of the die's windows
+only, and the GDS holds the 25 corner gaps below. Three fail and one is
+open (signoff/pending):
 
 - slack: setup at SS misses by 2.2 ps (TNS 2.6 ps) at two released paths
   from `u_apb_regs/reload_hold` through `datapath_reset` to the enables of
@@ -59,7 +61,14 @@ func and in shift). Three fail and one is open (signoff/pending):
 - record: no passing run to record.
 - routing (open): 25 corner-spacing markers (2 on M2, 23 on M3) that the
   corner fix had no room to mend, of 144 after the repair's route; no open
-  or short.
+  or short. The router's corner spacing is the kit's 20 nm, so each is a
+  corner gap under 20 nm in the GDS, against the kit's M2.S.6 and M3.S.6,
+  which sign-off's DRC passed since its windows missed them. The corner
+  fix now routes the nets of such markers again with the nets near them
+  as plain wires, in up to three rounds (commit 5b4902d), and our own
+  check (`make corner-gaps`) measures every corner gap of the GDS; neither
+  has run on a release 1.1 layout yet, since this checkout has not rebuilt
+  one (release 1.0 was rebuilt in run r10-2 and its ECO is under way).
 
 The scan flush passes on all 8 chains. Report excerpts are in
 runs/eco1_9_reports.txt and the layout in runs/eco1_9_final.png. The
@@ -92,7 +101,8 @@ grid checks pass with 1.6d (run r10-layout).
 Release 1.0's figures are those of run fp-6 (commit 322873e), from its
 sign-off run and our own checks, except where a row names run r10-1, the
 rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
-shift constraints. Release 1.1's bench figures come from its bench on the
+shift constraints, or run r10-2, its rebuild on a new machine at commit
+83938b9 (the same flow). Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench`, in CI of commit eaa4e77), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt, and runs/study_tracking_seed11.txt for seed 11), its functional
 checks from run eco1-function, and its layout figures from run eco1-9 (commit
@@ -129,7 +139,7 @@ has no figure, the check was not run on it.
 | static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | ir passes at 102.8 mW (run eco1-9-signoff) |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
 | routing | no violation, no overflow | 0 router violations, no overflow | not met: 25 corner-spacing markers (2 on M2, 23 on M3), no open or short; 144 after the repair's route, 119 mended by the corner fix (run eco1-9-signoff, runs/eco1.rst) |
-| DRC and LVS | clean | DRC and LVS pass | DRC and LVS pass (run eco1-9-signoff) |
+| DRC and LVS | clean | DRC and LVS pass; our corner gap check finds no gap under 20 nm on M2 or M3 over the whole die (run r10-2) | not met: sign-off's DRC and LVS pass (run eco1-9-signoff), but the DRC judges a sample of windows, and the 25 corner-spacing markers of the routing row are corner gaps under 20 nm (M2.S.6, M3.S.6); our corner gap check not yet run on a release 1.1 GDS |
 | frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | passes: ports, pins, pin order, outline, placement and clock tree; cells_added 523, cells_removed 223, nets_rerouted 1,519 within the goals of 600, 223 and 2,740 (run eco1-9-signoff); no metal layer is frozen |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
@@ -324,6 +334,18 @@ Open:
   markers remain where no end has room (run eco1-9-signoff). Holding the
   other nets as their own wires took 37 to 46 GB and stopped (runs
   eco1-6-pass2b, eco1-8-near). signoff/pending holds the row.
+- Corner gaps in release 1.1's GDS: sign-off's DRC runs the flow's deck on
+  a sample of the die's 10 um windows, and passed on run eco1-9's GDS,
+  whose 25 routing markers are corner gaps under 20 nm. Our own check
+  (scripts/corner_gaps.py, `make corner-gaps`, in `make signoff` for both
+  releases) measures every corner gap between separate M2 or M3 shapes over
+  the whole die and stands in ('tool:' row drc_corner_gaps in
+  signoff/pending). On release 1.0's GDS rebuilt in run r10-2 it finds
+  none (65 s), and it lists both of two 18.7 nm gaps drawn into a copy of
+  that GDS; `make corner-gaps-test` holds it to generated cases in CI. On
+  those cases the flow's deck, run by hand, marked all 11 gaps, so no gap
+  that the deck itself misses was found; only the sampling was seen to
+  leave gaps out. It has not run on a release 1.1 GDS.
 - Release 1.0's crossings check in shift mode with sign-off 1.6d (run
   r10-crossings), from the scan stitch's order; release 1.1's scan stage
   puts each synchronizer's second stage right behind its first stage
