@@ -407,6 +407,9 @@ shared with ECO run eco1-3's route. From a clean clone of commit 97227f1,
 the same way, it passed all 11 steps in about 35 min (ECO 1's bench with
 mutants and coverage 712 s), on a machine shared with an ECO route, a
 sign-off routing check and placement experiments.
+From a clean clone of commit eb5bb39, with an empty HOME, at 4 threads for
+the flow and 3 for the benches, it passed all 13 steps (the two new ones
+are the corner gap and corner fix tests), beside release 1.1's ECO route.
 
 | command | what it does |
 |---|---|
