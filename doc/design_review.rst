@@ -12,7 +12,8 @@ Its changed sections of the specification and the interface were reviewed in
 the same way, by a reader given only the requirements and those sections, and
 rows R25 to R28 are what that reading found. Rows R29 and R30 are faults of
 release 1.0's estimator that ECO 1 also mends; bench runs and model studies
-of the feedforward found them.
+of the feedforward found them. Row R31 is a gap in the specification that a
+case of a DEPTH jump, worked through the design, showed.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +327,18 @@ of the feedforward found them.
        to ``_7``): the jump 7 cycles after the load, every landing 1 to 7
        words before a window start, and every word of the first window
        reached on the term
+   * - R31
+     - A DEPTH jump can move j into another window before j reaches a
+       position 0, and the specification did not say which amplitude set the
+       words up to the next position 0 read. With DEPTH 511, then 282, then
+       511 again 958 cycles later, j moves from position 165 of window 3,
+       whose position 0 chose entry 3, to position 193 of window 2. The
+       design then reads entry 2 (k 3, M 106 for the word whose W1 is input
+       word 721), and entry 3 would give k 3, M 105 and samples up to one LSB
+       apart.
+     - minor
+     - The specification (Feedforward synthesis) states the design's
+       reading: the set keeps its place relative to j's window until the
+       next position 0. The design is unchanged.
+     - documents only; no test was added or run for this span, whose term
+       is off by the jump's phase in either reading

@@ -581,8 +581,10 @@ The index j is formed six edges before ``read_index`` loads the word, from
 the estimator's copy of DEPTH, and the read address takes a new DEPTH seven
 edges after the shadow, so j jumps with the words that are read. After a
 DEPTH change the phase runs on from the jump, off by OMEGA times the jump,
-until j reaches position 0 of a window. From that word on the term is
-exact.
+until j reaches position 0 of a window. Until then the amplitude set keeps
+its place relative to j's window, even where the jump moves j into another
+window: the entry of wj, or of wj - 1 where the last position 0 chose that.
+From the next position 0 on the term is exact.
 
 The term is aligned, that is computed from its own window's estimate, when
 window w's estimate is complete before the amplitude set for window w is
