@@ -177,10 +177,10 @@ $(ECO1_BUILD)/4_scan.odb: $(ECO1_BUILD)/3_repair.odb eco/eco_scan.tcl $(ECO1_QUE
 
 # ROUTING
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/4_scan.odb eco/eco_route.tcl $(ECO1_QUERY)
-	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_scan_nets.txt reports/eco_place_repair_nets.txt \
-	  > reports/eco_touched_nets.txt
-	cd $(ECO1_DIR) && { awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv; cat reports/eco_place_repair_new_cells.txt; } \
-	  > reports/eco_new_cells.txt
+	cd $(ECO1_DIR) && sort -u reports/eco_patch_nets.txt reports/eco_clock_nets.txt reports/eco_scan_nets.txt \
+	  reports/eco_place_repair_nets.txt > reports/eco_touched_nets.txt
+	cd $(ECO1_DIR) && { awk -F, '$$2 == "added" {print $$1}' reports/eco_cells.csv; cat reports/eco_clock_cells.txt \
+	  reports/eco_place_repair_new_cells.txt; } > reports/eco_new_cells.txt
 	$(call ECO1_CHECKED_ROUTE,5_route,4_scan.odb,5_route.odb,reports/eco_touched_nets.txt,reports/eco_new_cells.txt,$(ECO_ROUTE5_CHECK))
 
 # The check passes alone on a route's database, for a route whose check did

@@ -12,6 +12,89 @@ puts "ECO place: [llength $removed_fill] fill cells removed for [llength $new_ce
 legalize $new_cells
 global_connect
 
+# CLOCK LEAVES
+# The patch hangs each new flop on the leaf of its nearest released
+# register, which left one dsp_clk leaf with 59 sinks and 109.7 ps of clock
+# slew at TT in run eco1-9. Where a leaf ends up with more sinks than the
+# released tree's largest leaf, its new flops move to new buffers beside it,
+# in groups of no more than the tree's cluster size. Each new buffer is a
+# sibling of the leaf's buffer on the same parent net, so the new flops keep
+# the leaf's insertion delay. A group of up to half a cluster gets a buffer
+# of half the drive, to match the leaf's delay at its lighter load.
+proc register_sinks {net} {
+  lmap term [$net getITerms] {expr {[$term isInputSignal] && [sequential [[$term getInst] getMaster]] ? $term : [continue]}}
+}
+set new_flop_names {}
+foreach inst $new_cells {
+  if {[sequential [$inst getMaster]]} {
+    dict set new_flop_names [$inst getName] 1
+  }
+}
+set largest_leaf 0
+set crowded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks [register_sinks $net]
+  set new_sinks [lmap term $sinks {expr {[dict exists $new_flop_names [[$term getInst] getName]] ? $term : [continue]}}]
+  if {[llength $new_sinks]} {
+    lappend crowded [list $net $driver $new_sinks [llength $sinks]]
+  } elseif {[llength $sinks]} {
+    set largest_leaf [expr {max($largest_leaf, [llength $sinks])}]
+  }
+}
+puts "ECO place: the released tree's largest leaf has $largest_leaf registers, its clusters $clock_cluster_size"
+
+set leaf_cells {}
+set leaf_nets {}
+set leaf_points {}
+foreach entry $crowded {
+  lassign $entry net driver new_sinks count
+  if {$count <= $largest_leaf} {
+    puts "ECO place: [$net getName] keeps its [llength $new_sinks] new flops, $count registers in all"
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set master [[$driver getInst] getMaster]
+  set groups [expr {int(ceil([llength $new_sinks] / double($clock_cluster_size)))}]
+  set size [expr {int(ceil([llength $new_sinks] / double($groups)))}]
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [pin_point $a] 0] - [lindex [pin_point $b] 0]}
+  }}} $new_sinks]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    set number [llength $leaf_cells]
+    set group_master $master
+    if {[llength $group] <= $clock_cluster_size / 2 && [regexp {^BUFx([0-9]+)(_.*)$} [$master getName] -> drive rest]} {
+      set half_master [[ord::get_db] findMaster BUFx[expr {$drive / 2}]$rest]
+      if {$half_master ne "NULL"} {
+        set group_master $half_master
+      }
+    }
+    set buffer [odb::dbInst_create $block $group_master eco1_clock_leaf_buffer_$number]
+    set leaf [odb::dbNet_create $block eco1_clock_leaf_$number]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach term $group {
+      $term disconnect
+      $term connect $leaf
+    }
+    dict set leaf_points [$buffer getName] [mean_point [lmap term $group {pin_point $term}]]
+    lappend leaf_cells $buffer
+    lappend leaf_nets [$leaf getName] [$net getName] [$parent getName]
+    puts "ECO place: [$buffer getName] ([$group_master getName]) on [$parent getName] takes [llength $group] new flops of [$net getName]"
+  }
+}
+if {[llength $leaf_cells]} {
+  set removed_fill [concat $removed_fill [make_room $leaf_cells $leaf_points]]
+  legalize $leaf_cells
+  global_connect
+}
+write_names reports/eco_clock_cells.txt [lmap inst $leaf_cells {$inst getName}]
+write_names reports/eco_clock_nets.txt $leaf_nets
+
 # The fill cells removed, for the frozen check's exceptions.
 set report [open reports/eco_fill.csv w]
 puts $report "cell,change,master"

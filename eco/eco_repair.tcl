@@ -55,9 +55,11 @@ set changed_nets {}
 # buffer (BUFx*, which does not invert), moves to the copy of the same
 # signal, in the buffer tree from its root, whose driver gives the least
 # arrival plus 1 ps for each um from the driver to the cell, when that is
-# 20 ps less than its own net's. It moves behind a new buffer beside that
-# copy's driver; the moves are taken back if the total negative setup slack
-# grows.
+# 20 ps less than its own net's. The inputs moved to one copy share one new
+# buffer beside that copy's driver, so the released copy gains a single
+# input pin: datapath_reset, the usual copy, also carries released paths to
+# the u_farrow clock gates with a few ps of setup slack. The moves are taken
+# back if the total negative setup slack grows.
 # The nets are estimated again and routed again, and the repair that follows
 # sizes the buffer and buffers the new load where it needs it.
 set retap_ps_per_um 1.0
@@ -65,6 +67,7 @@ set retap_gain_ps 20.0
 set retap_master BUFx12f_ASAP7_75t_SL
 set retap_cells {}
 set retap_moves {}
+set retap_taps {}
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { return $term }
@@ -129,21 +132,25 @@ foreach name [dict keys $retap_new] {
       if {$cost < $best_cost} { set best $copy; set best_cost $cost }
     }
     if {$best eq $net || $own_cost - $best_cost < $retap_gain_ps} continue
-    # A new buffer beside the copy's driver takes the new load, so that the
-    # released copy sees one more input pin and not the wire to the new cells.
-    set copy_box [[[net_driver $best] getInst] getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $retap_master] eco_retap_buffer_$retapped]
-    set tap [odb::dbNet_create $block eco_retap_net_$retapped]
-    $buffer setLocation [$copy_box xMin] [$copy_box yMin]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $tap
+    # The copy's buffer, made for its first moved input
+    if {[dict exists $retap_taps [$best getName]]} {
+      lassign [dict get $retap_taps [$best getName]] buffer tap
+    } else {
+      set copy_box [[[net_driver $best] getInst] getBBox]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $retap_master] eco_retap_buffer_[dict size $retap_taps]]
+      set tap [odb::dbNet_create $block eco_retap_net_[dict size $retap_taps]]
+      $buffer setLocation [$copy_box xMin] [$copy_box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $tap
+      dict set retap_taps [$best getName] [list $buffer $tap]
+      lappend retap_cells $buffer
+    }
     $term disconnect
     $term connect $tap
     puts [format "ECO retap: %s from %s (%.1f ps by distance) to %s (%.1f ps) through %s, %d copies in the tree from %s" \
       [$term getName /] [$net getName] $own_cost [$best getName] $best_cost [$buffer getName] [llength $copies] [$root getName]]
-    lappend retap_moves [list $term $net $buffer $tap]
-    lappend retap_cells $buffer
+    lappend retap_moves [list $term $net]
     dict set changed_nets [$net getName] $net
     dict set changed_nets [$best getName] $best
     dict set changed_nets [$tap getName] $tap
@@ -163,12 +170,16 @@ if {$retapped} {
   if {$tns < $own_tns} {
     puts "ECO retap: all taken back, since setup TNS grew"
     foreach move $retap_moves {
-      lassign $move term net buffer tap
+      lassign $move term net
       $term disconnect
       $term connect $net
+    }
+    foreach {copy entry} $retap_taps {
+      lassign $entry buffer tap
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $tap
     }
+    set retap_taps {}
     set retap_cells {}
     set changed_nets {}
     set retapped 0

@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells", help="the patch's eco_cells.csv (name, change, master)")
     parser.add_argument("config", help="the sign-off configuration to update")
+    parser.add_argument("--clock-cells", help="the new clock leaf buffers (eco_clock_cells.txt), one name a line")
     args = parser.parse_args()
 
     # CELLS
@@ -31,6 +32,13 @@ def main():
                 names.append(row["name"])
     if not names:
         raise SystemExit(f"{args.cells}: no removed cell and no added flop")
+
+    # CLOCK LEAVES
+    # The buffers that take new flops off a crowded leaf are new cells of
+    # the clock tree.
+    if args.clock_cells:
+        with open(args.clock_cells) as handle:
+            names += [line.strip() for line in handle if line.strip()]
 
     # BLOCK
     lines = [BEGIN, "except = ["]

@@ -180,10 +180,11 @@ except = [
   "u_delay_line/_07994_", "u_delay_line/_07993_", "u_delay_line/_07991_", "u_delay_line/_07992_",
   "wire4340", "wire4341", "u_steer_sync/_303_", "u_steer_sync/wire4346", "u_steer_sync/_302_",
   "u_steer_sync/_301_", "u_steer_sync/_240_", "u_steer_sync/_239_", "u_steer_sync/_238_", "u_steer_sync/_236_",
-  "u_steer_sync/state\\[2\\]$_DFF_P_", "u_steer_sync/state\\[3\\]$_DFF_P_",
+  "u_steer_sync/state\\[2\\]$_DFF_P_", "u_steer_sync/state\\[3\\]$_DFF_P_", "eco1_clock_leaf_buffer_0",
+  "eco1_clock_leaf_buffer_1", "eco1_clock_leaf_buffer_2", "eco1_clock_leaf_buffer_3",
 ]
 # end of the written except list
-reason = "ECO 1 copies the new cones of u_steer_sync, u_jitter_estimator and u_delay_line from the resynthesized RTL. Its 70 new flops (the 63 DEPTH registers of the delay line, the C0 start count and the steering flops) are new sinks of existing dsp_clk and ref_clk leaves, and the cells removed are the old cones of the changed registers with the two steering state flops, state[2] and state[3], that the new RTL no longer has"
+reason = "ECO 1 copies the new cones of u_steer_sync, u_jitter_estimator and u_delay_line from the resynthesized RTL. Its 70 new flops (the 63 DEPTH registers of the delay line, the C0 start count and the steering flops) are new sinks of existing dsp_clk and ref_clk leaves, or of four new dsp_clk leaf buffers (eco1_clock_leaf_buffer_0 to 3) on the parents of the leaves that would otherwise carry more registers than the released tree's largest leaf, and the cells removed are the old cones of the changed registers with the two steering state flops, state[2] and state[3], that the new RTL no longer has"
 
 # GOALS
 # Bounds on what the ECO may touch, from the netlist patch of the DEPTH
