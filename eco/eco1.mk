@@ -206,10 +206,11 @@ endif
 # REPAIR
 # Timing of the routed database on sign-off's extraction, in both modes,
 # and a repair of the new cells and touched nets only if something fails.
-# Its setup repair buffers the patch's long nets too: with sizing and Vt
-# alone run eco1-4 stopped at -86.3 ps. Pin swaps and cloning connect to
-# held nets (ODB-0373), so they stay out.
-ECO_ROUTED_MOVES ?= vt_swap,sizeup,buffer
+# Its setup repair sizes and swaps Vt only. Rebuffering crashed it on
+# r10-2's routed database (signal 11 in GlobalRouter::getPinGridPositions),
+# and the repair before the route now buffers the patch's long nets. Pin
+# swaps and cloning connect to held nets (ODB-0373), so they stay out.
+ECO_ROUTED_MOVES ?= vt_swap,sizeup
 $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl eco/eco_timing.tcl $(ECO1_QUERY)
 	$(call ECO1_PARASITICS,$(ECO1_ROUTED))
 	for mode in func shift; do \

@@ -193,7 +193,92 @@ if {$retapped} {
   lassign $before setup hold slews capacitances
 }
 
-if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0 && $retapped == 0} {
+# LOAD ISOLATION
+# A new cell on a released net adds its pin and wire to that net's released
+# paths: on r10-2's routed database the steering synchroniser's new inverter
+# on u_apb_regs/reload_hold slowed the flop's QN to 133 ps, and released
+# paths through datapath_reset to u_farrow's clock-gate enables missed setup
+# at SS by 1.3 ps (+20.4 ps on release 1.0). So where a released driver's
+# pin has less than 20 ps of setup slack and a new input on its net more
+# than 70 ps, the new inputs of that net move behind one small buffer beside
+# the driver. The moves are taken back if the worst setup slack falls. This
+# runs on the routed extraction only, where the released paths' slack can be
+# trusted.
+set isolate_slack_ps 20.0
+set isolate_room_ps 70.0
+set isolate_master BUFx2_ASAP7_75t_SL
+set isolate_taps {}
+set isolate_moves {}
+set isolated 0
+set isolate_wns [sta::worst_slack_cmd max]
+foreach name [expr {$stage eq "place" ? {} : [concat [dict keys $retap_new] [lmap inst $retap_cells {$inst getName}]]}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] in {CLK SE SI}} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [dict exists $retap_new [[$driver getInst] getName]]} continue
+    if {[lsearch -exact $retap_cells [$driver getInst]] >= 0} continue
+    set driver_slack [get_property [get_pins [$driver getName /]] slack_max]
+    set load_slack [get_property [get_pins [$term getName /]] slack_max]
+    if {$driver_slack >= $isolate_slack_ps || $load_slack <= $isolate_room_ps} continue
+    if {[dict exists $isolate_taps [$net getName]]} {
+      lassign [dict get $isolate_taps [$net getName]] buffer tap
+    } else {
+      set box [[$driver getInst] getBBox]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $isolate_master] eco_isolate_buffer_[dict size $isolate_taps]]
+      set tap [odb::dbNet_create $block eco_isolate_net_[dict size $isolate_taps]]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $tap
+      dict set isolate_taps [$net getName] [list $buffer $tap]
+    }
+    $term disconnect
+    $term connect $tap
+    lappend isolate_moves [list $term $net]
+    puts [format "ECO isolate: %s off %s (driver %.1f ps, load %.1f ps) behind %s" \
+      [$term getName /] [$net getName] $driver_slack $load_slack [$buffer getName]]
+    incr isolated
+  }
+}
+if {$isolated} {
+  annotate
+  set wns [sta::worst_slack_cmd max]
+  puts [format "ECO isolate: worst setup slack %.1f ps before, %.1f ps after" [sta::time_sta_ui $isolate_wns] [sta::time_sta_ui $wns]]
+  if {$wns < $isolate_wns} {
+    puts "ECO isolate: all taken back, since the worst setup slack fell"
+    foreach move $isolate_moves {
+      lassign $move term net
+      $term disconnect
+      $term connect $net
+    }
+    foreach {name entry} $isolate_taps {
+      lassign $entry buffer tap
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $tap
+    }
+    set isolated 0
+    annotate
+  } else {
+    foreach {name entry} $isolate_taps {
+      lassign $entry buffer tap
+      lappend retap_cells $buffer
+      dict set changed_nets $name [$block findNet $name]
+      dict set changed_nets [$tap getName] $tap
+    }
+  }
+}
+puts "ECO isolate: $isolated inputs of new cells moved behind a buffer at their released driver"
+if {$isolated} {
+  set before [figures]
+  puts [format "ECO repair: setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations after the isolation" {*}$before]
+  lassign $before setup hold slews capacitances
+}
+
+if {$setup >= 0 && $hold >= 0 && $slews + $capacitances == 0 && $retapped + $isolated == 0} {
   puts "ECO repair: nothing fails, the database is unchanged"
 } else {
   # SCOPE
