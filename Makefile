@@ -19,7 +19,7 @@ include scripts/handoff.mk
 include scripts/setup_histogram.mk
 include scripts/bump_phases.mk
 include scripts/ir_requirements.mk
-include scripts/corner_gaps.mk
+include scripts/metal_gaps.mk
 include eco/eco1.mk
 include eco/eco1_signoff.mk
 include eco/bench.mk
@@ -70,7 +70,7 @@ signoff: gds
 	$(MAKE) cell-mix || status=1; \
 	$(MAKE) scan-flush || status=1; \
 	$(MAKE) setup-histogram SETUP_TIMING=$(SIGNOFF_OUT)/timing/func/SS || status=1; \
-	$(MAKE) corner-gaps || status=1; \
+	$(MAKE) metal-gaps || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

@@ -20,5 +20,5 @@ eco-own-checks:
 	$(MAKE) cell-mix FLOW_BUILD=$(ECO1_FLOW) ODB=build/eco1/final.odb || status=1; \
 	$(MAKE) scan-flush ODB=build/eco1/final.odb SCAN_BUILD=build/eco1/scan SCAN_CHAINS=build/eco1/reports/scan_chains.csv || status=1; \
 	$(MAKE) setup-histogram FLOW_BUILD=$(ECO1_FLOW) SETUP_TIMING=$(ECO1_SIGNOFF_OUT)/timing/func/SS || status=1; \
-	$(MAKE) corner-gaps CORNER_GDS=build/eco1/final.gds CORNER_OUT=build/corner_gaps/eco1 || status=1; \
+	$(MAKE) metal-gaps METAL_GDS=build/eco1/final.gds METAL_OUT=build/metal_gaps/eco1 || status=1; \
 	exit $$status

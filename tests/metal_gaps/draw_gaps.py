@@ -1,22 +1,13 @@
 #!/usr/bin/env python3
-"""Draws corner gaps into a copy of a flow GDS, to see scripts/corner_gaps.py
-fail on a full die (a test input, not a design change).
-
-Usage: draw_gaps.py IN_GDS OUT_GDS [COUNT]
-
-Beside each of the first COUNT (default 2) M2 line ends of 18 nm wires
-between 60 and 120 um along x and 60 and 100 um along y, with no M2 within
-300 nm ahead of the end on the next track above, an M2 wire of 195 nm is
-drawn on that track, starting 5 nm past the end: a corner gap of 18.7 nm.
-Prints the midpoint of each gap in um, as the check lists it.
-"""
-
 import sys
 
 import klayout.db as kdb
 
 
 def main():
+    if len(sys.argv) not in (3, 4):
+        print("usage: draw_gaps.py IN_GDS OUT_GDS [COUNT]")
+        return 2
     source, target = sys.argv[1], sys.argv[2]
     count = int(sys.argv[3]) if len(sys.argv) > 3 else 2
     layout = kdb.Layout()
@@ -26,6 +17,10 @@ def main():
     layer = layout.find_layer(20, 0)
     region = kdb.Region(top.begin_shapes_rec(layer))
     region.merge()
+
+    # Places
+    # An M2 line end of an 18 nm wire with nothing within 300 nm ahead of it,
+    # on its own track or on the next track up.
     drawn = 0
     for polygon in region.each():
         box = polygon.bbox()
@@ -33,11 +28,19 @@ def main():
             continue
         if not (60000 * nm < box.left < 120000 * nm and 60000 * nm < box.bottom < 100000 * nm):
             continue
-        probe = kdb.Region(kdb.Box(box.right - 50 * nm, box.top, box.right + 300 * nm, box.top + 60 * nm))
+        probe = kdb.Region(kdb.Box(box.right + 1, box.bottom, box.right + 300 * nm, box.top + 60 * nm))
+        probe += kdb.Region(kdb.Box(box.right - 50 * nm, box.top, box.right, box.top + 60 * nm))
         if not (region & probe).is_empty():
             continue
+
+        # Gaps
+        # A wire on the next track up that starts 5 nm past the end makes an
+        # 18.7 nm corner gap, and one on the same track that starts 15 nm past
+        # it makes a 15 nm gap between two line ends.
         top.shapes(layer).insert(kdb.Box(box.right + 5 * nm, box.top + 18 * nm, box.right + 200 * nm, box.top + 36 * nm))
+        top.shapes(layer).insert(kdb.Box(box.right + 15 * nm, box.bottom, box.right + 200 * nm, box.top))
         print(f"drawn: 18.7 nm corner gap at {(box.right + 2.5 * nm) * layout.dbu:.4f} {(box.top + 9 * nm) * layout.dbu:.4f} um")
+        print(f"drawn: 15 nm end gap at {(box.right + 7.5 * nm) * layout.dbu:.4f} {(box.bottom + 9 * nm) * layout.dbu:.4f} um")
         drawn += 1
         if drawn == count:
             break
