@@ -22,7 +22,7 @@ set overlaps {10 1}
 set end_to_end 31
 set corner 20
 set routable {}
-foreach file [split $::env(ECO_ROUTABLE) " "] {
+foreach file [string trim $::env(ECO_ROUTABLE)] {
   foreach name [read_names $file] {
     # Names in the lists are the database's, with escaped brackets; the
     # markers name nets plain.
