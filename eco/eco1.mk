@@ -234,7 +234,10 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 # routing check on the final database judges the result. The nets held as
 # plain wires are those within ECO_FIX_NEAR_HALO um of a routed net's
 # guide, since a corner reaches 20 nm and an end of line 31 nm.
-ECO_FIX_ROUNDS    ?= 3
+# One round by default: on run eco1-10 the second round's route of 25 nets,
+# with 5,843 held nets plain, still had 1,484 router violations in its
+# third iteration after 33 minutes, and was stopped.
+ECO_FIX_ROUNDS    ?= 1
 ECO_FIX_NEAR_HALO ?= 0.1
 ECO1_CHECK_ROUTING = cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) signoff run $(ECO1_CONFIG) --only routing \
   -D eco=$(ECO1_BUILD) -D stage=$(2) --out $(ECO1_BUILD)/signoff_$(1)_check > $(ECO1_DIR)/logs/signoff_$(1)_check.log 2>&1; \
