@@ -96,3 +96,6 @@ eco1-9-repair,d50f697 on eco1-9's 5_pdn.odb (build/eco1d),"retap of the DEPTH re
 eco1-9-signoff,d50f697 (goals of ec9a482) on build/eco1d/final.odb,"whole sign-off: SIGNOFF FAIL, 26 pass; slack -2.2 ps at SS (2 released endpoints), clock-pin slew 109.7 ps at TT (58 new flops), routing open with 25 markers, record; hold +3.2 ps at FF in func and shift; frozen 523 added, 223 removed, 1519 nets rerouted (runs/eco1.rst, runs/eco1_9_reports.txt)",-2.2,-0.0026,3.2,-,25,17155,-
 r10-2,83938b9 (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to the GDS on a new machine, 4 h 0 min",-,-,-,-,-,-,-
 r10-2-corner-gaps,a214218 on r10-2's final.gds,"own corner gap check (make corner-gaps): no gap under 20 nm on M2 (579,337 shapes) or M3 (401,891) over the whole die, 65 s; a copy with two 18.7 nm M2 gaps drawn in lists both",-,-,-,-,0 corner gaps,-,-
+r10-2-metal-gaps,8194b91 on r10-2's final.gds,"own metal gap check (make metal-gaps) over the whole die: 49 faults, 9 M3.S.2 (21 nm) and 40 M4.S.3 and S.4 (17 or 19 nm), all beside VDD grid via pads; none on M2 and no corner gap; 107 s, 1.1 GB",-,-,-,-,49 metal gaps,-,-
+eco1-10,d8b9edb to a710fc6 on r10-2's database (make build/eco1/final.gds NUM_CORES=12),"new leaf buffers for crowded dsp_clk leaves, one shared retap buffer, load isolation on reload_hold; repair's route clean, sign-off routing 147 corner markers, corner fix extended 123 and left 24; second fix round stopped at 1,484 router violations; 7_vt setup +7.7 ps at SS, hold +3.1 ps at FF (runs/eco1.rst)",7.7,0,3.1,-,24,-,-
+eco1-10-signoff,a710fc6 on build/eco1/final.odb,"whole sign-off (signoff 1.6d, 2,657 s): SIGNOFF FAIL, 26 pass; slack and clocks met but their pending rows named for removal; routing open (24 corner markers), record open; clock-pin slew 52.6 ps at TT; own checks: metal gaps 78 faults, dsp_clk latest 356.0 ps at SS (69 over 350), scan flush 8 of 8 (runs/eco1.rst, runs/eco1_10_reports.txt)",7.7,0,3.1,-,24,-,-

@@ -37,43 +37,41 @@ The new bench phases fail on the release 1.0 RTL and pass on the patched
 copy (doc/verification.rst), and sign-off's lock, design, bench, coverage,
 mutants and size checks pass on the patched sources (run eco1-function).
 `make eco` builds release 1.1 on the released database (runs/eco1.rst).
-Run eco1-9 (commit d50f697, with the patches of commit eaa4e77: 400 cells
-in and 223 out) laid release 1.1 out once to a final database and GDS, and
-sign-off's whole run on it (run eco1-9-signoff, goals of commit ec9a482)
-ends in **SIGNOFF FAIL**, so release 1.1 is not signed off. 26 checks
-pass, among them frozen, goals (523 cells added, 223 removed, 1,519 nets
-rerouted), crossings, equiv, rtl, gatesim, bench, coverage, mutants, power,
-IR, DRC and LVS, and hold at every corner in both modes (+3.2 ps at FF in
-func and in shift). Sign-off's DRC judges a sample of the die's windows
-only, and the GDS holds the 25 corner gaps below. Three fail and one is
-open (signoff/pending):
+Run eco1-10 (commits d8b9edb to a710fc6, on release 1.0 rebuilt as run
+r10-2) laid release 1.1 out again, and sign-off's whole run on it (run
+eco1-10-signoff) ends in **SIGNOFF FAIL**, so release 1.1 is not signed
+off. What run eco1-9 had failed is mended:
 
-- slack: setup at SS misses by 2.2 ps (TNS 2.6 ps) at two released paths
-  from `u_apb_regs/reload_hold` through `datapath_reset` to the enables of
-  two `u_farrow` clock gates. The repair's retap buffer, which moved the
-  DEPTH registers' reset select off a late copy of the reset (their setup
-  went from -99.5 ps to +181.8 ps on the ECO's pins), loads that net.
-- clocks: clock-pin slew at TT reaches 109.7 ps against 60 ps at 58
-  clock pins, the worst at the new DEPTH register `depth_lag[5][8]`; the
-  patch hangs its 70 new flops on existing dsp_clk leaves. The latest
-  dsp_clk register arrives at 381.6 ps at SS (our clock report; 350 ps
-  allowed). Which of the 58 pins are new flops was not listed.
+- slack passes: setup at SS +7.7 ps and hold +3.1 ps at FF (the ECO's
+  timing on sign-off's extraction). The retap puts the DEPTH registers'
+  reset select behind one shared buffer, and the routed repair moves a new
+  load off a released net with little slack behind a buffer at its driver
+  (the steering synchroniser's inverter on `u_apb_regs/reload_hold`).
+- clocks passes: the new flops of a crowded dsp_clk leaf get leaf buffers
+  of their own (four BUFx8 siblings on the leaves' parent nets).
+
+These stay open (signoff/pending):
+
+- routing: 24 corner-spacing markers that the corner fix had no room to
+  mend, of 147 after the repair's route. The second round of the fix, a
+  route of their nets with the nets near them as plain wires, did not
+  converge and was stopped, so the stage runs one round.
+- our metal gap check (`make metal-gaps`) finds 78 faults in the GDS: the
+  same 24 corner gaps (2 on M2, 22 on M3), 9 M3.S.2 gaps of 21 nm and 45
+  M4.S.3 and S.4 tip gaps of 17 or 19 nm. The last two kinds are routed
+  wires beside the pads of the VDD grid's via stacks, and release 1.0's
+  GDS has 49 of them too (run r10-2); 5 of the M4 ones lie on the ECO's
+  new routes. No end-to-end gap at a short edge is left on M2 or M3.
+  Sign-off's DRC passes, but it judges a sample of the die's windows, and
+  the flow's deck misses every gap between two facing line ends.
+- dsp_clk insertion (our clock report): the latest register arrives at
+  356.0 ps at SS against 350 ps, 69 registers over, the latest five new
+  DEPTH registers (eco1-9 read 381.6 ps, release 1.0 352.0 ps).
 - record: no passing run to record.
-- routing (open): 25 corner-spacing markers (2 on M2, 23 on M3) that the
-  corner fix had no room to mend, of 144 after the repair's route; no open
-  or short. The router's corner spacing is the kit's 20 nm, so each is a
-  corner gap under 20 nm in the GDS, against the kit's M2.S.6 and M3.S.6,
-  which sign-off's DRC passed since its windows missed them. The corner
-  fix now routes the nets of such markers again with the nets near them
-  as plain wires, in up to three rounds (commit 5b4902d), and our own
-  check (`make corner-gaps`) measures every corner gap of the GDS; neither
-  has run on a release 1.1 layout yet, since this checkout has not rebuilt
-  one (release 1.0 was rebuilt in run r10-2 and its ECO is under way).
 
 The scan flush passes on all 8 chains. Report excerpts are in
-runs/eco1_9_reports.txt and the layout in runs/eco1_9_final.png. The
-earlier runs eco1-4 to eco1-8, with their larger or differently placed
-patches, are in runs/eco1.rst.
+runs/eco1_10_reports.txt and the layout in runs/eco1_10_final.png. The
+earlier runs eco1-4 to eco1-9 are in runs/eco1.rst.
 
 **Release 1.0** is tag `v1.0`: the RTL, constraints and flow of commit
 322873e, which run fp-6 built and signed off (`make signoff` in a clean
@@ -105,10 +103,10 @@ shift constraints, or run r10-2, its rebuild on a new machine at commit
 83938b9 (the same flow). Release 1.1's bench figures come from its bench on the
 patched copy (`make ci-eco-bench`, in CI of commit eaa4e77), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt, and runs/study_tracking_seed11.txt for seed 11), its functional
-checks from run eco1-function, and its layout figures from run eco1-9 (commit
-d50f697 on the patches of commit eaa4e77) and its sign-off run eco1-9-signoff
-(goals of commit ec9a482) (runs/eco1.rst, runs/eco1_9_reports.txt). Where release 1.1
-has no figure, the check was not run on it.
+checks from run eco1-function, and its layout figures from run eco1-10
+(commits d8b9edb to a710fc6, on run r10-2's database) and its sign-off run
+eco1-10-signoff (runs/eco1.rst, runs/eco1_10_reports.txt), except where a row
+names run eco1-9. Where release 1.1 has no figure, the check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
@@ -123,28 +121,28 @@ has no figure, the check was not run on it.
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
 | RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.86% |
 | mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
-| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | 24 of 24 items pass (run eco1-9-signoff) |
-| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 1.2086e5 cells at synthesis (sign-off's figure); 523 cells added and 223 removed, within the goals of 600 and 223 (run eco1-9-signoff) |
-| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | not met: -2.2 ps (TNS -2.6 ps), two released paths to `u_farrow` clock-gate enables; the ECO's own pins +181.8 ps (run eco1-9-signoff) |
-| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | +12.6 ps SS, +8.5 ps TT, +3.2 ps FF in func, +3.2 ps FF in shift (run eco1-9-signoff) |
-| slew at SS | 320 ps | no pin over, worst 277.3 ps | electrical passes (run eco1-9-signoff) |
+| gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | 24 of 24 items pass (run eco1-10-signoff) |
+| size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 1.2086e5 cells at synthesis (sign-off's figure); 470 cells added and 223 removed, within the goals of 600 and 223 (run eco1-10-signoff) |
+| setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | +7.7 ps (run eco1-10-signoff) |
+| hold, extracted, both modes | 0 at SS, TT and FF | +11.9 ps SS, +6.8 ps TT, +1.7 ps FF (fp-6, shift without the gated registers); r10-1 with them: +12.5 ps SS and +3.7 ps FF in func and in shift | +12.5 ps SS, +8.7 ps TT, +3.1 ps FF in func and in shift (run eco1-10-signoff) |
+| slew at SS | 320 ps | no pin over, worst 277.3 ps | electrical passes (run eco1-10-signoff) |
 | port skew (sign-off) | 45.5 ps from the mean | 27.7 ps | not run |
-| clock-pin slew at TT | 60 ps | 53.2 ps | not met: 109.7 ps at `u_delay_line/depth_lag[5][8]`, 58 pins over (run eco1-9-signoff) |
-| dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not met: 381.6 ps at SS, the mean 326.8 ps (clock report on run eco1-9-signoff's extraction) |
-| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | delay line -82.0 to -74.2 ps, estimator -99.5 to -99.2 ps at SS (clock report, eco1-9) |
-| accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | not run |
-| skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | not run |
+| clock-pin slew at TT | 60 ps | 53.2 ps | 52.6 ps (run eco1-10-signoff) |
+| dsp_clk insertion, offsets aside, latest register | 350 ps | not met: 352.0 ps at SS, 15 registers over (r10-1; fp-6 353.1 ps); 223.1 ps at FF; the mean 325.9 ps | not met: 356.0 ps at SS, 69 registers over, the latest five new DEPTH registers; 223.0 ps at FF; the mean 326.8 ps (clock report on run eco1-10-signoff's extraction) |
+| macro offsets | -80 ps at SS, -50 ps at FF, within 25 ps | delay line -84.8 to -76.9 ps, estimator -101.6 to -100.9 ps at SS; -46.4 to -38.8 and -57.7 to -56.4 ps at FF | delay line -82.0 to -74.2 ps, estimator -99.4 to -99.2 ps at SS (clock report, eco1-10) |
+| accumulator loop arrival | 0 within 25 ps | +9.6 to +12.6 ps at SS | +12.9 to +16.1 ps at SS (clock report, eco1-10) |
+| skew, own count | 80 ps | dsp_clk port registers 49.9 ps, apb_clk 22.7 ps, ref_clk 4.7 ps at SS | dsp_clk port registers 49.2 ps, apb_clk 21.9 ps, ref_clk 5.0 ps at SS (clock report, eco1-10) |
 | hold-buffer area | under 8% of cell area | 1.29% (3,022 buffers) | not run |
 | SLVT share | 25% of cells | 21.99% | not run |
-| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | ir passes at 102.8 mW (run eco1-9-signoff) |
+| static IR drop per rail, centred bumps | 2% | VDD 1.61%, VSS 1.57% at 102.6 mW | ir passes, 1.47% at 102.8 mW (run eco1-10-signoff) |
 | static IR drop per rail, every x phase | 2% | six of ten phases over at the macros' Liberty power, worst VDD 3.24% at +20 um; our own analysis at the requirements' macro power passes all ten, worst VDD 1.24% at +20 um (run ir-req-1, 'tool:' rows) | not run on the release 1.1 database; with the last strengthening on a copy of fp-6's database, +15 um reads VSS 2.18% and +10, +20, +35 and +40 um pass (runs ir-final-*, runs/ir_phases.rst) |
-| routing | no violation, no overflow | 0 router violations, no overflow | not met: 25 corner-spacing markers (2 on M2, 23 on M3), no open or short; 144 after the repair's route, 119 mended by the corner fix (run eco1-9-signoff, runs/eco1.rst) |
-| DRC and LVS | clean | DRC and LVS pass; our corner gap check finds no gap under 20 nm on M2 or M3 over the whole die (run r10-2) | not met: sign-off's DRC and LVS pass (run eco1-9-signoff), but the DRC judges a sample of windows, and the 25 corner-spacing markers of the routing row are corner gaps under 20 nm (M2.S.6, M3.S.6); our corner gap check not yet run on a release 1.1 GDS |
-| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | passes: ports, pins, pin order, outline, placement and clock tree; cells_added 523, cells_removed 223, nets_rerouted 1,519 within the goals of 600, 223 and 2,740 (run eco1-9-signoff); no metal layer is frozen |
+| routing | no violation, no overflow | 0 router violations, no overflow | not met: 24 corner-spacing markers (2 on M2, 22 on M3), no open or short; 147 after the repair's route, 123 mended by the corner fix (run eco1-10-signoff, runs/eco1.rst) |
+| DRC and LVS | clean | DRC and LVS pass; not met by our metal gap check over the whole die: 49 faults, 9 M3.S.2 and 40 M4.S.3 and S.4, beside the VDD grid's via pads (run r10-2) | not met: sign-off's DRC and LVS pass on its sample of windows (run eco1-10-signoff); our metal gap check finds 78 faults, the 24 corner gaps of the routing row, 9 M3.S.2 and 45 M4.S.3 and S.4 (run eco1-10) |
+| frozen design | [frozen] of signoff/vireo_tr_eco1.toml | n/a | passes: ports, pins, pin order, outline, placement and clock tree; cells_added 470, cells_removed 223, nets_rerouted 1,444 within the goals of 600, 223 and 2,740 (run eco1-10-signoff); no metal layer is frozen |
 | die area | 35,657 um2 | 35,656.8 um2 | same outline |
 | starting utilization | 53% at sizing | 56.4% of the fixed core | same outline |
-| scan | 8 chains, flush through every chain | 8 of 8 | 8 of 8 (make eco-scan-flush on run eco1-9's final database) |
-| RTL against the final netlist | sign-off rtl, equiv | passes | equiv and rtl pass; rtl with 166 of 36,426 compare points by 20,000 random cycles (run eco1-9-signoff) |
+| scan | 8 chains, flush through every chain | 8 of 8 | 8 of 8 (make scan-flush on run eco1-10's final database) |
+| RTL against the final netlist | sign-off rtl, equiv | passes | equiv and rtl pass; rtl with 166 of 36,426 compare points by 20,000 random cycles (run eco1-10-signoff) |
 
 The run records in runs/ give the settings and the reports behind each
 figure: runs/flow_closure.rst (runs fp-5, fp-5b and fp-6), one record for
@@ -215,12 +213,11 @@ Closed:
 - The clock report judges the latest arrival of every dsp_clk register at
   each corner against 350 ps, and the ECO configuration bounds the cells
   added and removed and the nets rerouted ([[goal]], runs/eco1.rst).
-- Release 1.1's layout (run eco1-9, commit d50f697): a final database and
-  GDS on which sign-off's frozen, goals, crossings, equiv, rtl, gatesim,
-  power, IR, DRC and LVS pass and hold is met at every corner in both
-  modes (run eco1-9-signoff), and the scan flush passes on all 8 chains.
-  Its setup, clock-pin slew, dsp_clk insertion and routing stay open
-  (below).
+- Release 1.1's layout (run eco1-10, commits d8b9edb to a710fc6): a final
+  database and GDS on which every sign-off check but routing and record
+  passes (run eco1-10-signoff), setup and hold among them, and the scan
+  flush passes on all 8 chains. Its routing, metal gaps and dsp_clk
+  insertion stay open (below).
 - RTL of every unit at `FARROW_ORDER` 2, bit-exact with the reference model
   (model/vtr/), unit benches for each unit, and the independent top-level
   testbench with eleven runs (tb/), cases from the model (tests/cases/).
@@ -288,7 +285,10 @@ Open:
   it to 5 ps, and its reroute takes up to about 3 ps of that.
 - dsp_clk insertion: the latest register arrives at 352.0 ps at SS in r10-1
   (353.1 ps in fp-6), 15 registers over 350 ps, although the mean is
-  325.9 ps, and at 381.6 ps in release 1.1 (run eco1-9; signoff/pending).
+  325.9 ps, and at 356.0 ps in release 1.1, where the latest five are new
+  DEPTH registers on the ECO's new leaf buffers (run eco1-10;
+  signoff/pending). Sizing or placing those buffers for the leaf's delay
+  was not tried.
 - After a DEPTH write the read pointer jumps seven cycles after the shadow
   loads (interface, Requests that meet). The bench cannot see the shadow
   load, so its "7 cycles" rests on the load cycle of a centred write taken
@@ -318,34 +318,33 @@ Open:
   as sent (review rows R23 and R24). ECO 1 fixes both on its patched copy,
   where `test=steer_resets` and the unit bench pass. The loop through a
   synthesizer model is not simulated.
-- Release 1.1's setup at SS: -2.2 ps at two released paths through
-  `datapath_reset`, which the repair's retap buffer loads (run
-  eco1-9-signoff). A smaller retap buffer, or a copy of the reset off those
-  paths, was not tried; the retap's own rule judged the move on
-  estimates, where it read no miss (runs/eco1.rst, Run eco1-9).
-- Release 1.1's clock-pin slew (109.7 ps at TT, 58 pins, the worst at a new
-  DEPTH register) and dsp_clk insertion (381.6 ps at SS): the patch joins
-  its 70 new flops to existing leaves, and gives them no leaf buffer of
-  their own; which pins the new flops are among was not listed.
 - Release 1.1's route: the router does not judge corners against the held
-  nets, which are special wiring while it runs. On run eco1-9 sign-off's
-  routing check found 144 markers after the repair's route, stage 6_fix
-  (eco/eco_corner_fix.tcl) extended 119 line ends, and 25 corner-spacing
-  markers remain where no end has room (run eco1-9-signoff). Holding the
-  other nets as their own wires took 37 to 46 GB and stopped (runs
-  eco1-6-pass2b, eco1-8-near). signoff/pending holds the row.
-- Corner gaps in release 1.1's GDS: sign-off's DRC runs the flow's deck on
-  a sample of the die's 10 um windows, and passed on run eco1-9's GDS,
-  whose 25 routing markers are corner gaps under 20 nm. Our own check
-  (scripts/corner_gaps.py, `make corner-gaps`, in `make signoff` for both
-  releases) measures every corner gap between separate M2 or M3 shapes over
-  the whole die and stands in ('tool:' row drc_corner_gaps in
-  signoff/pending). On release 1.0's GDS rebuilt in run r10-2 it finds
-  none (65 s), and it lists both of two 18.7 nm gaps drawn into a copy of
-  that GDS; `make corner-gaps-test` holds it to generated cases in CI. On
-  those cases the flow's deck, run by hand, marked all 11 gaps, so no gap
-  that the deck itself misses was found; only the sampling was seen to
-  leave gaps out. It has not run on a release 1.1 GDS.
+  nets, which are special wiring while it runs. On run eco1-10 sign-off's
+  routing check found 147 corner-spacing markers after the repair's route,
+  the corner fix (eco/eco_corner_fix.tcl) extended 123 line ends, and 24
+  markers remain where no end has room (run eco1-10-signoff). A second
+  round that routes their 25 nets with the 5,843 nets near them as plain
+  wires still had 1,484 router violations after three iterations and was
+  stopped, so the stage runs one round (`ECO_FIX_ROUNDS`). signoff/pending
+  holds the row.
+- Metal gaps: sign-off's DRC runs the flow's deck on a sample of the die's
+  10 um windows, and the deck's lines for M2.S.2 to S.5 and M3.S.2 to S.5
+  never flag two facing line ends (a marker that touches a longer edge is
+  dropped). Our own check (scripts/metal_gaps.py, `make metal-gaps`, in
+  `make signoff` for both releases) measures those rules, the corner gaps
+  and the tip rules of M4 to M7 over the whole die, and stands in ('tool:'
+  row drc_windows, and the row metal_gaps, in signoff/pending). It finds 49
+  faults in release 1.0's GDS (run r10-2) and 78 in release 1.1's (run
+  eco1-10): the 24 corner gaps of the routing row, 9 M3.S.2 gaps of 21 nm
+  where a routed M3 wire passes the 34 nm edge of a VDD grid via stack's
+  M3 pad, and 40 (release 1.1: 45) M4.S.3 and S.4 tip gaps of 17 or 19 nm
+  where a routed M4 wire ends beside such a stack's M4 pad on the next
+  track. The router's rules do not hold these, and sign-off counts M4.S.3
+  to S.5 as rules that stock blocks break. A route with keep-outs around
+  those pads was not tried. The whole deck over the whole die was timed on
+  a 40 x 40 um part, which had not finished after 1 h 29 min (about a
+  seventeenth of the die), so it was not run, and rules other than the
+  measured spacings are judged on sign-off's sample only.
 - Release 1.0's crossings check in shift mode with sign-off 1.6d (run
   r10-crossings), from the scan stitch's order; release 1.1's scan stage
   puts each synchronizer's second stage right behind its first stage
@@ -388,7 +387,7 @@ each as one step: `make ci-bench` (release 1.0: sign-off's lock, design and
 bench), `make ci-eco-bench` (ECO 1 on its patched copy: lock, design, bench,
 mutants and coverage), `make xprop`, `make eco-xprop`, `make unit` (on
 release 1.1's patched copy, which the model describes), `make eco-unit`, the
-test cases of the IR map script, of the views check and of the corner gap
+test cases of the IR map script, of the views check and of the metal gap
 check, then the flow step, the scan flush of the stitched netlist and its
 failing case, and the ECO's corner fix on its test case.
 Release 1.0's RTL and bench are locked, so the mutants and coverage run on
@@ -407,9 +406,11 @@ shared with ECO run eco1-3's route. From a clean clone of commit 97227f1,
 the same way, it passed all 11 steps in about 35 min (ECO 1's bench with
 mutants and coverage 712 s), on a machine shared with an ECO route, a
 sign-off routing check and placement experiments.
-From a clean clone of commit eb5bb39, with an empty HOME, at 4 threads for
-the flow and 3 for the benches, it passed all 13 steps (the two new ones
-are the corner gap and corner fix tests), beside release 1.1's ECO route.
+From a clean clone of commit a710fc6, with an empty HOME, at 4 threads for
+the flow and 3 for the benches, it passed all 13 steps in about 33 min
+(the metal gap check's test among them), beside release 1.1's ECO run
+eco1-10. The commits after it change documents, the run record and
+signoff/pending only.
 
 | command | what it does |
 |---|---|
@@ -421,12 +422,12 @@ are the corner gap and corner fix tests), beside release 1.1's ECO route.
 | `make gds` | the same through the clock trees, routing, the ECO, Vt recovery, fill and the GDS |
 | `make signoff` | everything through the GDS, the whole sign-off run and our own checks, then ECO 1 (`make eco-signoff`) |
 | `make scan-flush`, `make clock-report`, `make cell-mix`, `make setup-histogram` | the own checks on build/flow/final.odb and sign-off's timing |
-| `make corner-gaps` | our own measure of corner gaps on M2 and M3 (the kit's M2.S.6 and M3.S.6, 20 nm) over the whole die of build/flow/final.gds, or `CORNER_GDS=`; `make corner-gaps-test` runs it on generated cases |
+| `make metal-gaps` | our own measure over the whole die of build/flow/final.gds, or `METAL_GDS=`: the kit's M2 and M3 spacings by edge length and corner (S.1 to S.6) and the tip rules of M4 to M7 (S.2 to S.4); `make metal-gaps-test` runs it on generated cases |
 | `make corner-fix-test` | the ECO's corner fix on three corner gaps drawn on build/flow/3_3_stitch.odb |
 | `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
 | `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where exactly `test=steer_resets`, `reset_dsp/short_reset` and the six new `feedforward` phases must fail |
 | `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
-| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (0 and 1) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (1) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO_FIX_ROUNDS` (3) bounds the corner fix's rounds, each after the first a route of the markers' routed nets with the nets near them as plain wires; `ECO1_BUILD=build/NAME` builds in another folder |
+| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (0 and 1) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (0) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO_FIX_ROUNDS` (1) bounds the corner fix's rounds, each after the first a route of the markers' routed nets with the nets near them as plain wires; `ECO1_BUILD=build/NAME` builds in another folder |
 | `make eco-route-check` | sign-off's routing check on build/eco1/5_route.odb (or `ECO_CHECK_LABEL=6_route ECO_CHECK_DB=6_repair.odb`) and the passes that route its markers' nets again |
 | `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
 | `make -f scripts/bump_phases.mk bump-phases`, `bump-phases-ir` | the feed points and sign-off configurations of the ten bump phases, and their power and ir runs |
