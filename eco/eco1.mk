@@ -312,10 +312,12 @@ eco-clean:
 	find $(ECO1_BUILD) -mindepth 1 -maxdepth 1 ! -name src -exec rm -rf {} +
 
 # CORNER FIX TEST
-# eco/eco_corner_fix.tcl on three corner gaps drawn on a placed database
+# eco/eco_corner_fix.tcl on eight corner gaps drawn on a placed database
 # (eco/tests/corner_fix_case.tcl): it must extend the routed end where it
-# has room, on M2 and M3, and leave the pair whose ends have none, with
-# the routed net of that pair, and only it, in the left nets.
+# has room, on M2 and M3 and beside a long wire on the far track, once for
+# an end that faces two others, and leave
+# the three pairs whose ends have none, with the routed nets of those
+# pairs, and only they, in the left nets.
 CORNER_FIX_DB   ?= build/flow/3_3_stitch.odb
 CORNER_FIX_TEST := $(VIREO_ROOT)/build/corner_fix_test
 CORNER_FIX_ROUTABLE ?= $(CORNER_FIX_TEST)/routable.txt
@@ -335,9 +337,11 @@ corner-fix-test:
 	      extended) grep -qF "extended $$net $$rest," reports/case_fix.txt || { echo "not extended: $$net $$rest"; status=1; } ;; \
 	      left) grep -F ": Corner Spacing/M2: $$net and " reports/case_fix.txt | grep -q "^left (no room" \
 	              || { echo "not left: $$net"; status=1; } ;; \
-	      left_nets) test "$$(cat reports/case_fix_left_nets.txt)" = "$$net" \
-	              || { echo "left nets: $$(cat reports/case_fix_left_nets.txt), not $$net"; status=1; } ;; \
+	      side) grep -F ": Corner Spacing/M2: $$net and $$rest at " reports/case_fix.txt | grep -q "^side by side after an extension" \
+	              || { echo "not mended by the earlier extension: $$net and $$rest"; status=1; } ;; \
+	      left_nets) nets="$$net$${rest:+ $$rest}"; found="$$(LC_ALL=C sort reports/case_fix_left_nets.txt | tr '\n' ' ' | sed 's/ $$//')"; \
+	              test "$$found" = "$$nets" || { echo "left nets: $$found, not $$nets"; status=1; } ;; \
 	    esac; \
 	  done < expected.txt; \
-	  test $$(grep -c . reports/case_fix.txt) -eq 3 || { echo "the report has not three lines"; status=1; }; \
-	  test $$status -eq 0 && echo "corner-fix-test: two ends extended where they have room, one pair left with its routed net"
+	  test $$(grep -c . reports/case_fix.txt) -eq 8 || { echo "the report has not eight lines"; status=1; }; \
+	  test $$status -eq 0 && echo "corner-fix-test: four ends extended where they have room, one of them past two ends, three pairs left with their routed nets"

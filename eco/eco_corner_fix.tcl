@@ -14,13 +14,18 @@ set tech [[$block getDataBase] getTech]
 # track until it runs past the other end, so the two ends no longer
 # face corner to corner but run side by side at the track spacing. An end is
 # extended only where nothing else on its layer lies within the end-to-end
-# spacing ahead of the new end on its own track, or within the corner
-# spacing of its new corners on the far track; other markers are listed
-# and left. Sign-off's routing check judges the result.
+# spacing ahead of the new end on its own track, no shape on a neighbouring
+# track begins ahead of the new end within the corner spacing of its
+# corners, and no short shape (36 nm or less along the track) lies beside
+# the extension closer than the tip-to-side spacing; a long wire that runs
+# beside the extension at the track spacing is no corner. Other markers are
+# listed and left. Sign-off's routing check judges the result.
 # The run past the other end: 10 nm, or 1 nm where 10 nm leaves no room.
 set overlaps {10 1}
 set end_to_end 31
 set corner 20
+set tip_to_side 25
+set short_edge 36
 set routable {}
 foreach file [string trim $::env(ECO_ROUTABLE)] {
   foreach name [read_names $file] {
@@ -105,29 +110,6 @@ foreach net [$block getNets] {
     }
   }
 }
-# A master's box placed as an instance is: the placed box's lower left is
-# the location, and the flips of MX, MY and R180 mirror within the
-# master's outline. Other orientations stop the stage.
-proc placed_box {inst box} {
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set bbox [$inst getBBox]
-  set ox [$bbox xMin]
-  set oy [$bbox yMin]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  switch [$inst getOrient] {
-    R0 {}
-    MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-    MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-    R180 {
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-    }
-    default { utl::error FLW 191 "[$inst getName]: orientation [$inst getOrient] is not read" }
-  }
-  list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]
-}
 foreach inst [$block getInsts] {
   set bbox [$inst getBBox]
   if {![meets $others "" [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} continue
@@ -149,6 +131,57 @@ proc crowded {layer own x0 y0 x1 y1} {
     lassign $shape slayer name sx0 sy0 sx1 sy1
     if {$slayer ne $layer || $name eq $own} continue
     if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# A shape of another net than own or other on a neighbouring track of an
+# extension that would break a rule with it: one that begins ahead of the
+# new end within the corner spacing of its corners, or a short one beside
+# the extension within the tip-to-side spacing. The extension runs along
+# the track from e0 to e1 over a0 to a1 across it, and its new end is e1
+# (forward) or e0. A shape's length along the track is that of the same
+# net's boxes on its track joined to it.
+proc side_blocker {layer vertical own other a0 a1 e0 e1 forward} {
+  global corner tip_to_side short_edge near_shapes
+  set spans {}
+  foreach shape $near_shapes {
+    lassign $shape slayer name sx0 sy0 sx1 sy1
+    if {$slayer ne $layer || $name eq $own || $name eq $other} continue
+    lassign [expr {$vertical ? [list $sx0 $sx1 $sy0 $sy1] : [list $sy0 $sy1 $sx0 $sx1]}] s0 s1 t0 t1
+    if {$s1 <= $a0} {
+      set gap [expr {$a0 - $s1}]
+    } elseif {$s0 >= $a1} {
+      set gap [expr {$s0 - $a1}]
+    } else {
+      continue
+    }
+    if {$gap >= $tip_to_side} continue
+    lappend spans [list $name $s0 $s1 $t0 $t1 $gap]
+  }
+  foreach span $spans {
+    lassign $span name s0 s1 t0 t1 gap
+    # The shape's run along its track with the same net's touching boxes.
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach same $spans {
+        lassign $same sname ss0 ss1 st0 st1
+        if {$sname ne $name || $ss0 != $s0 || $ss1 != $s1} continue
+        if {$st0 <= $t1 && $t0 <= $st1 && ($st0 < $t0 || $st1 > $t1)} {
+          set t0 [expr {min($t0, $st0)}]
+          set t1 [expr {max($t1, $st1)}]
+          set changed 1
+        }
+      }
+    }
+    set ahead [expr {$forward ? $t0 - $e1 : $e0 - $t1}]
+    if {$ahead >= 0 && hypot($gap, $ahead) < $corner} {
+      return $name
+    }
+    if {$t1 - $t0 <= $short_edge && $t0 < $e1 && $e0 < $t1} {
       return $name
     }
   }
@@ -186,6 +219,7 @@ proc leave {names} {
 }
 
 set report [open reports/$label.txt w]
+set extended_nets {}
 set fixed 0
 set left 0
 foreach marker $markers {
@@ -225,8 +259,17 @@ foreach marker $markers {
   # The net to extend: a routed one first, the other where the routed one
   # has no room or neither was routed.
   lassign $ends first second
-  if {[lindex $first 2] < [lindex $second 3] && [lindex $second 2] < [lindex $first 3] \
-      || ([lindex $first 4] < [lindex $second 5] && [lindex $second 4] < [lindex $first 5])} {
+  set across [expr {[lindex $first 2] < [lindex $second 3] && [lindex $second 2] < [lindex $first 3]}]
+  set along [expr {[lindex $first 4] < [lindex $second 5] && [lindex $second 4] < [lindex $first 5]}]
+  # An end that this stage extended for another marker may already run
+  # past the other end, where one end faced two others on both sides.
+  if {!$across && $along && ([dict exists $extended_nets [lindex $first 0]] \
+      || [dict exists $extended_nets [lindex $second 0]])} {
+    puts $report "side by side after an extension for another marker: $line"
+    incr fixed
+    continue
+  }
+  if {$across || $along} {
     puts $report "left (the shapes are not two ends on neighbouring tracks): $line"
     leave $names
     continue
@@ -256,14 +299,11 @@ foreach marker $markers {
       set e1 $l0
       set ahead [list [expr {$e0 - $end_to_end}] $e0]
     }
-    set far [expr {$oa0 > $a1 ? [list [expr {$a0 - $corner}] $a0] : [list $a1 [expr {$a1 + $corner}]]}]
-    set checks [list [list $a0 $a1 {*}$ahead] [list {*}$far [expr {$e0 - $corner}] [expr {$e1 + $corner}]]]
-    set blocker ""
-    foreach check $checks {
-      lassign $check c0 c1 c2 c3
-      set box [expr {$vertical ? [list $c0 $c2 $c1 $c3] : [list $c2 $c0 $c3 $c1]}]
-      set blocker [crowded $layer [$net getName] {*}$box]
-      if {$blocker ne ""} break
+    lassign $ahead c2 c3
+    set box [expr {$vertical ? [list $a0 $c2 $a1 $c3] : [list $c2 $a0 $c3 $a1]}]
+    set blocker [crowded $layer [$net getName] {*}$box]
+    if {$blocker eq ""} {
+      set blocker [side_blocker $layer $vertical [$net getName] [$onet getName] $a0 $a1 $e0 $e1 [expr {$l1 <= $ol0}]]
     }
     if {$blocker ne ""} {
       lappend blockers "$name by $blocker at $overlap nm"
@@ -289,10 +329,11 @@ foreach marker $markers {
   $encoder end
   lappend near_shapes [list $layer [$net getName] $x0 $y0 $x1 $y1]
   puts $report "extended $name on $layer by $x0 $y0 $x1 $y1, $overlap nm past $oname: $line"
+  dict set extended_nets $name 1
   incr fixed
 }
 close $report
 write_names reports/${label}_left_nets.txt [lsort -unique $left_nets]
-puts "ECO corner fix: [llength $markers] markers, $fixed ends extended, $left left (reports/$label.txt),\
+puts "ECO corner fix: [llength $markers] markers, $fixed mended by extended ends, $left left (reports/$label.txt),\
   [llength [lsort -unique $left_nets]] nets of them in reports/${label}_left_nets.txt"
 write_db $::env(ECO_OUTPUT)

@@ -688,3 +688,27 @@ proc meets {bins layer x0 y0 x1 y1} {
   }
   return 0
 }
+
+# A master's box placed as an instance is: the placed box's lower left is
+# the location, and the flips of MX, MY and R180 mirror within the
+# master's outline. Other orientations stop the stage.
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set bbox [$inst getBBox]
+  set ox [$bbox xMin]
+  set oy [$bbox yMin]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 {}
+    MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    R180 {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    default { utl::error FLW 191 "[$inst getName]: orientation [$inst getOrient] is not read" }
+  }
+  list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]
+}
