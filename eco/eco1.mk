@@ -86,9 +86,11 @@ ECO1_ROUTE = : > $(ECO1_DIR)/reports/no_cells.txt; \
 # pass to the sign-off run of the final database. The sixth argument turns
 # the check on (1) or off (0) for one route: run eco1-4 left the first route
 # unchecked (ECO_ROUTE5_CHECK), and run eco1-6 checked the repair's route
-# with one pass and left the last check to sign-off.
+# with one pass and left the last check to sign-off. Neither route is
+# checked by default: the corner fix checks the keep-out route that follows
+# them.
 ECO_ROUTE5_CHECK ?= 0
-ECO_ROUTE6_CHECK ?= 1
+ECO_ROUTE6_CHECK ?= 0
 ECO_CHECK_ROUTES ?= 0
 ECO_CHECK_LAST   ?= 1
 # ECO_CHECK_FIRST=0 takes the check of the route already in
@@ -222,8 +224,21 @@ $(ECO1_BUILD)/6_repair.odb: $(ECO1_BUILD)/$(ECO1_ROUTED).odb eco/eco_repair.tcl 
 	  $(call ECO1_CHECKED_ROUTE,6_route,6_1_repair.odb,6_repair.odb,reports/eco_repair_nets.txt,reports/eco_repair_new_cells.txt,$(ECO_ROUTE6_CHECK)); \
 	else cp $(ECO1_DIR)/6_1_repair.odb $@; fi
 
+# KEEP-OUTS
+# eco/eco_keepout.tcl finds the signal nets that pass an M3 supply pad's
+# end, end beside an M4 pad's end, or run within a clock trunk's wider
+# spacing, and writes those zones as obstruction boxes; the nets are then
+# routed again with the obstructions in place (ECO_KEEPOUTS), which each
+# route session removes before it writes its database.
+$(ECO1_BUILD)/6_keepout.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_keepout.tcl eco/eco_route.tcl $(ECO1_QUERY)
+	$(call ECO1_RUN,6_keepout_zones,ECO_INPUT=6_repair.odb ECO_KEEPOUT_LABEL=6_keepout) $(VIREO_ROOT)/eco/eco_keepout.tcl
+	if test -s $(ECO1_DIR)/reports/6_keepout_nets.txt; then \
+	  export ECO_KEEPOUTS=$(ECO1_DIR)/reports/6_keepout_boxes.txt; \
+	  $(call ECO1_ROUTE,6_keepout_route,6_repair.odb,6_keepout.odb,reports/6_keepout_nets.txt,reports/no_cells.txt); \
+	else cp $(ECO1_DIR)/6_repair.odb $@; fi
+
 # CORNER FIX
-# The markers of sign-off's routing check on the repaired database, taken
+# The markers of sign-off's routing check on the keep-out route's database, taken
 # from the route's own check when it is newer than the database, are mended
 # by eco/eco_corner_fix.tcl: a line end that faces another net's end corner
 # to corner on the next track is extended past it. Where an end has no room,
@@ -245,11 +260,11 @@ ECO1_CHECK_ROUTING = cd $(VIREO_ROOT) && $(call ECO1_TIME,signoff_$(1)_check) si
 ECO1_FIX = $(call ECO1_RUN,$(1),ECO_INPUT=$(2) ECO_OUTPUT=$(1).odb ECO_CHECK_DIR=$(ECO1_DIR)/signoff_$(3)_check \
   ECO_FIX_LABEL=$(1) ECO_ROUTABLE="$$(ls $(ECO1_DIR)/reports/5_route*_routable.txt $(ECO1_DIR)/reports/6_*route*_routable.txt \
   2>/dev/null | sort | tr '\n' ' ')") $(VIREO_ROOT)/eco/eco_corner_fix.tcl
-$(ECO1_BUILD)/6_fix.odb: $(ECO1_BUILD)/6_repair.odb eco/eco_corner_fix.tcl
-	if ! test $(ECO1_DIR)/signoff_6_route_check/report.json -nt $(ECO1_DIR)/6_repair.odb; then \
-	  $(call ECO1_CHECK_ROUTING,6_route,6_repair) || exit 1; \
+$(ECO1_BUILD)/6_fix.odb: $(ECO1_BUILD)/6_keepout.odb eco/eco_corner_fix.tcl
+	if ! test $(ECO1_DIR)/signoff_6_keepout_check/report.json -nt $(ECO1_DIR)/6_keepout.odb; then \
+	  $(call ECO1_CHECK_ROUTING,6_keepout,6_keepout) || exit 1; \
 	fi
-	$(call ECO1_FIX,6_fix_1,6_repair.odb,6_route) || exit 1
+	$(call ECO1_FIX,6_fix_1,6_keepout.odb,6_keepout) || exit 1
 	export ECO_NEAR_HALO=$(ECO_FIX_NEAR_HALO); fix=1; \
 	while test -s $(ECO1_DIR)/reports/6_fix_$${fix}_left_nets.txt -a $$fix -lt $(ECO_FIX_ROUNDS); do \
 	  next=$$(( fix + 1 )); \

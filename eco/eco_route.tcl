@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set label $::env(ECO_ROUTE_LABEL)
 load_stage $::env(ECO_ROUTE_IN)
 set block [ord::get_db_block]
+set tech [[$block getDataBase] getTech]
 set cells [lsearch -all -inline -not -exact [read_names $::env(ECO_ROUTE_CELLS)] ""]
 set freed_file reports/${label}_freed.txt
 set freed [expr {[file exists $freed_file] ? [read_names $freed_file] : {}}]
@@ -28,9 +29,30 @@ foreach net [$block getNets] {
   }
 }
 
+# KEEP-OUTS
+# ECO_KEEPOUTS names a file of obstruction boxes (layer and box in database
+# units, from eco/eco_keepout.tcl) that the router keeps the routed nets
+# out of. They are removed again before the database is written.
+set keepouts {}
+if {[info exists ::env(ECO_KEEPOUTS)] && $::env(ECO_KEEPOUTS) ne ""} {
+  set channel [open $::env(ECO_KEEPOUTS)]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 5} {
+      utl::error FLW 201 "unread keep-out line: $line"
+    }
+    lassign $line layer x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $channel
+  puts "ECO route: [llength $keepouts] keep-out obstructions from $::env(ECO_KEEPOUTS)"
+}
+
 set routable [route_nets $names $cells reports/${label}_drc.rpt $freed_file]
 write_names reports/${label}_routable.txt $routable
 puts "ECO route: [llength $routable] nets routable, freed after DRT-1231: $freed"
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $::env(ECO_ROUTE_OUT)
 
 # ROUTER VIOLATIONS
