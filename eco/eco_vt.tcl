@@ -78,4 +78,71 @@ foreach {inst master} $swapped {
 }
 puts [format "ECO Vt: setup %.2f ps, TNS %.1f ps, hold %.2f ps after" {*}[figures]]
 
+# CLOCK LEAF BUFFERS
+# A new leaf buffer of the ECO (reports/eco_clock_cells.txt) whose latest
+# register arrives later than the architecture's dsp_clk insertion limit
+# of 350 ps at SS takes the SLVT flavour of its master: its registers then
+# arrive earlier, and its input, the same footprint's, loads the released
+# parent net as before. The swaps are taken back if setup or hold ends
+# worse than before and below zero.
+set insertion_limit 350.0
+# A register's clock arrival at SS is the middle of its early and late
+# arrivals, as the clock report takes it, less the clock's edge.
+proc latest_clock_arrival {net} {
+  sta::worst_slack_cmd max
+  set latest ""
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || ![sequential [[$term getInst] getMaster]]} continue
+    set vertex [lindex [[sta::find_pin [$term getName]] vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+        lappend times [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+      }
+      $paths finish
+    }
+    if {![llength $times]} continue
+    set arrival [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set leaf_buffers [expr {[file exists reports/eco_clock_cells.txt] ? [read_names reports/eco_clock_cells.txt] : {}}]
+set reference [figures]
+set leaf_swaps {}
+foreach name $leaf_buffers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 202 "new clock leaf buffer $name is not in the database"
+  }
+  set latest [latest_clock_arrival [[$inst findITerm Y] getNet]]
+  if {$latest eq ""} {
+    utl::error FLW 203 "$name: no register of its leaf has a propagated arrival at SS"
+  }
+  set master [[$inst getMaster] getName]
+  set target [$db findMaster [regsub {_(L|R)$} $master _SL]]
+  if {$latest <= $insertion_limit || $target eq "NULL" || $target eq [$inst getMaster]} {
+    puts [format "ECO Vt: %s (%s) latest register %.1f ps, kept" $name $master $latest]
+    continue
+  }
+  lappend leaf_swaps $inst [$inst getMaster] $latest
+  $inst swapMaster $target
+}
+foreach {inst master before} $leaf_swaps {
+  puts [format "ECO Vt: %s %s to %s, latest register %.1f ps before, %.1f ps after" [$inst getName] [$master getName] \
+    [[$inst getMaster] getName] $before [latest_clock_arrival [[$inst findITerm Y] getNet]]]
+}
+lassign [figures] setup tns hold
+lassign $reference setup_before tns_before hold_before
+if {[llength $leaf_swaps] && ($setup < min($setup_before, 0.0) - 0.1 || $hold < min($hold_before, 0.0) - 0.1)} {
+  foreach {inst master before} $leaf_swaps { $inst swapMaster $master }
+  puts [format "ECO Vt: setup %.2f ps, hold %.2f ps with the leaf buffers' swaps, so they are taken back" $setup $hold]
+}
+puts [format "ECO Vt: setup %.2f ps, TNS %.1f ps, hold %.2f ps with the clock leaf buffers" {*}[figures]]
+
 write_db 7_vt.odb
