@@ -21,6 +21,23 @@ global_connect
 # sibling of the leaf's buffer on the same parent net, so the new flops keep
 # the leaf's insertion delay. A group of up to half a cluster gets a buffer
 # of half the drive, to match the leaf's delay at its lighter load.
+# Each new buffer starts beside the leaf's buffer, no more than
+# ECO_LEAF_REACH um from it towards its group's centre, so the parent net,
+# whose wire already reaches the leaf's buffer, grows by that much at most,
+# and the new buffer's own net spans its group. Run eco1-10 started them at
+# their groups' centres: the parent net clknet_5_13_0 grew from 66 to 99 um
+# for three new buffers, and every register under it arrived 8.4 ps later.
+set leaf_reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_LEAF_REACH)] ? $::env(ECO_LEAF_REACH) : 4.0}]]
+proc leaf_start_point {driver group reach} {
+  lassign [pin_point $driver] driver_x driver_y
+  lassign [mean_point [lmap term $group {pin_point $term}]] centre_x centre_y
+  set distance [expr {hypot($centre_x - $driver_x, $centre_y - $driver_y)}]
+  if {$distance <= $reach} {
+    return [list $centre_x $centre_y]
+  }
+  set scale [expr {$reach / $distance}]
+  list [expr {round($driver_x + ($centre_x - $driver_x) * $scale)}] [expr {round($driver_y + ($centre_y - $driver_y) * $scale)}]
+}
 proc register_sinks {net} {
   lmap term [$net getITerms] {expr {[$term isInputSignal] && [sequential [[$term getInst] getMaster]] ? $term : [continue]}}
 }
@@ -81,7 +98,7 @@ foreach entry $crowded {
       $term disconnect
       $term connect $leaf
     }
-    dict set leaf_points [$buffer getName] [mean_point [lmap term $group {pin_point $term}]]
+    dict set leaf_points [$buffer getName] [leaf_start_point $driver $group $leaf_reach]
     lappend leaf_cells $buffer
     lappend leaf_nets [$leaf getName] [$net getName] [$parent getName]
     puts "ECO place: [$buffer getName] ([$group_master getName]) on [$parent getName] takes [llength $group] new flops of [$net getName]"
