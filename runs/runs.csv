@@ -99,3 +99,8 @@ r10-2-corner-gaps,a214218 on r10-2's final.gds,"own corner gap check (make corne
 r10-2-metal-gaps,8194b91 on r10-2's final.gds,"own metal gap check (make metal-gaps) over the whole die: 49 faults, 9 M3.S.2 (21 nm) and 40 M4.S.3 and S.4 (17 or 19 nm), all beside VDD grid via pads; none on M2 and no corner gap; 107 s, 1.1 GB",-,-,-,-,49 metal gaps,-,-
 eco1-10,d8b9edb to a710fc6 on r10-2's database (make build/eco1/final.gds NUM_CORES=12),"new leaf buffers for crowded dsp_clk leaves, one shared retap buffer, load isolation on reload_hold; repair's route clean, sign-off routing 147 corner markers, corner fix extended 123 and left 24; second fix round stopped at 1,484 router violations; 7_vt setup +7.7 ps at SS, hold +3.1 ps at FF (runs/eco1.rst)",7.7,0,3.1,-,24,-,-
 eco1-10-signoff,a710fc6 on build/eco1/final.odb,"whole sign-off (signoff 1.6d, 2,657 s): SIGNOFF FAIL, 26 pass; slack and clocks met but their pending rows named for removal; routing open (24 corner markers), record open; clock-pin slew 52.6 ps at TT; own checks: metal gaps 78 faults, dsp_clk latest 356.0 ps at SS (69 over 350), scan flush 8 of 8 (runs/eco1.rst, runs/eco1_10_reports.txt)",7.7,0,3.1,-,24,-,-
+eco1-10-fix-trial,6d3a0ce on eco1-10's 6_repair.odb,"corner fix on the 147 markers of sign-off's routing check of the repair's route: ends of 145 extended, the other 2 carried past each other by those extensions; no routing check of the result",-,-,-,-,-,-,-
+eco1-10-keepout-trial,54ce2ed on eco1-10's 6_repair.odb,"keep-out zones (302 s) and route: 140 nets in zones (3 M3 pad, 105 M4 pad, 32 trunk), route 1,413 s, 35.7 GB, no router violation; not checked by sign-off or the metal gap check",-,-,-,-,-,-,-
+eco1-10-leafvt-trial,b6ae572 on eco1-10's 6_fix.odb and its extraction,"leaf buffer Vt swap: eco1_clock_leaf_buffer_3 to SLVT, its latest register 356.0 to 348.8 ps; setup +7.67 ps and hold +3.10 ps unchanged",7.67,-,3.10,-,-,-,-
+r10-3,eae0371 (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to the GDS on a new machine, for run eco1-11",-,-,-,-,-,-,-
+eco1-11,eae0371 on r10-3's database (make build/eco1/final.gds NUM_CORES=12),"release 1.1 with the keep-out stage, the corner fix of 6d3a0ce and the leaf buffers' placement and Vt; not finished when recorded",-,-,-,-,-,-,-

@@ -69,7 +69,35 @@ These stay open (signoff/pending):
   DEPTH registers (eco1-9 read 381.6 ps, release 1.0 352.0 ps).
 - record: no passing run to record.
 
-The scan flush passes on all 8 chains. Report excerpts are in
+The ECO flow now holds a mend for each of the first three, tried on run
+eco1-10's own databases (runs/eco1.rst, Mends tried on eco1-10's
+databases) but not yet in a finished layout:
+
+- the corner fix no longer takes a long wire on the neighbouring track
+  for a blocker, and counts a marker whose ends already run side by side
+  after another extension: on eco1-10's repair route it extends the ends
+  of 145 of the 147 markers, and the two others are ends that those
+  extensions already carry past each other (run eco1-10-fix-trial, where
+  eco1-10 had left 24); no routing check read that result.
+- a keep-out stage (6_keepout, eco/eco_keepout.tcl) routes again every
+  signal net that passes an M3 via pad's end of the VDD grid, ends beside
+  an M4 pad's end or runs within a clock trunk's wider spacing, with those
+  zones as obstructions: 140 nets on eco1-10's repair route, routed with
+  no router violation (run eco1-10-keepout-trial).
+- the new clock leaf buffers start within 4 um of the crowded leaf's
+  buffer rather than at their flops' centre, where three of them had
+  lengthened clknet_5_13_0 by 33 um and slowed every register under it by
+  8.4 ps (what the parent nets gain now is not yet measured), and
+  the Vt recovery swaps a new leaf buffer to SLVT where its latest register
+  is over 350 ps (356.0 to 348.8 ps on eco1-10's database, run
+  eco1-10-leafvt-trial).
+
+Run eco1-11 lays release 1.1 out with all three on release 1.0 rebuilt as
+run r10-3, from commit eae0371. It had not finished when this was written,
+so run eco1-10 (commits d8b9edb to a710fc6) is the last finished layout,
+and every release 1.1 layout figure below is eco1-10's.
+
+On eco1-10 the scan flush passes on all 8 chains. Report excerpts are in
 runs/eco1_10_reports.txt and the layout in runs/eco1_10_final.png. The
 earlier runs eco1-4 to eco1-9 are in runs/eco1.rst.
 
@@ -287,8 +315,14 @@ Open:
   (353.1 ps in fp-6), 15 registers over 350 ps, although the mean is
   325.9 ps, and at 356.0 ps in release 1.1, where the latest five are new
   DEPTH registers on the ECO's new leaf buffers (run eco1-10;
-  signoff/pending). Sizing or placing those buffers for the leaf's delay
-  was not tried.
+  signoff/pending). Three of those buffers hang on clknet_5_13_0 and, placed
+  at their flops' centres, lengthened it from 66 to 99 um, which made every
+  register under it 8.4 ps later, and ECO nets beside the trunk
+  clknet_1_0_0 added about 1.8 ps below it. The ECO now places the new
+  buffers beside the leaf's buffer, keeps signal nets out of the trunks'
+  spacing and swaps a late new leaf buffer to SLVT; run eco1-11 is the
+  first layout with these, and release 1.0's own 15 registers over 350 ps
+  lie on the released tree, which the ECO does not change.
 - After a DEPTH write the read pointer jumps seven cycles after the shadow
   loads (interface, Requests that meet). The bench cannot see the shadow
   load, so its "7 cycles" rests on the load cycle of a centred write taken
@@ -321,12 +355,15 @@ Open:
 - Release 1.1's route: the router does not judge corners against the held
   nets, which are special wiring while it runs. On run eco1-10 sign-off's
   routing check found 147 corner-spacing markers after the repair's route,
-  the corner fix (eco/eco_corner_fix.tcl) extended 123 line ends, and 24
-  markers remain where no end has room (run eco1-10-signoff). A second
-  round that routes their 25 nets with the 5,843 nets near them as plain
-  wires still had 1,484 router violations after three iterations and was
-  stopped, so the stage runs one round (`ECO_FIX_ROUNDS`). signoff/pending
-  holds the row.
+  and 24 of them remain in its final database (run eco1-10-signoff).
+  The corner fix (eco/eco_corner_fix.tcl) now extends a line end past the
+  other end wherever no shape ahead of it or a short one beside it would
+  break a rule, and on that route extends 145 ends and finds the two other
+  markers' ends already past each other (run eco1-10-fix-trial); it
+  runs one round (`ECO_FIX_ROUNDS`), since a second round that routed the
+  left nets with the nets near them as plain wires did not converge. Since
+  the keep-out route comes before it, its markers on run eco1-11 will be
+  others. signoff/pending holds the row until a final database passes.
 - Metal gaps: sign-off's DRC runs the flow's deck on a sample of the die's
   10 um windows, and the deck's lines for M2.S.2 to S.5 and M3.S.2 to S.5
   never flag two facing line ends (a marker that touches a longer edge is
@@ -340,8 +377,11 @@ Open:
   M3 pad, and 40 (release 1.1: 45) M4.S.3 and S.4 tip gaps of 17 or 19 nm
   where a routed M4 wire ends beside such a stack's M4 pad on the next
   track. The router's rules do not hold these, and sign-off counts M4.S.3
-  to S.5 as rules that stock blocks break. A route with keep-outs around
-  those pads was not tried. The whole deck over the whole die was timed on
+  to S.5 as rules that stock blocks break. The keep-out stage routes the
+  nets that pass or end beside those pads again, with the pads' zones as
+  obstructions (run eco1-10-keepout-trial: 140 nets, no router
+  violation); the metal gap check has not yet read a GDS made with it.
+  The whole deck over the whole die was timed on
   a 40 x 40 um part, which had not finished after 1 h 29 min (about a
   seventeenth of the die), so it was not run, and rules other than the
   measured spacings are judged on sign-off's sample only.
@@ -409,8 +449,9 @@ sign-off routing check and placement experiments.
 From a clean clone of commit a710fc6, with an empty HOME, at 4 threads for
 the flow and 3 for the benches, it passed all 13 steps in about 33 min
 (the metal gap check's test among them), beside release 1.1's ECO run
-eco1-10. The commits after it change documents, the run record and
-signoff/pending only.
+eco1-10. From a clean clone of commit eae0371, the same way, it passed all
+13 steps in 32 min 39 s (ECO 1's bench with mutants and coverage 653 s, the
+corner fix's test 94 s), beside the rebuild of release 1.0 (run r10-3).
 
 | command | what it does |
 |---|---|
@@ -423,11 +464,11 @@ signoff/pending only.
 | `make signoff` | everything through the GDS, the whole sign-off run and our own checks, then ECO 1 (`make eco-signoff`) |
 | `make scan-flush`, `make clock-report`, `make cell-mix`, `make setup-histogram` | the own checks on build/flow/final.odb and sign-off's timing |
 | `make metal-gaps` | our own measure over the whole die of build/flow/final.gds, or `METAL_GDS=`: the kit's M2 and M3 spacings by edge length and corner (S.1 to S.6) and the tip rules of M4 to M7 (S.2 to S.4); `make metal-gaps-test` runs it on generated cases |
-| `make corner-fix-test` | the ECO's corner fix on three corner gaps drawn on build/flow/3_3_stitch.odb |
+| `make corner-fix-test` | the ECO's corner fix on eight corner gaps drawn on build/flow/3_3_stitch.odb: four ends with room, one of them facing two others, and three pairs without |
 | `make eco-src` | the patched copy of rtl/, tb/ and design.json in build/eco1/src |
 | `make eco-bench`, `make eco-bench-released` | ECO 1's bench on the patched copy, and on the release 1.0 RTL, where exactly `test=steer_resets`, `reset_dsp/short_reset` and the six new `feedforward` phases must fail |
 | `make eco-unit`, `make eco-xprop` | the unit bench of `vtr_steer_sync` and the four-state run on the patched copy |
-| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (0 and 1) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (0) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO_FIX_ROUNDS` (1) bounds the corner fix's rounds, each after the first a route of the markers' routed nets with the nets near them as plain wires; `ECO1_BUILD=build/NAME` builds in another folder |
+| `make eco` | ECO 1 on build/flow/final.odb, in build/eco1 (runs/eco1.rst); `ECO_LEAF_REACH` (4 um) bounds how far a new clock leaf buffer starts from the crowded leaf's buffer; the keep-out stage (6_keepout) routes the nets in its zones again before the corner fix; `ECO_ROUTE5_CHECK` and `ECO_ROUTE6_CHECK` (both 0) turn sign-off's routing check after each route on or off, `ECO_CHECK_ROUTES` (0) bounds the passes that route its markers' nets again, and `ECO_CHECK_LAST=0` leaves the check after the last pass to the sign-off run; `ECO_FIX_ROUNDS` (1) bounds the corner fix's rounds, each after the first a route of the markers' routed nets with the nets near them as plain wires; `ECO1_BUILD=build/NAME` builds in another folder |
 | `make eco-route-check` | sign-off's routing check on build/eco1/5_route.odb (or `ECO_CHECK_LABEL=6_route ECO_CHECK_DB=6_repair.odb`) and the passes that route its markers' nets again |
 | `make eco-signoff` | `make eco`, the whole sign-off run of signoff/vireo_tr_eco1.toml and our own checks on the ECO's database |
 | `make -f scripts/bump_phases.mk bump-phases`, `bump-phases-ir` | the feed points and sign-off configurations of the ten bump phases, and their power and ir runs |
