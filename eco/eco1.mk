@@ -56,11 +56,13 @@ ECO1_TIMING = $(call ECO1_RUN,timing_$(1)_$(2),SIGNOFF_MODE=$(2) ECO_TIMING_LABE
 # wires without guides.
 ECO_HOLD      ?= special
 ECO_PASS_HOLD ?= special
-ECO1_ROUTE_ROUNDS = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt; \
+ECO1_ROUTE_ROUNDS = rm -f $(ECO1_DIR)/reports/$(1)_freed.txt $(ECO1_DIR)/reports/$(1)_blocked_pins.txt; \
   for round in 1 2 3 4 5 6 7 8 9 10; do \
     $(call ECO1_RUN,$(1)_$$round,ECO_ROUTE_LABEL=$(1) ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(3) \
       ECO_ROUTE_NETS=$(4) ECO_ROUTE_CELLS=$(5) ECO_HOLD=$(or $(6),$(ECO_HOLD))) $(VIREO_ROOT)/eco/eco_route.tcl; status=$$?; \
     test $$status -eq 3 || break; \
+    grep -ao 'DRT-1231\] Pin [^ ]* does not have access point' $(ECO1_DIR)/logs/$(1)_$$round.log | awk '{print $$3}' \
+      >> $(ECO1_DIR)/reports/$(1)_blocked_pins.txt; \
   done
 ECO1_ROUTE = : > $(ECO1_DIR)/reports/no_cells.txt; \
   $(call ECO1_ROUTE_ROUNDS,$(1),$(2),$(3),$(4),$(5),$(6)); \

@@ -420,8 +420,13 @@ proc route_nets {names cells drc_report freed_file} {
         lappend blocked [[$term getNet] getName]
       }
     }
+    # The error may hold the code alone, while the pins stand only in the
+    # log, which is written after the session ends: run eco1-11's first
+    # route stopped on "no net found in: DRT-1231". The stage then takes
+    # the pins from the log (reports/LABEL_blocked_pins.txt, eco/eco1.mk).
     if {![llength $blocked]} {
-      error "no net found in: $message"
+      puts "ECO route: no pin in the message ($message); the next round takes the pins from the log"
+      exit 3
     }
     puts "ECO route: [join $blocked { }] lose their wires after: $message"
     set freed [expr {[file exists $freed_file] ? [read_names $freed_file] : {}}]

@@ -8,6 +8,19 @@ set tech [[$block getDataBase] getTech]
 set cells [lsearch -all -inline -not -exact [read_names $::env(ECO_ROUTE_CELLS)] ""]
 set freed_file reports/${label}_freed.txt
 set freed [expr {[file exists $freed_file] ? [read_names $freed_file] : {}}]
+# Pins that an earlier round's router named in its log with DRT-1231: their
+# nets are freed too.
+set pins_file reports/${label}_blocked_pins.txt
+if {[file exists $pins_file]} {
+  foreach pin [read_names $pins_file] {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      utl::error FLW 204 "$pins_file: $pin is no connected pin"
+    }
+    lappend freed [[$term getNet] getName]
+  }
+  set freed [lsort -unique $freed]
+}
 
 # TOUCHED NETS
 # The listed nets and those that DRT-1231 freed in an earlier round are
