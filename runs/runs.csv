@@ -102,5 +102,5 @@ eco1-10-signoff,a710fc6 on build/eco1/final.odb,"whole sign-off (signoff 1.6d, 2
 eco1-10-fix-trial,6d3a0ce on eco1-10's 6_repair.odb,"corner fix on the 147 markers of sign-off's routing check of the repair's route: ends of 145 extended, the other 2 carried past each other by those extensions; no routing check of the result",-,-,-,-,-,-,-
 eco1-10-keepout-trial,54ce2ed on eco1-10's 6_repair.odb,"keep-out zones (302 s) and route: 140 nets in zones (3 M3 pad, 105 M4 pad, 32 trunk), route 1,413 s, 35.7 GB, no router violation; not checked by sign-off or the metal gap check",-,-,-,-,-,-,-
 eco1-10-leafvt-trial,b6ae572 on eco1-10's 6_fix.odb and its extraction,"leaf buffer Vt swap: eco1_clock_leaf_buffer_3 to SLVT, its latest register 356.0 to 348.8 ps; setup +7.67 ps and hold +3.10 ps unchanged",7.67,-,3.10,-,-,-,-
-r10-3,eae0371 (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to the GDS on a new machine, for run eco1-11",-,-,-,-,-,-,-
-eco1-11,eae0371 on r10-3's database (make build/eco1/final.gds NUM_CORES=12),"release 1.1 with the keep-out stage, the corner fix of 6d3a0ce and the leaf buffers' placement and Vt; not finished when recorded",-,-,-,-,-,-,-
+r10-3,eae0371 (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to the GDS on a new machine, 4 h 5 min, for run eco1-11",-,-,-,-,-,-,-
+eco1-11,eae0371 to 4_scan and de9e6f9 from 5_route on r10-3's database (make build/eco1/final.gds NUM_CORES=12),"release 1.1 with the keep-out stage, the corner fix of 6d3a0ce and the leaf buffers' placement and Vt; first route stopped on DRT-1231 with no pin in the error (mended at de9e6f9); not finished when recorded",-,-,-,-,-,-,-

@@ -93,9 +93,11 @@ databases) but not yet in a finished layout:
   eco1-10-leafvt-trial).
 
 Run eco1-11 lays release 1.1 out with all three on release 1.0 rebuilt as
-run r10-3, from commit eae0371. It had not finished when this was written,
-so run eco1-10 (commits d8b9edb to a710fc6) is the last finished layout,
-and every release 1.1 layout figure below is eco1-10's.
+run r10-3: through 4_scan at commit eae0371, and from the first route on at
+commit de9e6f9, since that route had stopped on a DRT-1231 whose pin stood
+only in the log. It had not finished when this was written, so run eco1-10
+(commits d8b9edb to a710fc6) is the last finished layout, and every
+release 1.1 layout figure below is eco1-10's.
 
 On eco1-10 the scan flush passes on all 8 chains. Report excerpts are in
 runs/eco1_10_reports.txt and the layout in runs/eco1_10_final.png. The
