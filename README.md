@@ -454,6 +454,9 @@ the flow and 3 for the benches, it passed all 13 steps in about 33 min
 eco1-10. From a clean clone of commit eae0371, the same way, it passed all
 13 steps in 32 min 39 s (ECO 1's bench with mutants and coverage 653 s, the
 corner fix's test 94 s), beside the rebuild of release 1.0 (run r10-3).
+From a clean clone of commit de9e6f9, the same way, it passed all 13 steps
+in 39 min 33 s, beside run eco1-11's route; the commits after it change
+documents, the run record and signoff/pending only.
 
 | command | what it does |
 |---|---|
