@@ -342,3 +342,37 @@ case of a DEPTH jump, worked through the design, showed.
        next position 0. The design is unchanged.
      - documents only; no test was added or run for this span, whose term
        is off by the jump's phase in either reading
+   * - R32
+     - After a dsp reset with no static offset the delay starts 0.017 UI from
+       the detector's unstable crossing, and the pull-in can run through the
+       lock point near x = -1.03 samples to the window's low end. The clamp
+       there cut the negative half of the feedforward term, and the
+       steering integral, fed by a distance that no longer followed the
+       sampling phase, grew until the timing loop could not follow. With a
+       steered synthesizer, QPSK at 30 dB and tones of 0.15 UI at 3.7 MHz
+       and 0.08 UI at 8.9 MHz, D 279, FARROW_ORDER 4: the delay at an end of
+       the window and a steering word of 449 to 599 LSB in 9 of 24 draws
+       of model/study_pullin.py.
+     - serious
+     - The delay wraps by one unit interval within 1 to 5 samples instead of
+       clamping, f is limited to under one sample per word, and the
+       steering filter first updates 16 windows after the reset, once the
+       delay loop has pulled in (specification, Loop filter and
+       accumulator, Steering; eco/loop_wrap.patch).
+     - model/study_pullin.py, 80 draws of the mended model (specification,
+       Steering); ``lock`` phase ``pullin`` (draw 1142) and ``reset_dsp``
+       case ``drift``
+   * - R33
+     - C0 started at one record's angle, which carries the tones' phase at
+       that instant and the record's noise. In 27 of 96 model draws with
+       tones of 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz it lay 0.42 turn
+       or more from the mean vector's angle and the fit settled about half
+       a turn off; in 5, tone 1's amplitude reached the 16-bit limit, and
+       in draw 1636 the jitter with the feedforward on was 2.06 times the
+       uncorrected.
+     - serious
+     - C0 starts from the mean vector of live records 8 to 263 (specification,
+       Write pass; eco/estimator.patch).
+     - ``feedforward`` case ``ff_start_far`` (draw 1636), the start
+       vector's angle and slot in ``ff_start_5mhz``, ``ff_start_3mhz``,
+       ``ff_start_gaps`` and ``reset_dsp`` phase ``short_reset``

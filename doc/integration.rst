@@ -601,9 +601,14 @@ remains that of release 1.0.
   sent again once ``steer_ack`` is low, so the synthesizer can receive the
   same word twice in a row. ``steer_req`` rises with each word by the seventh
   ref_clk edge after the last of its events.
-- The estimator's C0 starts at the eighth live record after a dsp reset
-  (specification, Write pass). The status registers and output words after
-  a dsp reset therefore differ from release 1.0's.
+- The estimator's C0 starts from the mean vector of live records 8 to 263
+  after a dsp reset (specification, Write pass). The status registers and
+  output words after a dsp reset therefore differ from release 1.0's.
+- The loop's delay wraps by one unit interval instead of clamping at the
+  window's ends, and the steering filter sends its first word 16 windows
+  after a dsp reset, where release 1.0 sent it after one (specification,
+  Loop filter and accumulator, Steering). A wrap repeats or drops one
+  symbol at the output and sets DELAY_LIMIT.
 - After a DEPTH write the read pointer jumps seven dsp_clk cycles after the
   shadow loads, not in that cycle (interface, Requests that meet), so the
   skipped or repeated words come seven cycles later than in release 1.0.

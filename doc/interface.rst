@@ -267,7 +267,8 @@ Other registers:
      - FLAGS
      - [0] DELAY_LIMIT
      - RO, status
-     - the delay reached an end of the window since the dsp reset
+     - since the dsp reset, the delay wrapped by one unit interval, or the
+       delay with the feedforward term was clamped at an end of the window
    * - 0x050
      - TONE1_AMP
      - [15:0] A1, [31:16] B1

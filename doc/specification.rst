@@ -320,7 +320,9 @@ Loop filter and accumulator
 
 The delay is an unsigned 24-bit number ``a`` in units of 2^-21 samples:
 bits [23:21] are k, bits [20:13] are M and the lower 13 bits are kept for
-precision. Its range is 0 to 6 samples, and 3.0 is the middle of the window.
+precision. The window spans 0 to 6 samples, and 3.0 is its middle. The
+loop's delay a wraps by one unit interval (2 samples) to stay within 1 to 5
+samples, so it never reaches an end of the window.
 
 .. list-table:: Loop stages (registers)
    :header-rows: 1
@@ -331,32 +333,43 @@ precision. Its range is 0 to 6 samples, and 3.0 is the middle of the window.
      - ``p = (e <<< 8) >>> KP``, ``i = ((2 (e <<< 8)) >>> KI + 1) >>> 1``
        (rounded), with e sign-extended
    * - L2
-     - integrator ``I = sat(I + i, 24)``, held while the clamp acts in the
-       direction of i
+     - integrator ``I = sat(I + i, 24)``
    * - L3
-     - ``f = sat(p + I, 24)``
+     - ``f = sat(p + I, 22)``
    * - pre-add
      - ``fq = f`` and ``g = f + c``, where c is the feedforward term
    * - accumulator
-     - ``a = clamp(a + fq)`` and ``d = clamp(a + g)``, both computed from the
+     - ``a = wrap(a + fq)`` and ``d = clamp(a + g)``, both computed from the
        same a
    * - distribution
      - k = d[23:21], M = d[20:13]
 
-clamp() limits a value to 0 .. 6 * 2^21 - 1. When it acts, the sticky status
-bit DELAY_LIMIT is set. Two flags record at each accumulator update whether
-``a + fq`` was above the range or below it. The integrator then takes no step
-that points further out (``i > 0`` above, ``i < 0`` below), so it cannot wind
-up while the delay rests at an end of the window, and it can still unwind. Only the accumulator register is inside the
-recursion. The frequency word and the feedforward term are added one cycle
-earlier, so the cycle from a to a holds one 24-bit adder and the clamp, and d
-is computed beside it by a second adder that is outside the recursion.
+wrap() adds 2^22 to a sum below 2^21 and subtracts 2^22 from a sum of
+5 * 2^21 or more. A jump of one unit interval lands on the next lock point of
+the detector, so the loop stays locked, and the output repeats or drops one
+symbol. f is limited to less than one sample per word, so a single wrap always
+brings a back within 1 to 5 samples. clamp() limits d to 0 .. 6 * 2^21 - 1 and
+acts only where the feedforward term is larger than a sample. The sticky
+status bit DELAY_LIMIT is set at an accumulator update where d is clamped, or
+where LOOP_ENABLE is 1 and a wraps. Only the accumulator register is inside
+the recursion. The frequency word and the feedforward term are added one cycle
+earlier, so the cycle from a to a holds one 24-bit adder and the wrap, which
+changes only bits [23:22], and d is computed beside it by a second adder that
+is outside the recursion.
+
+We wrap rather than clamp because of the pull-in after a dsp reset. a starts
+at DELAY_INIT, 3.0 samples, which with no static offset is 0.017 UI from the
+detector's unstable crossing. The integrator then gathers speed while the
+delay leaves the crossing, and the delay can run through the lock point near
+x = -1.03 samples into the basin of the next one at -3.03, outside the window.
+With a clamp the delay stood at the end, d lost the negative half of the
+feedforward term, and the steering integral grew without bound
+(model/study_pullin.py).
 
 - L1 to L3 update on the valid bit of ``e``.
 - The accumulator and the distribution register update on ``read_valid``.
 - While LOOP_ENABLE is 0, ``I`` is cleared, ``f`` is 0 and ``a`` is held at
-  DELAY_INIT, and both clamp flags are 0. The feedforward term still acts
-  on d.
+  DELAY_INIT. The feedforward term still acts on d.
 - c is 0 while FF_ENABLE is 0.
 
 Loop latency, from the window-and-shift register to the first edge at which
@@ -371,8 +384,9 @@ Steering
 
 The synthesizer takes the whole frequency offset, so the delay stays near the
 middle of the window. Once per window, when the port register loads a word
-whose index has bits [7:0] equal to 0, other than the first word after a reset
-(so first at index 256), the steering filter reads the
+whose index has bits [7:0] equal to 0, from the 16th such word after a reset
+on (so first at the word of index 16 * 256, counted past the 10-bit wrap of
+the index), the steering filter reads the
 distance from the middle, ``x = a - 3 * 2^21``, with a as it stands after the
 first edge that follows that load, and computes
 
@@ -394,8 +408,44 @@ later. A window holds 1,024 samples, so a frequency error e changes x by
 
 which gives p = 1/8 and an integral gain 2^(SKP - SKI) p = 1/128 at the
 defaults: poles at 0.935, a damping of 0.73 and a settling time constant of
-about 15 windows (3.5 us), so the steering loop is far slower than the
-delay loop and the two do not interact. A
+about 15 windows (3.5 us). The steering filter waits 16 windows after a
+reset, because a steering update during the delay loop's pull-in moves the
+lock point that the delay is still running toward, and the pull-in from the
+unstable crossing can last over 10 windows. Once the delay loop has locked,
+the steering loop is far slower than it, and the two do not interact.
+
+model/study_pullin.py runs the model from a dsp reset with a synthesizer
+that follows the steering words: QPSK at 30 dB, no static offset, tones of
+0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz at random phases, D 279, the
+feedforward on from window 24, and 96 windows.
+
+.. list-table:: Pull-in after a dsp reset (study_pullin, draws 1000 and on)
+   :header-rows: 1
+
+   * - FARROW_ORDER, steering
+     - draws
+     - delay settled by window
+     - draws with a wrap
+     - from window 64: largest abs(x), abs(w)
+   * - 2, on
+     - 32
+     - 6
+     - 0
+     - 0.05 sample, 2 LSB
+   * - 4, on
+     - 32
+     - 13 in 31, 25 in one
+     - 4
+     - 0.06 sample, 2 LSB
+   * - 4, off
+     - 16
+     - 13
+     - 3
+     - 1.08 sample (the lock point), 0
+
+With the clamp and the steering from window 1, 9 of the first 24 draws at
+FARROW_ORDER 4 with steering ended with the delay at the window's end and a
+steering word of 449 to 599 LSB. A
 synthesizer with twice the scale needs SKP and SKI one larger each, and
 SKI - SKP = 4 keeps the damping near 0.7 wherever p is near 1/8.
 
@@ -474,12 +524,7 @@ After the last record of the window:
 
 GA is the EST_GAIN amplitude shift. The update takes two edges: the shifted
 sums are registered first, and the add and the saturation follow at the next
-edge. C0 starts at the angle of the eighth record after reset that is not
-skipped, so a static phase anywhere in the turn is acquired at once. The
-look-ahead sums start from zero and fill only on valid words, and the eighth
-such record is the first whose sums are sure to hold all NW = 8 words. The
-records before it, that record and the four behind it, whose prediction did
-not yet use the started C0, are left out of the sums. Because each window corrects the fit by
+edge. Because each window corrects the fit by
 its own residual, the estimates of close tones and of the constant separate
 over successive windows, where a single window's correlation cannot separate
 them. The new amplitudes {A1, B1, A2, B2} are written into a four-entry table
@@ -488,6 +533,31 @@ shifted sums at the 22nd edge after the port register takes the window's
 last word, and adds them and sets the flag at the 23rd, so the amplitudes are
 complete L_EST = 23 cycles after that word. An EST_GAIN whose shadow loads by
 the edge that takes position 19 of the next window acts on that update.
+
+C0 starts from the mean vector of the first live records after a reset, so a
+static phase anywhere in the turn is acquired at once. A record is live when
+it is valid and its (x, y) is not zero. The look-ahead sums start from zero
+and fill only on valid words, so the first seven live records are left out.
+Live records 8 to 263 are added into a start vector ``(Xs, Ys)`` (25 bits),
+one edge after each enters the write pass's first register stage (E1). The
+first valid record that enters E1 two or more edges after the 263rd live record carries
+``(Xs >>> 8, Ys >>> 8)`` in place of its own (x, y). That slot is stored and
+summed as a skipped record, and C0 starts at its residual, which is the mean
+vector's angle because every estimate is still zero. The records up to the
+start, and the four behind it whose prediction did not yet use the started
+C0, are left out of the sums. The fit therefore starts in window 1 of a run
+without gaps.
+
+We average because one record's angle is a poor start. It carries the tones'
+phase at that instant (up to 0.23 UI with the tracking stimulus below) and the
+record's own noise. In 27 of 96 model draws (D 279, QPSK at 30 dB, no static
+offset, 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz) the eighth record lay at
+least 0.42 turn from the mean vector's angle, and the fit settled about half a
+turn off. In 5 of them tone 1's amplitude reached the 16-bit limit within 32
+windows, and in the bench's ``ff_start_far`` the residual jitter with the
+feedforward was 2.06 times the uncorrected. The 256 records span 0.86
+period of a 3.7 MHz tone and two of an 8.9 MHz one, so the mean's angle is
+within about 0.03 UI of the static phase for those tones.
 
 Read pass
 ~~~~~~~~~
@@ -673,8 +743,8 @@ after power-up until the end of the dsp reset the ports then show:
   random shadows.
 - ``out_valid`` and ``out_start`` are low and ``out_data`` is 0.
 - ``steer_req`` is low from the third ref_clk edge until the ref reset ends,
-  and after it no steering word is sent until 256 words after the dsp reset
-  ends. Before its reset takes hold the ref domain holds random state, and
+  and after it no steering word is sent until 16 windows (4,096 words) after
+  the dsp reset ends. Before its reset takes hold the ref domain holds random state, and
   ``steer_req`` can then be high with a random word, so the synthesizer must
   ignore ``steer_req`` until ``ref_rst_n`` has been low for two ref_clk
   cycles.
@@ -784,7 +854,7 @@ it in the cycle in which it sees the transfer.
 - The held steering word changes only with a send, which needs the
   acknowledge equal to the request on the dsp side, while the ref side loads
   only while they differ on its side. After a dsp reset the first send comes
-  256 words after the reset ends, long after the ref side has stopped
+  16 windows after the reset ends, long after the ref side has stopped
   following the request, so the ref side never loads a changing word.
 - A dsp reset restarts the request level at 0, so the ref side must not
   acknowledge a transfer that the reset met: the level that it would take
@@ -898,7 +968,7 @@ than 24 bits is split over two stages.
 - The macro read takes 218 ps (240 ps with the 10% derate of a typical-only
   view) to registers in the macro's own channel. The rank mux is the next
   stage and gathers the four ranks of a column over about 48 um.
-- The accumulator recursion holds one 24-bit add and the clamp; the
+- The accumulator recursion holds one 24-bit add and the wrap; the
   distribution register then reaches the four lanes over about 130 um.
 
 Repair margins

@@ -174,8 +174,8 @@ with a comment line that says it is generated.
        below full scale, so that about 4% of the output samples saturate
    * - ``drift``
      - loop, feedforward and steering on, D 280
-     - 400 ppm, so the delay reaches the end of the window and DELAY_LIMIT
-       is set
+     - 400 ppm, so the delay wraps by one unit interval and DELAY_LIMIT is
+       set
    * - ``steer``
      - loop and steering on, SKP 6, SKI 10, D 300
      - 14,000 words at 20 ppm, so that the steering word changes in most
@@ -855,9 +855,9 @@ cases. Each starts after a dsp reset of the minimum length (4 cycles).
        static offset that puts PHASE near +0.3 turn, 0.1 UI at 5 MHz
        (0.25 rad) and 0.1 UI at 6 MHz (6.17 rad). FF_ENABLE is written after
        24 windows. 32 windows
-     - PHASE in window 0 equals the angle of the eighth record that is not
-       skipped, which the bench computes from the words with the detector
-       and CORDIC arithmetic of the specification. PHASE, TONE1_AMP and
+     - PHASE reads 0 before the start slot and then the start vector's
+       angle (live records 8 to 263), which the bench computes from the
+       words with the detector and CORDIC arithmetic of the specification. PHASE, TONE1_AMP and
        TONE2_AMP equal the model's in every window. The residual jitter over
        windows 24 to 28 of the output with the feedforward is at most 0.2 of
        that without it (the bound of ``ff_dmin``), with the pattern noise
@@ -869,10 +869,11 @@ cases. Each starts after a dsp reset of the minimum length (4 cycles).
      - as ``ff_start_5mhz``
    * - ``ff_start_gaps``
      - CTRL 0, D 300, TONE1_FREQ and TONE2_FREQ at 3.7 and 8.9 MHz, GA 1,
-       FS 6, 2 windows. Ten gaps among the first twenty cycles, after the
+       FS 6, 3 windows. Ten gaps among the first twenty cycles, after the
        first word
-     - PHASE in window 0 as above, counted over valid words only, and the
-       words and status reads against the model
+     - PHASE as above, counted over valid words only, with three all-zero
+       words first and two gaps after the 263rd live record, and the words
+       and status reads against the model
    * - ``ff_jump_282``
      - FF_ENABLE only, D 511, tones of 0.15 UI at 3.7 MHz and 0.08 UI at
        8.9 MHz, 16 windows. DEPTH 282 is written so that the shadow loads
@@ -1005,7 +1006,8 @@ release mends.
      - patched copy
    * - PHASE in window 0, ``ff_start_5mhz`` and ``ff_start_3mhz``
      - -10,437 (the first word's record)
-     - +18,329 and +18,055
+     - +18,329 and +18,055 (the eighth record's angle, before the start
+       vector)
    * - TONE1_AMP in window 16, ``ff_start_5mhz`` (A1, B1)
      - +25,511, +23,406
      - -1,008, -7,338
@@ -1089,3 +1091,146 @@ What these phases do not check
   released RTL.
 - DEPTH changes with gaps in the words. The released bench's
   ``collisions/depth_jump`` phase does not check the jump cycle.
+
+Release 1.1: delay wrap, steering hold-off and start vector
+-----------------------------------------------------------
+
+The loop's delay now wraps by one unit interval, the steering filter starts
+16 windows after a dsp reset, and C0 starts from the mean vector of live
+records 8 to 263 (specification, Loop filter and accumulator, Steering and
+Write pass). The bench changes are ``eco/pullin_bench.patch``, applied after
+the other bench patches, and ``eco/estimator_bench.patch``. Every case of
+tests/cases_1_1 was generated again from the mended model.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - configuration and signal
+     - checks
+   * - ``pullin`` (a phase of ``test=lock``)
+     - CTRL 0x9, then 0xB from window 24 (write centred in its cycle), D
+       279, TONE1_FREQ 0x00DC70, TONE2_FREQ 0x02123F, GA 1, FS 6. QPSK, 30 dB,
+       no static offset, 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz at the
+       random phases of draw 1142, a word in every cycle, 72 windows. The
+       model made the stimulus with a synthesizer that follows its own
+       steering words from the next word on (2^-18 per LSB)
+     - from window 64, DELAY within half a sample of the middle
+       (``pullin_delay_samples``) and every steering word within 2 LSB of 0
+       (``pullin_word_lsb``); the residual ratio with the feedforward, as
+       in ``test=feedforward``, at most 0.2 (``pullin_ratio``); no steering
+       word before the case's first update; outputs, words and status reads
+       equal to the model's
+   * - ``drift`` (in ``test=reset_dsp``), changed
+     - 400 ppm as before, DELAY read every 160 cycles
+     - the delay wraps within 1 to 5 samples at least once
+       (``drift_delay_wraps``) and DELAY_LIMIT is set
+   * - ``ff_start_far`` (in ``test=feedforward``)
+     - D 279, CTRL 0x1 then 0x3, the tones and noise of ``pullin``, draw
+       1636, 29 windows. Before the mend C0 started 0.448 turn from the
+       start vector's angle
+     - PHASE reads 0 before the start slot and the start vector's angle
+       (computed by the bench from the words) from 23 edges after it until
+       the slot window's update; residual ratio at most 0.2 and neither tone
+       amplitude at the 16-bit limit (``ff_start_far_ratio``,
+       ``ff_start_far_amplitude_peak``)
+
+Draw 1142 was chosen from draws 1000 to 1399 of the model before the mend at
+FARROW_ORDER 2 and D 279: in its own loop with the steered synthesizer the
+delay stood at -3.0 samples from window 10 on, the steering word rose to
+518 LSB and DELAY_LIMIT was set, and 13 of the 400 draws clamped. With
+steering off, none of the 400 came within 1.3 samples of an end of the
+window at FARROW_ORDER 2, so no steering-off case was added.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+- The start checks of ``ff_start_5mhz``, ``ff_start_3mhz`` and
+  ``ff_start_gaps`` compute the start vector's angle and slot from the words
+  (the slot is the first valid word at least two lines after the 263rd live
+  record). ``ff_start_gaps`` now begins with three all-zero words, whose
+  records are not live, and has two gaps right after the 263rd live
+  record. In ``reset_dsp`` phase ``short_reset`` the first PHASE read after
+  the reset must read 0, and the read 400 cycles after the release the
+  start vector's angle.
+- The fit now starts in window 1, so ``test=feedforward`` expects the first
+  correction in window 1 at D 279 and 511 and in window 2 below that range.
+- ``check_steering`` fails a steering word that arrives before a case's
+  first update, except a word sent again after a ref reset.
+- ``test=steer_resets`` follows the 16-window hold-off. Each dsp reset now
+  costs 15 windows more, so each offset runs at one request level,
+  alternating, and the slowest acknowledge (64) and ``both_resets`` take
+  every other offset: 467 trials where there were 934.
+- ``workload`` runs 20 windows, and ``steer`` 3,840 words longer, so that
+  both see steering updates. ``apb_reset`` moves its APB reset to case cycle
+  5,640, so that it still spans two steering updates.
+- The four-state run sends about twice the traffic, so that steering
+  transfers happen after the hold-off.
+
+Results
+~~~~~~~
+
+The figures are from scratch runs of the ECO bench in separate build
+folders, on the patched copy with and without the mends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - mended
+     - before the mends
+   * - ``pullin_delay_samples``
+     - 0.039
+     - 0.039
+   * - ``pullin_word_lsb``
+     - 2
+     - 31, and a steering word before the first update
+   * - ``pullin_ratio``
+     - 0.168
+     - 0.168
+   * - ``drift_delay_wraps``
+     - 1
+     - 0 (DELAY read from 2.679 to 6.000 samples)
+   * - ``steer_resets`` setup
+     - pass
+     - fails: ``steer_req`` rose with a word that is no steering word of
+       the run
+   * - ``ff_residual_ratio`` at D 279 and 511, D 262
+     - 0.087, 0.174
+     - 0.052, 0.092
+   * - ``ff_start_far_ratio``, ``_amplitude_peak``
+     - 0.101, 9303
+     - 2.057, tone 1 at the 16-bit limit in 6 reads, and PHASE 0x772b
+       before the start slot
+   * - ``short_reset``
+     - pass
+     - fails in all nine trials: PHASE reads 0xbff9 116 cycles after the
+       release, before 264 words have come
+
+The residual at D 279 and 511 is higher than before the mend, still within
+0.2, because the fit now starts about one window later and the measure
+covers windows 3 to 7.
+
+What these checks do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench replays a stimulus, so its synthesizer loop is closed only
+  around an RTL that sends the model's words. On the RTL before the mend
+  the ``pullin`` case fails by its steering words and by the early word,
+  not by the clamp: with no steering in windows 0 to 15 of the stimulus,
+  that RTL's pull-in is the steering-off one, which did not clamp in 400
+  draws at FARROW_ORDER 2. The clamp with steering is shown by the model's
+  own loop (model/study_pullin.py) and, for the wrap alone, by ``drift``.
+- The steering word of ``pullin`` sits exactly at the 2 LSB bound, as in
+  four of the other draws tried.
+- A steering-off pull-in to an end of the window was seen in the model at
+  FARROW_ORDER 4 only, which the block is not built with.
+- Storing the start slot as live in the bank survives a hand mutant. The
+  bank's live bit feeds only the read pass's frequency sums, whose template
+  is still zero when the slot is read, so no port is expected to show it.
+- No sign-off mutant was drawn in the start logic or the wrap. Ten hand
+  mutants of the start logic were run through ``feedforward`` and
+  ``reset_dsp``, and nine were caught.

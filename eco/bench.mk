@@ -13,7 +13,7 @@ ECO1_XPROP    := build/eco1_tb/xprop
 # and checks the run logs instead. The runs that release 1.0 has read its
 # cases from tests/cases, because tests/cases_1_1 comes from release 1.1's
 # model.
-ECO1_RELEASED_FAILS := steer_resets reset_dsp/short_reset \
+ECO1_RELEASED_FAILS := steer_resets reset_dsp/short_reset reset_dsp/drift lock/pullin \
   feedforward/ff_start_5mhz feedforward/ff_start_3mhz feedforward/ff_start_gaps \
   feedforward/ff_jump_282 feedforward/ff_jump_262 feedforward/ff_jump_460
 

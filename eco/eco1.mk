@@ -1,8 +1,8 @@
 # ECO 1: the steering handshake after a dsp reset, on the released database.
 ECO1_BUILD := build/eco1
 ECO1_SRC   := $(ECO1_BUILD)/src
-ECO1_RTL_PATCHES := eco/steer_handshake.patch eco/estimator.patch eco/depth_lag.patch
-ECO1_TB_PATCHES  := eco/steer_bench.patch eco/estimator_bench.patch
+ECO1_RTL_PATCHES := eco/steer_handshake.patch eco/estimator.patch eco/loop_wrap.patch eco/depth_lag.patch
+ECO1_TB_PATCHES  := eco/steer_bench.patch eco/estimator_bench.patch eco/pullin_bench.patch
 
 .PHONY: eco-src eco-bench eco eco-timing eco-scan-flush eco-clean eco-route-check
 

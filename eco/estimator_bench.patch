@@ -131,7 +131,7 @@
      source_mode = SOURCE_CASE;
      case_active = 1'b1;
      out_hold_armed = 1'b1;
-@@ -1030,12 +1100,14 @@
+@@ -1030,12 +1100,17 @@
      return $sqrt(sum / real'(count));
    endfunction
  
@@ -139,18 +139,21 @@
 -  // The look-ahead detector's record for the first valid word after a dsp
 -  // reset, when its sliding sums hold that word alone, and the CORDIC angle
 -  // that the estimator takes as its first C0.
-+  // ANGLE OF THE START RECORD
++  // START VECTOR
 +  // The look-ahead detector's record from its sliding sums over the valid
-+  // words since a dsp reset, at most AHEAD_WORDS of them, and its CORDIC
-+  // angle. The estimator starts C0 at the angle of the AHEAD_WORDS-th record
-+  // that is not skipped.
++  // words since a dsp reset, at most AHEAD_WORDS of them, and the CORDIC
++  // angle of the mean of live records 8 to 263, at which the estimator
++  // starts C0.
    localparam int AHEAD_TRIM = 2;
    localparam int AHEAD_SCALE = 1;
 +  localparam int AHEAD_WORDS = 8;
++  localparam int START_SKIPPED = 7;       // live records left out of the start vector
++  localparam int START_RECORDS = 256;     // live records in it
++  localparam int START_SPACING = 2;       // lines from the last of them to the slot, at least
  
    function automatic int sample_of_input(input logic [127:0] word, input int lane, input int pol, input int part);
      logic signed [7:0] v;
-@@ -1053,18 +1125,25 @@
+@@ -1053,18 +1128,25 @@
      return int'($floor($atan(2.0 ** (-i)) / (2.0 * 3.14159265358979) * 65536.0 + 0.5));
    endfunction
  
@@ -184,7 +187,7 @@
        ur = ur >>> AHEAD_TRIM;
        ui = ui >>> AHEAD_TRIM;
        vr = vr >>> AHEAD_TRIM;
-@@ -1072,8 +1151,14 @@
+@@ -1072,8 +1154,14 @@
        x += saturate16((ur * vr + ui * vi) >>> AHEAD_SCALE);
        y += saturate16((ui * vr - ur * vi) >>> AHEAD_SCALE);
      end
@@ -200,30 +203,51 @@
      angle = 0;
      if (x < 0) begin
        x = -x;
-@@ -1097,6 +1182,29 @@
+@@ -1097,6 +1185,50 @@
      return 16'(angle);
    endfunction
  
-+  // Sums are kept in a ring of the newest AHEAD_WORDS words, so the order of
-+  // the words in it does not matter.
-+  task automatic start_angle(input logic [127:0] words [], output logic [15:0] angle, output bit found);
++  // The slot that carries the mean into the CORDIC is the first valid line
++  // START_SPACING or more lines after the last record of the vector. Sums are
++  // kept in a ring of the newest AHEAD_WORDS words, so the order of the words
++  // in it does not matter.
++  task automatic start_vector(input logic [128:0] lines [], output logic [15:0] angle, output int slot,
++                              output bit found);
 +    logic [127:0] ring [AHEAD_WORDS];
++    int valid;
++    int live;
++    int last;
 +    int x;
 +    int y;
-+    int live;
++    int sum_x;
++    int sum_y;
++    valid = 0;
 +    live = 0;
++    last = -1;
++    sum_x = 0;
++    sum_y = 0;
 +    found = 1'b0;
 +    angle = '0;
-+    for (int n = 0; n < words.size(); n++) begin
-+      ring[n % AHEAD_WORDS] = words[n];
-+      record_of_words(ring, n + 1 < AHEAD_WORDS ? n + 1 : AHEAD_WORDS, x, y);
-+      if (x == 0 && y == 0) continue;
-+      live++;
-+      if (live == AHEAD_WORDS) begin
-+        angle = record_angle(x, y);
++    slot = -1;
++    for (int line = 0; line < lines.size(); line++) begin
++      if (!lines[line][128]) continue;
++      if (last >= 0) begin
++        if (line < last + START_SPACING) continue;
++        angle = record_angle(sum_x >>> 8, sum_y >>> 8);
++        slot = line;
 +        found = 1'b1;
 +        return;
 +      end
++      ring[valid % AHEAD_WORDS] = lines[line][127:0];
++      valid++;
++      record_of_words(ring, valid < AHEAD_WORDS ? valid : AHEAD_WORDS, x, y);
++      if (x == 0 && y == 0) continue;
++      live++;
++      if (live > START_SKIPPED) begin
++        sum_x += x;
++        sum_y += y;
++      end
++      if (live == START_SKIPPED + START_RECORDS) last = line;
 +    end
 +  endtask
 +
@@ -232,7 +256,27 @@
    // MAIN
 --- a/tb/vireo_tr_tb_tests.svh
 +++ b/tb/vireo_tr_tb_tests.svh
-@@ -245,6 +245,519 @@
+@@ -216,12 +216,13 @@
+           break;
+         end
+       note($sformatf("%s: D %0d, the feedforward first changes output word %0d", names[c], case_depth, first_diff));
+-      if (aligned && (first_diff < 0 || first_diff >= 256))
+-        fail($sformatf("%s: D %0d is in the aligned range, but window 0 is not corrected (first change at word %0d)",
+-                       names[c], case_depth, first_diff));
+-      if (!aligned && (first_diff < 256 || first_diff >= 512))
+-        fail($sformatf("%s: D %0d is below the range, so the correction should start one window late, in window 1 (first change at word %0d)",
+-                       names[c], case_depth, first_diff));
++      // The fit starts in window 1, so window 0's estimate is zero.
++      if (aligned && (first_diff < 256 || first_diff >= 512))
++        fail($sformatf("%s: D %0d is in the aligned range, so the correction should start in window 1, the first fitted window (first change at word %0d)",
++                       names[c], case_depth, first_diff), 1'b1);
++      if (!aligned && (first_diff < 512 || first_diff >= 768))
++        fail($sformatf("%s: D %0d is below the range, so the correction should start one window late, in window 2 (first change at word %0d)",
++                       names[c], case_depth, first_diff), 1'b1);
+       measure_first = int'(meta_mem[META_PARAM + 2]);
+       measure_count = int'(meta_mem[META_PARAM + 3]);
+       if (measure_first + measure_count > log_count || measure_first < PHASE_BLOCK || measure_count < 64) begin
+@@ -245,6 +246,581 @@
        if (aligned && ratio > bound)
          fail($sformatf("%s: residual jitter ratio %0.3f exceeds %0.3f", names[c], ratio, bound));
      end
@@ -242,44 +286,105 @@
 +
 +  // ESTIMATOR START
 +  // After a dsp reset of the minimum length the loop runs for 24 windows
-+  // before the case turns the feedforward on. PHASE in window 0 must hold
-+  // the angle of the eighth record that is not skipped, and the residual
-+  // jitter over five windows with the feedforward is held to the bound of the
-+  // aligned cases. The words after the write are not compared with the model,
++  // before the case turns the feedforward on. PHASE must start at the angle
++  // of the start vector, and the residual jitter over five windows with the
++  // feedforward is held to the bound of the aligned cases. No amplitude may
++  // sit at the 16-bit limit, where a fit that started far from the static
++  // phase settles. The words after the write are not compared with the model,
 +  // because the loop carries the cycle in which the shadows load into every
 +  // later word. Status reads are compared in every window.
++  localparam int START_LATENCY = 23;      // edges from the slot's word to C0, at most L_EST
++  localparam int UPDATE_EDGE = 22;        // edges from a window's last word to its update of C0
++
++  // PHASE reads 0 while C0 has not started, and the start vector's angle from
++  // the start to the update of the slot's window. A read that may meet either
++  // edge is not judged here.
 +  task automatic check_start_phase();
-+    logic [127:0] words [];
++    logic [128:0] lines [];
 +    logic [15:0] expected;
 +    bit found;
++    int slot;
++    int index;
 +    int count;
-+    count = 0;
-+    for (int line = 0; line < stim_count && count < 64; line++) count += stim_mem[line][128];
-+    words = new [count];
-+    count = 0;
-+    for (int line = 0; line < stim_count && count < words.size(); line++)
-+      if (stim_mem[line][128]) begin
-+        words[count] = stim_mem[line][127:0];
-+        count++;
-+      end
-+    start_angle(words, expected, found);
++    int update;
++    int issue;
++    int reads_before;
++    int reads_after;
++    lines = new [stim_count < 1024 ? stim_count : 1024];
++    for (int line = 0; line < lines.size(); line++) lines[line] = stim_mem[line];
++    start_vector(lines, expected, slot, found);
 +    if (!found) begin
-+      fail($sformatf("%s: no record of the first words is live", case_name));
++      fail($sformatf("%s: the first %0d lines hold no start vector", case_name, lines.size()));
 +      return;
 +    end
-+    for (int i = 0; i < status_count; i++)
-+      if (status_mem[3 * i + 1][11:0] == ADDR_PHASE) begin
-+        note($sformatf("%s: PHASE %h in window 0", case_name, status_got[i][15:0]));
-+        if (status_got[i][15:0] !== expected)
-+          fail($sformatf("%s: PHASE reads %h in window 0, expected %h, the angle of the eighth record that is not skipped",
-+                         case_name, status_got[i][15:0], expected), 1'b1);
-+        return;
++
++    // the update of the slot's window
++    index = 0;
++    for (int line = 0; line < slot; line++) index += stim_mem[line][128];
++    update = 32'h7fff_ffff;
++    count = 0;
++    for (int line = 0; line < stim_count; line++) begin
++      if (!stim_mem[line][128]) continue;
++      if (count == 256 * (index / 256 + 1) - 1) begin
++        update = line + UPDATE_EDGE;
++        break;
 +      end
-+    fail($sformatf("%s: the case reads no PHASE", case_name));
++      count++;
++    end
++    note($sformatf("%s: start vector angle %h, carried by stim line %0d (word %0d)", case_name, expected, slot, index));
++
++    reads_before = 0;
++    reads_after = 0;
++    for (int i = 0; i < status_count; i++) begin
++      if (status_mem[3 * i + 1][11:0] != ADDR_PHASE) continue;
++      issue = int'(status_mem[3 * i]);
++      if (issue + STATUS_WINDOW < slot) begin
++        reads_before++;
++        if (status_got[i][15:0] !== 16'h0)
++          fail($sformatf("%s: PHASE reads %h at case cycle %0d, before the start vector reaches the estimator on stim line %0d, expected 0",
++                         case_name, status_got[i][15:0], issue, slot), 1'b1);
++      end else if (issue >= slot + START_LATENCY && issue + STATUS_WINDOW < update) begin
++        reads_after++;
++        note($sformatf("%s: PHASE %h at case cycle %0d", case_name, status_got[i][15:0], issue));
++        if (status_got[i][15:0] !== expected)
++          fail($sformatf("%s: PHASE reads %h at case cycle %0d, expected %h, the angle of the start vector carried by stim line %0d",
++                         case_name, status_got[i][15:0], issue, expected, slot), 1'b1);
++      end
++    end
++    if (reads_before == 0 || reads_after == 0)
++      fail($sformatf("%s: the case reads PHASE %0d times before the start and %0d times after it", case_name, reads_before,
++                     reads_after));
++  endtask
++
++  // The largest amplitude component that the case reads, and none at the limit
++  task automatic check_amplitude_limit();
++    logic signed [15:0] part;
++    int peak;
++    int limited;
++    int first;
++    peak = 0;
++    limited = 0;
++    first = -1;
++    for (int i = 0; i < status_count; i++) begin
++      if (status_mem[3 * i + 1][11:0] != ADDR_TONE1_AMP && status_mem[3 * i + 1][11:0] != ADDR_TONE2_AMP) continue;
++      for (int half = 0; half < 2; half++) begin
++        part = status_got[i][16 * half +: 16];
++        if (part == 16'sh7fff || part == -16'sh8000) begin
++          limited++;
++          if (first < 0) first = i;
++        end
++        if ((part < 0 ? -int'(part) : int'(part)) > peak) peak = part < 0 ? -int'(part) : int'(part);
++      end
++    end
++    $display("FIGURE %s_amplitude_peak %0d", case_name, peak);
++    if (limited > 0)
++      fail($sformatf("%s: %0d amplitude reads hold a component at the 16-bit limit, the first %h of %03h at case cycle %0d",
++                     case_name, limited, status_got[first], status_mem[3 * first + 1][11:0], status_mem[3 * first]),
++           1'b1);
 +  endtask
 +
 +  task automatic estimator_start();
-+    string names [2] = '{"ff_start_5mhz", "ff_start_3mhz"};
++    string names [3] = '{"ff_start_5mhz", "ff_start_3mhz", "ff_start_far"};
 +    int measure_first;
 +    int measure_count;
 +    real mean;
@@ -289,10 +394,11 @@
 +    real residual;
 +    real ratio;
 +    real bound;
-+    for (int c = 0; c < 2; c++) begin
++    for (int c = 0; c < 3; c++) begin
 +      reset_dsp_and_wait(RESET_MIN);
 +      run_case(names[c], 1'b1, 1'b1);
 +      check_start_phase();
++      check_amplitude_limit();
 +      bound = real'(meta_mem[META_PARAM]) / 1000.0;
 +      measure_first = int'(meta_mem[META_PARAM + 1]);
 +      measure_count = int'(meta_mem[META_PARAM + 2]);
@@ -752,57 +858,89 @@
    endtask
  
    // TONE FREQUENCY STEP
-@@ -419,6 +932,9 @@
+@@ -399,6 +975,11 @@
+                      what, accept - 1 - release_edge, RELOAD_APB_CYCLES));
+   endtask
+ 
++  // A PHASE read this many cycles after the release of a dsp reset finds C0
++  // started on tag words: the latest end of the reset, the lines up to the
++  // start vector's slot and START_LATENCY come to about 340.
++  localparam int START_WAIT = 400;
++
+   task automatic test_reset_dsp();
+     logic [31:0] data;
+     bit slverr;
+@@ -419,6 +1000,11 @@
      int read_cycles [64];
      bit read_error [64];
      logic [31:0] read_data [64];
-+    logic [127:0] tag_words [];
++    logic [128:0] tag_lines [];
 +    logic [15:0] angle;
 +    bit found;
++    int slot;
++    int release_stamp;
  
      // every gate closed: traffic stopped, no writes
      run_case("drift");
-@@ -509,7 +1025,7 @@
+@@ -509,10 +1095,13 @@
  
      // A reset pulse just before a write's transfer reaches the dsp side is
      // ended by that transfer, which is the shortest dsp reset there is. The
 -    // estimator must start again from the first record after it.
-+    // estimator must start again from the eighth record after it.
++    // estimator must start again from the start vector after it.
      phase_name = "short_reset";
      tag_config(40, DELAY_MIDDLE, 32'h4);
      tags_start();
-@@ -524,19 +1040,25 @@
++    tag_lines = new [START_SKIPPED + START_RECORDS + START_SPACING];
++    for (int n = 0; n < tag_lines.size(); n++) tag_lines[n] = {1'b1, tag_word(0)};
++    start_vector(tag_lines, angle, slot, found);
+     for (int trial = 0; trial < 9; trial++) begin
+       repeat (300 + 7 * trial) @(negedge dsp_clk);
+       value = DELAY_MIDDLE + 32'h8 * (trial + 1);
+@@ -522,11 +1111,15 @@
+           wait (apb_psel);
+           repeat (trial % 3) @(negedge dsp_clk);
            pulse_dsp_reset(RESET_MIN);
++          release_stamp = dsp_edge;
          end
        join
 -      // PHASE first, well before the first window update can move C0. Every
 -      // tag word gives the same record, because its X samples are equal in
 -      // all lanes and its Y samples are fixed.
-+      // PHASE 40 cycles after the first read that ends without apb_pslverr,
-+      // once the eighth record has started C0. Every tag word adds the same
-+      // to the sums, because its X samples are equal in all lanes and its Y
-+      // samples are fixed, so no window update moves C0 either.
++      // The first read that ends without apb_pslverr comes before the start
++      // vector is complete, so PHASE still holds 0. START_WAIT cycles after
++      // the release it must hold the vector's angle. Every tag word adds the
++      // same to the sums, because its X samples are equal in all lanes and
++      // its Y samples are fixed, so the vector's angle is that of a single
++      // record and no window update moves C0 either.
        reads_error = 0;
        do begin
          apb_read(ADDR_PHASE, data, slverr);
-         reads_error++;
+@@ -534,11 +1127,19 @@
        end while (slverr && reads_error < 60);
-+      repeat (40) @(negedge dsp_clk);
-+      apb_read(ADDR_PHASE, data, slverr);
-+      tag_words = new [AHEAD_WORDS];
-+      for (int n = 0; n < AHEAD_WORDS; n++) tag_words[n] = tag_word(0);
-+      start_angle(tag_words, angle, found);
        if (slverr)
          fail($sformatf("trial %0d: PHASE reads end with apb_pslverr long after the dsp reset", trial));
 -      else if (data[15:0] !== first_record_angle(tag_word(0)))
 -        fail($sformatf("trial %0d: PHASE after a dsp reset is %h, expected %h, the angle of the first record after it",
 -                       trial, data[15:0], first_record_angle(tag_word(0))));
-+      else if (data[15:0] !== angle)
-+        fail($sformatf("trial %0d: PHASE after a dsp reset is %h, expected %h, the angle of the record of the %0dth word after it",
-+                       trial, data[15:0], angle, AHEAD_WORDS));
-       apb_expect(ADDR_TONE1_AMP, 32'h0, $sformatf("TONE1_AMP before the first window after dsp reset %0d", trial));
-       apb_expect(ADDR_TONE2_AMP, 32'h0, $sformatf("TONE2_AMP before the first window after dsp reset %0d", trial));
+-      apb_expect(ADDR_TONE1_AMP, 32'h0, $sformatf("TONE1_AMP before the first window after dsp reset %0d", trial));
+-      apb_expect(ADDR_TONE2_AMP, 32'h0, $sformatf("TONE2_AMP before the first window after dsp reset %0d", trial));
++      else if (apb_last_end_stamp - release_stamp >= slot)
++        fail($sformatf("trial %0d: the first PHASE read after the dsp reset ended %0d cycles after the release", trial,
++                       apb_last_end_stamp - release_stamp));
++      else if (data[15:0] !== 16'h0)
++        fail($sformatf("trial %0d: PHASE reads %h %0d cycles after the release of a dsp reset, before %0d words have come, expected 0",
++                       trial, data[15:0], apb_last_end_stamp - release_stamp, slot), 1'b1);
++      while (dsp_edge < release_stamp + START_WAIT) @(negedge dsp_clk);
++      apb_read(ADDR_PHASE, data, slverr);
++      if (slverr || data[15:0] !== angle)
++        fail($sformatf("trial %0d: PHASE %0d cycles after the release of a dsp reset is %h, expected %h, the angle of the start vector of the tag words",
++                       trial, START_WAIT, data[15:0], angle), 1'b1);
++      apb_expect(ADDR_TONE1_AMP, 32'h0, $sformatf("TONE1_AMP after dsp reset %0d", trial));
++      apb_expect(ADDR_TONE2_AMP, 32'h0, $sformatf("TONE2_AMP after dsp reset %0d", trial));
      end
+     tags_stop();
+     repeat (120) @(negedge dsp_clk);
 --- a/design.json
 +++ b/design.json
 @@ -63,7 +63,7 @@

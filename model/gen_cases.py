@@ -68,6 +68,20 @@ WRITE_SPREAD = 2
 D_MIN = 279
 JUMP_TARGET = 8          # window before whose start the swept DEPTH jumps land
 JUMP_CASES = 7           # landings 1 to 7 words before it
+DRIFT_READ_SPACING = 160
+
+# C0 start. The slot that carries the start vector is the first valid line
+# START_SPACING or more lines after the vector's last record. C0 holds its
+# angle within L_EST edges of the slot's word and keeps it until the update
+# of the slot's window, UPDATE_EDGE edges after that window's last word.
+START_SPACING = 2
+START_LATENCY = 23
+UPDATE_EDGE = 22
+FIRST_FIT_WINDOW = 1
+# A signal delay of -0.3 UI puts PHASE near +0.3 turn (+19,660). The first
+# word alone gives a record near -10,400, almost half a turn away.
+START_SIGNAL = dict(seed=4, offset_ui=-0.3, snr_db=None)
+FAR_SEED = 1636
 
 
 class CaseError(Exception):
@@ -377,9 +391,12 @@ def window_of(lines, output_index):
 def case_workload(order):
     config = full_config(CTRL=LOOP | FF | FREQ_TRACK | STEER, DEPTH=400,
                          TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ))
-    words = signal_words(12 * WINDOW, seed=11, offset_ui=0.3, ppm=5.0, snr_db=25.0,
+    # The steering filter waits for STEER_FIRST windows, so the workload runs
+    # four windows of steering updates beyond them.
+    windows = control.STEER_FIRST + 4
+    words = signal_words(windows * WINDOW, seed=11, offset_ui=0.3, ppm=5.0, snr_db=25.0,
                          tones=[(TONE1_MHZ, 0.15, 0.4), (TONE2_MHZ, 0.06, 1.3)])
-    reads = [(w * WINDOW + 100, STATUS_ORDER[w % len(STATUS_ORDER)]) for w in range(12)]
+    reads = [(w * WINDOW + 100, STATUS_ORDER[w % len(STATUS_ORDER)]) for w in range(windows)]
     return finish_case("workload", config, valid_words(words), order, extra_reads=reads)
 
 
@@ -471,12 +488,13 @@ def case_feedforward(order, name, depth, aligned):
     ratio = jitter_ratio(rms_ff, rms_off, floor)
     print(f"{name}: D {depth}, first corrected word {first_diff}, phase rms {rms_ff:.4f} UI with feedforward, "
           f"{rms_off:.4f} UI without, {floor:.4f} UI without tones, residual ratio {ratio:.3f}")
+    # the fit starts in window 1, so window 0's estimate is zero
+    first_window = FIRST_FIT_WINDOW if aligned else FIRST_FIT_WINDOW + 1
     if first_diff is None:
         case["problems"].append(f"{name}: the feedforward changes no output")
-    elif aligned and first_diff >= WINDOW:
-        case["problems"].append(f"{name}: D {depth} should be aligned, but window 0 is not corrected")
-    elif not aligned and not WINDOW <= first_diff < 2 * WINDOW:
-        case["problems"].append(f"{name}: D {depth} is below the range, but the first correction is at word {first_diff}")
+    elif not first_window * WINDOW <= first_diff < (first_window + 1) * WINDOW:
+        case["problems"].append(f"{name}: D {depth} should first correct window {first_window}, but the first "
+                                f"correction is at word {first_diff}")
     if aligned and ratio > FF_RATIO_BOUND:
         case["problems"].append(f"{name}: residual jitter ratio {ratio:.3f} exceeds {FF_RATIO_BOUND}")
     case["reference"] = reference.outputs
@@ -577,15 +595,29 @@ def case_drift(order):
                          TONE2_FREQ=omega(TONE2_MHZ))
     words = signal_words(2500, seed=71, offset_ui=0.2, ppm=400.0, snr_db=25.0,
                          tones=[(TONE1_MHZ, 0.12, 0.0), (TONE2_MHZ, 0.05, 0.0)])
-    case = finish_case("drift", config, valid_words(words), order)
-    status = case["run"].final_status
-    print(f"drift: final status {dict((k, hex(v)) for k, v in status.items())}")
+    # DELAY is read every DRIFT_READ_SPACING cycles, far less than the time
+    # the drift takes to move it by one sample, so that each wrap shows as a
+    # jump of two samples between reads
+    reads = [(first, "DELAY") for first in range(200, len(words) - 200, DRIFT_READ_SPACING)]
+    case = finish_case("drift", config, valid_words(words), order, extra_reads=reads)
+    run = case["run"]
+    delays = [allowed_values(run, first, "DELAY") for first, _ in reads]
+    held = [value for values in delays for value in values]
+    wraps = sum(1 for before, after in zip(held, held[1:]) if abs(after - before) >= 1 << 21)
+    low = min(min(values) for values in delays)
+    high = max(max(values) for values in delays)
+    status = run.final_status
+    print(f"drift: DELAY from {low / (1 << 21):.3f} to {high / (1 << 21):.3f} samples in {len(reads)} reads, "
+          f"{wraps} wraps, final status {dict((k, hex(v)) for k, v in status.items())}")
+    if wraps == 0 or low < control.WRAP_LOW or high >= control.WRAP_HIGH or status["FLAGS"] != 1:
+        case["problems"].append(f"drift: the delay does not wrap within 1 to 5 samples with DELAY_LIMIT set "
+                                f"({wraps} wraps, DELAY {low:06x} to {high:06x}, FLAGS {status['FLAGS']})")
     return case
 
 
 def case_steer(order):
     config = full_config(CTRL=LOOP | STEER, DEPTH=300, STEER_GAIN=0x0A06)
-    words = signal_words(14000, seed=81, offset_ui=0.1, ppm=20.0, snr_db=25.0)
+    words = signal_words(14000 + (control.STEER_FIRST - 1) * WINDOW, seed=81, offset_ui=0.1, ppm=20.0, snr_db=25.0)
     case = finish_case("steer", config, valid_words(words), order)
     distinct = len(set(word for _, word in case["run"].steer))
     print(f"steer: {len(case['run'].steer)} steering updates, {distinct} distinct words")
@@ -596,15 +628,153 @@ def case_steer(order):
 
 def case_apb_reset(order):
     # Every field differs from its reset value, and the APB reset (60 apb
-    # cycles from case cycle 1,800) spans two steering updates and the end of
-    # two windows, which the shadows must see with their old values.
+    # cycles from case cycle 5,640) spans two steering updates and the end of
+    # two windows, which the shadows must see with their old values. The
+    # first steering update comes at window STEER_FIRST.
     config = full_config(CTRL=LOOP | FF | STEER, DEPTH=350, LOOP_GAIN=0x0E05, STEER_GAIN=0x0907,
                          DELAY_INIT=0x640000, TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ),
                          EST_GAIN=0x0502)
-    words = signal_words(3000, seed=91, offset_ui=0.35, ppm=10.0, snr_db=25.0,
+    later = (control.STEER_FIRST - 1) * WINDOW
+    words = signal_words(3000 + later, seed=91, offset_ui=0.35, ppm=10.0, snr_db=25.0,
                          tones=[(TONE1_MHZ, 0.1, 0.0), (TONE2_MHZ, 0.05, 1.0)])
     case = finish_case("apb_reset", config, valid_words(words), order, status_reads=False)
-    case["params"] = [1800, 60]
+    case["params"] = [1800 + later, 60]
+    return case
+
+
+# PULL-IN AFTER A DSP RESET
+# The block starts at DELAY_INIT, near the detector's unstable crossing, and
+# runs for PULLIN_WINDOWS windows. With steering on, the sampling clock
+# follows the model's own steering words, as a synthesizer that moves its
+# frequency by STEER_SCALE of itself per LSB from the next word on.
+STEER_SCALE = 2.0 ** -18
+PULLIN_WINDOWS = 72
+PULLIN_FF_WINDOW = 24
+PULLIN_SETTLED = 64          # first window of the settled checks
+PULLIN_DELAY_BOUND = 1 << 20
+PULLIN_STEER_BOUND = 2
+PULLIN_SYMBOLS = 96 * WINDOW * 2 + 64   # as model/study_pullin.py draws them, so that its seeds give the same signal
+# In this draw the model without the wrap and the steering hold-off runs the
+# delay to the end of the window by window 10, and it stays there.
+PULLIN_SEED = 1142
+
+
+class SteeredStimulus(signal.Stimulus):
+    """A stimulus sampled at a frequency that can change from one word to the next."""
+
+    def __init__(self, symbols, **options):
+        super().__init__(symbols, **options)
+        self.time = 0.0          # block time of the next sample, UI
+        self.ratio = 1.0         # sampling frequency over the nominal
+
+    def next_word(self):
+        spacing = 1.0 / signal.SAMPLES_PER_SYMBOL / self.ratio
+        t = self.time + spacing * np.arange(signal.LANES)
+        self.time += spacing * signal.LANES
+        values = self.waveform(t - self.delay(t)) * self.scale
+        if self.snr_db is not None:
+            sigma = self.scale * math.sqrt(0.5 / 10 ** (self.snr_db / 10))
+            values = values + sigma * (self.noise_rng.standard_normal(values.shape)
+                                       + 1j * self.noise_rng.standard_normal(values.shape))
+        return signal.pack(self.quantize(values), 8)[0]
+
+
+def signed_steer(word):
+    return word - (1 << 20) if word >> 19 else word
+
+
+def steered_words(config, order, seed, count, tones, write):
+    """Words sampled by the steered synthesizer, with the model closing the loop, and the
+    frequency ratio of each word."""
+    stimulus = SteeredStimulus(PULLIN_SYMBOLS, seed=seed, snr_db=30.0, tones=tones)
+    model = VireoTR(farrow_order=order, config=dict(config))
+    load, register, value = write
+    words = []
+    ratios = []
+    updates = []
+    for step in range(count):
+        if step == load:
+            model.shadow.update(shadow_fields(register, value))
+        ratios.append(stimulus.ratio)
+        words.append(stimulus.next_word())
+        result = model.step(in_data=words[-1], in_valid=1)
+        if result["steer_word"] is not None:
+            updates.append((step, result["steer_word"] & 0xFFFFF))
+            stimulus.ratio = 1.0 + signed_steer(result["steer_word"]) * STEER_SCALE
+    return words, ratios, updates
+
+
+def replayed_words(seed, ratios, tones):
+    stimulus = SteeredStimulus(PULLIN_SYMBOLS, seed=seed, snr_db=30.0, tones=tones)
+    words = []
+    for ratio in ratios:
+        stimulus.ratio = ratio
+        words.append(stimulus.next_word())
+    return words
+
+
+def case_pullin(order, name, steer, seed):
+    ctrl = LOOP | (STEER if steer else 0)
+    config = full_config(CTRL=ctrl, DEPTH=D_MIN, TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ),
+                         EST_GAIN=(6 << 8) | 1)
+    rng = np.random.default_rng(seed)
+    tones = [(TONE1_MHZ, 0.15, rng.uniform(0, 2 * math.pi)), (TONE2_MHZ, 0.08, rng.uniform(0, 2 * math.pi))]
+    count = PULLIN_WINDOWS * WINDOW
+    write = (PULLIN_FF_WINDOW * WINDOW, "CTRL", ctrl | FF)
+    words, ratios, updates = steered_words(config, order, seed, count, tones, write)
+
+    fields = ((40, "DELAY"), (170, "STEER")) if steer else ((40, "DELAY"),)
+    reads = [(w * WINDOW + offset, field) for w in range(PULLIN_WINDOWS) for offset, field in fields]
+    case = finish_case(name, config, valid_words(words), order, extra_reads=reads, write=write,
+                       load_cycles=CENTRED_LOAD_CYCLES, exact_load=True)
+    run = case["run"]
+    if [entry for entry in run.steer if entry[0] < count] != updates:
+        raise CaseError(f"{name}: the case's model run gives other steering words than the steered run")
+    kept = set(first for first, _, _ in case["status"])
+    reads = [(first, field) for first, field in reads if first in kept]
+
+    # the residual as test=feedforward measures it, over the settled windows
+    reference = Run(config, case["lines"], order)
+    quiet_lines = valid_words(replayed_words(seed, ratios, []))
+    quiet = Run(config, quiet_lines + [(0, 0)] * (len(case["lines"]) - len(quiet_lines)), order)
+    measure_first = PULLIN_SETTLED * WINDOW
+    measure_count = (PULLIN_WINDOWS - PULLIN_SETTLED) * WINDOW - PHASE_BLOCK
+    got = [word for _, word in run.outputs]
+    plain = [word for _, word in reference.outputs]
+    rms_ff, _ = phase_rms(phase_trace(got, measure_first, measure_count))
+    rms_off, _ = phase_rms(phase_trace(plain, measure_first, measure_count))
+    floor, _ = phase_rms(phase_trace([word for _, word in quiet.outputs], measure_first, measure_count))
+    ratio = jitter_ratio(rms_ff, rms_off, floor)
+
+    # delay and steering word once the loops have settled
+    delays = {}
+    for first, field in reads:
+        if field == "DELAY":
+            delays[first // WINDOW] = allowed_values(run, first, field)
+    settled = [value for w, values in delays.items() if w >= PULLIN_SETTLED for value in values]
+    delay_error = max(abs(value - control.DELAY_MIDDLE) for value in settled)
+    trace = " ".join(f"{(values[0] - control.DELAY_MIDDLE) / (1 << 21):+.2f}" for _, values in sorted(delays.items()))
+    late_words = [signed_steer(word) for step, word in run.steer if step >= PULLIN_SETTLED * WINDOW]
+    steer_reads = [signed_steer(value) for first, field in reads if field == "STEER" and first >= PULLIN_SETTLED * WINDOW
+                   for value in allowed_values(run, first, field)]
+    word_error = max([abs(word) for word in late_words + steer_reads], default=0)
+    print(f"{name}: seed {seed}, DELAY - middle by window (samples) {trace}; from window {PULLIN_SETTLED} "
+          f"within {delay_error / (1 << 21):.3f} samples, steering words within {word_error} LSB "
+          f"({len(run.steer)} updates), FLAGS {run.final_status['FLAGS']}, phase rms {rms_ff:.4f} UI with "
+          f"feedforward, {rms_off:.4f} UI without, {floor:.4f} UI without tones, residual ratio {ratio:.3f}")
+    if delay_error > PULLIN_DELAY_BOUND:
+        case["problems"].append(f"{name}: DELAY is {delay_error / (1 << 21):.3f} samples from the middle after "
+                                f"window {PULLIN_SETTLED}")
+    if steer and (not late_words or word_error > PULLIN_STEER_BOUND):
+        case["problems"].append(f"{name}: steering words up to {word_error} LSB after window {PULLIN_SETTLED}")
+    if ratio > FF_RATIO_BOUND:
+        case["problems"].append(f"{name}: residual jitter ratio {ratio:.3f} exceeds {FF_RATIO_BOUND}")
+
+    # the bench measures the uncorrected phase from these reference words
+    case["reference"] = reference.outputs[measure_first - PHASE_BLOCK + 1:measure_first + measure_count]
+    case["reference_first"] = measure_first - PHASE_BLOCK + 1
+    case["params"] = [PULLIN_SETTLED, int(FF_RATIO_BOUND * 1000), measure_first, measure_count,
+                      int(round(floor * 1e6)), PULLIN_DELAY_BOUND, PULLIN_STEER_BOUND]
     return case
 
 
@@ -631,38 +801,48 @@ def record_of(words):
     return x, y
 
 
-def start_angle(words):
-    """The angle of the eighth record after reset that is not skipped, from the valid words."""
-    live = 0
-    for n in range(len(words)):
-        x, y = record_of(words[max(0, n + 1 - control.DETECTOR_WORDS):n + 1])
+def start_vector(lines):
+    """The angle of the mean of live records 8 to 263 after reset, and the line of the slot
+    that carries it into the CORDIC."""
+    words = []
+    live = sum_x = sum_y = 0
+    last = None
+    for line, (valid, word) in enumerate(lines):
+        if not valid:
+            continue
+        if last is not None:
+            if line >= last + START_SPACING:
+                return control.cordic_angle(sum_x >> 8, sum_y >> 8), line
+            continue
+        words.append(word)
+        x, y = record_of(words[-control.DETECTOR_WORDS:])
         if x or y:
             live += 1
-            if live == control.DETECTOR_WORDS:
-                return control.cordic_angle(x, y)
-    raise CaseError("fewer than eight live records")
+            if live > control.START_SKIPPED:
+                sum_x += x
+                sum_y += y
+            if live == control.START_SKIPPED + control.START_RECORDS:
+                last = line
+    raise CaseError("the lines end before the start vector's slot")
 
 
-def case_estimator_start(order, name, tones_mhz):
-    first_tone, second_tone = tones_mhz
-    config = full_config(CTRL=LOOP, DEPTH=511, TONE1_FREQ=omega(first_tone), TONE2_FREQ=omega(second_tone),
+def case_estimator_start(order, name, depth, tones, windows=32, drawn_windows=None, **options):
+    """The loop alone for 24 windows, then the feedforward. drawn_windows is the length of the
+    signal drawn, of which the case takes the first windows."""
+    config = full_config(CTRL=LOOP, DEPTH=depth, TONE1_FREQ=omega(tones[0][0]), TONE2_FREQ=omega(tones[1][0]),
                          EST_GAIN=(6 << 8) | 1)
-    windows = 32
-    # A signal delay of -0.3 UI puts PHASE near +0.3 turn (+19,660). The first
-    # word alone gives a record near -10,400, almost half a turn away.
-    options = dict(seed=4, offset_ui=-0.3, snr_db=None)
-    tones = [(first_tone, 0.1, 0.25), (second_tone, 0.1, 6.17)]
-    lines = valid_words(signal_words(windows * WINDOW, tones=tones, **options))
+    drawn = (drawn_windows or windows) * WINDOW
+    lines = valid_words(signal_words(drawn, tones=tones, **options)[:windows * WINDOW])
     feedforward_on = 24 * WINDOW
     reads = [(w * WINDOW + offset, field) for w in range(windows)
              for offset, field in ((60, "PHASE"), (130, "TONE1_AMP"), (200, "TONE2_AMP"))]
     case = finish_case(name, config, lines, order, extra_reads=reads, status_reads=False,
                        write=(feedforward_on, "CTRL", LOOP | FF))
     run = case["run"]
-    phase = check_estimator_start(case, lines, reads[0][0])
+    phase = check_estimator_start(case, lines, reads)
 
     reference = Run(config, case["lines"], order)
-    quiet_lines = valid_words(signal_words(windows * WINDOW, **options))
+    quiet_lines = valid_words(signal_words(drawn, **options)[:windows * WINDOW])
     quiet_lines += [(0, 0)] * (len(case["lines"]) - len(quiet_lines))
     quiet = Run(config, quiet_lines, order)
     got = [word for _, word in run.outputs]
@@ -675,9 +855,10 @@ def case_estimator_start(order, name, tones_mhz):
     ratio = jitter_ratio(rms_ff, rms_off, floor)
     amplitudes = [allowed_values(run, 16 * WINDOW + offset, field)[0]
                   for offset, field in ((130, "TONE1_AMP"), (200, "TONE2_AMP"))]
-    print(f"{name}: PHASE {phase:04x} in window 0, TONE1_AMP and TONE2_AMP in window 16 "
-          f"{amplitudes[0]:08x} {amplitudes[1]:08x}, phase rms {rms_ff:.4f} UI with feedforward, "
-          f"{rms_off:.4f} UI without, {floor:.4f} UI without tones, residual ratio {ratio:.3f}")
+    peak = check_amplitude_limit(case)
+    print(f"{name}: PHASE {phase:04x} from the start, TONE1_AMP and TONE2_AMP in window 16 "
+          f"{amplitudes[0]:08x} {amplitudes[1]:08x}, largest amplitude component {peak}, phase rms {rms_ff:.4f} UI "
+          f"with feedforward, {rms_off:.4f} UI without, {floor:.4f} UI without tones, residual ratio {ratio:.3f}")
     if ratio > FF_RATIO_BOUND:
         case["problems"].append(f"{name}: residual jitter ratio {ratio:.3f} exceeds {FF_RATIO_BOUND}")
     case["reference"] = reference.outputs[:measure_first + measure_count]
@@ -688,29 +869,78 @@ def case_estimator_start(order, name, tones_mhz):
     return case
 
 
-def check_estimator_start(case, lines, first_read):
-    """PHASE before the first update: the angle of the eighth record that is not skipped."""
-    expected = start_angle([word for valid, word in lines[:4 * WINDOW] if valid])
-    phase = allowed_values(case["run"], first_read, "PHASE")
-    if phase != [expected]:
-        case["problems"].append(f"{case['name']}: PHASE in window 0 reads {phase}, expected {expected:04x}, the "
-                                f"angle of the eighth record that is not skipped")
-    return phase[0]
+def case_estimator_far(order):
+    # A draw of the tracking stimulus whose eighth live record lies 0.45 turn
+    # from the start vector. A C0 started at that record stays about half a
+    # turn off, and the fit settles with A1 at the 16-bit limit.
+    rng = np.random.default_rng(FAR_SEED)
+    tones = [(TONE1_MHZ, 0.15, rng.uniform(0, 2 * math.pi)), (TONE2_MHZ, 0.08, rng.uniform(0, 2 * math.pi))]
+    return case_estimator_start(order, "ff_start_far", D_MIN, tones, windows=29, drawn_windows=32,
+                                seed=FAR_SEED, offset_ui=0.0, snr_db=30.0)
+
+
+def check_estimator_start(case, lines, reads):
+    """PHASE is 0 until C0 starts, and then the start vector's angle until the update of the
+    slot's window. Reads that can meet either edge are not judged."""
+    expected, slot = start_vector(lines[:4 * WINDOW])
+    index = sum(valid for valid, _ in lines[:slot])
+    last_word = WINDOW * (index // WINDOW + 1) - 1
+    valid_lines = [line for line, (valid, _) in enumerate(lines) if valid]
+    update = valid_lines[last_word] + UPDATE_EDGE if last_word < len(valid_lines) else len(lines) + STATUS_WINDOW
+    before = after = 0
+    for first, field in reads:
+        if field != "PHASE" or not any(entry[0] == first for entry in case["status"]):
+            continue
+        values = allowed_values(case["run"], first, "PHASE")
+        if first + STATUS_WINDOW < slot:
+            before += 1
+            if values != [0]:
+                case["problems"].append(f"{case['name']}: PHASE reads {values} at {first}, before the start vector's "
+                                        f"slot on line {slot}, expected 0")
+        elif first >= slot + START_LATENCY and first + STATUS_WINDOW < update:
+            after += 1
+            if values != [expected]:
+                case["problems"].append(f"{case['name']}: PHASE reads {values} at {first}, expected {expected:04x}, "
+                                        f"the angle of the start vector carried by line {slot}")
+    if not before or not after:
+        case["problems"].append(f"{case['name']}: PHASE is read {before} times before the start and {after} after it")
+    return expected
+
+
+def check_amplitude_limit(case):
+    """No amplitude component at the 16-bit limit in any read, and the largest one."""
+    peak = 0
+    amplitudes = (STATUS_ADDRESS["TONE1_AMP"], STATUS_ADDRESS["TONE2_AMP"])
+    for first, address, value in case["status"]:
+        if address not in amplitudes:
+            continue
+        for part in (control.signed(value, 16), control.signed(value >> 16, 16)):
+            peak = max(peak, abs(part))
+            if part in (32767, -32768):
+                case["problems"].append(f"{case['name']}: the amplitude read of {address:03x} at {first} gives "
+                                        f"{value:08x}, at the 16-bit limit")
+    return peak
 
 
 def case_estimator_gaps(order):
-    # gaps among the first words after a reset, which the sums do not count
+    # Three words of zeros, whose records are not live, gaps among the first
+    # words after a reset, which the sums do not count, and two gaps right
+    # after the start vector's last record, so that the slot waits for the
+    # next valid word
     config = full_config(TONE1_FREQ=omega(TONE1_MHZ), TONE2_FREQ=omega(TONE2_MHZ), EST_GAIN=(6 << 8) | 1)
-    words = signal_words(2 * WINDOW, seed=4, offset_ui=-0.3, tones=[(TONE1_MHZ, 0.1, 0.25), (TONE2_MHZ, 0.1, 6.17)])
+    words = signal_words(3 * WINDOW, seed=4, offset_ui=-0.3, tones=[(TONE1_MHZ, 0.1, 0.25), (TONE2_MHZ, 0.1, 6.17)])
     rng = np.random.default_rng(17)
-    lines = []
+    lines = [(1, 0)] * 3
     for valid in [1, 0, 0, 1, 1, 0, 1, 0, 0, 0, 1, 1, 0, 1, 1, 0, 0, 1, 0, 1]:
         lines.append((1, words.pop(0)) if valid else (0, int(rng.integers(0, 1 << 62))))
     lines += valid_words(words)
-    reads = [(60, "PHASE"), (WINDOW + 60, "PHASE"), (WINDOW + 130, "TONE1_AMP"), (WINDOW + 200, "TONE2_AMP")]
+    last = start_vector(lines)[1] - START_SPACING
+    lines[last + 1:last + 1] = [(0, int(rng.integers(0, 1 << 62))) for _ in range(2)]
+    reads = [(60, "PHASE")] + [(w * WINDOW + offset, field) for w in (1, 2)
+                               for offset, field in ((60, "PHASE"), (130, "TONE1_AMP"), (200, "TONE2_AMP"))]
     case = finish_case("ff_start_gaps", config, lines, order, extra_reads=reads)
-    phase = check_estimator_start(case, lines, reads[0][0])
-    print(f"ff_start_gaps: PHASE {phase:04x} in window 0")
+    phase = check_estimator_start(case, lines, reads)
+    print(f"ff_start_gaps: PHASE {phase:04x} from the start")
     return case
 
 
@@ -830,14 +1060,15 @@ def case_defaults(order):
 
 
 def finish_case(name, config, lines, order, extra_reads=(), status_reads=True, write=None, variants=False,
-                trace=False, load_cycles=WRITE_LOAD_CYCLES):
+                trace=False, load_cycles=WRITE_LOAD_CYCLES, exact_load=False):
     """write is (step, register, value), a configuration write whose shadows load at that step.
 
     Status reads that would meet its transfer on the bus are left out. With
     variants, the case holds the output words of every load step within
     WRITE_SPREAD of the step, over the span in which they differ. Without, the
     status reads are checked to be the same for the earliest and the latest
-    load.
+    load. With exact_load, for a write that the bench centres, the shadows load
+    at the step alone.
     """
     traffic_end = max((n for n, (valid, _) in enumerate(lines) if valid), default=0) + 1
     depth = depth_of(config)
@@ -859,6 +1090,8 @@ def finish_case(name, config, lines, order, extra_reads=(), status_reads=True, w
         base = Run(config, padded, order, windows=windows, probes=[minimum - 1], trace=trace, start=False)
         base.advance(load - WRITE_SPREAD)
         offsets = range(-WRITE_SPREAD, WRITE_SPREAD + 1) if variants else (-WRITE_SPREAD, 0, WRITE_SPREAD)
+        if exact_load:
+            offsets = (0,)
         forks = {v: base.fork([(load + v, register, value)]).advance(len(padded)) for v in offsets}
     full = forks[0]
     length = tail_length(full, minimum)
@@ -960,9 +1193,14 @@ BUILDERS = {
     "drift": case_drift,
     "steer": case_steer,
     "apb_reset": case_apb_reset,
+    "pullin": lambda order: case_pullin(order, "pullin", True, PULLIN_SEED),
     "defaults": case_defaults,
-    "ff_start_5mhz": lambda order: case_estimator_start(order, "ff_start_5mhz", (5.0, 6.0)),
-    "ff_start_3mhz": lambda order: case_estimator_start(order, "ff_start_3mhz", (TONE1_MHZ, TONE2_MHZ)),
+    "ff_start_5mhz": lambda order: case_estimator_start(order, "ff_start_5mhz", 511,
+                                                        [(5.0, 0.1, 0.25), (6.0, 0.1, 6.17)], **START_SIGNAL),
+    "ff_start_3mhz": lambda order: case_estimator_start(order, "ff_start_3mhz", 511,
+                                                        [(TONE1_MHZ, 0.1, 0.25), (TONE2_MHZ, 0.1, 6.17)],
+                                                        **START_SIGNAL),
+    "ff_start_far": case_estimator_far,
     "ff_start_gaps": case_estimator_gaps,
     "ff_jump_282": lambda order: depth_jump_at_read(order, "ff_jump_282", 511, 282, 10 * WINDOW + 23, 16 * WINDOW),
 }

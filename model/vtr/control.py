@@ -141,11 +141,26 @@ DELAY_BITS = 24
 DELAY_MAX = 6 * (1 << 21) - 1
 DELAY_MIDDLE = 3 * (1 << 21)
 STEER_BITS = 20
+STEER_FIRST = 16             # first window after a reset that steers
 STEER_SUM_BITS = 32
+
+
+WRAP_LOW = 1 << 21                 # a stays within 1 .. 5 samples
+WRAP_HIGH = 5 * (1 << 21)
+WRAP_STEP = 1 << 22                # one unit interval
+FREQUENCY_BITS = 22                # |f| below one sample per word, so one wrap suffices
 
 
 def clamp_delay(value):
     return min(max(value, 0), DELAY_MAX), not 0 <= value <= DELAY_MAX
+
+
+def wrap_delay(value):
+    if value < WRAP_LOW:
+        return value + WRAP_STEP, True
+    if value >= WRAP_HIGH:
+        return value - WRAP_STEP, True
+    return value, False
 
 
 class LoopFilter:
@@ -168,9 +183,8 @@ class LoopFilter:
         self.dist_k = 0
         self.dist_mu = 0
         self.delay_limit = 0
-        self.clamp_high = 0
-        self.clamp_low = 0
         self.last_position = 0
+        self.steer_windows = 0
         self.steer_valid_stage = [0, 0, 0]
         self.distance = 0
         self.distance_i = 0
@@ -207,7 +221,10 @@ class LoopFilter:
             self.distance_i = self.distance >> ski
             self.distance_p = self.distance >> skp
         position = write_index & 0xFF
-        event = int(position == 0 and self.last_position == 0xFF)
+        boundary = position == 0 and self.last_position == 0xFF
+        event = int(boundary and self.steer_windows == STEER_FIRST - 1)
+        if boundary and not event:
+            self.steer_windows += 1
         if event:
             self.distance = self.delay - DELAY_MIDDLE
         self.steer_valid_stage = [event] + self.steer_valid_stage[:2]
@@ -219,22 +236,17 @@ class LoopFilter:
             self.dist_mu = (self.distribution >> 13) & 0xFF
         self.dist_valid = read_valid
 
-        # accumulator, with the clamp flags of the anti-windup
-        clamp_high, clamp_low = self.clamp_high, self.clamp_low
+        # accumulator
         if read_valid:
-            delay_sum = self.delay + self.frequency_copy
-            delay, delay_clamped = clamp_delay(delay_sum)
+            delay, delay_wrapped = wrap_delay(self.delay + self.frequency_copy)
             distribution, distribution_clamped = clamp_delay(self.delay + self.frequency_ff)
             self.distribution = distribution
-            if distribution_clamped or (loop_enable and delay_clamped):
+            if distribution_clamped or (loop_enable and delay_wrapped):
                 self.delay_limit = 1
             if loop_enable:
                 self.delay = delay
-            self.clamp_high = int(delay_sum > DELAY_MAX)
-            self.clamp_low = int(delay_sum < 0)
         if not loop_enable:
             self.delay = delay_init
-            self.clamp_high = self.clamp_low = 0
 
         # pre-add
         self.frequency_copy = self.frequency
@@ -244,11 +256,10 @@ class LoopFilter:
         if not loop_enable:
             self.frequency = 0
         elif self.stage_valid[1]:
-            self.frequency = sat(self.proportional[1] + self.integrator, DELAY_BITS)
-        hold = (clamp_high and self.integral_step > 0) or (clamp_low and self.integral_step < 0)
+            self.frequency = sat(self.proportional[1] + self.integrator, FREQUENCY_BITS)
         if not loop_enable:
             self.integrator = 0
-        elif self.stage_valid[0] and not hold:
+        elif self.stage_valid[0]:
             self.integrator = sat(self.integrator + self.integral_step, DELAY_BITS)
         if self.stage_valid[0]:
             self.proportional[1] = self.proportional[0]
@@ -277,7 +288,8 @@ COSINE = [int(math.floor(TABLE_SCALE * math.cos(2 * math.pi * n / WINDOW) + 0.5)
 PHASE_BITS = 24
 AMPLITUDE_BITS = 16
 FF_INDEX_OFFSET = 5          # j = port_index + 5 - D is the index of read_index - 1
-START_SKIPPED = 7            # live records after reset that C0 does not start from
+START_SKIPPED = 7            # live records after reset left out of the start vector
+START_RECORDS = 256          # live records in the start vector
 
 # Write pass: E1 sums, E2 to E14 CORDIC, E15 products, E16 sums and bank
 # access, E17 steps, E18 update. Read pass: E17 angle from the bank, E19
@@ -396,8 +408,11 @@ class JitterEstimator:
         self.read_update = 0
         self.frequency_sign = [0, 0]
         self.c0_started = 0
-        self.c0_armed = 0
-        self.c0_passed = 0
+        self.start_count = 0
+        self.start_x = 0
+        self.start_y = 0
+        self.start_pending = 0
+        self.start_mark = [0] * (WRITE_LENGTH + 1)       # index s is stage Es
         self.predict_started = [0] * (WRITE_LENGTH + 1)  # index s is stage Es, from E12
         self.use_previous = 0
         self.ff_index = 0
@@ -474,18 +489,40 @@ class JitterEstimator:
         live = list(self.write_live)
         index = list(self.write_index)
         request = [0] + [int(previous_ok and freq_track)] + self.read_request[1:WRITE_LENGTH]
+        inject = int(record_valid and self.start_pending)
+        mark = [0, inject] + self.start_mark[1:WRITE_LENGTH]
         live[1] = record_valid
-        live[2] = int(self.write_live[1] and (self.write_x != 0 or self.write_y != 0))
+        live[2] = int(self.write_live[1] and (self.write_x != 0 or self.write_y != 0)
+                      and not self.start_mark[1])
         index[1] = record_index
         for s in range(3, WRITE_LENGTH + 1):
             live[s] = self.write_live[s - 1]
+        n["start_mark"] = mark
+
+        # START VECTOR
+        # live records 8 to 263 after reset are added up in E2, and the next
+        # valid record to enter E1 carries their mean instead of its own sums
+        first_live = bool(self.write_live[1] and (self.write_x != 0 or self.write_y != 0)
+                          and not self.start_mark[1])
+        if first_live and self.start_count < START_SKIPPED + START_RECORDS:
+            n["start_count"] = self.start_count + 1
+            if self.start_count >= START_SKIPPED:
+                n["start_x"] = self.start_x + self.write_x
+                n["start_y"] = self.start_y + self.write_y
+            if self.start_count == START_SKIPPED + START_RECORDS - 1:
+                n["start_pending"] = 1
+        if inject:
+            n["start_pending"] = 0
         for s in range(2, WRITE_LENGTH + 1):
             index[s] = self.write_index[s - 1]
         n.update(write_live=live, write_index=index, read_request=request)
 
         # WRITE PASS DATA
         if rst or record_valid or any(self.write_live[1:WRITE_LENGTH]):
-            x, y = record_angle(record)
+            if inject:
+                x, y = self.start_x >> 8, self.start_y >> 8
+            else:
+                x, y = record_angle(record)
             n.update(write_x=x, write_y=y)
             n["write_angle"] = [0, 0, cordic_angle(self.write_x, self.write_y)] + self.write_angle[2:-1]
             n["write_residual"] = unsigned(self.write_angle[13] - self.theta_hat, 16)
@@ -513,18 +550,10 @@ class JitterEstimator:
             for t in range(2)]
 
         # C0 START
-        # C0 starts at the residual of the eighth record that is not skipped,
-        # whose look-ahead sums hold eight words; the records up to it and
-        # those predicted before C0 started are left out of the sums
-        last_live = self.write_live[WRITE_LENGTH]
-        c0_start = last_live and self.c0_armed
+        # C0 starts at the residual of the start vector's slot; the records up
+        # to it and those predicted before C0 started are left out of the sums
+        c0_start = self.start_mark[WRITE_LENGTH]
         n["c0_started"] = int(self.c0_started or c0_start)
-        if last_live and self.c0_passed != START_SKIPPED:
-            n["c0_passed"] = self.c0_passed + 1
-        if self.c0_armed:
-            n["c0_armed"] = int(not last_live)
-        else:
-            n["c0_armed"] = int(last_live and self.c0_passed == START_SKIPPED - 1)
         n["predict_started"] = [0] * 12 + [self.c0_started] + self.predict_started[12:WRITE_LENGTH]
 
         # E16 WINDOW SUMS

@@ -45,11 +45,15 @@ CONTROL_ESTIMATOR_RTL := $(CONTROL_GATE) $(CONTROL_ROOT)/models/fakeram_256x64.v
 	$(CONTROL_RTL)/vtr_ram_sp_256x64.sv $(CONTROL_RTL)/vtr_tone_table.sv \
 	$(CONTROL_RTL)/vtr_cordic.sv $(CONTROL_RTL)/vtr_jitter_estimator.sv
 
+# Seed 2 adds start vectors whose x is negative, so the turn of the mean
+# into the right half plane is compared too.
 vtr_jitter_estimator:
 	$(CONTROL_VECTORS) vtr_jitter_estimator $(CONTROL_BUILD)/estimator.hex --cycles 60000
+	$(CONTROL_VECTORS) vtr_jitter_estimator $(CONTROL_BUILD)/estimator_2.hex --cycles 60000 --seed 2
 	$(CONTROL_VERILATE) --top-module vtr_jitter_estimator_tb -Mdir $(CONTROL_BUILD)/estimator \
 	  $(CONTROL_ESTIMATOR_RTL) $(CONTROL_DIR)/vtr_jitter_estimator_tb.sv
 	$(CONTROL_BUILD)/estimator/Vvtr_jitter_estimator_tb $(CONTROL_RUN) +vectors=$(CONTROL_BUILD)/estimator.hex
+	$(CONTROL_BUILD)/estimator/Vvtr_jitter_estimator_tb $(CONTROL_RUN) +vectors=$(CONTROL_BUILD)/estimator_2.hex
 
 # FOUR-STATE RUNS
 # Icarus keeps X, so these runs also show that no output is unknown after reset.

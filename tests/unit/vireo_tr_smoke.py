@@ -9,7 +9,7 @@ from vtr.top import VireoTR, CONFIG_REGISTERS, STATUS_REGISTERS
 from vtr.signal import generate
 
 FARROW_ORDER = 3
-WORDS = 2400
+WORDS = 5200            # past the 16 windows before the first steering update
 LEAD_IN = 24
 DRAIN = 700
 GAP_PROBABILITY = 0.08
@@ -75,6 +75,8 @@ def main():
     with open(folder / "counts.txt", "w") as out:
         out.write(f"{len(CONFIG)} {len(stimulus)} {len(steering)} {len(STABLE_STATUS)}\n")
 
+    if len(steering) < 2:
+        sys.exit(f"smoke vectors at order {order}: {len(steering)} steering words, too few to compare the steering")
     outputs = sum(1 for line in expected if line >> 161)
     print(f"smoke vectors at order {order}: {len(stimulus)} cycles, {WORDS} words in, {outputs} words out, "
           f"{len(steering)} steering words, in {folder}")

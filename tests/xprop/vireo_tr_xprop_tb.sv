@@ -171,9 +171,11 @@ module vireo_tr_xprop_tb;
     apb(1'b1, 12'h018, 32'h0000_b2c8);
     apb(1'b1, 12'h004, 32'h0000_000f);
     traffic = 1'b1;
+    // The traffic runs for about 24 windows, because the steering filter
+    // makes its first update 16 windows after the first word.
     for (i = 0; i < 12; i = i + 1) begin
       apb(1'b0, 12'h040 + 4 * (i % 9), 32'h0);
-      repeat (20) @(negedge apb_clk);
+      repeat (40) @(negedge apb_clk);
     end
     apb(1'b0, 12'h000, 32'h0);
     traffic = 1'b0;
