@@ -131,7 +131,7 @@ foreach name $added_names {
   set shape [register_signature eco [dict get $eco_registers $name]]
   if {[llength [dict get $candidates eco,$shape]] == 1 && [dict exists $candidates release,$shape]
       && [llength [dict get $candidates release,$shape]] == 1} {
-    dict set renamed $name [dict get $candidates release,$shape]
+    dict set renamed $name [lindex [dict get $candidates release,$shape] 0]
   }
 }
 dict for {name old_name} $renamed {
