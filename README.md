@@ -14,92 +14,83 @@ Routed block of run fp-6 (release 1.0): estimator pink, interpolator violet,
 look-ahead detector dark blue, loop detector olive, delay line green, APB
 registers blue, loop filter cyan, macros grey.
 
-**Release 1.1 (ECO 1) is not signed off.** Release 1.1 is one ECO on
-release 1.0's database with every repair since 1.0, as patches in eco/ that
-`make eco-src` applies to a copy of the locked sources:
+**Release 1.1 (ECO 1) is not signed off, and its present RTL has no
+finished layout.** Release 1.1 is one ECO on release 1.0's database with
+every repair since 1.0, as patches in eco/ that `make eco-src` applies to a
+copy of the locked sources:
 
 - eco/steer_handshake.patch: a steering word that release 1.0 acknowledges
   without sending after a dsp reset (review rows R23 to R28).
-- eco/estimator.patch: the estimator's C0 now starts at the eighth live
-  record after a dsp reset, whose look-ahead sums are full, where release
-  1.0 took a one-word record and could settle on a wrong fit (residual
-  ratio 2.55 on the bench's 5 MHz case, 0.173 after).
+- eco/estimator.patch: the estimator's C0 starts from the mean vector of
+  live records 8 to 263 after a dsp reset (R33). Release 1.0 took a
+  one-word record, and the earlier patch the eighth record's angle, which
+  in 27 of 96 model draws lay 0.42 turn or more from the mean vector's
+  angle; the fit then settled about half a turn off, in 5 of them with
+  tone 1's amplitude at the 16-bit limit (2.06 times the uncorrected jitter
+  on the bench's `ff_start_far`, 0.101 after the mend).
+- eco/loop_wrap.patch: the loop's delay wraps by one unit interval within
+  1 to 5 samples instead of clamping at the window's ends, and the steering
+  filter first updates 16 windows after a dsp reset (R32). With the clamp,
+  the pull-in from DELAY_INIT could run to an end of the window, where the
+  feedforward lost half its term and the steering integral ran away (9 of
+  24 model draws at FARROW_ORDER 4 with a steered synthesizer; none of 80
+  with the mend, specification, Steering).
 - eco/depth_lag.patch: the delay line's read address takes DEPTH through
   seven registers, so after a DEPTH write the read pointer jumps at the
-  eighth dsp_clk edge after the shadow loads, with the feedforward index,
-  which the estimator forms six edges ahead. Release 1.0 moved the pointer
-  at the shadow load, seven words ahead of the index, and the words read
-  in between took the old depth's term.
+  eighth dsp_clk edge after the shadow loads, with the feedforward index.
 - eco/pdn_strengthen.tcl: M8 and M9 straps and vias for the bump phases
   that other slices of the spine meet.
 
-The new bench phases fail on the release 1.0 RTL and pass on the patched
-copy (doc/verification.rst), and sign-off's lock, design, bench, coverage,
-mutants and size checks pass on the patched sources (run eco1-function).
+The bench tests of the wrap, the hold-off and the start vector fail on the
+RTL before those mends and pass on the patched copy (doc/verification.rst,
+Release 1.1: delay wrap, steering hold-off and start vector). One weakness
+stays: the bench replays a stimulus that the model made in a loop with its
+own steering words, so it cannot close the loop around another RTL. On the
+RTL before the mend the `pullin` case fails by its steering words, not by the
+clamp that the model's own loop shows for that draw.
+
 `make eco` builds release 1.1 on the released database (runs/eco1.rst).
-Run eco1-10 (commits d8b9edb to a710fc6, on release 1.0 rebuilt as run
-r10-2) laid release 1.1 out again, and sign-off's whole run on it (run
-eco1-10-signoff) ends in **SIGNOFF FAIL**, so release 1.1 is not signed
-off. What run eco1-9 had failed is mended:
+Run eco1-12 lays the present patches out on release 1.0 rebuilt as run
+r10-4, with the corner fix, the keep-out stage and the leaf buffers'
+placement and Vt of the earlier runs. It was not finished when this was
+written, so run eco1-10 (commits d8b9edb to a710fc6, on run r10-2's
+database) is the last finished layout. It is a layout of release 1.1's
+earlier patches, without the wrap, the hold-off and the start vector, and
+every release 1.1 layout figure below is eco1-10's. Its sign-off run
+(eco1-10-signoff) ends in **SIGNOFF FAIL**, and these items stay open
+(signoff/pending):
 
-- slack passes: setup at SS +7.7 ps and hold +3.1 ps at FF (the ECO's
-  timing on sign-off's extraction). The retap puts the DEPTH registers'
-  reset select behind one shared buffer, and the routed repair moves a new
-  load off a released net with little slack behind a buffer at its driver
-  (the steering synchroniser's inverter on `u_apb_regs/reload_hold`).
-- clocks passes: the new flops of a crowded dsp_clk leaf get leaf buffers
-  of their own (four BUFx8 siblings on the leaves' parent nets).
-
-These stay open (signoff/pending):
-
-- routing: 24 corner-spacing markers that the corner fix had no room to
-  mend, of 147 after the repair's route. The second round of the fix, a
-  route of their nets with the nets near them as plain wires, did not
-  converge and was stopped, so the stage runs one round.
-- our metal gap check (`make metal-gaps`) finds 78 faults in the GDS: the
-  same 24 corner gaps (2 on M2, 22 on M3), 9 M3.S.2 gaps of 21 nm and 45
-  M4.S.3 and S.4 tip gaps of 17 or 19 nm. The last two kinds are routed
-  wires beside the pads of the VDD grid's via stacks, and release 1.0's
-  GDS has 49 of them too (run r10-2); 5 of the M4 ones lie on the ECO's
-  new routes. No end-to-end gap at a short edge is left on M2 or M3.
-  Sign-off's DRC passes, but it judges a sample of the die's windows, and
-  the flow's deck misses every gap between two facing line ends.
+- routing: 24 corner-spacing markers (2 on M2, 22 on M3) that the corner
+  fix had no room to mend, of 147 after the repair's route.
+- our metal gap check (`make metal-gaps`) finds 78 faults in eco1-10's GDS:
+  the same 24 corner gaps, 9 M3.S.2 gaps of 21 nm and 45 M4.S.3 and S.4
+  tip gaps of 17 or 19 nm, beside the pads of the VDD grid's via stacks.
+  Sign-off's DRC passes, but it judges a sample of the die's windows.
 - dsp_clk insertion (our clock report): the latest register arrives at
-  356.0 ps at SS against 350 ps, 69 registers over, the latest five new
-  DEPTH registers (eco1-9 read 381.6 ps, release 1.0 352.0 ps).
+  356.0 ps at SS against 350 ps, 69 registers over (release 1.0 352.0 ps).
 - record: no passing run to record.
 
-The ECO flow now holds a mend for each of the first three, tried on run
+The ECO flow holds a mend for each of the first three, tried on run
 eco1-10's own databases (runs/eco1.rst, Mends tried on eco1-10's
-databases) but not yet in a finished layout:
+databases) but not yet checked in a finished layout:
 
-- the corner fix no longer takes a long wire on the neighbouring track
-  for a blocker, and counts a marker whose ends already run side by side
-  after another extension: on eco1-10's repair route it extends the ends
-  of 145 of the 147 markers, and the two others are ends that those
-  extensions already carry past each other (run eco1-10-fix-trial, where
-  eco1-10 had left 24); no routing check read that result.
+- the corner fix judges the neighbouring track by what would break a rule:
+  on eco1-10's repair route it extends the ends of 145 of the 147 markers,
+  and the two others are already carried past each other (run
+  eco1-10-fix-trial).
 - a keep-out stage (6_keepout, eco/eco_keepout.tcl) routes again every
   signal net that passes an M3 via pad's end of the VDD grid, ends beside
   an M4 pad's end or runs within a clock trunk's wider spacing, with those
   zones as obstructions: 140 nets on eco1-10's repair route, routed with
   no router violation (run eco1-10-keepout-trial).
 - the new clock leaf buffers start within 4 um of the crowded leaf's
-  buffer rather than at their flops' centre, where three of them had
-  lengthened clknet_5_13_0 by 33 um and slowed every register under it by
-  8.4 ps (what the parent nets gain now is not yet measured), and
-  the Vt recovery swaps a new leaf buffer to SLVT where its latest register
-  is over 350 ps (356.0 to 348.8 ps on eco1-10's database, run
-  eco1-10-leafvt-trial).
+  buffer, and the Vt recovery swaps a new leaf buffer to SLVT where its
+  latest register is over 350 ps (356.0 to 348.8 ps on eco1-10's database,
+  run eco1-10-leafvt-trial).
 
-Run eco1-11 lays release 1.1 out with all three on release 1.0 rebuilt as
-run r10-3: through 4_scan at commit eae0371, and from the first route on at
-commit de9e6f9, since that route had stopped on a DRT-1231 whose pin stood
-only in the log. It had not finished when this was written, so run eco1-10
-(commits d8b9edb to a710fc6) is the last finished layout, and every
-release 1.1 layout figure below is eco1-10's.
-
-On eco1-10 the scan flush passes on all 8 chains. Report excerpts are in
+Run eco1-11, the same layout mends with the earlier patches, was stopped
+unfinished when the machine was replaced, and eco1-12 takes its place. On
+eco1-10 the scan flush passes on all 8 chains. Report excerpts are in
 runs/eco1_10_reports.txt and the layout in runs/eco1_10_final.png. The
 earlier runs eco1-4 to eco1-9 are in runs/eco1.rst.
 
