@@ -412,19 +412,21 @@ about 15 windows (3.5 us). The steering filter waits 16 windows after a
 reset, because a steering update during the delay loop's pull-in moves the
 lock point that the delay is still running toward, and the pull-in from the
 unstable crossing can last over 10 windows. Once the delay loop has locked,
-the steering loop is far slower than it, and the two do not interact.
+the steering loop is far slower than it, and the two do not interact. A
+synthesizer with twice the scale needs SKP and SKI one larger each, and
+SKI - SKP = 4 keeps the damping near 0.7 wherever p is near 1/8.
 
 model/study_pullin.py runs the model from a dsp reset with a synthesizer
 that follows the steering words: QPSK at 30 dB, no static offset, tones of
 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz at random phases, D 279, the
 feedforward on from window 24, and 96 windows.
 
-.. list-table:: Pull-in after a dsp reset (study_pullin, draws 1000 and on)
+.. list-table:: Pull-in after a dsp reset (study_pullin, draws 1000 and on, runs/study_pullin.txt)
    :header-rows: 1
 
    * - FARROW_ORDER, steering
      - draws
-     - delay settled by window
+     - delay within half a sample of its window-15 value from window
      - draws with a wrap
      - from window 64: largest abs(x), abs(w)
    * - 2, on
@@ -434,7 +436,7 @@ feedforward on from window 24, and 96 windows.
      - 0.05 sample, 2 LSB
    * - 4, on
      - 32
-     - 13 in 31, 25 in one
+     - 13 in 31; one draw still slipped at window 15 and locked by window 25
      - 4
      - 0.06 sample, 2 LSB
    * - 4, off
@@ -443,11 +445,10 @@ feedforward on from window 24, and 96 windows.
      - 3
      - 1.08 sample (the lock point), 0
 
-With the clamp and the steering from window 1, 9 of the first 24 draws at
-FARROW_ORDER 4 with steering ended with the delay at the window's end and a
-steering word of 449 to 599 LSB. A
-synthesizer with twice the scale needs SKP and SKI one larger each, and
-SKI - SKP = 4 keeps the damping near 0.7 wherever p is near 1/8.
+With the clamp and the steering from window 1 (the model before this
+change), the delay reached an end of the window in 15 of the first 24 draws
+at FARROW_ORDER 4 with steering, and 9 of them stood there from window 64 on
+with a steering word of 449 to 599 LSB.
 
 Jitter estimator
 ----------------

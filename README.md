@@ -122,21 +122,24 @@ sign-off run and our own checks, except where a row names run r10-1, the
 rebuild of release 1.0 in this checkout at commit 8ce3fb9 with the lock's
 shift constraints, or run r10-2, its rebuild on a new machine at commit
 83938b9 (the same flow). Release 1.1's bench figures come from its bench on the
-patched copy (`make ci-eco-bench`, in CI of commit eaa4e77), its tracking figures
+patched copy (run eco1-bench-12 at commit 31bf69a), its tracking figures
 from model/study_tracking.py (runs/study_tracking.txt, and runs/study_tracking_seed11.txt for seed 11), its functional
 checks from run eco1-function, and its layout figures from run eco1-10
 (commits d8b9edb to a710fc6, on run r10-2's database) and its sign-off run
 eco1-10-signoff (runs/eco1.rst, runs/eco1_10_reports.txt), except where a row
-names run eco1-9. Where release 1.1 has no figure, the check was not run on it.
+names run eco1-9. The tracking study, run eco1-function and run eco1-10
+are of release 1.1's earlier patches, before the wrap, the hold-off and the
+start vector, and were not run again. Where release 1.1 has no figure, the
+check was not run on it.
 
 | target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
 | throughput | 8 samples per cycle | 8 | 8 |
 | sample latency beyond the depth | 16 cycles | 15 | 15 |
-| loop latency | 22 cycles | 18 (at the pins) | 18 |
+| loop latency | 22 cycles | 18 (at the pins) | 19 (the bench's `loop_step` measure; no stage was added, and the first reacting word depends on the delay at the step) |
 | lock from any static offset | bench bound 0.05 UI | worst phase 0.023 UI from the lock point | bench `lock` passes |
-| feedforward residual, tones of 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz, no static offset, 30 dB | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.052 at D 279 and 511, 0.092 at D 262 |
-| feedforward residual after a dsp reset, tones of 0.1 UI at 5 and 6 MHz, or 3.7 and 8.9 MHz, with a static offset of 0.3 UI | bench bound 0.2 of uncorrected | not met: 2.550 and 2.333 (the fit settles on a wrong solution) | not met in every draw: the bench's cases read 0.173 and 0.131 (`ff_start_5mhz`, `ff_start_3mhz`), and other model draws read 0.210 at 5 and 6 MHz and D 511 (seed 8), and at D 279 0.203 and 0.221 at 5 and 6 MHz and 0.201 and 0.205 at 3.7 and 8.9 MHz (FARROW_ORDER 2 and 4); most draws read 0.11 to 0.19 |
+| feedforward residual, tones of 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz, no static offset, 30 dB | bench bound 0.2 of uncorrected | 0.048 at D 279 and 511, 0.119 at D 262 | 0.087 at D 279 and 511, 0.174 at D 262 (the fit starts a window later, and the measure covers windows 3 to 7); after a dsp reset with a steered synthesizer (`pullin`, draw 1142) 0.168, delay within 0.039 sample of the middle and word within 2 LSB from window 64; far start (`ff_start_far`, draw 1636) 0.101, 2.057 before the mend |
+| feedforward residual after a dsp reset, tones of 0.1 UI at 5 and 6 MHz, or 3.7 and 8.9 MHz, with a static offset of 0.3 UI | bench bound 0.2 of uncorrected | not met: 2.550 and 2.333 (the fit settles on a wrong solution) | not met in every draw: the bench's cases read 0.173 and 0.131 (`ff_start_5mhz`, `ff_start_3mhz`), and other model draws read 0.210 at 5 and 6 MHz and D 511 (seed 8), and at D 279 0.203 and 0.221 at 5 and 6 MHz and 0.201 and 0.205 at 3.7 and 8.9 MHz (FARROW_ORDER 2 and 4); most draws read 0.11 to 0.19. Those model draws were of the eighth-record start and were not run again with the start vector |
 | feedforward term after a DEPTH jump | exact from the first window start reached (specification, Feedforward synthesis) | not met: the pointer jumps at the shadow load, and 255 of 256 words of window 11 are off in `ff_jump_282` | exact from the first window start reached: 0 of 256 words off in all 15 DEPTH cases, landings 1 to 7 words before a start included, with the jump 7 cycles after the load (scratch run of the ECO bench, doc/verification.rst) |
 | frequency tracking | specification, Tracking bounds | 2 steps held, 2 steps after a step (`tone_step`) | over 64 model draws: held within 8 steps, first change 2 to 5 windows after the step, toward it in all 64 (seed 7) and in 63 of 64 with seed 11, within 4 steps from s + 36 in 61 draws; 3 draws not pulled in by s + 47 |
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
