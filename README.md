@@ -143,8 +143,8 @@ check was not run on it.
 | feedforward term after a DEPTH jump | exact from the first window start reached (specification, Feedforward synthesis) | not met: the pointer jumps at the shadow load, and 255 of 256 words of window 11 are off in `ff_jump_282` | exact from the first window start reached: 0 of 256 words off in all 15 DEPTH cases, landings 1 to 7 words before a start included, with the jump 7 cycles after the load (scratch run of the ECO bench, doc/verification.rst) |
 | frequency tracking | specification, Tracking bounds | 2 steps held, 2 steps after a step (`tone_step`) | over 64 model draws: held within 8 steps, first change 2 to 5 windows after the step, toward it in all 64 (seed 7) and in 63 of 64 with seed 11, within 4 steps from s + 36 in 61 draws; 3 draws not pulled in by s + 47 |
 | steering delivery after resets | 7 ref_clk edges (interface, Steering handshake) | not met: a word is lost behind a slow synthesizer (R23) | 6 edges at most in `test=steer_resets` |
-| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.97% and 96.86% |
-| mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% |
+| RTL coverage | 90% lines and branches | 97.9% and 96.8% | 97.90% and 96.78% (CI of 99c9aa4) |
+| mutants | 85% of 30, 70% of 20 control | 96.7% and 100% (run fp-6-record) | 96.7% and 100% (CI of 99c9aa4; none drawn in the wrap or the start vector) |
 | gate-level bench | every run from random starts | 22 of 22 (run fp-6-record) | 24 of 24 items pass (run eco1-10-signoff) |
 | size | about 50,000 cells | 115,769 logic cells, 127,617 placed | 1.2086e5 cells at synthesis (sign-off's figure); 470 cells added and 223 removed, within the goals of 600 and 223 (run eco1-10-signoff) |
 | setup at SS, extracted | 0 | +7.7 ps (fp-6); +10.8 ps (r10-1) | +7.7 ps (run eco1-10-signoff) |
@@ -449,8 +449,13 @@ eco1-10. From a clean clone of commit eae0371, the same way, it passed all
 13 steps in 32 min 39 s (ECO 1's bench with mutants and coverage 653 s, the
 corner fix's test 94 s), beside the rebuild of release 1.0 (run r10-3).
 From a clean clone of commit de9e6f9, the same way, it passed all 13 steps
-in 39 min 33 s, beside run eco1-11's route; the commits after it change
-documents, the run record and signoff/pending only.
+in 39 min 33 s, beside run eco1-11's route. From a clean clone of commit
+99c9aa4 (the wrap, the hold-off and the start vector, 41 cases of release
+1.1), the same way, it passed all 13 steps in 49 min 10 s, beside the
+rebuild of release 1.0 (run r10-4) and the pull-in study. ECO 1's bench
+with mutants and coverage took 1,573 s there, most of it the mutants, which
+now run the longer cases of the hold-off. The commits after it change
+documents, run records and the study output only.
 
 | command | what it does |
 |---|---|
