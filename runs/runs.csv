@@ -106,5 +106,5 @@ r10-3,eae0371 (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to t
 eco1-11,eae0371 to 4_scan and de9e6f9 from 5_route on r10-3's database (make build/eco1/final.gds NUM_CORES=12),"release 1.1 with the keep-out stage, the corner fix of 6d3a0ce and the leaf buffers' placement and Vt; first route stopped on DRT-1231 with no pin in the error (mended at de9e6f9); not finished when recorded",-,-,-,-,-,-,-
 study-pullin,704fcf0 (model/study_pullin.py --order 2 and 4 on the model of 31bf69a; before the mend on the model of 71db0be),"pull-in after a dsp reset with a steered synthesizer, QPSK 30 dB, tones 0.15 UI at 3.7 MHz and 0.08 UI at 8.9 MHz, D 279, 96 windows; figures in runs/study_pullin.txt",-,-,-,-,-,-,-
 eco1-bench-12,31bf69a (signoff run on the patched copy --only lock,design,bench),"release 1.1 with the wrap, the hold-off and the start vector: 17 of 17 bench items pass; pullin delay 0.039 sample, word 2 LSB, ratio 0.168; ff_start_far 0.101; ff residual 0.087 at D 279 and 511, 0.174 at D 262; loop latency 19 cycles",-,-,-,-,-,-,-
-r10-4,71db0be (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt on an empty machine for run eco1-12, beside the function work; not finished when recorded",-,-,-,-,-,-,-
-eco1-12,31bf69a and e9f7fc0 (make build/eco1/final.gds NUM_CORES=12) on r10-4's database,"release 1.1's present patches with the layout mends of eco1-11; synthesis and the netlists' compare done (146 new registers, 9 gone); waits for r10-4's final database",-,-,-,-,-,-,-
+r10-4,71db0be (make gds NUM_CORES=12; flow as 8ce3fb9),"release 1.0 rebuilt to the GDS on an empty machine for run eco1-12, 5 h 10 min beside the function work, the studies and a CI run",-,-,-,-,-,-,-
+eco1-12,31bf69a and e9f7fc0 (make build/eco1/final.gds NUM_CORES=12) on r10-4's database,"release 1.1's present patches with the layout mends of eco1-11; 146 new registers, 9 gone; the patch adds 4,803 cells and removes 2,541 (6,507 nets), inflated by a register that the new synthesis merged (commit_window[1]); running at 3_repair when recorded",-,-,-,-,-,-,-

@@ -52,8 +52,13 @@ clamp that the model's own loop shows for that draw.
 `make eco` builds release 1.1 on the released database (runs/eco1.rst).
 Run eco1-12 lays the present patches out on release 1.0 rebuilt as run
 r10-4, with the corner fix, the keep-out stage and the leaf buffers'
-placement and Vt of the earlier runs. It was not finished when this was
-written, so run eco1-10 (commits d8b9edb to a710fc6, on run r10-2's
+placement and Vt of the earlier runs. Its patch adds 4,803 cells and
+removes 2,541, twelve times eco1-10's, mostly cones that the RTL change does
+not touch: the new synthesis merged a register of the estimator's update
+(``commit_window[1]``) into an equal one, and the netlist compare does not
+yet follow such a merge (runs/eco1.rst, Run eco1-12). The ECO's goals do not
+hold for that patch. Run eco1-12 was not finished when this was written,
+so run eco1-10 (commits d8b9edb to a710fc6, on run r10-2's
 database) is the last finished layout. It is a layout of release 1.1's
 earlier patches, without the wrap, the hold-off and the start vector, and
 every release 1.1 layout figure below is eco1-10's. Its sign-off run
